@@ -1,0 +1,596 @@
+==========================================
+TARTU-SCH Interface Specification
+==========================================
+
+1 Design
+========
+
+TARTU-SCH accepts 64-bit work descriptors from the packet parser, holds up
+to 4,096 of them, and hands them to 16 core-cluster ports. Work of one tag is
+kept in order, an entry can switch to an atomic tag that at most one entry
+holds at a time, and a multicast descriptor is replicated to the ports of its
+group. This document states what is seen at the pins and registers, fully
+enough to verify the block from them. All cycle counts are core clock
+(``clk``) cycles unless stated otherwise. Field values are given in
+hexadecimal with a ``0x`` prefix.
+
+2 Pins
+======
+
+The pins are listed below. Every valid/ready interface transfers a word on
+each rising edge of its clock at which both valid and ready are high. Valid,
+once raised, and the data with it, must be held by the sender until the
+transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - own
+     - Core clock, 1.05 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``ing_valid``, ``ing_ready``, ``ing_data``
+     - in, out, in
+     - 1, 1, 80
+     - ``clk``
+     - Ingress (section 3)
+   * - ``portN_work_valid``, ``portN_work_ready``, ``portN_work_data``
+     - out, in, out
+     - 1, 1, 72
+     - ``clk``
+     - Work output of port N, N = 0 to 15 (section 4)
+   * - ``portN_cmd_valid``, ``portN_cmd_ready``, ``portN_cmd_data``
+     - in, out, in
+     - 1, 1, 48
+     - ``clk``
+     - Command input of port N (section 5)
+   * - ``apb_clk``, ``apb_rst_n``
+     - in
+     - 1, 1
+     - own, async
+     - APB clock (100 MHz) and reset, active low
+   * - ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata``
+     - in
+     - 12, 1, 1, 1, 32
+     - ``apb_clk``
+     - APB request (section 7)
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 32, 1, 1
+     - ``apb_clk``
+     - APB response
+   * - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
+     - in, in, in, in, out
+     - 1 each
+     - ``tck``
+     - IEEE 1149.1 TAP, 50 MHz (section 9)
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - static, ``clk``
+     - Test mode and scan shift enable (section 10)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 32, 32
+     - ``clk``, ``apb_clk``
+     - Scan chain inputs and outputs
+
+3 Ingress
+=========
+
+3.1 Word format
+---------------
+
+The ingress word is laid out as follows. The descriptor (bits 63:0) has the
+same layout wherever it appears.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 79:72
+     - ``parity``
+     - Bit 72+i is the even parity of descriptor byte i (bits 8i+7:8i), so
+       that each byte with its parity bit holds an even number of ones
+   * - 71:64
+     - ``mcast_group``
+     - 0 for a unicast descriptor, else the multicast group (index into the
+       group table)
+   * - 63:32
+     - ``tag``
+     - 32-bit tag
+   * - 31:30
+     - ``tag_type``
+     - 0 ORDERED, 1 ATOMIC, 2 UNTAGGED; 3 is a format error
+   * - 29:26
+     - ``group``
+     - Dispatch group, 0 to 15 (unicast only)
+   * - 25:0
+     - ``buffer``
+     - Buffer handle, carried unchanged
+
+3.2 Acceptance
+--------------
+
+``ing_ready`` is low while the core is in reset, while it initializes after
+a reset or a BIST run (``STATUS.READY`` = 0), while no slot is free, and while
+a multicast descriptor is being replicated. A word that fails its parity is
+accepted and dropped, and ``ERROR_PARITY`` counts it. A word whose tag type is
+3 is accepted and dropped, and ``ERROR_FORMAT`` counts it. A parity failure
+is counted as parity only. Every other accepted word is an enqueue.
+
+A unicast descriptor joins the dispatch queue of its group. Each group queue
+is first in, first out.
+
+A multicast descriptor reads its group table word (section 7.3). A word with
+no member port drops the descriptor, and ``ERROR_EMPTY_GROUP`` counts it.
+Otherwise one replica is made for each member port and delivered on that port
+alone. Each replica is its own entry with its own handle and is counted as an
+enqueue. Replicas are issued one every four cycles at most. Ingress accepts
+no further word until the last replica of the descriptor has been issued.
+
+4 Work output
+=============
+
+4.1 Word format
+---------------
+
+The work output word carries either a delivery, which hands a new entry to
+the port, or a grant, which answers an earlier SWITCH of an entry that the
+port holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Delivery
+     - Grant
+   * - 71:64
+     - Handle of the new entry
+     - Handle of the switched entry
+   * - 63:32
+     - Tag, as received
+     - The atomic tag granted
+   * - 31:30
+     - Tag type as received (0, 1 or 2)
+     - 3
+   * - 29:26
+     - Group as received; for a replica, the copy index of the port's table
+       field in bits 28:26 and 0 in bit 29
+     - 0
+   * - 25:0
+     - Buffer handle as received
+     - 0
+
+4.2 Deliveries
+--------------
+
+A unicast entry is delivered on one port whose ``PORT_CONFIG.GROUP_MASK`` has
+the entry's group bit set. Which of those ports is chosen is free. An entry
+that arrived as ATOMIC is delivered only once it holds its tag (section 6.3);
+its delivery carries tag type 1 and is its grant. Every enqueue is delivered
+exactly once.
+
+A handle names an in-flight entry from its delivery until the COMPLETE that
+frees it. It is then free for reuse by a later delivery. Handles are below
+``N_INFLIGHT`` (128).
+
+4.3 Outstanding limit
+---------------------
+
+Each port has a limit, ``PORT_CONFIG.LIMIT``, on the entries that it holds.
+An entry counts against the limit from its dispatch to that port, which can
+be before its delivery (an ATOMIC arrival, or a replica whose room is
+reserved), until its COMPLETE. No entry is dispatched to a port whose count
+is at its limit. A limit of 0 stops dispatch to the port.
+
+The port must accept every work transfer within a bounded time, whatever
+state its entries are in. In particular it must not hold ``work_ready`` low
+until a grant arrives or until it has completed an entry, because every word
+that can arrive belongs to an entry already counted against its limit.
+
+5 Commands
+==========
+
+5.1 Word format
+---------------
+
+The command word is laid out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 47:44
+     - ``check``
+     - Bit 44+i is the even parity of bits 11i+10:11i
+   * - 43:12
+     - ``tag``
+     - New atomic tag (SWITCH)
+   * - 11:10
+     - ``tag_type``
+     - Must be 1 (ATOMIC) for SWITCH
+   * - 9:2
+     - ``handle``
+     - Entry that the command acts on
+   * - 1:0
+     - ``opcode``
+     - 1 SWITCH, 2 COMPLETE; 0 and 3 are errors
+
+5.2 Checks
+----------
+
+Every command is accepted (``cmd_ready`` high) unless the core is in reset or
+initializing, or earlier commands of the port are still queued. A command is
+then checked in the order of the table below, and the first failed check
+drops it and counts it in the register named. A dropped command changes no
+entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Counted in
+   * - Check bits wrong
+     - ``ERROR_COMMAND``
+   * - Opcode 0 or 3, or SWITCH with a tag type other than 1
+     - ``ERROR_COMMAND``
+   * - Handle not held by this port (never delivered, completed, at or above
+       ``N_INFLIGHT``, or held by another port)
+     - ``ERROR_HANDLE``
+   * - SWITCH or COMPLETE while an earlier SWITCH of the entry waits for its
+       grant
+     - ``ERROR_STATE``
+
+5.3 COMPLETE
+------------
+
+COMPLETE ends an entry. Its handle is free from the next cycle, and the entry
+no longer counts against the port's limit. If the entry held an atomic tag,
+the tag is released.
+
+5.4 SWITCH
+----------
+
+SWITCH asks that the entry hold the atomic tag given. The entry first waits
+until it reaches the head of its ordered list (section 6.1), then joins the
+queue of waiters for the new tag. If it held an atomic tag, that tag is
+released when it joins the new queue. The grant (section 4.1) is given when
+the entry is the oldest waiter on the tag and no entry holds it. The entry
+then holds the tag until its next SWITCH or its COMPLETE.
+
+An entry that has no place in an ordered list counts as already at its head.
+This holds for an UNTAGGED entry, an entry that has switched before, and an
+entry that arrived as ATOMIC.
+
+Commands of one port take effect in their transfer order. Commands of
+different ports accepted in the same cycle take effect in a free order.
+
+6 Scheduling rules
+==================
+
+6.1 Ordered lists
+-----------------
+
+An ORDERED or ATOMIC entry joins an ordered list when it is dispatched, and an
+UNTAGGED entry joins none. Entries with equal tags share a list. Entries with
+different tags can share one as well, which adds order but never removes it.
+Within one list:
+
+- two unicast entries of one tag and one group are in arrival order;
+- two multicast descriptors of one tag are in arrival order, and every
+  replica of a descriptor has its parent's place in the list;
+- a unicast entry and a multicast descriptor of one tag are in a free order.
+
+An entry leaves its list at its COMPLETE or when its SWITCH joins a waiter
+queue. A multicast place leaves the list when every one of its replicas has
+left. An entry reaches the head of its list when every place ahead of it has
+left.
+
+The rule seen at the pins is this. If entry A is ahead of entry B in their
+list, B is not granted until A has been completed or switched at the pins.
+
+6.2 Atomic tags
+---------------
+
+At most one entry holds an atomic tag at any time. An entry holds tag T from
+the grant that names T (or the delivery of an ATOMIC arrival with tag T) until
+its next SWITCH or COMPLETE. A second entry is granted T only after the holder
+has transferred that command. Grants of one tag follow the order in which the
+waiters joined the tag's queue, so two entries of one list that switch to one
+tag are granted in list order.
+
+6.3 ATOMIC arrivals
+-------------------
+
+An entry that arrives as ATOMIC with tag T is dispatched as an ORDERED entry
+with an implicit SWITCH to T. It is delivered, with tag type 1, when it is
+granted T.
+
+6.4 Where requests meet
+-----------------------
+
+The table below gives the outcome wherever two requests can meet on one tag,
+entry or resource.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - SWITCH to tag T from several ports at once
+     - Each joins the queue of T. The order among commands accepted in the
+       same cycle is free. Grants then follow queue order.
+   * - SWITCH and COMPLETE of one entry
+     - A COMPLETE sent while the SWITCH waits for its grant is dropped
+       (``ERROR_STATE``) and the grant still comes.
+   * - COMPLETE of the holder of T and SWITCH of another entry to T
+     - The new waiter is granted once the holder's COMPLETE has been
+       transferred and no older waiter on T remains.
+   * - Multicast and unicast of one tag
+     - Their order is free (section 6.1).
+   * - Two waiters on tags that share a waiter queue
+     - Grants stay in queue order, so a waiter can wait behind one for
+       another tag.
+   * - APB write of ``PORT_CONFIG`` and dispatch
+     - A dispatch decided before the write's response uses the old value;
+       every dispatch after the response uses the new one.
+   * - APB write of a group table word and a multicast of that group
+     - The descriptor is replicated by the whole old word or the whole new
+       word, never by a mix.
+   * - APB read of a counter that is counting
+     - The value of one cycle during the access.
+
+7 Registers
+===========
+
+7.1 Access
+----------
+
+The registers sit in the core clock domain behind a 32-bit APB slave in the
+APB domain. An access takes several APB cycles (``apb_pready`` is low until
+the core has answered). An access to an address not listed below, or any
+access while the core is in reset, ends with ``apb_pslverr`` = 1 and
+``apb_prdata`` = 0. Writes to read-only registers are ignored without an
+error. Addresses are byte addresses, and bits 1:0 are ignored.
+
+7.2 Register map
+----------------
+
+The registers are listed below. Counters are cleared by the core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5C4D0100
+     - Block identifier
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 0
+     - Bit 0 READY (initialization done), bit 1 BIST_ACTIVE, bits 15:8
+       in-flight entries in use
+   * - 0x008
+     - ``FREE_SLOTS``
+     - RO
+     - 4096
+     - Free descriptor slots, bits 12:0
+   * - 0x010
+     - ``ENQUEUE_COUNT``
+     - RO
+     - 0
+     - Enqueues, 32 bits, wrapping
+   * - 0x014
+     - ``DEQUEUE_COUNT``
+     - RO
+     - 0
+     - First deliveries, 32 bits, wrapping
+   * - 0x020
+     - ``ERROR_PARITY``
+     - RW
+     - 0
+     - Bits 15:0, saturating; a write clears it
+   * - 0x024
+     - ``ERROR_FORMAT``
+     - RW
+     - 0
+     - As above
+   * - 0x028
+     - ``ERROR_EMPTY_GROUP``
+     - RW
+     - 0
+     - As above
+   * - 0x02C
+     - ``ERROR_COMMAND``
+     - RW
+     - 0
+     - As above
+   * - 0x030
+     - ``ERROR_HANDLE``
+     - RW
+     - 0
+     - As above
+   * - 0x034
+     - ``ERROR_STATE``
+     - RW
+     - 0
+     - As above
+   * - 0x040 + 4N
+     - ``PORT_CONFIG`` N
+     - RW
+     - 0x0008FFFF
+     - Bits 15:0 GROUP_MASK, bits 19:16 LIMIT, for port N = 0 to 15
+   * - 0x080
+     - ``LINK_QUEUE_MAX``
+     - RW
+     - 0
+     - Deepest link-memory request queue seen, bits 7:0; a write clears it
+   * - 0x084
+     - ``BIST_CYCLES``
+     - RO
+     - 0
+     - Core cycles of the last BIST run, bits 15:0
+   * - 0x800 + 8G
+     - ``GROUP_TABLE`` G, low
+     - RW
+     - none
+     - Bits 31:0 of group table word G = 0 to 255
+   * - 0x804 + 8G
+     - ``GROUP_TABLE`` G, high
+     - RW
+     - none
+     - Bits 63:32 of group table word G
+
+7.3 Group table
+---------------
+
+Group table word G holds sixteen 4-bit fields. Field P (bits 4P+3:4P) belongs
+to port P: bit 4P+3 makes the port a member, and bits 4P+2:4P are the copy
+index delivered with its replica. Word 0 is never used for replication.
+
+The table is an SRAM written only whole. A write of the low half is held in a
+staging register, and the write of the high half writes the whole word from
+both halves. A read of the low half reads the whole word and stages its high
+half, which the next read of the high half of the same word returns. The
+table's content is kept through the core reset and lost by a BIST run.
+
+8 Resets
+========
+
+8.1 Each reset alone
+--------------------
+
+Each reset pin is asynchronous to every clock and is synchronized in its own
+domain. Its assertion takes effect at once at the outputs named below, and
+its release takes effect two cycles of its clock after the pin rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Outputs while asserted
+     - Minimum length
+   * - ``rst_n``
+     - Every descriptor and entry, the scheduling tables, all registers of
+       section 7.2 but the group table, and the BIST controller
+     - ``ing_ready``, every ``portN_work_valid`` and ``portN_cmd_ready`` low
+     - 80 ``clk`` cycles
+   * - ``apb_rst_n``
+     - The APB slave. An access in progress is abandoned, and a write in it
+       may or may not take effect.
+     - ``apb_pready``, ``apb_pslverr`` low, ``apb_prdata`` 0
+     - 8 ``apb_clk`` cycles
+   * - ``trst_n``
+     - The TAP controller (Test-Logic-Reset, IR = IDCODE). A BIST run
+       continues.
+     - ``tdo`` 0
+     - 4 ``tck`` cycles
+
+The core reset is long enough for the APB and TAP domains to see it through
+their own synchronizers (three cycles of the slower ``tck`` are 60 ns, and 80
+core cycles are 76 ns).
+
+8.2 After a core reset
+----------------------
+
+After the core reset is released the block builds its tables. During that
+time ``STATUS.READY`` is 0, and ``ing_ready`` and every ``cmd_ready`` stay
+low. Initialization ends within 2,200 cycles. The registers can be accessed as
+soon as the reset is released.
+
+8.3 The core in reset, seen from APB and the TAP
+------------------------------------------------
+
+While the core is in reset an APB access ends with ``apb_pslverr`` = 1 and
+``apb_prdata`` = 0 (section 7.1). An access already waiting for the core when
+the core reset is asserted ends the same way. The TAP works as usual. Its BIST
+register then captures 0, and a START written into it is ignored.
+
+9 TAP and BIST
+==============
+
+9.1 Instructions
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
+0b0001. The instructions are listed below. Any other code selects BYPASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+   * - 0b0001
+     - IDCODE
+     - 32 bits, 0x15C4D001 (version 1, part 0x5C4D, manufacturer field 0,
+       set at chip integration)
+   * - 0b1000
+     - BIST
+     - 26 bits (section 9.2)
+   * - 0b1111
+     - BYPASS
+     - 1 bit
+
+9.2 BIST register
+-----------------
+
+Capture-DR loads bit 0 DONE, bit 1 BUSY and bits 25:2 the fail flags of the
+24 macros. Update-DR with bit 0 set starts a run, unless one is busy. Bits
+shift out from bit 0. The macros are numbered as follows: 0 to 15 descriptor
+banks, 16 and 17 link memories, 18 to 21 ordered-list head and tail banks,
+22 atomic queues, 23 group table.
+
+9.3 BIST run
+------------
+
+A run tests all 24 macros in parallel with March C- on a solid background
+and ends within 21,000 cycles. During the run the scheduling logic is held
+in reset: ``ing_ready`` and every ``cmd_ready`` and ``work_valid`` are low,
+and ``STATUS.BIST_ACTIVE`` is 1. The registers of section 7.2 keep their
+values. At the end the scheduling logic initializes as after a core reset
+(section 8.2), and DONE is set with the fail flags. The group table holds
+zeros after a run and must be written again before multicast is used.
+``BIST_CYCLES`` gives the run's length.
+
+10 Scan
+=======
+
+``scan_mode`` = 1 selects test mode: the reset synchronizers are bypassed
+from their pins, and clock gates are held open. ``scan_en`` = 1 shifts the
+32 chains from ``scan_in[i]`` to ``scan_out[i]``. Chains cross from ``clk``
+to ``apb_clk`` registers through lockup latches. In functional mode
+``scan_mode`` and ``scan_en`` must be 0, and ``scan_out`` has no meaning.
+
+11 Performance
+==============
+
+The block sustains one enqueue and one first delivery every four cycles while
+ingress offers a descriptor in every cycle and every port accepts at once.
+An uncontended SWITCH of an entry that heads its list joins the waiter queue
+within 8 cycles of the command transfer, and its grant is on the work output
+within 14 cycles when no other tag holds it.
