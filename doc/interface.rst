@@ -320,7 +320,10 @@ tag are granted in list order.
 
 An entry that arrives as ATOMIC with tag T is dispatched as an ORDERED entry
 with an implicit SWITCH to T. It is delivered, with tag type 1, when it is
-granted T.
+granted T. While one ATOMIC arrival of tag T waits for its delivery, a
+second ATOMIC descriptor of T stays at the head of its group queue, and other
+groups are served. Undelivered ATOMIC arrivals of one hot tag therefore hold
+at most one in-flight entry.
 
 6.4 Where requests meet
 -----------------------
