@@ -1,0 +1,75 @@
+// =============================================================================
+// sch_sram_256x34.sv : 256 by 34 SRAM with its BIST collar
+// =============================================================================
+
+module sch_sram_256x34
+  import sch_pkg::*;
+(
+  input  logic           clk,
+  input  logic           req,
+  input  logic           write,
+  input  logic [7:0]     addr,
+  input  logic [33:0]    wdata,
+  output logic [33:0]    rdata,
+  input  bist_bus_t      bist,
+  output logic           bist_fail
+);
+
+  // ---------------------------------------------------------------------------
+  // Input registers at the macro pins
+  // ---------------------------------------------------------------------------
+  logic          enable_q;
+  logic          write_q;
+  logic [7:0]    address_q;
+  logic [33:0]   data_q;
+
+  always_ff @(posedge clk) begin
+    if (bist.active) begin
+      enable_q  <= bist.read | bist.write;
+      write_q   <= bist.write;
+      address_q <= bist.address[7:0];
+      data_q    <= {34{bist.data}};
+    end else begin
+      enable_q  <= req;
+      write_q   <= write;
+      address_q <= addr;
+      data_q    <= wdata;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Macro
+  // ---------------------------------------------------------------------------
+  fakeram7_256x34 u_macro (
+    .rd_out  (rdata),
+    .addr_in (address_q),
+    .we_in   (write_q),
+    .wd_in   (data_q),
+    .clk     (clk),
+    .ce_in   (enable_q)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Compare, two cycles behind the request
+  // ---------------------------------------------------------------------------
+  logic check_q;
+  logic check_qq;
+  logic expected_q;
+  logic expected_qq;
+
+  always_ff @(posedge clk) begin
+    check_q     <= bist.active & bist.check;
+    check_qq    <= check_q;
+    expected_q  <= bist.expected;
+    expected_qq <= expected_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (bist.clear) begin
+      bist_fail <= 1'b0;
+    end else if (check_qq && rdata != {34{expected_qq}}) begin
+      bist_fail <= 1'b1;
+    end
+  end
+
+endmodule

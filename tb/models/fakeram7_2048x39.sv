@@ -1,0 +1,72 @@
+// =============================================================================
+// fakeram7_2048x39.sv : behavioural model of the 2048 by 39 SRAM macro
+// =============================================================================
+
+module fakeram7_2048x39 #(
+  parameter int BITS       = 39,
+  parameter int WORD_DEPTH = 2048,
+  parameter int ADDR_WIDTH = 11
+) (
+  output logic [BITS-1:0]       rd_out,
+  input  logic [ADDR_WIDTH-1:0] addr_in,
+  input  logic                  we_in,
+  input  logic [BITS-1:0]       wd_in,
+  input  logic                  clk,
+  input  logic                  ce_in
+);
+
+  logic [BITS-1:0] mem [WORD_DEPTH];
+
+  // ---------------------------------------------------------------------------
+  // Fault injection
+  // ---------------------------------------------------------------------------
+  // +sram_fault=TEXT inverts read bit +sram_fault_bit=N (default 0) of every
+  // instance whose hierarchical name contains TEXT.
+  logic [BITS-1:0] fault_mask;
+
+  initial begin
+    string pattern;
+    string path;
+    int    bit_index;
+
+    fault_mask = '0;
+    bit_index  = 0;
+    path       = $sformatf("%m");
+    if ($value$plusargs("sram_fault=%s", pattern)) begin
+      void'($value$plusargs("sram_fault_bit=%d", bit_index));
+      for (int start = 0; start + pattern.len() <= path.len(); start++) begin
+        if (path.substr(start, start + pattern.len() - 1) == pattern) begin
+          fault_mask = BITS'(1) << (bit_index % BITS);
+        end
+      end
+      if (fault_mask != '0) begin
+        $display("sram fault: read bit %0d of %s inverted", bit_index % BITS, path);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Access
+  // ---------------------------------------------------------------------------
+  // Read data comes one edge after the request and is old data on a write.
+  // It holds while the macro is idle. An unknown address or write enable
+  // spoils the whole array, as the kit's model does.
+  always @(posedge clk) begin
+    if (ce_in === 1'b1) begin
+      if ($isunknown(we_in) || ($isunknown(addr_in) && we_in !== 1'b0)) begin
+        for (int word = 0; word < WORD_DEPTH; word++) begin
+          mem[word] <= 'x;
+        end
+        rd_out <= 'x;
+      end else begin
+        if (we_in) begin
+          mem[addr_in] <= wd_in;
+        end
+        rd_out <= mem[addr_in] ^ fault_mask;
+      end
+    end else if (ce_in !== 1'b0) begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
