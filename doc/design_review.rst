@@ -1,0 +1,199 @@
+==========================================
+TARTU-SCH Design Review
+==========================================
+
+1 Scope
+=======
+
+The architecture of TARTU-SCH was reviewed before design work by working
+concrete cases through it against the requirements. Findings R1 to R14 come
+from the review of the first architecture. Findings S1 to S6 come from a
+review of the changed architecture, and their fixes are part of the design
+described in the TARTU-SCH Specification. Every finding below was shown with
+a failing case.
+
+Tests are runs of the top-level testbench, named by their plusarg
+(``+test=NAME``), and the protocol models run by ``make model``. A cell that
+reads "not yet run" names a test that has not passed on the design yet.
+
+2 First review
+==============
+
+The findings of the first review, with their fixes, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Six link accesses of one entry on even slots all fall on one macro,
+       which has four cycles in a frame.
+     - Serious
+     - An arbiter for each link macro with short request queues, reads
+       first, and a posted write buffer searched by slot with forwarding.
+     - ``+test=workload`` reports the deepest request queue, and a run with
+       every slot in one macro. Not yet run.
+   * - R2
+     - A multicast parent takes a frame of its own, so four replicas need
+       five frames.
+     - Serious
+     - The parent goes from the ingress register to the replicator, and its
+       writes run beside the first replica.
+     - ``+test=workload`` with its multicast mix. Not yet run.
+   * - R3
+     - One member port holds ready low while same-tag unicast entries fill
+       the in-flight table behind the node, so the last replica finds no
+       entry.
+     - Serious
+     - The replicator reserves an entry and a slot for each member before
+       the append, and unicast dispatch takes only entries above the
+       reserve.
+     - Directed run with a back-pressured member port and a same-tag flood,
+       and the protocol models. Not yet run.
+   * - R4
+     - A new head node with one DONE and one waiting replica frees only
+       one, and a group word of 0 leaves a node that never finishes.
+     - Serious
+     - Group table read before the append, a zero-member group dropped and
+       counted, a node table of member counts, and every entry of a new head
+       flagged.
+     - Directed runs for an empty group and for a head node with DONE and
+       waiting replicas. Not yet run.
+   * - R5
+     - Completed entries behind a long-held head keep their in-flight
+       entries, so a few hot tags cut the rate.
+     - Serious
+     - The in-flight entry is freed at COMPLETE, and the DONE mark goes into
+       the dead descriptor word.
+     - ``+test=workload`` with 64 tags. Not yet run.
+   * - R6
+     - A hold window up to 3.95 ``N_INFLIGHT`` leaves less time per entry
+       than the delivery and command registers take.
+     - Serious
+     - Window of 3.5 to 3.8 ``N_INFLIGHT`` measured pin to pin, and the
+       block's own latency stated and bounded.
+     - ``+test=workload`` figures ``hold_ratio`` and ``latency_cycles``.
+       Not yet run.
+   * - R7
+     - A switch that arrives in the wrong phase of the frame waits three
+       cycles and reaches its queue at cycle 9.
+     - Serious
+     - The switch path takes each macro's next free cycle, counted from the
+       pins.
+     - Assertion in the testbench on every uncontended switch at a list
+       head. Not yet run.
+   * - R8
+     - BIST leaves every macro zeroed, so each enqueue takes slot 0 again,
+       and a descriptor taken during BIST is lost.
+     - Serious
+     - BIST holds the scheduling logic in reset, and its end rebuilds the
+       tables. Software writes the group table again.
+     - ``+test=bist`` runs BIST through the TAP and then traffic without a
+       core reset. Not yet run.
+   * - R9
+     - At 11,000 um2 of cells, 12 um port bands leave no room for a 168 um
+       descriptor column.
+     - Serious
+     - Port bands of 8 um, and the macro fit checked on every outline.
+     - Floorplan check in CI. Not yet run.
+   * - R10
+     - A ready pin is still high at the first edge of a reset, so a transfer
+       is taken into logic that is being reset.
+     - Minor
+     - Non-scan synchronizer stages with asynchronous reset, and the
+       asserted pin forces ready and valid low at once.
+     - ``+test=resets``. Not yet run.
+   * - R11
+     - An append and the removal of the old head update one head and tail
+       word at once, and the appended entry is lost.
+     - Minor
+     - Updates of one list or queue in flight at once are serialized or
+       bypassed.
+     - ``+test=workload`` with hot tags. Not yet run.
+   * - R12
+     - Bits 71:0 are nine bytes, but only eight parity bits exist.
+     - Minor
+     - Parity covers the eight descriptor bytes.
+     - ``+test=errors``. Not yet run.
+   * - R13
+     - A later multicast joins a list ahead of a unicast entry of its tag
+       that still waits in its group queue.
+     - Minor
+     - None in the design. The order between multicast and unicast of one
+       tag is free, and the Interface Specification says so.
+     - Scoreboard of every run. Not yet run.
+   * - R14
+     - A release grants the waiter with the lower entry index, not the one
+       that switched first.
+     - Minor
+     - Grants follow switch-in order. Since S3 every waiter on a tag is in
+       one queue, so queue order is switch-in order.
+     - Directed switch-order run. Not yet run.
+
+3 Second review
+===============
+
+The findings of the second review, with their fixes, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A port with room for four entries holds ready low after four
+       switches, so no grant can be transferred and the port hangs.
+     - Serious
+     - A limit of outstanding entries for each port, counted from dispatch,
+       and a port must accept every transfer within it.
+     - Directed run with a port at its limit and all its entries switched.
+       Not yet run.
+   * - S2
+     - Unicast entries queued behind a multicast node fill the member port,
+       so the node's last replica never gets room.
+     - Serious
+     - The replicator also reserves one unit of each member port's limit,
+       and each port's replicas go out in append order.
+     - Directed run with a member port filled by same-tag unicast entries.
+       Not yet run.
+   * - S3
+     - With queues per port, a later switch to tag A heads its own queue and
+       is granted before an earlier one.
+     - Serious
+     - Waiter queues are indexed by an 8-bit hash of the tag alone, and a
+       head is granted only when no entry holds its tag.
+     - Directed switch-order run across ports, and the protocol models. Not
+       yet run.
+   * - S4
+     - SWITCH of an entry without a list node waits for a head that never
+       comes, and its old tag stays held.
+     - Serious
+     - An entry without a list node counts as at the head, and its old tag is
+       released when it joins the new queue.
+     - Directed run switching ATOMIC and UNTAGGED entries twice, including
+       A to B against B to A. Not yet run.
+   * - S5
+     - A burst of ATOMIC arrivals of one tag fills the in-flight table with
+       waiters, and unrelated groups stall.
+     - Serious
+     - An ATOMIC descriptor is not dispatched while an undelivered ATOMIC
+       arrival of its tag exists. It waits at the head of its group queue.
+     - Directed run with a hot ATOMIC tag in one group and ORDERED work in
+       another. Not yet run.
+   * - S6
+     - Traffic of one group can settle on the odd slots, so every access
+       falls on one link macro and an entry takes six cycles.
+     - Serious
+     - A free list for each link macro, chosen by a pseudo-random bit at
+       each allocation.
+     - Directed run that sorts the slots by group and then runs one group
+       alone, with its rate measured. Not yet run.

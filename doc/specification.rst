@@ -1,0 +1,813 @@
+==========================================
+TARTU-SCH Specification
+==========================================
+
+1 Design
+========
+
+TARTU-SCH is the ordered and atomic work scheduler of the network processor.
+It accepts 64-bit work descriptors from the packet parser, keeps up to 4,096
+of them in SRAM and hands them to 16 core-cluster ports. Work of one tag is
+delivered in order, an entry can switch to an atomic tag that only one entry
+holds at a time, and a multicast descriptor is replicated to the member ports
+of its group. The block is one flat level, ``tartu_sch``, built in ASAP7 for
+1.05 GHz (952 ps) at the SS corner, 0.63 V and 100 C. It contains about
+82,000 cells and 24 SRAM macros, with full scan and a March C- memory BIST.
+
+The behaviour at the pins and registers is defined in the TARTU-SCH Interface
+Specification, and this document does not repeat it. All cycle counts are
+``clk`` cycles unless another clock is named.
+
+The sizing parameter ``N_INFLIGHT`` is the number of in-flight entries, which
+are the entries that have been dispatched to a port and not yet completed. It
+is accepted from 32 to 144 and planned at 128. It is set after the first
+synthesis to the value whose cell count comes nearest 82,000. A handle of
+8 bits names an in-flight entry at every accepted size.
+
+2 Operation
+===========
+
+2.1 Life of an entry
+--------------------
+
+Every descriptor lives in a slot (0 to 4,095). A slot holds the descriptor in
+the descriptor store and one word in the link memory. A unicast entry passes
+through the steps below.
+
+1. Enqueue. A unicast descriptor (multicast group 0) passes the ingress
+   checks, takes a slot from the free-slot buffer and joins the dispatch
+   queue of its group. Each of the 16 group queues is first in, first out.
+2. Dispatch. A port is chosen by round robin among the ports whose
+   ``PORT_CONFIG.GROUP_MASK`` holds the group and whose outstanding count is
+   below ``PORT_CONFIG.LIMIT``. The entry takes an in-flight entry, whose
+   index is its handle, and is appended to the ordered list of its tag. There
+   are 1,024 ordered lists, indexed by a 10-bit hash of the tag. An UNTAGGED
+   entry joins no list. The descriptor is then read and delivered on the
+   port's work output with the handle.
+3. Switch. The port sends SWITCH with the handle and an atomic tag. The entry
+   waits in the in-flight table until its list node heads its ordered list.
+   The tag-switch engine then takes it out of the list and appends it to the
+   atomic waiter queue of the new tag (section 2.2). The grant is sent on the
+   work output when the entry heads that queue and no in-flight entry holds
+   the tag.
+4. Complete. The port sends COMPLETE with the handle, and the in-flight entry
+   is freed at once. An entry that is still in its list but not at its head
+   is marked DONE in its descriptor word, which is dead after delivery and is
+   written whole. A holder of an atomic tag releases the tag. The slot returns
+   to the free-slot buffer once the entry has left every list.
+5. Head change. When a node becomes the head of its list, the engine reads
+   its DONE mark, or the member count of a multicast node. A finished node is
+   freed and the next node is examined. Otherwise every in-flight entry of the
+   node is flagged as heading its list, and the flagged switches are served
+   one at a time.
+
+Entries of one tag and one group enter their list in arrival order, because
+each group queue is first in, first out. The order between groups, and between
+a multicast descriptor and unicast entries of its tag, is free.
+
+The in-flight table holds, for each entry, its slot, list node, port, current
+tag and tag type, and state. A search by tag compares every entry in one cycle
+and selects one match, so a switch and a grant issued in consecutive cycles
+see each other. A second search by list node flags every entry of a new list
+head.
+
+2.2 Atomic tags
+---------------
+
+The atomic-queue macro holds 256 waiter queues, indexed by an 8-bit hash of
+the tag. Every waiter on one tag is therefore in one queue, in the order of
+its switch-in, and the head of a queue is the oldest waiter on its tag. A
+queue head is granted only when the tag search finds no entry holding its
+tag. The test is repeated after each release, each switch-in and each queue
+pop. A waiter on another tag with the same hash waits behind the head, which
+adds waiting but never reorders one tag.
+
+An entry that has no list node counts as already at the head of its list.
+This covers an UNTAGGED entry, an entry that has switched before, and an
+entry that arrived as ATOMIC. When an entry that holds an atomic tag switches,
+the old tag is released in the cycle in which the entry joins the new queue.
+No entry waits for a grant while it holds a tag, so two entries that switch
+from A to B and from B to A cannot deadlock.
+
+A descriptor that arrives as ATOMIC is dispatched as an ORDERED entry with an
+implicit switch to its own tag, and is delivered only at its grant. Before an
+ATOMIC descriptor is dispatched, the in-flight table is searched for an
+undelivered ATOMIC arrival of the same tag. If there is one, the descriptor
+stays at the head of its group queue and the dispatcher serves the other
+groups. Undelivered arrivals of one tag then hold at most one in-flight entry,
+and a burst of one hot tag cannot fill the table and stall unrelated groups.
+
+2.3 Multicast
+-------------
+
+A multicast descriptor goes from the ingress register straight to the
+replicator, and ingress is held until its last replica has been issued. The
+replicator first reads the group table word. A group with no member port drops
+the descriptor, returns its slot and counts ``ERROR_EMPTY_GROUP``. Otherwise
+the replicator reserves, for each member, one in-flight entry, one slot and
+one unit of the member port's limit. It then appends the descriptor to its
+ordered list as one node and records the member count in a node table of
+flip-flops.
+
+One replica is issued every four cycles, the first alongside the parent's
+descriptor write and list append. Each replica is a slot of its own, queued
+for its port and naming the parent node, so every replica shares the parent's
+tag and list position. The replicas of one port are delivered in append order.
+A member that completes, or leaves the node by a switch at the head, decrements
+the node's count. The node leaves its list when the count reaches zero.
+
+Unicast dispatch takes only in-flight entries and port room above the
+reserve. Each node therefore owns the entries and the port room that its
+replicas wait for, and a replica can never wait for room held by entries
+queued behind its own node.
+
+2.4 Port limits
+---------------
+
+Each port has an outstanding count. An entry counts from its dispatch to the
+port until its COMPLETE, which includes an ATOMIC arrival that waits for its
+grant and a replica whose room is reserved. No entry is dispatched to a port
+whose count has reached ``PORT_CONFIG.LIMIT``. The reset value of the limit is
+8, so the 16 ports together take 128 entries, the planned ``N_INFLIGHT``.
+
+A grant uses the same work output handshake as a delivery. The port must
+therefore accept every work transfer within a bounded time, and it must not
+hold ``work_ready`` low while it waits for a grant or for room. Every word
+that can arrive belongs to an entry already counted against its limit, so a
+port that has room for ``LIMIT`` entries never needs to refuse one.
+
+3 Units
+=======
+
+The RTL contains one module per file, with the units listed below. The cell
+counts are estimates at ``N_INFLIGHT`` = 128 and are replaced by the figures
+of the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 50 10
+
+   * - Instance
+     - Module
+     - Function
+     - Cells
+   * - ``u_ingress``
+     - ``sch_ingress``
+     - Skid buffer, parity and format checks, enqueue request
+     - 1,500
+   * - ``u_repl``
+     - ``sch_replicator``
+     - Group table read, reservation, node table, one replica every four
+       cycles
+     - 2,000
+   * - ``u_list``
+     - ``sch_list_manager``
+     - Free lists and free-slot buffer, group and replica queues, ordered
+       lists, link macro arbiters and write buffer
+     - 8,000
+   * - ``u_desc``
+     - ``sch_descriptor_store``
+     - Sixteen banks, bank select and read mux
+     - 2,500
+   * - ``u_dispatch``
+     - ``sch_dispatcher``
+     - Port choice by group mask, limit and round robin, outstanding counts
+     - 5,500
+   * - ``u_inflight``
+     - ``sch_inflight_table``
+     - ``N_INFLIGHT`` entries, searches by tag and by node, select
+     - 39,000
+   * - ``u_switch``
+     - ``sch_tag_switch``
+     - Head test, atomic waiter queues, grants
+     - 3,000
+   * - ``u_port[0..15]``
+     - ``sch_port``
+     - Work output and command input skid buffers
+     - 10,000
+   * - ``u_regs``
+     - ``sch_registers``
+     - APB slave, clock-crossing bridge, registers, counters
+     - 4,000
+   * - ``u_tap``
+     - ``sch_tap``
+     - IEEE 1149.1 TAP with IDCODE, BYPASS and BIST registers
+     - 600
+   * - ``u_mbist``
+     - ``sch_mbist``
+     - March C- sequencers and 24 collars
+     - 4,400
+   * - (wrappers)
+     - ``sch_sram_*``, ``sch_clock_gate``, ``sch_sync_*``
+     - SRAM, clock gate and synchronizer wrappers
+     - 1,500
+
+The in-flight table scales with ``N_INFLIGHT``. At 32 entries it loses about
+29,000 cells, or 36% of the block, close to the expected 38%.
+
+4 Memories and access budget
+============================
+
+4.1 Mapping
+-----------
+
+Every macro sits behind a wrapper that holds its BIST collar. The macros have
+no bit-write mask, so every word is written whole. The mapping is shown below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 6 26 28
+
+   * - Function
+     - Macro
+     - Count
+     - Index
+     - Word
+   * - Descriptor store
+     - ``fakeram_256x64``
+     - 16
+     - bank slot[11:8], address slot[7:0]
+     - Descriptor, or the DONE mark after delivery
+   * - Link memory
+     - ``fakeram7_2048x39``
+     - 2
+     - macro slot[0], address slot[11:1]
+     - Queue link 12, atomic link 12, auxiliary 15
+   * - Ordered-list heads and tails
+     - ``fakeram7_256x34``
+     - 4
+     - bank list[1:0], address list[9:2]
+     - Head 12, tail 12, auxiliary 10
+   * - Atomic waiter queues
+     - ``fakeram7_256x34``
+     - 1
+     - 8-bit hash of the tag
+     - Head 12, tail 12, auxiliary 10
+   * - Group table
+     - ``fakeram_256x64``
+     - 1
+     - multicast group
+     - Sixteen 4-bit port fields (member, 3-bit copy index)
+
+The queue link threads a free list, a group or replica queue, or an ordered
+list, and a slot is in one of them at a time. The atomic link threads the
+waiter queues. A write that changes one field takes the others from a copy of
+the queue's tail word held in flip-flops, or from fields that are dead in that
+state, so the link memory needs no read-modify-write.
+
+4.2 Free lists
+--------------
+
+Each link macro has its own free list, threaded through its own words and
+holding its own 2,048 slots. At each allocation a pseudo-random bit chooses
+the list, and the other list is used when the chosen one is empty. Freed slots
+go to a small free-slot buffer of flip-flops and from there to the free list
+of their macro. The random choice keeps any traffic pattern from sorting its
+slots by macro. Without it, two groups that alternate at ingress would hold
+the even and the odd slots, and the traffic of one of them alone would then
+load one link macro with every access.
+
+After a core reset or a BIST run the head and tail table and the atomic table
+are cleared and both free lists are built. The two link macros are written in
+parallel, one word per cycle, which takes 2,048 cycles, so initialization ends
+within the 2,200 cycles given in the Interface Specification, section 8.2.
+
+4.3 Access budget
+-----------------
+
+One entry every four cycles is the sustained rate, so the budget is counted
+per frame of four cycles. Each link macro does one access per cycle, and the
+two together give 8 accesses per frame. The accesses that an entry's life
+makes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Operation
+     - Link accesses
+     - Other macro accesses
+   * - Enqueue (slot from the buffer, append to a group or replica queue)
+     - 1 write
+     - descriptor write
+   * - Free-list pop or push, when the buffer runs empty or full
+     - 1 read or 1 write
+     - none
+   * - Dispatch (pop the queue, append to the ordered list)
+     - 1 read, 1 write
+     - head/tail read and write, descriptor read
+   * - Multicast node append
+     - 1 write
+     - head/tail read and write, group table read
+   * - Complete or switch-out at the list head (next node, free)
+     - 1 read
+     - head/tail read and write, descriptor read
+   * - DONE mark of an entry completed away from its head
+     - none
+     - descriptor write
+   * - Switch-in (append to a waiter queue)
+     - 1 write
+     - atomic read and write
+   * - Grant (pop a waiter queue)
+     - 1 read
+     - atomic read and write
+
+An entry that is enqueued, dispatched, switched once and completed makes 6 link
+accesses, which is 75% of the 8 in a frame. An entry that is not switched makes
+4, or 50%. When the free-slot buffer runs empty or full, one more access falls
+on the entry, which gives 7 of 8 (88%) at worst. The random choice of free
+list spreads these accesses evenly over both macros on average. Over a short
+time one macro can still take more than its half, so each macro has its own
+arbiter with short request queues. Reads are served first, and writes are
+posted into a small write buffer searched by slot, so that a read of a pending
+word is forwarded. Updates of one list or queue that are in flight at once are
+serialized or bypassed. ``LINK_QUEUE_MAX`` records the deepest request queue.
+
+The other macros have more room. The four head and tail banks take 4
+accesses per entry over 16 bank cycles in a frame (25%). The atomic macro
+takes 4 accesses for each switched entry, which is 50% when half of the
+entries switch. The descriptor banks take at most 4 accesses per entry over
+64 bank cycles.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The three clocks are asynchronous to each other in functional use. The clock
+periods of each mode are listed below. Each mode sets ``scan_mode`` and
+``scan_en`` by case analysis, and the constraints name each clock after its
+port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 10 12 24 10
+
+   * - Mode
+     - ``scan_mode``, ``scan_en``
+     - ``clk``
+     - ``apb_clk``
+     - ``tck``
+     - Use
+   * - func
+     - 0, 0
+     - 952 ps
+     - 10 ns
+     - 20 ns
+     - Operation
+   * - shift
+     - 1, 1
+     - 10 ns
+     - 10 ns, in phase with ``clk``
+     - 20 ns
+     - Scan load and unload
+   * - capture
+     - 1, 0
+     - 952 ps
+     - 10 ns
+     - 20 ns
+     - At-speed capture
+   * - mbist
+     - 0, 0, BIST active
+     - 952 ps
+     - 10 ns
+     - 20 ns
+     - BIST run
+
+Setup uncertainty is 3% of each period (28.6 ps for ``clk``) and hold
+uncertainty is 10 ps. Derates are 5% on cells and nets, and 10% on the
+macros, which have a typical view only. Figures that rest on the macro
+timing are therefore estimates.
+
+APB accesses cross into the core through a request and acknowledge handshake
+with two-stage synchronizers, and the registers live in the core domain. The
+start and status of the TAP's BIST register cross in the same way.
+
+5.2 Resets
+----------
+
+Each reset pin drives a two-stage synchronizer in its own domain. Its two
+non-scan flip-flops are reset asynchronously, and apart from the TAP
+controller they are the only flip-flops with an asynchronous reset. All other
+flip-flops reset synchronously, because no ASAP7 scan flip-flop has an
+asynchronous reset. The asserted pin also forces the ready and valid outputs
+of its domain low at once, so no port accepts a transfer at the first edge of
+a reset. This gating is the only combinational path from a pin to an output.
+In scan mode the synchronizers are bypassed from their pins.
+
+What each reset alone does and its minimum length are listed below, as defined
+in the Interface Specification, section 8.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 28 22
+
+   * - Reset
+     - Clears
+     - Forced while asserted
+     - Minimum length
+   * - ``rst_n``
+     - Every descriptor and entry, the scheduling tables, the registers
+       except the group table, the BIST controller
+     - ``ing_ready``, every ``work_valid`` and ``cmd_ready`` low
+     - 80 ``clk`` cycles (76.2 ns)
+   * - ``apb_rst_n``
+     - The APB slave and its half of the handshake
+     - ``apb_pready``, ``apb_pslverr`` low, ``apb_prdata`` 0
+     - 8 ``apb_clk`` cycles (80 ns)
+   * - ``trst_n``
+     - The TAP controller (Test-Logic-Reset, IDCODE selected), the TAP's
+       half of the BIST handshake
+     - ``tdo`` 0
+     - 4 ``tck`` cycles (80 ns)
+
+The core reset does not clear the APB and TAP halves of their handshakes, so
+it must last until both domains have seen it. The TAP domain sees it through
+its two-stage synchronizer and withdraws a pending BIST start within three
+``tck`` cycles (60 ns). The APB domain ends an access that waits for the core
+within three ``apb_clk`` cycles (30 ns). Eighty ``clk`` cycles are 76.2 ns,
+which covers the slower TAP with 16 ns to spare. If the core left reset
+earlier, it could take a stale request and serve an access or a BIST start
+that had already been ended.
+
+The APB reset does not reach the core half of the handshake. An access in
+progress must be finished in the core, and its acknowledge must fall, before
+the APB slave leaves reset. Otherwise a stale acknowledge would end the next
+access early. The core sees the withdrawn request after two ``clk`` cycles and
+its longest access, a group table word through the SRAM, ends a few cycles
+later, which is well within one ``apb_clk`` cycle. The acknowledge then passes
+the two APB synchronizer stages. That is under four ``apb_clk`` cycles, and
+the minimum of 8 leaves a margin of two.
+
+The TAP controller is reset asynchronously and enters Test-Logic-Reset at
+once. Its release passes a two-stage synchronizer, and the core half of the
+BIST handshake must drop its acknowledge before the TAP can raise a new
+start, which takes two more ``tck`` cycles. A BIST run in progress is not
+affected by the TAP reset.
+
+The three resets can be asserted and released in any order. While the core is
+in reset, every APB access ends with ``apb_pslverr`` = 1 and ``apb_prdata`` =
+0, including an access that was already waiting for the core when the reset
+was asserted, because the registers that would answer are in reset. The TAP
+keeps working, since it is in its own domain. Its BIST register then captures
+0, and a START shifted into it is ignored.
+
+After the core reset is released the tables are built (section 4.2). During
+that time ``STATUS.READY`` is 0, and ``ing_ready`` and every ``cmd_ready``
+stay low. The registers can be accessed at once.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The core is a rectangle of 1.3:1 (width to height) at 66% utilization.
+Utilization counts standard cells (taps included, fill and decap excluded)
+and macros over the core area, on the routed layout. The macro area is
+derived below from the macro sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 10 20
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - ``fakeram_256x64``
+     - 16.72 x 42.00
+     - 17
+     - 11,938
+   * - ``fakeram7_2048x39``
+     - 20.33 x 166.60
+     - 2
+     - 6,774
+   * - ``fakeram7_256x34``
+     - 8.93 x 42.00
+     - 5
+     - 1,875
+   * - Total
+     -
+     - 24
+     - 20,587
+
+The cell area after scan insertion, clock tree and repair is estimated at
+11,000 to 15,000 um2. The core area is the sum of cells and macros over 0.66,
+and the height is the square root of that area over 1.3. The outlines at both
+ends of the estimate are derived below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Cell area (um2)
+     - Core area (um2)
+     - Height (um)
+     - Width (um)
+     - Height less bands (um)
+   * - 11,000
+     - 31,587 / 0.66 = 47,860
+     - 191.9
+     - 249.4
+     - 175.9
+   * - 15,000
+     - 35,587 / 0.66 = 53,920
+     - 203.7
+     - 264.8
+     - 187.7
+
+The outline follows the latest netlist until RTL freeze and is fixed from
+then on.
+
+6.2 Macro arrangement
+---------------------
+
+The placement follows the data flow, from ingress at the west to the ports on
+the long edges.
+
+- Ingress, the replicator and the group table are placed at the west, beside
+  the ingress pins. The group table faces east, toward the replicator. APB,
+  TAP and scan logic are placed at the west edge too.
+- The in-flight table is placed in the centre as one compact region, with the
+  tag-switch engine and the list manager on its east side.
+- The two link macros stand upright east of the centre with their pins facing
+  west. Beside them stand the four head and tail banks in one column and the
+  atomic-queue macro in a column of its own.
+- The sixteen descriptor banks form an array of four columns of four, flush
+  with the east edge, with their pins facing west.
+- Bands of 8 um along the north and south edges hold the port logic in port
+  order, and no macro enters them.
+
+Every macro pin is on its west edge (M4 in the unmirrored macro), so each
+macro column has a channel of 5 um on its pin side. The channel carries the
+pin routing and the hold buffers that every SRAM input needs at each corner,
+about five for each input. Gaps between macros stacked in one column are
+placement blockages, because rows that short next to a macro get no tap
+cells. Macros sit on the manufacturing grid.
+
+6.3 Fit check
+-------------
+
+The core height less both bands must hold the tallest macro column with its
+gaps, and the width must hold every macro column with its channel and leave
+the centre for the in-flight table. The check at both outlines is shown
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - 11,000 um2 of cells
+     - 15,000 um2 of cells
+   * - Height less bands (um)
+     - 175.9
+     - 187.7
+   * - Descriptor column, 4 x 42.0 um, spare for three gaps
+     - 7.9 (2.6 each)
+     - 19.7 (6.6 each)
+   * - Link macro, 166.6 um, spare
+     - 9.3
+     - 21.1
+   * - Head and tail column, 4 x 42.0 um, spare
+     - 7.9
+     - 19.7
+   * - Macro columns with channels (um): descriptors 4 x 21.72,
+       link 2 x 25.33, tables 2 x 13.93, group table 21.72
+     - 187.1
+     - 187.1
+   * - Width left for the centre (um)
+     - 62.3
+     - 77.7
+
+The smallest outline leaves gaps of 2.6 um between descriptor banks, which is
+the least that the arrangement accepts. Wider port bands would not fit
+(12 um bands leave less than the 168 um of one descriptor column). The check
+is repeated on each new outline, and the floorplan check in CI holds every
+placed layout to the bands, keep-outs, macro fit, pin sides and utilization.
+
+6.4 Pins
+--------
+
+Ingress, APB, TAP and scan pins are placed on the west edge. Ports 0 to 7 are
+placed on the north edge and ports 8 to 15 on the south edge, each in port
+order from west to east. Each port carries 124 pins over a slice of about
+31 um at the smallest outline. Signals route on M1 to M7, and M8 and M9 carry
+the power grid.
+
+7 Power
+=======
+
+7.1 Grid
+--------
+
+The grid has rails on M1 and M2, straps on the lower layers over the rows and
+the macros, and a mesh on M8 and M9. Supply enters from bumps on a 50 um pitch
+over the block, which feed the M9 mesh directly.
+
+7.2 IR budget
+-------------
+
+Static IR drop must be at most 3% per rail at 1.25 times the peak power. Peak
+power is the greater of the parallel BIST run and the sustained workload with
+replication and switches. Drop scales with power, so the limit is held as
+2.4% (3% over 1.25) at each case's own power. At 0.63 V that is 15.1 mV per
+rail. The project's own script reports the drop of both cases and the
+greater.
+
+Macro power for IR is 1.0 mW for each 256-word macro and 2.0 mW for each
+2048x39 macro at one access per cycle, taken in proportion to the access
+rate. In the BIST run every macro is accessed in every cycle, so the macros
+draw 22 x 1.0 + 2 x 2.0 = 26 mW.
+
+The workload's macro power follows from the access budget (section 4.3) at one
+entry every four cycles. The table below bounds it with an entry that is
+switched once and finds the free-slot buffer empty or full, which is more than
+the workload's mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 20 20
+
+   * - Macros
+     - Accesses per entry
+     - Accesses per cycle
+     - Power (mW)
+   * - Link memory (2)
+     - 7
+     - 1.75
+     - 3.50
+   * - Head and tail banks (4)
+     - 4
+     - 1.00
+     - 1.00
+   * - Atomic queues (1)
+     - 4
+     - 1.00
+     - 1.00
+   * - Descriptor banks (16)
+     - 4
+     - 1.00
+     - 1.00
+   * - Group table (1)
+     - 1 per multicast, at most one per 8 cycles
+     - 0.13
+     - 0.13
+   * - Total
+     -
+     -
+     - 6.6
+
+The workload's macro power is therefore at most 6.6 mW, against 26 mW for
+BIST. The logic power of each case comes from its own activity (the workload
+run and the BIST run of the testbench), so which case sets the peak is decided
+by the power analysis and is not assumed here.
+
+8 Test
+======
+
+8.1 Scan
+--------
+
+Every flip-flop except those of the TAP and the reset synchronizers is a scan
+flip-flop (SDFH, which has only a QN output). There are 32 chains, stitched by
+placement after the first global placement, whose lengths differ by at most
+one flip-flop. That keeps the longest chain within 5% of the shortest. A
+DLLx1 lockup latch is placed wherever a chain passes from one clock to
+another. Clock gates are ICGx1 cells behind a wrapper, with their test enable
+on ``scan_en``, and ``scan_en`` gets a buffer tree. Shift runs at 100 MHz with
+``clk`` and ``apb_clk`` in phase. A shift simulation through every chain
+checks the stitching on the final netlist.
+
+8.2 Memory BIST
+---------------
+
+The March C- BIST tests all 24 macros in parallel, with one sequencer for the
+256-word macros and one for the 2048-word macros. March C- makes 10 accesses
+per word, so the 2048-word macros take 2,048 x 10 = 20,480 cycles and the
+256-word macros 2,560 cycles. Setup and the read pipeline have the remaining
+520 cycles of the 21,000-cycle budget. Each collar compares the read data and
+keeps a fail flag.
+
+A run is started and read through the TAP's BIST register. It holds the
+scheduling logic in reset, so every ready and valid output is low, and its
+end releases that reset so that the tables and free lists are built again.
+The group table holds zeros after a run and must be written again. The
+testbench proves detection with a plusarg that forces one bit of one macro
+model wrong. The final netlist simulation must show 24 passes and then that
+one failure.
+
+9 Timing risks
+==============
+
+Three paths set the microarchitecture. The RTL meets them as written, before
+the layout is tuned.
+
+The tag search drives a 32-bit key to every in-flight entry and returns one
+match in the same cycle. At 128 entries the key fans out over a dense region.
+The table is placed as one compact region, the key is driven from a register
+beside it, and the compare and first-match select use the faster threshold
+voltages where they must. The search before dispatching an ATOMIC descriptor
+uses the same compare logic and adds a qualifier, not a second key.
+
+The switch path runs through the head and tail banks and the link macros,
+which are 167 um tall. Every macro is read and written from registers placed
+at its pins, with no logic between a read and the next register. The switch
+path has first claim on each macro's next free cycle. An uncontended switch
+of an entry at its list head therefore reaches its waiter queue within 8
+cycles of the command at the pins, counted from the worst phase of the
+frame.
+
+The descriptor read feeds ports on both long edges, so delivery has a register
+stage between the bank mux and the port bands. Every valid and ready interface
+is registered on both sides of the pins, so no combinational path crosses the
+block edge other than the reset gating of section 5.2.
+
+10 Throughput and latency
+=========================
+
+10.1 Latency and hold time
+--------------------------
+
+Port hold time runs from the work transfer at the pins to the COMPLETE
+transfer at the pins, and a switch's wait for its grant is part of it. The
+block's own latency L per entry is the time that an entry holds its in-flight
+entry outside the hold time. It runs from dispatch to the work transfer (the
+descriptor read, the delivery register and the port skid buffer, and for an
+ATOMIC arrival its wait for the grant), plus the time from the COMPLETE
+transfer to the release of the entry.
+
+At one dequeue every four cycles, each entry holds its in-flight entry for the
+hold time H plus L. The table must hold (H + L) / 4 entries on average, so the
+rate is sustained only while H + L stays under 4 ``N_INFLIGHT``. At the
+planned 128 entries, 4 ``N_INFLIGHT`` is 512 cycles. The workload keeps H
+between 3.5 and 3.8 ``N_INFLIGHT``, or 448 to 486 cycles. L must therefore
+stay under 26 cycles at the top of that window (512 - 486.4 = 25.6), and
+under 64 cycles at its bottom. The workload run reports the measured mean L
+as the figure ``latency_cycles``, beside ``hold_ratio``.
+
+10.2 Workload
+-------------
+
+The sustained workload of the testbench measures the throughput and gives the
+activity for power. Ingress offers a descriptor in every cycle, and every port
+accepts every work transfer at once. Its mix is listed below, and the
+testbench implements it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Property
+     - Value
+   * - Multicast share
+     - 20% of ingress descriptors, each with 2 to 16 member ports
+   * - Tag types
+     - ORDERED, ATOMIC and UNTAGGED
+   * - Switches
+     - Half of the entries switch once, to an atomic tag
+   * - Tag spread
+     - 64 tags for ordered and atomic tags alike
+   * - Hold time
+     - Mean of 3.5 to 3.8 ``N_INFLIGHT`` cycles with a bounded spread
+
+An enqueue is a unicast descriptor or a replica, and a dequeue is the first
+delivery of an entry (for an ATOMIC arrival, its grant). A switch grant is not
+a dequeue. The run also measures the deepest link request queue, and a
+directed run places every slot in one link macro.
+
+11 Targets
+==========
+
+The targets and the runs that measure them are listed below. The figures of
+the testbench are reported with the prefix ``bench_``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Target
+     - Measured by
+   * - One enqueue and one dequeue every four cycles
+     - Workload figures ``enqueue_cycles`` and ``dequeue_cycles`` (at most
+       4.0), ``hold_ratio`` (3.5 to 3.8)
+   * - Hold time plus L under 4 ``N_INFLIGHT``
+     - Workload figures ``hold_ratio`` and ``latency_cycles``
+   * - BIST within 21,000 cycles
+     - BIST figure ``bist_cycles``
+   * - BIST 24 of 24 macros pass, forced fault detected
+     - Testbench on the final netlist
+   * - Setup and hold met in all four modes, SS and FF
+     - Sign-off, with extracted parasitics and 5% OCV
+   * - SLVT at most 35% of cells
+     - Project script on the final netlist
+   * - Hold buffers under 7% of cell area
+     - Project script on the final netlist
+   * - Longest scan chain within 5% of the shortest
+     - Project script on the chain descriptions
+   * - Utilization 66%, bands, keep-outs, pin sides, macro orientation
+     - Floorplan check in CI
+   * - Static IR at most 3% per rail at 1.25 times peak power
+     - Sign-off at 2.4% of each case's power, and a project script
