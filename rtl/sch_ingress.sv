@@ -25,4 +25,98 @@ module sch_ingress
   output logic               format_error
 );
 
+  // ---------------------------------------------------------------------------
+  // Checks at the pins
+  // ---------------------------------------------------------------------------
+  ingress_word_t pin_word;
+  logic          pin_parity_bad;
+  logic          pin_format_bad;
+
+  assign pin_word       = ingress_word_t'(ing_data);
+  assign pin_parity_bad = descriptor_parity(pin_word.descriptor) != pin_word.parity;
+  assign pin_format_bad = pin_word.descriptor.tag_type == TAG_GRANT;
+
+  // ---------------------------------------------------------------------------
+  // Skid buffer
+  // ---------------------------------------------------------------------------
+  logic               accept_q;
+  logic               take;
+  logic               main_valid_q;
+  logic               main_parity_bad_q;
+  logic               main_format_bad_q;
+  descriptor_t        main_descriptor_q;
+  logic [MCAST_W-1:0] main_group_q;
+  logic               skid_valid_q;
+  logic               skid_parity_bad_q;
+  logic               skid_format_bad_q;
+  descriptor_t        skid_descriptor_q;
+  logic [MCAST_W-1:0] skid_group_q;
+  logic               main_bad;
+  logic               pop;
+  logic               skid_valid_next;
+
+  // The synchronous reset also gates the pin, so that no word is taken at the
+  // edge where a reset or a BIST hold begins.
+  assign ing_ready = accept_q & rst_n;
+  assign take      = ing_valid & ing_ready;
+  assign main_bad  = main_parity_bad_q | main_format_bad_q;
+  assign pop       = main_valid_q & (enqueue_ready | main_bad);
+
+  assign skid_valid_next = skid_valid_q ? ~pop : (take & main_valid_q & ~pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_q     <= 1'b0;
+      main_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+    end else begin
+      accept_q     <= init_done & ~skid_valid_next;
+      main_valid_q <= skid_valid_q | take | (main_valid_q & ~pop);
+      skid_valid_q <= skid_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_valid_q && pop) begin
+      main_parity_bad_q <= skid_parity_bad_q;
+      main_format_bad_q <= skid_format_bad_q;
+      main_descriptor_q <= skid_descriptor_q;
+      main_group_q      <= skid_group_q;
+    end else if (take && (pop || !main_valid_q)) begin
+      main_parity_bad_q <= pin_parity_bad;
+      main_format_bad_q <= pin_format_bad;
+      main_descriptor_q <= pin_word.descriptor;
+      main_group_q      <= pin_word.mcast_group;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take && main_valid_q && !pop) begin
+      skid_parity_bad_q <= pin_parity_bad;
+      skid_format_bad_q <= pin_format_bad;
+      skid_descriptor_q <= pin_word.descriptor;
+      skid_group_q      <= pin_word.mcast_group;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Core side
+  // ---------------------------------------------------------------------------
+  assign enqueue_valid       = main_valid_q & ~main_bad;
+  assign enqueue_descriptor  = main_descriptor_q;
+  assign enqueue_mcast_group = main_group_q;
+
+  // ---------------------------------------------------------------------------
+  // Error pulses
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      parity_error <= 1'b0;
+      format_error <= 1'b0;
+    end else begin
+      parity_error <= main_valid_q & main_parity_bad_q;
+      format_error <= main_valid_q & ~main_parity_bad_q & main_format_bad_q;
+    end
+  end
+
 endmodule

@@ -31,4 +31,126 @@ module sch_port
   output logic          command_error
 );
 
+  // ---------------------------------------------------------------------------
+  // Work output skid buffer
+  // ---------------------------------------------------------------------------
+  logic       work_accept_q;
+  logic       work_take;
+  logic       work_pop;
+  logic       work_main_valid_q;
+  work_word_t work_main_q;
+  logic       work_skid_valid_q;
+  work_word_t work_skid_q;
+  logic       work_skid_valid_next;
+
+  assign deliver_ready = work_accept_q;
+  assign work_take     = deliver_valid & work_accept_q;
+  assign work_valid    = work_main_valid_q & rst_n;
+  assign work_data     = work_main_q;
+  assign work_pop      = work_valid & work_ready;
+
+  assign work_skid_valid_next = work_skid_valid_q ? ~work_pop : (work_take & work_main_valid_q & ~work_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      work_accept_q     <= 1'b0;
+      work_main_valid_q <= 1'b0;
+      work_skid_valid_q <= 1'b0;
+    end else begin
+      work_accept_q     <= ~work_skid_valid_next;
+      work_main_valid_q <= work_skid_valid_q | work_take | (work_main_valid_q & ~work_pop);
+      work_skid_valid_q <= work_skid_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (work_skid_valid_q && work_pop) begin
+      work_main_q <= work_skid_q;
+    end else if (work_take && (work_pop || !work_main_valid_q)) begin
+      work_main_q <= deliver_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (work_take && work_main_valid_q && !work_pop) begin
+      work_skid_q <= deliver_word;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Command checks at the pins
+  // ---------------------------------------------------------------------------
+  command_word_t pin_command;
+  logic          pin_check_bad;
+  logic          pin_opcode_bad;
+
+  assign pin_command    = command_word_t'(cmd_data);
+  assign pin_check_bad  = command_check(cmd_data[43:0]) != pin_command.check;
+  assign pin_opcode_bad = (pin_command.opcode != CMD_SWITCH && pin_command.opcode != CMD_COMPLETE)
+                        || (pin_command.opcode == CMD_SWITCH && pin_command.tag_type != TAG_ATOMIC);
+
+  // ---------------------------------------------------------------------------
+  // Command input skid buffer
+  // ---------------------------------------------------------------------------
+  logic          command_accept_q;
+  logic          command_take;
+  logic          command_pop;
+  logic          command_main_valid_q;
+  logic          command_main_bad_q;
+  command_word_t command_main_q;
+  logic          command_skid_valid_q;
+  logic          command_skid_bad_q;
+  command_word_t command_skid_q;
+  logic          command_skid_valid_next;
+
+  assign cmd_ready    = command_accept_q & rst_n;
+  assign command_take = cmd_valid & cmd_ready;
+  assign command_pop  = command_main_valid_q & (command_ready | command_main_bad_q);
+
+  assign command_skid_valid_next = command_skid_valid_q ? ~command_pop
+                                 : (command_take & command_main_valid_q & ~command_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_accept_q     <= 1'b0;
+      command_main_valid_q <= 1'b0;
+      command_skid_valid_q <= 1'b0;
+    end else begin
+      command_accept_q     <= init_done & ~command_skid_valid_next;
+      command_main_valid_q <= command_skid_valid_q | command_take | (command_main_valid_q & ~command_pop);
+      command_skid_valid_q <= command_skid_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (command_skid_valid_q && command_pop) begin
+      command_main_bad_q <= command_skid_bad_q;
+      command_main_q     <= command_skid_q;
+    end else if (command_take && (command_pop || !command_main_valid_q)) begin
+      command_main_bad_q <= pin_check_bad | pin_opcode_bad;
+      command_main_q     <= pin_command;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (command_take && command_main_valid_q && !command_pop) begin
+      command_skid_bad_q <= pin_check_bad | pin_opcode_bad;
+      command_skid_q     <= pin_command;
+    end
+  end
+
+  assign command_valid = command_main_valid_q & ~command_main_bad_q;
+  assign command_word  = command_main_q;
+
+  // ---------------------------------------------------------------------------
+  // Error pulse
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_error <= 1'b0;
+    end else begin
+      command_error <= command_main_valid_q & command_main_bad_q;
+    end
+  end
+
 endmodule

@@ -23,15 +23,14 @@ module fakeram7_256x34 #(
   // +sram_fault=TEXT inverts read bit +sram_fault_bit=N (default 0) of every
   // instance whose hierarchical name contains TEXT.
   logic [BITS-1:0] fault_mask;
+  string           path = $sformatf("%m");
 
   initial begin
     string pattern;
-    string path;
     int    bit_index;
 
     fault_mask = '0;
     bit_index  = 0;
-    path       = $sformatf("%m");
     if ($value$plusargs("sram_fault=%s", pattern)) begin
       void'($value$plusargs("sram_fault_bit=%d", bit_index));
       for (int start = 0; start + pattern.len() <= path.len(); start++) begin
