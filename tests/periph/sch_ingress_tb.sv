@@ -1,0 +1,292 @@
+// =============================================================================
+// sch_ingress_tb.sv : ingress skid buffer, checks and resets
+// =============================================================================
+
+`timescale 1ps/1ps
+
+module sch_ingress_tb;
+  import sch_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Clock and resets
+  // ---------------------------------------------------------------------------
+  localparam int CLK_HALF = 476;
+
+  logic clk       = 1'b0;
+  logic rst_pin_n = 1'b0;
+  logic hold      = 1'b0;
+  logic core_rst_n;
+  logic logic_rst_n;
+
+  always #CLK_HALF clk = ~clk;
+
+  sch_reset_sync u_core_reset (
+    .clk        (clk),
+    .rst_n      (rst_pin_n),
+    .scan_mode  (1'b0),
+    .sync_rst_n (core_rst_n)
+  );
+
+  assign logic_rst_n = core_rst_n & ~hold;
+
+  // ---------------------------------------------------------------------------
+  // Unit under test
+  // ---------------------------------------------------------------------------
+  logic               init_done = 1'b0;
+  logic               ing_valid = 1'b0;
+  logic               ing_ready;
+  logic [79:0]        ing_data  = '0;
+  logic               enqueue_valid;
+  logic               enqueue_ready = 1'b0;
+  descriptor_t        enqueue_descriptor;
+  logic [MCAST_W-1:0] enqueue_mcast_group;
+  logic               parity_error;
+  logic               format_error;
+
+  sch_ingress u_ingress (
+    .clk                 (clk),
+    .rst_n               (logic_rst_n),
+    .init_done           (init_done),
+    .ing_valid           (ing_valid),
+    .ing_ready           (ing_ready),
+    .ing_data            (ing_data),
+    .enqueue_valid       (enqueue_valid),
+    .enqueue_ready       (enqueue_ready),
+    .enqueue_descriptor  (enqueue_descriptor),
+    .enqueue_mcast_group (enqueue_mcast_group),
+    .parity_error        (parity_error),
+    .format_error        (format_error)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Checking
+  // ---------------------------------------------------------------------------
+  int errors = 0;
+
+  task automatic check(input bit condition, input string what);
+    if (!condition) begin
+      errors++;
+      $error("%s", what);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Stimulus
+  // ---------------------------------------------------------------------------
+  int offer_percent = 70;
+  int ready_percent = 60;
+  int bad_percent   = 15;
+  bit traffic       = 1'b0;
+
+  function automatic logic [79:0] make_word();
+    ingress_word_t word;
+    int            kind;
+    word.descriptor  = {$urandom, $urandom};
+    word.mcast_group = 8'($urandom);
+    if (word.descriptor.tag_type == TAG_GRANT) begin
+      word.descriptor.tag_type = TAG_ORDERED;
+    end
+    word.parity = descriptor_parity(word.descriptor);
+    kind        = $urandom_range(99);
+    if (kind < bad_percent / 2) begin
+      word.parity ^= 8'(1) << $urandom_range(7);
+      if (kind < bad_percent / 4) begin
+        word.descriptor.tag_type = TAG_GRANT;
+      end
+    end else if (kind < bad_percent) begin
+      word.descriptor.tag_type = TAG_GRANT;
+      word.parity              = descriptor_parity(word.descriptor);
+    end
+    return word;
+  endfunction
+
+  // A word once offered stays until its transfer (held_valid comes from the
+  // scoreboard).
+  bit          draining   = 1'b0;
+  bit          held_valid = 1'b0;
+  logic [79:0] held_data;
+  int          taken      = 0;
+
+  always @(negedge clk) begin
+    if (!held_valid) begin
+      ing_valid <= traffic && $urandom_range(99) < offer_percent;
+      ing_data  <= make_word();
+    end
+    if (draining) begin
+      enqueue_ready <= 1'b1;
+    end else begin
+      enqueue_ready <= traffic && $urandom_range(99) < ready_percent;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Scoreboard
+  // ---------------------------------------------------------------------------
+  ingress_word_t accepted [$];
+  int            expected_parity = 0;
+  int            expected_format = 0;
+  int            seen_parity     = 0;
+  int            seen_format     = 0;
+  int            delivered       = 0;
+
+  function automatic bit word_parity_bad(ingress_word_t word);
+    return descriptor_parity(word.descriptor) != word.parity;
+  endfunction
+
+  always @(posedge clk) begin
+    // the sender's side of the protocol
+    if (held_valid) begin
+      check(ing_valid && ing_data == held_data, "ingress word changed before its transfer");
+    end
+    held_valid = ing_valid & ~ing_ready;
+    held_data  = ing_data;
+
+    if (ing_valid && ing_ready) begin
+      check(init_done && logic_rst_n, "transfer while in reset or initializing");
+      accepted.push_back(ing_data);
+      taken++;
+    end
+    if (parity_error) begin
+      seen_parity++;
+    end
+    if (format_error) begin
+      seen_format++;
+    end
+    if (enqueue_valid && enqueue_ready) begin
+      while (accepted.size() > 0 && (word_parity_bad(accepted[0]) || accepted[0].descriptor.tag_type == TAG_GRANT)) begin
+        if (word_parity_bad(accepted[0])) begin
+          expected_parity++;
+        end else begin
+          expected_format++;
+        end
+        void'(accepted.pop_front());
+      end
+      if (accepted.size() == 0) begin
+        check(1'b0, "enqueue with nothing accepted");
+      end else begin
+        check(enqueue_descriptor == accepted[0].descriptor && enqueue_mcast_group == accepted[0].mcast_group,
+              "enqueue word differs from the accepted one");
+        void'(accepted.pop_front());
+        delivered++;
+      end
+    end
+  end
+
+  task automatic drain();
+    traffic  = 1'b0;
+    draining = 1'b1;
+    repeat (8) @(negedge clk);
+    draining = 1'b0;
+    while (accepted.size() > 0 && (word_parity_bad(accepted[0]) || accepted[0].descriptor.tag_type == TAG_GRANT)) begin
+      if (word_parity_bad(accepted[0])) begin
+        expected_parity++;
+      end else begin
+        expected_format++;
+      end
+      void'(accepted.pop_front());
+    end
+    check(accepted.size() == 0, $sformatf("%0d words left after drain", accepted.size()));
+    check(seen_parity == expected_parity, $sformatf("parity errors %0d, expected %0d", seen_parity, expected_parity));
+    check(seen_format == expected_format, $sformatf("format errors %0d, expected %0d", seen_format, expected_format));
+  endtask
+
+  task automatic forget();
+    accepted.delete();
+    expected_parity = 0;
+    expected_format = 0;
+    seen_parity     = 0;
+    seen_format     = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sequence
+  // ---------------------------------------------------------------------------
+  initial begin
+    repeat (10) @(posedge clk);
+    rst_pin_n = 1'b1;
+    repeat (4) @(negedge clk);
+    traffic = 1'b1;
+    repeat (20) @(negedge clk);
+    check(accepted.size() == 0, "word taken before initialization");
+    init_done = 1'b1;
+
+    // random traffic with back-pressure on both sides
+    repeat (3000) @(negedge clk);
+    drain();
+    check(delivered > 1000, $sformatf("only %0d words delivered", delivered));
+
+    // one word in every cycle when the core is always ready
+    ready_percent = 100;
+    offer_percent = 100;
+    traffic       = 1'b1;
+    repeat (10) @(negedge clk);
+    taken = 0;
+    repeat (500) @(negedge clk);
+    check(taken == 500, $sformatf("%0d words taken in 500 cycles", taken));
+    drain();
+
+    // core reset in mid-traffic: ready falls at once with the pin
+    ready_percent = 50;
+    offer_percent = 80;
+    for (int trial = 0; trial < 20; trial++) begin
+      traffic = 1'b1;
+      repeat ($urandom_range(5, 40)) @(negedge clk);
+      #($urandom_range(1, 2 * CLK_HALF - 2));
+      rst_pin_n = 1'b0;
+      #1;
+      check(!ing_ready, "ing_ready high in reset");
+      repeat (80) @(posedge clk);
+      forget();
+      check(!enqueue_valid && !parity_error && !format_error, "core outputs during reset");
+      #($urandom_range(1, 2 * CLK_HALF - 2));
+      rst_pin_n = 1'b1;
+      repeat ($urandom_range(5, 40)) @(negedge clk);
+      drain();
+    end
+
+    // BIST hold in mid-traffic, with an offer in the first cycle after it
+    for (int trial = 0; trial < 20; trial++) begin
+      traffic = 1'b1;
+      repeat ($urandom_range(5, 40)) @(negedge clk);
+      hold = 1'b1;
+      #1;
+      check(!ing_ready, "ing_ready high in BIST hold");
+      repeat (30) @(negedge clk);
+      forget();
+      hold = 1'b0;
+      repeat ($urandom_range(5, 40)) @(negedge clk);
+      drain();
+    end
+
+    // initialization after reset: nothing is taken until init_done
+    rst_pin_n = 1'b0;
+    init_done = 1'b0;
+    repeat (80) @(posedge clk);
+    forget();
+    rst_pin_n = 1'b1;
+    traffic   = 1'b1;
+    repeat (30) @(negedge clk);
+    check(accepted.size() == 0, "word taken while initializing");
+    init_done = 1'b1;
+    @(negedge clk);
+    @(negedge clk);
+    check(ing_ready, "ing_ready in the first cycle after initialization");
+    repeat (200) @(negedge clk);
+    drain();
+
+    $display("%0d words delivered", delivered);
+    if (errors == 0) begin
+      $display("TEST PASS sch_ingress_tb");
+    end else begin
+      $display("TEST FAIL sch_ingress_tb (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #(64'd1_000_000_000);
+    $error("watchdog");
+    $finish;
+  end
+
+endmodule
