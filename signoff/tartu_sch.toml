@@ -1,0 +1,127 @@
+# =============================================================================
+# tartu_sch.toml : sign-off configuration of the scheduler block
+# =============================================================================
+include = "signoff/tartu_sch.limits.toml"
+name    = "tartu_sch-$case"
+design  = "design.json"
+
+# case = "bist" times the IR check at the power of a parallel BIST run
+[vars]
+case = "workload"
+flow = "build/flow"
+
+# -----------------------------------------------------------------------------
+# Implementation outputs
+# -----------------------------------------------------------------------------
+[files]
+synth = "$flow/tartu_sch_synth.v"
+def   = "$flow/tartu_sch_final.def"
+gds   = "$flow/tartu_sch_final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["sdc/tartu_sch_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["sdc/tartu_sch_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["sdc/tartu_sch_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["sdc/tartu_sch_mbist.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.sv"]
+
+# -----------------------------------------------------------------------------
+# Clock and reset crossings
+# -----------------------------------------------------------------------------
+# Test modes first: scan_mode takes the core and APB resets past their
+# synchronizers, straight from the pins.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "apb_rst_n"]
+modes  = ["shift", "capture"]
+reason = "scan mode bypasses the reset synchronizers from the pins, and the tester changes a reset only between patterns"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "apb_rst_n"]
+modes  = ["func", "mbist"]
+reason = "each reset pin feeds a two-stage synchronizer in its own domain, asserting at once and releasing two edges later"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "IEEE 1149.1 TAP reset at the pin: TMS is held high through the release, so the controller stays in Test-Logic-Reset and no register changes on the first tck edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_bridge.request_q*", "u_regs.u_bridge.acknowledge_q*"]
+reason = "APB request and its acknowledge, level coded, each through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_bridge.write_q*", "u_regs.u_bridge.address_q*", "u_regs.u_bridge.wdata_q*", "u_regs.u_bridge.error_core_q*", "u_regs.u_bridge.rdata_core_q*"]
+reason = "APB request and response words, held while the request or the acknowledge is up and taken only under its synchronized copy"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.start_request*", "u_tap.start_acknowledge*"]
+reason = "BIST start from the TAP and its acknowledge from the core, each through two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist.active*", "u_mbist.done*", "u_mbist.fail_flags*", "*reset_sync.second_stage*"]
+reason = "BIST busy, done and fail flags and the core reset state into the TAP, a bit each through two stages. The flags settle before DONE rises, and DONE takes one stage more"
+
+# -----------------------------------------------------------------------------
+# Scan and allowed structures
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains and their lockup latches are stitched by placement after the first global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["*lockup*"]
+reason = "lockup latches where a chain passes from clk to apb_clk flip-flops"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB addresses are byte addresses of 32-bit registers, so the two low bits are ignored"
+
+# -----------------------------------------------------------------------------
+# Power and IR drop
+# -----------------------------------------------------------------------------
+# Macro power is taken at one access per cycle in both cases, which is the
+# BIST load and bounds the workload's.
+[power]
+workload = "test=$case"
+
+[power.macro_mw]
+fakeram_256x64   = 1.0
+fakeram7_256x34  = 1.0
+fakeram7_2048x39 = 2.0
