@@ -5,23 +5,23 @@
 module sch_sram_2048x39
   import sch_pkg::*;
 (
-  input  logic           clk,
-  input  logic           req,
-  input  logic           write,
+  input  logic            clk,
+  input  logic            req,
+  input  logic            write,
   input  logic [10:0]     addr,
-  input  logic [38:0]    wdata,
-  output logic [38:0]    rdata,
-  input  bist_bus_t      bist,
-  output logic           bist_fail
+  input  logic [38:0]     wdata,
+  output logic [38:0]     rdata,
+  input  bist_bus_t       bist,
+  output logic            bist_fail
 );
 
   // ---------------------------------------------------------------------------
   // Input registers at the macro pins
   // ---------------------------------------------------------------------------
-  logic          enable_q;
-  logic          write_q;
-  logic [10:0]    address_q;
-  logic [38:0]   data_q;
+  logic        enable_q;
+  logic        write_q;
+  logic [10:0] address_q;
+  logic [38:0] data_q;
 
   always_ff @(posedge clk) begin
     if (bist.active) begin
@@ -52,10 +52,10 @@ module sch_sram_2048x39
   // ---------------------------------------------------------------------------
   // Compare, two cycles behind the request
   // ---------------------------------------------------------------------------
-  logic check_q;
-  logic check_qq;
-  logic expected_q;
-  logic expected_qq;
+  logic        check_q;
+  logic        check_qq;
+  logic        expected_q;
+  logic        expected_qq;
 
   always_ff @(posedge clk) begin
     check_q     <= bist.active & bist.check;

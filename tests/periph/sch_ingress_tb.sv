@@ -203,6 +203,7 @@ module sch_ingress_tb;
   // ---------------------------------------------------------------------------
   initial begin
     repeat (10) @(posedge clk);
+    forget();
     rst_pin_n = 1'b1;
     repeat (4) @(negedge clk);
     traffic = 1'b1;

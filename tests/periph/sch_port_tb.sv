@@ -216,6 +216,7 @@ module sch_port_tb;
 
   initial begin
     repeat (10) @(posedge clk);
+    forget();
     rst_pin_n = 1'b1;
     traffic   = 1'b1;
     repeat (20) @(negedge clk);
