@@ -235,13 +235,11 @@ module sch_registers
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (group_start) begin
-      gt_write <= request_write;
-      gt_addr  <= group_index;
-      gt_wdata <= {request_wdata, write_stage};
-    end
-  end
+  // The request fields stay still while the access waits, so they drive the
+  // table port without a register of their own.
+  assign gt_write = request_write;
+  assign gt_addr  = group_index;
+  assign gt_wdata = {request_wdata, write_stage};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -207,6 +207,17 @@ module sch_bist_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // No unknown control output once the resets have acted
+  // ---------------------------------------------------------------------------
+  bit reset_done = 1'b0;
+
+  always @(negedge clk) begin
+    if (reset_done) begin
+      check(!$isunknown({tdo, bist_active, bist_done, fail_flags, bist_start, macro_fail}), "unknown control output");
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
   logic [39:0] captured;
@@ -230,6 +241,8 @@ module sch_bist_tb;
     rst_n = 1'b1;
     @(negedge tck);
     tap_reset();
+    repeat (4) @(posedge clk);
+    reset_done = 1'b1;
 
     // functional write, read two cycles later, and hold while idle
     @(negedge clk);

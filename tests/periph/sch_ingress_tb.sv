@@ -199,12 +199,25 @@ module sch_ingress_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // No unknown control output once the resets have acted
+  // ---------------------------------------------------------------------------
+  bit reset_done = 1'b0;
+
+  always @(negedge clk) begin
+    if (reset_done) begin
+      check(!$isunknown({ing_ready, enqueue_valid, parity_error, format_error}), "unknown control output");
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
   initial begin
     repeat (10) @(posedge clk);
     forget();
     rst_pin_n = 1'b1;
+    repeat (4) @(posedge clk);
+    reset_done = 1'b1;
     repeat (4) @(negedge clk);
     traffic = 1'b1;
     repeat (20) @(negedge clk);

@@ -210,6 +210,17 @@ module sch_port_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // No unknown control output once the resets have acted
+  // ---------------------------------------------------------------------------
+  bit reset_done = 1'b0;
+
+  always @(negedge clk) begin
+    if (reset_done) begin
+      check(!$isunknown({work_valid, cmd_ready, deliver_ready, command_valid, command_error}), "unknown control output");
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
   int taken;
@@ -218,6 +229,8 @@ module sch_port_tb;
     repeat (10) @(posedge clk);
     forget();
     rst_pin_n = 1'b1;
+    repeat (4) @(posedge clk);
+    reset_done = 1'b1;
     traffic   = 1'b1;
     repeat (20) @(negedge clk);
     check(command_queue.size() == 0, "command taken before initialization");

@@ -281,6 +281,17 @@ module sch_registers_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // No unknown control output once the resets have acted
+  // ---------------------------------------------------------------------------
+  bit reset_done = 1'b0;
+
+  always @(negedge clk) begin
+    if (reset_done) begin
+      check(!$isunknown({pready, pslverr, prdata, gt_req, port_group_mask, port_limit}), "unknown control output");
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
   logic [31:0] read_data;
@@ -290,6 +301,8 @@ module sch_registers_tb;
     repeat (100) @(posedge clk);
     rst_n     = 1'b1;
     apb_rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+    reset_done = 1'b1;
     repeat (4) @(posedge apb_clk);
 
     // identifier, status and reset values
