@@ -169,10 +169,8 @@ module sch_registers
         error_count[error] <= '0;
       end else if (register_write && index == INDEX_ERROR_FIRST + 10'(error)) begin
         error_count[error] <= '0;
-      end else if (sum[16]) begin
-        error_count[error] <= 16'hFFFF;
       end else begin
-        error_count[error] <= sum[15:0];
+        error_count[error] <= sum[15:0] | {16{sum[16]}};
       end
     end
   end
