@@ -64,15 +64,26 @@ module sch_ingress
 
   assign skid_valid_next = skid_valid_q ? ~pop : (take & main_valid_q & ~pop);
 
+  // Nothing more is taken behind a multicast word until it has left for the
+  // core, from when init_done covers its replication.
+  logic multicast_held_q;
+  logic pin_multicast;
+  logic main_multicast;
+
+  assign pin_multicast  = pin_word.mcast_group != '0;
+  assign main_multicast = main_group_q != '0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      accept_q     <= 1'b0;
-      main_valid_q <= 1'b0;
-      skid_valid_q <= 1'b0;
+      accept_q         <= 1'b0;
+      main_valid_q     <= 1'b0;
+      skid_valid_q     <= 1'b0;
+      multicast_held_q <= 1'b0;
     end else begin
-      accept_q     <= init_done & ~skid_valid_next;
-      main_valid_q <= skid_valid_q | take | (main_valid_q & ~pop);
-      skid_valid_q <= skid_valid_next;
+      accept_q         <= init_done & ~skid_valid_next & ~multicast_held_q & ~(take & pin_multicast);
+      main_valid_q     <= skid_valid_q | take | (main_valid_q & ~pop);
+      skid_valid_q     <= skid_valid_next;
+      multicast_held_q <= (multicast_held_q & ~(pop & main_multicast)) | (take & pin_multicast);
     end
   end
 

@@ -32,7 +32,8 @@ module sch_ingress_tb;
   // ---------------------------------------------------------------------------
   // Unit under test
   // ---------------------------------------------------------------------------
-  logic               init_done = 1'b0;
+  logic               init_ready = 1'b0;
+  logic               init_done;
   logic               ing_valid = 1'b0;
   logic               ing_ready;
   logic [79:0]        ing_data  = '0;
@@ -76,18 +77,22 @@ module sch_ingress_tb;
   int offer_percent = 70;
   int ready_percent = 60;
   int bad_percent   = 15;
+  int mcast_percent = 20;
   bit traffic       = 1'b0;
 
   function automatic logic [79:0] make_word();
     ingress_word_t word;
     int            kind;
     word.descriptor  = {$urandom, $urandom};
-    word.mcast_group = 8'($urandom);
+    word.mcast_group = ($urandom_range(99) < mcast_percent) ? 8'($urandom_range(255, 1)) : 8'd0;
     if (word.descriptor.tag_type == TAG_GRANT) begin
       word.descriptor.tag_type = TAG_ORDERED;
     end
     word.parity = descriptor_parity(word.descriptor);
     kind        = $urandom_range(99);
+    if (kind < bad_percent) begin
+      word.mcast_group = '0;
+    end
     if (kind < bad_percent / 2) begin
       word.parity ^= 8'(1) << $urandom_range(7);
       if (kind < bad_percent / 4) begin
@@ -116,6 +121,39 @@ module sch_ingress_tb;
       enqueue_ready <= 1'b1;
     end else begin
       enqueue_ready <= traffic && $urandom_range(99) < ready_percent;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Replication holds the core for a few cycles after a multicast word
+  // ---------------------------------------------------------------------------
+  int replicate_count = 0;
+  bit multicast_open  = 1'b0;
+
+  assign init_done = init_ready && replicate_count == 0;
+
+  always @(posedge clk) begin
+    if (!logic_rst_n) begin
+      replicate_count <= 0;
+    end else if (enqueue_valid && enqueue_ready && enqueue_mcast_group != 0) begin
+      replicate_count <= $urandom_range(1, 12);
+    end else if (replicate_count > 0) begin
+      replicate_count <= replicate_count - 1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!logic_rst_n) begin
+      multicast_open = 1'b0;
+    end else begin
+      if (ing_valid && ing_ready) begin
+        check(!multicast_open, "word taken while a multicast word waits or replicates");
+      end
+      if (ing_valid && ing_ready && ing_data[71:64] != 0) begin
+        multicast_open = 1'b1;
+      end else if (multicast_open && replicate_count == 1) begin
+        multicast_open = 1'b0;
+      end
     end
   end
 
@@ -175,7 +213,7 @@ module sch_ingress_tb;
   task automatic drain();
     traffic  = 1'b0;
     draining = 1'b1;
-    repeat (8) @(negedge clk);
+    repeat (24) @(negedge clk);
     draining = 1'b0;
     while (accepted.size() > 0 && (word_parity_bad(accepted[0]) || accepted[0].descriptor.tag_type == TAG_GRANT)) begin
       if (word_parity_bad(accepted[0])) begin
@@ -222,22 +260,24 @@ module sch_ingress_tb;
     traffic = 1'b1;
     repeat (20) @(negedge clk);
     check(accepted.size() == 0, "word taken before initialization");
-    init_done = 1'b1;
+    init_ready = 1'b1;
 
     // random traffic with back-pressure on both sides
     repeat (3000) @(negedge clk);
     drain();
-    check(delivered > 1000, $sformatf("only %0d words delivered", delivered));
+    check(delivered > 500, $sformatf("only %0d words delivered", delivered));
 
     // one word in every cycle when the core is always ready
     ready_percent = 100;
     offer_percent = 100;
+    mcast_percent = 0;
     traffic       = 1'b1;
     repeat (10) @(negedge clk);
     taken = 0;
     repeat (500) @(negedge clk);
     check(taken == 500, $sformatf("%0d words taken in 500 cycles", taken));
     drain();
+    mcast_percent = 20;
 
     // core reset in mid-traffic: ready falls at once with the pin
     ready_percent = 50;
@@ -274,17 +314,18 @@ module sch_ingress_tb;
 
     // initialization after reset: nothing is taken until init_done
     rst_pin_n = 1'b0;
-    init_done = 1'b0;
+    init_ready = 1'b0;
     repeat (80) @(posedge clk);
     forget();
     rst_pin_n = 1'b1;
     traffic   = 1'b1;
     repeat (30) @(negedge clk);
     check(accepted.size() == 0, "word taken while initializing");
-    init_done = 1'b1;
+    taken      = 0;
+    init_ready = 1'b1;
     @(negedge clk);
     @(negedge clk);
-    check(ing_ready, "ing_ready in the first cycle after initialization");
+    check(ing_ready || taken > 0, "ing_ready in the first cycle after initialization");
     repeat (200) @(negedge clk);
     drain();
 
