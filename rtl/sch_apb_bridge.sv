@@ -76,10 +76,7 @@ module sch_apb_bridge (
   end
 
   always_ff @(posedge apb_clk) begin
-    if (!apb_sync_rst_n) begin
-      error_q <= 1'b0;
-      rdata_q <= '0;
-    end else if (request_q && acknowledge_apb) begin
+    if (request_q && acknowledge_apb) begin
       error_q <= error_core_q;
       rdata_q <= rdata_core_q;
     end

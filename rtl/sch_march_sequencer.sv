@@ -73,19 +73,26 @@ module sch_march_sequencer
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bist     <= '0;
-      finished <= 1'b0;
+      bist.active <= 1'b0;
+      bist.clear  <= 1'b0;
+      bist.read   <= 1'b0;
+      bist.write  <= 1'b0;
+      bist.check  <= 1'b0;
+      finished    <= 1'b0;
     end else begin
-      bist.active   <= running;
-      bist.clear    <= 1'b0;
-      bist.read     <= running & ~write_op;
-      bist.write    <= running & write_op;
-      bist.address  <= 11'(address);
-      bist.data     <= value;
-      bist.check    <= running & ~write_op;
-      bist.expected <= value;
-      finished      <= running & element_done & element == LAST_ELEMENT;
+      bist.active <= running;
+      bist.clear  <= 1'b0;
+      bist.read   <= running & ~write_op;
+      bist.write  <= running & write_op;
+      bist.check  <= running & ~write_op;
+      finished    <= running & element_done & element == LAST_ELEMENT;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    bist.address  <= 11'(address);
+    bist.data     <= value;
+    bist.expected <= value;
   end
 
 endmodule
