@@ -36,15 +36,16 @@ The findings of the first review, with their fixes, are listed below.
      - Serious
      - An arbiter for each link macro with short request queues, reads
        first, and a posted write buffer searched by slot with forwarding.
-     - ``+test=workload`` reports the deepest request queue, and a run with
-       every slot in one macro. Not yet run.
+     - ``+test=link_macro`` runs one group on the slots of one macro, and
+       ``+test=workload`` reports the deepest request queue. Not yet run.
    * - R2
      - A multicast parent takes a frame of its own, so four replicas need
        five frames.
      - Serious
      - The parent goes from the ingress register to the replicator, and its
        writes run beside the first replica.
-     - ``+test=workload`` with its multicast mix. Not yet run.
+     - ``+test=multicast`` with member counts from 1 to 16, and
+       ``+test=workload``. Not yet run.
    * - R3
      - One member port holds ready low while same-tag unicast entries fill
        the in-flight table behind the node, so the last replica finds no
@@ -53,8 +54,8 @@ The findings of the first review, with their fixes, are listed below.
      - The replicator reserves an entry and a slot for each member before
        the append, and unicast dispatch takes only entries above the
        reserve.
-     - Directed run with a back-pressured member port and a same-tag flood,
-       and the protocol models. Not yet run.
+     - ``+test=multicast`` with a back-pressured member port and a same-tag
+       flood, and the protocol models. Not yet run.
    * - R4
      - A new head node with one DONE and one waiting replica frees only
        one, and a group word of 0 leaves a node that never finishes.
@@ -62,15 +63,16 @@ The findings of the first review, with their fixes, are listed below.
      - Group table read before the append, a zero-member group dropped and
        counted, a node table of member counts, and every entry of a new head
        flagged.
-     - Directed runs for an empty group and for a head node with DONE and
-       waiting replicas. Not yet run.
+     - ``+test=multicast`` for a head node with DONE and waiting replicas,
+       ``+test=errors`` for an empty group. Not yet run.
    * - R5
      - Completed entries behind a long-held head keep their in-flight
        entries, so a few hot tags cut the rate.
      - Serious
      - The in-flight entry is freed at COMPLETE, and the DONE mark goes into
        the dead descriptor word.
-     - ``+test=workload`` with 64 tags. Not yet run.
+     - ``+test=hot_tags`` with eight hot tags at the workload's hold time.
+       Not yet run.
    * - R6
      - A hold window up to 3.95 ``N_INFLIGHT`` leaves less time per entry
        than the delivery and command registers take.
@@ -85,8 +87,8 @@ The findings of the first review, with their fixes, are listed below.
      - Serious
      - The switch path takes each macro's next free cycle, counted from the
        pins.
-     - Assertion in the testbench on every uncontended switch at a list
-       head. Not yet run.
+     - ``+test=switching``, an uncontended switch at a list head beside
+       traffic on other ports. Not yet run.
    * - R8
      - BIST leaves every macro zeroed, so each enqueue takes slot 0 again,
        and a descriptor taken during BIST is lost.
@@ -114,7 +116,7 @@ The findings of the first review, with their fixes, are listed below.
      - Minor
      - Updates of one list or queue in flight at once are serialized or
        bypassed.
-     - ``+test=workload`` with hot tags. Not yet run.
+     - ``+test=switching`` with one hot flow. Not yet run.
    * - R12
      - Bits 71:0 are nine bytes, but only eight parity bits exist.
      - Minor
@@ -133,7 +135,8 @@ The findings of the first review, with their fixes, are listed below.
      - Minor
      - Grants follow switch-in order. Since S3 every waiter on a tag is in
        one queue, so queue order is switch-in order.
-     - Directed switch-order run. Not yet run.
+     - ``+test=switching`` with tags that share a waiter queue. Not yet
+       run.
 
 3 Second review
 ===============
@@ -155,45 +158,45 @@ The findings of the second review, with their fixes, are listed below.
      - Serious
      - A limit of outstanding entries for each port, counted from dispatch,
        and a port must accept every transfer within it.
-     - Directed run with a port at its limit and all its entries switched.
-       Not yet run.
+     - ``+test=switching`` with a full port whose entries all wait for
+       grants. Not yet run.
    * - S2
      - Unicast entries queued behind a multicast node fill the member port,
        so the node's last replica never gets room.
      - Serious
      - The replicator also reserves one unit of each member port's limit,
        and each port's replicas go out in append order.
-     - Directed run with a member port filled by same-tag unicast entries.
-       Not yet run.
+     - ``+test=multicast`` with a replica behind same-tag unicast entries at
+       a port whose limit is one. Not yet run.
    * - S3
      - With queues per port, a later switch to tag A heads its own queue and
        is granted before an earlier one.
      - Serious
      - Waiter queues are indexed by an 8-bit hash of the tag alone, and a
        head is granted only when no entry holds its tag.
-     - Directed switch-order run across ports, and the protocol models. Not
-       yet run.
+     - ``+test=switching`` with tags that share a waiter queue, switched
+       from two ports in turn, and the protocol models. Not yet run.
    * - S4
      - SWITCH of an entry without a list node waits for a head that never
        comes, and its old tag stays held.
      - Serious
      - An entry without a list node counts as at the head, and its old tag is
        released when it joins the new queue.
-     - Directed run switching ATOMIC and UNTAGGED entries twice, including
-       A to B against B to A. Not yet run.
+     - ``+test=switching`` with an ATOMIC arrival and an UNTAGGED entry
+       switching to a second tag. Not yet run.
    * - S5
      - A burst of ATOMIC arrivals of one tag fills the in-flight table with
        waiters, and unrelated groups stall.
      - Serious
      - An ATOMIC descriptor is not dispatched while an undelivered ATOMIC
        arrival of its tag exists. It waits at the head of its group queue.
-     - Directed run with a hot ATOMIC tag in one group and ORDERED work in
-       another. Not yet run.
+     - ``+test=hot_tags`` with hundreds of ATOMIC arrivals of one tag in one
+       group beside ordered work in another. Not yet run.
    * - S6
      - Traffic of one group can settle on the odd slots, so every access
        falls on one link macro and an entry takes six cycles.
      - Serious
      - A free list for each link macro, chosen by a pseudo-random bit at
        each allocation.
-     - Directed run that sorts the slots by group and then runs one group
-       alone, with its rate measured. Not yet run.
+     - ``+test=link_macro`` fills the block from two alternating groups and
+       then measures the rate of one group alone. Not yet run.

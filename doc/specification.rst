@@ -67,9 +67,9 @@ a multicast descriptor and unicast entries of its tag, is free.
 
 The in-flight table holds, for each entry, its slot, list node, port, current
 tag and tag type, and state. A search by tag compares every entry in one cycle
-and selects one match, so a switch and a grant issued in consecutive cycles
-see each other. A second search by list node flags every entry of a new list
-head.
+and selects one match. A switch and a grant issued in consecutive cycles
+therefore see each other. A second search by list node flags every entry of
+a new list head.
 
 2.2 Atomic tags
 ---------------
@@ -86,11 +86,11 @@ An entry that has no list node counts as already at the head of its list.
 This covers an UNTAGGED entry, an entry that has switched before, and an
 entry that arrived as ATOMIC. When an entry that holds an atomic tag switches,
 the old tag is released in the cycle in which the entry joins the new queue.
-No entry waits for a grant while it holds a tag, so two entries that switch
+No entry waits for a grant while it holds a tag, and two entries that switch
 from A to B and from B to A cannot deadlock.
 
 A descriptor that arrives as ATOMIC is dispatched as an ORDERED entry with an
-implicit switch to its own tag, and is delivered only at its grant. Before an
+implicit switch to its tag, and is delivered only at its grant. Before an
 ATOMIC descriptor is dispatched, the in-flight table is searched for an
 undelivered ATOMIC arrival of the same tag. If there is one, the descriptor
 stays at the head of its group queue and the dispatcher serves the other
@@ -110,31 +110,31 @@ ordered list as one node and records the member count in a node table of
 flip-flops.
 
 One replica is issued every four cycles, the first alongside the parent's
-descriptor write and list append. Each replica is a slot of its own, queued
-for its port and naming the parent node, so every replica shares the parent's
-tag and list position. The replicas of one port are delivered in append order.
+descriptor write and list append. Each replica takes a separate slot, queued
+for its port and naming the parent node. The replicas share the parent's tag
+and list position. The replicas of one port are delivered in append order.
 A member that completes, or leaves the node by a switch at the head, decrements
 the node's count. The node leaves its list when the count reaches zero.
 
 Unicast dispatch takes only in-flight entries and port room above the
 reserve. Each node therefore owns the entries and the port room that its
 replicas wait for, and a replica can never wait for room held by entries
-queued behind its own node.
+queued behind its node.
 
 2.4 Port limits
 ---------------
 
 Each port has an outstanding count. An entry counts from its dispatch to the
-port until its COMPLETE, which includes an ATOMIC arrival that waits for its
-grant and a replica whose room is reserved. No entry is dispatched to a port
+port until its COMPLETE. The count therefore includes an ATOMIC arrival that
+waits for its grant and a replica whose room is reserved. No entry is dispatched to a port
 whose count has reached ``PORT_CONFIG.LIMIT``. The reset value of the limit is
-8, so the 16 ports together take 128 entries, the planned ``N_INFLIGHT``.
+8, and the 16 ports together take 128 entries, the planned ``N_INFLIGHT``.
 
 A grant uses the same work output handshake as a delivery. The port must
 therefore accept every work transfer within a bounded time, and it must not
 hold ``work_ready`` low while it waits for a grant or for room. Every word
-that can arrive belongs to an entry already counted against its limit, so a
-port that has room for ``LIMIT`` entries never needs to refuse one.
+that can arrive belongs to an entry already counted against its limit. A
+port that has room for ``LIMIT`` entries need not refuse one.
 
 3 Units
 =======
@@ -212,7 +212,7 @@ The in-flight table scales with ``N_INFLIGHT``. At 32 entries it loses about
 -----------
 
 Every macro sits behind a wrapper that holds its BIST collar. The macros have
-no bit-write mask, so every word is written whole. The mapping is shown below.
+no bit-write mask, and a word is written whole. The mapping is shown below.
 
 .. list-table::
    :header-rows: 1
@@ -253,14 +253,14 @@ The queue link threads a free list, a group or replica queue, or an ordered
 list, and a slot is in one of them at a time. The atomic link threads the
 waiter queues. A write that changes one field takes the others from a copy of
 the queue's tail word held in flip-flops, or from fields that are dead in that
-state, so the link memory needs no read-modify-write.
+state. The link memory needs no read-modify-write.
 
 4.2 Free lists
 --------------
 
-Each link macro has its own free list, threaded through its own words and
-holding its own 2,048 slots. At each allocation a pseudo-random bit chooses
-the list, and the other list is used when the chosen one is empty. Freed slots
+Each link macro has a free list of its 2,048 slots, threaded through its
+words. At each allocation a pseudo-random bit chooses the list, and the other
+list is used when the chosen one is empty. Freed slots
 go to a small free-slot buffer of flip-flops and from there to the free list
 of their macro. The random choice keeps any traffic pattern from sorting its
 slots by macro. Without it, two groups that alternate at ingress would hold
@@ -269,13 +269,13 @@ load one link macro with every access.
 
 After a core reset or a BIST run the head and tail table and the atomic table
 are cleared and both free lists are built. The two link macros are written in
-parallel, one word per cycle, which takes 2,048 cycles, so initialization ends
+parallel, one word per cycle, in 2,048 cycles. Initialization therefore ends
 within the 2,200 cycles given in the Interface Specification, section 8.2.
 
 4.3 Access budget
 -----------------
 
-One entry every four cycles is the sustained rate, so the budget is counted
+The sustained rate is one entry every four cycles, and the budget is counted
 per frame of four cycles. Each link macro does one access per cycle, and the
 two together give 8 accesses per frame. The accesses that an entry's life
 makes are listed below.
@@ -317,7 +317,7 @@ accesses, which is 75% of the 8 in a frame. An entry that is not switched makes
 4, or 50%. When the free-slot buffer runs empty or full, one more access falls
 on the entry, which gives 7 of 8 (88%) at worst. The random choice of free
 list spreads these accesses evenly over both macros on average. Over a short
-time one macro can still take more than its half, so each macro has its own
+time one macro can still take more than its half. Each macro therefore has an
 arbiter with short request queues. Reads are served first, and writes are
 posted into a small write buffer searched by slot, so that a read of a pending
 word is forwarded. Updates of one list or queue that are in flight at once are
@@ -387,14 +387,15 @@ start and status of the TAP's BIST register cross in the same way.
 5.2 Resets
 ----------
 
-Each reset pin drives a two-stage synchronizer in its own domain. Its two
-non-scan flip-flops are reset asynchronously, and apart from the TAP
-controller they are the only flip-flops with an asynchronous reset. All other
-flip-flops reset synchronously, because no ASAP7 scan flip-flop has an
-asynchronous reset. The asserted pin also forces the ready and valid outputs
-of its domain low at once, so no port accepts a transfer at the first edge of
-a reset. This gating is the only combinational path from a pin to an output.
-In scan mode the synchronizers are bypassed from their pins.
+The core and APB resets each drive a two-stage synchronizer in their domain.
+Its two non-scan flip-flops assert at once with the pin and release on the
+second clock edge after it. The TAP controller is reset directly by
+``trst_n``, as IEEE 1149.1 provides. Apart from these, every flip-flop resets
+synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. The
+asserted pin also forces the ready and valid outputs of its domain low at once,
+so that no port accepts a transfer at the first edge of a reset. This gating is
+the only combinational path from a pin to an output. In scan mode the
+synchronizers are bypassed from their pins.
 
 What each reset alone does and its minimum length are listed below, as defined
 in the Interface Specification, section 8.1.
@@ -417,41 +418,41 @@ in the Interface Specification, section 8.1.
      - ``apb_pready``, ``apb_pslverr`` low, ``apb_prdata`` 0
      - 8 ``apb_clk`` cycles (80 ns)
    * - ``trst_n``
-     - The TAP controller (Test-Logic-Reset, IDCODE selected), the TAP's
-       half of the BIST handshake
+     - The TAP controller (Test-Logic-Reset, IDCODE selected) and the TAP's
+       half of the BIST start handshake
      - ``tdo`` 0
      - 4 ``tck`` cycles (80 ns)
 
-The core reset does not clear the APB and TAP halves of their handshakes, so
-it must last until both domains have seen it. The TAP domain sees it through
-its two-stage synchronizer and withdraws a pending BIST start within three
-``tck`` cycles (60 ns). The APB domain ends an access that waits for the core
-within three ``apb_clk`` cycles (30 ns). Eighty ``clk`` cycles are 76.2 ns,
-which covers the slower TAP with 16 ns to spare. If the core left reset
-earlier, it could take a stale request and serve an access or a BIST start
-that had already been ended.
+The core logic itself is cleared at the first ``clk`` edge after the pin
+falls, because the synchronizer asserts at once and every register resets
+synchronously. The core reset is made longer for the TAP, which sees it through a two-stage synchronizer on ``tck``.
+The TAP must hold that state for at least one capture, so that its BIST
+register captures 0 and a START is refused, which takes three ``tck`` cycles
+(60 ns). Eighty ``clk`` cycles are 76.2 ns and cover this with 16 ns to spare.
+The APB side needs no share of it. The core half of the bridge is not reset,
+and the register block answers every access with an error while it is in
+reset, which also ends an access that was already waiting.
 
-The APB reset does not reach the core half of the handshake. An access in
-progress must be finished in the core, and its acknowledge must fall, before
-the APB slave leaves reset. Otherwise a stale acknowledge would end the next
-access early. The core sees the withdrawn request after two ``clk`` cycles and
-its longest access, a group table word through the SRAM, ends a few cycles
-later, which is well within one ``apb_clk`` cycle. The acknowledge then passes
-the two APB synchronizer stages. That is under four ``apb_clk`` cycles, and
-the minimum of 8 leaves a margin of two.
+The APB slave is cleared at the first ``apb_clk`` edge of its reset. The
+handshake is level coded, and a new request is raised only after the old
+acknowledge has been seen low. An access in progress is abandoned, and the
+core half drops its acknowledge two ``clk`` cycles after the request falls,
+once its access has ended. The acknowledge then passes two ``apb_clk`` stages.
+That is under four ``apb_clk`` cycles, and the minimum of 8 lets the handshake
+be idle when the slave leaves reset, so that the first access after it is not
+held back.
 
-The TAP controller is reset asynchronously and enters Test-Logic-Reset at
-once. Its release passes a two-stage synchronizer, and the core half of the
-BIST handshake must drop its acknowledge before the TAP can raise a new
-start, which takes two more ``tck`` cycles. A BIST run in progress is not
-affected by the TAP reset.
+The TAP reset clears the start request at once. The core half drops its
+acknowledge two ``clk`` cycles later, and the TAP sees that through two
+``tck`` stages. Four ``tck`` cycles leave the start handshake idle at the
+release, with TMS held high so that the controller stays in Test-Logic-Reset.
+A BIST run in progress is not affected by the TAP reset.
 
 The three resets can be asserted and released in any order. While the core is
 in reset, every APB access ends with ``apb_pslverr`` = 1 and ``apb_prdata`` =
 0, including an access that was already waiting for the core when the reset
-was asserted, because the registers that would answer are in reset. The TAP
-keeps working, since it is in its own domain. Its BIST register then captures
-0, and a START shifted into it is ignored.
+was asserted. The TAP keeps working in its separate domain. Its BIST register
+then captures 0, and a START shifted into it is ignored.
 
 After the core reset is released the tables are built (section 4.2). During
 that time ``STATUS.READY`` is 0, and ``ing_ready`` and every ``cmd_ready``
@@ -540,7 +541,7 @@ the long edges.
 - Bands of 8 um along the north and south edges hold the port logic in port
   order, and no macro enters them.
 
-Every macro pin is on its west edge (M4 in the unmirrored macro), so each
+Every macro pin is on the west edge (M4 in the unmirrored macro), and each
 macro column has a channel of 5 um on its pin side. The channel carries the
 pin routing and the hold buffers that every SRAM input needs at each corner,
 about five for each input. Gaps between macros stacked in one column are
@@ -612,14 +613,14 @@ over the block, which feed the M9 mesh directly.
 
 Static IR drop must be at most 3% per rail at 1.25 times the peak power. Peak
 power is the greater of the parallel BIST run and the sustained workload with
-replication and switches. Drop scales with power, so the limit is held as
-2.4% (3% over 1.25) at each case's own power. At 0.63 V that is 15.1 mV per
-rail. The project's own script reports the drop of both cases and the
+replication and switches. Drop scales with power, and the limit is held as
+2.4% (3% over 1.25) at the power of each case. At 0.63 V that is 15.1 mV per
+rail. A project script reports the drop of both cases and the
 greater.
 
 Macro power for IR is 1.0 mW for each 256-word macro and 2.0 mW for each
 2048x39 macro at one access per cycle, taken in proportion to the access
-rate. In the BIST run every macro is accessed in every cycle, so the macros
+rate. In the BIST run each macro is accessed in every cycle, and the macros
 draw 22 x 1.0 + 2 x 2.0 = 26 mW.
 
 The workload's macro power follows from the access budget (section 4.3) at one
@@ -661,9 +662,9 @@ the workload's mean.
      - 6.6
 
 The workload's macro power is therefore at most 6.6 mW, against 26 mW for
-BIST. The logic power of each case comes from its own activity (the workload
-run and the BIST run of the testbench), so which case sets the peak is decided
-by the power analysis and is not assumed here.
+BIST. The logic power of each case comes from its activity in the testbench
+(the workload run and the BIST run). Which case sets the peak is decided by
+the power analysis and is not assumed here.
 
 8 Test
 ======
@@ -686,13 +687,13 @@ checks the stitching on the final netlist.
 
 The March C- BIST tests all 24 macros in parallel, with one sequencer for the
 256-word macros and one for the 2048-word macros. March C- makes 10 accesses
-per word, so the 2048-word macros take 2,048 x 10 = 20,480 cycles and the
+per word. The 2048-word macros take 2,048 x 10 = 20,480 cycles and the
 256-word macros 2,560 cycles. Setup and the read pipeline have the remaining
 520 cycles of the 21,000-cycle budget. Each collar compares the read data and
 keeps a fail flag.
 
 A run is started and read through the TAP's BIST register. It holds the
-scheduling logic in reset, so every ready and valid output is low, and its
+scheduling logic in reset with every ready and valid output low, and its
 end releases that reset so that the tables and free lists are built again.
 The group table holds zeros after a run and must be written again. The
 testbench proves detection with a plusarg that forces one bit of one macro
@@ -709,8 +710,9 @@ The tag search drives a 32-bit key to every in-flight entry and returns one
 match in the same cycle. At 128 entries the key fans out over a dense region.
 The table is placed as one compact region, the key is driven from a register
 beside it, and the compare and first-match select use the faster threshold
-voltages where they must. The search before dispatching an ATOMIC descriptor
-uses the same compare logic and adds a qualifier, not a second key.
+voltages where they must. The search made before an ATOMIC descriptor is
+dispatched compares the same tag fields, qualified by undelivered ATOMIC
+arrivals, and is held to the same one-cycle timing.
 
 The switch path runs through the head and tail banks and the link macros,
 which are 167 um tall. Every macro is read and written from registers placed
@@ -720,9 +722,9 @@ of an entry at its list head therefore reaches its waiter queue within 8
 cycles of the command at the pins, counted from the worst phase of the
 frame.
 
-The descriptor read feeds ports on both long edges, so delivery has a register
+The descriptor read feeds ports on both long edges. Delivery has a register
 stage between the bank mux and the port bands. Every valid and ready interface
-is registered on both sides of the pins, so no combinational path crosses the
+is registered on both sides of the pins, and no combinational path crosses the
 block edge other than the reset gating of section 5.2.
 
 10 Throughput and latency
