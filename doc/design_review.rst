@@ -79,7 +79,7 @@ The findings of the first review, with their fixes, are listed below.
      - Serious
      - Window of 3.5 to 3.8 ``N_INFLIGHT`` measured pin to pin, and the
        block's own latency stated and bounded.
-     - ``+test=workload`` figures ``hold_ratio`` and ``latency_cycles``.
+     - ``+test=workload`` figure ``hold_ratio`` and its printed latency.
        Not yet run.
    * - R7
      - A switch that arrives in the wrong phase of the frame waits three

@@ -263,10 +263,11 @@ figures that rest on them are estimates.
 8 Power
 =======
 
-The grid has rails on M1 and M2, straps over the rows and macros, and a mesh
-on M8 and M9. The chip must place VDD and VSS bumps on a 50 um pitch over the
-block, landing on the M9 mesh. Chip signals should not cross the block, since
-it routes on M1 to M7 and its grid takes M8 and M9.
+The grid has rails on M1 and M2, straps on M5 to M7 over the rows and macros,
+and a mesh on M8 and M9 with a VDD and VSS pair every 25 um. The grid pins are
+on M9. The chip must place VDD and VSS bumps on a 50 um pitch over the block,
+landing on the M9 mesh, as assumed in the block's IR analysis. Chip signals should not cross the block, since
+its signals use M1 to M7 and its grid takes M8 and M9.
 
 The block's static IR drop is held to 3% per rail at 1.25 times its peak
 power, or 2.4% at the power of each of its two peak cases (parallel BIST and

@@ -67,7 +67,8 @@ a multicast descriptor and unicast entries of its tag, is free.
 
 The in-flight table holds, for each entry, its slot, list node, port, current
 tag and tag type, and state. A search by tag compares every entry in one cycle
-and selects one match. A switch and a grant issued in consecutive cycles
+and reports whether an entry holds the tag and whether an undelivered ATOMIC
+arrival carries it. A switch and a grant issued in consecutive cycles
 therefore see each other. A second search by list node flags every entry of
 a new list head.
 
@@ -520,41 +521,46 @@ ends of the estimate are derived below.
      - 187.7
 
 The outline follows the latest netlist until RTL freeze and is fixed from
-then on.
+then on. Until then the floorplan script takes the synthesized cell area,
+adds 15% for scan, clock tree and repair, and derives the outline in the same
+way, snapped to the row and site grid. The die adds a margin of 1.08 um on
+each side of the core.
 
 6.2 Macro arrangement
 ---------------------
 
 The placement follows the data flow, from ingress at the west to the ports on
-the long edges.
+the long edges. Every macro has its pins on its west edge (M4), and every
+macro is placed unmirrored (R0), so each macro column has a pin channel of
+7 um on its west side. The channel carries the pin routing and the hold
+buffers that every SRAM input needs at each corner, about five for each input.
+Macros stacked in one column are 2.16 um (eight rows) apart, and each column is
+centred between the port bands on the row grid.
 
-- Ingress, the replicator and the group table are placed at the west, beside
-  the ingress pins. The group table faces east, toward the replicator. APB,
-  TAP and scan logic are placed at the west edge too.
-- The in-flight table is placed in the centre as one compact region, with the
-  tag-switch engine and the list manager on its east side.
-- The two link macros stand upright east of the centre with their pins facing
-  west. Beside them stand the four head and tail banks in one column and the
-  atomic-queue macro in a column of its own.
-- The sixteen descriptor banks form an array of four columns of four, flush
-  with the east edge, with their pins facing west.
+- The sixteen descriptor banks form four columns of four, the first flush with
+  the east edge.
+- The two link macros stand upright west of the descriptor array.
+- The four head and tail banks form one column west of the link macros, and
+  the atomic-queue macro stands alone in the next column.
+- The group table stands at the west, one pin channel from the west edge,
+  beside the ingress pins and the replicator.
+- The in-flight table is placed in the centre, between the group table and the
+  east array, as one compact region. The tag-switch engine and the list
+  manager sit on its east side, next to their macros. Ingress, APB, TAP and
+  scan logic sit at the west edge.
 - Bands of 8 um along the north and south edges hold the port logic in port
   order, and no macro enters them.
 
-Every macro pin is on the west edge (M4 in the unmirrored macro), and each
-macro column has a channel of 5 um on its pin side. The channel carries the
-pin routing and the hold buffers that every SRAM input needs at each corner,
-about five for each input. Gaps between macros stacked in one column are
-placement blockages, because rows that short next to a macro get no tap
-cells. Macros sit on the manufacturing grid.
+The floorplan script finds each macro by its master and instance name, and
+stops with an error when a column does not fit between the bands or when the
+east array leaves less than four pin channels (28 um) for the core logic.
 
 6.3 Fit check
 -------------
 
 The core height less both bands must hold the tallest macro column with its
 gaps, and the width must hold every macro column with its channel and leave
-the centre for the in-flight table. The check at both outlines is shown
-below.
+the centre for the core logic. The check at both outlines is shown below.
 
 .. list-table::
    :header-rows: 1
@@ -566,37 +572,37 @@ below.
    * - Height less bands (um)
      - 175.9
      - 187.7
-   * - Descriptor column, 4 x 42.0 um, spare for three gaps
-     - 7.9 (2.6 each)
-     - 19.7 (6.6 each)
+   * - Descriptor or head and tail column, 4 x 42.0 um and three gaps on the
+       row grid, 3 x 44.28 + 42.0 = 174.8 um, spare
+     - 1.0
+     - 12.8
    * - Link macro, 166.6 um, spare
      - 9.3
      - 21.1
-   * - Head and tail column, 4 x 42.0 um, spare
-     - 7.9
-     - 19.7
-   * - Macro columns with channels (um): descriptors 4 x 21.72,
-       link 2 x 25.33, tables 2 x 13.93, group table 21.72
-     - 187.1
-     - 187.1
-   * - Width left for the centre (um)
-     - 62.3
-     - 77.7
+   * - Macro columns with channels (um): descriptors 4 x 23.72,
+       link 2 x 27.33, head and tail 15.93, atomic 15.93, group table 23.72
+     - 205.1
+     - 205.1
+   * - Width left for the core logic in the centre (um)
+     - 44.3
+     - 59.7
 
-The smallest outline leaves gaps of 2.6 um between descriptor banks, which is
-the least that the arrangement accepts. Wider port bands would not fit
-(12 um bands leave less than the 168 um of one descriptor column). The check
-is repeated on each new outline, and the floorplan check in CI holds every
-placed layout to the bands, keep-outs, macro fit, pin sides and utilization.
+The smallest outline leaves 1.0 um of height, so the cell area must not fall
+much below 11,000 um2 without a change to the arrangement. Port bands of
+12 um would not fit at that size, since 191.9 - 24 = 167.9 um is less than the
+168 um of four banks alone. The check is repeated on each new outline, and the
+floorplan check in CI holds every placed layout to the bands, keep-outs, macro
+fit, pin sides and utilization.
 
 6.4 Pins
 --------
 
-Ingress, APB, TAP and scan pins are placed on the west edge. Ports 0 to 7 are
-placed on the north edge and ports 8 to 15 on the south edge, each in port
-order from west to east. Each port carries 124 pins over a slice of about
-31 um at the smallest outline. Signals route on M1 to M7, and M8 and M9 carry
-the power grid.
+Ports 0 to 7 are placed on the north edge and ports 8 to 15 on the south edge,
+on M5, each in port order from west to east. Each port has an equal slice of
+the edge, about 31 um at the smallest outline, for its 124 pins. The west
+edge carries, from south to north between the bands, the scan pins, ingress,
+``clk`` and ``rst_n``, APB and the TAP, on M4. Signals use M1 to M7, with M1
+inside the cells and the router on M2 to M7. M8 and M9 carry the power grid.
 
 7 Power
 =======
@@ -604,9 +610,42 @@ the power grid.
 7.1 Grid
 --------
 
-The grid has rails on M1 and M2, straps on the lower layers over the rows and
-the macros, and a mesh on M8 and M9. Supply enters from bumps on a 50 um pitch
-over the block, which feed the M9 mesh directly.
+The grid is listed below by layer. Each strap layer carries VDD and VSS in
+pairs at the pitch given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - row
+     - Rails along the rows
+   * - M5
+     - 0.12
+     - 5.4
+     - Straps over rows and macros, joined to the macro pins on M4
+   * - M6
+     - 0.288
+     - 5.4
+     - Straps
+   * - M7
+     - 0.544
+     - 10.8
+     - Straps
+   * - M8, M9
+     - 1.6
+     - 25.0
+     - Mesh, fed from the bumps on M9
+
+Supply enters from bumps on a 50 um pitch over the block, which land on every
+second pair of the M9 mesh. The vias between M6 and M7 and between M8 and M9
+are given a cut pitch, because the default via arrays break the spacing rules
+of the kit.
 
 7.2 IR budget
 -------------
@@ -706,13 +745,15 @@ one failure.
 Three paths set the microarchitecture. The RTL meets them as written, before
 the layout is tuned.
 
-The tag search drives a 32-bit key to every in-flight entry and returns one
-match in the same cycle. At 128 entries the key fans out over a dense region.
+The tag search drives a 32-bit key to every in-flight entry and returns its
+result in the same cycle. At 128 entries the key fans out over a dense region.
 The table is placed as one compact region, the key is driven from a register
-beside it, and the compare and first-match select use the faster threshold
-voltages where they must. The search made before an ATOMIC descriptor is
-dispatched compares the same tag fields, qualified by undelivered ATOMIC
-arrivals, and is held to the same one-cycle timing.
+beside it, and the compare and the reductions use the faster threshold
+voltages where they must. One key register serves both the grant test of the
+tag-switch engine and the dispatcher's check for an undelivered ATOMIC
+arrival, which take turns in alternate cycles when both ask. The entry
+selects (delivery, grant test and deferred switch) are priority encoders over
+the table with a registered result.
 
 The switch path runs through the head and tail banks and the link macros,
 which are 167 um tall. Every macro is read and written from registers placed
@@ -747,38 +788,45 @@ rate is sustained only while H + L stays under 4 ``N_INFLIGHT``. At the
 planned 128 entries, 4 ``N_INFLIGHT`` is 512 cycles. The workload keeps H
 between 3.5 and 3.8 ``N_INFLIGHT``, or 448 to 486 cycles. L must therefore
 stay under 26 cycles at the top of that window (512 - 486.4 = 25.6), and
-under 64 cycles at its bottom. The workload run reports the measured mean L
-as the figure ``latency_cycles``, beside ``hold_ratio``.
+under 64 cycles at its bottom. The workload run measures the mean L by
+Little's law, from the mean in-flight count read from ``STATUS``, the
+dequeue interval and the mean hold time, and prints it beside the figure
+``hold_ratio``.
 
 10.2 Workload
 -------------
 
 The sustained workload of the testbench measures the throughput and gives the
 activity for power. Ingress offers a descriptor in every cycle, and every port
-accepts every work transfer at once. Its mix is listed below, and the
-testbench implements it.
+takes every group with a limit of 15. The mix that the testbench implements is
+listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 64
+   :widths: 30 70
 
    * - Property
      - Value
    * - Multicast share
-     - 20% of ingress descriptors, each with 2 to 16 member ports
+     - 6% of ingress descriptors, to 12 groups of 2 to 16 member ports drawn
+       at random, a mean of 9 replicas each
    * - Tag types
-     - ORDERED, ATOMIC and UNTAGGED
-   * - Switches
-     - Half of the entries switch once, to an atomic tag
+     - 88% ORDERED, 10% UNTAGGED, 2% ATOMIC
    * - Tag spread
-     - 64 tags for ordered and atomic tags alike
+     - Half of the descriptors take one of 64 hot tags, the rest a random tag
+   * - Switches
+     - Half of the entries switch once, to one of 32 atomic tags
    * - Hold time
-     - Mean of 3.5 to 3.8 ``N_INFLIGHT`` cycles with a bounded spread
+     - Held to a target of 3.6 ``N_INFLIGHT`` cycles with a spread of 10%
+   * - Window
+     - 12,000 cycles, after 3,000 cycles of warm-up
 
 An enqueue is a unicast descriptor or a replica, and a dequeue is the first
 delivery of an entry (for an ATOMIC arrival, its grant). A switch grant is not
-a dequeue. The run also measures the deepest link request queue, and a
-directed run places every slot in one link macro.
+a dequeue. The run also reads ``LINK_QUEUE_MAX``, the deepest link request
+queue. Directed runs add a stream of one group on slots of one link macro,
+eight hot tags at the workload's hold time, and a burst of ATOMIC arrivals of
+one tag beside ordered work.
 
 11 Targets
 ==========
@@ -796,7 +844,7 @@ the testbench are reported with the prefix ``bench_``.
      - Workload figures ``enqueue_cycles`` and ``dequeue_cycles`` (at most
        4.0), ``hold_ratio`` (3.5 to 3.8)
    * - Hold time plus L under 4 ``N_INFLIGHT``
-     - Workload figures ``hold_ratio`` and ``latency_cycles``
+     - Workload figure ``hold_ratio`` and the printed latency L
    * - BIST within 21,000 cycles
      - BIST figure ``bist_cycles``
    * - BIST 24 of 24 macros pass, forced fault detected
