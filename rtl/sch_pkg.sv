@@ -92,6 +92,108 @@ package sch_pkg;
   } bist_bus_t;
 
   // ---------------------------------------------------------------------------
+  // Core sizes
+  // ---------------------------------------------------------------------------
+  localparam int INFLIGHT_W = $clog2(N_INFLIGHT);
+  localparam int LINK_W     = 39;
+  localparam int TABLE_W    = 34;
+  localparam int FRONT_W    = SLOT_W + 64;
+
+  // ---------------------------------------------------------------------------
+  // Link word: auxiliary 38:24, atomic link 23:12, queue link 11:0
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    logic [14:0]       aux;
+    logic [SLOT_W-1:0] atomic_link;
+    logic [SLOT_W-1:0] queue_link;
+  } link_word_t;
+
+  // ---------------------------------------------------------------------------
+  // Head and tail word of an ordered list or atomic queue
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    logic [8:0]        spare;
+    logic              occupied;
+    logic [SLOT_W-1:0] tail;
+    logic [SLOT_W-1:0] head;
+  } queue_word_t;
+
+  // ---------------------------------------------------------------------------
+  // Engine operations
+  // ---------------------------------------------------------------------------
+  typedef enum logic [2:0] {
+    OP_DISPATCH = 3'd0,
+    OP_NODE     = 3'd1,
+    OP_FOLLOW   = 3'd2,
+    OP_COMPLETE = 3'd3,
+    OP_SWITCH   = 3'd4,
+    OP_SWITCHIN = 3'd5,
+    OP_GRANT    = 3'd6
+  } operation_t;
+
+  // ---------------------------------------------------------------------------
+  // In-flight entry: fields written at allocation
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    logic [PORT_W-1:0] port;
+    logic [SLOT_W-1:0] slot;
+    logic [SLOT_W-1:0] node;
+    logic [LIST_W-1:0] list;
+    logic [TAG_W-1:0]  tag;
+    logic              listed;
+    logic              pending;
+    logic              switch_request;
+    logic              atomic_arrival;
+  } entry_init_t;
+
+  // fields read when an operation issues
+  typedef struct packed {
+    logic [PORT_W-1:0]   port;
+    logic [SLOT_W-1:0]   slot;
+    logic [SLOT_W-1:0]   node;
+    logic [LIST_W-1:0]   list;
+    logic [AQUEUE_W-1:0] atomic_queue;
+    logic                listed;
+  } entry_static_t;
+
+  // state read when an operation decides
+  typedef struct packed {
+    logic              valid;
+    logic [PORT_W-1:0] port;
+    logic              listed;
+    logic              at_head;
+    logic              delivered;
+    logic              pending;
+    logic              first;
+    logic              switch_request;
+    logic              waiting;
+    logic              hold;
+  } entry_state_t;
+
+  // update written when an operation decides
+  typedef struct packed {
+    logic                  valid;
+    logic [INFLIGHT_W-1:0] index;
+    logic                  release_entry;
+    logic                  listed_set;
+    logic                  listed_clear;
+    logic                  at_head_set;
+    logic                  at_head_clear;
+    logic                  switch_set;
+    logic                  switch_clear;
+    logic                  waiting_set;
+    logic                  waiting_clear;
+    logic                  queue_head_set;
+    logic                  queue_head_clear;
+    logic                  hold_set;
+    logic                  hold_clear;
+    logic                  pending_set;
+    logic                  pending_first;
+    logic                  tag_write;
+    logic [TAG_W-1:0]      tag;
+  } entry_update_t;
+
+  // ---------------------------------------------------------------------------
   // Hashes
   // ---------------------------------------------------------------------------
   function automatic logic [LIST_W-1:0] list_hash(input logic [TAG_W-1:0] tag);

@@ -1,0 +1,306 @@
+// =============================================================================
+// sch_dispatcher.sv : port choice, outstanding limits and work delivery
+// =============================================================================
+
+module sch_dispatcher
+  import sch_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+
+  // configuration
+  input  logic [NUM_PORTS-1:0][NUM_GROUPS-1:0] port_group_mask,
+  input  logic [NUM_PORTS-1:0][LIMIT_W-1:0]    port_limit,
+
+  // queue fronts
+  input  logic [NUM_GROUPS-1:0]                front_valid,
+  input  logic [NUM_GROUPS-1:0][SLOT_W-1:0]    front_slot,
+  input  descriptor_t [NUM_GROUPS-1:0]         front_descriptor,
+  output logic                                 front_pop,
+  output logic [GROUP_W-1:0]                   front_pop_group,
+
+  // dispatch to the engine
+  output logic                                 dispatch_valid,
+  output logic [PORT_W-1:0]                    dispatch_port,
+  output logic [SLOT_W-1:0]                    dispatch_slot,
+  output descriptor_t                          dispatch_descriptor,
+  input  logic                                 dispatch_accept,
+  input  logic [INFLIGHT_W:0]                  used_count,
+  input  logic [INFLIGHT_W:0]                  reserve_count,
+
+  // port room
+  output logic [NUM_PORTS-1:0]                 port_room,
+  input  logic [NUM_PORTS-1:0]                 reserve_ports,
+  input  logic                                 complete_valid,
+  input  logic [PORT_W-1:0]                    complete_port,
+
+  // undelivered atomic search
+  output logic                                 search_valid,
+  output logic [TAG_W-1:0]                     search_tag,
+  input  logic                                 search_grant,
+  input  logic                                 search_done,
+  input  logic                                 search_owner_b,
+  input  logic                                 search_undelivered,
+
+  // delivery choice
+  output logic [NUM_PORTS-1:0]                 port_busy,
+  input  logic                                 deliver_valid,
+  input  logic [INFLIGHT_W-1:0]                deliver_index,
+  input  logic [SLOT_W-1:0]                    deliver_slot,
+  input  logic [TAG_W-1:0]                     deliver_tag,
+  input  logic                                 deliver_first,
+  input  logic                                 deliver_atomic,
+  input  logic [PORT_W-1:0]                    deliver_port,
+  output logic                                 deliver_take,
+
+  // descriptor reads
+  output logic                                 descriptor_read,
+  output logic [SLOT_W-1:0]                    descriptor_read_slot,
+  input  logic                                 descriptor_grant,
+  input  descriptor_t                          descriptor_data,
+
+  // work outputs
+  output logic [NUM_PORTS-1:0]                 work_valid,
+  output work_word_t [NUM_PORTS-1:0]           work_word,
+  input  logic [NUM_PORTS-1:0]                 work_ready,
+  output logic                                 dequeue
+);
+
+  // ---------------------------------------------------------------------------
+  // Outstanding count per port
+  // ---------------------------------------------------------------------------
+  logic [NUM_PORTS-1:0][LIMIT_W:0] outstanding;
+  logic [NUM_PORTS-1:0]            dispatch_here;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_count
+    logic [LIMIT_W:0] next;
+
+    assign dispatch_here[p] = dispatch_accept & dispatch_port == PORT_W'(p);
+    assign next = outstanding[p] + (LIMIT_W + 1)'(dispatch_here[p]) + (LIMIT_W + 1)'(reserve_ports[p])
+                - (LIMIT_W + 1)'(complete_valid & complete_port == PORT_W'(p));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        outstanding[p] <= '0;
+        port_room[p]   <= 1'b0;
+      end else begin
+        outstanding[p] <= next;
+        port_room[p]   <= next < {1'b0, port_limit[p]};
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Atomic fronts: one search at a time, and one cleared front at a time
+  // ---------------------------------------------------------------------------
+  logic [NUM_GROUPS-1:0] atomic_front;
+  logic [NUM_GROUPS-1:0] atomic_clear;
+  logic [NUM_GROUPS-1:0] atomic_blocked;
+  logic                  checking;
+  logic [GROUP_W-1:0]    check_group;
+  logic                  check_found;
+  logic [GROUP_W-1:0]    check_pick;
+  logic                  check_result;
+  logic                  atomic_delivered;
+
+  always_comb begin
+    check_found = 1'b0;
+    check_pick  = '0;
+    for (int g = NUM_GROUPS - 1; g >= 0; g--) begin
+      atomic_front[g] = front_valid[g] & front_descriptor[g].tag_type == TAG_ATOMIC;
+      if (atomic_front[g] && !atomic_blocked[g] && !atomic_clear[g]) begin
+        check_found = 1'b1;
+        check_pick  = GROUP_W'(g);
+      end
+    end
+  end
+
+  assign search_valid = check_found & ~checking & ~|atomic_clear;
+  assign search_tag   = front_descriptor[check_pick].tag;
+  assign check_result = checking & search_done & search_owner_b;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking       <= 1'b0;
+      atomic_clear   <= '0;
+      atomic_blocked <= '0;
+    end else begin
+      checking <= (search_valid & search_grant) | (checking & ~check_result);
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        if (front_pop && front_pop_group == GROUP_W'(g)) begin
+          atomic_clear[g] <= 1'b0;
+        end else if (check_result && check_group == GROUP_W'(g) && !search_undelivered) begin
+          atomic_clear[g] <= 1'b1;
+        end
+        if (atomic_delivered) begin
+          atomic_blocked[g] <= 1'b0;
+        end else if (check_result && check_group == GROUP_W'(g) && search_undelivered) begin
+          atomic_blocked[g] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (search_valid && search_grant) begin
+      check_group <= check_pick;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Dispatch choice, round robin over groups and over ports
+  // ---------------------------------------------------------------------------
+  logic [NUM_GROUPS-1:0]                 group_ready;
+  logic [NUM_GROUPS-1:0][NUM_PORTS-1:0]  group_ports;
+  logic [GROUP_W-1:0]                    group_pointer;
+  logic [PORT_W-1:0]                     port_pointer;
+  logic                                  group_found;
+  logic [GROUP_W-1:0]                    group_pick;
+  logic                                  port_found;
+  logic [PORT_W-1:0]                     port_pick;
+  logic                                  held;
+  logic                                  entry_room;
+
+  always_comb begin
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        group_ports[g][p] = port_group_mask[p][g] & port_room[p];
+      end
+      group_ready[g] = front_valid[g] & (~atomic_front[g] | atomic_clear[g]) & |group_ports[g];
+    end
+  end
+
+  always_comb begin
+    group_found = 1'b0;
+    group_pick  = '0;
+    for (int offset = NUM_GROUPS - 1; offset >= 0; offset--) begin
+      if (group_ready[GROUP_W'(group_pointer + GROUP_W'(offset))]) begin
+        group_found = 1'b1;
+        group_pick  = GROUP_W'(group_pointer + GROUP_W'(offset));
+      end
+    end
+  end
+
+  always_comb begin
+    port_found = 1'b0;
+    port_pick  = '0;
+    for (int offset = NUM_PORTS - 1; offset >= 0; offset--) begin
+      if (group_ports[group_pick][PORT_W'(port_pointer + PORT_W'(offset))]) begin
+        port_found = 1'b1;
+        port_pick  = PORT_W'(port_pointer + PORT_W'(offset));
+      end
+    end
+  end
+
+  assign entry_room     = used_count + reserve_count < (INFLIGHT_W + 1)'(N_INFLIGHT);
+  assign dispatch_valid = held & entry_room & port_room[dispatch_port];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held          <= 1'b0;
+      group_pointer <= '0;
+      port_pointer  <= '0;
+    end else if (!held) begin
+      held <= group_found & port_found;
+      if (group_found && port_found) begin
+        group_pointer <= group_pick + GROUP_W'(1);
+        port_pointer  <= port_pick + PORT_W'(1);
+      end
+    end else if (dispatch_accept) begin
+      held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!held) begin
+      front_pop_group     <= group_pick;
+      dispatch_port       <= port_pick;
+      dispatch_slot       <= front_slot[group_pick];
+      dispatch_descriptor <= front_descriptor[group_pick];
+    end
+  end
+
+  assign front_pop = dispatch_accept;
+
+  // ---------------------------------------------------------------------------
+  // Delivery: grants at once, first deliveries after a descriptor read
+  // ---------------------------------------------------------------------------
+  logic [NUM_PORTS-1:0]  holding;
+  logic [NUM_PORTS-1:0]  in_flight;
+  logic                  stage_valid;
+  logic                  stage_first;
+  logic [INFLIGHT_W-1:0] stage_index;
+  logic [SLOT_W-1:0]     stage_slot;
+  logic [TAG_W-1:0]      stage_tag;
+  logic [PORT_W-1:0]     stage_port;
+  logic                  stage_leaves;
+  logic [2:0]            read_stage;
+  logic [2:0][INFLIGHT_W-1:0] read_index;
+  logic [2:0][PORT_W-1:0]     read_port;
+
+  assign port_busy            = holding | in_flight;
+  assign stage_leaves         = stage_valid & (~stage_first | descriptor_grant);
+  assign deliver_take         = deliver_valid & ~port_busy[deliver_port] & (~stage_valid | stage_leaves);
+  assign descriptor_read      = stage_valid & stage_first;
+  assign descriptor_read_slot = stage_slot;
+  assign atomic_delivered     = deliver_take & deliver_first & deliver_atomic;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      read_stage  <= '0;
+      dequeue     <= 1'b0;
+    end else begin
+      stage_valid <= deliver_take | (stage_valid & ~stage_leaves);
+      read_stage  <= {read_stage[1:0], stage_valid & stage_first & descriptor_grant};
+      dequeue     <= deliver_take & deliver_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (deliver_take) begin
+      stage_first <= deliver_first;
+      stage_index <= deliver_index;
+      stage_slot  <= deliver_slot;
+      stage_tag   <= deliver_tag;
+      stage_port  <= deliver_port;
+    end
+    read_index <= {read_index[1:0], stage_index};
+    read_port  <= {read_port[1:0], stage_port};
+  end
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_output
+    logic grant_here;
+    logic read_here;
+
+    assign grant_here = stage_valid & ~stage_first & stage_port == PORT_W'(p);
+    assign read_here  = read_stage[2] & read_port[2] == PORT_W'(p);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        holding[p]   <= 1'b0;
+        in_flight[p] <= 1'b0;
+      end else begin
+        holding[p]   <= grant_here | read_here | (holding[p] & ~work_ready[p]);
+        in_flight[p] <= (in_flight[p] & ~(grant_here | read_here))
+                      | (deliver_take & deliver_port == PORT_W'(p));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (grant_here) begin
+        work_word[p].handle                <= HANDLE_W'(stage_index);
+        work_word[p].descriptor.tag        <= stage_tag;
+        work_word[p].descriptor.tag_type   <= TAG_GRANT;
+        work_word[p].descriptor.group      <= '0;
+        work_word[p].descriptor.buffer     <= '0;
+      end else if (read_here) begin
+        work_word[p].handle     <= HANDLE_W'(read_index[2]);
+        work_word[p].descriptor <= descriptor_data;
+      end
+    end
+  end
+
+  assign work_valid = holding;
+
+endmodule

@@ -1,0 +1,527 @@
+// =============================================================================
+// sch_list_engine.sv : ordered-list and atomic-queue operation pipeline
+// =============================================================================
+
+module sch_list_engine
+  import sch_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        issue_allowed,
+
+  // commands from the ports
+  input  logic                        command_valid,
+  input  logic [PORT_W-1:0]           command_port,
+  input  command_word_t               command_word,
+  output logic                        command_accept,
+
+  // deferred switches and grants
+  input  logic                        switch_valid,
+  input  logic [INFLIGHT_W-1:0]       switch_index,
+  output logic                        switch_accept,
+  input  logic                        grant_valid,
+  input  logic [INFLIGHT_W-1:0]       grant_index,
+  output logic                        grant_accept,
+
+  // multicast node append
+  input  logic                        node_valid,
+  input  logic [SLOT_W-1:0]           node_slot,
+  input  logic [LIST_W-1:0]           node_list,
+  output logic                        node_accept,
+
+  // dispatch of a unicast entry
+  input  logic                        dispatch_valid,
+  input  logic [PORT_W-1:0]           dispatch_port,
+  input  logic [SLOT_W-1:0]           dispatch_slot,
+  input  descriptor_t                 dispatch_descriptor,
+  input  logic                        dispatch_blocked,
+  output logic                        dispatch_accept,
+
+  // in-flight table
+  input  logic                        free_valid,
+  input  logic [INFLIGHT_W-1:0]       free_index,
+  output logic                        alloc,
+  output entry_init_t                 alloc_entry,
+  output logic [INFLIGHT_W-1:0]       issue_index,
+  input  entry_static_t               issue_entry,
+  output logic [INFLIGHT_W-1:0]       state_index,
+  input  entry_state_t                state_entry,
+  output entry_update_t               update,
+  output logic [SLOT_W-1:0]           node_key,
+  input  logic                        node_found,
+  output logic                        node_mark,
+  output logic [SLOT_W-1:0]           member_key,
+  output logic [INFLIGHT_W-1:0]       member_exclude,
+  input  logic                        member_found,
+  output logic                        release_valid,
+  output logic [AQUEUE_W-1:0]         release_queue,
+  output logic                        next_waiter_valid,
+  output logic [INFLIGHT_W-1:0]       next_waiter_index,
+
+  // ordered-list heads and tails
+  output logic                        list_read,
+  output logic [LIST_W-1:0]           list_read_index,
+  input  queue_word_t                 list_data,
+  output logic                        list_write,
+  output logic [LIST_W-1:0]           list_write_index,
+  output queue_word_t                 list_write_data,
+
+  // link memory
+  output logic                        link_read,
+  output logic [SLOT_W-1:0]           link_read_slot,
+  input  link_word_t                  link_data,
+  output logic                        link_write,
+  output logic [SLOT_W-1:0]           link_write_slot,
+  output link_word_t                  link_write_data,
+
+  // atomic queues
+  output logic                        atomic_read,
+  output logic [AQUEUE_W-1:0]         atomic_read_index,
+  input  queue_word_t                 atomic_data,
+  output logic                        atomic_write,
+  output logic [AQUEUE_W-1:0]         atomic_write_index,
+  output queue_word_t                 atomic_write_data,
+
+  // results
+  output logic                        free_first_valid,
+  output logic [SLOT_W-1:0]           free_first_slot,
+  output logic                        free_second_valid,
+  output logic [SLOT_W-1:0]           free_second_slot,
+  output logic                        complete_valid,
+  output logic [PORT_W-1:0]           complete_port,
+  output logic [NUM_PORTS-1:0]        handle_error,
+  output logic [NUM_PORTS-1:0]        state_error,
+  output logic                        switch_joined,
+  output logic                        busy
+);
+
+  // ---------------------------------------------------------------------------
+  // Operation record
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    logic                  valid;
+    operation_t            kind;
+    logic [INFLIGHT_W-1:0] handle;
+    logic [PORT_W-1:0]     port;
+    logic [TAG_W-1:0]      tag;
+    logic [SLOT_W-1:0]     slot;
+    logic [SLOT_W-1:0]     node;
+    logic [LIST_W-1:0]     list;
+    logic [AQUEUE_W-1:0]   old_queue;
+    logic [AQUEUE_W-1:0]   new_queue;
+    logic                  listed;
+    logic                  atomic;
+    logic                  read_list;
+  } operation_record_t;
+
+  operation_record_t stage0;
+  operation_record_t stage1;
+  operation_record_t stage2;
+  operation_record_t stage3;
+  operation_record_t stage4;
+
+  // ---------------------------------------------------------------------------
+  // Follow-up removals of finished nodes
+  // ---------------------------------------------------------------------------
+  localparam int FOLLOW_DEPTH = 8;
+
+  logic [FOLLOW_DEPTH-1:0][SLOT_W+LIST_W-1:0] follow_store;
+  logic [2:0]                                 follow_read;
+  logic [2:0]                                 follow_write;
+  logic [3:0]                                 follow_count;
+  logic                                       follow_push;
+  logic [SLOT_W-1:0]                          follow_slot;
+  logic                                       follow_pop;
+  logic                                       follow_ready;
+
+  assign follow_ready = follow_count != 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      follow_read  <= '0;
+      follow_write <= '0;
+      follow_count <= '0;
+    end else begin
+      follow_read  <= follow_read + 3'(follow_pop);
+      follow_write <= follow_write + 3'(follow_push);
+      follow_count <= follow_count + 4'(follow_push) - 4'(follow_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (follow_push) begin
+      follow_store[follow_write] <= {stage4.list, follow_slot};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Issue, switch path first
+  // ---------------------------------------------------------------------------
+  logic                  may_issue;
+  logic                  take_follow;
+  logic                  take_command;
+  logic                  take_switch;
+  logic                  take_grant;
+  logic                  take_node;
+  logic                  take_dispatch;
+  logic                  command_in_range;
+  logic [LIST_W-1:0]     follow_list;
+  logic [SLOT_W-1:0]     follow_node;
+
+  assign may_issue = issue_allowed & follow_count <= 4'd4;
+
+  assign take_follow   = issue_allowed & follow_ready;
+  assign take_command  = may_issue & ~take_follow & command_valid;
+  assign take_switch   = may_issue & ~take_follow & ~command_valid & switch_valid;
+  assign take_grant    = may_issue & ~take_follow & ~command_valid & ~switch_valid & grant_valid;
+  assign take_node     = may_issue & ~take_follow & ~command_valid & ~switch_valid & ~grant_valid & node_valid;
+  assign take_dispatch = may_issue & ~take_follow & ~command_valid & ~switch_valid & ~grant_valid & ~node_valid
+                       & dispatch_valid & free_valid & ~dispatch_blocked;
+
+  assign follow_pop      = take_follow;
+  assign command_accept  = take_command;
+  assign switch_accept   = take_switch;
+  assign grant_accept    = take_grant;
+  assign node_accept     = take_node;
+  assign dispatch_accept = take_dispatch;
+
+  assign command_in_range = command_word.handle < HANDLE_W'(N_INFLIGHT);
+  assign {follow_list, follow_node} = follow_store[follow_read];
+
+  always_comb begin
+    if (take_switch) begin
+      issue_index = switch_index;
+    end else if (take_grant) begin
+      issue_index = grant_index;
+    end else begin
+      issue_index = command_word.handle[INFLIGHT_W-1:0];
+    end
+  end
+
+  always_comb begin
+    stage0           = '0;
+    stage0.valid     = take_follow | take_command | take_switch | take_grant | take_node | take_dispatch;
+    stage0.handle    = issue_index;
+    stage0.port      = issue_entry.port;
+    stage0.slot      = issue_entry.slot;
+    stage0.node      = issue_entry.node;
+    stage0.list      = issue_entry.list;
+    stage0.old_queue = issue_entry.atomic_queue;
+    stage0.new_queue = issue_entry.atomic_queue;
+    stage0.listed    = issue_entry.listed;
+    stage0.read_list = issue_entry.listed;
+    if (take_follow) begin
+      stage0.kind      = OP_FOLLOW;
+      stage0.slot      = follow_node;
+      stage0.node      = follow_node;
+      stage0.list      = follow_list;
+      stage0.listed    = 1'b1;
+      stage0.read_list = 1'b1;
+    end else if (take_command) begin
+      stage0.kind      = command_word.opcode == CMD_SWITCH ? OP_SWITCH : OP_COMPLETE;
+      stage0.port      = command_port;
+      stage0.tag       = command_word.tag;
+      stage0.new_queue = atomic_hash(command_word.tag);
+      stage0.valid     = command_in_range;
+    end else if (take_switch) begin
+      stage0.kind = OP_SWITCHIN;
+    end else if (take_grant) begin
+      stage0.kind      = OP_GRANT;
+      stage0.read_list = 1'b0;
+    end else if (take_node) begin
+      stage0.kind      = OP_NODE;
+      stage0.slot      = node_slot;
+      stage0.node      = node_slot;
+      stage0.list      = node_list;
+      stage0.listed    = 1'b1;
+      stage0.read_list = 1'b1;
+    end else if (take_dispatch) begin
+      stage0.kind      = OP_DISPATCH;
+      stage0.handle    = free_index;
+      stage0.port      = dispatch_port;
+      stage0.tag       = dispatch_descriptor.tag;
+      stage0.slot      = dispatch_slot;
+      stage0.node      = dispatch_slot;
+      stage0.list      = list_hash(dispatch_descriptor.tag);
+      stage0.listed    = dispatch_descriptor.tag_type != TAG_UNTAGGED;
+      stage0.atomic    = dispatch_descriptor.tag_type == TAG_ATOMIC;
+      stage0.read_list = dispatch_descriptor.tag_type != TAG_UNTAGGED;
+    end
+  end
+
+  // entry of a dispatch, written as it issues
+  always_comb begin
+    alloc                      = take_dispatch;
+    alloc_entry.port           = dispatch_port;
+    alloc_entry.slot           = dispatch_slot;
+    alloc_entry.node           = dispatch_slot;
+    alloc_entry.list           = list_hash(dispatch_descriptor.tag);
+    alloc_entry.tag            = dispatch_descriptor.tag;
+    alloc_entry.listed         = 1'b0;
+    alloc_entry.pending        = 1'b0;
+    alloc_entry.switch_request = 1'b0;
+    alloc_entry.atomic_arrival = dispatch_descriptor.tag_type == TAG_ATOMIC;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pipeline registers
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1.valid <= 1'b0;
+      stage2.valid <= 1'b0;
+      stage3.valid <= 1'b0;
+      stage4.valid <= 1'b0;
+    end else begin
+      stage1.valid <= stage0.valid;
+      stage2.valid <= stage1.valid;
+      stage3.valid <= stage2.valid;
+      stage4.valid <= stage3.valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage1[$bits(operation_record_t)-2:0] <= stage0[$bits(operation_record_t)-2:0];
+    stage2[$bits(operation_record_t)-2:0] <= stage1[$bits(operation_record_t)-2:0];
+    stage3[$bits(operation_record_t)-2:0] <= stage2[$bits(operation_record_t)-2:0];
+    stage4[$bits(operation_record_t)-2:0] <= stage3[$bits(operation_record_t)-2:0];
+  end
+
+  assign busy = stage1.valid | stage2.valid | stage3.valid | stage4.valid | follow_ready;
+
+  // ---------------------------------------------------------------------------
+  // Reads, stage 1
+  // ---------------------------------------------------------------------------
+  always_comb begin
+    list_read         = stage1.valid & stage1.read_list;
+    list_read_index   = stage1.list;
+    atomic_read       = stage1.valid & (stage1.kind == OP_SWITCH || stage1.kind == OP_SWITCHIN
+                                        || stage1.kind == OP_GRANT);
+    atomic_read_index = stage1.new_queue;
+    link_read         = stage1.valid & ((stage1.kind == OP_GRANT) | (stage1.read_list & stage1.kind != OP_DISPATCH
+                                                                     & stage1.kind != OP_NODE));
+    link_read_slot    = stage1.kind == OP_GRANT ? stage1.slot : stage1.node;
+  end
+
+  // other members of the node, compared in stage 3
+  assign member_key = stage3.node;
+
+  // ---------------------------------------------------------------------------
+  // Decision, stage 4
+  // ---------------------------------------------------------------------------
+  entry_state_t entry;
+  logic         is_command;
+  logic         handle_good;
+  logic         state_good;
+  logic         complete;
+  logic         switch_command;
+  logic         switch_deferred;
+  logic         switch_now;
+  logic         leave_list;
+  logic         unicast_node;
+  logic         remove;
+  logic         remove_last;
+  logic         append;
+  logic         grant;
+  logic         release_tag;
+
+  assign state_index    = stage4.handle;
+  assign entry          = state_entry;
+  assign member_exclude = stage4.handle;
+
+  assign is_command   = stage4.valid & (stage4.kind == OP_COMPLETE || stage4.kind == OP_SWITCH);
+  assign handle_good  = entry.valid & entry.delivered & entry.port == stage4.port;
+  assign state_good   = ~(entry.switch_request | entry.waiting | (entry.pending & ~entry.first));
+  assign unicast_node = stage4.node == stage4.slot;
+
+  assign complete        = is_command & handle_good & state_good & stage4.kind == OP_COMPLETE;
+  assign switch_command  = is_command & handle_good & state_good & stage4.kind == OP_SWITCH;
+  assign switch_now      = (switch_command | (stage4.valid & stage4.kind == OP_SWITCHIN & entry.valid
+                                              & entry.switch_request))
+                         & (~entry.listed | (entry.at_head & stage4.read_list));
+  assign switch_deferred = switch_command & entry.listed & ~entry.at_head;
+  assign leave_list      = entry.listed & entry.at_head & stage4.read_list & (complete | switch_now);
+  assign grant           = stage4.valid & stage4.kind == OP_GRANT & entry.valid & entry.waiting;
+  assign release_tag     = (complete | switch_now) & entry.hold;
+
+  assign remove      = (stage4.valid & stage4.kind == OP_FOLLOW) | (leave_list & (unicast_node | ~member_found));
+  assign remove_last = list_data.tail == stage4.node;
+  assign append      = stage4.valid & stage4.read_list
+                     & (stage4.kind == OP_DISPATCH || stage4.kind == OP_NODE);
+
+  always_comb begin
+    list_write        = 1'b0;
+    list_write_index  = stage4.list;
+    list_write_data   = '0;
+    link_write        = 1'b0;
+    link_write_slot   = list_data.tail;
+    link_write_data   = '0;
+    atomic_write      = 1'b0;
+    atomic_write_index = stage4.new_queue;
+    atomic_write_data = '0;
+    node_key          = stage4.kind == OP_NODE ? stage4.slot : link_data.queue_link;
+    node_mark         = 1'b0;
+    follow_push       = 1'b0;
+    follow_slot       = node_key;
+    next_waiter_valid = 1'b0;
+    next_waiter_index = link_data.aux[INFLIGHT_W-1:0];
+    release_valid     = release_tag;
+    release_queue     = stage4.old_queue;
+    free_first_valid  = 1'b0;
+    free_first_slot   = stage4.slot;
+    free_second_valid = 1'b0;
+    free_second_slot  = stage4.node;
+    switch_joined     = 1'b0;
+
+    update       = '0;
+    update.index = stage4.handle;
+    update.tag   = stage4.tag;
+
+    // append to an ordered list
+    if (append) begin
+      list_write = 1'b1;
+      if (!list_data.occupied) begin
+        list_write_data.occupied = 1'b1;
+        list_write_data.head     = stage4.slot;
+        list_write_data.tail     = stage4.slot;
+        if (stage4.kind == OP_NODE) begin
+          node_mark   = 1'b1;
+          follow_push = ~node_found;
+        end
+      end else begin
+        list_write_data.occupied  = 1'b1;
+        list_write_data.head      = list_data.head;
+        list_write_data.tail      = stage4.slot;
+        link_write                = 1'b1;
+        link_write_slot           = list_data.tail;
+        link_write_data.queue_link = stage4.slot;
+      end
+    end
+
+    // head node leaves its list
+    if (remove) begin
+      list_write = 1'b1;
+      if (remove_last) begin
+        list_write_data = '0;
+      end else begin
+        list_write_data.occupied = 1'b1;
+        list_write_data.head     = link_data.queue_link;
+        list_write_data.tail     = list_data.tail;
+        node_mark                = 1'b1;
+        follow_push              = ~node_found;
+      end
+    end
+
+    // dispatch
+    if (stage4.valid && stage4.kind == OP_DISPATCH) begin
+      update.valid       = 1'b1;
+      update.listed_set  = stage4.listed;
+      update.at_head_set = stage4.listed & ~list_data.occupied;
+      update.switch_set  = stage4.atomic;
+      update.pending_set = ~stage4.atomic;
+      update.pending_first = 1'b1;
+    end
+
+    // finished node
+    if (stage4.valid && stage4.kind == OP_FOLLOW) begin
+      free_first_valid = 1'b1;
+      free_first_slot  = stage4.node;
+    end
+
+    // complete
+    if (complete) begin
+      update.valid         = 1'b1;
+      update.release_entry = 1'b1;
+      free_first_valid     = ~entry.listed | ~unicast_node | entry.at_head;
+      free_second_valid    = leave_list & ~unicast_node & ~member_found;
+    end
+
+    // switch waits for the list head
+    if (switch_deferred) begin
+      update.valid      = 1'b1;
+      update.tag_write  = 1'b1;
+      update.switch_set = 1'b1;
+    end
+
+    // switch joins its waiter queue
+    if (switch_now) begin
+      update.valid         = 1'b1;
+      update.tag_write     = switch_command;
+      update.listed_clear  = 1'b1;
+      update.at_head_clear = 1'b1;
+      update.switch_clear  = 1'b1;
+      update.hold_clear    = 1'b1;
+      update.waiting_set   = 1'b1;
+      free_second_valid    = leave_list & ~unicast_node & ~member_found;
+      atomic_write         = 1'b1;
+      switch_joined        = 1'b1;
+      if (!atomic_data.occupied) begin
+        atomic_write_data.occupied = 1'b1;
+        atomic_write_data.head     = stage4.slot;
+        atomic_write_data.tail     = stage4.slot;
+        update.queue_head_set      = 1'b1;
+      end else begin
+        atomic_write_data.occupied  = 1'b1;
+        atomic_write_data.head      = atomic_data.head;
+        atomic_write_data.tail      = stage4.slot;
+        link_write                  = 1'b1;
+        link_write_slot             = atomic_data.tail;
+        link_write_data.atomic_link = stage4.slot;
+        link_write_data.aux         = 15'(stage4.handle);
+      end
+    end
+
+    // deferred switch that found its entry changed
+    if (stage4.valid && stage4.kind == OP_SWITCHIN && !switch_now) begin
+      update.valid = 1'b1;
+    end
+
+    // grant pops its waiter queue
+    if (grant) begin
+      update.valid            = 1'b1;
+      update.waiting_clear    = 1'b1;
+      update.queue_head_clear = 1'b1;
+      update.hold_set         = 1'b1;
+      update.pending_set      = 1'b1;
+      update.pending_first    = ~entry.delivered;
+      atomic_write            = 1'b1;
+      if (atomic_data.tail == stage4.slot) begin
+        atomic_write_data = '0;
+      end else begin
+        atomic_write_data.occupied = 1'b1;
+        atomic_write_data.head     = link_data.atomic_link;
+        atomic_write_data.tail     = atomic_data.tail;
+        next_waiter_valid          = 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Results
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      complete_valid <= 1'b0;
+      handle_error   <= '0;
+      state_error    <= '0;
+    end else begin
+      complete_valid <= complete;
+      handle_error   <= '0;
+      state_error    <= '0;
+      if (is_command && !handle_good) begin
+        handle_error[stage4.port] <= 1'b1;
+      end
+      if (take_command && !command_in_range) begin
+        handle_error[command_port] <= 1'b1;
+      end
+      if (is_command && handle_good && !state_good) begin
+        state_error[stage4.port] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    complete_port <= entry.port;
+  end
+
+endmodule

@@ -1,0 +1,198 @@
+// =============================================================================
+// sch_tag_switch.sv : commands, grant tests and atomic waiter queues
+// =============================================================================
+
+module sch_tag_switch
+  import sch_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  output logic                                 atomic_ready,
+
+  // test
+  input  bist_bus_t                            bist_short,
+  output logic                                 atomic_fail,
+
+  // commands from the ports
+  input  logic [NUM_PORTS-1:0]                 port_command_valid,
+  input  command_word_t [NUM_PORTS-1:0]        port_command_word,
+  output logic [NUM_PORTS-1:0]                 port_command_ready,
+
+  // commands to the engine
+  output logic                                 command_valid,
+  output logic [PORT_W-1:0]                    command_port,
+  output command_word_t                        command_word,
+  input  logic                                 command_accept,
+
+  // grant tests
+  input  logic                                 test_valid,
+  input  logic [INFLIGHT_W-1:0]                test_index,
+  input  logic [TAG_W-1:0]                     test_tag,
+  output logic                                 test_take,
+  output logic                                 test_blocked,
+  output logic [INFLIGHT_W-1:0]                test_blocked_index,
+  output logic                                 search_valid,
+  output logic [TAG_W-1:0]                     search_tag,
+  input  logic                                 search_grant,
+  input  logic                                 search_done,
+  input  logic                                 search_owner_b,
+  input  logic                                 search_hold,
+  output logic                                 grant_valid,
+  output logic [INFLIGHT_W-1:0]                grant_index,
+  input  logic                                 grant_accept,
+
+  // atomic queue memory for the engine
+  output logic                                 atomic_room,
+  input  logic                                 atomic_read,
+  input  logic [AQUEUE_W-1:0]                  atomic_read_index,
+  output queue_word_t                          atomic_data,
+  input  logic                                 atomic_write,
+  input  logic [AQUEUE_W-1:0]                  atomic_write_index,
+  input  queue_word_t                          atomic_write_data
+);
+
+  // ---------------------------------------------------------------------------
+  // Command intake, round robin over the ports
+  // ---------------------------------------------------------------------------
+  logic [PORT_W-1:0] pointer;
+  logic [PORT_W-1:0] chosen;
+  logic              chosen_valid;
+  logic              load;
+
+  always_comb begin
+    chosen_valid = 1'b0;
+    chosen       = '0;
+    for (int offset = NUM_PORTS - 1; offset >= 0; offset--) begin
+      if (port_command_valid[PORT_W'(pointer + PORT_W'(offset))]) begin
+        chosen_valid = 1'b1;
+        chosen       = PORT_W'(pointer + PORT_W'(offset));
+      end
+    end
+  end
+
+  assign load = chosen_valid & (~command_valid | command_accept);
+
+  always_comb begin
+    port_command_ready = '0;
+    port_command_ready[chosen] = load;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_valid <= 1'b0;
+      pointer       <= '0;
+    end else begin
+      command_valid <= load | (command_valid & ~command_accept);
+      if (load) begin
+        pointer <= chosen + PORT_W'(1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      command_port <= chosen;
+      command_word <= port_command_word[chosen];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Grant test: the head waiter is granted when no entry holds its tag
+  // ---------------------------------------------------------------------------
+  logic                  testing;
+  logic [INFLIGHT_W-1:0] testing_index;
+
+  assign search_valid       = test_valid & ~testing & ~grant_valid;
+  assign search_tag         = test_tag;
+  assign test_take          = search_valid & search_grant;
+  assign test_blocked       = testing & search_done & ~search_owner_b & search_hold;
+  assign test_blocked_index = testing_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      testing     <= 1'b0;
+      grant_valid <= 1'b0;
+    end else begin
+      testing     <= test_take | (testing & ~(search_done & ~search_owner_b));
+      grant_valid <= (testing & search_done & ~search_owner_b & ~search_hold) | (grant_valid & ~grant_accept);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (test_take) begin
+      testing_index <= test_index;
+    end
+    if (testing && search_done && !search_owner_b) begin
+      grant_index <= testing_index;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Atomic queue heads and tails
+  // ---------------------------------------------------------------------------
+  logic [8:0]         clear_address;
+  logic               clearing;
+  logic               port_req;
+  logic               port_write;
+  logic [7:0]         port_address;
+  logic [TABLE_W-1:0] port_wdata;
+  logic [TABLE_W-1:0] macro_rdata;
+  logic [TABLE_W-1:0] read_data;
+  logic [3:0]         occupancy;
+  logic [3:0]         pending;
+  logic               side_grant;
+  logic               side_valid;
+  logic [TABLE_W-1:0] side_data;
+
+  assign clearing     = ~clear_address[8];
+  assign atomic_ready = ~clearing;
+  assign atomic_room  = ~clearing & occupancy <= 4'd3;
+  assign atomic_data  = queue_word_t'(read_data);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_address <= '0;
+    end else if (clearing) begin
+      clear_address <= clear_address + 9'd1;
+    end
+  end
+
+  sch_memory_port #(
+    .ADDRESS_W (AQUEUE_W),
+    .DATA_W    (TABLE_W),
+    .DEPTH     (8)
+  ) u_port (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .main_read     (atomic_read),
+    .main_address  (atomic_read_index),
+    .main_data     (read_data),
+    .side_read     (1'b0),
+    .side_address  ('0),
+    .side_grant    (side_grant),
+    .side_valid    (side_valid),
+    .side_data     (side_data),
+    .write_valid   ({1'b0, atomic_write}),
+    .write_address ({AQUEUE_W'(0), atomic_write_index}),
+    .write_data    ({TABLE_W'(0), TABLE_W'(atomic_write_data)}),
+    .occupancy     (occupancy),
+    .pending_count (pending),
+    .macro_req     (port_req),
+    .macro_write   (port_write),
+    .macro_address (port_address),
+    .macro_wdata   (port_wdata),
+    .macro_rdata   (macro_rdata)
+  );
+
+  sch_sram_256x34 u_macro (
+    .clk       (clk),
+    .req       (clearing | port_req),
+    .write     (clearing | port_write),
+    .addr      (clearing ? clear_address[7:0] : port_address),
+    .wdata     (clearing ? TABLE_W'(0) : port_wdata),
+    .rdata     (macro_rdata),
+    .bist      (bist_short),
+    .bist_fail (atomic_fail)
+  );
+
+endmodule

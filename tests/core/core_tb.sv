@@ -1,0 +1,517 @@
+// =============================================================================
+// core_tb.sv : directed and random checks of the scheduling core
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module core_tb;
+  import sch_pkg::*;
+
+  // ===========================================================================
+  // Clocks, pins
+  // ===========================================================================
+  logic clk = 1'b0;
+  logic apb_clk = 1'b0;
+  logic tck = 1'b0;
+  logic rst_n = 1'b0;
+  logic apb_rst_n = 1'b0;
+  logic trst_n = 1'b0;
+
+  always #0.476 clk = ~clk;
+  always #5 apb_clk = ~apb_clk;
+  always #10 tck = ~tck;
+
+  logic        ing_valid = 1'b0;
+  logic        ing_ready;
+  logic [79:0] ing_data = '0;
+  logic [15:0]       work_valid;
+  logic [15:0]       work_ready = '0;
+  logic [15:0][71:0] work_data;
+  logic [15:0]       cmd_valid = '0;
+  logic [15:0]       cmd_ready;
+  logic [15:0][47:0] cmd_data = '0;
+  logic [11:0] apb_paddr = '0;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        tdo;
+  logic [31:0] scan_out;
+
+  tartu_sch dut (
+    .clk (clk), .rst_n (rst_n),
+    .ing_valid (ing_valid), .ing_ready (ing_ready), .ing_data (ing_data),
+    .port0_work_valid (work_valid[0]), .port0_work_ready (work_ready[0]), .port0_work_data (work_data[0]),
+    .port0_cmd_valid (cmd_valid[0]), .port0_cmd_ready (cmd_ready[0]), .port0_cmd_data (cmd_data[0]),
+    .port1_work_valid (work_valid[1]), .port1_work_ready (work_ready[1]), .port1_work_data (work_data[1]),
+    .port1_cmd_valid (cmd_valid[1]), .port1_cmd_ready (cmd_ready[1]), .port1_cmd_data (cmd_data[1]),
+    .port2_work_valid (work_valid[2]), .port2_work_ready (work_ready[2]), .port2_work_data (work_data[2]),
+    .port2_cmd_valid (cmd_valid[2]), .port2_cmd_ready (cmd_ready[2]), .port2_cmd_data (cmd_data[2]),
+    .port3_work_valid (work_valid[3]), .port3_work_ready (work_ready[3]), .port3_work_data (work_data[3]),
+    .port3_cmd_valid (cmd_valid[3]), .port3_cmd_ready (cmd_ready[3]), .port3_cmd_data (cmd_data[3]),
+    .port4_work_valid (work_valid[4]), .port4_work_ready (work_ready[4]), .port4_work_data (work_data[4]),
+    .port4_cmd_valid (cmd_valid[4]), .port4_cmd_ready (cmd_ready[4]), .port4_cmd_data (cmd_data[4]),
+    .port5_work_valid (work_valid[5]), .port5_work_ready (work_ready[5]), .port5_work_data (work_data[5]),
+    .port5_cmd_valid (cmd_valid[5]), .port5_cmd_ready (cmd_ready[5]), .port5_cmd_data (cmd_data[5]),
+    .port6_work_valid (work_valid[6]), .port6_work_ready (work_ready[6]), .port6_work_data (work_data[6]),
+    .port6_cmd_valid (cmd_valid[6]), .port6_cmd_ready (cmd_ready[6]), .port6_cmd_data (cmd_data[6]),
+    .port7_work_valid (work_valid[7]), .port7_work_ready (work_ready[7]), .port7_work_data (work_data[7]),
+    .port7_cmd_valid (cmd_valid[7]), .port7_cmd_ready (cmd_ready[7]), .port7_cmd_data (cmd_data[7]),
+    .port8_work_valid (work_valid[8]), .port8_work_ready (work_ready[8]), .port8_work_data (work_data[8]),
+    .port8_cmd_valid (cmd_valid[8]), .port8_cmd_ready (cmd_ready[8]), .port8_cmd_data (cmd_data[8]),
+    .port9_work_valid (work_valid[9]), .port9_work_ready (work_ready[9]), .port9_work_data (work_data[9]),
+    .port9_cmd_valid (cmd_valid[9]), .port9_cmd_ready (cmd_ready[9]), .port9_cmd_data (cmd_data[9]),
+    .port10_work_valid (work_valid[10]), .port10_work_ready (work_ready[10]), .port10_work_data (work_data[10]),
+    .port10_cmd_valid (cmd_valid[10]), .port10_cmd_ready (cmd_ready[10]), .port10_cmd_data (cmd_data[10]),
+    .port11_work_valid (work_valid[11]), .port11_work_ready (work_ready[11]), .port11_work_data (work_data[11]),
+    .port11_cmd_valid (cmd_valid[11]), .port11_cmd_ready (cmd_ready[11]), .port11_cmd_data (cmd_data[11]),
+    .port12_work_valid (work_valid[12]), .port12_work_ready (work_ready[12]), .port12_work_data (work_data[12]),
+    .port12_cmd_valid (cmd_valid[12]), .port12_cmd_ready (cmd_ready[12]), .port12_cmd_data (cmd_data[12]),
+    .port13_work_valid (work_valid[13]), .port13_work_ready (work_ready[13]), .port13_work_data (work_data[13]),
+    .port13_cmd_valid (cmd_valid[13]), .port13_cmd_ready (cmd_ready[13]), .port13_cmd_data (cmd_data[13]),
+    .port14_work_valid (work_valid[14]), .port14_work_ready (work_ready[14]), .port14_work_data (work_data[14]),
+    .port14_cmd_valid (cmd_valid[14]), .port14_cmd_ready (cmd_ready[14]), .port14_cmd_data (cmd_data[14]),
+    .port15_work_valid (work_valid[15]), .port15_work_ready (work_ready[15]), .port15_work_data (work_data[15]),
+    .port15_cmd_valid (cmd_valid[15]), .port15_cmd_ready (cmd_ready[15]), .port15_cmd_data (cmd_data[15]),
+    .apb_clk (apb_clk), .apb_rst_n (apb_rst_n), .apb_paddr (apb_paddr), .apb_psel (apb_psel),
+    .apb_penable (apb_penable), .apb_pwrite (apb_pwrite), .apb_pwdata (apb_pwdata),
+    .apb_prdata (apb_prdata), .apb_pready (apb_pready), .apb_pslverr (apb_pslverr),
+    .tck (tck), .trst_n (trst_n), .tms (1'b1), .tdi (1'b0), .tdo (tdo),
+    .scan_mode (1'b0), .scan_en (1'b0), .scan_in ('0), .scan_out (scan_out)
+  );
+
+  // ===========================================================================
+  // Run state
+  // ===========================================================================
+  int    failures = 0;
+  longint cycle = 0;
+  string test_name;
+  int    seed = 1;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  function automatic void fail(input string text);
+    failures++;
+    $display("BENCH FAIL at cycle %0d: %s", cycle, text);
+  endfunction
+
+  // ===========================================================================
+  // APB
+  // ===========================================================================
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] result);
+    @(posedge apb_clk);
+    apb_paddr   <= address;
+    apb_pwrite  <= write;
+    apb_pwdata  <= data;
+    apb_psel    <= 1'b1;
+    apb_penable <= 1'b0;
+    @(posedge apb_clk);
+    apb_penable <= 1'b1;
+    do @(posedge apb_clk); while (!apb_pready);
+    result = apb_prdata;
+    if (apb_pslverr) fail($sformatf("APB error at 0x%03x", address));
+    apb_psel    <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    apb_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    apb_access(1'b0, address, data, data);
+  endtask
+
+  task automatic set_group(input int group, input logic [63:0] word);
+    apb_write(12'h800 + 12'(8 * group), word[31:0]);
+    apb_write(12'h804 + 12'(8 * group), word[63:32]);
+  endtask
+
+  task automatic set_port(input int port, input logic [15:0] mask, input int limit);
+    apb_write(12'h040 + 12'(4 * port), {12'd0, 4'(limit), mask});
+  endtask
+
+  // ===========================================================================
+  // Scoreboard
+  // ===========================================================================
+  typedef struct {
+    logic [31:0] tag;
+    logic [1:0]  kind;
+    logic [3:0]  group;
+    bit          multicast;
+    int          members;
+    int          delivered;
+    longint      arrival;
+    int          order;
+  } sent_t;
+
+  typedef struct {
+    int          id;
+    int          port;
+    logic [31:0] tag;
+    bit          hold;
+    bit          waiting;
+    bit          listed;
+    int          order;
+    logic [31:0] first_tag;
+    logic [3:0]  group;
+    bit          done;
+    logic [31:0] switch_tag;
+    int          switch_number;
+    bit          from_list;
+  } held_t;
+
+  sent_t       sent [int];
+  held_t       held [int];
+  int          holder [logic [31:0]];
+  int          next_id = 1;
+  int          enqueued = 0;
+  int          delivered = 0;
+  int          grants = 0;
+  int          completes = 0;
+  int          switch_count = 0;
+  int          order_count [logic [35:0]];
+  int          left_list [logic [35:0]][int];
+  int          switch_serial = 0;
+  longint      last_activity = 0;
+  longint      first_delivery_cycle = -1;
+  longint      last_delivery_cycle = 0;
+
+  // ===========================================================================
+  // Ingress driver
+  // ===========================================================================
+  logic [79:0] send_queue [$];
+
+  function automatic logic [79:0] make_word(input logic [31:0] tag, input logic [1:0] kind,
+                                            input logic [3:0] group, input int id, input logic [7:0] mcast);
+    logic [63:0] descriptor;
+    descriptor = {tag, kind, group, 26'(id)};
+    return {descriptor_parity(descriptor), mcast, descriptor};
+  endfunction
+
+  task automatic send(input logic [31:0] tag, input logic [1:0] kind, input logic [3:0] group,
+                      input logic [7:0] mcast, input int members);
+    sent_t s;
+    logic [35:0] key;
+    s.tag = tag; s.kind = kind; s.group = group; s.multicast = mcast != 0;
+    s.members = members; s.delivered = 0; s.arrival = cycle;
+    key = {group, tag};
+    if (mcast != 0) key = {4'hF, tag} ^ 36'h800000000;
+    // An ATOMIC arrival leaves its list at its implicit switch, which the pins
+    // do not show, so it is never counted as an entry ahead of another.
+    s.order = -1;
+    if (kind != TAG_UNTAGGED) begin
+      s.order = order_count.exists(key) ? order_count[key] : 0;
+      order_count[key] = s.order + 1;
+      if (kind == TAG_ATOMIC) left_list[key][s.order] = 1;
+    end
+    sent[next_id] = s;
+    send_queue.push_back(make_word(tag, kind, group, next_id, mcast));
+    next_id++;
+  endtask
+
+  always @(posedge clk) begin
+    if (ing_valid && ing_ready) begin
+      void'(send_queue.pop_front());
+      enqueued++;
+    end
+  end
+
+  always @(negedge clk) begin
+    ing_valid = send_queue.size() != 0 && rst_n;
+    ing_data  = send_queue.size() != 0 ? send_queue[0] : '0;
+  end
+
+  // ===========================================================================
+  // Port models
+  // ===========================================================================
+  int hold_min = 20;
+  int hold_max = 60;
+  int switch_percent = 40;
+  int reswitch_percent = 20;
+  int ready_percent = 100;
+  int tag_count = 8;
+  logic [31:0] switch_tags [$];
+
+  typedef struct {
+    longint      due;
+    logic [47:0] word;
+  } command_t;
+
+  command_t command_queue [16][$];
+
+  function automatic logic [47:0] make_command(input logic [1:0] opcode, input int handle,
+                                               input logic [31:0] tag);
+    logic [43:0] body;
+    body = {tag, opcode == CMD_SWITCH ? TAG_ATOMIC : 2'b00, 8'(handle), opcode};
+    return {command_check(body), body};
+  endfunction
+
+  function automatic logic [31:0] pick_switch_tag();
+    return switch_tags[$urandom_range(0, switch_tags.size() - 1)];
+  endfunction
+
+  function automatic void schedule(input int port, input int handle, input bit allow_switch, input int percent);
+    command_t c;
+    c.due = cycle + $urandom_range(hold_min, hold_max);
+    if (allow_switch && $urandom_range(0, 99) < percent) begin
+      c.word = make_command(CMD_SWITCH, handle, pick_switch_tag());
+    end else begin
+      c.word = make_command(CMD_COMPLETE, handle, 32'd0);
+    end
+    command_queue[port].push_back(c);
+  endfunction
+
+  // checks when an entry comes to hold a tag
+  function automatic void check_grant(input int handle, input logic [31:0] tag, input bit from_list);
+    held_t e;
+    logic [35:0] key;
+    e = held[handle];
+    if (holder.exists(tag)) begin
+      fail($sformatf("tag %08x granted to %0d while %0d holds it", tag, handle, holder[tag]));
+    end
+    holder[tag] = handle;
+    if (from_list && sent[e.id].kind != TAG_UNTAGGED && !sent[e.id].multicast) begin
+      key = {e.group, e.first_tag};
+      for (int order = 0; order < e.order; order++) begin
+        if (!left_list[key].exists(order)) begin
+          fail($sformatf("entry %0d (order %0d of %09x) granted before order %0d left the list",
+                         handle, e.order, key, order));
+          break;
+        end
+      end
+      foreach (held[other]) begin
+        if (other != handle && held[other].waiting && held[other].from_list
+            && held[other].switch_tag == tag && !sent[held[other].id].multicast
+            && sent[held[other].id].kind != TAG_UNTAGGED
+            && {held[other].group, held[other].first_tag} == key && held[other].order < e.order) begin
+          fail($sformatf("grant of %0d overtook earlier waiter %0d on tag %08x", handle, other, tag));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void on_work(input int port, input logic [71:0] word);
+    int          handle;
+    logic [1:0]  kind;
+    int          id;
+    held_t       e;
+    handle = int'(word[71:64]);
+    kind   = word[31:30];
+    last_activity = cycle;
+    if (kind == TAG_GRANT) begin
+      if (!held.exists(handle) || !held[handle].waiting || held[handle].port != port) begin
+        fail($sformatf("unexpected grant of handle %0d on port %0d", handle, port));
+        return;
+      end
+      if (word[63:32] != held[handle].switch_tag) begin
+        fail($sformatf("grant of handle %0d carries tag %08x, %08x expected", handle, word[63:32],
+                       held[handle].switch_tag));
+      end
+      grants++;
+      check_grant(handle, word[63:32], held[handle].switch_number == 1 && held[handle].listed);
+      held[handle].waiting = 1'b0;
+      held[handle].hold    = 1'b1;
+      held[handle].tag     = word[63:32];
+      held[handle].listed  = 1'b0;
+      schedule(port, handle, 1'b1, reswitch_percent);
+      return;
+    end
+    id = int'(word[25:0]);
+    if (!sent.exists(id)) begin
+      fail($sformatf("delivery of unknown buffer %0d", id));
+      return;
+    end
+    if (held.exists(handle)) begin
+      fail($sformatf("handle %0d delivered while still held", handle));
+    end
+    sent[id].delivered++;
+    if (sent[id].delivered > sent[id].members) begin
+      fail($sformatf("buffer %0d delivered %0d times", id, sent[id].delivered));
+    end
+    if (word[63:32] != sent[id].tag || kind != sent[id].kind) begin
+      fail($sformatf("buffer %0d delivered with wrong tag or type", id));
+    end
+    if (!sent[id].multicast && word[29:26] != sent[id].group) begin
+      fail($sformatf("buffer %0d delivered with wrong group", id));
+    end
+    delivered++;
+    if (first_delivery_cycle < 0) first_delivery_cycle = cycle;
+    last_delivery_cycle = cycle;
+    e.id = id; e.port = port; e.tag = word[63:32]; e.hold = 1'b0; e.waiting = 1'b0;
+    e.listed = kind != TAG_UNTAGGED; e.order = sent[id].order; e.first_tag = sent[id].tag;
+    e.group = sent[id].group; e.done = 1'b0; e.switch_tag = '0; e.switch_number = 0; e.from_list = 1'b0;
+    held[handle] = e;
+    if (kind == TAG_ATOMIC) begin
+      held[handle].listed = 1'b0;
+      check_grant(handle, word[63:32], 1'b0);
+      held[handle].hold = 1'b1;
+      schedule(port, handle, 1'b1, reswitch_percent);
+    end else begin
+      schedule(port, handle, 1'b1, switch_percent);
+    end
+  endfunction
+
+  function automatic void leave_list(input int handle);
+    logic [35:0] key;
+    if (held[handle].listed && !sent[held[handle].id].multicast) begin
+      key = {held[handle].group, held[handle].first_tag};
+      left_list[key][held[handle].order] = 1;
+    end
+    held[handle].listed = 1'b0;
+  endfunction
+
+  function automatic void on_command(input int port, input logic [47:0] word);
+    int handle;
+    handle = int'(word[9:2]);
+    last_activity = cycle;
+    if (!held.exists(handle)) begin
+      fail($sformatf("command for handle %0d not held", handle));
+      return;
+    end
+    if (held[handle].hold) begin
+      holder.delete(held[handle].tag);
+      held[handle].hold = 1'b0;
+    end
+    if (word[1:0] == CMD_COMPLETE) begin
+      if (held[handle].listed) leave_list(handle);
+      held.delete(handle);
+      completes++;
+    end else begin
+      held[handle].from_list = held[handle].listed;
+      if (held[handle].listed) begin
+        leave_list(handle);
+        held[handle].listed = 1'b1;
+      end
+      held[handle].waiting       = 1'b1;
+      held[handle].switch_tag    = word[43:12];
+      held[handle].switch_number = held[handle].switch_number + 1;
+      switch_count++;
+    end
+  endfunction
+
+  for (genvar p = 0; p < 16; p++) begin : g_model
+    always @(posedge clk) begin
+      if (rst_n && work_valid[p] && work_ready[p]) begin
+        on_work(p, work_data[p]);
+      end
+      if (rst_n && cmd_valid[p] && cmd_ready[p]) begin
+        on_command(p, cmd_data[p]);
+        void'(command_queue[p].pop_front());
+      end
+    end
+
+    always @(negedge clk) begin
+      work_ready[p] = $urandom_range(0, 99) < ready_percent;
+      cmd_valid[p]  = command_queue[p].size() != 0 && command_queue[p][0].due <= cycle;
+      cmd_data[p]   = command_queue[p].size() != 0 ? command_queue[p][0].word : '0;
+    end
+  end
+
+  // ===========================================================================
+  // Traffic
+  // ===========================================================================
+  function automatic logic [1:0] random_kind(input int ordered, input int atomic);
+    int draw;
+    draw = $urandom_range(0, 99);
+    if (draw < ordered) return TAG_ORDERED;
+    if (draw < ordered + atomic) return TAG_ATOMIC;
+    return TAG_UNTAGGED;
+  endfunction
+
+  task automatic random_traffic(input int count, input int ordered, input int atomic,
+                                input int multicast_percent, input int groups);
+    for (int i = 0; i < count; i++) begin
+      while (send_queue.size() > 4) @(posedge clk);
+      if ($urandom_range(0, 99) < multicast_percent) begin
+        send(32'h1000 + $urandom_range(0, tag_count - 1), random_kind(ordered, atomic), 4'd0, 8'd1, 4);
+      end else begin
+        send(32'h1000 + $urandom_range(0, tag_count - 1), random_kind(ordered, atomic),
+             4'($urandom_range(0, groups - 1)), 8'd0, 1);
+      end
+    end
+  endtask
+
+  task automatic drain(input int limit);
+    longint start;
+    start = cycle;
+    while ((send_queue.size() != 0 || held.size() != 0 || enqueued_pending()) && cycle - start < limit) begin
+      @(posedge clk);
+      if (cycle - last_activity > 20000) begin
+        fail("no progress for 20000 cycles");
+        break;
+      end
+    end
+    repeat (300) @(posedge clk);
+    if (held.size() != 0) fail($sformatf("%0d entries never completed", held.size()));
+    foreach (sent[id]) begin
+      if (sent[id].delivered != sent[id].members) begin
+        fail($sformatf("buffer %0d delivered %0d of %0d times", id, sent[id].delivered, sent[id].members));
+        break;
+      end
+    end
+    if (dut.u_list.free_count != 13'd4096) fail($sformatf("%0d slots free after the drain", dut.u_list.free_count));
+    if (dut.used_count != 0) fail($sformatf("%0d in-flight entries used after the drain", dut.used_count));
+  endtask
+
+  function automatic bit enqueued_pending();
+    foreach (sent[id]) begin
+      if (sent[id].delivered != sent[id].members) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // ===========================================================================
+  // Main
+  // ===========================================================================
+  initial begin
+    logic [31:0] value;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    for (int t = 0; t < 16; t++) switch_tags.push_back(32'h2000 + t);
+    repeat (100) @(posedge clk);
+    rst_n = 1'b1; apb_rst_n = 1'b1; trst_n = 1'b1;
+    wait (dut.init_done);
+    repeat (10) @(posedge clk);
+    last_activity = cycle;
+    $display("init done at cycle %0d", cycle);
+
+    case (test_name)
+      "basic": begin
+        random_traffic(600, 50, 25, 0, 4);
+        drain(200000);
+      end
+      "multicast": begin
+        set_group(1, 64'h0000_0000_9000_A0B8);
+        random_traffic(400, 50, 25, 30, 4);
+        drain(200000);
+      end
+      "hot": begin
+        tag_count = 1;
+        switch_tags = {32'h2000};
+        hold_min = 2; hold_max = 12;
+        random_traffic(800, 80, 10, 0, 2);
+        drain(200000);
+      end
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    $display("enqueued %0d delivered %0d grants %0d switches %0d completes %0d",
+             enqueued, delivered, grants, switch_count, completes);
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d)", failures);
+    $finish;
+  end
+
+  initial begin
+    #5ms;
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
