@@ -1,0 +1,48 @@
+# =============================================================================
+# synth.tcl : gatesyn synthesis of tartu_sch at the SS corner
+# =============================================================================
+# Words: output folder, constraints file, then the RTL files.
+
+set out_dir  [lindex $argv 0]
+set sdc_file [lindex $argv 1]
+set rtl      [lrange $argv 2 end]
+file mkdir $out_dir
+
+set_thread_count $::env(SYNTH_THREADS)
+
+# -----------------------------------------------------------------------------
+# Libraries
+# -----------------------------------------------------------------------------
+# The first file sets the units, and the fakeram views come last.
+foreach lib $::env(SYNTH_LIBS) {
+  read_liberty $lib
+}
+set_dont_use $::env(SYNTH_DONT_USE)
+
+# -----------------------------------------------------------------------------
+# Design rules
+# -----------------------------------------------------------------------------
+# Registers keep their source names and polarity, so that sign-off's RTL check
+# and the equivalence proof can pair them.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_rtl -top $::env(SYNTH_TOP) {*}$rtl
+link_design $::env(SYNTH_TOP)
+read_sdc -read_dir $::env(SYNTH_SDC_DIR) $sdc_file
+
+# -----------------------------------------------------------------------------
+# Build
+# -----------------------------------------------------------------------------
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
+
+write_netlist -flat $out_dir/tartu_sch.v
+write_register_record -flat $out_dir/registers.tsv
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+report_results
+report_cell_usage -flat
+report_checks -path_count 5
