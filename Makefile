@@ -1,0 +1,133 @@
+# =============================================================================
+# Makefile : synthesis and layout of tartu_sch
+# =============================================================================
+
+include tools/tools.mk
+include flow/settings.mk
+
+SHELL        := /bin/bash
+DESIGN       := tartu_sch
+SYNTH_DIR    := build/synth
+FLOW_DIR     := build/flow
+REPORT_DIR   := $(FLOW_DIR)/reports
+LOG_DIR      := $(FLOW_DIR)/logs
+
+RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_SDC     := sdc/$(DESIGN)_flow.sdc
+FUNC_SDC     := sdc/$(DESIGN)_func.sdc
+SDC_FILES    := $(wildcard sdc/$(DESIGN)_*.sdc)
+NETLIST      := $(SYNTH_DIR)/$(DESIGN).v
+FLOW_COMMON  := flow/settings.tcl flow/settings.mk flow/load.tcl
+
+export SDC_FILE   := $(FLOW_SDC)
+
+.PHONY: all synth floorplan scan_insert pdn place scan_stitch detail_place place_timing \
+        flow picture check_floorplan clean_flow FORCE
+all: flow
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+# A stage reruns only when the content of one of its inputs changes: the stamp
+# is rewritten only when the checksums differ.
+define stamp
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# STAGE script, input, output stem
+define layout_stage
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	@echo "$(1): $(2) -> $(FLOW_DIR)/$(3)"
+	@STAGE_INPUT=$(2) STAGE_OUTPUT=$(FLOW_DIR)/$(3) REPORT_DIR=$(REPORT_DIR) \
+	  $(PNR_RUN) flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/$(1).log; exit 1; }
+endef
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+$(SYNTH_DIR)/synth.md5: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl flow/settings.mk design.json FORCE
+	$(stamp)
+
+$(NETLIST): $(SYNTH_DIR)/synth.md5
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synthesis: $(words $(RTL_FILES)) files -> $@"
+	@$(SYNTH_RUN) $(abspath $(SYNTH_DIR)) $(FLOW_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@mkdir -p $(FLOW_DIR)
+	@cp $@ $(FLOW_DIR)/$(DESIGN)_synth.v
+	@grep -m1 "cells" $(SYNTH_DIR)/synth.log || true
+
+synth: $(NETLIST)
+
+# -----------------------------------------------------------------------------
+# Layout stages
+# -----------------------------------------------------------------------------
+$(FLOW_DIR)/floorplan.md5: $(NETLIST) $(SDC_FILES) $(FLOW_COMMON) flow/floorplan.tcl FORCE
+	$(stamp)
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.md5
+	$(call layout_stage,floorplan,$(NETLIST),1_floorplan)
+
+$(FLOW_DIR)/scan_insert.md5: $(FLOW_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/scan_insert.tcl FORCE
+	$(stamp)
+$(FLOW_DIR)/2_scan_insert.odb: $(FLOW_DIR)/scan_insert.md5
+	$(call layout_stage,scan_insert,$(FLOW_DIR)/1_floorplan.odb,2_scan_insert)
+
+$(FLOW_DIR)/pdn.md5: $(FLOW_DIR)/2_scan_insert.odb $(FLOW_COMMON) flow/pdn.tcl FORCE
+	$(stamp)
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/pdn.md5
+	$(call layout_stage,pdn,$(FLOW_DIR)/2_scan_insert.odb,3_pdn)
+
+$(FLOW_DIR)/place.md5: $(FLOW_DIR)/3_pdn.odb $(FLOW_COMMON) flow/place.tcl FORCE
+	$(stamp)
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/place.md5
+	$(call layout_stage,place,$(FLOW_DIR)/3_pdn.odb,4_place)
+
+$(FLOW_DIR)/scan_stitch.md5: $(FLOW_DIR)/4_place.odb $(FLOW_COMMON) flow/scan_stitch.tcl FORCE
+	$(stamp)
+$(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/scan_stitch.md5
+	$(call layout_stage,scan_stitch,$(FLOW_DIR)/4_place.odb,5_scan_stitch)
+
+$(FLOW_DIR)/detail_place.md5: $(FLOW_DIR)/5_scan_stitch.odb $(FLOW_COMMON) flow/detail_place.tcl FORCE
+	$(stamp)
+$(FLOW_DIR)/6_detail_place.odb: $(FLOW_DIR)/detail_place.md5
+	$(call layout_stage,detail_place,$(FLOW_DIR)/5_scan_stitch.odb,6_detail_place)
+
+# Functional-mode timing of the placed design
+$(FLOW_DIR)/place_timing.md5: $(FLOW_DIR)/6_detail_place.odb $(FUNC_SDC) $(FLOW_COMMON) flow/report_timing.tcl FORCE
+	$(stamp)
+$(REPORT_DIR)/place_timing_func.rpt: $(FLOW_DIR)/place_timing.md5
+	@mkdir -p $(LOG_DIR)
+	@STAGE_INPUT=$(FLOW_DIR)/6_detail_place.odb STAGE_OUTPUT=$(FLOW_DIR)/6_detail_place \
+	  REPORT_DIR=$(REPORT_DIR) SDC_FILE=$(FUNC_SDC) TIMING_REPORT=$@ \
+	  $(PNR_RUN) flow/report_timing.tcl > $(LOG_DIR)/place_timing.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/place_timing.log; exit 1; }
+	@head -4 $@
+
+floorplan:    $(FLOW_DIR)/1_floorplan.odb
+scan_insert:  $(FLOW_DIR)/2_scan_insert.odb
+pdn:          $(FLOW_DIR)/3_pdn.odb
+place:        $(FLOW_DIR)/4_place.odb
+scan_stitch:  $(FLOW_DIR)/5_scan_stitch.odb
+detail_place: $(FLOW_DIR)/6_detail_place.odb
+place_timing: $(REPORT_DIR)/place_timing_func.rpt
+flow:         detail_place place_timing
+
+# -----------------------------------------------------------------------------
+# Checks and pictures
+# -----------------------------------------------------------------------------
+check_floorplan: $(FLOW_DIR)/6_detail_place.odb
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/6_detail_place.def \
+	  --settings flow/settings.tcl --lef $(TECH_LEF) $(CELL_LEFS)
+
+picture: $(FLOW_DIR)/6_detail_place.odb
+	@mkdir -p doc/images
+	DEF_FILE=$(FLOW_DIR)/6_detail_place.def IMAGE_FILE=doc/images/placement.png \
+	  $(DRAW_RUN) scripts/draw_placement.tcl > $(LOG_DIR)/picture.log 2>&1
+
+clean_flow:
+	rm -rf $(FLOW_DIR) $(SYNTH_DIR)
+
+FORCE:

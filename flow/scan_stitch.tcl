@@ -1,0 +1,152 @@
+# =============================================================================
+# scan_stitch.tcl : scan chains ordered by placement
+# =============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# -----------------------------------------------------------------------------
+# Scan flip-flops and their clocks
+# -----------------------------------------------------------------------------
+set domain_order {}
+foreach clock [get_clocks *] {
+  set clock_name [get_full_name $clock]
+  lappend domain_order $clock_name
+  foreach cell [all_registers -clock $clock -cells] {
+    set domain([[sta::sta_to_db_inst $cell] getName]) $clock_name
+  }
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  if {![info exists domain($name)]} {
+    error "scan flip-flop $name has no clock"
+  }
+  set box [$inst getBBox]
+  lappend flops [list $name [expr {([$box xMin] + [$box xMax]) / 2}] \
+                   [expr {([$box yMin] + [$box yMax]) / 2}] $domain($name)]
+}
+
+# A synchronizer's first stage samples another clock (or a port), and no chain
+# may end on it, since the crossing check then sees a scan path into it.
+proc first_stage {name} {
+  set driver_net [[[[ord::get_db_block] findInst $name] findITerm D] getNet]
+  foreach iterm [$driver_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set source [[$iterm getInst] getName]
+      if {[info exists ::domain($source)] && $::domain($source) ne $::domain($name)} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# -----------------------------------------------------------------------------
+# Chain order
+# -----------------------------------------------------------------------------
+# Flops are cut into equal bands by height, one band a chain. Each chain runs
+# east along the lower half of its band and back west along the upper half, so
+# that both ends lie near the scan pins on the west edge. Clock domains follow
+# one another in each chain, so a chain changes clock at most once per domain.
+set flops [lsort -integer -index 2 $flops]
+set total [llength $flops]
+set chains {}
+set start 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set end  [expr {($chain + 1) * $total / $scan_chains}]
+  set band [lsort -integer -index 2 [lrange $flops $start [expr {$end - 1}]]]
+  set half [expr {[llength $band] / 2}]
+  set order [concat \
+    [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]] \
+    [lsort -integer -decreasing -index 1 [lrange $band $half end]]]
+  set grouped {}
+  foreach clock_name $domain_order {
+    foreach flop $order {
+      if {[lindex $flop 3] eq $clock_name} {
+        lappend grouped $flop
+      }
+    }
+  }
+  for {set last [expr {[llength $grouped] - 1}]} {$last > 0 && [first_stage [lindex $grouped end 0]]} {incr last -1} {
+    set grouped [concat [lrange $grouped 0 [expr {$last - 1}]] [lrange $grouped [expr {$last + 1}] end] \
+                   [list [lindex $grouped $last]]]
+  }
+  lappend chains $grouped
+  set start $end
+}
+
+# -----------------------------------------------------------------------------
+# Stitch
+# -----------------------------------------------------------------------------
+set lockup_cell [$db findMaster $lockup_master]
+set description [open [file dirname $stage_output]/scan_chains.txt w]
+puts $description [format "%-6s %-8s %-8s %-60s %s" chain position clock instance inversions]
+set lockups 0
+
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set scan_in_term  [$block findBTerm "$scan_in_port\[$chain\]"]
+  set scan_out_term [$block findBTerm "$scan_out_port\[$chain\]"]
+  set net [$scan_in_term getNet]
+  set previous {}
+  set position 0
+  foreach flop [lindex $chains $chain] {
+    lassign $flop name x y clock_name
+    set inst [$block findInst $name]
+    if {$previous ne {} && [lindex $previous 3] ne $clock_name} {
+      # Lockup latch, open while the launching clock is low
+      set launch [$block findInst [lindex $previous 0]]
+      set latch [odb::dbInst_create $block $lockup_cell "scan_lockup_${chain}_$lockups"]
+      [$latch findITerm D] connect $net
+      [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+      set net [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
+      [$latch findITerm Q] connect $net
+      $latch setLocation [lindex $previous 1] [lindex $previous 2]
+      $latch setPlacementStatus PLACED
+      puts $description [format "%-6d %-8s %-8s %-60s %s" $chain - [lindex $previous 3] [$latch getName] lockup]
+      incr lockups
+    }
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+    incr position
+    puts $description [format "%-6d %-8d %-8s %-60s %d" $chain $position $clock_name $name $position]
+    set previous $flop
+  }
+
+  # The scan output leaves its tie cell for the last flop's output net
+  set tie_net [$scan_out_term getNet]
+  $scan_out_term disconnect
+  $scan_out_term connect $net
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] <= 1 && [llength [$tie_net getBTerms]] == 0} {
+    foreach iterm [$tie_net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $tie_net
+  }
+}
+close $description
+
+# -----------------------------------------------------------------------------
+# Report
+# -----------------------------------------------------------------------------
+set report [open $report_dir/scan_stitch.rpt w]
+puts $report "scan flip-flops  $total"
+puts $report "chains           $scan_chains"
+puts $report "lockup latches   $lockups"
+foreach chain $chains {
+  set counts {}
+  foreach flop $chain {
+    dict incr counts [lindex $flop 3]
+  }
+  puts $report "  [llength $chain] $counts"
+}
+close $report
+puts "stitched $total scan flip-flops into $scan_chains chains with $lockups lockup latches"
+
+save_stage
