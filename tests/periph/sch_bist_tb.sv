@@ -2,10 +2,11 @@
 // sch_bist_tb.sv : TAP, March controller and all 24 collars
 // =============================================================================
 
-`timescale 1ps/1ps
-
 module sch_bist_tb;
   import sch_pkg::*;
+
+  timeunit 1ps;
+  timeprecision 1ps;
 
   // ---------------------------------------------------------------------------
   // Clocks and resets
@@ -21,8 +22,8 @@ module sch_bist_tb;
   logic tdi    = 1'b0;
   logic tdo;
 
-  always #CLK_HALF clk = ~clk;
-  always #TCK_HALF tck = ~tck;
+  always #(CLK_HALF * 1ps) clk = ~clk;
+  always #(TCK_HALF * 1ps) tck = ~tck;
 
   logic core_rst_n;
 
@@ -235,7 +236,7 @@ module sch_bist_tb;
     end
     expected_flags = (expect_fail >= 0) ? 24'(1) << expect_fail : '0;
 
-    #(TCK_HALF * 9);
+    #(TCK_HALF * 9 * 1ps);
     trst_n = 1'b1;
     repeat (100) @(posedge clk);
     rst_n = 1'b1;
@@ -303,7 +304,7 @@ module sch_bist_tb;
 
     // a TAP reset does not stop the run
     trst_n = 1'b0;
-    #(TCK_HALF * 3);
+    #(TCK_HALF * 3 * 1ps);
     check(tdo == 1'b0, "tdo low in TAP reset");
     trst_n = 1'b1;
     tap_reset();
@@ -338,7 +339,7 @@ module sch_bist_tb;
   end
 
   initial begin
-    #(64'd2_000_000_000);
+    #2ms;
     $error("watchdog");
     $finish;
   end

@@ -2,10 +2,11 @@
 // sch_ingress_tb.sv : ingress skid buffer, checks and resets
 // =============================================================================
 
-`timescale 1ps/1ps
-
 module sch_ingress_tb;
   import sch_pkg::*;
+
+  timeunit 1ps;
+  timeprecision 1ps;
 
   // ---------------------------------------------------------------------------
   // Clock and resets
@@ -18,7 +19,7 @@ module sch_ingress_tb;
   logic core_rst_n;
   logic logic_rst_n;
 
-  always #CLK_HALF clk = ~clk;
+  always #(CLK_HALF * 1ps) clk = ~clk;
 
   sch_reset_sync u_core_reset (
     .clk        (clk),
@@ -69,6 +70,12 @@ module sch_ingress_tb;
       errors++;
       $error("%s", what);
     end
+  endtask
+
+  // Variable delays in whole picoseconds, never zero
+  task automatic wait_ps(input int length);
+    repeat (length / 100) #100ps;
+    repeat (length % 100 + 1) #1ps;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -285,14 +292,14 @@ module sch_ingress_tb;
     for (int trial = 0; trial < 20; trial++) begin
       traffic = 1'b1;
       repeat ($urandom_range(5, 40)) @(negedge clk);
-      #($urandom_range(1, 2 * CLK_HALF - 2));
+      wait_ps($urandom_range(1, 2 * CLK_HALF - 2));
       rst_pin_n = 1'b0;
-      #1;
+      #1ps;
       check(!ing_ready, "ing_ready high in reset");
       repeat (80) @(posedge clk);
       forget();
       check(!enqueue_valid && !parity_error && !format_error, "core outputs during reset");
-      #($urandom_range(1, 2 * CLK_HALF - 2));
+      wait_ps($urandom_range(1, 2 * CLK_HALF - 2));
       rst_pin_n = 1'b1;
       repeat ($urandom_range(5, 40)) @(negedge clk);
       drain();
@@ -303,7 +310,7 @@ module sch_ingress_tb;
       traffic = 1'b1;
       repeat ($urandom_range(5, 40)) @(negedge clk);
       hold = 1'b1;
-      #1;
+      #1ps;
       check(!ing_ready, "ing_ready high in BIST hold");
       repeat (30) @(negedge clk);
       forget();
@@ -339,7 +346,7 @@ module sch_ingress_tb;
   end
 
   initial begin
-    #(64'd1_000_000_000);
+    #1ms;
     $error("watchdog");
     $finish;
   end

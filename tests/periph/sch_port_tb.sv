@@ -2,10 +2,11 @@
 // sch_port_tb.sv : port skid buffers, command checks and resets
 // =============================================================================
 
-`timescale 1ps/1ps
-
 module sch_port_tb;
   import sch_pkg::*;
+
+  timeunit 1ps;
+  timeprecision 1ps;
 
   // ---------------------------------------------------------------------------
   // Clock and resets
@@ -18,7 +19,7 @@ module sch_port_tb;
   logic core_rst_n;
   logic logic_rst_n;
 
-  always #CLK_HALF clk = ~clk;
+  always #(CLK_HALF * 1ps) clk = ~clk;
 
   sch_reset_sync u_core_reset (
     .clk        (clk),
@@ -78,6 +79,12 @@ module sch_port_tb;
     end
   endtask
 
+  // Variable delays in whole picoseconds, never zero
+  task automatic wait_ps(input int length);
+    repeat (length / 100) #100ps;
+    repeat (length % 100 + 1) #1ps;
+  endtask
+
   // ---------------------------------------------------------------------------
   // Stimulus
   // ---------------------------------------------------------------------------
@@ -91,12 +98,12 @@ module sch_port_tb;
   function automatic logic [47:0] make_command();
     command_word_t word;
     int            kind;
-    word          = {$urandom, $urandom};
-    word.opcode   = $urandom_range(1) ? CMD_SWITCH : CMD_COMPLETE;
+    word          = 48'({$urandom, $urandom});
+    word.opcode   = $urandom_range(1) != 0 ? CMD_SWITCH : CMD_COMPLETE;
     word.tag_type = TAG_ATOMIC;
     kind          = $urandom_range(99);
     if (kind < 5) begin
-      word.opcode = $urandom_range(1) ? 2'b00 : 2'b11;
+      word.opcode = $urandom_range(1) != 0 ? 2'b00 : 2'b11;
     end else if (kind < 10) begin
       word.opcode   = CMD_SWITCH;
       word.tag_type = 2'($urandom_range(2)) ^ 2'b01;
@@ -117,7 +124,7 @@ module sch_port_tb;
   always @(negedge clk) begin
     if (!work_held) begin
       deliver_valid <= traffic && $urandom_range(99) < percent;
-      deliver_word  <= {$urandom, $urandom, $urandom};
+      deliver_word  <= 72'({$urandom, $urandom, $urandom});
     end
     if (!cmd_held) begin
       cmd_valid <= traffic && $urandom_range(99) < percent;
@@ -254,12 +261,12 @@ module sch_port_tb;
       traffic = 1'b1;
       repeat ($urandom_range(5, 40)) @(negedge clk);
       if (trial % 2 == 0) begin
-        #($urandom_range(1, 2 * CLK_HALF - 2));
+        wait_ps($urandom_range(1, 2 * CLK_HALF - 2));
         rst_pin_n = 1'b0;
       end else begin
         hold = 1'b1;
       end
-      #1;
+      #1ps;
       check(!work_valid && !cmd_ready, "work_valid or cmd_ready high in reset");
       repeat (80) @(posedge clk);
       forget();
@@ -280,7 +287,7 @@ module sch_port_tb;
   end
 
   initial begin
-    #(64'd1_000_000_000);
+    #1ms;
     $error("watchdog");
     $finish;
   end

@@ -2,10 +2,11 @@
 // sch_registers_tb.sv : APB registers, group table port and resets
 // =============================================================================
 
-`timescale 1ps/1ps
-
 module sch_registers_tb;
   import sch_pkg::*;
+
+  timeunit 1ps;
+  timeprecision 1ps;
 
   // ---------------------------------------------------------------------------
   // Clocks and resets
@@ -18,8 +19,8 @@ module sch_registers_tb;
   logic rst_n     = 1'b0;
   logic apb_rst_n = 1'b0;
 
-  always #CLK_HALF clk = ~clk;
-  always #APB_HALF apb_clk = ~apb_clk;
+  always #(CLK_HALF * 1ps) clk = ~clk;
+  always #(APB_HALF * 1ps) apb_clk = ~apb_clk;
 
   logic core_rst_n;
 
@@ -143,6 +144,12 @@ module sch_registers_tb;
     end
   endtask
 
+  // Variable delays in whole picoseconds, never zero
+  task automatic wait_ps(input int length);
+    repeat (length / 100) #100ps;
+    repeat (length % 100 + 1) #1ps;
+  endtask
+
   // ---------------------------------------------------------------------------
   // APB master
   // ---------------------------------------------------------------------------
@@ -234,10 +241,10 @@ module sch_registers_tb;
         apb_access(1'b0, with_group ? 12'h808 : 12'h000, '0, read_data, error, aborted);
       end
       begin
-        #(offset);
+        wait_ps(offset);
         rst_n = 1'b0;
         repeat (CORE_RESET_CYCLES) @(posedge clk);
-        #(offset % 900);
+        wait_ps(offset % 900);
         rst_n = 1'b1;
       end
     join
@@ -263,12 +270,12 @@ module sch_registers_tb;
         apb_access(1'b1, 12'h07C, 32'h0003_00F0, read_data, error, aborted);
       end
       begin
-        #(offset);
+        wait_ps(offset);
         apb_rst_n = 1'b0;
-        #1;
+        #1ps;
         check(!pready && !pslverr && prdata == 0, "APB outputs low at once in APB reset");
         repeat (APB_RESET_CYCLES) @(posedge apb_clk);
-        #(offset % 9000);
+        wait_ps(offset % 9000);
         apb_rst_n = 1'b1;
       end
     join
@@ -441,12 +448,12 @@ module sch_registers_tb;
           apb_access(1'b0, 12'h000, '0, unused_data, unused_error, aborted);
         end
         begin
-          #(offset);
+          wait_ps(offset);
           rst_n     = 1'b0;
           apb_rst_n = 1'b0;
           repeat (CORE_RESET_CYCLES) @(posedge clk);
           apb_rst_n = 1'b1;
-          #(offset % 5000);
+          wait_ps(offset % 5000);
           rst_n = 1'b1;
         end
       join
@@ -464,7 +471,7 @@ module sch_registers_tb;
   end
 
   initial begin
-    #(64'd2_000_000_000);
+    #2ms;
     $error("watchdog");
     $finish;
   end

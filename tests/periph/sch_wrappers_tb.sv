@@ -2,9 +2,10 @@
 // sch_wrappers_tb.sv : clock gate, reset and bit synchronizers
 // =============================================================================
 
-`timescale 1ps/1ps
-
 module sch_wrappers_tb;
+
+  timeunit 1ps;
+  timeprecision 1ps;
 
   // ---------------------------------------------------------------------------
   // Clock
@@ -13,7 +14,7 @@ module sch_wrappers_tb;
 
   logic clk = 1'b0;
 
-  always #CLK_HALF clk = ~clk;
+  always #(CLK_HALF * 1ps) clk = ~clk;
 
   // ---------------------------------------------------------------------------
   // Units under test
@@ -88,21 +89,21 @@ module sch_wrappers_tb;
     // an enable that changes while the clock is high makes no pulse
     gated_edges = 0;
     @(posedge clk);
-    #(CLK_HALF / 2);
+    #(CLK_HALF / 2 * 1ps);
     enable = 1'b1;
-    #1;
+    #1ps;
     check(gated_clk == 1'b0, "enable rising in the high phase glitches");
     @(negedge clk);
     enable = 1'b0;
     @(posedge clk);
-    #(CLK_HALF / 2);
+    #(CLK_HALF / 2 * 1ps);
     check(gated_clk == 1'b0, "enable low at the negedge keeps the gate closed");
     @(negedge clk);
     enable = 1'b1;
     @(posedge clk);
-    #(CLK_HALF / 2);
+    #(CLK_HALF / 2 * 1ps);
     enable = 1'b0;
-    #1;
+    #1ps;
     check(gated_clk == 1'b1, "enable falling in the high phase cuts the pulse");
     @(negedge clk);
 
@@ -111,22 +112,22 @@ module sch_wrappers_tb;
     @(negedge clk);
     rst_n = 1'b1;
     @(posedge clk);
-    #1;
+    #1ps;
     check(sync_rst_n == 1'b0, "released after one edge");
     @(posedge clk);
-    #1;
+    #1ps;
     check(sync_rst_n == 1'b1, "not released after two edges");
-    #(CLK_HALF / 3);
+    #(CLK_HALF / 3 * 1ps);
     rst_n = 1'b0;
-    #1;
+    #1ps;
     check(sync_rst_n == 1'b0, "assertion waits for an edge");
     scan_mode = 1'b1;
-    #1;
+    #1ps;
     rst_n = 1'b1;
-    #1;
+    #1ps;
     check(sync_rst_n == 1'b1, "scan mode does not bypass");
     rst_n = 1'b0;
-    #1;
+    #1ps;
     check(sync_rst_n == 1'b0, "scan mode does not follow the pin");
     scan_mode = 1'b0;
     rst_n     = 1'b1;
@@ -135,10 +136,10 @@ module sch_wrappers_tb;
     @(negedge clk);
     data_in = 1'b1;
     @(posedge clk);
-    #1;
+    #1ps;
     check(data_out == 1'b0, "bit synchronizer after one edge");
     @(posedge clk);
-    #1;
+    #1ps;
     check(data_out == 1'b1, "bit synchronizer after two edges");
 
     if (errors == 0) begin
