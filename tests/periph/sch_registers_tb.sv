@@ -3,10 +3,10 @@
 // =============================================================================
 
 module sch_registers_tb;
-  import sch_pkg::*;
-
   timeunit 1ps;
   timeprecision 1ps;
+
+  import sch_pkg::*;
 
   // ---------------------------------------------------------------------------
   // Clocks and resets
