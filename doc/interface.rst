@@ -583,9 +583,9 @@ zeros after a run and must be written again before multicast is used.
 10 Scan
 =======
 
-``scan_mode`` = 1 selects test mode: the reset synchronizers are bypassed
-from their pins, and clock gates are held open. ``scan_en`` = 1 shifts the
-32 chains from ``scan_in[i]`` to ``scan_out[i]``. Chains cross from ``clk``
+``scan_mode`` = 1 selects test mode, in which the reset synchronizers are
+bypassed from their pins. ``scan_en`` = 1 holds every clock gate open and
+shifts the 32 chains from ``scan_in[i]`` to ``scan_out[i]``. Chains cross from ``clk``
 to ``apb_clk`` registers through lockup latches. In functional mode
 ``scan_mode`` and ``scan_en`` must be 0, and ``scan_out`` has no meaning.
 
