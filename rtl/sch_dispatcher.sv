@@ -40,6 +40,7 @@ module sch_dispatcher
   input  logic                                 search_grant,
   input  logic                                 search_done,
   input  logic                                 search_owner_b,
+  input  logic                                 search_owner_engine,
   input  logic                                 search_undelivered,
 
   // delivery choice
@@ -117,7 +118,7 @@ module sch_dispatcher
 
   assign search_valid = check_found & ~checking & ~|atomic_clear;
   assign search_tag   = front_descriptor[check_pick].tag;
-  assign check_result = checking & search_done & search_owner_b;
+  assign check_result = checking & search_done & search_owner_b & ~search_owner_engine;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

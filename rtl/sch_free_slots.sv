@@ -63,6 +63,9 @@ module sch_free_slots
     end
   end
 
+  assert property (@(posedge clk) disable iff (!rst_n) return_count <= 5'(RETURN_DEPTH))
+    else $error("returned-slot queue overflow");
+
   always_ff @(posedge clk) begin
     if (free_first_valid) begin
       return_store[return_write] <= free_first_slot;

@@ -176,7 +176,7 @@ module sch_group_queues
         front_slot_store[g][push_place]       <= push_direct ? enqueue_slot : return_slot[2];
         front_descriptor_store[g][push_place] <= push_direct ? enqueue_descriptor : descriptor_data;
       end
-      if (append && memory_count[g] == '0) begin
+      if (append && (memory_count[g] == '0 || (issue && memory_count[g] == 12'd1))) begin
         memory_head[g] <= enqueue_slot;
       end else if (push_return && return_link[2]) begin
         memory_head[g] <= link_next;

@@ -34,7 +34,9 @@ module sch_inflight_table
   input  logic                        next_waiter_valid,
   input  logic [INFLIGHT_W-1:0]       next_waiter_index,
 
-  // tag search, requester a has priority on even cycles
+  // tag search: the engine first, then a and b in turn
+  input  logic                        search_engine_valid,
+  input  logic [TAG_W-1:0]            search_engine_tag,
   input  logic                        search_a_valid,
   input  logic [TAG_W-1:0]            search_a_tag,
   output logic                        search_a_grant,
@@ -43,6 +45,7 @@ module sch_inflight_table
   output logic                        search_b_grant,
   output logic                        search_done,
   output logic                        search_owner_b,
+  output logic                        search_owner_engine,
   output logic                        search_hold,
   output logic                        search_undelivered,
 
@@ -125,27 +128,32 @@ module sch_inflight_table
   // tag search from a registered key
   logic               search_valid_q;
   logic               search_owner_q;
+  logic               search_engine_q;
   logic               search_turn_q;
   logic [TAG_W-1:0]   search_key_q;
   logic [N-1:0]       tag_match;
 
-  assign search_a_grant = search_a_valid & (~search_b_valid | ~search_turn_q);
-  assign search_b_grant = search_b_valid & ~search_a_grant;
+  assign search_a_grant = ~search_engine_valid & search_a_valid & (~search_b_valid | ~search_turn_q);
+  assign search_b_grant = ~search_engine_valid & search_b_valid & ~search_a_grant;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       search_valid_q <= 1'b0;
       search_owner_q <= 1'b0;
+      search_engine_q <= 1'b0;
       search_turn_q  <= 1'b0;
     end else begin
-      search_valid_q <= search_a_grant | search_b_grant;
+      search_valid_q <= search_a_grant | search_b_grant | search_engine_valid;
       search_owner_q <= search_b_grant;
+      search_engine_q <= search_engine_valid;
       search_turn_q  <= ~search_turn_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (search_a_grant || search_b_grant) begin
+    if (search_engine_valid) begin
+      search_key_q <= search_engine_tag;
+    end else if (search_a_grant || search_b_grant) begin
       search_key_q <= search_a_grant ? search_a_tag : search_b_tag;
     end
   end
@@ -157,7 +165,8 @@ module sch_inflight_table
   end
 
   assign search_done        = search_valid_q;
-  assign search_owner_b     = search_owner_q;
+  assign search_owner_b      = search_owner_q;
+  assign search_owner_engine = search_engine_q;
   assign search_hold        = |(tag_match & hold);
   assign search_undelivered = |(tag_match & atomic_arrival & ~delivered);
 

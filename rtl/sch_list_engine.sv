@@ -57,6 +57,9 @@ module sch_list_engine
   output logic [AQUEUE_W-1:0]         release_queue,
   output logic                        next_waiter_valid,
   output logic [INFLIGHT_W-1:0]       next_waiter_index,
+  output logic                        search_valid,
+  output logic [TAG_W-1:0]            search_tag,
+  input  logic                        search_hold,
 
   // ordered-list heads and tails
   output logic                        list_read,
@@ -147,6 +150,9 @@ module sch_list_engine
       follow_count <= follow_count + 4'(follow_push) - 4'(follow_pop);
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n) follow_count <= 4'(FOLLOW_DEPTH))
+    else $error("follow-up queue overflow");
 
   always_ff @(posedge clk) begin
     if (follow_push) begin
@@ -306,6 +312,22 @@ module sch_list_engine
   // other members of the node, compared in stage 3
   assign member_key = stage3.node;
 
+  // A switch command looks for a holder of its new tag in stage 3. With no
+  // holder and an empty waiter queue it is granted in stage 4 without waiting
+  // for a grant test. A grant made one cycle earlier on the same waiter queue
+  // is not yet in that search, so it sends the switch the usual way.
+  logic                fast_hold;
+  logic                last_grant_valid;
+  logic [AQUEUE_W-1:0] last_grant_queue;
+  logic                fast_grant;
+
+  assign search_valid = stage2.valid & stage2.kind == OP_SWITCH;
+  assign search_tag   = stage2.tag;
+
+  always_ff @(posedge clk) begin
+    fast_hold <= search_hold;
+  end
+
   // ---------------------------------------------------------------------------
   // Decision, stage 4
   // ---------------------------------------------------------------------------
@@ -344,6 +366,8 @@ module sch_list_engine
   assign grant           = stage4.valid & stage4.kind == OP_GRANT & entry.valid & entry.waiting;
   assign release_tag     = (complete | switch_now) & entry.hold;
 
+  assign fast_grant  = switch_now & switch_command & ~atomic_data.occupied & ~fast_hold
+                     & ~(last_grant_valid & last_grant_queue == stage4.new_queue);
   assign remove      = (stage4.valid & stage4.kind == OP_FOLLOW) | (leave_list & (unicast_node | ~member_found));
   assign remove_last = list_data.tail == stage4.node;
   assign append      = stage4.valid & stage4.read_list
@@ -455,7 +479,13 @@ module sch_list_engine
       free_second_valid    = leave_list & ~unicast_node & ~member_found;
       atomic_write         = 1'b1;
       switch_joined        = 1'b1;
-      if (!atomic_data.occupied) begin
+      if (fast_grant) begin
+        atomic_write          = 1'b0;
+        update.waiting_set    = 1'b0;
+        update.hold_set       = 1'b1;
+        update.pending_set    = 1'b1;
+        update.pending_first  = ~entry.delivered;
+      end else if (!atomic_data.occupied) begin
         atomic_write_data.occupied = 1'b1;
         atomic_write_data.head     = stage4.slot;
         atomic_write_data.tail     = stage4.slot;
@@ -522,6 +552,18 @@ module sch_list_engine
 
   always_ff @(posedge clk) begin
     complete_port <= entry.port;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_grant_valid <= 1'b0;
+    end else begin
+      last_grant_valid <= grant | fast_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_grant_queue <= stage4.new_queue;
   end
 
 endmodule

@@ -82,6 +82,9 @@ module sch_list_manager
   output logic [AQUEUE_W-1:0]                  release_queue,
   output logic                                 next_waiter_valid,
   output logic [INFLIGHT_W-1:0]                next_waiter_index,
+  output logic                                 search_valid,
+  output logic [TAG_W-1:0]                     search_tag,
+  input  logic                                 search_hold,
 
   // atomic queues
   input  logic                                 atomic_room,
@@ -202,6 +205,9 @@ module sch_list_manager
     .release_queue       (release_queue),
     .next_waiter_valid   (next_waiter_valid),
     .next_waiter_index   (next_waiter_index),
+    .search_valid        (search_valid),
+    .search_tag          (search_tag),
+    .search_hold         (search_hold),
     .list_read           (engine_list_read),
     .list_read_index     (engine_list_read_index),
     .list_data           (engine_list_data),

@@ -153,6 +153,12 @@ module sch_memory_port #(
     endcase
   end
 
+  // no write is pushed out of the buffer before it has been made
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (push_count == 2'd0) || (push_count == 2'd1 && !kept_valid[DEPTH-1])
+    || (push_count == 2'd2 && kept_valid[DEPTH-1:DEPTH-2] == 2'b00))
+    else $error("memory port write buffer overflow");
+
   // ---------------------------------------------------------------------------
   // Fill levels
   // ---------------------------------------------------------------------------

@@ -133,6 +133,7 @@ module sch_replicator
   // ---------------------------------------------------------------------------
   logic [NUM_PORTS-1:0]   members;
   logic [NUM_PORTS-1:0]   remaining;
+  logic [NUM_PORTS-1:0]   unreserved;
   logic [63:0]            word_q;
   logic [4:0]             member_count;
   logic [SLOT_W-1:0]      parent;
@@ -170,13 +171,15 @@ module sch_replicator
   assign slots_needed   = (SLOT_W + 2)'(member_count) + (SLOT_W + 2)'(listed);
   assign room           = entries_needed <= (INFLIGHT_W + 2)'(N_INFLIGHT)
                         & (SLOT_W + 2)'(free_slots) >= slots_needed
-                        & (members & ~port_room) == '0;
+                        & (unreserved & ~reserve_ports) == '0;
   assign replica_go     = state == REPLICA & pace == 2'd0 & slot_valid & free_valid;
 
   assign multicast_take = state == IDLE & multicast_valid;
   assign busy           = state != IDLE;
-  assign reserve_ports  = (state == RESERVE & room) ? members : '0;
-  assign dispatch_hold  = (state == RESERVE) | replica_go;
+  // Member ports are reserved one by one as they gain room, and dispatch waits
+  // only in the cycles that reserve.
+  assign reserve_ports  = state == RESERVE ? unreserved & port_room : '0;
+  assign dispatch_hold  = (reserve_ports != '0) | replica_go;
   assign slot_take      = (state == PARENT & slot_valid) | replica_go;
 
   always_ff @(posedge clk) begin
@@ -217,13 +220,13 @@ module sch_replicator
             empty_group_error <= 1'b1;
             state             <= IDLE;
           end else begin
-            state <= RESERVE;
+            reserve_count <= (INFLIGHT_W + 1)'($countones(members));
+            state         <= RESERVE;
           end
         end
         RESERVE: begin
           if (room) begin
-            reserve_count <= (INFLIGHT_W + 1)'(member_count);
-            state         <= listed ? PARENT : REPLICA;
+            state <= listed ? PARENT : REPLICA;
           end
         end
         PARENT: begin
@@ -256,6 +259,11 @@ module sch_replicator
     end
     if (state == CAPTURE) begin
       word_q <= table_word;
+    end
+    if (state == CHECK) begin
+      unreserved   <= members;
+    end else if (state == RESERVE) begin
+      unreserved   <= unreserved & ~port_room;
     end
     if (state == CHECK) begin
       remaining    <= members;

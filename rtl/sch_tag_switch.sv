@@ -36,6 +36,7 @@ module sch_tag_switch
   input  logic                                 search_grant,
   input  logic                                 search_done,
   input  logic                                 search_owner_b,
+  input  logic                                 search_owner_engine,
   input  logic                                 search_hold,
   output logic                                 grant_valid,
   output logic [INFLIGHT_W-1:0]                grant_index,
@@ -105,7 +106,7 @@ module sch_tag_switch
   assign search_valid       = test_valid & ~testing & ~grant_valid;
   assign search_tag         = test_tag;
   assign test_take          = search_valid & search_grant;
-  assign test_blocked       = testing & search_done & ~search_owner_b & search_hold;
+  assign test_blocked       = testing & search_done & ~search_owner_b & ~search_owner_engine & search_hold;
   assign test_blocked_index = testing_index;
 
   always_ff @(posedge clk) begin
@@ -113,8 +114,8 @@ module sch_tag_switch
       testing     <= 1'b0;
       grant_valid <= 1'b0;
     end else begin
-      testing     <= test_take | (testing & ~(search_done & ~search_owner_b));
-      grant_valid <= (testing & search_done & ~search_owner_b & ~search_hold) | (grant_valid & ~grant_accept);
+      testing     <= test_take | (testing & ~(search_done & ~search_owner_b & ~search_owner_engine));
+      grant_valid <= (testing & search_done & ~search_owner_b & ~search_owner_engine & ~search_hold) | (grant_valid & ~grant_accept);
     end
   end
 

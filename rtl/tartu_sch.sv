@@ -501,6 +501,9 @@ module tartu_sch
   logic                  atomic_search_grant;
   logic                  search_done;
   logic                  search_owner_b;
+  logic                  search_owner_engine;
+  logic                  engine_search_valid;
+  logic [TAG_W-1:0]      engine_search_tag;
   logic                  search_hold;
   logic                  search_undelivered;
   logic [NUM_PORTS-1:0]  port_busy;
@@ -596,6 +599,8 @@ module tartu_sch
     .release_queue      (release_queue),
     .next_waiter_valid  (next_waiter_valid),
     .next_waiter_index  (next_waiter_index),
+    .search_engine_valid (engine_search_valid),
+    .search_engine_tag  (engine_search_tag),
     .search_a_valid     (test_search_valid),
     .search_a_tag       (test_search_tag),
     .search_a_grant     (test_search_grant),
@@ -604,6 +609,7 @@ module tartu_sch
     .search_b_grant     (atomic_search_grant),
     .search_done        (search_done),
     .search_owner_b     (search_owner_b),
+    .search_owner_engine (search_owner_engine),
     .search_hold        (search_hold),
     .search_undelivered (search_undelivered),
     .port_busy          (port_busy),
@@ -690,6 +696,9 @@ module tartu_sch
     .release_queue        (release_queue),
     .next_waiter_valid    (next_waiter_valid),
     .next_waiter_index    (next_waiter_index),
+    .search_valid         (engine_search_valid),
+    .search_tag           (engine_search_tag),
+    .search_hold          (search_hold),
     .atomic_room          (atomic_room),
     .atomic_read          (atomic_read),
     .atomic_read_index    (atomic_read_index),
@@ -729,6 +738,7 @@ module tartu_sch
     .search_grant       (test_search_grant),
     .search_done        (search_done),
     .search_owner_b     (search_owner_b),
+    .search_owner_engine (search_owner_engine),
     .search_hold        (search_hold),
     .grant_valid        (grant_valid),
     .grant_index        (grant_index),
@@ -768,6 +778,7 @@ module tartu_sch
     .search_grant         (atomic_search_grant),
     .search_done          (search_done),
     .search_owner_b       (search_owner_b),
+    .search_owner_engine  (search_owner_engine),
     .search_undelivered   (search_undelivered),
     .port_busy            (port_busy),
     .deliver_valid        (deliver_pick_valid),

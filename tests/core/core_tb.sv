@@ -93,6 +93,10 @@ module core_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  always @(posedge clk) begin
+    if (dut.u_list.switch_joined) last_join_cycle = cycle;
+  end
+
   function automatic void fail(input string text);
     failures++;
     $display("BENCH FAIL at cycle %0d: %s", cycle, text);
@@ -201,11 +205,10 @@ module core_tb;
     s.tag = tag; s.kind = kind; s.group = group; s.multicast = mcast != 0;
     s.members = members; s.delivered = 0; s.arrival = cycle;
     key = {group, tag};
-    if (mcast != 0) key = {4'hF, tag} ^ 36'h800000000;
     // An ATOMIC arrival leaves its list at its implicit switch, which the pins
     // do not show, so it is never counted as an entry ahead of another.
     s.order = -1;
-    if (kind != TAG_UNTAGGED) begin
+    if (kind != TAG_UNTAGGED && mcast == 0) begin
       s.order = order_count.exists(key) ? order_count[key] : 0;
       order_count[key] = s.order + 1;
       if (kind == TAG_ATOMIC) left_list[key][s.order] = 1;
@@ -217,6 +220,7 @@ module core_tb;
 
   always @(posedge clk) begin
     if (ing_valid && ing_ready) begin
+      ingress_cycle[int'(ing_data[25:0])] = cycle;
       void'(send_queue.pop_front());
       enqueued++;
     end
@@ -236,6 +240,19 @@ module core_tb;
   int reswitch_percent = 20;
   int ready_percent = 100;
   int tag_count = 8;
+  longint ingress_cycle [int];
+  longint last_command_cycle = 0;
+  longint last_grant_cycle = 0;
+  longint last_join_cycle = 0;
+  bit [15:0] port_stop = '0;
+  int long_hold_id = -1;
+  int long_hold = 0;
+  bit long_done = 0;
+  bit timing_on = 0;
+  longint pin_work_cycle [int];
+  longint group_deliveries [16];
+  longint group_first [16];
+  longint group_last [16];
   logic [31:0] switch_tags [$];
 
   typedef struct {
@@ -252,19 +269,33 @@ module core_tb;
     return {command_check(body), body};
   endfunction
 
+  bit wide_switch_tags = 0;
+
   function automatic logic [31:0] pick_switch_tag();
+    if (wide_switch_tags) return 32'h10000 + $urandom_range(0, 1023);
     return switch_tags[$urandom_range(0, switch_tags.size() - 1)];
   endfunction
 
   function automatic void schedule(input int port, input int handle, input bit allow_switch, input int percent);
     command_t c;
     c.due = cycle + $urandom_range(hold_min, hold_max);
+    if (held[handle].id == long_hold_id) c.due = cycle + long_hold;
     if (allow_switch && $urandom_range(0, 99) < percent) begin
       c.word = make_command(CMD_SWITCH, handle, pick_switch_tag());
     end else begin
       c.word = make_command(CMD_COMPLETE, handle, 32'd0);
     end
-    command_queue[port].push_back(c);
+    // The port sends its commands in the order they fall due.
+    for (int i = command_queue[port].size(); i >= 0; i--) begin
+      if (i == 0 || command_queue[port][i - 1].due <= c.due) begin
+        if (i == 0 && command_queue[port].size() != 0 && cmd_valid[port]) begin
+          command_queue[port].insert(1, c);
+        end else begin
+          command_queue[port].insert(i, c);
+        end
+        break;
+      end
+    end
   endfunction
 
   // checks when an entry comes to hold a tag
@@ -314,6 +345,7 @@ module core_tb;
                        held[handle].switch_tag));
       end
       grants++;
+      last_grant_cycle = cycle;
       check_grant(handle, word[63:32], held[handle].switch_number == 1 && held[handle].listed);
       held[handle].waiting = 1'b0;
       held[handle].hold    = 1'b1;
@@ -342,6 +374,12 @@ module core_tb;
     end
     delivered++;
     if (first_delivery_cycle < 0) first_delivery_cycle = cycle;
+    if (!sent[id].multicast) begin
+      if (group_deliveries[sent[id].group] == 0) group_first[sent[id].group] = cycle;
+      group_deliveries[sent[id].group]++;
+      group_last[sent[id].group] = cycle;
+    end
+    pin_work_cycle[id] = cycle;
     last_delivery_cycle = cycle;
     e.id = id; e.port = port; e.tag = word[63:32]; e.hold = 1'b0; e.waiting = 1'b0;
     e.listed = kind != TAG_UNTAGGED; e.order = sent[id].order; e.first_tag = sent[id].tag;
@@ -370,6 +408,7 @@ module core_tb;
     int handle;
     handle = int'(word[9:2]);
     last_activity = cycle;
+    last_command_cycle = cycle;
     if (!held.exists(handle)) begin
       fail($sformatf("command for handle %0d not held", handle));
       return;
@@ -379,6 +418,7 @@ module core_tb;
       held[handle].hold = 1'b0;
     end
     if (word[1:0] == CMD_COMPLETE) begin
+      if (held[handle].id == long_hold_id) long_done = 1'b1;
       if (held[handle].listed) leave_list(handle);
       held.delete(handle);
       completes++;
@@ -407,7 +447,7 @@ module core_tb;
     end
 
     always @(negedge clk) begin
-      work_ready[p] = $urandom_range(0, 99) < ready_percent;
+      work_ready[p] = !port_stop[p] && $urandom_range(0, 99) < ready_percent;
       cmd_valid[p]  = command_queue[p].size() != 0 && command_queue[p][0].due <= cycle;
       cmd_data[p]   = command_queue[p].size() != 0 ? command_queue[p][0].word : '0;
     end
@@ -466,6 +506,27 @@ module core_tb;
     return 1'b0;
   endfunction
 
+  task automatic measure_rate(input int from, input int to);
+    longint enqueue_start, enqueue_end, dequeue_start, dequeue_end;
+    fork
+      begin
+        wait (enqueued >= from);
+        enqueue_start = cycle;
+        wait (enqueued >= to);
+        enqueue_end = cycle;
+      end
+      begin
+        wait (delivered >= from);
+        dequeue_start = cycle;
+        wait (delivered >= to);
+        dequeue_end = cycle;
+      end
+    join
+    $display("RATE enqueue %.3f dequeue %.3f cycles per entry",
+             real'(enqueue_end - enqueue_start) / real'(to - from),
+             real'(dequeue_end - dequeue_start) / real'(to - from));
+  endtask
+
   // ===========================================================================
   // Main
   // ===========================================================================
@@ -497,6 +558,123 @@ module core_tb;
         hold_min = 2; hold_max = 12;
         random_traffic(800, 80, 10, 0, 2);
         drain(200000);
+      end
+      "workload": begin
+        hold_min = 300; hold_max = 340; tag_count = 64;
+        switch_percent = 50; reswitch_percent = 0; wide_switch_tags = 1;
+        set_group(1, 64'h0000_0000_9000_A0B8);
+        fork
+          random_traffic(3000, 70, 15, 5, 16);
+          measure_rate(500, 2500);
+        join
+        drain(400000);
+      end
+      "fullport": begin
+        for (int p = 0; p < 16; p++) set_port(p, p == 0 ? 16'hFFFF : 16'h0000, 4);
+        switch_percent = 100; reswitch_percent = 0; tag_count = 2;
+        switch_tags = {32'h2000};
+        random_traffic(100, 100, 0, 0, 4);
+        drain(100000);
+      end
+      "reserve": begin
+        set_group(1, 64'h0000_0000_0000_0098);
+        for (int p = 0; p < 16; p++) set_port(p, p == 1 ? 16'h0001 : 16'h0000, 2);
+        switch_percent = 100; reswitch_percent = 0; hold_min = 5; hold_max = 30;
+        for (int round = 0; round < 5; round++) begin
+          send(32'h1000, TAG_ORDERED, 4'd0, 8'd1, 2);
+          for (int i = 0; i < 20; i++) send(32'h1000, TAG_ORDERED, 4'd0, 8'd0, 1);
+        end
+        drain(100000);
+      end
+      "collision": begin
+        switch_tags = {32'h0000_0003, 32'h0000_0102};
+        tag_count = 4; switch_percent = 80; reswitch_percent = 50;
+        random_traffic(800, 70, 20, 0, 4);
+        drain(300000);
+      end
+      "atomicswitch": begin
+        longint finished;
+        switch_percent = 100; reswitch_percent = 60; hold_min = 5; hold_max = 30;
+        long_hold_id = next_id; long_hold = 6000;
+        send(32'h1000, TAG_ORDERED, 4'd0, 8'd0, 1);
+        for (int i = 0; i < 60; i++) begin
+          send(32'h1000, TAG_UNTAGGED, 4'd0, 8'd0, 1);
+          send(32'h1001, TAG_ATOMIC, 4'd1, 8'd0, 1);
+        end
+        while (completes - (long_done ? 1 : 0) < 120) begin
+          @(posedge clk);
+          if (cycle > 200000) break;
+        end
+        finished = cycle;
+        if (finished >= pin_work_cycle[long_hold_id] + long_hold) fail("switches waited for the held list head");
+        $display("other entries done %0d cycles after the long one was delivered",
+                 finished - pin_work_cycle[long_hold_id]);
+        drain(100000);
+      end
+      "burst": begin
+        real rate;
+        for (int p = 0; p < 16; p++) set_port(p, p < 8 ? 16'h0001 : 16'h0002, 8);
+        hold_min = 40; hold_max = 120; switch_percent = 0; reswitch_percent = 0;
+        for (int i = 0; i < 1200; i++) begin
+          while (send_queue.size() > 4) @(posedge clk);
+          if (i % 4 == 0) send(32'hA, TAG_ATOMIC, 4'd0, 8'd0, 1);
+          else send(32'h1000 + $urandom_range(0, 63), TAG_ORDERED, 4'd1, 8'd0, 1);
+        end
+        drain(400000);
+        rate = real'(group_last[1] - group_first[1]) / real'(group_deliveries[1] - 1);
+        $display("group 1: %0d dequeues, %.2f cycles each; ingress offered %.2f", group_deliveries[1], rate,
+                 real'(ingress_cycle[next_id - 1] - ingress_cycle[1]) / real'(next_id - 2));
+        if (rate > 4.0) fail("group 1 slower than one dequeue every four cycles");
+      end
+      "sorted": begin
+        real rate;
+        for (int p = 0; p < 16; p++) set_port(p, 16'h0000, 8);
+        for (int i = 0; i < 4096; i++) begin
+          while (send_queue.size() > 4) @(posedge clk);
+          send(32'h1000 + $urandom_range(0, 63), TAG_ORDERED, 4'(i % 2), 8'd0, 1);
+        end
+        wait (enqueued == 4096);
+        repeat (100) @(posedge clk);
+        $display("slots free after the fill: %0d", dut.free_count);
+        hold_min = 20; hold_max = 60; switch_percent = 50;
+        for (int p = 0; p < 16; p++) set_port(p, 16'h0001, 8);
+        last_activity = cycle;
+        for (int i = 0; i < 2000; i++) begin
+          while (send_queue.size() > 4) @(posedge clk);
+          send(32'h1000 + $urandom_range(0, 63), TAG_ORDERED, 4'd0, 8'd0, 1);
+        end
+        while (group_deliveries[0] < 4048 && cycle - last_activity < 20000) @(posedge clk);
+        rate = real'(group_last[0] - group_first[0]) / real'(group_deliveries[0] - 1);
+        $display("group 0: %0d dequeues, %.2f cycles each, deepest link queue %0d", group_deliveries[0], rate,
+                 dut.u_regs.link_queue_max);
+        if (rate > 4.0) fail("group 0 slower than one dequeue every four cycles");
+        for (int p = 0; p < 16; p++) set_port(p, 16'h0003, 8);
+        drain(400000);
+      end
+      "latency": begin
+        int id;
+        longint start;
+        int free_before;
+        hold_min = 30; hold_max = 30; switch_percent = 100; reswitch_percent = 0;
+        switch_tags = {32'h2000};
+        id = next_id;
+        send(32'h1000, TAG_ORDERED, 4'd0, 8'd0, 1);
+        wait (delivered == 1);
+        $display("LATENCY ingress to delivery %0d", pin_work_cycle[id] - ingress_cycle[id]);
+        wait (grants == 1);
+        $display("LATENCY switch to waiter queue %0d", last_join_cycle - last_command_cycle);
+        $display("LATENCY switch to grant %0d", last_grant_cycle - last_command_cycle);
+        free_before = dut.free_count;
+        wait (completes == 1);
+        start = last_command_cycle;
+        while (dut.free_count == free_before) @(posedge clk);
+        $display("LATENCY complete to free slot %0d", cycle - start);
+        switch_percent = 0; reswitch_percent = 0;
+        id = next_id;
+        send(32'h3000, TAG_ATOMIC, 4'd0, 8'd0, 1);
+        wait (delivered == 2);
+        $display("LATENCY atomic ingress to delivery %0d", pin_work_cycle[id] - ingress_cycle[id]);
+        drain(10000);
       end
       default: fail({"unknown test ", test_name});
     endcase
