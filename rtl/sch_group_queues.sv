@@ -43,41 +43,46 @@ module sch_group_queues
   // ---------------------------------------------------------------------------
   // Each group keeps its first two entries in flip-flops with their
   // descriptors, so that a dispatch needs no read. Older entries wait in the
-  // link memory and are read back one at a time.
+  // link memory in two lists that take entries in turn, so that two read-backs
+  // of one group can be under way at once.
   logic [NUM_GROUPS-1:0][1:0]              front_full;
   logic [NUM_GROUPS-1:0]                   front_first;
   logic [NUM_GROUPS-1:0][1:0][SLOT_W-1:0]  front_slot_store;
   descriptor_t [NUM_GROUPS-1:0][1:0]       front_descriptor_store;
-  logic [NUM_GROUPS-1:0][SLOT_W-1:0]       memory_head;
-  logic [NUM_GROUPS-1:0][SLOT_W-1:0]       memory_tail;
-  logic [NUM_GROUPS-1:0][SLOT_W-1:0]       memory_count;
-  logic [NUM_GROUPS-1:0]                   refill_busy;
+  logic [NUM_GROUPS-1:0][1:0][SLOT_W-1:0]  memory_head;
+  logic [NUM_GROUPS-1:0][1:0][SLOT_W-1:0]  memory_tail;
+  logic [NUM_GROUPS-1:0][1:0][SLOT_W-1:0]  memory_count;
+  logic [NUM_GROUPS-1:0]                   memory_empty;
+  logic [NUM_GROUPS-1:0]                   write_list;
+  logic [NUM_GROUPS-1:0]                   read_list;
+  logic [NUM_GROUPS-1:0][1:0]              refill_busy;
 
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_front
     assign front_valid[g]      = front_full[g][front_first[g]];
     assign front_slot[g]       = front_slot_store[g][front_first[g]];
     assign front_descriptor[g] = front_descriptor_store[g][front_first[g]];
+    assign memory_empty[g]     = memory_count[g][0] == '0 & memory_count[g][1] == '0;
   end
 
   // ---------------------------------------------------------------------------
   // Enqueue
   // ---------------------------------------------------------------------------
   logic [GROUP_W-1:0] enqueue_group;
+  logic               enqueue_list;
   logic               enqueue_direct;
   logic               enqueue_memory;
   logic               enqueue_link;
-  logic [1:0]         enqueue_group_full;
 
-  assign enqueue_group      = enqueue_descriptor.group;
-  assign enqueue_group_full = front_full[enqueue_group];
-  assign enqueue_direct     = memory_count[enqueue_group] == '0 & ~refill_busy[enqueue_group]
-                            & ~&enqueue_group_full;
-  assign enqueue_link       = ~enqueue_direct & memory_count[enqueue_group] != '0;
-  assign enqueue_ready      = ~enqueue_link | append_accept;
-  assign enqueue_memory     = enqueue_valid & ~enqueue_direct & enqueue_ready;
+  assign enqueue_group  = enqueue_descriptor.group;
+  assign enqueue_list   = write_list[enqueue_group];
+  assign enqueue_direct = memory_empty[enqueue_group] & refill_busy[enqueue_group] == 2'b00
+                        & ~&front_full[enqueue_group];
+  assign enqueue_link   = ~enqueue_direct & memory_count[enqueue_group][enqueue_list] != '0;
+  assign enqueue_ready  = ~enqueue_link | append_accept;
+  assign enqueue_memory = enqueue_valid & ~enqueue_direct & enqueue_ready;
 
   assign append_write = enqueue_valid & enqueue_link;
-  assign append_slot  = memory_tail[enqueue_group];
+  assign append_slot  = memory_tail[enqueue_group][enqueue_list];
 
   always_comb begin
     append_data            = '0;
@@ -85,36 +90,58 @@ module sch_group_queues
   end
 
   // ---------------------------------------------------------------------------
-  // Refill choice
+  // Refill choice, one cycle ahead of its reads
   // ---------------------------------------------------------------------------
   logic [NUM_GROUPS-1:0] refill_candidate;
   logic                  refill_found;
-  logic [GROUP_W-1:0]    refill_group;
+  logic [GROUP_W-1:0]    refill_pick;
+  logic                  pick_valid;
+  logic [GROUP_W-1:0]    pick_group;
+  logic                  pick_list;
+  logic [SLOT_W-1:0]     pick_slot;
   logic                  refill_needs_link;
   logic                  refill_issue;
 
   always_comb begin
     refill_found = 1'b0;
-    refill_group = '0;
+    refill_pick  = '0;
     for (int g = NUM_GROUPS - 1; g >= 0; g--) begin
-      refill_candidate[g] = memory_count[g] != '0 & ~refill_busy[g] & ~&front_full[g];
+      refill_candidate[g] = memory_count[g][read_list[g]] != '0 & ~refill_busy[g][read_list[g]]
+                          & (2'(front_full[g][0]) + 2'(front_full[g][1])
+                             + 2'(refill_busy[g][0]) + 2'(refill_busy[g][1])) < 2'd2
+                          & ~(refill_issue & pick_group == GROUP_W'(g));
       if (refill_candidate[g]) begin
         refill_found = 1'b1;
-        refill_group = GROUP_W'(g);
+        refill_pick  = GROUP_W'(g);
       end
     end
   end
 
-  assign refill_needs_link    = memory_count[refill_group] >= 12'd2;
-  assign descriptor_read      = refill_found;
-  assign descriptor_read_slot = memory_head[refill_group];
-  assign link_read            = refill_found & refill_needs_link & descriptor_grant;
-  assign link_read_slot       = memory_head[refill_group];
-  assign refill_issue         = refill_found & descriptor_grant & (~refill_needs_link | link_grant);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= refill_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_group <= refill_pick;
+    pick_list  <= read_list[refill_pick];
+    pick_slot  <= memory_head[refill_pick][read_list[refill_pick]];
+  end
+
+  assign refill_needs_link    = memory_count[pick_group][pick_list] >= 12'd2;
+  assign descriptor_read      = pick_valid;
+  assign descriptor_read_slot = pick_slot;
+  assign link_read            = pick_valid & refill_needs_link & descriptor_grant;
+  assign link_read_slot       = pick_slot;
+  assign refill_issue         = pick_valid & descriptor_grant & (~refill_needs_link | link_grant);
 
   // A refused link read leaves a descriptor read behind, which is harmless.
   logic [2:0]               return_stage;
   logic [2:0][GROUP_W-1:0]  return_group;
+  logic [2:0]               return_list;
   logic [2:0]               return_link;
   logic [2:0][SLOT_W-1:0]   return_slot;
 
@@ -127,9 +154,10 @@ module sch_group_queues
   end
 
   always_ff @(posedge clk) begin
-    return_group <= {return_group[1:0], refill_group};
+    return_group <= {return_group[1:0], pick_group};
+    return_list  <= {return_list[1:0], pick_list};
     return_link  <= {return_link[1:0], refill_needs_link};
-    return_slot  <= {return_slot[1:0], memory_head[refill_group]};
+    return_slot  <= {return_slot[1:0], pick_slot};
   end
 
   // ---------------------------------------------------------------------------
@@ -147,17 +175,17 @@ module sch_group_queues
     assign push_direct = enqueue_valid & enqueue_direct & enqueue_group == GROUP_W'(g);
     assign push_return = return_stage[2] & return_group[2] == GROUP_W'(g);
     assign pop         = front_pop & front_pop_group == GROUP_W'(g);
-    assign issue       = refill_issue & refill_group == GROUP_W'(g);
+    assign issue       = refill_issue & pick_group == GROUP_W'(g);
     assign append      = enqueue_memory & enqueue_group == GROUP_W'(g);
     assign push        = push_direct | push_return;
     assign push_place  = front_full[g][front_first[g]] ? ~front_first[g] : front_first[g];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        front_full[g]   <= '0;
-        front_first[g]  <= 1'b0;
-        memory_count[g] <= '0;
-        refill_busy[g]  <= 1'b0;
+        front_full[g]  <= '0;
+        front_first[g] <= 1'b0;
+        write_list[g]  <= 1'b0;
+        read_list[g]   <= 1'b0;
       end else begin
         if (pop) begin
           front_full[g][front_first[g]] <= 1'b0;
@@ -166,8 +194,41 @@ module sch_group_queues
         if (push) begin
           front_full[g][push_place] <= 1'b1;
         end
-        memory_count[g] <= memory_count[g] + 12'(append) - 12'(issue);
-        refill_busy[g]  <= (refill_busy[g] & ~push_return) | issue;
+        write_list[g] <= write_list[g] ^ append;
+        read_list[g]  <= read_list[g] ^ issue;
+      end
+    end
+
+    for (genvar l = 0; l < 2; l++) begin : g_list
+      logic append_here;
+      logic issue_here;
+      logic return_here;
+
+      assign append_here = append & write_list[g] == 1'(l);
+      assign issue_here  = issue & pick_list == 1'(l);
+      assign return_here = push_return & return_list[2] == 1'(l);
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          memory_count[g][l] <= '0;
+          refill_busy[g][l]  <= 1'b0;
+        end else begin
+          memory_count[g][l] <= memory_count[g][l] + 12'(append_here) - 12'(issue_here);
+          refill_busy[g][l]  <= (refill_busy[g][l] & ~return_here) | issue_here;
+        end
+      end
+
+      // A list that is read back to its last entry while a new one joins
+      // takes the new one as its head.
+      always_ff @(posedge clk) begin
+        if (append_here && (memory_count[g][l] == '0 || (issue_here && memory_count[g][l] == 12'd1))) begin
+          memory_head[g][l] <= enqueue_slot;
+        end else if (return_here && return_link[2]) begin
+          memory_head[g][l] <= link_next;
+        end
+        if (append_here) begin
+          memory_tail[g][l] <= enqueue_slot;
+        end
       end
     end
 
@@ -175,14 +236,6 @@ module sch_group_queues
       if (push) begin
         front_slot_store[g][push_place]       <= push_direct ? enqueue_slot : return_slot[2];
         front_descriptor_store[g][push_place] <= push_direct ? enqueue_descriptor : descriptor_data;
-      end
-      if (append && (memory_count[g] == '0 || (issue && memory_count[g] == 12'd1))) begin
-        memory_head[g] <= enqueue_slot;
-      end else if (push_return && return_link[2]) begin
-        memory_head[g] <= link_next;
-      end
-      if (append) begin
-        memory_tail[g] <= enqueue_slot;
       end
     end
   end

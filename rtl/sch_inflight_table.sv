@@ -192,7 +192,7 @@ module sch_inflight_table
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      free_candidate[i]    = ~valid[i] & ~(alloc & free_index == INFLIGHT_W'(i));
+      free_candidate[i]    = ~valid[i] & ~(free_q_valid & free_index == INFLIGHT_W'(i));
       deliver_candidate[i] = valid[i] & pending[i] & ~port_busy[port[i]]
                            & ~(deliver_take & deliver_index == INFLIGHT_W'(i));
       test_candidate[i]    = valid[i] & waiting[i] & queue_head[i] & retest[i] & ~granting[i]
@@ -252,12 +252,12 @@ module sch_inflight_table
     switch_index  <= switch_pick;
   end
 
+  // A choice is at most a cycle old, and the entry it names can change in that
+  // cycle only through the take that the next choice already leaves out.
   assign free_valid    = free_q_valid;
-  assign deliver_valid = deliver_q_valid & valid[deliver_index] & pending[deliver_index];
-  assign test_valid    = test_q_valid & valid[test_index] & waiting[test_index] & queue_head[test_index]
-                       & ~granting[test_index];
-  assign switch_valid  = switch_q_valid & valid[switch_index] & switch_request[switch_index]
-                       & ~switching[switch_index];
+  assign deliver_valid = deliver_q_valid;
+  assign test_valid    = test_q_valid;
+  assign switch_valid  = switch_q_valid;
 
   // ---------------------------------------------------------------------------
   // Read ports

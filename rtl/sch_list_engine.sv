@@ -174,7 +174,7 @@ module sch_list_engine
   logic [LIST_W-1:0]     follow_list;
   logic [SLOT_W-1:0]     follow_node;
 
-  assign may_issue = issue_allowed & follow_count <= 4'd4;
+  assign may_issue = issue_allowed & follow_count <= 4'd3;
 
   assign take_follow   = issue_allowed & follow_ready;
   assign take_command  = may_issue & ~take_follow & command_valid;
@@ -194,21 +194,79 @@ module sch_list_engine
   assign command_in_range = command_word.handle < HANDLE_W'(N_INFLIGHT);
   assign {follow_list, follow_node} = follow_store[follow_read];
 
+  // chosen operation, registered before the table is read
+  typedef struct packed {
+    logic                  valid;
+    operation_t            kind;
+    logic [INFLIGHT_W-1:0] handle;
+    logic [PORT_W-1:0]     port;
+    logic [TAG_W-1:0]      tag;
+    logic [SLOT_W-1:0]     slot;
+    logic [LIST_W-1:0]     list;
+    logic                  listed;
+    logic                  atomic;
+  } chosen_t;
+
+  chosen_t chosen;
+  chosen_t chosen_q;
+
   always_comb begin
-    if (take_switch) begin
-      issue_index = switch_index;
+    chosen        = '0;
+    chosen.valid  = take_follow | (take_command & command_in_range) | take_switch | take_grant | take_node
+                  | take_dispatch;
+    chosen.handle = command_word.handle[INFLIGHT_W-1:0];
+    chosen.port   = command_port;
+    chosen.tag    = command_word.tag;
+    chosen.kind   = command_word.opcode == CMD_SWITCH ? OP_SWITCH : OP_COMPLETE;
+    if (take_follow) begin
+      chosen.kind   = OP_FOLLOW;
+      chosen.slot   = follow_node;
+      chosen.list   = follow_list;
+      chosen.listed = 1'b1;
+    end else if (take_switch) begin
+      chosen.kind   = OP_SWITCHIN;
+      chosen.handle = switch_index;
     end else if (take_grant) begin
-      issue_index = grant_index;
-    end else begin
-      issue_index = command_word.handle[INFLIGHT_W-1:0];
+      chosen.kind   = OP_GRANT;
+      chosen.handle = grant_index;
+    end else if (take_node) begin
+      chosen.kind   = OP_NODE;
+      chosen.slot   = node_slot;
+      chosen.list   = node_list;
+      chosen.listed = 1'b1;
+    end else if (take_dispatch) begin
+      chosen.kind   = OP_DISPATCH;
+      chosen.handle = free_index;
+      chosen.port   = dispatch_port;
+      chosen.tag    = dispatch_descriptor.tag;
+      chosen.slot   = dispatch_slot;
+      chosen.list   = list_hash(dispatch_descriptor.tag);
+      chosen.listed = dispatch_descriptor.tag_type != TAG_UNTAGGED;
+      chosen.atomic = dispatch_descriptor.tag_type == TAG_ATOMIC;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chosen_q.valid <= 1'b0;
+    end else begin
+      chosen_q.valid <= chosen.valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chosen_q[$bits(chosen_t)-2:0] <= chosen[$bits(chosen_t)-2:0];
+  end
+
+  assign issue_index = chosen_q.handle;
+
   always_comb begin
     stage0           = '0;
-    stage0.valid     = take_follow | take_command | take_switch | take_grant | take_node | take_dispatch;
-    stage0.handle    = issue_index;
+    stage0.valid     = chosen_q.valid;
+    stage0.kind      = chosen_q.kind;
+    stage0.handle    = chosen_q.handle;
     stage0.port      = issue_entry.port;
+    stage0.tag       = chosen_q.tag;
     stage0.slot      = issue_entry.slot;
     stage0.node      = issue_entry.node;
     stage0.list      = issue_entry.list;
@@ -216,43 +274,33 @@ module sch_list_engine
     stage0.new_queue = issue_entry.atomic_queue;
     stage0.listed    = issue_entry.listed;
     stage0.read_list = issue_entry.listed;
-    if (take_follow) begin
-      stage0.kind      = OP_FOLLOW;
-      stage0.slot      = follow_node;
-      stage0.node      = follow_node;
-      stage0.list      = follow_list;
-      stage0.listed    = 1'b1;
-      stage0.read_list = 1'b1;
-    end else if (take_command) begin
-      stage0.kind      = command_word.opcode == CMD_SWITCH ? OP_SWITCH : OP_COMPLETE;
-      stage0.port      = command_port;
-      stage0.tag       = command_word.tag;
-      stage0.new_queue = atomic_hash(command_word.tag);
-      stage0.valid     = command_in_range;
-    end else if (take_switch) begin
-      stage0.kind = OP_SWITCHIN;
-    end else if (take_grant) begin
-      stage0.kind      = OP_GRANT;
-      stage0.read_list = 1'b0;
-    end else if (take_node) begin
-      stage0.kind      = OP_NODE;
-      stage0.slot      = node_slot;
-      stage0.node      = node_slot;
-      stage0.list      = node_list;
-      stage0.listed    = 1'b1;
-      stage0.read_list = 1'b1;
-    end else if (take_dispatch) begin
-      stage0.kind      = OP_DISPATCH;
-      stage0.handle    = free_index;
-      stage0.port      = dispatch_port;
-      stage0.tag       = dispatch_descriptor.tag;
-      stage0.slot      = dispatch_slot;
-      stage0.node      = dispatch_slot;
-      stage0.list      = list_hash(dispatch_descriptor.tag);
-      stage0.listed    = dispatch_descriptor.tag_type != TAG_UNTAGGED;
-      stage0.atomic    = dispatch_descriptor.tag_type == TAG_ATOMIC;
-      stage0.read_list = dispatch_descriptor.tag_type != TAG_UNTAGGED;
-    end
+    case (chosen_q.kind)
+      OP_FOLLOW, OP_NODE: begin
+        stage0.slot      = chosen_q.slot;
+        stage0.node      = chosen_q.slot;
+        stage0.list      = chosen_q.list;
+        stage0.listed    = 1'b1;
+        stage0.read_list = 1'b1;
+      end
+      OP_COMPLETE, OP_SWITCH: begin
+        stage0.port      = chosen_q.port;
+        stage0.new_queue = atomic_hash(chosen_q.tag);
+      end
+      OP_GRANT: begin
+        stage0.read_list = 1'b0;
+      end
+      OP_DISPATCH: begin
+        stage0.port      = chosen_q.port;
+        stage0.slot      = chosen_q.slot;
+        stage0.node      = chosen_q.slot;
+        stage0.list      = chosen_q.list;
+        stage0.listed    = chosen_q.listed;
+        stage0.atomic    = chosen_q.atomic;
+        stage0.read_list = chosen_q.listed;
+      end
+      default: begin
+      end
+    endcase
   end
 
   // entry of a dispatch, written as it issues
@@ -293,7 +341,7 @@ module sch_list_engine
     stage4[$bits(operation_record_t)-2:0] <= stage3[$bits(operation_record_t)-2:0];
   end
 
-  assign busy = stage1.valid | stage2.valid | stage3.valid | stage4.valid | follow_ready;
+  assign busy = chosen_q.valid | stage1.valid | stage2.valid | stage3.valid | stage4.valid | follow_ready;
 
   // ---------------------------------------------------------------------------
   // Reads, stage 1

@@ -104,8 +104,8 @@ module sch_list_manager
   output logic [7:0]                           link_queue_depth
 );
 
-  localparam int LINK_DEPTH  = 14;
-  localparam int LIST_DEPTH  = 8;
+  localparam int LINK_DEPTH  = 16;
+  localparam int LIST_DEPTH  = 10;
   localparam int LINK_COUNT  = $clog2(LINK_DEPTH + 1);
   localparam int LIST_COUNT  = $clog2(LIST_DEPTH + 1);
 
@@ -153,7 +153,7 @@ module sch_list_manager
   logic [3:0][LIST_COUNT-1:0] list_occupancy;
 
   always_comb begin
-    issue_allowed = ~clearing & atomic_room & return_count <= 5'd6;
+    issue_allowed = ~clearing & atomic_room & return_count <= 5'd5;
     for (int m = 0; m < 2; m++) begin
       issue_allowed &= link_occupancy[m] <= LINK_COUNT'(5);
     end

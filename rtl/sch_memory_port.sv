@@ -92,7 +92,6 @@ module sch_memory_port #(
   logic [DEPTH-1:0]                kept_pending;
   logic [DEPTH-1:0][1:0]           kept_age;
   logic [1:0]                      push_count;
-  logic [DEPTH-1:0]                next_valid;
 
   assign push_count = {1'b0, write_valid[0]} + {1'b0, write_valid[1]};
 
@@ -162,22 +161,15 @@ module sch_memory_port #(
   // ---------------------------------------------------------------------------
   // Fill levels
   // ---------------------------------------------------------------------------
-  always_comb begin
-    next_valid = kept_valid;
-    if (push_count == 2'd1) begin
-      next_valid = {kept_valid[DEPTH-2:0], 1'b1};
-    end else if (push_count == 2'd2) begin
-      next_valid = {kept_valid[DEPTH-3:0], 2'b11};
-    end
-  end
-
+  // Both are taken from the registers alone and lag the buffer by a cycle, so
+  // that no late write reaches them. Writers leave room for the lag.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occupancy     <= '0;
       pending_count <= '0;
     end else begin
-      occupancy     <= COUNT_W'($countones(next_valid));
-      pending_count <= COUNT_W'($countones(kept_pending)) + COUNT_W'(push_count);
+      occupancy     <= COUNT_W'($countones(entry_valid));
+      pending_count <= COUNT_W'($countones(entry_pending));
     end
   end
 
@@ -202,23 +194,58 @@ module sch_memory_port #(
   end
 
   // ---------------------------------------------------------------------------
-  // Forwarding, youngest matching write first
+  // Forwarding
   // ---------------------------------------------------------------------------
+  // The buffer is searched while the macro returns its data, youngest match
+  // first. Writes pushed in that cycle are the newest buffer entries in the
+  // next, and are compared there by themselves.
   logic              forward_hit;
   logic [DATA_W-1:0] forward_data;
+  logic              forward_hit_q;
+  logic [DATA_W-1:0] forward_data_q;
+  logic [1:0]        fresh_count;
+  logic              fresh_first;
+  logic              fresh_second;
 
   always_comb begin
     forward_hit  = 1'b0;
     forward_data = '0;
     for (int i = DEPTH - 1; i >= 0; i--) begin
-      if (entry_valid[i] && entry_address[i] == read_address[2]) begin
+      if (entry_valid[i] && entry_address[i] == read_address[1]) begin
         forward_hit  = 1'b1;
         forward_data = entry_data[i];
       end
     end
   end
 
-  assign main_data  = forward_hit ? forward_data : read_data;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh_count <= '0;
+    end else begin
+      fresh_count <= push_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    forward_hit_q  <= forward_hit;
+    forward_data_q <= forward_data;
+  end
+
+  assign fresh_first  = fresh_count != 2'd0 & entry_address[0] == read_address[2];
+  assign fresh_second = fresh_count == 2'd2 & entry_address[1] == read_address[2];
+
+  always_comb begin
+    if (fresh_first) begin
+      main_data = entry_data[0];
+    end else if (fresh_second) begin
+      main_data = entry_data[1];
+    end else if (forward_hit_q) begin
+      main_data = forward_data_q;
+    end else begin
+      main_data = read_data;
+    end
+  end
+
   assign side_valid = side_stage[2];
   assign side_data  = main_data;
 
