@@ -22,7 +22,7 @@ FLOW_COMMON  := flow/settings.tcl flow/settings.mk flow/load.tcl
 export SDC_FILE   := $(FLOW_SDC)
 
 .PHONY: all synth floorplan scan_insert pdn place scan_stitch detail_place place_timing \
-        flow picture check_floorplan clean_flow FORCE
+        flow picture check_floorplan check_floorplan_cases clean_flow FORCE
 all: flow
 
 # -----------------------------------------------------------------------------
@@ -121,6 +121,14 @@ flow:         detail_place place_timing
 check_floorplan: $(FLOW_DIR)/6_detail_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/6_detail_place.def \
 	  --settings flow/settings.tcl --lef $(TECH_LEF) $(CELL_LEFS)
+
+# The check must pass the good case and fail the bad one
+FLOORPLAN_CASES := tests/cases/floorplan
+check_floorplan_cases:
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_CASES)/placed_good.def \
+	  --settings $(FLOORPLAN_CASES)/settings.tcl --lef $(FLOORPLAN_CASES)/cells.lef
+	! python3 scripts/check_floorplan.py --def $(FLOORPLAN_CASES)/placed_bad.def \
+	  --settings $(FLOORPLAN_CASES)/settings.tcl --lef $(FLOORPLAN_CASES)/cells.lef
 
 picture: $(FLOW_DIR)/6_detail_place.odb
 	@mkdir -p doc/images

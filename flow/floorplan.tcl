@@ -15,6 +15,7 @@ proc snap {value step} {
 # Outline from the synthesized area
 # -----------------------------------------------------------------------------
 set cell_area  0.0
+set scan_area  0.0
 set macro_area 0.0
 set macros     {}
 foreach inst [$block getInsts] {
@@ -23,20 +24,27 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
-  } else {
-    set cell_area [expr {$cell_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^(DFFHQNx[0-9])_ASAP7_75t_(\w+)$} [$master getName] -> kind flavour]} {
+    set twin [[ord::get_db] findMaster [dict get $scan_flop_map $kind]_ASAP7_75t_$flavour]
+    set scan_area [expr {$scan_area + ([$twin getWidth] - [$master getWidth]) * [$master getHeight] / double($dbu * $dbu)}]
   }
 }
 
-# Scan, the clock tree and repair add about 15% to the synthesized cell area,
-# and utilization counts that grown area with the macros.
-set core_area   [expr {($cell_area * (1.0 + $cell_growth) + $macro_area) / $core_utilization}]
+# Utilization counts the grown cell area with the macros: the scan flops' own
+# growth is known here, and the clock tree and repair add about a tenth more.
+set grown_area  [expr {($cell_area + $scan_area) * (1.0 + $repair_growth)}]
+set core_area   [expr {($grown_area + $macro_area) / $core_utilization}]
 set core_height [snap [expr {sqrt($core_area / $core_aspect)}] $row_height]
 set core_width  [snap [expr {$core_height * $core_aspect}] $site_width]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
 puts [format "cell area      %10.1f um2" $cell_area]
+puts [format "scan growth    %10.1f um2" $scan_area]
+puts [format "grown area     %10.1f um2" $grown_area]
 puts [format "macro area     %10.1f um2" $macro_area]
 puts [format "core           %10.3f x %.3f um" $core_width $core_height]
 

@@ -10,7 +10,7 @@ set thread_count       8
 # -----------------------------------------------------------------------------
 set core_aspect        1.3
 set core_utilization   0.66
-set cell_growth        0.15
+set repair_growth      0.12
 set core_margin        1.08
 set site_name          asap7sc7p5t
 set row_height         0.270
@@ -84,3 +84,11 @@ set place_density      0.70
 set place_seed         1
 set setup_derate       0.05
 set macro_derate       0.10
+
+# -----------------------------------------------------------------------------
+# Checks of the placed layout
+# -----------------------------------------------------------------------------
+# Utilization at placement lies between the synthesized area alone and the
+# target, since the tree and hold repair are still to come.
+set check_utilization_low  0.60
+set check_macro_count      24
