@@ -94,6 +94,7 @@ module sch_dispatcher
   // ---------------------------------------------------------------------------
   // Atomic fronts: one search at a time, and one cleared front at a time
   // ---------------------------------------------------------------------------
+  logic [GROUP_W-1:0]    group_pick;
   logic [NUM_GROUPS-1:0] atomic_front;
   logic [NUM_GROUPS-1:0] atomic_clear;
   logic [NUM_GROUPS-1:0] atomic_blocked;
@@ -116,7 +117,8 @@ module sch_dispatcher
     end
   end
 
-  assign search_valid = check_found & ~checking & ~|atomic_clear;
+  assign search_valid = check_found & ~checking & ~|atomic_clear
+                      & ~(held & dispatch_descriptor.tag_type == TAG_ATOMIC);
   assign search_tag   = front_descriptor[check_pick].tag;
   assign check_result = checking & search_done & search_owner_b & ~search_owner_engine;
 
@@ -128,7 +130,7 @@ module sch_dispatcher
     end else begin
       checking <= (search_valid & search_grant) | (checking & ~check_result);
       for (int g = 0; g < NUM_GROUPS; g++) begin
-        if (front_pop && front_pop_group == GROUP_W'(g)) begin
+        if (front_pop && group_pick == GROUP_W'(g)) begin
           atomic_clear[g] <= 1'b0;
         end else if (check_result && check_group == GROUP_W'(g) && !search_undelivered) begin
           atomic_clear[g] <= 1'b1;
@@ -156,7 +158,6 @@ module sch_dispatcher
   logic [GROUP_W-1:0]                    group_pointer;
   logic [PORT_W-1:0]                     port_pointer;
   logic                                  group_found;
-  logic [GROUP_W-1:0]                    group_pick;
   logic                                  port_found;
   logic [PORT_W-1:0]                     port_pick;
   logic                                  held;
@@ -196,32 +197,35 @@ module sch_dispatcher
   assign entry_room     = used_count + reserve_count < (INFLIGHT_W + 1)'(N_INFLIGHT);
   assign dispatch_valid = held & entry_room & port_room[dispatch_port];
 
+  // The chosen front entry leaves its queue as it is taken here, which frees
+  // its place for the next read-back.
+  logic load;
+
+  assign load      = (~held | dispatch_accept) & group_found & port_found;
+  assign front_pop       = load;
+  assign front_pop_group = group_pick;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held          <= 1'b0;
       group_pointer <= '0;
       port_pointer  <= '0;
-    end else if (!held) begin
-      held <= group_found & port_found;
-      if (group_found && port_found) begin
+    end else begin
+      held <= load | (held & ~dispatch_accept);
+      if (load) begin
         group_pointer <= group_pick + GROUP_W'(1);
         port_pointer  <= port_pick + PORT_W'(1);
       end
-    end else if (dispatch_accept) begin
-      held <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!held) begin
-      front_pop_group     <= group_pick;
+    if (load) begin
       dispatch_port       <= port_pick;
       dispatch_slot       <= front_slot[group_pick];
       dispatch_descriptor <= front_descriptor[group_pick];
     end
   end
-
-  assign front_pop = dispatch_accept;
 
   // ---------------------------------------------------------------------------
   // Delivery: grants at once, first deliveries after a descriptor read
