@@ -28,9 +28,24 @@ report_worst_slack -max -digits 1 > $timing_report
 report_tns -digits 1 >> $timing_report
 report_worst_slack -min -digits 1 >> $timing_report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
-report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 >> $timing_report
-report_checks -path_delay min -group_path_count 3 -digits 1 >> $timing_report
+report_checks -path_delay max -slack_max 0 -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $timing_report
 report_design_area > $report_dir/detail_place_area.rpt
 report_cell_usage >> $report_dir/detail_place_area.rpt
+
+# Threshold-voltage shares, against the limit on SLVT
+set counts [dict create L 0 R 0 SL 0]
+set total 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]
+      && ![[$inst getMaster] isFiller] && [[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+    dict incr counts $flavour
+    incr total
+  }
+}
+set shares [open $report_dir/detail_place_vt.rpt w]
+dict for {flavour count} $counts {
+  puts $shares [format "%-3s %7d %5.1f%%" $flavour $count [expr {100.0 * $count / $total}]]
+}
+close $shares
 
 save_stage
