@@ -194,11 +194,11 @@ module sch_inflight_table
     for (int i = 0; i < N; i++) begin
       free_candidate[i]    = ~valid[i] & ~(free_q_valid & free_index == INFLIGHT_W'(i));
       deliver_candidate[i] = valid[i] & pending[i] & ~port_busy[port[i]]
-                           & ~(deliver_take & deliver_index == INFLIGHT_W'(i));
+                           & ~(deliver_q_valid & deliver_index == INFLIGHT_W'(i));
       test_candidate[i]    = valid[i] & waiting[i] & queue_head[i] & retest[i] & ~granting[i]
-                           & ~(test_take & test_index == INFLIGHT_W'(i));
+                           & ~(test_q_valid & test_index == INFLIGHT_W'(i));
       switch_candidate[i]  = valid[i] & switch_request[i] & (at_head[i] | ~listed[i]) & ~switching[i]
-                           & ~(switch_take & switch_index == INFLIGHT_W'(i));
+                           & ~(switch_q_valid & switch_index == INFLIGHT_W'(i));
     end
   end
 
@@ -252,8 +252,9 @@ module sch_inflight_table
     switch_index  <= switch_pick;
   end
 
-  // A choice is at most a cycle old, and the entry it names can change in that
-  // cycle only through the take that the next choice already leaves out.
+  // Each choice leaves out the one before it, taken or not, so that no take
+  // reaches the priority encoders. A choice is a cycle old, and only its own
+  // take can change the entry that it names in that cycle.
   assign free_valid    = free_q_valid;
   assign deliver_valid = deliver_q_valid;
   assign test_valid    = test_q_valid;

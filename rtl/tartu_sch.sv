@@ -167,8 +167,23 @@ module tartu_sch
     .sync_rst_n (sync_rst_n)
   );
 
-  // The BIST run holds the scheduling logic in reset.
-  assign core_rst_n = sync_rst_n & ~bist_active;
+  // The BIST run holds the scheduling logic in reset. The ports and ingress
+  // take it at once, since they gate their pins with it. The rest of the core
+  // takes it a cycle later from a register, which keeps the wide reset net off
+  // the pin paths.
+  logic port_rst_n;
+  logic bist_active_q;
+
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
+      bist_active_q <= 1'b0;
+    end else begin
+      bist_active_q <= bist_active;
+    end
+  end
+
+  assign port_rst_n = sync_rst_n & ~bist_active;
+  assign core_rst_n = sync_rst_n & ~bist_active_q;
 
   // ===========================================================================
   // Port pins as arrays
@@ -340,7 +355,7 @@ module tartu_sch
 
   sch_ingress u_ingress (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (port_rst_n),
     .init_done           (init_done),
     .ing_valid           (ing_valid),
     .ing_ready           (ing_ready),
@@ -367,7 +382,7 @@ module tartu_sch
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     sch_port u_port (
       .clk           (clk),
-      .rst_n         (core_rst_n),
+      .rst_n         (port_rst_n),
       .init_done     (init_done),
       .work_valid    (pin_work_valid[p]),
       .work_ready    (pin_work_ready[p]),
