@@ -95,6 +95,7 @@ module sch_list_engine
   output logic [NUM_PORTS-1:0]        handle_error,
   output logic [NUM_PORTS-1:0]        state_error,
   output logic                        switch_joined,
+  output logic                        switch_decided,
   output logic                        busy
 );
 
@@ -573,6 +574,18 @@ module sch_list_engine
       end
     end
   end
+
+  // A switch command decides five cycles after it is taken, and one that finds
+  // its entry at the head of its list, or in none, joins its waiter queue then.
+  assign switch_decided = is_command & stage4.kind == OP_SWITCH;
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(take_command && command_in_range && command_word.opcode == CMD_SWITCH, 5) |-> switch_decided)
+    else $error("switch command not decided five cycles after it was taken");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    switch_command && (entry.at_head || !entry.listed) |-> switch_joined)
+    else $error("switch at its list head did not join its waiter queue");
 
   // ---------------------------------------------------------------------------
   // Results

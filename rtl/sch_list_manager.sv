@@ -101,6 +101,7 @@ module sch_list_manager
   output logic [NUM_PORTS-1:0]                 handle_error,
   output logic [NUM_PORTS-1:0]                 state_error,
   output logic                                 switch_joined,
+  output logic                                 switch_decided,
   output logic [7:0]                           link_queue_depth
 );
 
@@ -235,6 +236,7 @@ module sch_list_manager
     .handle_error        (handle_error),
     .state_error         (state_error),
     .switch_joined       (switch_joined),
+    .switch_decided      (switch_decided),
     .busy                (engine_busy)
   );
 

@@ -587,6 +587,7 @@ module tartu_sch
   logic                  complete_valid;
   logic [PORT_W-1:0]     complete_port;
   logic                  switch_joined;
+  logic                  switch_decided;
   logic [NUM_PORTS-1:0]  port_room;
   logic [NUM_PORTS-1:0]  reserve_ports;
   logic [INFLIGHT_W:0]   reserve_count;
@@ -726,6 +727,7 @@ module tartu_sch
     .handle_error         (handle_error),
     .state_error          (state_error),
     .switch_joined        (switch_joined),
+    .switch_decided       (switch_decided),
     .link_queue_depth     (link_queue_depth)
   );
 
@@ -869,6 +871,24 @@ module tartu_sch
     .refill_grant  (refill_grant),
     .refill_data   (refill_data)
   );
+
+  // ===========================================================================
+  // Switch latency
+  // ===========================================================================
+  // A switch that passes the port and the command register without waiting is
+  // decided seven cycles after its transfer at the pins, and one at the head
+  // of its list then joins its waiter queue (asserted in the list engine), so
+  // an uncontended switch at a list head is queued within eight cycles.
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_switch_check
+    logic pin_switch;
+
+    assign pin_switch = pin_cmd_valid[p] & pin_cmd_ready[p] & pin_cmd_data[p][1:0] == CMD_SWITCH;
+
+    assert property (@(posedge clk) disable iff (!core_rst_n)
+      $past(pin_switch, 7) && $past(port_command_valid[p] & port_command_ready[p], 6)
+      && $past(command_valid & command_accept & command_port == PORT_W'(p), 5) |-> switch_decided)
+      else $error("uncontended switch of port %0d not decided within eight cycles", p);
+  end
 
   // ===========================================================================
   // Scan
