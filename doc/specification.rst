@@ -81,7 +81,9 @@ its switch-in, and the head of a queue is the oldest waiter on its tag. A
 queue head is granted only when the tag search finds no entry holding its
 tag. The test is repeated after each release, each switch-in and each queue
 pop. A waiter on another tag with the same hash waits behind the head, which
-adds waiting but never reorders one tag.
+adds waiting but never reorders one tag. A switch that finds no holder of its
+tag and an empty waiter queue is granted at once, without passing through the
+queue.
 
 An entry that has no list node counts as already at the head of its list.
 This covers an UNTAGGED entry, an entry that has switched before, and an
@@ -104,18 +106,26 @@ and a burst of one hot tag cannot fill the table and stall unrelated groups.
 A multicast descriptor goes from the ingress register straight to the
 replicator, and ingress is held until its last replica has been issued. The
 replicator first reads the group table word. A group with no member port drops
-the descriptor, returns its slot and counts ``ERROR_EMPTY_GROUP``. Otherwise
-the replicator reserves, for each member, one in-flight entry, one slot and
-one unit of the member port's limit. It then appends the descriptor to its
-ordered list as one node and records the member count in a node table of
-flip-flops.
+the descriptor and counts ``ERROR_EMPTY_GROUP``. Otherwise the replicator
+reserves, for each member, one in-flight entry, one slot and one unit of the
+member port's limit. Member ports are reserved one at a time as each gains
+room, and dispatch is held only in the cycles in which a port is reserved. The
+entries and slots are taken together once every member port is held.
 
-One replica is issued every four cycles, the first alongside the parent's
-descriptor write and list append. Each replica takes a separate slot, queued
-for its port and naming the parent node. The replicas share the parent's tag
-and list position. The replicas of one port are delivered in append order.
-A member that completes, or leaves the node by a switch at the head, decrements
-the node's count. The node leaves its list when the count reaches zero.
+The parent then takes a slot of its own, which becomes its list node, except
+for an UNTAGGED descriptor. One replica is issued every four cycles. Each
+replica takes one of the reserved slots and in-flight entries, names the
+parent node and is queued for its port, so the replicas share the parent's tag
+and list position. After the last replica the node is appended to its ordered
+list, and its member count goes into a node table of flip-flops. The replicas
+of one port are delivered in append order. A member that completes, or leaves the node by a switch at the
+head, decrements the node's count, and the node leaves its list when the count
+reaches zero.
+
+A multicast descriptor of type ATOMIC makes every replica an ATOMIC arrival.
+Its replicas then wait for the tag one after another, so one tag can have as
+many undelivered ATOMIC arrivals as the group has members, all of them
+reserved.
 
 Unicast dispatch takes only in-flight entries and port room above the
 reserve. Each node therefore owns the entries and the port room that its
@@ -323,6 +333,11 @@ arbiter with short request queues. Reads are served first, and writes are
 posted into a small write buffer searched by slot, so that a read of a pending
 word is forwarded. Updates of one list or queue that are in flight at once are
 serialized or bypassed. ``LINK_QUEUE_MAX`` records the deepest request queue.
+
+The budget counts every operation as a macro access, so it is an upper bound.
+The design saves some of them. An entry that finds its group queue empty waits
+at the queue front in flip-flops without a link write, and a switch that is
+granted at once skips its waiter queue.
 
 The other macros have more room. The four head and tail banks take 4
 accesses per entry over 16 bank cycles in a frame (25%). The atomic macro
