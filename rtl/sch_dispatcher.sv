@@ -95,6 +95,7 @@ module sch_dispatcher
   // Atomic fronts: one search at a time, and one cleared front at a time
   // ---------------------------------------------------------------------------
   logic [GROUP_W-1:0]    group_pick;
+  logic                  held;
   logic [NUM_GROUPS-1:0] atomic_front;
   logic [NUM_GROUPS-1:0] atomic_clear;
   logic [NUM_GROUPS-1:0] atomic_blocked;
@@ -160,7 +161,6 @@ module sch_dispatcher
   logic                                  group_found;
   logic                                  port_found;
   logic [PORT_W-1:0]                     port_pick;
-  logic                                  held;
   logic                                  entry_room;
 
   always_comb begin

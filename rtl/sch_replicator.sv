@@ -48,6 +48,7 @@ module sch_replicator
   output logic [SLOT_W-1:0]      descriptor_slot,
   output descriptor_t            descriptor_data,
   output logic                   enqueue,
+  output logic                   multicast_done,
   output logic                   empty_group_error,
 
   // node append
@@ -175,6 +176,9 @@ module sch_replicator
   assign replica_go     = state == REPLICA & pace == 2'd0 & slot_valid & free_valid;
 
   assign multicast_take = state == IDLE & multicast_valid;
+  assign enqueue        = replica_go;
+  assign multicast_done = (state == CHECK & members == '0)
+                        | (replica_go & (remaining & ~(NUM_PORTS'(1) << member)) == '0);
   assign busy           = state != IDLE;
   // Member ports are reserved one by one as they gain room, and dispatch waits
   // only in the cycles that reserve.
@@ -187,10 +191,8 @@ module sch_replicator
       state             <= IDLE;
       reserve_count     <= '0;
       pace              <= '0;
-      enqueue           <= 1'b0;
       empty_group_error <= 1'b0;
     end else begin
-      enqueue           <= replica_go;
       empty_group_error <= 1'b0;
       if (pace != 2'd0) begin
         pace <= pace - 2'd1;

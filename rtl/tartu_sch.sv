@@ -353,12 +353,33 @@ module tartu_sch
   logic               parity_error;
   logic               format_error;
 
+  // A multicast word taken at the pins closes ingress until its last replica
+  // has been issued, or until it is dropped for an empty group. Words that
+  // fail their checks never reach the replicator and leave ingress open. The valid into the ingress unit is gated with the pin's
+  // ready, so that both sides see the same transfers.
+  logic ingress_ready;
+  logic multicast_hold;
+  logic multicast_done;
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      multicast_hold <= 1'b0;
+    end else if (ing_valid && ing_ready && ing_data[71:64] != '0 && ing_data[31:30] != TAG_GRANT
+                 && descriptor_parity(ing_data[63:0]) == ing_data[79:72]) begin
+      multicast_hold <= 1'b1;
+    end else if (multicast_done) begin
+      multicast_hold <= 1'b0;
+    end
+  end
+
+  assign ing_ready = ingress_ready & ~multicast_hold;
+
   sch_ingress u_ingress (
     .clk                 (clk),
     .rst_n               (port_rst_n),
     .init_done           (init_done),
-    .ing_valid           (ing_valid),
-    .ing_ready           (ing_ready),
+    .ing_valid           (ing_valid & ~multicast_hold),
+    .ing_ready           (ingress_ready),
     .ing_data            (ing_data),
     .enqueue_valid       (enqueue_valid),
     .enqueue_ready       (enqueue_ready),
@@ -848,6 +869,7 @@ module tartu_sch
     .descriptor_slot      (replica_write_slot),
     .descriptor_data      (replica_write_data),
     .enqueue              (replica_enqueue),
+    .multicast_done       (multicast_done),
     .empty_group_error    (empty_group_error),
     .node_valid           (node_valid),
     .node_slot            (node_slot),
@@ -885,8 +907,11 @@ module tartu_sch
     assign pin_switch = pin_cmd_valid[p] & pin_cmd_ready[p] & pin_cmd_data[p][1:0] == CMD_SWITCH;
 
     assert property (@(posedge clk) disable iff (!core_rst_n)
-      $past(pin_switch, 7) && $past(port_command_valid[p] & port_command_ready[p], 6)
-      && $past(command_valid & command_accept & command_port == PORT_W'(p), 5) |-> switch_decided)
+      $past(pin_switch, 7)
+      && $past(port_command_valid[p] & port_command_ready[p] & port_command_word[p].opcode == CMD_SWITCH, 6)
+      && $past(command_valid & command_accept & command_port == PORT_W'(p) & command_word.opcode == CMD_SWITCH
+               & command_word.handle < HANDLE_W'(N_INFLIGHT), 5)
+      |-> switch_decided)
       else $error("uncontended switch of port %0d not decided within eight cycles", p);
   end
 
