@@ -56,12 +56,14 @@ module sch_group_queues
   logic [NUM_GROUPS-1:0]                   write_list;
   logic [NUM_GROUPS-1:0]                   read_list;
   logic [NUM_GROUPS-1:0][1:0]              refill_busy;
+  logic [NUM_GROUPS-1:0][1:0]              count_zero;
+  logic [NUM_GROUPS-1:0][1:0]              count_one;
 
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_front
     assign front_valid[g]      = front_full[g][front_first[g]];
     assign front_slot[g]       = front_slot_store[g][front_first[g]];
     assign front_descriptor[g] = front_descriptor_store[g][front_first[g]];
-    assign memory_empty[g]     = memory_count[g][0] == '0 & memory_count[g][1] == '0;
+    assign memory_empty[g]     = count_zero[g][0] & count_zero[g][1];
   end
 
   // ---------------------------------------------------------------------------
@@ -77,7 +79,7 @@ module sch_group_queues
   assign enqueue_list   = write_list[enqueue_group];
   assign enqueue_direct = memory_empty[enqueue_group] & refill_busy[enqueue_group] == 2'b00
                         & ~&front_full[enqueue_group];
-  assign enqueue_link   = ~enqueue_direct & memory_count[enqueue_group][enqueue_list] != '0;
+  assign enqueue_link   = ~enqueue_direct & ~count_zero[enqueue_group][enqueue_list];
   assign enqueue_ready  = ~enqueue_link | append_accept;
   assign enqueue_memory = enqueue_valid & ~enqueue_direct & enqueue_ready;
 
@@ -106,7 +108,7 @@ module sch_group_queues
     refill_found = 1'b0;
     refill_pick  = '0;
     for (int g = NUM_GROUPS - 1; g >= 0; g--) begin
-      refill_candidate[g] = memory_count[g][read_list[g]] != '0 & ~refill_busy[g][read_list[g]]
+      refill_candidate[g] = ~count_zero[g][read_list[g]] & ~refill_busy[g][read_list[g]]
                           & (2'(front_full[g][0]) + 2'(front_full[g][1])
                              + 2'(refill_busy[g][0]) + 2'(refill_busy[g][1])) < 2'd2
                           & ~(refill_issue & pick_group == GROUP_W'(g));
@@ -131,7 +133,7 @@ module sch_group_queues
     pick_slot  <= memory_head[refill_pick][read_list[refill_pick]];
   end
 
-  assign refill_needs_link    = memory_count[pick_group][pick_list] >= 12'd2;
+  assign refill_needs_link    = ~count_zero[pick_group][pick_list] & ~count_one[pick_group][pick_list];
   assign descriptor_read      = pick_valid;
   assign descriptor_read_slot = pick_slot;
   assign link_read            = pick_valid & refill_needs_link & descriptor_grant;
@@ -208,20 +210,40 @@ module sch_group_queues
       assign issue_here  = issue & pick_list == 1'(l);
       assign return_here = push_return & return_list[2] == 1'(l);
 
+      // The count's small values are kept as flags, chosen by the late
+      // append and read-back from values found a cycle earlier.
+      logic count_two;
+
+      assign count_two = memory_count[g][l] == 12'd2;
+
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           memory_count[g][l] <= '0;
+          count_zero[g][l]   <= 1'b1;
+          count_one[g][l]    <= 1'b0;
           refill_busy[g][l]  <= 1'b0;
         end else begin
           memory_count[g][l] <= memory_count[g][l] + 12'(append_here) - 12'(issue_here);
           refill_busy[g][l]  <= (refill_busy[g][l] & ~return_here) | issue_here;
+          case ({append_here, issue_here})
+            2'b10: begin
+              count_zero[g][l] <= 1'b0;
+              count_one[g][l]  <= count_zero[g][l];
+            end
+            2'b01: begin
+              count_zero[g][l] <= count_one[g][l];
+              count_one[g][l]  <= count_two;
+            end
+            default: begin
+            end
+          endcase
         end
       end
 
       // A list that is read back to its last entry while a new one joins
       // takes the new one as its head.
       always_ff @(posedge clk) begin
-        if (append_here && (memory_count[g][l] == '0 || (issue_here && memory_count[g][l] == 12'd1))) begin
+        if (append_here && (count_zero[g][l] || (issue_here && count_one[g][l]))) begin
           memory_head[g][l] <= enqueue_slot;
         end else if (return_here && return_link[2]) begin
           memory_head[g][l] <= link_next;

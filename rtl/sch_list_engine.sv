@@ -96,6 +96,7 @@ module sch_list_engine
   output logic [NUM_PORTS-1:0]        state_error,
   output logic                        switch_joined,
   output logic                        switch_decided,
+  output logic                        issue_held,
   output logic                        busy
 );
 
@@ -123,6 +124,7 @@ module sch_list_engine
   operation_record_t stage2;
   operation_record_t stage3;
   operation_record_t stage4;
+  operation_record_t stage5;
 
   // ---------------------------------------------------------------------------
   // Follow-up removals of finished nodes
@@ -157,7 +159,7 @@ module sch_list_engine
 
   always_ff @(posedge clk) begin
     if (follow_push) begin
-      follow_store[follow_write] <= {stage4.list, follow_slot};
+      follow_store[follow_write] <= {stage5.list, follow_slot};
     end
   end
 
@@ -165,6 +167,7 @@ module sch_list_engine
   // Issue, switch path first
   // ---------------------------------------------------------------------------
   logic                  may_issue;
+  logic                  hold_issue;
   logic                  take_follow;
   logic                  take_command;
   logic                  take_switch;
@@ -175,9 +178,9 @@ module sch_list_engine
   logic [LIST_W-1:0]     follow_list;
   logic [SLOT_W-1:0]     follow_node;
 
-  assign may_issue = issue_allowed & follow_count <= 4'd3;
+  assign may_issue = issue_allowed & ~hold_issue & follow_count <= 4'd2;
 
-  assign take_follow   = issue_allowed & follow_ready;
+  assign take_follow   = issue_allowed & ~hold_issue & follow_ready;
   assign take_command  = may_issue & ~take_follow & command_valid;
   assign take_switch   = may_issue & ~take_follow & ~command_valid & switch_valid;
   assign take_grant    = may_issue & ~take_follow & ~command_valid & ~switch_valid & grant_valid;
@@ -250,13 +253,15 @@ module sch_list_engine
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       chosen_q.valid <= 1'b0;
-    end else begin
+    end else if (!hold_issue) begin
       chosen_q.valid <= chosen.valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    chosen_q[$bits(chosen_t)-2:0] <= chosen[$bits(chosen_t)-2:0];
+    if (!hold_issue) begin
+      chosen_q[$bits(chosen_t)-2:0] <= chosen[$bits(chosen_t)-2:0];
+    end
   end
 
   assign issue_index = chosen_q.handle;
@@ -321,28 +326,58 @@ module sch_list_engine
   // ---------------------------------------------------------------------------
   // Pipeline registers
   // ---------------------------------------------------------------------------
+  // Two operations in a row on one list or one waiter queue are pulled a
+  // cycle apart, because the second resolves its reads in stage 4 while the
+  // first writes from stage 5.
+  function automatic logic queue_operation(input operation_record_t record);
+    return record.kind == OP_SWITCH || record.kind == OP_SWITCHIN || record.kind == OP_GRANT;
+  endfunction
+
+  assign hold_issue = stage1.valid & stage2.valid
+                    & ((stage1.read_list & stage2.read_list & stage1.list == stage2.list)
+                       | (queue_operation(stage1) & queue_operation(stage2) & stage1.new_queue == stage2.new_queue));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage1.valid <= 1'b0;
       stage2.valid <= 1'b0;
       stage3.valid <= 1'b0;
       stage4.valid <= 1'b0;
+      stage5.valid <= 1'b0;
     end else begin
-      stage1.valid <= stage0.valid;
-      stage2.valid <= stage1.valid;
+      if (!hold_issue) begin
+        stage1.valid <= stage0.valid;
+      end
+      stage2.valid <= stage1.valid & ~hold_issue;
       stage3.valid <= stage2.valid;
       stage4.valid <= stage3.valid;
+      stage5.valid <= stage4.valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage1[$bits(operation_record_t)-2:0] <= stage0[$bits(operation_record_t)-2:0];
+    if (!hold_issue) begin
+      stage1[$bits(operation_record_t)-2:0] <= stage0[$bits(operation_record_t)-2:0];
+    end
     stage2[$bits(operation_record_t)-2:0] <= stage1[$bits(operation_record_t)-2:0];
     stage3[$bits(operation_record_t)-2:0] <= stage2[$bits(operation_record_t)-2:0];
     stage4[$bits(operation_record_t)-2:0] <= stage3[$bits(operation_record_t)-2:0];
+    stage5[$bits(operation_record_t)-2:0] <= stage4[$bits(operation_record_t)-2:0];
   end
 
-  assign busy = chosen_q.valid | stage1.valid | stage2.valid | stage3.valid | stage4.valid | follow_ready;
+  // resolved words, registered at the end of stage 4
+  queue_word_t list_word;
+  link_word_t  link_word;
+  queue_word_t atomic_word;
+
+  always_ff @(posedge clk) begin
+    list_word   <= list_data;
+    link_word   <= link_data;
+    atomic_word <= atomic_data;
+  end
+
+  assign busy = chosen_q.valid | stage1.valid | stage2.valid | stage3.valid | stage4.valid | stage5.valid
+              | follow_ready;
 
   // ---------------------------------------------------------------------------
   // Reads, stage 1
@@ -358,11 +393,11 @@ module sch_list_engine
     link_read_slot    = stage1.kind == OP_GRANT ? stage1.slot : stage1.node;
   end
 
-  // other members of the node, compared in stage 3
-  assign member_key = stage3.node;
+  // other members of the node, compared in stage 4
+  assign member_key = stage4.node;
 
-  // A switch command looks for a holder of its new tag in stage 3. With no
-  // holder and an empty waiter queue it is granted in stage 4 without waiting
+  // A switch command looks for a holder of its new tag in stage 4. With no
+  // holder and an empty waiter queue it is granted in stage 5 without waiting
   // for a grant test. A grant made one cycle earlier on the same waiter queue
   // is not yet in that search, so it sends the switch the usual way.
   logic                fast_hold;
@@ -370,15 +405,15 @@ module sch_list_engine
   logic [AQUEUE_W-1:0] last_grant_queue;
   logic                fast_grant;
 
-  assign search_valid = stage2.valid & stage2.kind == OP_SWITCH;
-  assign search_tag   = stage2.tag;
+  assign search_valid = stage3.valid & stage3.kind == OP_SWITCH;
+  assign search_tag   = stage3.tag;
 
   always_ff @(posedge clk) begin
     fast_hold <= search_hold;
   end
 
   // ---------------------------------------------------------------------------
-  // Decision, stage 4
+  // Decision, stage 5
   // ---------------------------------------------------------------------------
   entry_state_t entry;
   logic         is_command;
@@ -396,78 +431,78 @@ module sch_list_engine
   logic         grant;
   logic         release_tag;
 
-  assign state_index    = stage4.handle;
+  assign state_index    = stage5.handle;
   assign entry          = state_entry;
-  assign member_exclude = stage4.handle;
+  assign member_exclude = stage5.handle;
 
-  assign is_command   = stage4.valid & (stage4.kind == OP_COMPLETE || stage4.kind == OP_SWITCH);
-  assign handle_good  = entry.valid & entry.delivered & entry.port == stage4.port;
+  assign is_command   = stage5.valid & (stage5.kind == OP_COMPLETE || stage5.kind == OP_SWITCH);
+  assign handle_good  = entry.valid & entry.delivered & entry.port == stage5.port;
   assign state_good   = ~(entry.switch_request | entry.waiting | (entry.pending & ~entry.first));
-  assign unicast_node = stage4.node == stage4.slot;
+  assign unicast_node = stage5.node == stage5.slot;
 
-  assign complete        = is_command & handle_good & state_good & stage4.kind == OP_COMPLETE;
-  assign switch_command  = is_command & handle_good & state_good & stage4.kind == OP_SWITCH;
-  assign switch_now      = (switch_command | (stage4.valid & stage4.kind == OP_SWITCHIN & entry.valid
+  assign complete        = is_command & handle_good & state_good & stage5.kind == OP_COMPLETE;
+  assign switch_command  = is_command & handle_good & state_good & stage5.kind == OP_SWITCH;
+  assign switch_now      = (switch_command | (stage5.valid & stage5.kind == OP_SWITCHIN & entry.valid
                                               & entry.switch_request))
-                         & (~entry.listed | (entry.at_head & stage4.read_list));
+                         & (~entry.listed | (entry.at_head & stage5.read_list));
   assign switch_deferred = switch_command & entry.listed & ~entry.at_head;
-  assign leave_list      = entry.listed & entry.at_head & stage4.read_list & (complete | switch_now);
-  assign grant           = stage4.valid & stage4.kind == OP_GRANT & entry.valid & entry.waiting;
+  assign leave_list      = entry.listed & entry.at_head & stage5.read_list & (complete | switch_now);
+  assign grant           = stage5.valid & stage5.kind == OP_GRANT & entry.valid & entry.waiting;
   assign release_tag     = (complete | switch_now) & entry.hold;
 
-  assign fast_grant  = switch_now & switch_command & ~atomic_data.occupied & ~fast_hold
-                     & ~(last_grant_valid & last_grant_queue == stage4.new_queue);
-  assign remove      = (stage4.valid & stage4.kind == OP_FOLLOW) | (leave_list & (unicast_node | ~member_found));
-  assign remove_last = list_data.tail == stage4.node;
-  assign append      = stage4.valid & stage4.read_list
-                     & (stage4.kind == OP_DISPATCH || stage4.kind == OP_NODE);
+  assign fast_grant  = switch_now & switch_command & ~atomic_word.occupied & ~fast_hold
+                     & ~(last_grant_valid & last_grant_queue == stage5.new_queue);
+  assign remove      = (stage5.valid & stage5.kind == OP_FOLLOW) | (leave_list & (unicast_node | ~member_found));
+  assign remove_last = list_word.tail == stage5.node;
+  assign append      = stage5.valid & stage5.read_list
+                     & (stage5.kind == OP_DISPATCH || stage5.kind == OP_NODE);
 
   always_comb begin
     list_write        = 1'b0;
-    list_write_index  = stage4.list;
+    list_write_index  = stage5.list;
     list_write_data   = '0;
     link_write        = 1'b0;
-    link_write_slot   = list_data.tail;
+    link_write_slot   = list_word.tail;
     link_write_data   = '0;
     atomic_write      = 1'b0;
-    atomic_write_index = stage4.new_queue;
+    atomic_write_index = stage5.new_queue;
     atomic_write_data = '0;
-    node_key          = stage4.kind == OP_NODE ? stage4.slot : link_data.queue_link;
+    node_key          = stage5.kind == OP_NODE ? stage5.slot : link_word.queue_link;
     node_mark         = 1'b0;
     follow_push       = 1'b0;
     follow_slot       = node_key;
     next_waiter_valid = 1'b0;
-    next_waiter_index = link_data.aux[INFLIGHT_W-1:0];
+    next_waiter_index = link_word.aux[INFLIGHT_W-1:0];
     release_valid     = release_tag;
-    release_queue     = stage4.old_queue;
+    release_queue     = stage5.old_queue;
     free_first_valid  = 1'b0;
-    free_first_slot   = stage4.slot;
+    free_first_slot   = stage5.slot;
     free_second_valid = 1'b0;
-    free_second_slot  = stage4.node;
+    free_second_slot  = stage5.node;
     switch_joined     = 1'b0;
 
     update       = '0;
-    update.index = stage4.handle;
-    update.tag   = stage4.tag;
+    update.index = stage5.handle;
+    update.tag   = stage5.tag;
 
     // append to an ordered list
     if (append) begin
       list_write = 1'b1;
-      if (!list_data.occupied) begin
+      if (!list_word.occupied) begin
         list_write_data.occupied = 1'b1;
-        list_write_data.head     = stage4.slot;
-        list_write_data.tail     = stage4.slot;
-        if (stage4.kind == OP_NODE) begin
+        list_write_data.head     = stage5.slot;
+        list_write_data.tail     = stage5.slot;
+        if (stage5.kind == OP_NODE) begin
           node_mark   = 1'b1;
           follow_push = ~node_found;
         end
       end else begin
         list_write_data.occupied  = 1'b1;
-        list_write_data.head      = list_data.head;
-        list_write_data.tail      = stage4.slot;
+        list_write_data.head      = list_word.head;
+        list_write_data.tail      = stage5.slot;
         link_write                = 1'b1;
-        link_write_slot           = list_data.tail;
-        link_write_data.queue_link = stage4.slot;
+        link_write_slot           = list_word.tail;
+        link_write_data.queue_link = stage5.slot;
       end
     end
 
@@ -478,27 +513,27 @@ module sch_list_engine
         list_write_data = '0;
       end else begin
         list_write_data.occupied = 1'b1;
-        list_write_data.head     = link_data.queue_link;
-        list_write_data.tail     = list_data.tail;
+        list_write_data.head     = link_word.queue_link;
+        list_write_data.tail     = list_word.tail;
         node_mark                = 1'b1;
         follow_push              = ~node_found;
       end
     end
 
     // dispatch
-    if (stage4.valid && stage4.kind == OP_DISPATCH) begin
+    if (stage5.valid && stage5.kind == OP_DISPATCH) begin
       update.valid       = 1'b1;
-      update.listed_set  = stage4.listed;
-      update.at_head_set = stage4.listed & ~list_data.occupied;
-      update.switch_set  = stage4.atomic;
-      update.pending_set = ~stage4.atomic;
+      update.listed_set  = stage5.listed;
+      update.at_head_set = stage5.listed & ~list_word.occupied;
+      update.switch_set  = stage5.atomic;
+      update.pending_set = ~stage5.atomic;
       update.pending_first = 1'b1;
     end
 
     // finished node
-    if (stage4.valid && stage4.kind == OP_FOLLOW) begin
+    if (stage5.valid && stage5.kind == OP_FOLLOW) begin
       free_first_valid = 1'b1;
-      free_first_slot  = stage4.node;
+      free_first_slot  = stage5.node;
     end
 
     // complete
@@ -534,24 +569,24 @@ module sch_list_engine
         update.hold_set       = 1'b1;
         update.pending_set    = 1'b1;
         update.pending_first  = ~entry.delivered;
-      end else if (!atomic_data.occupied) begin
+      end else if (!atomic_word.occupied) begin
         atomic_write_data.occupied = 1'b1;
-        atomic_write_data.head     = stage4.slot;
-        atomic_write_data.tail     = stage4.slot;
+        atomic_write_data.head     = stage5.slot;
+        atomic_write_data.tail     = stage5.slot;
         update.queue_head_set      = 1'b1;
       end else begin
         atomic_write_data.occupied  = 1'b1;
-        atomic_write_data.head      = atomic_data.head;
-        atomic_write_data.tail      = stage4.slot;
+        atomic_write_data.head      = atomic_word.head;
+        atomic_write_data.tail      = stage5.slot;
         link_write                  = 1'b1;
-        link_write_slot             = atomic_data.tail;
-        link_write_data.atomic_link = stage4.slot;
-        link_write_data.aux         = 15'(stage4.handle);
+        link_write_slot             = atomic_word.tail;
+        link_write_data.atomic_link = stage5.slot;
+        link_write_data.aux         = 15'(stage5.handle);
       end
     end
 
     // deferred switch that found its entry changed
-    if (stage4.valid && stage4.kind == OP_SWITCHIN && !switch_now) begin
+    if (stage5.valid && stage5.kind == OP_SWITCHIN && !switch_now) begin
       update.valid = 1'b1;
     end
 
@@ -564,23 +599,25 @@ module sch_list_engine
       update.pending_set      = 1'b1;
       update.pending_first    = ~entry.delivered;
       atomic_write            = 1'b1;
-      if (atomic_data.tail == stage4.slot) begin
+      if (atomic_word.tail == stage5.slot) begin
         atomic_write_data = '0;
       end else begin
         atomic_write_data.occupied = 1'b1;
-        atomic_write_data.head     = link_data.atomic_link;
-        atomic_write_data.tail     = atomic_data.tail;
+        atomic_write_data.head     = link_word.atomic_link;
+        atomic_write_data.tail     = atomic_word.tail;
         next_waiter_valid          = 1'b1;
       end
     end
   end
 
-  // A switch command decides five cycles after it is taken, and one that finds
+  // A switch command that is not held back decides six cycles after it is taken, and one that finds
   // its entry at the head of its list, or in none, joins its waiter queue then.
-  assign switch_decided = is_command & stage4.kind == OP_SWITCH;
+  assign switch_decided = is_command & stage5.kind == OP_SWITCH;
+  assign issue_held     = hold_issue;
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    $past(take_command && command_in_range && command_word.opcode == CMD_SWITCH, 5) |-> switch_decided)
+    $past(take_command && command_in_range && command_word.opcode == CMD_SWITCH, 6)
+    && !$past(hold_issue, 5) && !$past(hold_issue, 4) |-> switch_decided)
     else $error("switch command not decided five cycles after it was taken");
 
   assert property (@(posedge clk) disable iff (!rst_n)
@@ -600,13 +637,13 @@ module sch_list_engine
       handle_error   <= '0;
       state_error    <= '0;
       if (is_command && !handle_good) begin
-        handle_error[stage4.port] <= 1'b1;
+        handle_error[stage5.port] <= 1'b1;
       end
       if (take_command && !command_in_range) begin
         handle_error[command_port] <= 1'b1;
       end
       if (is_command && handle_good && !state_good) begin
-        state_error[stage4.port] <= 1'b1;
+        state_error[stage5.port] <= 1'b1;
       end
     end
   end
@@ -624,7 +661,7 @@ module sch_list_engine
   end
 
   always_ff @(posedge clk) begin
-    last_grant_queue <= stage4.new_queue;
+    last_grant_queue <= stage5.new_queue;
   end
 
 endmodule

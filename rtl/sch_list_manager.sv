@@ -102,6 +102,7 @@ module sch_list_manager
   output logic [NUM_PORTS-1:0]                 state_error,
   output logic                                 switch_joined,
   output logic                                 switch_decided,
+  output logic                                 issue_held,
   output logic [7:0]                           link_queue_depth
 );
 
@@ -154,12 +155,12 @@ module sch_list_manager
   logic [3:0][LIST_COUNT-1:0] list_occupancy;
 
   always_comb begin
-    issue_allowed = ~clearing & atomic_room & return_count <= 5'd5;
+    issue_allowed = ~clearing & atomic_room & return_count <= 5'd4;
     for (int m = 0; m < 2; m++) begin
-      issue_allowed &= link_occupancy[m] <= LINK_COUNT'(5);
+      issue_allowed &= link_occupancy[m] <= LINK_COUNT'(4);
     end
     for (int b = 0; b < 4; b++) begin
-      issue_allowed &= list_occupancy[b] <= LIST_COUNT'(3);
+      issue_allowed &= list_occupancy[b] <= LIST_COUNT'(2);
     end
   end
 
@@ -237,6 +238,7 @@ module sch_list_manager
     .state_error         (state_error),
     .switch_joined       (switch_joined),
     .switch_decided      (switch_decided),
+    .issue_held          (issue_held),
     .busy                (engine_busy)
   );
 
@@ -329,8 +331,16 @@ module sch_list_manager
   logic [SLOT_W-1:0]         aux_slot;
   link_word_t                aux_data;
 
-  assign group_append_accept = link_occupancy[group_append_slot[0]] <= LINK_COUNT'(6);
-  assign free_append_accept  = ~group_append_write & link_occupancy[free_append_slot[0]] <= LINK_COUNT'(6);
+  // Appends wait while either link buffer is filling, which keeps the slot's
+  // macro bit off the enqueue path.
+  logic aux_room;
+
+  always_ff @(posedge clk) begin
+    aux_room <= link_occupancy[0] <= LINK_COUNT'(4) && link_occupancy[1] <= LINK_COUNT'(4);
+  end
+
+  assign group_append_accept = aux_room;
+  assign free_append_accept  = ~group_append_write & aux_room;
   assign aux_write           = (group_append_write & group_append_accept) | (free_append_write & free_append_accept);
   assign aux_slot            = group_append_write ? group_append_slot : free_append_slot;
   assign aux_data            = group_append_write ? group_append_data : free_append_data;

@@ -147,7 +147,7 @@ module sch_tag_switch
 
   assign clearing     = ~clear_address[8];
   assign atomic_ready = ~clearing;
-  assign atomic_room  = ~clearing & occupancy <= 4'd3;
+  assign atomic_room  = ~clearing & occupancy <= 4'd2;
   assign atomic_data  = queue_word_t'(read_data);
 
   always_ff @(posedge clk) begin

@@ -609,6 +609,7 @@ module tartu_sch
   logic [PORT_W-1:0]     complete_port;
   logic                  switch_joined;
   logic                  switch_decided;
+  logic                  issue_held;
   logic [NUM_PORTS-1:0]  port_room;
   logic [NUM_PORTS-1:0]  reserve_ports;
   logic [INFLIGHT_W:0]   reserve_count;
@@ -749,6 +750,7 @@ module tartu_sch
     .state_error          (state_error),
     .switch_joined        (switch_joined),
     .switch_decided       (switch_decided),
+    .issue_held           (issue_held),
     .link_queue_depth     (link_queue_depth)
   );
 
@@ -897,20 +899,22 @@ module tartu_sch
   // ===========================================================================
   // Switch latency
   // ===========================================================================
-  // A switch that passes the port and the command register without waiting is
-  // decided seven cycles after its transfer at the pins, and one at the head
-  // of its list then joins its waiter queue (asserted in the list engine), so
-  // an uncontended switch at a list head is queued within eight cycles.
+  // A switch that passes the port, the command register and the engine's
+  // issue without waiting is decided eight cycles after its transfer at the
+  // pins, and one at the head of its list then joins its waiter queue
+  // (asserted in the list engine), so an uncontended switch at a list head is
+  // queued within eight cycles.
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_switch_check
     logic pin_switch;
 
     assign pin_switch = pin_cmd_valid[p] & pin_cmd_ready[p] & pin_cmd_data[p][1:0] == CMD_SWITCH;
 
     assert property (@(posedge clk) disable iff (!core_rst_n)
-      $past(pin_switch, 7)
-      && $past(port_command_valid[p] & port_command_ready[p] & port_command_word[p].opcode == CMD_SWITCH, 6)
+      $past(pin_switch, 8)
+      && $past(port_command_valid[p] & port_command_ready[p] & port_command_word[p].opcode == CMD_SWITCH, 7)
       && $past(command_valid & command_accept & command_port == PORT_W'(p) & command_word.opcode == CMD_SWITCH
-               & command_word.handle < HANDLE_W'(N_INFLIGHT), 5)
+               & command_word.handle < HANDLE_W'(N_INFLIGHT), 6)
+      && !$past(issue_held, 5) && !$past(issue_held, 4)
       |-> switch_decided)
       else $error("uncontended switch of port %0d not decided within eight cycles", p);
   end
