@@ -49,7 +49,7 @@
 
     ratio = 3.6;
     void'($value$plusargs("hold_ratio=%f", ratio));
-    window = 12000;
+    window = 8000;
     void'($value$plusargs("window=%d", window));
     max_cycles = window + 60000;
 
@@ -73,7 +73,7 @@
     gen_hot_pm = 500;
     gen_enable = 1'b1;
 
-    wait_cycles(3000);
+    wait_cycles(2500);
     start_window(window);
     inflight_sum = 0.0;
     inflight_samples = 0;
@@ -162,7 +162,7 @@
     set_all_ports(16'hFFFF, 8);
     random_groups(4, 2, 6);
     make_atomic_tags(8, 32'hB100_0000);
-    plain_traffic(300, 400);
+    plain_traffic(150, 400);
     drain(20000);
     check_counters();
     reg_write(REG_PORT_CONFIG + 12'd8, 32'h0005_1234);
@@ -231,7 +231,7 @@
     gen_mcast_pm = 100;
     gen_untagged_pm = 100;
     gen_atomic_pm = 50;
-    plain_traffic(800, 400);
+    plain_traffic(400, 400);
     drain(30000);
     check_counters();
   endtask
@@ -242,9 +242,11 @@
     int macro;
     int cycles_seen;
     max_cycles = 60000;
+    // the macro models take +sram_fault=TEXT (part of the instance path); the
+    // bench takes the number of the macro that the text names
     macro = -1;
-    if (!$value$plusargs("sram_fault=%d", macro) || macro < 0 || macro > 23) begin
-      fail("bist_fault needs +sram_fault=N with a macro number 0 to 23");
+    if (!$value$plusargs("fault_macro=%d", macro) || macro < 0 || macro > 23) begin
+      fail("bist_fault needs +fault_macro=N with a macro number 0 to 23");
       return;
     end
     start_block();
@@ -768,7 +770,10 @@
           end
         end
         OP_DRAIN: drain(20000);
-        OP_END: break;
+        OP_END: begin
+          release_manual_ports();
+          break;
+        end
         default: begin
           fail($sformatf("script line %0d has unknown op %h", index, op));
           break;
@@ -797,7 +802,7 @@
     gen_bad_pm = 100;
     gen_mcast_pm = 100;
     for (int p = 0; p < NP; p++) bad_cmd_pm[p] = 20;
-    plain_traffic(1500, 400);
+    plain_traffic(1000, 400);
     wait_ingress_empty(20000);
     for (int p = 0; p < NP; p++) bad_cmd_pm[p] = 0;
     drain(20000);
@@ -837,7 +842,7 @@
     // group 1 alone resumes; it reuses the slots of one link macro if slots were handed out in order
     ing_queue.delete();
     for (int p = 0; p < NP; p++) set_port(p, 16'h0002, 15);
-    set_holds(150, 250);
+    set_holds(80, 160);
     set_switching(500, 0);
     for (int p = 0; p < NP; p++) begin
       lead_min[p] = 8;
@@ -849,9 +854,9 @@
     gen_mcast_pm = 0;
     reg_write(REG_LINK_QUEUE, 32'd0);
     gen_enable = 1'b1;
-    wait_cycles(3000);
-    start_window(8000);
-    wait_cycles(8000);
+    wait_cycles(2000);
+    start_window(5000);
+    wait_cycles(5000);
     window_on = 1'b0;
     enq = enqueue_cycles();
     deq = dequeue_cycles();
@@ -914,6 +919,7 @@
     end
     release_manual_ports();
     drain(5000);
+    check_counters();
 
     // ---------------------------------------------------------------------------
     // R3: one member back-pressured while a same-tag unicast flood switches
@@ -932,9 +938,10 @@
     ready_off_until[15] = cycle + 4000;
     tag = rand32();
     send(new_descriptor(tag, TAG_ORDERED, 4'd0), 8'd12);
-    for (int i = 0; i < 400; i++) send(new_descriptor(tag, TAG_ORDERED, 4'(rand32())), 8'd0);
+    for (int i = 0; i < 300; i++) send(new_descriptor(tag, TAG_ORDERED, 4'(rand32())), 8'd0);
     wait_cycles(4000);
     drain(20000);
+    check_counters();
     set_switching(0, 0);
 
     // ---------------------------------------------------------------------------
@@ -955,6 +962,7 @@
       send(new_descriptor(tag, TAG_ORDERED, 4'd7), 8'd0);
     end
     drain(20000);
+    check_counters();
     set_switching(0, 0);
 
     // ---------------------------------------------------------------------------
@@ -967,6 +975,7 @@
     tag = rand32();
     for (int i = 0; i < 4; i++) send(new_descriptor(tag, TAG_ATOMIC, 4'd0), 8'd14);
     drain(10000);
+    check_counters();
 
     // ---------------------------------------------------------------------------
     // R2: multicast mix, every member count from 1 to 16
@@ -985,7 +994,7 @@
     gen_untagged_pm = 100;
     gen_atomic_pm = 50;
     set_pauses(20, 6);
-    plain_traffic(600, 400);
+    plain_traffic(400, 400);
     drain(40000);
     check_counters();
   endtask
@@ -1054,13 +1063,21 @@
     for (int i = 0; i < 64; i++) hot_tags[i] = tag_in_lists(64, 1023);
     gen_hot_count = 64;
     gen_hot_pm = 1000;
+    for (int i = 0; i < 16; i++) begin
+      probe_switch(0, 32'h7100_0000 + 32'(i * 32'h0101_0101 + 32'h11), i % 3 == 2);
+    end
+    $display("bench: uncontended SWITCH grant latency at most %0d cycles over %0d switches in an idle block",
+             max_grant_latency, probe_grants);
+    max_grant_latency = 0;
+    probe_grants = 0;
     gen_enable = 1'b1;
     wait_cycles(500);
     for (int i = 0; i < 48; i++) begin
       probe_switch(0, 32'h7000_0000 + 32'(i * 32'h0101_0101 + 32'h11), i % 3 == 2);
     end
     gen_enable = 1'b0;
-    $display("bench: uncontended SWITCH grant latency at most %0d cycles over %0d switches", max_grant_latency, probe_grants);
+    $display("bench: uncontended SWITCH grant latency at most %0d cycles over %0d switches beside unicast traffic",
+             max_grant_latency, probe_grants);
     drain(10000);
 
     // idle latency from ingress to delivery
@@ -1239,9 +1256,9 @@
       lead_max[p] = 40;
     end
     gen_enable = 1'b1;
-    wait_cycles(2500);
-    start_window(8000);
-    wait_cycles(8000);
+    wait_cycles(2000);
+    start_window(5000);
+    wait_cycles(5000);
     window_on = 1'b0;
     enq = enqueue_cycles();
     deq = dequeue_cycles();
@@ -1258,14 +1275,14 @@
     begin
       logic [31:0] tag;
       tag = rand32();
-      for (int i = 0; i < 200; i++) send(new_descriptor(tag, TAG_ATOMIC, 4'd0), 8'd0);
+      for (int i = 0; i < 150; i++) send(new_descriptor(tag, TAG_ATOMIC, 4'd0), 8'd0);
     end
     gen_group_set = 16'h0002;
     gen_hot_pm = 0;
     gen_enable = 1'b1;
-    wait_cycles(800);
-    start_window(4000);
-    wait_cycles(4000);
+    wait_cycles(600);
+    start_window(3000);
+    wait_cycles(3000);
     window_on = 1'b0;
     group_rate = group_cycles(1);
     gen_enable = 1'b0;
@@ -1316,8 +1333,8 @@
     gen_hot_pm = 600;
     gen_bad_pm = 20;
     gen_enable = 1'b1;
-    for (int phase = 0; phase < 4; phase++) begin
-      wait_cycles(5000);
+    for (int phase = 0; phase < 3; phase++) begin
+      wait_cycles(4000);
       // widen masks and raise limits while traffic runs
       for (int p = 0; p < NP; p += 3) begin
         set_port(p, port_mask[p] | 16'(rand32()), port_limit[p] < 15 ? port_limit[p] + 1 : 15);

@@ -363,9 +363,12 @@ module tartu_sch_tb;
   bit          ing_gap_pm_on = 0;
   int          ing_gap_pm = 0;
   int          mcast_block_until = 0;
+  int          early_words = 0;
 
   // expected register values
   longint      exp_enqueue = 0;
+  longint      exp_replicas = 0;
+  bit          trace = 0;
   longint      exp_dequeue = 0;
   int          exp_error [NUM_ERRORS];
   int          epoch = 0;
@@ -529,6 +532,8 @@ module tartu_sch_tb;
       rec_alive[record] = 0;
     end
     exp_enqueue += longint'(enqueues);
+    if (mcast != 8'd0) exp_replicas += longint'(enqueues);
+    if (trace) $display("trace %0d: accept record %0d word %h members %h", cycle, record, word, members);
     if (window_on) begin
       if (window_first_enq < 0) begin
         window_first_enq = cycle;
@@ -663,8 +668,8 @@ module tartu_sch_tb;
       for (int other = 0; other < NH; other++) begin
         if (other != handle && e_valid[other] && e_state[other] == S_SWITCH_WAIT && e_wait_tag[other] == tag
             && e_wait_surely[other] && e_wait_cycle[other] < e_wait_cycle[handle]) begin
-          fail($sformatf("port %0d: SWITCH of handle %0d to tag %h granted before the earlier SWITCH of handle %0d",
-                         port, handle, tag, other));
+          fail($sformatf("port %0d: SWITCH of handle %0d to tag %h (cycle %0d) granted before the SWITCH of handle %0d (port %0d, cycle %0d)",
+                         port, handle, tag, e_wait_cycle[handle], other, e_port[other], e_wait_cycle[other]));
         end
       end
     end
@@ -706,7 +711,12 @@ module tartu_sch_tb;
     end
     record = record_of[buffer];
     if (!rec_pending[record][rec_mcast[record] ? port : 0]) begin
-      fail($sformatf("port %0d: buffer %h delivered again, or to a port outside its group", port, buffer));
+      if (!rec_mcast[record]) begin
+        fail($sformatf("port %0d: buffer %h (record %0d) delivered a second time", port, buffer, record));
+      end else begin
+        fail($sformatf("port %0d: replica of buffer %h (record %0d, group word %h) not owed to this port, ports still owed %h",
+                       port, buffer, record, rec_word[record], rec_pending[record]));
+      end
       return;
     end
     if (rec_mcast[record]) begin
@@ -732,6 +742,7 @@ module tartu_sch_tb;
     count_dequeue(int'(rec_desc[record][29:26]));
 
     last_handle_of[{buffer, 4'(port)}] = handle;
+    if (trace) $display("trace %0d: port %0d delivery handle %0d record %0d word %h", cycle, port, handle, record, word);
     e_valid[handle]       = 1'b1;
     e_port[handle]        = port;
     e_record[handle]      = record;
@@ -776,6 +787,7 @@ module tartu_sch_tb;
     int hold;
     opcode = word[1:0];
     handle = int'(word[9:2]);
+    if (trace) $display("trace %0d: port %0d command %h", cycle, port, word);
     if (word[47:44] != command_check(word[43:0])) begin
       count_error(ERR_COMMAND);
       return;
@@ -992,6 +1004,7 @@ module tartu_sch_tb;
       limit_allowed[port] = port_limit[port];
     end
     exp_enqueue = 0;
+    exp_replicas = 0;
     exp_dequeue = 0;
     for (int i = 0; i < NUM_ERRORS; i++) exp_error[i] = 0;
     mcast_block_until = 0;
@@ -1078,7 +1091,10 @@ module tartu_sch_tb;
     end
     if (ing_fire) begin
       if (cycle < mcast_block_until) begin
-        fail($sformatf("ingress accepted a word %0d cycles before the last replica can have been issued", mcast_block_until - cycle));
+        if (early_words == 0) begin
+          fail($sformatf("ingress accepted a word %0d cycles before the last replica can have been issued", mcast_block_until - cycle));
+        end
+        early_words++;
       end
       accept_ingress(ing_data);
       void'(ing_queue.pop_front());
@@ -1478,7 +1494,8 @@ module tartu_sch_tb;
   task automatic check_counters_body();
     logic [31:0] data;
     wait_cycles(60);
-    reg_expect_body(REG_ENQUEUE_COUNT, 32'(exp_enqueue), 32'hFFFF_FFFF, "ENQUEUE_COUNT");
+    reg_expect_body(REG_ENQUEUE_COUNT, 32'(exp_enqueue), 32'hFFFF_FFFF,
+                    $sformatf("ENQUEUE_COUNT (%0d of them replicas)", exp_replicas));
     reg_expect_body(REG_DEQUEUE_COUNT, 32'(exp_dequeue), 32'hFFFF_FFFF, "DEQUEUE_COUNT");
     for (int i = 0; i < NUM_ERRORS; i++) begin
       reg_read_body(REG_ERROR_BASE + 12'(4 * i), data);
@@ -1679,6 +1696,7 @@ module tartu_sch_tb;
     port_defaults();
 
     void'($value$plusargs("test=%s", test_name));
+    trace = $test$plusargs("trace");
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
@@ -1701,6 +1719,7 @@ module tartu_sch_tb;
     endcase
 
     failures += apb.failures + tap.failures;
+    if (early_words > 0) $display("bench: %0d words accepted while a multicast descriptor was still replicated", early_words);
     $display("bench: %0d cycles, %0d transfers, %0d APB accesses, longest APB wait %0d cycles",
              cycle, total_transfers, apb.accesses, apb.longest_access);
     if (failures == 0) $display("BENCH PASS");
