@@ -183,16 +183,22 @@ module sch_dispatcher
     end
   end
 
+  // Each group's port is chosen beside the group choice, not after it.
+  logic [NUM_GROUPS-1:0][PORT_W-1:0] group_port;
+
   always_comb begin
-    port_found = 1'b0;
-    port_pick  = '0;
-    for (int offset = NUM_PORTS - 1; offset >= 0; offset--) begin
-      if (group_ports[group_pick][PORT_W'(port_pointer + PORT_W'(offset))]) begin
-        port_found = 1'b1;
-        port_pick  = PORT_W'(port_pointer + PORT_W'(offset));
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      group_port[g] = '0;
+      for (int offset = NUM_PORTS - 1; offset >= 0; offset--) begin
+        if (group_ports[g][PORT_W'(port_pointer + PORT_W'(offset))]) begin
+          group_port[g] = PORT_W'(port_pointer + PORT_W'(offset));
+        end
       end
     end
   end
+
+  assign port_found = group_found;
+  assign port_pick  = group_port[group_pick];
 
   assign entry_room     = used_count + reserve_count < (INFLIGHT_W + 1)'(N_INFLIGHT);
   assign dispatch_valid = held & entry_room & port_room[dispatch_port];

@@ -220,12 +220,18 @@ module sch_free_slots
   // ---------------------------------------------------------------------------
   // Free count
   // ---------------------------------------------------------------------------
+  // The sums are formed ahead of the late take, which only chooses one.
+  logic [SLOT_W:0] free_returned;
+
+  assign free_returned = free_count + (SLOT_W + 1)'(free_first_valid) + (SLOT_W + 1)'(free_second_valid);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_count <= (SLOT_W + 1)'(NUM_SLOTS);
+    end else if (take) begin
+      free_count <= free_returned - (SLOT_W + 1)'(1);
     end else begin
-      free_count <= free_count + (SLOT_W + 1)'(free_first_valid) + (SLOT_W + 1)'(free_second_valid)
-                  - (SLOT_W + 1)'(take);
+      free_count <= free_returned;
     end
   end
 

@@ -212,9 +212,13 @@ module sch_group_queues
 
       // The count's small values are kept as flags, chosen by the late
       // append and read-back from values found a cycle earlier.
-      logic count_two;
+      logic              count_two;
+      logic [SLOT_W-1:0] count_up;
+      logic [SLOT_W-1:0] count_down;
 
-      assign count_two = memory_count[g][l] == 12'd2;
+      assign count_two  = memory_count[g][l] == 12'd2;
+      assign count_up   = memory_count[g][l] + 12'd1;
+      assign count_down = memory_count[g][l] - 12'd1;
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -223,16 +227,17 @@ module sch_group_queues
           count_one[g][l]    <= 1'b0;
           refill_busy[g][l]  <= 1'b0;
         end else begin
-          memory_count[g][l] <= memory_count[g][l] + 12'(append_here) - 12'(issue_here);
           refill_busy[g][l]  <= (refill_busy[g][l] & ~return_here) | issue_here;
           case ({append_here, issue_here})
             2'b10: begin
-              count_zero[g][l] <= 1'b0;
-              count_one[g][l]  <= count_zero[g][l];
+              memory_count[g][l] <= count_up;
+              count_zero[g][l]   <= 1'b0;
+              count_one[g][l]    <= count_zero[g][l];
             end
             2'b01: begin
-              count_zero[g][l] <= count_one[g][l];
-              count_one[g][l]  <= count_two;
+              memory_count[g][l] <= count_down;
+              count_zero[g][l]   <= count_one[g][l];
+              count_one[g][l]    <= count_two;
             end
             default: begin
             end

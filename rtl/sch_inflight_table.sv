@@ -299,7 +299,11 @@ module sch_inflight_table
     if (!rst_n) begin
       used_count <= '0;
     end else begin
-      used_count <= used_count + (INFLIGHT_W + 1)'(alloc) - (INFLIGHT_W + 1)'(update.valid & update.release_entry);
+      case ({alloc, update.valid & update.release_entry})
+        2'b10:   used_count <= used_count + (INFLIGHT_W + 1)'(1);
+        2'b01:   used_count <= used_count - (INFLIGHT_W + 1)'(1);
+        default: used_count <= used_count;
+      endcase
     end
   end
 
@@ -384,7 +388,7 @@ module sch_inflight_table
         node[i]  <= alloc_entry.node;
         list[i]  <= alloc_entry.list;
         tag[i]   <= alloc_entry.tag;
-        atomic_queue[i] <= atomic_hash(alloc_entry.tag);
+        atomic_queue[i] <= alloc_entry.atomic_queue;
       end else if (updated && update.tag_write) begin
         tag[i]   <= update.tag;
         atomic_queue[i] <= atomic_hash(update.tag);

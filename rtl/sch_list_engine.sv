@@ -317,6 +317,7 @@ module sch_list_engine
     alloc_entry.node           = dispatch_slot;
     alloc_entry.list           = list_hash(dispatch_descriptor.tag);
     alloc_entry.tag            = dispatch_descriptor.tag;
+    alloc_entry.atomic_queue   = atomic_hash(dispatch_descriptor.tag);
     alloc_entry.listed         = 1'b0;
     alloc_entry.pending        = 1'b0;
     alloc_entry.switch_request = 1'b0;

@@ -292,6 +292,7 @@ module sch_replicator
     alloc_entry.node           = listed ? parent : slot;
     alloc_entry.list           = list_hash(descriptor_q.tag);
     alloc_entry.tag            = descriptor_q.tag;
+    alloc_entry.atomic_queue   = atomic_hash(descriptor_q.tag);
     alloc_entry.listed         = listed;
     alloc_entry.pending        = ~atomic;
     alloc_entry.switch_request = atomic;
