@@ -676,6 +676,44 @@ module core_tb;
         $display("LATENCY atomic ingress to delivery %0d", pin_work_cycle[id] - ingress_cycle[id]);
         drain(10000);
       end
+      "emptygroup": begin
+        logic [31:0] count;
+        set_group(2, 64'h0000_0000_0000_0000);
+        send(32'h1000, TAG_ORDERED, 4'd0, 8'd2, 0);
+        random_traffic(50, 60, 20, 0, 2);
+        drain(50000);
+        apb_read(12'h028, count);
+        if (count != 32'd1) fail($sformatf("ERROR_EMPTY_GROUP reads %0d, 1 expected", count));
+      end
+      "backpressure": begin
+        set_group(1, 64'h8000_0000_0000_0008);
+        port_stop[15] = 1'b1;
+        switch_percent = 100; reswitch_percent = 0; hold_min = 5; hold_max = 20;
+        send(32'h1000, TAG_ORDERED, 4'd0, 8'd1, 2);
+        for (int i = 0; i < 300; i++) send(32'h1000, TAG_ORDERED, 4'd0, 8'd0, 1);
+        repeat (3000) @(posedge clk);
+        port_stop[15] = 1'b0;
+        drain(100000);
+      end
+      "reset": begin
+        random_traffic(200, 60, 20, 0, 4);
+        repeat (50) @(posedge clk);
+        rst_n = 1'b0;
+        repeat (80) @(posedge clk);
+        send_queue.delete();
+        sent.delete();
+        held.delete();
+        holder.delete();
+        order_count.delete();
+        left_list.delete();
+        for (int p = 0; p < 16; p++) command_queue[p].delete();
+        rst_n = 1'b1;
+        wait (dut.init_done);
+        $display("init done again at cycle %0d", cycle);
+        last_activity = cycle;
+        random_traffic(300, 60, 20, 0, 4);
+        drain(100000);
+      end
       default: fail({"unknown test ", test_name});
     endcase
 
