@@ -96,6 +96,7 @@ module sch_dispatcher
   // ---------------------------------------------------------------------------
   logic [GROUP_W-1:0]    group_pick;
   logic                  held;
+  logic                  load;
   logic [NUM_GROUPS-1:0] atomic_front;
   logic [NUM_GROUPS-1:0] atomic_clear;
   logic [NUM_GROUPS-1:0] atomic_blocked;
@@ -172,11 +173,23 @@ module sch_dispatcher
     end
   end
 
+  // Readiness and port choices are registered, and the group just taken is
+  // left out of the next choice.
+  logic [NUM_GROUPS-1:0] group_ready_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_ready_q <= '0;
+    end else begin
+      group_ready_q <= group_ready & ~(load ? NUM_GROUPS'(1) << group_pick : '0);
+    end
+  end
+
   always_comb begin
     group_found = 1'b0;
     group_pick  = '0;
     for (int offset = NUM_GROUPS - 1; offset >= 0; offset--) begin
-      if (group_ready[GROUP_W'(group_pointer + GROUP_W'(offset))]) begin
+      if (group_ready_q[GROUP_W'(group_pointer + GROUP_W'(offset))]) begin
         group_found = 1'b1;
         group_pick  = GROUP_W'(group_pointer + GROUP_W'(offset));
       end
@@ -185,6 +198,11 @@ module sch_dispatcher
 
   // Each group's port is chosen beside the group choice, not after it.
   logic [NUM_GROUPS-1:0][PORT_W-1:0] group_port;
+  logic [NUM_GROUPS-1:0][PORT_W-1:0] group_port_q;
+
+  always_ff @(posedge clk) begin
+    group_port_q <= group_port;
+  end
 
   always_comb begin
     for (int g = 0; g < NUM_GROUPS; g++) begin
@@ -198,14 +216,13 @@ module sch_dispatcher
   end
 
   assign port_found = group_found;
-  assign port_pick  = group_port[group_pick];
+  assign port_pick  = group_port_q[group_pick];
 
   assign entry_room     = used_count + reserve_count < (INFLIGHT_W + 1)'(N_INFLIGHT);
   assign dispatch_valid = held & entry_room & port_room[dispatch_port];
 
   // The chosen front entry leaves its queue as it is taken here, which frees
   // its place for the next read-back.
-  logic load;
 
   assign load      = (~held | dispatch_accept) & group_found & port_found;
   assign front_pop       = load;

@@ -329,7 +329,7 @@ module sch_list_engine
   // ---------------------------------------------------------------------------
   // Two operations in a row on one list or one waiter queue are pulled a
   // cycle apart, because the second resolves its reads in stage 4 while the
-  // first writes from stage 5.
+  // first is still deciding in stage 5.
   function automatic logic queue_operation(input operation_record_t record);
     return record.kind == OP_SWITCH || record.kind == OP_SWITCHIN || record.kind == OP_GRANT;
   endfunction
@@ -413,6 +413,39 @@ module sch_list_engine
     fast_hold <= search_hold;
   end
 
+  // Memory writes leave from registers after the decision. The memory ports
+  // compare their read-backs with these registers as well.
+  logic                decided_list_write;
+  logic [LIST_W-1:0]   decided_list_write_index;
+  queue_word_t         decided_list_write_data;
+  logic                decided_link_write;
+  logic [SLOT_W-1:0]   decided_link_write_slot;
+  link_word_t          decided_link_write_data;
+  logic                decided_atomic_write;
+  logic [AQUEUE_W-1:0] decided_atomic_write_index;
+  queue_word_t         decided_atomic_write_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      list_write   <= 1'b0;
+      link_write   <= 1'b0;
+      atomic_write <= 1'b0;
+    end else begin
+      list_write   <= decided_list_write;
+      link_write   <= decided_link_write;
+      atomic_write <= decided_atomic_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    list_write_index   <= decided_list_write_index;
+    list_write_data    <= decided_list_write_data;
+    link_write_slot    <= decided_link_write_slot;
+    link_write_data    <= decided_link_write_data;
+    atomic_write_index <= decided_atomic_write_index;
+    atomic_write_data  <= decided_atomic_write_data;
+  end
+
   // ---------------------------------------------------------------------------
   // Decision, stage 5
   // ---------------------------------------------------------------------------
@@ -459,15 +492,15 @@ module sch_list_engine
                      & (stage5.kind == OP_DISPATCH || stage5.kind == OP_NODE);
 
   always_comb begin
-    list_write        = 1'b0;
-    list_write_index  = stage5.list;
-    list_write_data   = '0;
-    link_write        = 1'b0;
-    link_write_slot   = list_word.tail;
-    link_write_data   = '0;
-    atomic_write      = 1'b0;
-    atomic_write_index = stage5.new_queue;
-    atomic_write_data = '0;
+    decided_list_write        = 1'b0;
+    decided_list_write_index  = stage5.list;
+    decided_list_write_data   = '0;
+    decided_link_write        = 1'b0;
+    decided_link_write_slot   = list_word.tail;
+    decided_link_write_data   = '0;
+    decided_atomic_write      = 1'b0;
+    decided_atomic_write_index = stage5.new_queue;
+    decided_atomic_write_data = '0;
     node_key          = stage5.kind == OP_NODE ? stage5.slot : link_word.queue_link;
     node_mark         = 1'b0;
     follow_push       = 1'b0;
@@ -488,34 +521,34 @@ module sch_list_engine
 
     // append to an ordered list
     if (append) begin
-      list_write = 1'b1;
+      decided_list_write = 1'b1;
       if (!list_word.occupied) begin
-        list_write_data.occupied = 1'b1;
-        list_write_data.head     = stage5.slot;
-        list_write_data.tail     = stage5.slot;
+        decided_list_write_data.occupied = 1'b1;
+        decided_list_write_data.head     = stage5.slot;
+        decided_list_write_data.tail     = stage5.slot;
         if (stage5.kind == OP_NODE) begin
           node_mark   = 1'b1;
           follow_push = ~node_found;
         end
       end else begin
-        list_write_data.occupied  = 1'b1;
-        list_write_data.head      = list_word.head;
-        list_write_data.tail      = stage5.slot;
-        link_write                = 1'b1;
-        link_write_slot           = list_word.tail;
-        link_write_data.queue_link = stage5.slot;
+        decided_list_write_data.occupied  = 1'b1;
+        decided_list_write_data.head      = list_word.head;
+        decided_list_write_data.tail      = stage5.slot;
+        decided_link_write                = 1'b1;
+        decided_link_write_slot           = list_word.tail;
+        decided_link_write_data.queue_link = stage5.slot;
       end
     end
 
     // head node leaves its list
     if (remove) begin
-      list_write = 1'b1;
+      decided_list_write = 1'b1;
       if (remove_last) begin
-        list_write_data = '0;
+        decided_list_write_data = '0;
       end else begin
-        list_write_data.occupied = 1'b1;
-        list_write_data.head     = link_word.queue_link;
-        list_write_data.tail     = list_word.tail;
+        decided_list_write_data.occupied = 1'b1;
+        decided_list_write_data.head     = link_word.queue_link;
+        decided_list_write_data.tail     = list_word.tail;
         node_mark                = 1'b1;
         follow_push              = ~node_found;
       end
@@ -562,27 +595,27 @@ module sch_list_engine
       update.hold_clear    = 1'b1;
       update.waiting_set   = 1'b1;
       free_second_valid    = leave_list & ~unicast_node & ~member_found;
-      atomic_write         = 1'b1;
+      decided_atomic_write         = 1'b1;
       switch_joined        = 1'b1;
       if (fast_grant) begin
-        atomic_write          = 1'b0;
+        decided_atomic_write          = 1'b0;
         update.waiting_set    = 1'b0;
         update.hold_set       = 1'b1;
         update.pending_set    = 1'b1;
         update.pending_first  = ~entry.delivered;
       end else if (!atomic_word.occupied) begin
-        atomic_write_data.occupied = 1'b1;
-        atomic_write_data.head     = stage5.slot;
-        atomic_write_data.tail     = stage5.slot;
+        decided_atomic_write_data.occupied = 1'b1;
+        decided_atomic_write_data.head     = stage5.slot;
+        decided_atomic_write_data.tail     = stage5.slot;
         update.queue_head_set      = 1'b1;
       end else begin
-        atomic_write_data.occupied  = 1'b1;
-        atomic_write_data.head      = atomic_word.head;
-        atomic_write_data.tail      = stage5.slot;
-        link_write                  = 1'b1;
-        link_write_slot             = atomic_word.tail;
-        link_write_data.atomic_link = stage5.slot;
-        link_write_data.aux         = 15'(stage5.handle);
+        decided_atomic_write_data.occupied  = 1'b1;
+        decided_atomic_write_data.head      = atomic_word.head;
+        decided_atomic_write_data.tail      = stage5.slot;
+        decided_link_write                  = 1'b1;
+        decided_link_write_slot             = atomic_word.tail;
+        decided_link_write_data.atomic_link = stage5.slot;
+        decided_link_write_data.aux         = 15'(stage5.handle);
       end
     end
 
@@ -599,13 +632,13 @@ module sch_list_engine
       update.hold_set         = 1'b1;
       update.pending_set      = 1'b1;
       update.pending_first    = ~entry.delivered;
-      atomic_write            = 1'b1;
+      decided_atomic_write            = 1'b1;
       if (atomic_word.tail == stage5.slot) begin
-        atomic_write_data = '0;
+        decided_atomic_write_data = '0;
       end else begin
-        atomic_write_data.occupied = 1'b1;
-        atomic_write_data.head     = link_word.atomic_link;
-        atomic_write_data.tail     = atomic_word.tail;
+        decided_atomic_write_data.occupied = 1'b1;
+        decided_atomic_write_data.head     = link_word.atomic_link;
+        decided_atomic_write_data.tail     = atomic_word.tail;
         next_waiter_valid          = 1'b1;
       end
     end

@@ -107,7 +107,7 @@ module sch_list_manager
 );
 
   localparam int LINK_DEPTH  = 16;
-  localparam int LIST_DEPTH  = 10;
+  localparam int LIST_DEPTH  = 12;
   localparam int LINK_COUNT  = $clog2(LINK_DEPTH + 1);
   localparam int LIST_COUNT  = $clog2(LIST_DEPTH + 1);
 

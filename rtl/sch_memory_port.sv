@@ -23,7 +23,7 @@ module sch_memory_port #(
   output logic                      side_valid,
   output logic [DATA_W-1:0]         side_data,
 
-  // posted writes, port 1 is the younger
+  // posted writes, port 0 from registers, port 1 the younger
   input  logic [1:0]                write_valid,
   input  logic [1:0][ADDRESS_W-1:0] write_address,
   input  logic [1:0][DATA_W-1:0]    write_data,
@@ -234,8 +234,15 @@ module sch_memory_port #(
   assign fresh_first  = fresh_count != 2'd0 & entry_address[0] == read_address[2];
   assign fresh_second = fresh_count == 2'd2 & entry_address[1] == read_address[2];
 
+  // Port 0 writes come from registers and are compared before they enter.
+  logic incoming;
+
+  assign incoming = write_valid[0] & write_address[0] == read_address[2];
+
   always_comb begin
-    if (fresh_first) begin
+    if (incoming) begin
+      main_data = write_data[0];
+    end else if (fresh_first) begin
       main_data = entry_data[0];
     end else if (fresh_second) begin
       main_data = entry_data[1];

@@ -161,7 +161,7 @@ module sch_tag_switch
   sch_memory_port #(
     .ADDRESS_W (AQUEUE_W),
     .DATA_W    (TABLE_W),
-    .DEPTH     (10)
+    .DEPTH     (12)
   ) u_port (
     .clk           (clk),
     .rst_n         (rst_n),
