@@ -100,7 +100,7 @@ proc macro_size {name} {
 
 # A column of macros stands between the port bands, its pins facing west (R0).
 # The core height less both bands must hold the column with its gaps.
-proc place_column {names x} {
+proc place_column {names x {centre {}}} {
   global core_bottom core_top band_width macro_gap row_height core_margin
   set column_height [expr {-$macro_gap}]
   foreach name $names {
@@ -111,8 +111,15 @@ proc place_column {names x} {
     error [format "macro column of %.2f um does not fit the %.2f um between the port bands" \
              $column_height $free_height]
   }
-  set y [expr {$core_bottom + ($core_top - $core_bottom - $column_height) / 2.0}]
+  if {$centre eq {}} {
+    set centre [expr {($core_bottom + $core_top) / 2.0}]
+  }
+  set y [expr {$centre - $column_height / 2.0}]
+  set y [expr {max($core_bottom + $band_width, min($core_top - $band_width - $column_height, $y))}]
   set y [expr {$core_margin + [snap [expr {$y - $core_margin}] $row_height]}]
+  if {$y < $core_bottom + $band_width} {
+    set y [expr {$y + $row_height}]
+  }
   foreach name $names {
     place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
     set y [expr {$y + [lindex [macro_size $name] 1] + $macro_gap}]
@@ -146,21 +153,6 @@ foreach column [list $head_tail $atomic_queue] {
   set x [expr {$x - $pin_channel}]
 }
 set east_array_left $x
-
-# Group table at the west, beside the ingress pins
-set x [expr {$core_margin + [snap $pin_channel $site_width]}]
-place_column $group_table $x
-set group_right [expr {$x + [lindex [macro_size $group_table] 0]}]
-
-set logic_width [expr {$east_array_left - $group_right}]
-puts [format "logic between the group table and the east array: %.2f um" $logic_width]
-if {$logic_width < 4 * $pin_channel} {
-  error "the east macro array leaves no room for the core logic"
-}
-
-foreach inst $macros {
-  $inst setPlacementStatus FIRM
-}
 
 # -----------------------------------------------------------------------------
 # Pins by query
@@ -225,6 +217,9 @@ set span  [expr {$core_top - $core_bottom - 2 * $band_width}]
 foreach group $west_ports {
   set length [expr {$span * [llength $group] / double($west_count)}]
   place_edge_pins $group west $from [expr {$from + $length}] $pin_layer_west
+  if {[lsearch -glob $group ing_data*] >= 0} {
+    set ingress_span [list $from [expr {$from + $length}]]
+  }
   set from [expr {$from + $length}]
 }
 
@@ -237,6 +232,23 @@ foreach bterm [$block getBTerms] {
 }
 if {$unplaced > 0} {
   error "$unplaced ports have no pin"
+}
+
+# -----------------------------------------------------------------------------
+# Group table at the west, level with the ingress pins
+# -----------------------------------------------------------------------------
+set x [expr {$core_margin + [snap $pin_channel $site_width]}]
+place_column $group_table $x [expr {([lindex $ingress_span 0] + [lindex $ingress_span 1]) / 2.0}]
+set group_right [expr {$x + [lindex [macro_size $group_table] 0]}]
+
+set logic_width [expr {$east_array_left - $group_right}]
+puts [format "logic between the group table and the east array: %.2f um" $logic_width]
+if {$logic_width < 4 * $pin_channel} {
+  error "the east macro array leaves no room for the core logic"
+}
+
+foreach inst $macros {
+  $inst setPlacementStatus FIRM
 }
 
 # -----------------------------------------------------------------------------
