@@ -903,6 +903,7 @@
     wait_delivery(first_desc[25:0], 5, 2000, blocker);
     for (int p = 1; p <= 4; p++) wait_delivery(node_desc[25:0], p, 2000, handles[p]);
     if (blocker >= 0 && handles[1] >= 0 && handles[2] >= 0 && handles[3] >= 0 && handles[4] >= 0) begin
+      reg_expect(REG_STATUS, 32'h0000_0501, 32'h0000_FF03, "STATUS with five entries held");
       manual_complete(handles[1]);
       manual_switch(handles[2], atomic_tags[0]);
       manual_switch(handles[3], atomic_tags[1]);
@@ -1258,7 +1259,13 @@
     gen_enable = 1'b1;
     wait_cycles(2000);
     start_window(5000);
-    wait_cycles(5000);
+    wait_cycles(2500);
+    begin
+      logic [31:0] data;
+      reg_read(REG_STATUS, data);
+      $display("bench: eight hot tags: %0d in-flight entries in STATUS, %0d held at the ports", data[15:8], held_entries());
+    end
+    wait_cycles(2500);
     window_on = 1'b0;
     enq = enqueue_cycles();
     deq = dequeue_cycles();

@@ -861,20 +861,30 @@ module tartu_sch_tb;
   endtask
 
   // Occasional malformed commands that the block must drop
+  // Occasional malformed commands, and well-formed ones naming a handle that
+  // the port does not hold (which can be one on its way to the port)
   task automatic inject_bad_commands();
     logic [47:0] word;
     int kind;
+    int flip;
+    int handle;
     for (int port = 0; port < NP; port++) begin
       if (bad_cmd_pm[port] > 0 && chance(bad_cmd_pm[port]) && cq_count[port] == 0) begin
-        kind = rand_range(0, 3);
+        kind = rand_range(0, 5);
         case (kind)
           0: begin
             word = make_complete(8'(rand_range(0, 255)));
-            word[44 + rand_range(0, 3)] ^= 1'b1;
+            flip = rand_range(0, 3);
+            word[44 + flip] = !word[44 + flip];
           end
           1: word = make_command(2'(rand_range(0, 1) * 3), 8'(rand_range(0, 255)), 2'b01, rand32());
           2: word = make_command(CMD_SWITCH, 8'(rand_range(0, 255)), 2'(rand_range(0, 1) * 2), rand32());
-          default: word = make_complete(8'(NH + rand_range(0, 255 - NH)));
+          3: word = make_complete(8'(NH + rand_range(0, 255 - NH)));
+          default: begin
+            handle = rand_range(0, NH - 1);
+            if (e_valid[handle] && e_port[handle] == port) handle = NH;
+            word = kind == 4 ? make_complete(8'(handle)) : make_switch(8'(handle), rand32());
+          end
         endcase
         void'(push_command(port, word));
       end
@@ -934,7 +944,10 @@ module tartu_sch_tb;
                                  mcast != 0 ? 4'(rand32()) : pick_group(), next_buffer());
     word = make_ingress(descriptor, mcast);
     if (gen_bad_pm > 0 && chance(gen_bad_pm)) begin
-      if (chance(500)) word[72 + rand_range(0, 7)] ^= 1'b1;
+      if (chance(500)) begin
+        roll = rand_range(0, 7);
+        word[72 + roll] = !word[72 + roll];
+      end
       else begin
         word[31:30] = TAG_GRANT;
         word[79:72] = descriptor_parity(word[63:0]);
@@ -1494,6 +1507,11 @@ module tartu_sch_tb;
   task automatic check_counters_body();
     logic [31:0] data;
     wait_cycles(60);
+    if (!in_init && rst_n) begin
+      if (ing_ready !== 1'b1) fail("ing_ready low in an idle block");
+      if (cmd_ready !== '1) fail($sformatf("cmd_ready %h in an idle block, every port should accept", cmd_ready));
+      if (work_valid !== '0) fail($sformatf("work_valid %h in an idle block", work_valid));
+    end
     reg_expect_body(REG_ENQUEUE_COUNT, 32'(exp_enqueue), 32'hFFFF_FFFF,
                     $sformatf("ENQUEUE_COUNT (%0d of them replicas)", exp_replicas));
     reg_expect_body(REG_DEQUEUE_COUNT, 32'(exp_dequeue), 32'hFFFF_FFFF, "DEQUEUE_COUNT");
