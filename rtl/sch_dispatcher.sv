@@ -16,6 +16,10 @@ module sch_dispatcher
   input  logic [NUM_GROUPS-1:0]                front_valid,
   input  logic [NUM_GROUPS-1:0][SLOT_W-1:0]    front_slot,
   input  descriptor_t [NUM_GROUPS-1:0]         front_descriptor,
+  input  logic [NUM_GROUPS-1:0]                front_next_valid,
+  input  logic [NUM_GROUPS-1:0]                front_next_atomic,
+  input  logic [NUM_GROUPS-1:0]                front_arriving,
+  input  logic                                 front_arriving_atomic,
   output logic                                 front_pop,
   output logic [GROUP_W-1:0]                   front_pop_group,
 
@@ -173,15 +177,29 @@ module sch_dispatcher
     end
   end
 
-  // Readiness and port choices are registered, and the group just taken is
-  // left out of the next choice.
+  // Readiness and port choices are registered. Each group is judged by the
+  // entry that will be its front next cycle: the one behind the front for the
+  // group just taken, an arriving one for an empty front.
   logic [NUM_GROUPS-1:0] group_ready_q;
+  logic [NUM_GROUPS-1:0] group_ready_next;
+
+  always_comb begin
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      group_ready_next[g] = group_ready[g];
+      if (load && group_pick == GROUP_W'(g)) begin
+        group_ready_next[g] = |group_ports[g] & (front_next_valid[g] ? ~front_next_atomic[g]
+                                                 : front_arriving[g] & ~front_arriving_atomic);
+      end else if (!front_valid[g]) begin
+        group_ready_next[g] = |group_ports[g] & front_arriving[g] & ~front_arriving_atomic;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       group_ready_q <= '0;
     end else begin
-      group_ready_q <= group_ready & ~(load ? NUM_GROUPS'(1) << group_pick : '0);
+      group_ready_q <= group_ready_next;
     end
   end
 

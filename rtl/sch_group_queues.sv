@@ -18,6 +18,10 @@ module sch_group_queues
   output logic [NUM_GROUPS-1:0]                front_valid,
   output logic [NUM_GROUPS-1:0][SLOT_W-1:0]    front_slot,
   output descriptor_t [NUM_GROUPS-1:0]         front_descriptor,
+  output logic [NUM_GROUPS-1:0]                front_next_valid,
+  output logic [NUM_GROUPS-1:0]                front_next_atomic,
+  output logic [NUM_GROUPS-1:0]                front_arriving,
+  output logic                                 front_arriving_atomic,
   input  logic                                 front_pop,
   input  logic [GROUP_W-1:0]                   front_pop_group,
 
@@ -63,6 +67,8 @@ module sch_group_queues
     assign front_valid[g]      = front_full[g][front_first[g]];
     assign front_slot[g]       = front_slot_store[g][front_first[g]];
     assign front_descriptor[g] = front_descriptor_store[g][front_first[g]];
+    assign front_next_valid[g]  = front_full[g][~front_first[g]];
+    assign front_next_atomic[g] = front_descriptor_store[g][~front_first[g]].tag_type == TAG_ATOMIC;
     assign memory_empty[g]     = count_zero[g][0] & count_zero[g][1];
   end
 
@@ -162,6 +168,11 @@ module sch_group_queues
     return_slot  <= {return_slot[1:0], pick_slot};
   end
 
+  // Two entries can arrive in one cycle, one read back and one enqueued, so
+  // the flag covers both.
+  assign front_arriving_atomic = (return_stage[2] & descriptor_data.tag_type == TAG_ATOMIC)
+                               | (enqueue_valid & enqueue_descriptor.tag_type == TAG_ATOMIC);
+
   // ---------------------------------------------------------------------------
   // Queue update
   // ---------------------------------------------------------------------------
@@ -180,6 +191,7 @@ module sch_group_queues
     assign issue       = refill_issue & pick_group == GROUP_W'(g);
     assign append      = enqueue_memory & enqueue_group == GROUP_W'(g);
     assign push        = push_direct | push_return;
+    assign front_arriving[g] = push;
     assign push_place  = front_full[g][front_first[g]] ? ~front_first[g] : front_first[g];
 
     always_ff @(posedge clk) begin

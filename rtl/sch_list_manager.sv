@@ -31,6 +31,10 @@ module sch_list_manager
   output logic [NUM_GROUPS-1:0]                front_valid,
   output logic [NUM_GROUPS-1:0][SLOT_W-1:0]    front_slot,
   output descriptor_t [NUM_GROUPS-1:0]         front_descriptor,
+  output logic [NUM_GROUPS-1:0]                front_next_valid,
+  output logic [NUM_GROUPS-1:0]                front_next_atomic,
+  output logic [NUM_GROUPS-1:0]                front_arriving,
+  output logic                                 front_arriving_atomic,
   input  logic                                 front_pop,
   input  logic [GROUP_W-1:0]                   front_pop_group,
 
@@ -106,7 +110,7 @@ module sch_list_manager
   output logic [7:0]                           link_queue_depth
 );
 
-  localparam int LINK_DEPTH  = 16;
+  localparam int LINK_DEPTH  = 20;
   localparam int LIST_DEPTH  = 12;
   localparam int LINK_COUNT  = $clog2(LINK_DEPTH + 1);
   localparam int LIST_COUNT  = $clog2(LIST_DEPTH + 1);
@@ -157,7 +161,7 @@ module sch_list_manager
   always_comb begin
     issue_allowed = ~clearing & atomic_room & return_count <= 5'd4;
     for (int m = 0; m < 2; m++) begin
-      issue_allowed &= link_occupancy[m] <= LINK_COUNT'(4);
+      issue_allowed &= link_occupancy[m] <= LINK_COUNT'(6);
     end
     for (int b = 0; b < 4; b++) begin
       issue_allowed &= list_occupancy[b] <= LIST_COUNT'(2);
@@ -336,7 +340,7 @@ module sch_list_manager
   logic aux_room;
 
   always_ff @(posedge clk) begin
-    aux_room <= link_occupancy[0] <= LINK_COUNT'(4) && link_occupancy[1] <= LINK_COUNT'(4);
+    aux_room <= link_occupancy[0] <= LINK_COUNT'(6) && link_occupancy[1] <= LINK_COUNT'(6);
   end
 
   assign group_append_accept = aux_room;
@@ -468,6 +472,10 @@ module sch_list_manager
     .front_valid          (front_valid),
     .front_slot           (front_slot),
     .front_descriptor     (front_descriptor),
+    .front_next_valid     (front_next_valid),
+    .front_next_atomic    (front_next_atomic),
+    .front_arriving       (front_arriving),
+    .front_arriving_atomic (front_arriving_atomic),
     .front_pop            (front_pop),
     .front_pop_group      (front_pop_group),
     .descriptor_read      (descriptor_read),

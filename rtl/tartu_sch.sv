@@ -584,6 +584,10 @@ module tartu_sch
   logic [NUM_GROUPS-1:0]              front_valid;
   logic [NUM_GROUPS-1:0][SLOT_W-1:0]  front_slot;
   descriptor_t [NUM_GROUPS-1:0]       front_descriptor;
+  logic [NUM_GROUPS-1:0]              front_next_valid;
+  logic [NUM_GROUPS-1:0]              front_next_atomic;
+  logic [NUM_GROUPS-1:0]              front_arriving;
+  logic                               front_arriving_atomic;
   logic                               front_pop;
   logic [GROUP_W-1:0]                 front_pop_group;
 
@@ -689,6 +693,10 @@ module tartu_sch
     .front_valid          (front_valid),
     .front_slot           (front_slot),
     .front_descriptor     (front_descriptor),
+    .front_next_valid     (front_next_valid),
+    .front_next_atomic    (front_next_atomic),
+    .front_arriving       (front_arriving),
+    .front_arriving_atomic (front_arriving_atomic),
     .front_pop            (front_pop),
     .front_pop_group      (front_pop_group),
     .descriptor_read      (refill_read),
@@ -800,6 +808,10 @@ module tartu_sch
     .front_valid          (front_valid),
     .front_slot           (front_slot),
     .front_descriptor     (front_descriptor),
+    .front_next_valid     (front_next_valid),
+    .front_next_atomic    (front_next_atomic),
+    .front_arriving       (front_arriving),
+    .front_arriving_atomic (front_arriving_atomic),
     .front_pop            (front_pop),
     .front_pop_group      (front_pop_group),
     .dispatch_valid       (dispatch_valid),
