@@ -105,7 +105,7 @@ reason = "the chains and their lockup latches are stitched by placement after th
 
 [[allow]]
 what   = "latch"
-names  = ["*lockup*"]
+names  = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes from clk to apb_clk flip-flops"
 
 [[allow]]
@@ -120,6 +120,32 @@ reason = "APB addresses are byte addresses of 32-bit registers, so the two low b
 # BIST load and bounds the workload's.
 [power]
 workload = "test=$case"
+
+# Bumps on a 50 um array for each rail, on the M9 mesh straps of their net.
+# They follow the outline and the mesh offsets of the floorplan.
+[power.sources]
+VDD = [
+  ["M9",   9.68,   9.68], ["M9",  59.68,   9.68], ["M9", 109.68,   9.68],
+  ["M9", 159.68,   9.68], ["M9", 209.68,   9.68], ["M9", 259.68,   9.68],
+  ["M9",   9.68,  59.68], ["M9",  59.68,  59.68], ["M9", 109.68,  59.68],
+  ["M9", 159.68,  59.68], ["M9", 209.68,  59.68], ["M9", 259.68,  59.68],
+  ["M9",   9.68, 109.68], ["M9",  59.68, 109.68], ["M9", 109.68, 109.68],
+  ["M9", 159.68, 109.68], ["M9", 209.68, 109.68], ["M9", 259.68, 109.68],
+  ["M9",   9.68, 159.68], ["M9",  59.68, 159.68], ["M9", 109.68, 159.68],
+  ["M9", 159.68, 159.68], ["M9", 209.68, 159.68], ["M9", 259.68, 159.68],
+  ["M9",   9.68, 209.68], ["M9",  59.68, 209.68], ["M9", 109.68, 209.68],
+  ["M9", 159.68, 209.68], ["M9", 209.68, 209.68], ["M9", 259.68, 209.68],
+]
+VSS = [
+  ["M9",  31.08,  31.08], ["M9",  81.08,  31.08], ["M9", 131.08,  31.08],
+  ["M9", 181.08,  31.08], ["M9", 231.08,  31.08], ["M9", 281.08,  31.08],
+  ["M9",  31.08,  81.08], ["M9",  81.08,  81.08], ["M9", 131.08,  81.08],
+  ["M9", 181.08,  81.08], ["M9", 231.08,  81.08], ["M9", 281.08,  81.08],
+  ["M9",  31.08, 131.08], ["M9",  81.08, 131.08], ["M9", 131.08, 131.08],
+  ["M9", 181.08, 131.08], ["M9", 231.08, 131.08], ["M9", 281.08, 131.08],
+  ["M9",  31.08, 181.08], ["M9",  81.08, 181.08], ["M9", 131.08, 181.08],
+  ["M9", 181.08, 181.08], ["M9", 231.08, 181.08], ["M9", 281.08, 181.08],
+]
 
 [power.macro_mw]
 fakeram_256x64   = 1.0
