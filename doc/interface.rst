@@ -114,7 +114,8 @@ same layout wherever it appears.
      - 32-bit tag
    * - 31:30
      - ``tag_type``
-     - 0 ORDERED, 1 ATOMIC, 2 UNTAGGED; 3 is a format error
+     - 0 ORDERED, 1 ATOMIC, 2 UNTAGGED; 3 is a format error, and so is
+       ATOMIC in a multicast word
    * - 29:26
      - ``group``
      - Dispatch group, 0 to 15 (unicast only)
@@ -129,7 +130,9 @@ same layout wherever it appears.
 a reset or a BIST run (``STATUS.READY`` = 0), while no slot is free, and while
 a multicast descriptor is being replicated. A word that fails its parity is
 accepted and dropped, and ``ERROR_PARITY`` counts it. A word whose tag type is
-3 is accepted and dropped, and ``ERROR_FORMAT`` counts it. A parity failure
+3, or a multicast word (``mcast_group`` not 0) whose tag type is ATOMIC, is
+accepted and dropped, and ``ERROR_FORMAT`` counts it. Replicas share one
+place in their list, so they cannot each hold back as ATOMIC arrivals do. A parity failure
 is counted as parity only. Every other accepted word is an enqueue.
 
 A unicast descriptor joins the dispatch queue of its group. Each group queue
@@ -304,6 +307,9 @@ left.
 
 The rule seen at the pins is this. If entry A is ahead of entry B in their
 list, B is not granted until A has been completed or switched at the pins.
+An ATOMIC arrival counts as switched from its dispatch, because its implicit
+switch leaves the list without a command at the pins. Two ATOMIC arrivals of
+different tags in one list are therefore granted in a free order.
 
 6.2 Atomic tags
 ---------------

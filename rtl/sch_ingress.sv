@@ -34,7 +34,11 @@ module sch_ingress
 
   assign pin_word       = ingress_word_t'(ing_data);
   assign pin_parity_bad = descriptor_parity(pin_word.descriptor) != pin_word.parity;
-  assign pin_format_bad = pin_word.descriptor.tag_type == TAG_GRANT;
+  logic          pin_atomic_multicast;
+
+  // A multicast word may not be ATOMIC, since its replicas share one list place
+  assign pin_atomic_multicast = (pin_word.mcast_group != '0) & (pin_word.descriptor.tag_type == TAG_ATOMIC);
+  assign pin_format_bad       = (pin_word.descriptor.tag_type == TAG_GRANT) | pin_atomic_multicast;
 
   // ---------------------------------------------------------------------------
   // Skid buffer
