@@ -1,0 +1,29 @@
+==============
+Layout runs
+==============
+
+Each row is one run of the flow that decided something, with its record
+beside this file. Setup figures are the functional mode at the SS corner with
+ideal clocks and placement parasitics (``make place_timing``). Overflow is the
+global placer's density overflow, since no run is routed yet. Area is the
+placed standard-cell area, taps included, and utilization counts the macros
+too.
+
+1. Runs
+=======
+
+The runs so far are listed below, oldest first. The RTL was still changing,
+so each row names its commit. Timing of these runs rests on RTL whose core
+was a few hours old, and is not comparable from row to row.
+
+====  =========================  ========  ===================  ========  ========  =========  ========  ===  ==========  =====
+No.   Record                     RTL       Stage reached        WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Area (um2)  Util.
+====  =========================  ========  ===================  ========  ========  =========  ========  ===  ==========  =====
+1     placement_utilization      7ca218d   detailed placement   -567.2    -544.2    12.6       0.099     n/a  22,911      67.8%
+2     first_synthesis            3cf02ba   synthesis            -979      n/a       n/a        n/a       n/a  19,018      n/a
+3     placement_utilization      3cf02ba   detailed placement   -597.5    -475.6    11.6       0.100     n/a  23,290      64.8%
+4     (group table moved)        3cf02ba   detailed placement   -590.2    -442.6    9.9        0.100     n/a  23,333      64.9%
+====  =========================  ========  ===================  ========  ========  =========  ========  ===  ==========  =====
+
+Run 2 gives the synthesis estimate of the miss, and its area is the
+synthesized cell area before scan.
