@@ -33,17 +33,35 @@ foreach inst [$block getInsts] {
                    [expr {([$box yMin] + [$box yMax]) / 2}] $domain($name)]
 }
 
-# A synchronizer's first stage samples another clock (or a port), and no chain
-# may end on it, since the crossing check then sees a scan path into it.
+# A synchronizer's first stage samples another clock, and no chain may end on
+# it, since the crossing check then sees a scan path into it. The driver is
+# traced back through buffers and inverters, which synthesis puts behind QN.
 proc first_stage {name} {
-  set driver_net [[[[ord::get_db_block] findInst $name] findITerm D] getNet]
-  foreach iterm [$driver_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set source [[$iterm getInst] getName]
-      if {[info exists ::domain($source)] && $::domain($source) ne $::domain($name)} {
-        return 1
+  set net [[[[ord::get_db_block] findInst $name] findITerm D] getNet]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
     }
+    if {$driver eq {}} {
+      return 0
+    }
+    set source [$driver getName]
+    if {[info exists ::domain($source)]} {
+      return [expr {$::domain($source) ne $::domain($name)}]
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return 0
+    }
+    set net [[lindex $inputs 0] getNet]
   }
   return 0
 }
@@ -139,6 +157,16 @@ set report [open $report_dir/scan_stitch.rpt w]
 puts $report "scan flip-flops  $total"
 puts $report "chains           $scan_chains"
 puts $report "lockup latches   $lockups"
+set first_stages {}
+foreach flop $flops {
+  if {[first_stage [lindex $flop 0]]} {
+    lappend first_stages [lindex $flop 0]
+  }
+}
+puts $report "first stages     [llength $first_stages] (kept off chain ends)"
+foreach name $first_stages {
+  puts $report "  $name"
+}
 foreach chain $chains {
   set counts {}
   foreach flop $chain {
