@@ -122,10 +122,9 @@ of one port are delivered in append order. A member that completes, or leaves th
 head, decrements the node's count, and the node leaves its list when the count
 reaches zero.
 
-A multicast descriptor of type ATOMIC makes every replica an ATOMIC arrival.
-Its replicas then wait for the tag one after another, so one tag can have as
-many undelivered ATOMIC arrivals as the group has members, all of them
-reserved.
+A multicast descriptor of type ATOMIC is dropped at ingress as a format
+error. Its replicas would share one list place and be reserved ahead, so they
+could not be held back one tag at a time as unicast ATOMIC arrivals are.
 
 Unicast dispatch takes only in-flight entries and port room above the
 reserve. Each node therefore owns the entries and the port room that its
@@ -537,8 +536,9 @@ ends of the estimate are derived below.
 
 The outline follows the latest netlist until RTL freeze and is fixed from
 then on. Until then the floorplan script takes the synthesized cell area,
-adds 15% for scan, clock tree and repair, and derives the outline in the same
-way, snapped to the row and site grid. The die adds a margin of 1.08 um on
+adds the growth of each flip-flop to its scan twin, adds 12% for the clock
+tree and repair, and derives the outline in the same way, snapped to the row
+and site grid. The die adds a margin of 1.08 um on
 each side of the core.
 
 6.2 Macro arrangement
@@ -549,8 +549,8 @@ the long edges. Every macro has its pins on its west edge (M4), and every
 macro is placed unmirrored (R0), so each macro column has a pin channel of
 7 um on its west side. The channel carries the pin routing and the hold
 buffers that every SRAM input needs at each corner, about five for each input.
-Macros stacked in one column are 2.16 um (eight rows) apart, and each column is
-centred between the port bands on the row grid.
+Macros stacked in one column are 2.16 um (eight rows) apart, and each column of
+the east array is centred between the port bands on the row grid.
 
 - The sixteen descriptor banks form four columns of four, the first flush with
   the east edge.
@@ -558,7 +558,7 @@ centred between the port bands on the row grid.
 - The four head and tail banks form one column west of the link macros, and
   the atomic-queue macro stands alone in the next column.
 - The group table stands at the west, one pin channel from the west edge,
-  beside the ingress pins and the replicator.
+  level with the ingress pins and beside the replicator.
 - The in-flight table is placed in the centre, between the group table and the
   east array, as one compact region. The tag-switch engine and the list
   manager sit on its east side, next to their macros. Ingress, APB, TAP and
