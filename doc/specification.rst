@@ -215,6 +215,12 @@ of the first synthesis.
 The in-flight table scales with ``N_INFLIGHT``. At 32 entries it loses about
 29,000 cells, or 36% of the block, close to the expected 38%.
 
+The first synthesis of the complete RTL at 128 entries gave 136,533 cells, of
+which 29,334 are registers, and 19,018 um2 of cells before scan. That is 66%
+over the estimate. The in-flight table holds 41% of the registers (11,980),
+the list manager 7,692 and the port skid buffers 3,792. The run record
+"Run: first synthesis of the full core" gives the registers of every unit.
+
 4 Memories and access budget
 ============================
 
