@@ -19,7 +19,8 @@ placed. Ports 0 to 7 are placed on the north edge and ports 8 to 15 on the
 south edge, each in port order from west to east, so the clusters should be
 arranged in the same order. Every valid and ready interface is registered on
 both sides of the pins inside the block. The input and output budgets of each
-interface are given in the TARTU-SCH Constraints document.
+interface, including the scan pins, are given in the TARTU-SCH Constraints,
+section 3.
 
 .. list-table::
    :header-rows: 1
@@ -209,8 +210,11 @@ steps below.
 
 During the run no traffic is accepted, every ``work_valid`` is low and the
 registers keep their values. ``BIST_CYCLES`` reports the length of the last
-run. The TAP's IDCODE carries manufacturer field 0, which is set at chip
-integration.
+run.
+
+The TAP's IDCODE is 0x15C4D001, with manufacturer field 0. The value is a
+constant of the block's TAP, so a chip that needs its own manufacturer code
+must have the block rebuilt with it.
 
 6 Scan
 ======
