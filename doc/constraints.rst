@@ -388,3 +388,24 @@ held to the IR limit of 2.4%. Macro power is 1.0 mW for each 256-word macro
 and 2.0 mW for each 2048x39 macro in both cases. That is the BIST load of
 26 mW, and it bounds the workload's macro power of at most 6.6 mW from above,
 so the workload's IR figure is pessimistic.
+
+The supply is fed at ideal sources in place of the bumps. Each rail has its
+bumps on a 50 um array, placed where an M9 strap of its net crosses an M8
+strap of the same net, as listed below. The VSS array sits 21.4 um from the
+VDD array in x and in y (half the pitch less the 3.6 um between the straps of
+the two nets), so the two arrays interleave. The lists cover the current outline and are extended or cut when
+the outline changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Net
+     - x (um)
+     - y (um)
+   * - VDD
+     - 9.68 + 50i
+     - 9.68 + 50j
+   * - VSS
+     - 31.08 + 50i
+     - 31.08 + 50j
