@@ -118,6 +118,7 @@ def errors_case(wrong=None):
     case.send(m.ingress_word(case.descriptor(0x300, m.GRANT, 1)))
     case.send(m.ingress_word(case.descriptor(0x301, m.GRANT, 0), 9))
     case.send(m.ingress_word(case.descriptor(0x302, m.GRANT, 0), 7))
+    case.send(m.ingress_word(case.descriptor(0x303, m.ATOMIC, 0), 9))
     case.send(m.ingress_word(case.descriptor(0x400, m.ORDERED, 0), 7))
     case.send(m.ingress_word(case.descriptor(0x401, m.UNTAGGED, 0), 8))
 

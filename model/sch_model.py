@@ -72,9 +72,14 @@ def copy_index(word, port):
 # -----------------------------------------------------------------------------
 @dataclass
 class Place:
-    """One place in an ordered list: a unicast entry or a multicast descriptor."""
+    """One place in an ordered list: a unicast entry or a multicast descriptor.
+
+    An ATOMIC arrival counts as switched from its dispatch, so its place
+    keeps no later entry waiting.
+    """
     tag: int
     alive: int
+    atomic: bool = False
 
 
 @dataclass
@@ -133,7 +138,7 @@ class Scheduler:
         if (word >> 72) != descriptor_parity(desc):
             return self._error("parity")
         tag_type = (desc >> 30) & 3
-        if tag_type == GRANT:
+        if tag_type == GRANT or (mcast and tag_type == ATOMIC):
             return self._error("format")
         tag = desc >> 32
         if mcast:
@@ -205,7 +210,7 @@ class Scheduler:
                 queue.popleft()
                 place = None
                 if tag_type != UNTAGGED:
-                    place = Place(tag, 1)
+                    place = Place(tag, 1, tag_type == ATOMIC)
                     self.lists.setdefault(list_hash(tag), []).append(place)
                 self._add_entry(desc, min(ports, key=lambda p: self.ports[p].count), place)
                 moved = True
@@ -217,8 +222,12 @@ class Scheduler:
     def _at_head(self, place):
         if place is None:
             return True
-        places = self.lists[list_hash(place.tag)]
-        return next(p for p in places if p.alive > 0) is place
+        for other in self.lists[list_hash(place.tag)]:
+            if other is place:
+                return True
+            if other.alive > 0 and not other.atomic:
+                return False
+        return True
 
     def _leave(self, place):
         place.alive -= 1
@@ -320,7 +329,7 @@ class PinChecker:
     def event(self, kind, *args):
         if kind == "accept":
             record, tag, tag_type, key, members = args
-            self.records[record] = {"key": key, "alive": members if tag_type != UNTAGGED else 0}
+            self.records[record] = {"key": key, "alive": members if tag_type == ORDERED else 0}
         elif kind == "deliver":
             port, handle, record, tag_type, tag = args
             if handle in self.entries:
@@ -331,7 +340,6 @@ class PinChecker:
             self.entries[handle] = {"record": record, "in_list": tag_type == ORDERED, "holds": None}
             if tag_type == ATOMIC:
                 self._grant(handle, tag, first=True)
-                self.records[record]["alive"] -= 1
         elif kind == "switch":
             port, handle, tag = args
             entry = self.entries[handle]

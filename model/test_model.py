@@ -185,6 +185,33 @@ def test_switch_releases_old_tag_when_it_joins_the_new_queue():
     assert model.holders[0x10] == waiter and model.holders[0x99] == blocker
 
 
+def test_atomic_arrival_keeps_no_later_entry_waiting():
+    model = make(only(0))
+    assert m.list_hash(0x40) == m.list_hash(0x441)
+    model.ingress(m.ingress_word(m.descriptor(0x9, m.UNTAGGED, 0, 9)))
+    model.settle()
+    holder = handle_of(model, 9, 0)
+    model.command(0, m.command_word(m.SWITCH, holder, m.ATOMIC, 0x441))
+    model.settle()
+    model.ingress(m.ingress_word(m.descriptor(0x40, m.ORDERED, 0, 1)))
+    model.ingress(m.ingress_word(m.descriptor(0x441, m.ATOMIC, 0, 2)))
+    model.ingress(m.ingress_word(m.descriptor(0x40, m.ORDERED, 0, 3)))
+    model.settle()
+    first, last = handle_of(model, 1, 0), handle_of(model, 3, 0)
+    model.command(0, m.command_word(m.COMPLETE, first))
+    model.command(0, m.command_word(m.SWITCH, last, m.ATOMIC, 0x7))
+    model.settle()
+    assert ("grant", 0, last, 0x7) in grants(model)
+    assert not any(e.delivered for e in model.entries.values() if e.atomic_arrival)
+
+
+def test_atomic_multicast_is_a_format_error():
+    model = make()
+    model.group_table[2] = 0x8
+    assert model.ingress(m.ingress_word(m.descriptor(0x1, m.ATOMIC, 0, 1), 2)) == "format"
+    assert model.errors["format"] == 1 and model.enqueues == 0
+
+
 # -----------------------------------------------------------------------------
 # Design-review cases
 # -----------------------------------------------------------------------------

@@ -967,14 +967,17 @@
     set_switching(0, 0);
 
     // ---------------------------------------------------------------------------
-    // ATOMIC multicast: replicas hold the tag one at a time
+    // ATOMIC multicast words are format errors
     // ---------------------------------------------------------------------------
     set_all_ports(16'hFFFF, 8);
     settle_ports();
     write_group(14, 64'h0000_0AB9_0000_0000);
     for (int p = 0; p < NP; p++) atomic_hold[p] = 30;
     tag = rand32();
-    for (int i = 0; i < 4; i++) send(new_descriptor(tag, TAG_ATOMIC, 4'd0), 8'd14);
+    for (int i = 0; i < 4; i++) begin
+      send(new_descriptor(tag, TAG_ATOMIC, 4'd0), 8'd14);
+      send(new_descriptor(tag, TAG_ORDERED, 4'd0), 8'd14);
+    end
     drain(10000);
     check_counters();
 

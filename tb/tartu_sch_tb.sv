@@ -482,7 +482,7 @@ module tartu_sch_tb;
       count_error(ERR_PARITY);
       return;
     end
-    if (descriptor[31:30] == TAG_GRANT) begin
+    if (descriptor[31:30] == TAG_GRANT || (mcast != 8'd0 && descriptor[31:30] == TAG_ATOMIC)) begin
       count_error(ERR_FORMAT);
       return;
     end
@@ -519,7 +519,11 @@ module tartu_sch_tb;
     rec_cycle[record]   = cycle;
     rec_key[record]     = key_of(descriptor, mcast != 8'd0);
     enqueues = popcount16(members);
-    if (in_list_type(descriptor[31:30])) begin
+
+    // An ATOMIC arrival counts as switched from its dispatch, so it holds no
+    // place that later entries wait for; its own grant still waits for the
+    // places ahead of it.
+    if (descriptor[31:30] == TAG_ORDERED) begin
       rec_alive[record] = enqueues;
       if (key_last.exists(rec_key[record]) && key_last[rec_key[record]] >= record_base) begin
         rec_next[key_last[rec_key[record]]] = record;
@@ -766,7 +770,6 @@ module tartu_sch_tb;
       e_holds[handle] = 1'b1;
       e_held_tag[handle] = word[63:32];
       e_in_list[handle] = 1'b0;
-      leave_place(record);
     end
     plan_after_delivery(handle, port);
   endtask
@@ -940,6 +943,7 @@ module tartu_sch_tb;
     if (gen_mcast_group_count > 0 && chance(gen_mcast_pm)) begin
       mcast = gen_mcast_groups[rand_range(0, gen_mcast_group_count - 1)];
     end
+    if (mcast != 8'd0 && tag_type == TAG_ATOMIC) tag_type = TAG_ORDERED;
     descriptor = make_descriptor(tag_type == TAG_ATOMIC ? rand32() : pick_tag(), tag_type,
                                  mcast != 0 ? 4'(rand32()) : pick_group(), next_buffer());
     word = make_ingress(descriptor, mcast);
