@@ -123,10 +123,39 @@ module sch_dispatcher
     end
   end
 
-  assign search_valid = check_found & ~checking & ~|atomic_clear
+  // The check is asked from registers, a cycle after its front is chosen.
+  logic               check_request;
+  logic [GROUP_W-1:0] check_request_group;
+  logic [TAG_W-1:0]   check_request_tag;
+  logic               check_start;
+
+  assign check_start  = check_found & ~check_request & ~checking & ~|atomic_clear
                       & ~(held & dispatch_descriptor.tag_type == TAG_ATOMIC);
-  assign search_tag   = front_descriptor[check_pick].tag;
+  assign search_valid = check_request;
+  assign search_tag   = check_request_tag;
   assign check_result = checking & search_done & search_owner_b & ~search_owner_engine;
+
+  // A delivery of an ATOMIC arrival while a check is under way may have ended
+  // the entry that the check finds, so such a result blocks nothing and the
+  // front is checked again.
+  logic check_stale;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_request <= 1'b0;
+      check_stale   <= 1'b0;
+    end else begin
+      check_request <= check_start | (check_request & ~search_grant);
+      check_stale   <= (check_stale & ~check_result) | (atomic_delivered & (check_request | checking));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_start) begin
+      check_request_group <= check_pick;
+      check_request_tag   <= front_descriptor[check_pick].tag;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -143,7 +172,7 @@ module sch_dispatcher
         end
         if (atomic_delivered) begin
           atomic_blocked[g] <= 1'b0;
-        end else if (check_result && check_group == GROUP_W'(g) && search_undelivered) begin
+        end else if (check_result && check_group == GROUP_W'(g) && search_undelivered && !check_stale) begin
           atomic_blocked[g] <= 1'b1;
         end
       end
@@ -152,7 +181,7 @@ module sch_dispatcher
 
   always_ff @(posedge clk) begin
     if (search_valid && search_grant) begin
-      check_group <= check_pick;
+      check_group <= check_request_group;
     end
   end
 

@@ -125,10 +125,13 @@ module sch_inflight_table
     end
   end
 
-  // tag search from a registered key
+  // tag search: one cycle from a registered key to registered results
   logic               search_valid_q;
   logic               search_owner_q;
   logic               search_engine_q;
+  logic               search_valid_qq;
+  logic               search_owner_qq;
+  logic               search_engine_qq;
   logic               search_turn_q;
   logic [TAG_W-1:0]   search_key_q;
   logic [N-1:0]       tag_match;
@@ -138,15 +141,21 @@ module sch_inflight_table
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      search_valid_q <= 1'b0;
-      search_owner_q <= 1'b0;
-      search_engine_q <= 1'b0;
-      search_turn_q  <= 1'b0;
+      search_valid_q   <= 1'b0;
+      search_owner_q   <= 1'b0;
+      search_engine_q  <= 1'b0;
+      search_valid_qq  <= 1'b0;
+      search_owner_qq  <= 1'b0;
+      search_engine_qq <= 1'b0;
+      search_turn_q    <= 1'b0;
     end else begin
-      search_valid_q <= search_a_grant | search_b_grant | search_engine_valid;
-      search_owner_q <= search_b_grant;
-      search_engine_q <= search_engine_valid;
-      search_turn_q  <= ~search_turn_q;
+      search_valid_q   <= search_a_grant | search_b_grant | search_engine_valid;
+      search_owner_q   <= search_b_grant;
+      search_engine_q  <= search_engine_valid;
+      search_valid_qq  <= search_valid_q;
+      search_owner_qq  <= search_owner_q;
+      search_engine_qq <= search_engine_q;
+      search_turn_q    <= ~search_turn_q;
     end
   end
 
@@ -158,17 +167,25 @@ module sch_inflight_table
     end
   end
 
+  logic search_hold_q;
+  logic search_undelivered_q;
+
   always_comb begin
     for (int i = 0; i < N; i++) begin
       tag_match[i] = valid[i] & (tag[i] == search_key_q);
     end
   end
 
-  assign search_done        = search_valid_q;
-  assign search_owner_b      = search_owner_q;
-  assign search_owner_engine = search_engine_q;
-  assign search_hold        = |(tag_match & hold);
-  assign search_undelivered = |(tag_match & atomic_arrival & ~delivered);
+  always_ff @(posedge clk) begin
+    search_hold_q        <= |(tag_match & hold);
+    search_undelivered_q <= |(tag_match & atomic_arrival & ~delivered);
+  end
+
+  assign search_done         = search_valid_qq;
+  assign search_owner_b      = search_owner_qq;
+  assign search_owner_engine = search_engine_qq;
+  assign search_hold         = search_hold_q;
+  assign search_undelivered  = search_undelivered_q;
 
   // ---------------------------------------------------------------------------
   // Choices, registered and reloaded every cycle

@@ -397,17 +397,18 @@ module sch_list_engine
   // other members of the node, compared in stage 4
   assign member_key = stage4.node;
 
-  // A switch command looks for a holder of its new tag in stage 4. With no
+  // A switch command looks for a holder of its new tag in stages 3 and 4. With no
   // holder and an empty waiter queue it is granted in stage 5 without waiting
-  // for a grant test. A grant made one cycle earlier on the same waiter queue
-  // is not yet in that search, so it sends the switch the usual way.
+  // for a grant test. A grant made in either of the two cycles before on the
+  // same waiter queue may be missing from that search, so it sends the switch
+  // the usual way.
   logic                fast_hold;
-  logic                last_grant_valid;
-  logic [AQUEUE_W-1:0] last_grant_queue;
+  logic [1:0]               last_grant_valid;
+  logic [1:0][AQUEUE_W-1:0] last_grant_queue;
   logic                fast_grant;
 
-  assign search_valid = stage3.valid & stage3.kind == OP_SWITCH;
-  assign search_tag   = stage3.tag;
+  assign search_valid = stage2.valid & stage2.kind == OP_SWITCH;
+  assign search_tag   = stage2.tag;
 
   always_ff @(posedge clk) begin
     fast_hold <= search_hold;
@@ -485,7 +486,8 @@ module sch_list_engine
   assign release_tag     = (complete | switch_now) & entry.hold;
 
   assign fast_grant  = switch_now & switch_command & ~atomic_word.occupied & ~fast_hold
-                     & ~(last_grant_valid & last_grant_queue == stage5.new_queue);
+                     & ~(last_grant_valid[0] & last_grant_queue[0] == stage5.new_queue)
+                     & ~(last_grant_valid[1] & last_grant_queue[1] == stage5.new_queue);
   assign remove      = (stage5.valid & stage5.kind == OP_FOLLOW) | (leave_list & (unicast_node | ~member_found));
   assign remove_last = list_word.tail == stage5.node;
   assign append      = stage5.valid & stage5.read_list
@@ -688,14 +690,14 @@ module sch_list_engine
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_grant_valid <= 1'b0;
+      last_grant_valid <= '0;
     end else begin
-      last_grant_valid <= grant | fast_grant;
+      last_grant_valid <= {last_grant_valid[0], grant | fast_grant};
     end
   end
 
   always_ff @(posedge clk) begin
-    last_grant_queue <= stage5.new_queue;
+    last_grant_queue <= {last_grant_queue[0], stage5.new_queue};
   end
 
 endmodule

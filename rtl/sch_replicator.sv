@@ -48,7 +48,7 @@ module sch_replicator
   output logic [SLOT_W-1:0]      descriptor_slot,
   output descriptor_t            descriptor_data,
   output logic                   enqueue,
-  output logic                   multicast_done,
+  output logic                   next_busy,
   output logic                   empty_group_error,
 
   // node append
@@ -177,8 +177,11 @@ module sch_replicator
 
   assign multicast_take = state == IDLE & multicast_valid;
   assign enqueue        = replica_go;
-  assign multicast_done = (state == CHECK & members == '0)
-                        | (replica_go & (remaining & ~(NUM_PORTS'(1) << member)) == '0);
+  // busy from the cycle after a multicast word is taken until the last
+  // replica or the drop
+  assign next_busy      = multicast_take
+                        | (busy & ~(state == CHECK & members == '0)
+                                & ~(replica_go & (remaining & ~(NUM_PORTS'(1) << member)) == '0));
   assign busy           = state != IDLE;
   // Member ports are reserved one by one as they gain room, and dispatch waits
   // only in the cycles that reserve.

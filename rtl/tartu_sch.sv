@@ -353,33 +353,25 @@ module tartu_sch
   logic               parity_error;
   logic               format_error;
 
-  // A multicast word taken at the pins closes ingress until its last replica
-  // has been issued, or until it is dropped for an empty group. Words that
-  // fail their checks never reach the replicator and leave ingress open. The valid into the ingress unit is gated with the pin's
-  // ready, so that both sides see the same transfers.
-  logic ingress_ready;
-  logic multicast_hold;
-  logic multicast_done;
+  // Ingress closes by itself behind a multicast word until the core has it.
+  // From then on it stays closed while the replicator works, and while too
+  // few slots are free for the words it may still hold.
+  logic ingress_open;
 
   always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
-      multicast_hold <= 1'b0;
-    end else if (ing_valid && ing_ready && ing_data[71:64] != '0 && ing_data[31:30] != TAG_GRANT
-                 && descriptor_parity(ing_data[63:0]) == ing_data[79:72]) begin
-      multicast_hold <= 1'b1;
-    end else if (multicast_done) begin
-      multicast_hold <= 1'b0;
+    if (!core_rst_n) begin
+      ingress_open <= 1'b0;
+    end else begin
+      ingress_open <= list_ready & atomic_ready & ~replicator_next_busy & free_count > (SLOT_W + 1)'(2);
     end
   end
-
-  assign ing_ready = ingress_ready & ~multicast_hold;
 
   sch_ingress u_ingress (
     .clk                 (clk),
     .rst_n               (port_rst_n),
-    .init_done           (init_done),
-    .ing_valid           (ing_valid & ~multicast_hold),
-    .ing_ready           (ingress_ready),
+    .init_done           (init_done & ingress_open),
+    .ing_valid           (ing_valid),
+    .ing_ready           (ing_ready),
     .ing_data            (ing_data),
     .enqueue_valid       (enqueue_valid),
     .enqueue_ready       (enqueue_ready),
@@ -489,6 +481,7 @@ module tartu_sch
   logic              unicast;
   logic              unicast_go;
   logic              replicator_busy;
+  logic              replicator_next_busy;
   logic              replicator_take;
   logic              replica_enqueue;
   logic              replica_slot_take;
@@ -883,7 +876,7 @@ module tartu_sch
     .descriptor_slot      (replica_write_slot),
     .descriptor_data      (replica_write_data),
     .enqueue              (replica_enqueue),
-    .multicast_done       (multicast_done),
+    .next_busy            (replicator_next_busy),
     .empty_group_error    (empty_group_error),
     .node_valid           (node_valid),
     .node_slot            (node_slot),

@@ -469,7 +469,8 @@ module core_tb;
     for (int i = 0; i < count; i++) begin
       while (send_queue.size() > 4) @(posedge clk);
       if ($urandom_range(0, 99) < multicast_percent) begin
-        send(32'h1000 + $urandom_range(0, tag_count - 1), random_kind(ordered, atomic), 4'd0, 8'd1, 4);
+        // a multicast word may not be ATOMIC
+        send(32'h1000 + $urandom_range(0, tag_count - 1), random_kind(ordered + atomic, 0), 4'd0, 8'd1, 4);
       end else begin
         send(32'h1000 + $urandom_range(0, tag_count - 1), random_kind(ordered, atomic),
              4'($urandom_range(0, groups - 1)), 8'd0, 1);
@@ -497,6 +498,15 @@ module core_tb;
     end
     if (dut.u_list.free_count != 13'd4096) fail($sformatf("%0d slots free after the drain", dut.u_list.free_count));
     if (dut.used_count != 0) fail($sformatf("%0d in-flight entries used after the drain", dut.used_count));
+    for (int i = 0; i < N_INFLIGHT; i++) begin
+      if (dut.u_inflight.valid[i]) begin
+        $display("left entry %0d: slot %0d node %0d listed %b head %b pending %b switch %b waiting %b first %b queue head %b hold %b retest %b granting %b atomic %b delivered %b tag %h",
+                 i, dut.u_inflight.slot[i], dut.u_inflight.node[i], dut.u_inflight.listed[i], dut.u_inflight.at_head[i],
+                 dut.u_inflight.pending[i], dut.u_inflight.switch_request[i], dut.u_inflight.waiting[i], dut.u_inflight.first[i],
+                 dut.u_inflight.queue_head[i], dut.u_inflight.hold[i], dut.u_inflight.retest[i], dut.u_inflight.granting[i],
+                 dut.u_inflight.atomic_arrival[i], dut.u_inflight.delivered[i], dut.u_inflight.tag[i]);
+      end
+    end
   endtask
 
   function automatic bit enqueued_pending();
