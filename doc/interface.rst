@@ -189,7 +189,7 @@ exactly once.
 
 A handle names an in-flight entry from its delivery until the COMPLETE that
 frees it. It is then free for reuse by a later delivery. Handles are below
-``N_INFLIGHT`` (128).
+``N_INFLIGHT`` (32).
 
 4.3 Outstanding limit
 ---------------------

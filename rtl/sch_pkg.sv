@@ -7,7 +7,7 @@ package sch_pkg;
   // ---------------------------------------------------------------------------
   // Sizes
   // ---------------------------------------------------------------------------
-  localparam int N_INFLIGHT  = 128;
+  localparam int N_INFLIGHT  = 32;
   localparam int HANDLE_W    = 8;
   localparam int NUM_PORTS   = 16;
   localparam int PORT_W      = 4;
