@@ -20,9 +20,10 @@ Specification, and this document does not repeat it. All cycle counts are
 
 The sizing parameter ``N_INFLIGHT`` is the number of in-flight entries, which
 are the entries that have been dispatched to a port and not yet completed. It
-is accepted from 32 to 144 and planned at 128. It is set after the first
-synthesis to the value whose cell count comes nearest 82,000. A handle of
-8 bits names an in-flight entry at every accepted size.
+is accepted from 32 to 144 and was planned at 128. After the first synthesis
+it is set to the value whose cell count comes nearest 82,000, which is 32
+(section 3). A handle of 8 bits names an in-flight entry at every accepted
+size.
 
 2 Operation
 ===========
@@ -138,7 +139,9 @@ Each port has an outstanding count. An entry counts from its dispatch to the
 port until its COMPLETE. The count therefore includes an ATOMIC arrival that
 waits for its grant and a replica whose room is reserved. No entry is dispatched to a port
 whose count has reached ``PORT_CONFIG.LIMIT``. The reset value of the limit is
-8, and the 16 ports together take 128 entries, the planned ``N_INFLIGHT``.
+8, so the 16 ports together could take 128 entries. At 32 in-flight entries
+the table is then the tighter bound, and the limits serve to share it and to
+match each cluster's buffer.
 
 A grant uses the same work output handshake as a delivery. The port must
 therefore accept every work transfer within a bounded time, and it must not
@@ -150,8 +153,7 @@ port that has room for ``LIMIT`` entries need not refuse one.
 =======
 
 The RTL contains one module per file, with the units listed below. The cell
-counts are estimates at ``N_INFLIGHT`` = 128 and are replaced by the figures
-of the first synthesis.
+counts are the estimates made at ``N_INFLIGHT`` = 128, before any synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -212,14 +214,37 @@ of the first synthesis.
      - SRAM, clock gate and synchronizer wrappers
      - 1,500
 
-The in-flight table scales with ``N_INFLIGHT``. At 32 entries it loses about
-29,000 cells, or 36% of the block, close to the expected 38%.
+The in-flight table scales with ``N_INFLIGHT``, and the rest of the block does
+not. The size was set from three syntheses of one RTL snapshot, which differ
+only in ``N_INFLIGHT``. Their results are listed below.
 
-The first synthesis of the complete RTL at 128 entries gave 136,533 cells, of
-which 29,334 are registers, and 19,018 um2 of cells before scan. That is 66%
-over the estimate. The in-flight table holds 41% of the registers (11,980),
-the list manager 7,692 and the port skid buffers 3,792. The run record
-"Run: first synthesis of the full core" gives the registers of every unit.
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``N_INFLIGHT``
+     - Cells
+     - Registers
+     - Share of 82,000
+   * - 128
+     - 147,322
+     - 30,983
+     - 180%
+   * - 48
+     - 103,390
+     - 23,520
+     - 126%
+   * - 32
+     - 93,156
+     - 22,009
+     - 114%
+
+Each in-flight entry costs about 564 cells, and the rest of the block about
+75,100, against the 43,000 estimated above. Going from 128 to 32 entries
+removes 37% of the cells, in line with the expected 38%. ``N_INFLIGHT`` is
+therefore 32, the accepted size nearest 82,000 cells, and the block is still
+about 14% over the planned count. The run record "Run: in-flight table size
+from the cell count" gives the details.
 
 4 Memories and access budget
 ============================
@@ -805,14 +830,38 @@ transfer to the release of the entry.
 
 At one dequeue every four cycles, each entry holds its in-flight entry for the
 hold time H plus L. The table must hold (H + L) / 4 entries on average, so the
-rate is sustained only while H + L stays under 4 ``N_INFLIGHT``. At the
-planned 128 entries, 4 ``N_INFLIGHT`` is 512 cycles. The workload keeps H
-between 3.5 and 3.8 ``N_INFLIGHT``, or 448 to 486 cycles. L must therefore
-stay under 26 cycles at the top of that window (512 - 486.4 = 25.6), and
-under 64 cycles at its bottom. The workload run measures the mean L by
-Little's law, from the mean in-flight count read from ``STATUS``, the
-dequeue interval and the mean hold time, and prints it beside the figure
-``hold_ratio``.
+rate is sustained only while H + L stays under 4 ``N_INFLIGHT``. The workload
+keeps H between 3.5 and 3.8 ``N_INFLIGHT``, which leaves L between 0.2 and
+0.5 ``N_INFLIGHT``. The bound at the chosen and at the planned size is derived
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - ``N_INFLIGHT``
+     - 4 ``N_INFLIGHT``
+     - H, 3.5 to 3.8 ``N_INFLIGHT``
+     - L at H = 3.8 ``N_INFLIGHT``
+     - L at H = 3.5 ``N_INFLIGHT``
+   * - 32 (chosen)
+     - 128
+     - 112.0 to 121.6
+     - under 6.4
+     - under 16.0
+   * - 128 (planned)
+     - 512
+     - 448.0 to 486.4
+     - under 25.6
+     - under 64.0
+
+At 32 entries the bound is tight. The delivery register, the port skid buffer
+and the command register alone take several cycles, so one dequeue every four
+cycles can be held only in the lower part of the window. The workload runs at
+H = 3.6 ``N_INFLIGHT`` (115.2 cycles), where L must stay under 12.8 cycles.
+The run measures the mean L by Little's law, from the mean in-flight count
+read from ``STATUS``, the dequeue interval and the mean hold time, and prints
+it beside the figure ``hold_ratio``.
 
 10.2 Workload
 -------------
