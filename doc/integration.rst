@@ -171,7 +171,7 @@ grant, for room, or for its own completion of an entry. A grant uses the same
 handshake as a delivery, so a port that held ready low until a grant arrived
 would wait for ever.
 
-The sum of the limits should be at least ``N_INFLIGHT`` (128) to reach the
+The sum of the limits should be at least ``N_INFLIGHT`` (32) to reach the
 full rate. The rate of one dequeue every four cycles also needs the mean time
 from the work transfer to the COMPLETE transfer to stay under
 4 ``N_INFLIGHT`` cycles less the block's own latency, as derived in the

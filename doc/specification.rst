@@ -792,7 +792,9 @@ Three paths set the microarchitecture. The RTL meets them as written, before
 the layout is tuned.
 
 The tag search drives a 32-bit key to every in-flight entry and returns its
-result in the same cycle. At 128 entries the key fans out over a dense region.
+result in the same cycle. The key fans out to every entry over a dense region,
+which at the planned 128 entries set the clock, and at 32 entries is a quarter
+of that load.
 The table is placed as one compact region, the key is driven from a register
 beside it, and the compare and the reductions use the faster threshold
 voltages where they must. One key register serves both the grant test of the
