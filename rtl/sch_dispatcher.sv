@@ -68,7 +68,16 @@ module sch_dispatcher
   output logic [NUM_PORTS-1:0]                 work_valid,
   output work_word_t [NUM_PORTS-1:0]           work_word,
   input  logic [NUM_PORTS-1:0]                 work_ready,
-  output logic                                 dequeue
+  output logic                                 dequeue,
+
+  // words on their way to the ports
+  output logic                                 transit_stage_valid,
+  output logic [PORT_W-1:0]                    transit_stage_port,
+  output logic [INFLIGHT_W-1:0]                transit_stage_index,
+  output logic                                 transit_stage_first,
+  output logic [2:0]                           transit_read_valid,
+  output logic [2:0][PORT_W-1:0]               transit_read_port,
+  output logic [2:0][INFLIGHT_W-1:0]           transit_read_index
 );
 
   // ---------------------------------------------------------------------------
@@ -306,7 +315,6 @@ module sch_dispatcher
   logic                  stage_first;
   logic [INFLIGHT_W-1:0] stage_index;
   logic [SLOT_W-1:0]     stage_slot;
-  logic [TAG_W-1:0]      stage_tag;
   logic [PORT_W-1:0]     stage_port;
   logic                  stage_leaves;
   logic [2:0]            read_stage;
@@ -314,9 +322,12 @@ module sch_dispatcher
   logic [2:0][PORT_W-1:0]     read_port;
 
   assign port_busy            = holding | in_flight;
-  assign stage_leaves         = stage_valid & (~stage_first | descriptor_grant);
-  assign deliver_take         = deliver_valid & ~port_busy[deliver_port] & (~stage_valid | stage_leaves);
-  assign descriptor_read      = stage_valid & stage_first;
+  // A grant goes from the choice straight to its port's output register. A
+  // first delivery waits in the stage for its descriptor read.
+  assign stage_leaves         = stage_valid & descriptor_grant;
+  assign deliver_take         = deliver_valid & ~port_busy[deliver_port]
+                              & (~deliver_first | ~stage_valid | stage_leaves);
+  assign descriptor_read      = stage_valid;
   assign descriptor_read_slot = stage_slot;
   assign atomic_delivered     = deliver_take & deliver_first & deliver_atomic;
 
@@ -326,18 +337,17 @@ module sch_dispatcher
       read_stage  <= '0;
       dequeue     <= 1'b0;
     end else begin
-      stage_valid <= deliver_take | (stage_valid & ~stage_leaves);
-      read_stage  <= {read_stage[1:0], stage_valid & stage_first & descriptor_grant};
+      stage_valid <= (deliver_take & deliver_first) | (stage_valid & ~stage_leaves);
+      read_stage  <= {read_stage[1:0], stage_valid & descriptor_grant};
       dequeue     <= deliver_take & deliver_first;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (deliver_take) begin
-      stage_first <= deliver_first;
+    if (deliver_take && deliver_first) begin
+      stage_first <= 1'b1;
       stage_index <= deliver_index;
       stage_slot  <= deliver_slot;
-      stage_tag   <= deliver_tag;
       stage_port  <= deliver_port;
     end
     read_index <= {read_index[1:0], stage_index};
@@ -348,7 +358,7 @@ module sch_dispatcher
     logic grant_here;
     logic read_here;
 
-    assign grant_here = stage_valid & ~stage_first & stage_port == PORT_W'(p);
+    assign grant_here = deliver_take & ~deliver_first & deliver_port == PORT_W'(p);
     assign read_here  = read_stage[2] & read_port[2] == PORT_W'(p);
 
     always_ff @(posedge clk) begin
@@ -357,15 +367,14 @@ module sch_dispatcher
         in_flight[p] <= 1'b0;
       end else begin
         holding[p]   <= grant_here | read_here | (holding[p] & ~work_ready[p]);
-        in_flight[p] <= (in_flight[p] & ~(grant_here | read_here))
-                      | (deliver_take & deliver_port == PORT_W'(p));
+        in_flight[p] <= (in_flight[p] & ~read_here) | (deliver_take & deliver_first & deliver_port == PORT_W'(p));
       end
     end
 
     always_ff @(posedge clk) begin
       if (grant_here) begin
-        work_word[p].handle                <= HANDLE_W'(stage_index);
-        work_word[p].descriptor.tag        <= stage_tag;
+        work_word[p].handle                <= HANDLE_W'(deliver_index);
+        work_word[p].descriptor.tag        <= deliver_tag;
         work_word[p].descriptor.tag_type   <= TAG_GRANT;
         work_word[p].descriptor.group      <= '0;
         work_word[p].descriptor.buffer     <= '0;
@@ -377,5 +386,13 @@ module sch_dispatcher
   end
 
   assign work_valid = holding;
+
+  assign transit_stage_valid = stage_valid;
+  assign transit_stage_port  = stage_port;
+  assign transit_stage_index = stage_index;
+  assign transit_stage_first = stage_first;
+  assign transit_read_valid  = read_stage;
+  assign transit_read_port   = read_port;
+  assign transit_read_index  = read_index;
 
 endmodule

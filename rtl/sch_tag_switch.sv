@@ -17,11 +17,16 @@ module sch_tag_switch
   input  logic [NUM_PORTS-1:0]                 port_command_valid,
   input  command_word_t [NUM_PORTS-1:0]        port_command_word,
   output logic [NUM_PORTS-1:0]                 port_command_ready,
+  input  logic [NUM_PORTS-1:0][7:0]            port_command_age,
+  input  logic [NUM_PORTS-1:0]                 port_command_early_first,
+  input  logic [NUM_PORTS-1:0]                 port_command_early_grant,
 
   // commands to the engine
   output logic                                 command_valid,
   output logic [PORT_W-1:0]                    command_port,
   output command_word_t                        command_word,
+  output logic                                 command_early_first,
+  output logic                                 command_early_grant,
   input  logic                                 command_accept,
 
   // grant tests
@@ -53,20 +58,37 @@ module sch_tag_switch
 );
 
   // ---------------------------------------------------------------------------
-  // Command intake, round robin over the ports
+  // Command intake, oldest at the pins first
   // ---------------------------------------------------------------------------
-  logic [PORT_W-1:0] pointer;
-  logic [PORT_W-1:0] chosen;
-  logic              chosen_valid;
-  logic              load;
+  // Commands of different ports take effect in their order at the pins, so
+  // the intake takes the one that has waited longest. Ties, which are
+  // commands of one cycle, go to the lower port.
+  logic [NUM_PORTS-1:0]                older_than_all;
+  logic [PORT_W-1:0]                   chosen;
+  logic                                chosen_valid;
+  logic                                load;
 
   always_comb begin
-    chosen_valid = 1'b0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      older_than_all[p] = port_command_valid[p];
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        if (q != p && port_command_valid[q]) begin
+          if (q < p) begin
+            older_than_all[p] &= port_command_age[p] > port_command_age[q];
+          end else begin
+            older_than_all[p] &= port_command_age[p] >= port_command_age[q];
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    chosen_valid = |older_than_all;
     chosen       = '0;
-    for (int offset = NUM_PORTS - 1; offset >= 0; offset--) begin
-      if (port_command_valid[PORT_W'(pointer + PORT_W'(offset))]) begin
-        chosen_valid = 1'b1;
-        chosen       = PORT_W'(pointer + PORT_W'(offset));
+    for (int p = NUM_PORTS - 1; p >= 0; p--) begin
+      if (older_than_all[p]) begin
+        chosen = PORT_W'(p);
       end
     end
   end
@@ -81,19 +103,17 @@ module sch_tag_switch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_valid <= 1'b0;
-      pointer       <= '0;
     end else begin
       command_valid <= load | (command_valid & ~command_accept);
-      if (load) begin
-        pointer <= chosen + PORT_W'(1);
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (load) begin
-      command_port <= chosen;
-      command_word <= port_command_word[chosen];
+      command_port        <= chosen;
+      command_word        <= port_command_word[chosen];
+      command_early_first <= port_command_early_first[chosen];
+      command_early_grant <= port_command_early_grant[chosen];
     end
   end
 

@@ -354,17 +354,37 @@ module tartu_sch
   logic               format_error;
 
   // Ingress closes by itself behind a multicast word until the core has it.
-  // From then on it stays closed while the replicator works, and while too
-  // few slots are free for the words it may still hold.
-  logic ingress_open;
+  // From then on it stays closed while the replicator works. It also closes
+  // when the free slots would not cover every word it has taken, counting a
+  // word taken at the pins in this cycle, so that it takes exactly as many
+  // words as there are slots. Dropped words leave the count a cycle late.
+  logic              ingress_open;
+  logic [SLOT_W:0]   ingress_words;
+  logic              ingress_take;
+  logic              ingress_leave;
+  logic              replicator_idle_q;
+
+  assign ingress_take  = ing_valid & ing_ready;
+  assign ingress_leave = unicast_go | replicator_take | parity_error | format_error;
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      ingress_words <= '0;
+    end else begin
+      ingress_words <= ingress_words + (SLOT_W + 1)'(ingress_take) - (SLOT_W + 1)'(ingress_leave);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      ingress_open <= 1'b0;
+      replicator_idle_q <= 1'b0;
     end else begin
-      ingress_open <= list_ready & atomic_ready & ~replicator_next_busy & free_count > (SLOT_W + 1)'(2);
+      replicator_idle_q <= ~replicator_next_busy;
     end
   end
+
+  assign ingress_open = replicator_idle_q
+                      & (ingress_take ? free_count > ingress_words + (SLOT_W + 1)'(1) : free_count > ingress_words);
 
   sch_ingress u_ingress (
     .clk                 (clk),
@@ -496,6 +516,43 @@ module tartu_sch
   assign enqueue_event = unicast_go | replica_enqueue;
 
   // ===========================================================================
+  // Command order and timing at the pins
+  // ===========================================================================
+  logic [NUM_PORTS-1:0][7:0]  port_command_age;
+  logic [NUM_PORTS-1:0]       port_command_early_first;
+  logic [NUM_PORTS-1:0]       port_command_early_grant;
+  logic                       transit_stage_valid;
+  logic [PORT_W-1:0]          transit_stage_port;
+  logic [INFLIGHT_W-1:0]      transit_stage_index;
+  logic                       transit_stage_first;
+  logic [2:0]                 transit_read_valid;
+  logic [2:0][PORT_W-1:0]     transit_read_port;
+  logic [2:0][INFLIGHT_W-1:0] transit_read_index;
+
+  sch_command_tracker u_tracker (
+    .clk              (clk),
+    .rst_n            (port_rst_n),
+    .pin_command      (pin_cmd_valid & pin_cmd_ready),
+    .pin_command_data (pin_cmd_data),
+    .pin_work         (pin_work_valid & pin_work_ready),
+    .command_take     (port_command_valid & port_command_ready),
+    .handoff          (deliver_valid & deliver_ready),
+    .handoff_word     (deliver_word),
+    .holding          (deliver_valid),
+    .holding_word     (deliver_word),
+    .stage_valid      (transit_stage_valid),
+    .stage_port       (transit_stage_port),
+    .stage_index      (transit_stage_index),
+    .stage_first      (transit_stage_first),
+    .read_valid       (transit_read_valid),
+    .read_port        (transit_read_port),
+    .read_index       (transit_read_index),
+    .head_age         (port_command_age),
+    .head_early_first (port_command_early_first),
+    .head_early_grant (port_command_early_grant)
+  );
+
+  // ===========================================================================
   // Scheduling core
   // ===========================================================================
   // in-flight table
@@ -558,6 +615,8 @@ module tartu_sch
   logic                  command_valid;
   logic [PORT_W-1:0]     command_port;
   command_word_t         command_word;
+  logic                  command_early_first;
+  logic                  command_early_grant;
   logic                  command_accept;
   logic                  grant_valid;
   logic [INFLIGHT_W-1:0] grant_index;
@@ -699,6 +758,8 @@ module tartu_sch
     .command_valid        (command_valid),
     .command_port         (command_port),
     .command_word         (command_word),
+    .command_early_first  (command_early_first),
+    .command_early_grant  (command_early_grant),
     .command_accept       (command_accept),
     .switch_valid         (switch_valid),
     .switch_index         (switch_index),
@@ -764,9 +825,14 @@ module tartu_sch
     .port_command_valid (port_command_valid),
     .port_command_word  (port_command_word),
     .port_command_ready (port_command_ready),
+    .port_command_age   (port_command_age),
+    .port_command_early_first (port_command_early_first),
+    .port_command_early_grant (port_command_early_grant),
     .command_valid      (command_valid),
     .command_port       (command_port),
     .command_word       (command_word),
+    .command_early_first (command_early_first),
+    .command_early_grant (command_early_grant),
     .command_accept     (command_accept),
     .test_valid         (test_valid),
     .test_index         (test_index),
@@ -841,7 +907,14 @@ module tartu_sch
     .work_valid           (deliver_valid),
     .work_word            (deliver_word),
     .work_ready           (deliver_ready),
-    .dequeue              (dequeue_event)
+    .dequeue              (dequeue_event),
+    .transit_stage_valid  (transit_stage_valid),
+    .transit_stage_port   (transit_stage_port),
+    .transit_stage_index  (transit_stage_index),
+    .transit_stage_first  (transit_stage_first),
+    .transit_read_valid   (transit_read_valid),
+    .transit_read_port    (transit_read_port),
+    .transit_read_index   (transit_read_index)
   );
 
   sch_replicator u_repl (
