@@ -367,6 +367,7 @@ module tartu_sch_tb;
 
   // expected register values
   longint      exp_enqueue = 0;
+  int          pending_deliveries = 0;
   longint      exp_replicas = 0;
   bit          trace = 0;
   longint      exp_dequeue = 0;
@@ -536,6 +537,7 @@ module tartu_sch_tb;
       rec_alive[record] = 0;
     end
     exp_enqueue += longint'(enqueues);
+    pending_deliveries += enqueues;
     if (mcast != 8'd0) exp_replicas += longint'(enqueues);
     if (trace) $display("trace %0d: accept record %0d word %h members %h", cycle, record, word, members);
     if (window_on) begin
@@ -743,6 +745,7 @@ module tartu_sch_tb;
     end
     held_count[port]++;
     deliveries[port]++;
+    pending_deliveries--;
     count_dequeue(int'(rec_desc[record][29:26]));
 
     last_handle_of[{buffer, 4'(port)}] = handle;
@@ -908,6 +911,7 @@ module tartu_sch_tb;
   int          gen_mcast_group_count = 0;
   logic [15:0] gen_group_set = 16'hFFFF;
   int          gen_bad_pm = 0;
+  int          gen_backlog_max = 0;
 
   function automatic logic [31:0] pick_tag();
     if (gen_hot_count > 0 && chance(gen_hot_pm)) return hot_tags[rand_range(0, gen_hot_count - 1)];
@@ -1021,6 +1025,7 @@ module tartu_sch_tb;
       limit_allowed[port] = port_limit[port];
     end
     exp_enqueue = 0;
+    pending_deliveries = 0;
     exp_replicas = 0;
     exp_dequeue = 0;
     for (int i = 0; i < NUM_ERRORS; i++) exp_error[i] = 0;
@@ -1122,7 +1127,7 @@ module tartu_sch_tb;
     // port models and generator
     run_actions();
     inject_bad_commands();
-    if (gen_enable && ing_queue.size() < 2) generate_word();
+    if (gen_enable && ing_queue.size() < 2 && (gen_backlog_max == 0 || pending_deliveries < gen_backlog_max)) generate_word();
   endtask
 
   always @(posedge clk) begin
