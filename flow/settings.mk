@@ -33,7 +33,7 @@ export CELL_LEFS    := $(foreach vt,$(VT_FLAVOURS),$(LEF_DIR)/asap7sc7p5t_28_$(v
 # step swaps for SDFH. Scan flops and clock gates are left to the scan step and
 # to the RTL's wrappers.
 export SYNTH_TOP      := tartu_sch
-export SYNTH_EFFORT   := medium
+export SYNTH_EFFORT   := high
 export SYNTH_THREADS  := 8
 export SYNTH_LIBS     := $(LIBS_SS)
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
