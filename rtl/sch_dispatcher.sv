@@ -57,6 +57,7 @@ module sch_dispatcher
   input  logic                                 deliver_atomic,
   input  logic [PORT_W-1:0]                    deliver_port,
   output logic                                 deliver_take,
+  output logic [5:0]                           deliver_number,
 
   // descriptor reads
   output logic                                 descriptor_read,
@@ -68,16 +69,7 @@ module sch_dispatcher
   output logic [NUM_PORTS-1:0]                 work_valid,
   output work_word_t [NUM_PORTS-1:0]           work_word,
   input  logic [NUM_PORTS-1:0]                 work_ready,
-  output logic                                 dequeue,
-
-  // words on their way to the ports
-  output logic                                 transit_stage_valid,
-  output logic [PORT_W-1:0]                    transit_stage_port,
-  output logic [INFLIGHT_W-1:0]                transit_stage_index,
-  output logic                                 transit_stage_first,
-  output logic [2:0]                           transit_read_valid,
-  output logic [2:0][PORT_W-1:0]               transit_read_port,
-  output logic [2:0][INFLIGHT_W-1:0]           transit_read_index
+  output logic                                 dequeue
 );
 
   // ---------------------------------------------------------------------------
@@ -387,12 +379,18 @@ module sch_dispatcher
 
   assign work_valid = holding;
 
-  assign transit_stage_valid = stage_valid;
-  assign transit_stage_port  = stage_port;
-  assign transit_stage_index = stage_index;
-  assign transit_stage_first = stage_first;
-  assign transit_read_valid  = read_stage;
-  assign transit_read_port   = read_port;
-  assign transit_read_index  = read_index;
+  // words taken for each port, in the order they reach its pins
+  logic [NUM_PORTS-1:0][5:0] word_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_count <= '0;
+    end else if (deliver_take) begin
+      word_count[deliver_port] <= word_count[deliver_port] + 6'd1;
+    end
+  end
+
+  assign deliver_number = word_count[deliver_port];
+
 
 endmodule

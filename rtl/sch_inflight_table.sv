@@ -59,6 +59,7 @@ module sch_inflight_table
   output logic                        deliver_atomic,
   output logic [PORT_W-1:0]           deliver_port,
   input  logic                        deliver_take,
+  input  logic [5:0]                  deliver_number,
 
   // grant test choice
   output logic                        test_valid,
@@ -99,6 +100,7 @@ module sch_inflight_table
   logic [N-1:0][LIST_W-1:0]    list;
   logic [N-1:0][TAG_W-1:0]     tag;
   logic [N-1:0][AQUEUE_W-1:0]  atomic_queue;
+  logic [N-1:0][5:0]           word_number;
 
   // ---------------------------------------------------------------------------
   // Searches
@@ -300,6 +302,7 @@ module sch_inflight_table
     state_entry.switch_request = switch_request[state_index];
     state_entry.waiting        = waiting[state_index];
     state_entry.hold           = hold[state_index];
+    state_entry.word_number    = word_number[state_index];
   end
 
   assign deliver_slot   = slot[deliver_index];
@@ -395,6 +398,13 @@ module sch_inflight_table
         granting[i]       <= (granting[i] & ~(updated & update.queue_head_clear)
                                           & ~(test_blocked & test_blocked_index == INFLIGHT_W'(i)))
                            | tested_now;
+      end
+    end
+
+    // number of the entry's latest word among its port's words
+    always_ff @(posedge clk) begin
+      if (delivered_now) begin
+        word_number[i] <= deliver_number;
       end
     end
 

@@ -13,8 +13,7 @@ module sch_list_engine
   input  logic                        command_valid,
   input  logic [PORT_W-1:0]           command_port,
   input  command_word_t               command_word,
-  input  logic                        command_early_first,
-  input  logic                        command_early_grant,
+  input  logic [5:0]                  command_words_seen,
   output logic                        command_accept,
 
   // deferred switches and grants
@@ -119,8 +118,7 @@ module sch_list_engine
     logic                  listed;
     logic                  atomic;
     logic                  read_list;
-    logic                  early_first;
-    logic                  early_grant;
+    logic [5:0]            words_seen;
   } operation_record_t;
 
   operation_record_t stage0;
@@ -213,8 +211,7 @@ module sch_list_engine
     logic [LIST_W-1:0]     list;
     logic                  listed;
     logic                  atomic;
-    logic                  early_first;
-    logic                  early_grant;
+    logic [5:0]            words_seen;
   } chosen_t;
 
   chosen_t chosen;
@@ -228,8 +225,7 @@ module sch_list_engine
     chosen.port   = command_port;
     chosen.tag    = command_word.tag;
     chosen.kind   = command_word.opcode == CMD_SWITCH ? OP_SWITCH : OP_COMPLETE;
-    chosen.early_first = take_command & command_early_first;
-    chosen.early_grant = take_command & command_early_grant;
+    chosen.words_seen = command_words_seen;
     if (take_follow) begin
       chosen.kind   = OP_FOLLOW;
       chosen.slot   = follow_node;
@@ -288,8 +284,7 @@ module sch_list_engine
     stage0.new_queue = issue_entry.atomic_queue;
     stage0.listed    = issue_entry.listed;
     stage0.read_list = issue_entry.listed;
-    stage0.early_first = chosen_q.early_first;
-    stage0.early_grant = chosen_q.early_grant;
+    stage0.words_seen = chosen_q.words_seen;
     case (chosen_q.kind)
       OP_FOLLOW, OP_NODE: begin
         stage0.slot      = chosen_q.slot;
@@ -481,11 +476,18 @@ module sch_list_engine
   assign member_exclude = stage5.handle;
 
   assign is_command   = stage5.valid & (stage5.kind == OP_COMPLETE || stage5.kind == OP_SWITCH);
-  // A word still on its way to the pins when the command crossed them counts
-  // as not yet seen by the port: a first delivery makes the handle unknown to
-  // it, a grant leaves the earlier switch waiting.
-  assign handle_good  = entry.valid & entry.delivered & entry.port == stage5.port & ~stage5.early_first;
-  assign state_good   = ~(entry.switch_request | entry.waiting | (entry.pending & ~entry.first) | stage5.early_grant);
+  // The entry's latest word counts as seen by its port only if the port had
+  // transferred it when the command crossed the pins. An unseen first
+  // delivery leaves the handle unknown to the port, an unseen grant leaves
+  // the earlier switch waiting.
+  logic [5:0] words_since;
+  logic       word_seen;
+
+  assign words_since  = stage5.words_seen - entry.word_number;
+  assign word_seen    = words_since != 6'd0 & ~words_since[5];
+  assign handle_good  = entry.valid & entry.delivered & entry.port == stage5.port & (word_seen | ~entry.first);
+  assign state_good   = ~(entry.switch_request | entry.waiting | (entry.pending & ~entry.first)
+                          | (~word_seen & ~entry.first));
   assign unicast_node = stage5.node == stage5.slot;
 
   assign complete        = is_command & handle_good & state_good & stage5.kind == OP_COMPLETE;

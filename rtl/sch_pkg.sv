@@ -169,6 +169,7 @@ package sch_pkg;
     logic              switch_request;
     logic              waiting;
     logic              hold;
+    logic [5:0]        word_number;
   } entry_state_t;
 
   // update written when an operation decides

@@ -18,15 +18,13 @@ module sch_tag_switch
   input  command_word_t [NUM_PORTS-1:0]        port_command_word,
   output logic [NUM_PORTS-1:0]                 port_command_ready,
   input  logic [NUM_PORTS-1:0][7:0]            port_command_age,
-  input  logic [NUM_PORTS-1:0]                 port_command_early_first,
-  input  logic [NUM_PORTS-1:0]                 port_command_early_grant,
+  input  logic [NUM_PORTS-1:0][5:0]            port_command_words_seen,
 
   // commands to the engine
   output logic                                 command_valid,
   output logic [PORT_W-1:0]                    command_port,
   output command_word_t                        command_word,
-  output logic                                 command_early_first,
-  output logic                                 command_early_grant,
+  output logic [5:0]                           command_words_seen,
   input  logic                                 command_accept,
 
   // grant tests
@@ -112,8 +110,7 @@ module sch_tag_switch
     if (load) begin
       command_port        <= chosen;
       command_word        <= port_command_word[chosen];
-      command_early_first <= port_command_early_first[chosen];
-      command_early_grant <= port_command_early_grant[chosen];
+      command_words_seen  <= port_command_words_seen[chosen];
     end
   end
 

@@ -519,15 +519,7 @@ module tartu_sch
   // Command order and timing at the pins
   // ===========================================================================
   logic [NUM_PORTS-1:0][7:0]  port_command_age;
-  logic [NUM_PORTS-1:0]       port_command_early_first;
-  logic [NUM_PORTS-1:0]       port_command_early_grant;
-  logic                       transit_stage_valid;
-  logic [PORT_W-1:0]          transit_stage_port;
-  logic [INFLIGHT_W-1:0]      transit_stage_index;
-  logic                       transit_stage_first;
-  logic [2:0]                 transit_read_valid;
-  logic [2:0][PORT_W-1:0]     transit_read_port;
-  logic [2:0][INFLIGHT_W-1:0] transit_read_index;
+  logic [NUM_PORTS-1:0][5:0]  port_command_words_seen;
 
   sch_command_tracker u_tracker (
     .clk              (clk),
@@ -536,20 +528,8 @@ module tartu_sch
     .pin_command_data (pin_cmd_data),
     .pin_work         (pin_work_valid & pin_work_ready),
     .command_take     (port_command_valid & port_command_ready),
-    .handoff          (deliver_valid & deliver_ready),
-    .handoff_word     (deliver_word),
-    .holding          (deliver_valid),
-    .holding_word     (deliver_word),
-    .stage_valid      (transit_stage_valid),
-    .stage_port       (transit_stage_port),
-    .stage_index      (transit_stage_index),
-    .stage_first      (transit_stage_first),
-    .read_valid       (transit_read_valid),
-    .read_port        (transit_read_port),
-    .read_index       (transit_read_index),
     .head_age         (port_command_age),
-    .head_early_first (port_command_early_first),
-    .head_early_grant (port_command_early_grant)
+    .head_words_seen  (port_command_words_seen)
   );
 
   // ===========================================================================
@@ -601,6 +581,7 @@ module tartu_sch
   logic                  deliver_pick_atomic;
   logic [PORT_W-1:0]     deliver_pick_port;
   logic                  deliver_take;
+  logic [5:0]            deliver_number;
   logic                  test_valid;
   logic [INFLIGHT_W-1:0] test_index;
   logic [TAG_W-1:0]      test_tag;
@@ -615,8 +596,7 @@ module tartu_sch
   logic                  command_valid;
   logic [PORT_W-1:0]     command_port;
   command_word_t         command_word;
-  logic                  command_early_first;
-  logic                  command_early_grant;
+  logic [5:0]            command_words_seen;
   logic                  command_accept;
   logic                  grant_valid;
   logic [INFLIGHT_W-1:0] grant_index;
@@ -715,6 +695,7 @@ module tartu_sch
     .deliver_atomic     (deliver_pick_atomic),
     .deliver_port       (deliver_pick_port),
     .deliver_take       (deliver_take),
+    .deliver_number     (deliver_number),
     .test_valid         (test_valid),
     .test_index         (test_index),
     .test_tag           (test_tag),
@@ -758,8 +739,7 @@ module tartu_sch
     .command_valid        (command_valid),
     .command_port         (command_port),
     .command_word         (command_word),
-    .command_early_first  (command_early_first),
-    .command_early_grant  (command_early_grant),
+    .command_words_seen   (command_words_seen),
     .command_accept       (command_accept),
     .switch_valid         (switch_valid),
     .switch_index         (switch_index),
@@ -826,13 +806,11 @@ module tartu_sch
     .port_command_word  (port_command_word),
     .port_command_ready (port_command_ready),
     .port_command_age   (port_command_age),
-    .port_command_early_first (port_command_early_first),
-    .port_command_early_grant (port_command_early_grant),
+    .port_command_words_seen (port_command_words_seen),
     .command_valid      (command_valid),
     .command_port       (command_port),
     .command_word       (command_word),
-    .command_early_first (command_early_first),
-    .command_early_grant (command_early_grant),
+    .command_words_seen (command_words_seen),
     .command_accept     (command_accept),
     .test_valid         (test_valid),
     .test_index         (test_index),
@@ -908,13 +886,7 @@ module tartu_sch
     .work_word            (deliver_word),
     .work_ready           (deliver_ready),
     .dequeue              (dequeue_event),
-    .transit_stage_valid  (transit_stage_valid),
-    .transit_stage_port   (transit_stage_port),
-    .transit_stage_index  (transit_stage_index),
-    .transit_stage_first  (transit_stage_first),
-    .transit_read_valid   (transit_read_valid),
-    .transit_read_port    (transit_read_port),
-    .transit_read_index   (transit_read_index)
+    .deliver_number       (deliver_number)
   );
 
   sch_replicator u_repl (
