@@ -119,6 +119,7 @@ module sch_list_engine
     logic                  atomic;
     logic                  read_list;
     logic [5:0]            words_seen;
+    logic                  out_of_range;
   } operation_record_t;
 
   operation_record_t stage0;
@@ -212,6 +213,7 @@ module sch_list_engine
     logic                  listed;
     logic                  atomic;
     logic [5:0]            words_seen;
+    logic                  out_of_range;
   } chosen_t;
 
   chosen_t chosen;
@@ -219,13 +221,13 @@ module sch_list_engine
 
   always_comb begin
     chosen        = '0;
-    chosen.valid  = take_follow | (take_command & command_in_range) | take_switch | take_grant | take_node
-                  | take_dispatch;
+    chosen.valid  = take_follow | take_command | take_switch | take_grant | take_node | take_dispatch;
     chosen.handle = command_word.handle[INFLIGHT_W-1:0];
     chosen.port   = command_port;
     chosen.tag    = command_word.tag;
     chosen.kind   = command_word.opcode == CMD_SWITCH ? OP_SWITCH : OP_COMPLETE;
     chosen.words_seen = command_words_seen;
+    chosen.out_of_range = ~command_in_range;
     if (take_follow) begin
       chosen.kind   = OP_FOLLOW;
       chosen.slot   = follow_node;
@@ -284,7 +286,8 @@ module sch_list_engine
     stage0.new_queue = issue_entry.atomic_queue;
     stage0.listed    = issue_entry.listed;
     stage0.read_list = issue_entry.listed;
-    stage0.words_seen = chosen_q.words_seen;
+    stage0.words_seen   = chosen_q.words_seen;
+    stage0.out_of_range = chosen_q.out_of_range;
     case (chosen_q.kind)
       OP_FOLLOW, OP_NODE: begin
         stage0.slot      = chosen_q.slot;
@@ -485,7 +488,8 @@ module sch_list_engine
 
   assign words_since  = stage5.words_seen - entry.word_number;
   assign word_seen    = words_since != 6'd0 & ~words_since[5];
-  assign handle_good  = entry.valid & entry.delivered & entry.port == stage5.port & (word_seen | ~entry.first);
+  assign handle_good  = entry.valid & entry.delivered & entry.port == stage5.port & (word_seen | ~entry.first)
+                      & ~stage5.out_of_range;
   assign state_good   = ~(entry.switch_request | entry.waiting | (entry.pending & ~entry.first)
                           | (~word_seen & ~entry.first));
   assign unicast_node = stage5.node == stage5.slot;
@@ -689,9 +693,6 @@ module sch_list_engine
       state_error    <= '0;
       if (is_command && !handle_good) begin
         handle_error[stage5.port] <= 1'b1;
-      end
-      if (take_command && !command_in_range) begin
-        handle_error[command_port] <= 1'b1;
       end
       if (is_command && handle_good && !state_good) begin
         state_error[stage5.port] <= 1'b1;
