@@ -13,9 +13,23 @@ buffer_ports
 repair_design
 
 # -----------------------------------------------------------------------------
-# Legal placement
+# Legal placement and setup repair
 # -----------------------------------------------------------------------------
 detailed_placement
+
+# The paths as synthesis built them are kept in a report before the setup
+# repair, since the repair hides logic depth that the RTL must shorten.
+estimate_parasitics -placement
+set before_report $report_dir/detail_place_before_repair.rpt
+report_worst_slack -max -digits 1 > $before_report
+report_tns -digits 1 >> $before_report
+report_checks -path_delay max -slack_max 0 -group_path_count 30 -format end >> $before_report
+report_checks -path_delay max -slack_max 0 -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $before_report
+
+if {$place_repair_timing} {
+  repair_timing -setup -setup_margin $place_setup_margin
+  detailed_placement
+}
 improve_placement
 check_placement -verbose
 

@@ -26,6 +26,7 @@ add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -spacing 0.096 \
   -pitch $strap_m6_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -spacing 0.128 \
   -pitch $strap_m7_pitch -offset 1.0
+set mesh_pitch [expr {$bump_pitch / 2.0}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing 2.0 \
   -pitch $mesh_pitch -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing 2.0 \

@@ -118,7 +118,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lassign $flop name x y clock_name
     set inst [$block findInst $name]
     if {$previous ne {} && [lindex $previous 3] ne $clock_name} {
-      # Lockup latch, open while the launching clock is low
+      # Lockup latch, open while the launching clock is low. Timing repair
+      # must not resize it, so it is marked dont_touch.
       set launch [$block findInst [lindex $previous 0]]
       set latch [odb::dbInst_create $block $lockup_cell "scan_lockup_${chain}_$lockups"]
       [$latch findITerm D] connect $net
@@ -127,6 +128,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       [$latch findITerm Q] connect $net
       $latch setLocation [lindex $previous 1] [lindex $previous 2]
       $latch setPlacementStatus PLACED
+      $latch setDoNotTouch 1
       puts $description [format "%-6d %-8s %-8s %-60s %s" $chain - [lindex $previous 3] [$latch getName] lockup]
       incr lockups
     }

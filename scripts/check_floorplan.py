@@ -208,7 +208,7 @@ def trace_chains(layout, masters, settings):
         return layout["components"][instance]["master"].startswith("SDFH")
 
     def is_lockup(instance):
-        return layout["components"][instance]["master"] == settings["lockup_master"]
+        return layout["components"][instance]["master"].startswith("DLL")
 
     def is_repeater(instance):
         master = masters.get(layout["components"][instance]["master"], {})
@@ -239,7 +239,7 @@ def trace_chains(layout, masters, settings):
     scan_in, scan_out = settings["scan_in_port"], settings["scan_out_port"]
     for index in range(count):
         name_in, name_out = f"{scan_in}[{index}]", f"{scan_out}[{index}]"
-        flops, lockups, end = 0, 0, None
+        flops, lockups, end, latches = 0, 0, None, []
         net = pin_net.get(name_in)
         visited = set()
         while net is not None:
@@ -254,11 +254,13 @@ def trace_chains(layout, masters, settings):
                     net = output_net.get((instance, "QN"))
                 else:
                     lockups += 1
+                    latches.append(layout["components"][instance]["master"])
                     net = output_net.get((instance, "Q"))
             else:
                 end = name_out if stages else None
                 net = None
-        chains.append({"input": name_in, "end": end, "flops": flops, "lockups": lockups})
+        chains.append({"input": name_in, "end": end, "flops": flops, "lockups": lockups,
+                       "latches": latches})
     return chains
 
 
@@ -389,6 +391,10 @@ def main():
         checks.expect(max(lengths) - min(lengths) <= 1, "chain balance",
                       f"{min(lengths)} to {max(lengths)} flops, {sum(lengths)} in all,"
                       f" {sum(c['lockups'] for c in chains)} lockup latches")
+    wrong_latches = [m for c in chains for m in c["latches"] if m != settings["lockup_master"]]
+    checks.expect(not wrong_latches, "lockup latches",
+                  f"{len(wrong_latches)} lockup latches not {settings['lockup_master']}"
+                  + (f", such as {wrong_latches[0]}" if wrong_latches else ""))
     scan_flops = sum(1 for c in layout["components"].values() if c["master"].startswith("SDFH"))
     checks.expect(scan_flops == sum(lengths), "flops on chains",
                   f"{sum(lengths)} of {scan_flops} scan flip-flops")
