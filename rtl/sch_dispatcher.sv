@@ -28,6 +28,9 @@ module sch_dispatcher
   output logic [PORT_W-1:0]                    dispatch_port,
   output logic [SLOT_W-1:0]                    dispatch_slot,
   output descriptor_t                          dispatch_descriptor,
+  output logic                                 dispatch_direct,
+  output logic [5:0]                           dispatch_word_number,
+  input  logic [INFLIGHT_W-1:0]                dispatch_index,
   input  logic                                 dispatch_accept,
   input  logic [INFLIGHT_W:0]                  used_count,
   input  logic [INFLIGHT_W:0]                  reserve_count,
@@ -323,6 +326,24 @@ module sch_dispatcher
   assign descriptor_read_slot = stage_slot;
   assign atomic_delivered     = deliver_take & deliver_first & deliver_atomic;
 
+  // A picked first delivery and a direct one can fall in one cycle, and the
+  // registers take one dequeue a cycle, so the second is carried.
+  logic [1:0] dequeue_carry_count;
+  logic       dequeue_carry;
+  logic [1:0] dequeue_events;
+
+  assign dequeue_carry  = dequeue_carry_count != 2'd0;
+  assign dequeue_events = 2'(deliver_take & deliver_first) + 2'(direct_now) + 2'(dequeue_carry);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dequeue_carry_count <= '0;
+    end else begin
+      dequeue_carry_count <= dequeue_carry_count + dequeue_events - 2'(dequeue_events != 2'd0)
+                           - 2'(dequeue_carry);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
@@ -331,7 +352,7 @@ module sch_dispatcher
     end else begin
       stage_valid <= (deliver_take & deliver_first) | (stage_valid & ~stage_leaves);
       read_stage  <= {read_stage[1:0], stage_valid & descriptor_grant};
-      dequeue     <= deliver_take & deliver_first;
+      dequeue     <= (deliver_take & deliver_first) | direct_now | dequeue_carry;
     end
   end
 
@@ -346,19 +367,29 @@ module sch_dispatcher
     read_port  <= {read_port[1:0], stage_port};
   end
 
+  // A unicast entry goes from the choice register straight to a free port
+  // output as it is dispatched, without waiting for the engine.
+  logic direct_now;
+
+  assign dispatch_direct = dispatch_descriptor.tag_type != TAG_ATOMIC & ~port_busy[dispatch_port]
+                         & ~(deliver_take & deliver_port == dispatch_port);
+  assign direct_now      = dispatch_accept & dispatch_direct;
+
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_output
     logic grant_here;
     logic read_here;
+    logic direct_here;
 
-    assign grant_here = deliver_take & ~deliver_first & deliver_port == PORT_W'(p);
-    assign read_here  = read_stage[2] & read_port[2] == PORT_W'(p);
+    assign grant_here  = deliver_take & ~deliver_first & deliver_port == PORT_W'(p);
+    assign read_here   = read_stage[2] & read_port[2] == PORT_W'(p);
+    assign direct_here = direct_now & dispatch_port == PORT_W'(p);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         holding[p]   <= 1'b0;
         in_flight[p] <= 1'b0;
       end else begin
-        holding[p]   <= grant_here | read_here | (holding[p] & ~work_ready[p]);
+        holding[p]   <= grant_here | read_here | direct_here | (holding[p] & ~work_ready[p]);
         in_flight[p] <= (in_flight[p] & ~read_here) | (deliver_take & deliver_first & deliver_port == PORT_W'(p));
       end
     end
@@ -373,6 +404,9 @@ module sch_dispatcher
       end else if (read_here) begin
         work_word[p].handle     <= HANDLE_W'(read_index[2]);
         work_word[p].descriptor <= descriptor_data;
+      end else if (direct_here) begin
+        work_word[p].handle     <= HANDLE_W'(dispatch_index);
+        work_word[p].descriptor <= dispatch_descriptor;
       end
     end
   end
@@ -385,12 +419,17 @@ module sch_dispatcher
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_count <= '0;
-    end else if (deliver_take) begin
-      word_count[deliver_port] <= word_count[deliver_port] + 6'd1;
+    end else begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if ((deliver_take && deliver_port == PORT_W'(p)) || (direct_now && dispatch_port == PORT_W'(p))) begin
+          word_count[p] <= word_count[p] + 6'd1;
+        end
+      end
     end
   end
 
-  assign deliver_number = word_count[deliver_port];
+  assign deliver_number       = word_count[deliver_port];
+  assign dispatch_word_number = word_count[dispatch_port];
 
 
 endmodule

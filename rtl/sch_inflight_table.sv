@@ -363,7 +363,7 @@ module sch_inflight_table
         valid[i]          <= 1'b1;
         listed[i]         <= alloc_entry.listed;
         at_head[i]        <= 1'b0;
-        delivered[i]      <= 1'b0;
+        delivered[i]      <= alloc_entry.delivered;
         pending[i]        <= alloc_entry.pending;
         first[i]          <= 1'b1;
         switch_request[i] <= alloc_entry.switch_request;
@@ -403,7 +403,9 @@ module sch_inflight_table
 
     // number of the entry's latest word among its port's words
     always_ff @(posedge clk) begin
-      if (delivered_now) begin
+      if (allocated) begin
+        word_number[i] <= alloc_entry.word_number;
+      end else if (delivered_now) begin
         word_number[i] <= deliver_number;
       end
     end

@@ -35,6 +35,8 @@ module sch_list_engine
   input  logic [PORT_W-1:0]           dispatch_port,
   input  logic [SLOT_W-1:0]           dispatch_slot,
   input  descriptor_t                 dispatch_descriptor,
+  input  logic                        dispatch_direct,
+  input  logic [5:0]                  dispatch_word_number,
   input  logic                        dispatch_blocked,
   output logic                        dispatch_accept,
 
@@ -120,6 +122,7 @@ module sch_list_engine
     logic                  read_list;
     logic [5:0]            words_seen;
     logic                  out_of_range;
+    logic                  direct;
   } operation_record_t;
 
   operation_record_t stage0;
@@ -214,6 +217,7 @@ module sch_list_engine
     logic                  atomic;
     logic [5:0]            words_seen;
     logic                  out_of_range;
+    logic                  direct;
   } chosen_t;
 
   chosen_t chosen;
@@ -253,6 +257,7 @@ module sch_list_engine
       chosen.list   = list_hash(dispatch_descriptor.tag);
       chosen.listed = dispatch_descriptor.tag_type != TAG_UNTAGGED;
       chosen.atomic = dispatch_descriptor.tag_type == TAG_ATOMIC;
+      chosen.direct = dispatch_direct;
     end
   end
 
@@ -285,6 +290,9 @@ module sch_list_engine
     stage0.old_queue = issue_entry.atomic_queue;
     stage0.new_queue = issue_entry.atomic_queue;
     stage0.listed    = issue_entry.listed;
+    // A command can reach the table before its entry's dispatch has joined
+    // a list, so commands always read their entry's list and decide on the
+    // entry's state in stage 5.
     stage0.read_list = issue_entry.listed;
     stage0.words_seen   = chosen_q.words_seen;
     stage0.out_of_range = chosen_q.out_of_range;
@@ -299,6 +307,10 @@ module sch_list_engine
       OP_COMPLETE, OP_SWITCH: begin
         stage0.port      = chosen_q.port;
         stage0.new_queue = atomic_hash(chosen_q.tag);
+        stage0.read_list = 1'b1;
+      end
+      OP_SWITCHIN: begin
+        stage0.read_list = 1'b1;
       end
       OP_GRANT: begin
         stage0.read_list = 1'b0;
@@ -310,6 +322,7 @@ module sch_list_engine
         stage0.list      = chosen_q.list;
         stage0.listed    = chosen_q.listed;
         stage0.atomic    = chosen_q.atomic;
+        stage0.direct    = chosen_q.direct;
         stage0.read_list = chosen_q.listed;
       end
       default: begin
@@ -330,6 +343,8 @@ module sch_list_engine
     alloc_entry.pending        = 1'b0;
     alloc_entry.switch_request = 1'b0;
     alloc_entry.atomic_arrival = dispatch_descriptor.tag_type == TAG_ATOMIC;
+    alloc_entry.delivered      = dispatch_direct;
+    alloc_entry.word_number    = dispatch_word_number;
   end
 
   // ---------------------------------------------------------------------------
@@ -581,7 +596,7 @@ module sch_list_engine
       update.listed_set  = stage5.listed;
       update.at_head_set = stage5.listed & ~list_word.occupied;
       update.switch_set  = stage5.atomic;
-      update.pending_set = ~stage5.atomic;
+      update.pending_set = ~stage5.atomic & ~stage5.direct;
       update.pending_first = 1'b1;
     end
 

@@ -64,6 +64,8 @@ module sch_list_manager
   input  logic [PORT_W-1:0]                    dispatch_port,
   input  logic [SLOT_W-1:0]                    dispatch_slot,
   input  descriptor_t                          dispatch_descriptor,
+  input  logic                                 dispatch_direct,
+  input  logic [5:0]                           dispatch_word_number,
   input  logic                                 dispatch_blocked,
   output logic                                 dispatch_accept,
 
@@ -192,6 +194,8 @@ module sch_list_manager
     .dispatch_port       (dispatch_port),
     .dispatch_slot       (dispatch_slot),
     .dispatch_descriptor (dispatch_descriptor),
+    .dispatch_direct     (dispatch_direct),
+    .dispatch_word_number (dispatch_word_number),
     .dispatch_blocked    (dispatch_blocked),
     .dispatch_accept     (dispatch_accept),
     .free_valid          (free_valid),

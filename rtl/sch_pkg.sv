@@ -145,6 +145,8 @@ package sch_pkg;
     logic                pending;
     logic              switch_request;
     logic              atomic_arrival;
+    logic              delivered;
+    logic [5:0]        word_number;
   } entry_init_t;
 
   // fields read when an operation issues

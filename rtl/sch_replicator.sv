@@ -300,6 +300,8 @@ module sch_replicator
     alloc_entry.pending        = ~atomic;
     alloc_entry.switch_request = atomic;
     alloc_entry.atomic_arrival = atomic;
+    alloc_entry.delivered      = 1'b0;
+    alloc_entry.word_number    = '0;
   end
 
   always_comb begin

@@ -609,6 +609,8 @@ module tartu_sch
   logic [PORT_W-1:0]     dispatch_port;
   logic [SLOT_W-1:0]     dispatch_slot;
   descriptor_t           dispatch_descriptor;
+  logic                  dispatch_direct;
+  logic [5:0]            dispatch_word_number;
   logic                  dispatch_accept;
   logic                  dispatch_hold;
 
@@ -755,6 +757,8 @@ module tartu_sch
     .dispatch_port        (dispatch_port),
     .dispatch_slot        (dispatch_slot),
     .dispatch_descriptor  (dispatch_descriptor),
+    .dispatch_direct      (dispatch_direct),
+    .dispatch_word_number (dispatch_word_number),
     .dispatch_blocked     (dispatch_hold),
     .dispatch_accept      (dispatch_accept),
     .free_valid           (free_valid),
@@ -855,6 +859,9 @@ module tartu_sch
     .dispatch_port        (dispatch_port),
     .dispatch_slot        (dispatch_slot),
     .dispatch_descriptor  (dispatch_descriptor),
+    .dispatch_direct      (dispatch_direct),
+    .dispatch_word_number (dispatch_word_number),
+    .dispatch_index       (free_index),
     .dispatch_accept      (dispatch_accept),
     .used_count           (used_count),
     .reserve_count        (reserve_count),
