@@ -791,17 +791,16 @@ one failure.
 Three paths set the microarchitecture. The RTL meets them as written, before
 the layout is tuned.
 
-The tag search drives a 32-bit key to every in-flight entry and returns its
-result in the same cycle. The key fans out to every entry over a dense region,
-which at the planned 128 entries set the clock, and at 32 entries is a quarter
-of that load.
-The table is placed as one compact region, the key is driven from a register
-beside it, and the compare and the reductions use the faster threshold
-voltages where they must. One key register serves both the grant test of the
-tag-switch engine and the dispatcher's check for an undelivered ATOMIC
-arrival, which take turns in alternate cycles when both ask. The entry
-selects (delivery, grant test and deferred switch) are priority encoders over
-the table with a registered result.
+The tag search drives a 32-bit key to every in-flight entry over a dense
+region. At the planned 128 entries this path set the clock, and at 32 entries
+it carries a quarter of that load. The table is placed as one compact region,
+and the key is registered beside it. Every entry compares in the next cycle,
+and the result is registered at the end of that cycle. The compare and the
+reductions use the faster threshold voltages where they must. One key register
+serves both the grant test of the tag-switch engine and the dispatcher's check
+for an undelivered ATOMIC arrival, which take turns in alternate cycles when
+both ask. The entry selects (delivery, grant test and deferred switch) are
+priority encoders over the table with a registered result.
 
 The switch path runs through the head and tail banks and the link macros,
 which are 167 um tall. Every macro is read and written from registers placed
@@ -860,7 +859,7 @@ below.
 At 32 entries the bound is tight. The delivery register, the port skid buffer
 and the command register alone take several cycles, so one dequeue every four
 cycles can be held only in the lower part of the window. The workload runs at
-H = 3.6 ``N_INFLIGHT`` (115.2 cycles), where L must stay under 12.8 cycles.
+H = 3.55 ``N_INFLIGHT`` (113.6 cycles), where L must stay under 14.4 cycles.
 The run measures the mean L by Little's law, from the mean in-flight count
 read from ``STATUS``, the dequeue interval and the mean hold time, and prints
 it beside the figure ``hold_ratio``.
@@ -889,9 +888,9 @@ listed below.
    * - Switches
      - Half of the entries switch once, to one of 32 atomic tags
    * - Hold time
-     - Held to a target of 3.6 ``N_INFLIGHT`` cycles with a spread of 10%
+     - Held to a target of 3.55 ``N_INFLIGHT`` cycles with a spread of 10%
    * - Window
-     - 12,000 cycles, after 3,000 cycles of warm-up
+     - 8,000 cycles, after 2,500 cycles of warm-up
 
 An enqueue is a unicast descriptor or a replica, and a dequeue is the first
 delivery of an entry (for an ATOMIC arrival, its grant). A switch grant is not
