@@ -564,9 +564,16 @@ ends of the estimate are derived below.
      - 203.7
      - 264.8
      - 187.7
+   * - 17,315 (netlist at 32 entries)
+     - 37,902 / 0.66 = 57,427
+     - 210.2
+     - 273.2
+     - 194.2
 
-The outline follows the latest netlist until RTL freeze and is fixed from
-then on. Until then the floorplan script takes the synthesized cell area,
+The netlist at 32 entries has 13,821 um2 of synthesized cells. Its scan flops
+add 1,638 um2 and the clock tree and repair are taken as 12% more, which
+gives 17,315 um2, above the estimate. The outline follows the latest netlist
+until RTL freeze and is fixed from then on. Until then the floorplan script takes the synthesized cell area,
 adds the growth of each flip-flop to its scan twin, adds 12% for the clock
 tree and repair, and derives the outline in the same way, snapped to the row
 and site grid. The die adds a margin of 1.08 um on
@@ -610,31 +617,39 @@ the centre for the core logic. The check at both outlines is shown below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 40 20 20 20
 
    * - Item
      - 11,000 um2 of cells
      - 15,000 um2 of cells
+     - 17,315 um2 of cells
    * - Height less bands (um)
      - 175.9
      - 187.7
+     - 194.2
    * - Descriptor or head and tail column, 4 x 42.0 um and three gaps on the
        row grid, 3 x 44.28 + 42.0 = 174.8 um, spare
      - 1.0
      - 12.8
+     - 19.3
    * - Link macro, 166.6 um, spare
      - 9.3
      - 21.1
+     - 27.6
    * - Macro columns with channels (um): descriptors 4 x 23.72,
        link 2 x 27.33, head and tail 15.93, atomic 15.93, group table 23.72
+     - 205.1
      - 205.1
      - 205.1
    * - Width left for the core logic in the centre (um)
      - 44.3
      - 59.7
+     - 68.1
 
 The smallest outline leaves 1.0 um of height, so the cell area must not fall
-much below 11,000 um2 without a change to the arrangement. Port bands of
+much below 11,000 um2 without a change to the arrangement. The netlist at 32
+entries fits with 19.3 um to spare, and the floorplan script reports 67.8 um
+between the group table and the east array. Port bands of
 12 um would not fit at that size, since 191.9 - 24 = 167.9 um is less than the
 168 um of four banks alone. The check is repeated on each new outline, and the
 floorplan check in CI holds every placed layout to the bands, keep-outs, macro
