@@ -543,7 +543,8 @@ derived below from the macro sizes.
 The cell area after scan insertion, clock tree and repair is estimated at
 11,000 to 15,000 um2. The core area is the sum of cells and macros over 0.66,
 and the height is the square root of that area over 1.3. The outlines at both
-ends of the estimate are derived below.
+ends of the estimate, and that of the netlist at 32 entries, are derived
+below.
 
 .. list-table::
    :header-rows: 1
@@ -570,14 +571,13 @@ ends of the estimate are derived below.
      - 273.2
      - 194.2
 
-The netlist at 32 entries has 13,821 um2 of synthesized cells. Its scan flops
-add 1,638 um2 and the clock tree and repair are taken as 12% more, which
-gives 17,315 um2, above the estimate. The outline follows the latest netlist
-until RTL freeze and is fixed from then on. Until then the floorplan script takes the synthesized cell area,
-adds the growth of each flip-flop to its scan twin, adds 12% for the clock
-tree and repair, and derives the outline in the same way, snapped to the row
-and site grid. The die adds a margin of 1.08 um on
-each side of the core.
+The outline follows the latest netlist until RTL freeze and is fixed from
+then on. Until then the floorplan script takes the synthesized cell area, adds
+the growth of each flip-flop to its scan twin and 12% for the clock tree and
+repair, and derives the outline as above, snapped to the row and site grid.
+The netlist at 32 entries has 13,821 um2 of synthesized cells, and its scan
+flip-flops add 1,638 um2. With the 12% this gives 17,315 um2, above the
+estimate. The die adds a margin of 1.08 um on each side of the core.
 
 6.2 Macro arrangement
 ---------------------
