@@ -23,7 +23,12 @@ No.   Record                     RTL       Stage reached        WNS (ps)  TNS (n
 2     first_synthesis            3cf02ba   synthesis            -979      n/a       n/a        n/a       n/a  19,018      n/a
 3     placement_utilization      3cf02ba   detailed placement   -597.5    -475.6    11.6       0.100     n/a  23,290      64.8%
 4     (group table moved)        3cf02ba   detailed placement   -590.2    -442.6    9.9        0.100     n/a  23,333      64.9%
+5     placement_at_32_entries    ca39851   detailed placement   -283.1    -104.5    13.0       0.098     n/a  16,819      64.9%
+6     placement_at_32_entries    ca39851   detailed placement   -138.8    -18.9     15.1       0.100     n/a  16,628      64.9%
+7     placement_at_32_entries    ca39851   detailed placement   3.0       0.0       30.4       0.100     n/a  16,612      64.8%
 ====  =========================  ========  ===================  ========  ========  =========  ========  ===  ==========  =====
 
 Run 2 gives the synthesis estimate of the miss, and its area is the
-synthesized cell area before scan.
+synthesized cell area before scan. Runs 1 to 4 have 128 in-flight entries and
+runs 5 to 7 have 32. Run 5 is synthesized at medium effort, run 6 at high
+effort, and run 7 adds the setup repair at placement.
