@@ -138,13 +138,12 @@ VDD = [
 ]
 VSS = [
   ["M9",  31.08,  31.08], ["M9",  81.08,  31.08], ["M9", 131.08,  31.08],
-  ["M9", 181.08,  31.08], ["M9", 231.08,  31.08], ["M9", 281.08,  31.08],
-  ["M9",  31.08,  81.08], ["M9",  81.08,  81.08], ["M9", 131.08,  81.08],
-  ["M9", 181.08,  81.08], ["M9", 231.08,  81.08], ["M9", 281.08,  81.08],
-  ["M9",  31.08, 131.08], ["M9",  81.08, 131.08], ["M9", 131.08, 131.08],
-  ["M9", 181.08, 131.08], ["M9", 231.08, 131.08], ["M9", 281.08, 131.08],
+  ["M9", 181.08,  31.08], ["M9", 231.08,  31.08], ["M9",  31.08,  81.08],
+  ["M9",  81.08,  81.08], ["M9", 131.08,  81.08], ["M9", 181.08,  81.08],
+  ["M9", 231.08,  81.08], ["M9",  31.08, 131.08], ["M9",  81.08, 131.08],
+  ["M9", 131.08, 131.08], ["M9", 181.08, 131.08], ["M9", 231.08, 131.08],
   ["M9",  31.08, 181.08], ["M9",  81.08, 181.08], ["M9", 131.08, 181.08],
-  ["M9", 181.08, 181.08], ["M9", 231.08, 181.08], ["M9", 281.08, 181.08],
+  ["M9", 181.08, 181.08], ["M9", 231.08, 181.08],
 ]
 
 [power.macro_mw]
