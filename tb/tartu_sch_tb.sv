@@ -254,29 +254,36 @@ module tartu_sch_tb;
   int    failures  = 0;
   int    cycle     = 0;
   int    max_cycles = 400000;
-  longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+  // Random streams: the sequence, the word generator, the port models and
+  // the data on idle inputs each draw from their own, so that a change of
+  // timing in one does not reshuffle the others.
+  localparam int R_SEQUENCE = 0;
+  localparam int R_WORDS    = 1;
+  localparam int R_PORTS    = 2;
+  localparam int R_IDLE     = 3;
+  longint unsigned random_state [4];
 
-  function automatic int unsigned rand32();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 7;
-    random_state ^= random_state << 17;
-    return random_state[47:16];
+  function automatic int unsigned rand32(int stream = R_SEQUENCE);
+    random_state[stream] ^= random_state[stream] << 13;
+    random_state[stream] ^= random_state[stream] >> 7;
+    random_state[stream] ^= random_state[stream] << 17;
+    return random_state[stream][47:16];
   endfunction
 
-  function automatic logic [63:0] rand64();
+  function automatic logic [63:0] rand64(int stream = R_SEQUENCE);
     logic [63:0] value;
-    value[63:32] = rand32();
-    value[31:0] = rand32();
+    value[63:32] = rand32(stream);
+    value[31:0] = rand32(stream);
     return value;
   endfunction
 
-  function automatic int rand_range(int low, int high);
+  function automatic int rand_range(int low, int high, int stream = R_SEQUENCE);
     if (high <= low) return low;
-    return low + int'(rand32() % (high - low + 1));
+    return low + int'(rand32(stream) % (high - low + 1));
   endfunction
 
-  function automatic bit chance(int per_mille);
-    return (rand32() % 1000) < per_mille;
+  function automatic bit chance(int per_mille, int stream = R_SEQUENCE);
+    return (rand32(stream) % 1000) < per_mille;
   endfunction
 
   task automatic fail(string message);
@@ -564,33 +571,33 @@ module tartu_sch_tb;
     end
     if (adaptive_hold) begin
       hold = hold_target - int'(extra_average);
-      hold = rand_range(hold - hold_spread, hold + hold_spread);
+      hold = rand_range(hold - hold_spread, hold + hold_spread, R_PORTS);
       if (hold < 8) hold = 8;
     end else begin
-      hold = rand_range(hold_min[port], hold_max[port]);
+      hold = rand_range(hold_min[port], hold_max[port], R_PORTS);
     end
     e_plan_hold[handle] = hold;
     e_complete_at[handle] = cycle + hold;
     e_switches[handle] = 0;
     if (e_word[handle][31:30] == TAG_ATOMIC) begin
-      e_complete_at[handle] = cycle + rand_range(1, atomic_hold[port]);
+      e_complete_at[handle] = cycle + rand_range(1, atomic_hold[port], R_PORTS);
       if (atomic_hold[port] == 0) e_complete_at[handle] = cycle + hold;
       e_action[handle] = A_COMPLETE;
       e_action_cycle[handle] = e_complete_at[handle];
-      if (chance(second_pm[port]) && atomic_tag_count > 0) begin
+      if (chance(second_pm[port], R_PORTS) && atomic_tag_count > 0) begin
         e_switches[handle] = 1;
-        e_switch_tag[handle] = atomic_tags[rand_range(0, atomic_tag_count - 1)];
+        e_switch_tag[handle] = atomic_tags[rand_range(0, atomic_tag_count - 1, R_PORTS)];
         e_action[handle] = A_SWITCH;
-        e_action_cycle[handle] = cycle + rand_range(1, 8);
+        e_action_cycle[handle] = cycle + rand_range(1, 8, R_PORTS);
         e_complete_at[handle] = cycle + hold;
       end
       return;
     end
-    if (chance(switch_pm[port]) && atomic_tag_count > 0) begin
-      lead = rand_range(lead_min[port], lead_max[port]);
+    if (chance(switch_pm[port], R_PORTS) && atomic_tag_count > 0) begin
+      lead = rand_range(lead_min[port], lead_max[port], R_PORTS);
       if (lead > hold - 1) lead = hold - 1;
-      e_switches[handle] = chance(second_pm[port]) ? 2 : 1;
-      e_switch_tag[handle] = atomic_tags[rand_range(0, atomic_tag_count - 1)];
+      e_switches[handle] = chance(second_pm[port], R_PORTS) ? 2 : 1;
+      e_switch_tag[handle] = atomic_tags[rand_range(0, atomic_tag_count - 1, R_PORTS)];
       e_action[handle] = A_SWITCH;
       e_action_cycle[handle] = cycle + hold - lead;
     end else begin
@@ -606,12 +613,12 @@ module tartu_sch_tb;
     end
     if (e_switches[handle] > 1) begin
       e_switches[handle]--;
-      e_switch_tag[handle] = atomic_tags[rand_range(0, atomic_tag_count - 1)];
+      e_switch_tag[handle] = atomic_tags[rand_range(0, atomic_tag_count - 1, R_PORTS)];
       e_action[handle] = A_SWITCH;
-      e_action_cycle[handle] = cycle + rand_range(2, 12);
+      e_action_cycle[handle] = cycle + rand_range(2, 12, R_PORTS);
     end else begin
       e_action[handle] = A_COMPLETE;
-      e_action_cycle[handle] = cycle + rand_range(2, 10);
+      e_action_cycle[handle] = cycle + rand_range(2, 10, R_PORTS);
       if (e_action_cycle[handle] < e_complete_at[handle]) e_action_cycle[handle] = e_complete_at[handle];
     end
   endtask
@@ -875,21 +882,29 @@ module tartu_sch_tb;
     int flip;
     int handle;
     for (int port = 0; port < NP; port++) begin
-      if (bad_cmd_pm[port] > 0 && chance(bad_cmd_pm[port]) && cq_count[port] == 0) begin
-        kind = rand_range(0, 5);
+      if (bad_cmd_pm[port] > 0 && chance(bad_cmd_pm[port], R_PORTS) && cq_count[port] == 0) begin
+        kind = rand_range(0, 5, R_PORTS);
         case (kind)
           0: begin
-            word = make_complete(8'(rand_range(0, 255)));
-            flip = rand_range(0, 3);
+            word = make_complete(8'(rand_range(0, 255, R_PORTS)));
+            flip = rand_range(0, 3, R_PORTS);
             word[44 + flip] = !word[44 + flip];
           end
-          1: word = make_command(2'(rand_range(0, 1) * 3), 8'(rand_range(0, 255)), 2'b01, rand32());
-          2: word = make_command(CMD_SWITCH, 8'(rand_range(0, 255)), 2'(rand_range(0, 1) * 2), rand32());
-          3: word = make_complete(8'(NH + rand_range(0, 255 - NH)));
+          1: begin
+            flip = rand_range(0, 1, R_PORTS) * 3;
+            handle = rand_range(0, 255, R_PORTS);
+            word = make_command(2'(flip), 8'(handle), 2'b01, rand32(R_PORTS));
+          end
+          2: begin
+            flip = rand_range(0, 1, R_PORTS) * 2;
+            handle = rand_range(0, 255, R_PORTS);
+            word = make_command(CMD_SWITCH, 8'(handle), 2'(flip), rand32(R_PORTS));
+          end
+          3: word = make_complete(8'(NH + rand_range(0, 255 - NH, R_PORTS)));
           default: begin
-            handle = rand_range(0, NH - 1);
+            handle = rand_range(0, NH - 1, R_PORTS);
             if (e_valid[handle] && e_port[handle] == port) handle = NH;
-            word = kind == 4 ? make_complete(8'(handle)) : make_switch(8'(handle), rand32());
+            word = kind == 4 ? make_complete(8'(handle)) : make_switch(8'(handle), rand32(R_PORTS));
           end
         endcase
         void'(push_command(port, word));
@@ -914,8 +929,8 @@ module tartu_sch_tb;
   int          gen_backlog_max = 0;
 
   function automatic logic [31:0] pick_tag();
-    if (gen_hot_count > 0 && chance(gen_hot_pm)) return hot_tags[rand_range(0, gen_hot_count - 1)];
-    return rand32();
+    if (gen_hot_count > 0 && chance(gen_hot_pm, R_WORDS)) return hot_tags[rand_range(0, gen_hot_count - 1, R_WORDS)];
+    return rand32(R_WORDS);
   endfunction
 
   function automatic logic [25:0] next_buffer();
@@ -926,7 +941,7 @@ module tartu_sch_tb;
   function automatic logic [3:0] pick_group();
     logic [3:0] group;
     for (int attempt = 0; attempt < 64; attempt++) begin
-      group = 4'(rand32());
+      group = 4'(rand32(R_WORDS));
       if (gen_group_set[group]) return group;
     end
     for (int g = 0; g < 16; g++) if (gen_group_set[g]) return 4'(g);
@@ -934,26 +949,29 @@ module tartu_sch_tb;
   endfunction
 
   task automatic generate_word();
+    logic [31:0] tag;
+    logic [3:0] group;
     logic [1:0] tag_type;
     logic [7:0] mcast;
     logic [63:0] descriptor;
     logic [79:0] word;
     int roll;
-    roll = rand_range(0, 999);
+    roll = rand_range(0, 999, R_WORDS);
     tag_type = TAG_ORDERED;
     if (roll < gen_untagged_pm) tag_type = TAG_UNTAGGED;
     else if (roll < gen_untagged_pm + gen_atomic_pm) tag_type = TAG_ATOMIC;
     mcast = 8'd0;
-    if (gen_mcast_group_count > 0 && chance(gen_mcast_pm)) begin
-      mcast = gen_mcast_groups[rand_range(0, gen_mcast_group_count - 1)];
+    if (gen_mcast_group_count > 0 && chance(gen_mcast_pm, R_WORDS)) begin
+      mcast = gen_mcast_groups[rand_range(0, gen_mcast_group_count - 1, R_WORDS)];
     end
     if (mcast != 8'd0 && tag_type == TAG_ATOMIC) tag_type = TAG_ORDERED;
-    descriptor = make_descriptor(tag_type == TAG_ATOMIC ? rand32() : pick_tag(), tag_type,
-                                 mcast != 0 ? 4'(rand32()) : pick_group(), next_buffer());
+    tag = tag_type == TAG_ATOMIC ? rand32(R_WORDS) : pick_tag();
+    group = mcast != 0 ? 4'(rand32(R_WORDS)) : pick_group();
+    descriptor = make_descriptor(tag, tag_type, group, next_buffer());
     word = make_ingress(descriptor, mcast);
-    if (gen_bad_pm > 0 && chance(gen_bad_pm)) begin
-      if (chance(500)) begin
-        roll = rand_range(0, 7);
+    if (gen_bad_pm > 0 && chance(gen_bad_pm, R_WORDS)) begin
+      if (chance(500, R_WORDS)) begin
+        roll = rand_range(0, 7, R_WORDS);
         word[72 + roll] = !word[72 + roll];
       end
       else begin
@@ -975,29 +993,30 @@ module tartu_sch_tb;
     // ingress: valid and data are held until the transfer
     if (ing_valid && ing_fire) ing_valid = 1'b0;
     if (!ing_valid) begin
-      if (ing_queue.size() > 0 && !(ing_gap_pm > 0 && chance(ing_gap_pm))) begin
+      if (ing_queue.size() > 0 && !(ing_gap_pm > 0 && chance(ing_gap_pm, R_PORTS))) begin
         ing_valid = 1'b1;
         ing_data = ing_queue[0];
       end else begin
-        ing_data = {rand64(), 16'(rand32())};
+        ing_data[79:16] = rand64(R_IDLE);
+        ing_data[15:0] = 16'(rand32(R_IDLE));
       end
     end
 
     for (int port = 0; port < NP; port++) begin
       if (cmd_valid[port] && cmd_fire[port]) cmd_valid[port] = 1'b0;
       if (!cmd_valid[port]) begin
-        if (cq_count[port] > 0 && !(cmd_gap_pm[port] > 0 && chance(cmd_gap_pm[port]))) begin
+        if (cq_count[port] > 0 && !(cmd_gap_pm[port] > 0 && chance(cmd_gap_pm[port], R_PORTS))) begin
           cmd_valid[port] = 1'b1;
           cmd_data[port] = cq_word[port][cq_head[port]];
         end else begin
-          cmd_data[port] = 48'(rand64());
+          cmd_data[port] = 48'(rand64(R_IDLE));
         end
       end
 
       if (cycle < ready_off_until[port] || cycle < paused_until[port]) begin
         work_ready[port] = 1'b0;
-      end else if (pause_pm[port] > 0 && chance(pause_pm[port])) begin
-        paused_until[port] = cycle + rand_range(1, pause_max[port]);
+      end else if (pause_pm[port] > 0 && chance(pause_pm[port], R_PORTS)) begin
+        paused_until[port] = cycle + rand_range(1, pause_max[port], R_PORTS);
         work_ready[port] = 1'b0;
       end else begin
         work_ready[port] = 1'b1;
@@ -1726,8 +1745,10 @@ module tartu_sch_tb;
     trace = $test$plusargs("trace");
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
-    void'(rand32());
+    for (int stream = 0; stream < 4; stream++) begin
+      random_state[stream] = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3) ^ (64'(stream) << 40);
+      void'(rand32(stream));
+    end
     $display("bench: test %s seed %0d clock period %0.3f ns", test_name, seed, period_ns);
 
     case (test_name)
