@@ -336,6 +336,8 @@ module tartu_sch_tb;
 
   int          holder [logic [31:0]];
   int          last_handle_of [logic [29:0]];
+  int          named_before [NP][NH];
+  int          early_named = 0;
 
   // port shadows and models
   logic [15:0] port_mask      [NP];
@@ -756,6 +758,13 @@ module tartu_sch_tb;
     count_dequeue(int'(rec_desc[record][29:26]));
 
     last_handle_of[{buffer, 4'(port)}] = handle;
+    if (cycle - named_before[port][handle] < 16) begin
+      if (early_named < 4) begin
+        $display("bench: port %0d was given handle %0d %0d cycles after a command named it, which counts as a handle error",
+                 port, handle, cycle - named_before[port][handle]);
+      end
+      early_named++;
+    end
     if (trace) $display("trace %0d: port %0d delivery handle %0d record %0d word %h", cycle, port, handle, record, word);
     e_valid[handle]       = 1'b1;
     e_port[handle]        = port;
@@ -811,6 +820,7 @@ module tartu_sch_tb;
     end
     if (handle >= NH || !e_valid[handle] || e_port[handle] != port) begin
       count_error(ERR_HANDLE);
+      if (handle < NH) named_before[port][handle] = cycle;
       return;
     end
     if (e_state[handle] == S_SWITCH_WAIT) begin
@@ -1712,6 +1722,7 @@ module tartu_sch_tb;
   initial begin
     int seed;
     for (int handle = 0; handle < NH; handle++) begin
+      for (int port = 0; port < NP; port++) named_before[port][handle] = -1000;
       e_valid[handle] = 1'b0;
       e_action[handle] = A_NONE;
       e_probe[handle] = 1'b0;
