@@ -234,35 +234,40 @@ length and the lockup latches. They are delivered with the other views.
 7 Hand-off views
 ================
 
-The views are built from a clean checkout by ``make handoff`` and are
-written under ``build/handoff/``. The files are listed below.
+The views delivered to the chip team are listed below. The layout flow
+reaches detailed placement at present (``make flow``, with its results under
+``build/flow/``), so only the chain descriptions exist yet. The routed views
+and the make target that collects them are not written yet, and this table
+states what they will hold.
 
 .. list-table::
    :header-rows: 1
    :widths: 36 64
 
    * - View
-     - File
-   * - Layout
-     - ``tartu_sch.gds``
-   * - Abstract
-     - ``tartu_sch.lef``
-   * - Timing model, SS and FF corners
-     - ``tartu_sch_ss.lib``, ``tartu_sch_ff.lib``
+     - Content
+   * - Layout (GDS)
+     - The routed block with its macros merged
+   * - Abstract (LEF)
+     - Outline, pins on M4 (west) and M5 (north and south), blockages, and
+       the M9 grid pins
+   * - Timing model (Liberty)
+     - One for the SS corner and one for the FF corner
    * - Netlist
-     - ``tartu_sch.v``
-   * - Parasitics, SS and FF corners
-     - ``tartu_sch_ss.spef``, ``tartu_sch_ff.spef``
-   * - Constraints, one for each mode
-     - ``tartu_sch_func.sdc``, ``tartu_sch_shift.sdc``,
-       ``tartu_sch_capture.sdc``, ``tartu_sch_mbist.sdc``
+     - The routed netlist with scan and lockup latches
+   * - Parasitics (SPEF)
+     - One for each corner
+   * - Constraints (SDC)
+     - One for each mode (func, shift, capture, mbist), as described in the
+       TARTU-SCH Constraints
    * - Scan chain descriptions
-     - ``tartu_sch_chains.txt``
+     - Each chain's flip-flops in shift order with its lockup latches,
+       written by the scan stitching stage to ``build/flow/scan_chains.txt``
 
-Each timing model is written with one corner loaded, from constraints without
-a driving cell on the clock port, so the clock-to-output and hold arcs are
-those of the block alone. The macros have a typical timing view only, so
-figures that rest on them are estimates.
+Each timing model is to be written with one corner loaded, from constraints
+without a driving cell on the clock port, so that the clock-to-output and
+hold arcs are those of the block alone. The macros have a typical timing view
+only, so figures that rest on them are estimates.
 
 8 Power
 =======
