@@ -220,7 +220,8 @@ must have the block rebuilt with it.
 ======
 
 The block has 32 scan chains from ``scan_in[i]`` to ``scan_out[i]``, balanced
-to within one flip-flop. The chip's test controller sets ``scan_mode`` = 1 for
+to within one flip-flop (699 or 700 flip-flops on the placed netlist). A
+pattern therefore takes 700 shift cycles, or 7 us at 100 MHz. The chip's test controller sets ``scan_mode`` = 1 for
 the whole test, and ``scan_en`` selects shift (1) or capture (0). In scan mode
 the reset synchronizers are bypassed, so each reset acts directly from its pin
 and must be held inactive during shift. Clock gates are held open by
