@@ -777,8 +777,8 @@ flip-flop (SDFH, which has only a QN output). There are 32 chains, stitched by
 placement after the first global placement, whose lengths differ by at most
 one flip-flop. That keeps the longest chain within 5% of the shortest. The
 placed netlist at 32 entries has 22,383 scan flip-flops in chains of 699 and
-700, with 7 lockup latches. The first stage of a data synchronizer is kept
-off the ends of a chain, so that it never takes a scan input directly. A
+700, with 7 lockup latches. The first stages of the data synchronizers are kept
+off the chain ends. A
 DLLx1 lockup latch is placed wherever a chain passes from one clock to
 another. Clock gates are ICGx1 cells behind a wrapper, with their test enable
 on ``scan_en``, and ``scan_en`` gets a buffer tree. Shift runs at 100 MHz with
