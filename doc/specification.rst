@@ -11,8 +11,9 @@ of them in SRAM and hands them to 16 core-cluster ports. Work of one tag is
 delivered in order, an entry can switch to an atomic tag that only one entry
 holds at a time, and a multicast descriptor is replicated to the member ports
 of its group. The block is one flat level, ``tartu_sch``, built in ASAP7 for
-1.05 GHz (952 ps) at the SS corner, 0.63 V and 100 C. It contains about
-82,000 cells and 24 SRAM macros, with full scan and a March C- memory BIST.
+1.05 GHz (952 ps) at the SS corner, 0.63 V and 100 C. It was planned at
+about 82,000 cells and contains 24 SRAM macros, with full scan and a March C-
+memory BIST.
 
 The behaviour at the pins and registers is defined in the TARTU-SCH Interface
 Specification, and this document does not repeat it. All cycle counts are
@@ -137,9 +138,9 @@ queued behind its node.
 
 Each port has an outstanding count. An entry counts from its dispatch to the
 port until its COMPLETE. The count therefore includes an ATOMIC arrival that
-waits for its grant and a replica whose room is reserved. No entry is dispatched to a port
-whose count has reached ``PORT_CONFIG.LIMIT``. The reset value of the limit is
-8, so the 16 ports together could take 128 entries. At 32 in-flight entries
+waits for its grant and a replica whose room is reserved. No entry is
+dispatched to a port whose count has reached ``PORT_CONFIG.LIMIT``. The reset
+value of the limit is 8, so the 16 ports together could take 128 entries. At 32 in-flight entries
 the table is then the tighter bound, and the limits serve to share it and to
 match each cluster's buffer.
 
@@ -154,6 +155,7 @@ port that has room for ``LIMIT`` entries need not refuse one.
 
 The RTL contains one module per file, with the units listed below. The cell
 counts are the estimates made at ``N_INFLIGHT`` = 128, before any synthesis.
+The command tracker was added later and has no estimate.
 
 .. list-table::
    :header-rows: 1
@@ -193,10 +195,14 @@ counts are the estimates made at ``N_INFLIGHT`` = 128, before any synthesis.
      - ``sch_tag_switch``
      - Head test, atomic waiter queues, grants
      - 3,000
-   * - ``u_port[0..15]``
+   * - ``g_port[0..15].u_port``
      - ``sch_port``
      - Work output and command input skid buffers
      - 10,000
+   * - ``u_tracker``
+     - ``sch_command_tracker``
+     - Pin order of the commands of each port, checked against the words sent
+     - (not estimated)
    * - ``u_regs``
      - ``sch_registers``
      - APB slave, clock-crossing bridge, registers, counters
