@@ -111,9 +111,11 @@ the chains pass from one to the other through lockup latches.
 3.2 Resets
 ----------
 
-Each reset pin is active low and asynchronous, and is synchronized inside the
-block. Every clock must run while its reset is asserted, because all
-flip-flops apart from the synchronizers reset synchronously. The minimum
+Each reset pin is active low and asynchronous. ``rst_n`` and ``apb_rst_n``
+are synchronized inside the block, and ``trst_n`` resets the TAP controller
+directly, with TMS to be held high through its release. ``clk`` and
+``apb_clk`` must run while their resets are asserted, because all other
+flip-flops reset synchronously. The minimum
 lengths are listed below. The reasons are given in the TARTU-SCH
 Specification, section 5.2.
 
@@ -221,13 +223,13 @@ must have the block rebuilt with it.
 
 The block has 32 scan chains from ``scan_in[i]`` to ``scan_out[i]``, balanced
 to within one flip-flop (699 or 700 flip-flops on the placed netlist). A
-pattern therefore takes 700 shift cycles, or 7 us at 100 MHz. The chip's test controller sets ``scan_mode`` = 1 for
-the whole test, and ``scan_en`` selects shift (1) or capture (0). In scan mode
-the reset synchronizers are bypassed, so each reset acts directly from its pin
-and must be held inactive during shift. Clock gates are held open by
-``scan_en``. The TAP flip-flops and the reset synchronizers are not on the
-chains. In functional mode ``scan_mode`` and ``scan_en`` must be 0, and
-``scan_out`` must be ignored.
+pattern therefore takes 700 shift cycles, or 7 us at 100 MHz. The chip's test
+controller sets ``scan_mode`` = 1 for the whole test, and ``scan_en`` selects
+shift (1) or capture (0). In scan mode the reset synchronizers are bypassed,
+so each reset acts directly from its pin and must be held inactive during
+shift. Clock gates are held open by ``scan_en``. The TAP flip-flops and the
+reset synchronizers are not on the chains. In functional mode ``scan_mode``
+and ``scan_en`` must be 0, and ``scan_out`` must be ignored.
 
 The chain descriptions list each chain's flip-flops in shift order, with its
 length and the lockup latches. They are delivered with the other views.
@@ -276,8 +278,9 @@ only, so figures that rest on them are estimates.
 The grid has rails on M1 and M2, straps on M5 to M7 over the rows and macros,
 and a mesh on M8 and M9 with a VDD and VSS pair every 25 um. The grid pins are
 on M9. The chip must place VDD and VSS bumps on a 50 um pitch over the block,
-landing on the M9 mesh, as assumed in the block's IR analysis. Chip signals should not cross the block, since
-its signals use M1 to M7 and its grid takes M8 and M9.
+landing on the M9 mesh, as assumed in the block's IR analysis. Chip signals
+should not cross the block, since its signals use M1 to M7 and its grid takes
+M8 and M9.
 
 The block's static IR drop is held to 3% per rail at 1.25 times its peak
 power, or 2.4% at the power of each of its two peak cases (parallel BIST and
