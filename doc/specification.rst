@@ -120,9 +120,9 @@ replica takes one of the reserved slots and in-flight entries, names the
 parent node and is queued for its port, so the replicas share the parent's tag
 and list position. After the last replica the node is appended to its ordered
 list, and its member count goes into a node table of flip-flops. The replicas
-of one port are delivered in append order. A member that completes, or leaves the node by a switch at the
-head, decrements the node's count, and the node leaves its list when the count
-reaches zero.
+of one port are delivered in append order. A member that completes, or leaves
+the node by a switch at the head, decrements the node's count, and the node
+leaves its list when the count reaches zero.
 
 A multicast descriptor of type ATOMIC is dropped at ingress as a format
 error. Its replicas would share one list place and be reserved ahead, so they
@@ -140,9 +140,9 @@ Each port has an outstanding count. An entry counts from its dispatch to the
 port until its COMPLETE. The count therefore includes an ATOMIC arrival that
 waits for its grant and a replica whose room is reserved. No entry is
 dispatched to a port whose count has reached ``PORT_CONFIG.LIMIT``. The reset
-value of the limit is 8, so the 16 ports together could take 128 entries. At 32 in-flight entries
-the table is then the tighter bound, and the limits serve to share it and to
-match each cluster's buffer.
+value of the limit is 8, so the 16 ports together could take 128 entries. At
+32 in-flight entries the table is then the tighter bound, and the limits serve
+to share it and to match each cluster's buffer.
 
 A grant uses the same work output handshake as a delivery. The port must
 therefore accept every work transfer within a bounded time, and it must not
@@ -477,13 +477,14 @@ in the Interface Specification, section 8.1.
 
 The core logic itself is cleared at the first ``clk`` edge after the pin
 falls, because the synchronizer asserts at once and every register resets
-synchronously. The core reset is made longer for the TAP, which sees it through a two-stage synchronizer on ``tck``.
-The TAP must hold that state for at least one capture, so that its BIST
-register captures 0 and a START is refused, which takes three ``tck`` cycles
-(60 ns). Eighty ``clk`` cycles are 76.2 ns and cover this with 16 ns to spare.
-The APB side needs no share of it. The core half of the bridge is not reset,
-and the register block answers every access with an error while it is in
-reset, which also ends an access that was already waiting.
+synchronously. The core reset is made longer for the TAP, which sees it
+through a two-stage synchronizer on ``tck``. The TAP must hold that state for
+at least one capture, so that its BIST register captures 0 and a START is
+refused, which takes three ``tck`` cycles (60 ns). Eighty ``clk`` cycles are
+76.2 ns and cover this with 16 ns to spare. The APB side needs no share of it.
+The core half of the bridge is not reset, and the register block answers every
+access with an error while it is in reset, which also ends an access that was
+already waiting.
 
 The APB slave is cleared at the first ``apb_clk`` edge of its reset. The
 handshake is level coded, and a new request is raised only after the old
