@@ -1,0 +1,1 @@
+0,/ BUFx3_ASAP7_75t_SL output/s// INVx3_ASAP7_75t_SL output/
