@@ -403,15 +403,26 @@ module sch_inflight_table
 
     // number of the entry's latest word among its port's words
     always_ff @(posedge clk) begin
-      if (allocated) begin
+      if (!rst_n) begin
+        word_number[i] <= '0;
+      end else if (allocated) begin
         word_number[i] <= alloc_entry.word_number;
       end else if (delivered_now) begin
         word_number[i] <= deliver_number;
       end
     end
 
+    // Fields are cleared by reset, so that a command naming an entry that was
+    // never used reads known values.
     always_ff @(posedge clk) begin
-      if (allocated) begin
+      if (!rst_n) begin
+        port[i]         <= '0;
+        slot[i]         <= '0;
+        node[i]         <= '0;
+        list[i]         <= '0;
+        tag[i]          <= '0;
+        atomic_queue[i] <= '0;
+      end else if (allocated) begin
         port[i]  <= alloc_entry.port;
         slot[i]  <= alloc_entry.slot;
         node[i]  <= alloc_entry.node;
