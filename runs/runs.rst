@@ -26,9 +26,11 @@ No.   Record                     RTL       Stage reached        WNS (ps)  TNS (n
 5     placement_at_32_entries    ca39851   detailed placement   -283.1    -104.5    13.0       0.098     n/a  16,819      64.9%
 6     placement_at_32_entries    ca39851   detailed placement   -138.8    -18.9     15.1       0.100     n/a  16,628      64.9%
 7     placement_at_32_entries    ca39851   detailed placement   3.0       0.0       30.4       0.100     n/a  16,612      64.8%
+8     placement_at_32_entries    02b79ee   detailed placement   -17.4     -0.4      24.9       0.100     n/a  18,467      65.0%
 ====  =========================  ========  ===================  ========  ========  =========  ========  ===  ==========  =====
 
 Run 2 gives the synthesis estimate of the miss, and its area is the
 synthesized cell area before scan. Runs 1 to 4 have 128 in-flight entries and
 runs 5 to 7 have 32. Run 5 is synthesized at medium effort, run 6 at high
-effort, and run 7 adds the setup repair at placement.
+effort, and run 7 adds the setup repair at placement. Run 8 has the command
+tracker, which ``design.json`` did not list yet, so its file was added by hand.
