@@ -14,10 +14,11 @@ a failing case.
 
 Tests are runs of the top-level testbench, named by their plusarg
 (``+test=NAME``), the protocol models run by ``make model``, and the
-floorplan check in CI. "Not yet passing" marks a run that exists and still
-fails on the current RTL, and "not yet run" marks one that has not been run
-on it. Both protocol models pass, and each of their fault settings ends in the
-expected counterexample.
+floorplan check of the placed layout. The status given is that of the RTL at
+commit aa22e1d, on which nine of the eleven testbench runs pass
+(``switching`` and ``hot_tags`` fail). Both protocol models pass, and each
+model fault setting ends in its expected counterexample. No run on a netlist
+is counted here.
 
 2 First review
 ==============
@@ -39,16 +40,18 @@ The findings of the first review, with their fixes, are listed below.
      - Serious
      - An arbiter for each link macro with short request queues, reads
        first, and a posted write buffer searched by slot with forwarding.
-     - ``+test=link_macro`` runs one group on the slots of one macro, and
-       ``+test=workload`` reports the deepest request queue. Not yet passing.
+     - ``+test=link_macro``, one group on the slots that a sorted fill
+       leaves, passes at 3.68 cycles per dequeue with a deepest request queue
+       of 7. ``+test=workload`` reports a deepest queue of 8.
    * - R2
      - A multicast parent takes a frame of its own, so four replicas need
        five frames.
      - Serious
      - The parent goes from the ingress register to the replicator, and its
        writes run beside the first replica.
-     - ``+test=multicast`` with member counts from 1 to 16, and
-       ``+test=workload``. Not yet passing.
+     - ``+test=multicast`` with member counts of 1 to 16 passes. The
+       workload's enqueue figure is 4.46 cycles, over the 4.0 target, so the
+       rate is not yet met.
    * - R3
      - One member port holds ready low while same-tag unicast entries fill
        the in-flight table behind the node, so the last replica finds no
@@ -58,9 +61,8 @@ The findings of the first review, with their fixes, are listed below.
        the append, and unicast dispatch takes only entries above the
        reserve.
      - ``+test=multicast`` with a back-pressured member port and a same-tag
-       flood, not yet passing. The message-level model finds the deadlock
-       when the node is appended before its reservation, and passes with
-       it.
+       flood passes. The message-level model finds the deadlock when the node
+       is appended before its reservation, and passes with it.
    * - R4
      - A new head node with one DONE and one waiting replica frees only
        one, and a group word of 0 leaves a node that never finishes.
@@ -68,32 +70,34 @@ The findings of the first review, with their fixes, are listed below.
      - Group table read before the append, a zero-member group dropped and
        counted, a node table of member counts, and every entry of a new head
        flagged.
-     - ``+test=multicast`` for a head node with DONE and waiting replicas,
-       ``+test=errors`` for an empty group. Not yet passing.
+     - ``+test=multicast`` (head node with DONE and waiting replicas) and
+       ``+test=errors`` (empty groups) pass.
    * - R5
      - Completed entries behind a long-held head keep their in-flight
        entries, so a few hot tags cut the rate.
      - Serious
      - The in-flight entry is freed at COMPLETE, and the DONE mark goes into
        the dead descriptor word.
-     - ``+test=hot_tags`` with eight hot tags at the workload's hold time.
-       Not yet passing.
+     - ``+test=hot_tags`` fails. Eight hot tags give 4.27 cycles per
+       dequeue against 4.0.
    * - R6
      - A hold window up to 3.95 ``N_INFLIGHT`` leaves less time per entry
        than the delivery and command registers take.
      - Serious
      - Window of 3.5 to 3.8 ``N_INFLIGHT`` measured pin to pin, and the
        block's own latency stated and bounded.
-     - ``+test=workload`` figure ``hold_ratio`` and its printed latency.
-       Not yet passing.
+     - ``+test=workload`` holds the ratio at 3.56 but gives 4.85 cycles per
+       dequeue, with a printed latency of 19.5 cycles against the bound of
+       14.4 at that hold time. Not met.
    * - R7
      - A switch that arrives in the wrong phase of the frame waits three
        cycles and reaches its queue at cycle 9.
      - Serious
      - The switch path takes each macro's next free cycle, counted from the
        pins.
-     - ``+test=switching``, an uncontended switch at a list head beside
-       traffic on other ports. Not yet passing.
+     - ``+test=switching`` with the testbench assertion on the 8-cycle bound.
+       The assertion holds, but the run fails on the 14-cycle grant bound
+       (15 and 16 cycles in 4 of 16 idle switches).
    * - R8
      - BIST leaves every macro zeroed, so each enqueue takes slot 0 again,
        and a descriptor taken during BIST is lost.
@@ -101,7 +105,8 @@ The findings of the first review, with their fixes, are listed below.
      - BIST holds the scheduling logic in reset, and its end rebuilds the
        tables. Software writes the group table again.
      - ``+test=bist`` runs BIST through the TAP and then traffic without a
-       core reset. Not yet passing.
+       core reset, and passes (20,488 cycles). ``+test=bist_fault`` flags the
+       forced macro.
    * - R9
      - At 11,000 um2 of cells, 12 um port bands leave no room for a 168 um
        descriptor column.
@@ -115,38 +120,38 @@ The findings of the first review, with their fixes, are listed below.
      - Minor
      - Non-scan synchronizer stages with asynchronous reset, and the
        asserted pin forces ready and valid low at once.
-     - ``+test=resets``. Not yet passing.
+     - ``+test=resets`` passes.
    * - R11
      - An append and the removal of the old head update one head and tail
        word at once, and the appended entry is lost.
      - Minor
      - Updates of one list or queue in flight at once are serialized or
        bypassed.
-     - ``+test=switching`` with one hot flow, not yet passing. The pipeline
-       model finds the lost append without serialization, and passes with
-       it.
+     - ``+test=switching`` with one hot flow finds no fault, though the run
+       fails on R7. The pipeline model finds the lost append without
+       serialization, and passes with it.
    * - R12
      - Bits 71:0 are nine bytes, but only eight parity bits exist.
      - Minor
      - Parity covers the eight descriptor bytes.
-     - ``+test=errors``. Not yet passing.
+     - ``+test=errors`` passes.
    * - R13
      - A later multicast joins a list ahead of a unicast entry of its tag
        that still waits in its group queue.
      - Minor
      - None in the design. The order between multicast and unicast of one
        tag is free, and the Interface Specification says so.
-     - Scoreboard of every run, which accepts either order. Not yet passing
-       in every run.
+     - Scoreboard of every run, which accepts either order. Passes in the
+       nine passing runs.
    * - R14
      - A release grants the waiter with the lower entry index, not the one
        that switched first.
      - Minor
      - Grants follow switch-in order. Since S3 every waiter on a tag is in
        one queue, so queue order is switch-in order.
-     - ``+test=switching`` with tags that share a waiter queue, not yet
-       passing. The message-level model checks switch-in order and
-       passes.
+     - ``+test=switching`` with tags that share a waiter queue finds no
+       fault, though the run fails on R7. The message-level model checks
+       switch-in order and passes.
 
 3 Second review
 ===============
@@ -169,8 +174,8 @@ The findings of the second review, with their fixes, are listed below.
      - A limit of outstanding entries for each port, counted from dispatch,
        and a port must accept every transfer within it.
      - ``+test=switching`` with a full port whose entries all wait for
-       grants, not yet passing. The message-level model, whose ports have
-       limits of 2 and 1, passes its deadlock check.
+       grants finds no fault, though the run fails on R7. The message-level
+       model, with port limits of 2 and 1, passes its deadlock check.
    * - S2
      - Unicast entries queued behind a multicast node fill the member port,
        so the node's last replica never gets room.
@@ -178,8 +183,8 @@ The findings of the second review, with their fixes, are listed below.
      - The replicator also reserves one unit of each member port's limit,
        and each port's replicas go out in append order.
      - ``+test=multicast`` with a replica behind same-tag unicast entries at
-       a port whose limit is one, not yet passing. The message-level model
-       stops without the limit reservation, and passes with it.
+       a port whose limit is one passes. The message-level model stops
+       without the limit reservation, and passes with it.
    * - S3
      - With queues per port, a later switch to tag A heads its own queue and
        is granted before an earlier one.
@@ -187,8 +192,9 @@ The findings of the second review, with their fixes, are listed below.
      - Waiter queues are indexed by an 8-bit hash of the tag alone, and a
        head is granted only when no entry holds its tag.
      - ``+test=switching`` with tags that share a waiter queue, switched
-       from two ports in turn, not yet passing. The message-level model
-       grants out of order with queues per port, and passes as built.
+       from two ports in turn, finds no fault, though the run fails on R7.
+       The message-level model grants out of order with queues per port, and
+       passes as built.
    * - S4
      - SWITCH of an entry without a list node waits for a head that never
        comes, and its old tag stays held.
@@ -196,16 +202,16 @@ The findings of the second review, with their fixes, are listed below.
      - An entry without a list node counts as at the head, and its old tag is
        released when it joins the new queue.
      - ``+test=switching`` with an ATOMIC arrival and an UNTAGGED entry
-       switching to a second tag, not yet passing. The message-level model
-       passes its deadlock check with both rules.
+       switching to a second tag finds no fault, though the run fails on R7.
+       The message-level model passes its deadlock check with both rules.
    * - S5
      - A burst of ATOMIC arrivals of one tag fills the in-flight table with
        waiters, and unrelated groups stall.
      - Serious
      - An ATOMIC descriptor is not dispatched while an undelivered ATOMIC
        arrival of its tag exists. It waits at the head of its group queue.
-     - ``+test=hot_tags`` with hundreds of ATOMIC arrivals of one tag in one
-       group beside ordered work in another. Not yet passing.
+     - ``+test=hot_tags`` gives group 1 3.47 cycles per delivery beside an
+       ATOMIC burst in group 0, which meets the rate. The run fails on R5.
    * - S6
      - Traffic of one group can settle on the odd slots, so every access
        falls on one link macro and an entry takes six cycles.
@@ -213,4 +219,4 @@ The findings of the second review, with their fixes, are listed below.
      - A free list for each link macro, chosen by a pseudo-random bit at
        each allocation.
      - ``+test=link_macro`` fills the block from two alternating groups and
-       then measures the rate of one group alone. Not yet passing.
+       then runs one group alone at 3.68 cycles per dequeue, and passes.
