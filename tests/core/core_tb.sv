@@ -570,7 +570,8 @@ module core_tb;
         drain(200000);
       end
       "workload": begin
-        hold_min = 300; hold_max = 340; tag_count = 64;
+        // holds near 3.55 times the in-flight count, as the sustained workload
+        hold_min = 300 * N_INFLIGHT / 128; hold_max = 340 * N_INFLIGHT / 128; tag_count = 64;
         switch_percent = 50; reswitch_percent = 0; wide_switch_tags = 1;
         set_group(1, 64'h0000_0000_9000_A0B8);
         fork
@@ -646,7 +647,7 @@ module core_tb;
         wait (enqueued == 4096);
         repeat (100) @(posedge clk);
         $display("slots free after the fill: %0d", dut.free_count);
-        hold_min = 20; hold_max = 60; switch_percent = 50;
+        hold_min = 5 * N_INFLIGHT / 32; hold_max = 15 * N_INFLIGHT / 32; switch_percent = 50;
         for (int p = 0; p < 16; p++) set_port(p, 16'h0001, 8);
         last_activity = cycle;
         for (int i = 0; i < 2000; i++) begin
