@@ -39,7 +39,7 @@ verilog_design1_top: '$(DESIGN)'
 verilog_design2_top: '$(DESIGN)'
 liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(LIBS_SS),'$(lib)')))]
 mode: replace
-golden_x: dont_care
+golden_x: free
 coarse_cells: true
 clock: ['clk', 'apb_clk', 'tck']
 control_rule: off
@@ -66,7 +66,12 @@ $(EQUIV_DIR)/in/ref.v: $(RTL_FILES) design.json | $(EQUIV_DIR)/in
 	  --threads $(CHECK_THREADS) --findings $(EQUIV_DIR)/in/ref.findings -o $@ $(RTL_FILES) \
 	  > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 
+# A netlist of other sources can keep the search busy for half an hour before
+# it gives up, so the sources are held to those of the synthesis stamp first.
 equiv: $(EQUIV_DIR)/job.yaml $(EQUIV_DIR)/in/ref.v $(EQUIV_NETLIST) $(NETLIST)
+	@md5sum $(RTL_FILES) | cut -d' ' -f1 > $(EQUIV_DIR)/rtl.md5
+	@grep '\.sv$$' $(SYNTH_DIR)/synth.md5 | cut -d' ' -f1 | cmp -s - $(EQUIV_DIR)/rtl.md5 \
+	  || { echo "equiv: the synthesized netlist was not built from these RTL files"; exit 1; }
 	@rm -rf $(EQUIV_DIR)/in/stages
 	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	@cd $(EQUIV_DIR) && cd "$$(pwd -P)" && start=$$(date +%s) \
