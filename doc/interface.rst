@@ -600,6 +600,8 @@ to ``apb_clk`` registers through lockup latches. In functional mode
 
 The block sustains one enqueue and one first delivery every four cycles while
 ingress offers a descriptor in every cycle and every port accepts at once.
-An uncontended SWITCH of an entry that heads its list joins the waiter queue
-within 8 cycles of the command transfer, and its grant is on the work output
-within 14 cycles when no other tag holds it.
+A SWITCH of an entry that heads its list, and whose waiter queue is empty,
+joins the waiter queue within 8 cycles of the command transfer, with or
+without other traffic, since the switch path has first claim on each memory
+it uses. When the block is otherwise idle and no entry holds the new tag, the
+grant is on the work output within 14 cycles of the command transfer.
