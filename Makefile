@@ -105,6 +105,7 @@ $(REPORT_DIR)/place_timing_func.rpt: $(FLOW_DIR)/place_timing.md5
 	  $(PNR_RUN) flow/report_timing.tcl > $(LOG_DIR)/place_timing.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/place_timing.log; exit 1; }
 	@head -4 $@
+	@tail -1 $@
 
 floorplan:    $(FLOW_DIR)/1_floorplan.odb
 scan_insert:  $(FLOW_DIR)/2_scan_insert.odb
