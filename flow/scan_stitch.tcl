@@ -92,9 +92,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       }
     }
   }
-  for {set last [expr {[llength $grouped] - 1}]} {$last > 0 && [first_stage [lindex $grouped end 0]]} {incr last -1} {
-    set grouped [concat [lrange $grouped 0 [expr {$last - 1}]] [lrange $grouped [expr {$last + 1}] end] \
-                   [list [lindex $grouped $last]]]
+  set last [expr {[llength $grouped] - 1}]
+  set tail $last
+  while {$tail > 0 && [first_stage [lindex $grouped $tail 0]]} {
+    incr tail -1
+  }
+  if {$tail != $last} {
+    set grouped [concat [lreplace $grouped $tail $tail] [list [lindex $grouped $tail]]]
   }
   lappend chains $grouped
   set start $end
@@ -105,7 +109,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # -----------------------------------------------------------------------------
 set lockup_cell [$db findMaster $lockup_master]
 set description [open [file dirname $stage_output]/scan_chains.txt w]
-puts $description [format "%-6s %-8s %-8s %-60s %s" chain position clock instance inversions]
+puts $description "# Scan chains of $design_name, from scan_in to scan_out. Every SDFH stage"
+puts $description "# inverts (QN only), and a lockup latch does not."
+puts $description [format "%-6s %-8s %-8s %s" chain position clock instance]
 set lockups 0
 
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -129,13 +135,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       $latch setLocation [lindex $previous 1] [lindex $previous 2]
       $latch setPlacementStatus PLACED
       $latch setDoNotTouch 1
-      puts $description [format "%-6d %-8s %-8s %-60s %s" $chain - [lindex $previous 3] [$latch getName] lockup]
+      puts $description [format "%-6d %-8s %-8s %s" $chain lockup [lindex $previous 3] [$latch getName]]
       incr lockups
     }
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]
     incr position
-    puts $description [format "%-6d %-8d %-8s %-60s %d" $chain $position $clock_name $name $position]
+    puts $description [format "%-6d %-8d %-8s %s" $chain $position $clock_name $name]
     set previous $flop
   }
 
