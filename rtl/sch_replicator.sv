@@ -34,7 +34,6 @@ module sch_replicator
   input  logic [SLOT_W:0]        free_slots,
 
   // reservation
-  input  logic [INFLIGHT_W:0]    used_count,
   input  logic [NUM_PORTS-1:0]   port_room,
   output logic [NUM_PORTS-1:0]   reserve_ports,
   output logic [INFLIGHT_W:0]    reserve_count,
@@ -145,7 +144,7 @@ module sch_replicator
   logic                   member_found;
   logic                   room;
   logic                   replica_go;
-  logic [INFLIGHT_W+1:0]  entries_needed;
+  logic                   last_replica;
   logic [SLOT_W+1:0]      slots_needed;
 
   assign listed = descriptor_q.tag_type != TAG_UNTAGGED;
@@ -168,12 +167,11 @@ module sch_replicator
     end
   end
 
-  assign entries_needed = (INFLIGHT_W + 2)'(used_count) + (INFLIGHT_W + 2)'(member_count);
   assign slots_needed   = (SLOT_W + 2)'(member_count) + (SLOT_W + 2)'(listed);
-  assign room           = entries_needed <= (INFLIGHT_W + 2)'(N_INFLIGHT)
-                        & (SLOT_W + 2)'(free_slots) >= slots_needed
+  assign room           = (SLOT_W + 2)'(free_slots) >= slots_needed
                         & (unreserved & ~reserve_ports) == '0;
   assign replica_go     = state == REPLICA & pace == 2'd0 & slot_valid & free_valid;
+  assign last_replica   = (remaining & ~(NUM_PORTS'(1) << member)) == '0;
 
   assign multicast_take = state == IDLE & multicast_valid;
   assign enqueue        = replica_go;
@@ -181,10 +179,13 @@ module sch_replicator
   // replica or the drop
   assign next_busy      = multicast_take
                         | (busy & ~(state == CHECK & members == '0)
-                                & ~(replica_go & (remaining & ~(NUM_PORTS'(1) << member)) == '0));
+                                & ~(replica_go & last_replica));
   assign busy           = state != IDLE;
   // Member ports are reserved one by one as they gain room, and dispatch waits
-  // only in the cycles that reserve.
+  // only in the cycles that reserve. In-flight entries are taken one replica at
+  // a time, with one entry kept back from dispatch until the last replica. This
+  // cannot deadlock, because the node joins its list only after its last
+  // replica, so no entry can wait on it while it still needs one.
   assign reserve_ports  = state == RESERVE ? unreserved & port_room : '0;
   assign dispatch_hold  = (reserve_ports != '0) | replica_go;
   assign slot_take      = (state == PARENT & slot_valid) | replica_go;
@@ -225,13 +226,13 @@ module sch_replicator
             empty_group_error <= 1'b1;
             state             <= IDLE;
           end else begin
-            reserve_count <= (INFLIGHT_W + 1)'($countones(members));
-            state         <= RESERVE;
+            state <= RESERVE;
           end
         end
         RESERVE: begin
           if (room) begin
-            state <= listed ? PARENT : REPLICA;
+            reserve_count <= (INFLIGHT_W + 1)'(1);
+            state         <= listed ? PARENT : REPLICA;
           end
         end
         PARENT: begin
@@ -241,10 +242,10 @@ module sch_replicator
         end
         REPLICA: begin
           if (replica_go) begin
-            reserve_count <= reserve_count - (INFLIGHT_W + 1)'(1);
-            pace          <= 2'd3;
-            if ((remaining & ~(NUM_PORTS'(1) << member)) == '0) begin
-              state <= listed ? NODE : IDLE;
+            pace <= 2'd3;
+            if (last_replica) begin
+              reserve_count <= '0;
+              state         <= listed ? NODE : IDLE;
             end
           end
         end

@@ -916,7 +916,6 @@ module tartu_sch
     .slot                 (slot),
     .slot_take            (replica_slot_take),
     .free_slots           (free_count),
-    .used_count           (used_count),
     .port_room            (port_room),
     .reserve_ports        (reserve_ports),
     .reserve_count        (reserve_count),
