@@ -15,7 +15,7 @@ a failing case.
 Tests are runs of the top-level testbench, named by their plusarg
 (``+test=NAME``), the protocol models run by ``make model``, and the
 floorplan check of the placed layout. The status given is that of the RTL at
-commit aa22e1d, on which nine of the eleven testbench runs pass
+commit a443fc8, on which nine of the eleven testbench runs pass
 (``switching`` and ``hot_tags`` fail). Both protocol models pass, and each
 model fault setting ends in its expected counterexample. No run on a netlist
 is counted here.
