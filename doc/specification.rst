@@ -722,8 +722,7 @@ Static IR drop must be at most 3% per rail at 1.25 times the peak power. Peak
 power is the greater of the parallel BIST run and the sustained workload with
 replication and switches. Drop scales with power, and the limit is held as
 2.4% (3% over 1.25) at the power of each case. At 0.63 V that is 15.1 mV per
-rail. A project script reports the drop of both cases and the
-greater.
+rail. A project script reports the drop of both cases and the greater.
 
 Macro power for IR is 1.0 mW for each 256-word macro and 2.0 mW for each
 2048x39 macro at one access per cycle, taken in proportion to the access
@@ -769,7 +768,8 @@ the workload's mean.
      - 6.6
 
 The workload's macro power is therefore at most 6.6 mW, against 26 mW for
-BIST. The logic power of each case comes from its activity in the testbench
+BIST. The sign-off configuration applies the full macro load of 26 mW in both
+cases, which bounds the workload case from above. The logic power of each case comes from its activity in the testbench
 (the workload run and the BIST run). Which case sets the peak is decided by
 the power analysis and is not assumed here.
 
