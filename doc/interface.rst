@@ -145,6 +145,12 @@ alone. Each replica is its own entry with its own handle and is counted as an
 enqueue. Replicas are issued one every four cycles at most. Ingress accepts
 no further word until the last replica of the descriptor has been issued.
 
+Before its replicas are issued, a multicast descriptor waits until every
+member port has room under its ``PORT_CONFIG.LIMIT`` (section 4.3) and enough
+in-flight entries and slots are free for all members. Ingress is held while it
+waits, so a member port whose limit is 0 holds ingress until the limit is
+raised or the group table word is changed.
+
 4 Work output
 =============
 
@@ -293,6 +299,8 @@ different ports accepted in the same cycle take effect in a free order.
 An ORDERED or ATOMIC entry joins an ordered list when it is dispatched, and an
 UNTAGGED entry joins none. Entries with equal tags share a list. Entries with
 different tags can share one as well, which adds order but never removes it.
+A tag T joins list ``L(T) = T[9:0] ^ T[19:10] ^ T[29:20] ^ T[31:30]`` (the
+last term zero-extended), where ``^`` is the bitwise exclusive or.
 Within one list:
 
 - two unicast entries of one tag and one group are in arrival order;
@@ -319,7 +327,9 @@ the grant that names T (or the delivery of an ATOMIC arrival with tag T) until
 its next SWITCH or COMPLETE. A second entry is granted T only after the holder
 has transferred that command. Grants of one tag follow the order in which the
 waiters joined the tag's queue, so two entries of one list that switch to one
-tag are granted in list order.
+tag are granted in list order. Waiters on tag T join waiter queue
+``Q(T) = T[7:0] ^ T[15:8] ^ T[23:16] ^ T[31:24]``, and each queue is granted
+from its head only.
 
 6.3 ATOMIC arrivals
 -------------------
@@ -484,7 +494,10 @@ The table is an SRAM written only whole. A write of the low half is held in a
 staging register, and the write of the high half writes the whole word from
 both halves. A read of the low half reads the whole word and stages its high
 half, which the next read of the high half of the same word returns. The
-table's content is kept through the core reset and lost by a BIST run.
+table's content is kept through the core reset and lost by a BIST run, and it
+is undefined after power-up, so software writes every word that a multicast
+group uses before traffic starts. A table access during a BIST run ends with
+``apb_pslverr`` = 1.
 
 8 Resets
 ========
@@ -492,9 +505,12 @@ table's content is kept through the core reset and lost by a BIST run.
 8.1 Each reset alone
 --------------------
 
-Each reset pin is asynchronous to every clock and is synchronized in its own
-domain. Its assertion takes effect at once at the outputs named below, and
-its release takes effect two cycles of its clock after the pin rises.
+Each reset pin is asynchronous to every clock. Its assertion takes effect at
+once at the outputs named below. The release of ``rst_n`` and ``apb_rst_n``
+takes effect two cycles of their clock after the pin rises, through a
+synchronizer in their own domain. ``trst_n`` resets the TAP controller
+directly, as IEEE 1149.1 allows, and ``tms`` must be held high while it
+rises.
 
 .. list-table::
    :header-rows: 1
@@ -518,10 +534,6 @@ its release takes effect two cycles of its clock after the pin rises.
        continues.
      - ``tdo`` 0
      - 4 ``tck`` cycles
-
-The core reset is long enough for the APB and TAP domains to see it through
-their own synchronizers (three cycles of the slower ``tck`` are 60 ns, and 80
-core cycles are 76 ns).
 
 8.2 After a core reset
 ----------------------
@@ -556,8 +568,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
      - Data register
    * - 0b0001
      - IDCODE
-     - 32 bits, 0x15C4D001 (version 1, part 0x5C4D, manufacturer field 0,
-       set at chip integration)
+     - 32 bits, 0x15C4D001 (version 1, part 0x5C4D, manufacturer field 0),
+       a constant of the block
    * - 0b1000
      - BIST
      - 26 bits (section 9.2)
@@ -599,7 +611,10 @@ to ``apb_clk`` registers through lockup latches. In functional mode
 ==============
 
 The block sustains one enqueue and one first delivery every four cycles while
-ingress offers a descriptor in every cycle and every port accepts at once.
+ingress offers a descriptor in every cycle, every port accepts its transfers
+at once, and the mean port hold time (work transfer to COMPLETE transfer)
+stays under 4 ``N_INFLIGHT`` less the block's own latency per entry, which
+the TARTU-SCH Specification states.
 A SWITCH of an entry that heads its list, and whose waiter queue is empty,
 joins the waiter queue within 8 cycles of the command transfer, with or
 without other traffic, since the switch path has first claim on each memory
