@@ -35,6 +35,13 @@ module sch_dispatcher
   input  logic [INFLIGHT_W:0]                  used_count,
   input  logic [INFLIGHT_W:0]                  reserve_count,
 
+  // replica issued by the replicator
+  input  logic                                 replica_valid,
+  input  logic [PORT_W-1:0]                    replica_port,
+  input  descriptor_t                          replica_descriptor,
+  output logic                                 replica_direct,
+  output logic [5:0]                           replica_word_number,
+
   // port room
   output logic [NUM_PORTS-1:0]                 port_room,
   input  logic [NUM_PORTS-1:0]                 reserve_ports,
@@ -333,7 +340,7 @@ module sch_dispatcher
   logic [1:0] dequeue_events;
 
   assign dequeue_carry  = dequeue_carry_count != 2'd0;
-  assign dequeue_events = 2'(deliver_take & deliver_first) + 2'(direct_now) + 2'(dequeue_carry);
+  assign dequeue_events = 2'(deliver_take & deliver_first) + 2'(direct_now | replica_now) + 2'(dequeue_carry);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -352,7 +359,7 @@ module sch_dispatcher
     end else begin
       stage_valid <= (deliver_take & deliver_first) | (stage_valid & ~stage_leaves);
       read_stage  <= {read_stage[1:0], stage_valid & descriptor_grant};
-      dequeue     <= (deliver_take & deliver_first) | direct_now | dequeue_carry;
+      dequeue     <= (deliver_take & deliver_first) | direct_now | replica_now | dequeue_carry;
     end
   end
 
@@ -375,21 +382,30 @@ module sch_dispatcher
                          & ~(deliver_take & deliver_port == dispatch_port);
   assign direct_now      = dispatch_accept & dispatch_direct;
 
+  // A replica takes a free port output in the same way. Dispatch is held in
+  // the cycle of a replica, so the two never meet on one output.
+  logic replica_now;
+
+  assign replica_direct = ~port_busy[replica_port] & ~(deliver_take & deliver_port == replica_port);
+  assign replica_now    = replica_valid & replica_direct;
+
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_output
     logic grant_here;
     logic read_here;
     logic direct_here;
+    logic replica_here;
 
-    assign grant_here  = deliver_take & ~deliver_first & deliver_port == PORT_W'(p);
-    assign read_here   = read_stage[2] & read_port[2] == PORT_W'(p);
-    assign direct_here = direct_now & dispatch_port == PORT_W'(p);
+    assign grant_here   = deliver_take & ~deliver_first & deliver_port == PORT_W'(p);
+    assign read_here    = read_stage[2] & read_port[2] == PORT_W'(p);
+    assign direct_here  = direct_now & dispatch_port == PORT_W'(p);
+    assign replica_here = replica_now & replica_port == PORT_W'(p);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         holding[p]   <= 1'b0;
         in_flight[p] <= 1'b0;
       end else begin
-        holding[p]   <= grant_here | read_here | direct_here | (holding[p] & ~work_ready[p]);
+        holding[p]   <= grant_here | read_here | direct_here | replica_here | (holding[p] & ~work_ready[p]);
         in_flight[p] <= (in_flight[p] & ~read_here) | (deliver_take & deliver_first & deliver_port == PORT_W'(p));
       end
     end
@@ -407,6 +423,9 @@ module sch_dispatcher
       end else if (direct_here) begin
         work_word[p].handle     <= HANDLE_W'(dispatch_index);
         work_word[p].descriptor <= dispatch_descriptor;
+      end else if (replica_here) begin
+        work_word[p].handle     <= HANDLE_W'(dispatch_index);
+        work_word[p].descriptor <= replica_descriptor;
       end
     end
   end
@@ -421,7 +440,8 @@ module sch_dispatcher
       word_count <= '0;
     end else begin
       for (int p = 0; p < NUM_PORTS; p++) begin
-        if ((deliver_take && deliver_port == PORT_W'(p)) || (direct_now && dispatch_port == PORT_W'(p))) begin
+        if ((deliver_take && deliver_port == PORT_W'(p)) || (direct_now && dispatch_port == PORT_W'(p))
+            || (replica_now && replica_port == PORT_W'(p))) begin
           word_count[p] <= word_count[p] + 6'd1;
         end
       end
@@ -430,6 +450,7 @@ module sch_dispatcher
 
   assign deliver_number       = word_count[deliver_port];
   assign dispatch_word_number = word_count[dispatch_port];
+  assign replica_word_number  = word_count[replica_port];
 
 
 endmodule

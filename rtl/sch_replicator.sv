@@ -43,6 +43,9 @@ module sch_replicator
   input  logic                   free_valid,
   output logic                   alloc,
   output entry_init_t            alloc_entry,
+  output logic [PORT_W-1:0]      replica_port,
+  input  logic                   replica_direct,
+  input  logic [5:0]             replica_word_number,
   output logic                   descriptor_write,
   output logic [SLOT_W-1:0]      descriptor_slot,
   output descriptor_t            descriptor_data,
@@ -298,12 +301,14 @@ module sch_replicator
     alloc_entry.tag            = descriptor_q.tag;
     alloc_entry.atomic_queue   = atomic_hash(descriptor_q.tag);
     alloc_entry.listed         = listed;
-    alloc_entry.pending        = ~atomic;
+    alloc_entry.pending        = ~atomic & ~replica_direct;
     alloc_entry.switch_request = atomic;
     alloc_entry.atomic_arrival = atomic;
-    alloc_entry.delivered      = 1'b0;
-    alloc_entry.word_number    = '0;
+    alloc_entry.delivered      = ~atomic & replica_direct;
+    alloc_entry.word_number    = replica_word_number;
   end
+
+  assign replica_port = member;
 
   always_comb begin
     descriptor_write      = replica_go;

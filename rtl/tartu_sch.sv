@@ -506,6 +506,9 @@ module tartu_sch
   logic              replica_enqueue;
   logic              replica_slot_take;
   logic              replica_write;
+  logic [PORT_W-1:0] replica_port;
+  logic              replica_direct;
+  logic [5:0]        replica_word_number;
   logic [SLOT_W-1:0] replica_write_slot;
   descriptor_t       replica_write_data;
 
@@ -865,6 +868,11 @@ module tartu_sch
     .dispatch_accept      (dispatch_accept),
     .used_count           (used_count),
     .reserve_count        (reserve_count),
+    .replica_valid        (replica_alloc),
+    .replica_port         (replica_port),
+    .replica_descriptor   (replica_write_data),
+    .replica_direct       (replica_direct),
+    .replica_word_number  (replica_word_number),
     .port_room            (port_room),
     .reserve_ports        (reserve_ports),
     .complete_valid       (complete_valid),
@@ -923,6 +931,9 @@ module tartu_sch
     .free_valid           (free_valid),
     .alloc                (replica_alloc),
     .alloc_entry          (replica_alloc_entry),
+    .replica_port         (replica_port),
+    .replica_direct       (replica_direct),
+    .replica_word_number  (replica_word_number),
     .descriptor_write     (replica_write),
     .descriptor_slot      (replica_write_slot),
     .descriptor_data      (replica_write_data),
