@@ -47,6 +47,8 @@ module sch_dispatcher
   input  logic [NUM_PORTS-1:0]                 reserve_ports,
   input  logic                                 complete_valid,
   input  logic [PORT_W-1:0]                    complete_port,
+  input  logic                                 early_complete_valid,
+  input  logic [PORT_W-1:0]                    early_complete_port,
 
   // undelivered atomic search
   output logic                                 search_valid,
@@ -93,7 +95,8 @@ module sch_dispatcher
 
     assign dispatch_here[p] = dispatch_accept & dispatch_port == PORT_W'(p);
     assign next = outstanding[p] + (LIMIT_W + 1)'(dispatch_here[p]) + (LIMIT_W + 1)'(reserve_ports[p])
-                - (LIMIT_W + 1)'(complete_valid & complete_port == PORT_W'(p));
+                - (LIMIT_W + 1)'(complete_valid & complete_port == PORT_W'(p))
+                - (LIMIT_W + 1)'(early_complete_valid & early_complete_port == PORT_W'(p));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -334,20 +337,22 @@ module sch_dispatcher
   assign atomic_delivered     = deliver_take & deliver_first & deliver_atomic;
 
   // A picked first delivery and a direct one can fall in one cycle, and the
-  // registers take one dequeue a cycle, so the second is carried.
-  logic [1:0] dequeue_carry_count;
-  logic       dequeue_carry;
-  logic [1:0] dequeue_events;
+  // registers take one dequeue a cycle, so the second is carried. Each
+  // carried dequeue belongs to an entry taken one allocation a cycle, so the
+  // count stays within the in-flight entries.
+  logic [INFLIGHT_W:0] dequeue_carry_count;
+  logic                dequeue_carry;
+  logic [1:0]          dequeue_events;
 
-  assign dequeue_carry  = dequeue_carry_count != 2'd0;
+  assign dequeue_carry  = dequeue_carry_count != '0;
   assign dequeue_events = 2'(deliver_take & deliver_first) + 2'(direct_now | replica_now) + 2'(dequeue_carry);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dequeue_carry_count <= '0;
     end else begin
-      dequeue_carry_count <= dequeue_carry_count + dequeue_events - 2'(dequeue_events != 2'd0)
-                           - 2'(dequeue_carry);
+      dequeue_carry_count <= dequeue_carry_count + (INFLIGHT_W + 1)'(dequeue_events)
+                           - (INFLIGHT_W + 1)'(dequeue_events != 2'd0) - (INFLIGHT_W + 1)'(dequeue_carry);
     end
   end
 

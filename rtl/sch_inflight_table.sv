@@ -20,6 +20,9 @@ module sch_inflight_table
   output entry_static_t               issue_entry,
   input  logic [INFLIGHT_W-1:0]       state_index,
   output entry_state_t                state_entry,
+  input  logic [INFLIGHT_W-1:0]       early_index,
+  output entry_state_t                early_entry,
+  input  early_complete_t             early_complete,
 
   // engine decision
   input  entry_update_t               update,
@@ -109,12 +112,14 @@ module sch_inflight_table
   logic [N-1:0] member_match_q;
   logic [N-1:0] member_exclude_mask;
   logic [N-1:0] release_match;
+  logic [N-1:0] early_release_match;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
       node_match[i]          = valid[i] & listed[i] & (node[i] == node_key);
       member_exclude_mask[i] = member_exclude == INFLIGHT_W'(i);
       release_match[i]       = valid[i] & waiting[i] & queue_head[i] & (atomic_queue[i] == release_queue);
+      early_release_match[i] = valid[i] & waiting[i] & queue_head[i] & (atomic_queue[i] == early_complete.queue);
     end
   end
 
@@ -305,6 +310,20 @@ module sch_inflight_table
     state_entry.word_number    = word_number[state_index];
   end
 
+  always_comb begin
+    early_entry.valid          = valid[early_index];
+    early_entry.port           = port[early_index];
+    early_entry.listed         = listed[early_index];
+    early_entry.at_head        = at_head[early_index];
+    early_entry.delivered      = delivered[early_index];
+    early_entry.pending        = pending[early_index];
+    early_entry.first          = first[early_index];
+    early_entry.switch_request = switch_request[early_index];
+    early_entry.waiting        = waiting[early_index];
+    early_entry.hold           = hold[early_index];
+    early_entry.word_number    = word_number[early_index];
+  end
+
   assign deliver_slot   = slot[deliver_index];
   assign deliver_tag    = tag[deliver_index];
   assign deliver_first  = first[deliver_index];
@@ -319,11 +338,9 @@ module sch_inflight_table
     if (!rst_n) begin
       used_count <= '0;
     end else begin
-      case ({alloc, update.valid & update.release_entry})
-        2'b10:   used_count <= used_count + (INFLIGHT_W + 1)'(1);
-        2'b01:   used_count <= used_count - (INFLIGHT_W + 1)'(1);
-        default: used_count <= used_count;
-      endcase
+      used_count <= used_count + (INFLIGHT_W + 1)'(alloc)
+                  - (INFLIGHT_W + 1)'(update.valid & update.release_entry)
+                  - (INFLIGHT_W + 1)'(early_complete.valid);
     end
   end
 
@@ -339,7 +356,8 @@ module sch_inflight_table
 
     assign allocated     = alloc & free_index == INFLIGHT_W'(i);
     assign updated       = update.valid & update.index == INFLIGHT_W'(i);
-    assign released      = updated & update.release_entry;
+    assign released      = (updated & update.release_entry)
+                         | (early_complete.valid & early_complete.index == INFLIGHT_W'(i));
     assign delivered_now = deliver_take & deliver_index == INFLIGHT_W'(i);
     assign tested_now    = test_take & test_index == INFLIGHT_W'(i);
 
@@ -394,7 +412,8 @@ module sch_inflight_table
         retest[i]         <= (retest[i] & ~tested_now)
                            | (updated & update.queue_head_set)
                            | (next_waiter_valid & next_waiter_index == INFLIGHT_W'(i))
-                           | (release_valid & release_match[i]);
+                           | (release_valid & release_match[i])
+                           | (early_complete.valid & early_complete.release_tag & early_release_match[i]);
         granting[i]       <= (granting[i] & ~(updated & update.queue_head_clear)
                                           & ~(test_blocked & test_blocked_index == INFLIGHT_W'(i)))
                            | tested_now;

@@ -49,6 +49,9 @@ module sch_list_engine
   input  entry_static_t               issue_entry,
   output logic [INFLIGHT_W-1:0]       state_index,
   input  entry_state_t                state_entry,
+  output logic [INFLIGHT_W-1:0]       early_index,
+  input  entry_state_t                early_entry,
+  output early_complete_t             early_complete,
   output entry_update_t               update,
   output logic [SLOT_W-1:0]           node_key,
   input  logic                        node_found,
@@ -127,6 +130,7 @@ module sch_list_engine
 
   operation_record_t stage0;
   operation_record_t stage1;
+  operation_record_t stage1_out;
   operation_record_t stage2;
   operation_record_t stage3;
   operation_record_t stage4;
@@ -383,10 +387,66 @@ module sch_list_engine
     if (!hold_issue) begin
       stage1[$bits(operation_record_t)-2:0] <= stage0[$bits(operation_record_t)-2:0];
     end
-    stage2[$bits(operation_record_t)-2:0] <= stage1[$bits(operation_record_t)-2:0];
+    stage2[$bits(operation_record_t)-2:0] <= stage1_out[$bits(operation_record_t)-2:0];
     stage3[$bits(operation_record_t)-2:0] <= stage2[$bits(operation_record_t)-2:0];
     stage4[$bits(operation_record_t)-2:0] <= stage3[$bits(operation_record_t)-2:0];
     stage5[$bits(operation_record_t)-2:0] <= stage4[$bits(operation_record_t)-2:0];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Early COMPLETE, stage 1
+  // ---------------------------------------------------------------------------
+  // A COMPLETE of an entry in no list, or of a unicast entry at its list head,
+  // frees its in-flight entry from stage 1, four cycles before the decision
+  // stage. It does so only when no older operation on the same entry is still
+  // in the pipeline, so the state read here is the state that stage 5 would
+  // see. The operation goes on as a slot free or as the removal of its list
+  // node. Any other command, and any failing check, is left to stage 5.
+  function automatic logic names_entry(input operation_record_t record, input logic [INFLIGHT_W-1:0] handle);
+    return record.valid & record.handle == handle
+         & record.kind != OP_FOLLOW & record.kind != OP_NODE & record.kind != OP_FREE;
+  endfunction
+
+  logic              early_hazard;
+  logic [5:0]        early_words_since;
+  logic              early_word_seen;
+  logic              early_good;
+  logic              early_take;
+
+  assign early_index       = stage1.handle;
+  assign early_hazard      = names_entry(stage2, stage1.handle) | names_entry(stage3, stage1.handle)
+                           | names_entry(stage4, stage1.handle) | names_entry(stage5, stage1.handle)
+                           | (early_complete.valid & early_complete.index == stage1.handle);
+  assign early_words_since = stage1.words_seen - early_entry.word_number;
+  assign early_word_seen   = early_words_since != 6'd0 & ~early_words_since[5];
+  assign early_good        = early_entry.valid & early_entry.delivered & early_entry.port == stage1.port
+                           & (early_word_seen | ~early_entry.first) & ~stage1.out_of_range
+                           & ~(early_entry.switch_request | early_entry.waiting
+                               | (early_entry.pending & ~early_entry.first)
+                               | (~early_word_seen & ~early_entry.first));
+  assign early_take        = stage1.valid & ~hold_issue & stage1.kind == OP_COMPLETE & ~early_hazard & early_good
+                           & (~early_entry.listed | (early_entry.at_head & stage1.node == stage1.slot));
+
+  always_comb begin
+    stage1_out = stage1;
+    if (early_take) begin
+      stage1_out.kind = early_entry.listed ? OP_FOLLOW : OP_FREE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_complete.valid <= 1'b0;
+    end else begin
+      early_complete.valid <= early_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    early_complete.index       <= stage1.handle;
+    early_complete.port        <= early_entry.port;
+    early_complete.release_tag <= early_entry.hold;
+    early_complete.queue       <= stage1.old_queue;
   end
 
   // resolved words, registered at the end of stage 4
@@ -604,6 +664,11 @@ module sch_list_engine
     if (stage5.valid && stage5.kind == OP_FOLLOW) begin
       free_first_valid = 1'b1;
       free_first_slot  = stage5.node;
+    end
+
+    // slot of an entry completed early
+    if (stage5.valid && stage5.kind == OP_FREE) begin
+      free_first_valid = 1'b1;
     end
 
     // complete

@@ -128,7 +128,8 @@ package sch_pkg;
     OP_COMPLETE = 3'd3,
     OP_SWITCH   = 3'd4,
     OP_SWITCHIN = 3'd5,
-    OP_GRANT    = 3'd6
+    OP_GRANT    = 3'd6,
+    OP_FREE     = 3'd7
   } operation_t;
 
   // ---------------------------------------------------------------------------
@@ -196,6 +197,14 @@ package sch_pkg;
     logic                  tag_write;
     logic [TAG_W-1:0]      tag;
   } entry_update_t;
+  // entry freed by a COMPLETE decided early in the engine
+  typedef struct packed {
+    logic                  valid;
+    logic [INFLIGHT_W-1:0] index;
+    logic [PORT_W-1:0]     port;
+    logic                  release_tag;
+    logic [AQUEUE_W-1:0]   queue;
+  } early_complete_t;
 
   // ---------------------------------------------------------------------------
   // Hashes

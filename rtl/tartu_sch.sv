@@ -549,6 +549,9 @@ module tartu_sch
   entry_static_t         issue_entry;
   logic [INFLIGHT_W-1:0] state_index;
   entry_state_t          state_entry;
+  logic [INFLIGHT_W-1:0] early_index;
+  entry_state_t          early_entry;
+  early_complete_t       early_complete;
   entry_update_t         update;
   logic [SLOT_W-1:0]     node_key;
   logic                  node_found;
@@ -667,6 +670,9 @@ module tartu_sch
     .issue_entry        (issue_entry),
     .state_index        (state_index),
     .state_entry        (state_entry),
+    .early_index        (early_index),
+    .early_entry        (early_entry),
+    .early_complete     (early_complete),
     .update             (update),
     .node_key           (node_key),
     .node_found         (node_found),
@@ -772,6 +778,9 @@ module tartu_sch
     .issue_entry          (issue_entry),
     .state_index          (state_index),
     .state_entry          (state_entry),
+    .early_index          (early_index),
+    .early_entry          (early_entry),
+    .early_complete       (early_complete),
     .update               (update),
     .node_key             (node_key),
     .node_found           (node_found),
@@ -877,6 +886,8 @@ module tartu_sch
     .reserve_ports        (reserve_ports),
     .complete_valid       (complete_valid),
     .complete_port        (complete_port),
+    .early_complete_valid (early_complete.valid),
+    .early_complete_port  (early_complete.port),
     .search_valid         (atomic_search_valid),
     .search_tag           (atomic_search_tag),
     .search_grant         (atomic_search_grant),
