@@ -22,6 +22,7 @@ module sch_inflight_table
   output entry_state_t                state_entry,
   input  logic [INFLIGHT_W-1:0]       early_index,
   output entry_state_t                early_entry,
+  output entry_static_t               early_static,
   input  early_complete_t             early_complete,
 
   // engine decision
@@ -322,6 +323,12 @@ module sch_inflight_table
     early_entry.waiting        = waiting[early_index];
     early_entry.hold           = hold[early_index];
     early_entry.word_number    = word_number[early_index];
+    early_static.port          = port[early_index];
+    early_static.slot          = slot[early_index];
+    early_static.node          = node[early_index];
+    early_static.list          = list[early_index];
+    early_static.atomic_queue  = atomic_queue[early_index];
+    early_static.listed        = listed[early_index];
   end
 
   assign deliver_slot   = slot[deliver_index];

@@ -51,6 +51,7 @@ module sch_list_engine
   input  entry_state_t                state_entry,
   output logic [INFLIGHT_W-1:0]       early_index,
   input  entry_state_t                early_entry,
+  input  entry_static_t               early_static,
   output early_complete_t             early_complete,
   output entry_update_t               update,
   output logic [SLOT_W-1:0]           node_key,
@@ -130,7 +131,6 @@ module sch_list_engine
 
   operation_record_t stage0;
   operation_record_t stage1;
-  operation_record_t stage1_out;
   operation_record_t stage2;
   operation_record_t stage3;
   operation_record_t stage4;
@@ -208,6 +208,63 @@ module sch_list_engine
   assign command_in_range = command_word.handle < HANDLE_W'(N_INFLIGHT);
   assign {follow_list, follow_node} = follow_store[follow_read];
 
+  // ---------------------------------------------------------------------------
+  // Early COMPLETE
+  // ---------------------------------------------------------------------------
+  // A COMPLETE of an entry in no list, or of a unicast entry at its list head,
+  // frees its in-flight entry as it is taken, five cycles before the decision
+  // stage. It does so only when no older operation on the same entry is still
+  // in the pipeline, so the state read here is the state that the decision
+  // stage would see. The operation goes on as a slot free or as the removal of
+  // its list node. Any other command, and any failing check, is decided in
+  // stage 5 as before.
+  function automatic logic names_entry(input logic valid, input operation_t kind,
+                                       input logic [INFLIGHT_W-1:0] record_handle,
+                                       input logic [INFLIGHT_W-1:0] handle);
+    return valid & record_handle == handle & kind != OP_FOLLOW & kind != OP_NODE & kind != OP_FREE;
+  endfunction
+
+  logic [INFLIGHT_W-1:0] early_handle;
+  logic                  early_hazard;
+  logic [5:0]            early_words_since;
+  logic                  early_word_seen;
+  logic                  early_good;
+  logic                  early_take;
+
+  assign early_handle      = command_word.handle[INFLIGHT_W-1:0];
+  assign early_index       = early_handle;
+  assign early_hazard      = names_entry(chosen_q.valid & ~chosen_q.early, chosen_q.kind, chosen_q.handle, early_handle)
+                           | names_entry(stage1.valid, stage1.kind, stage1.handle, early_handle)
+                           | names_entry(stage2.valid, stage2.kind, stage2.handle, early_handle)
+                           | names_entry(stage3.valid, stage3.kind, stage3.handle, early_handle)
+                           | names_entry(stage4.valid, stage4.kind, stage4.handle, early_handle)
+                           | names_entry(stage5.valid, stage5.kind, stage5.handle, early_handle)
+                           | (early_complete.valid & early_complete.index == early_handle);
+  assign early_words_since = command_words_seen - early_entry.word_number;
+  assign early_word_seen   = early_words_since != 6'd0 & ~early_words_since[5];
+  assign early_good        = early_entry.valid & early_entry.delivered & early_entry.port == command_port
+                           & (early_word_seen | ~early_entry.first) & command_in_range
+                           & ~(early_entry.switch_request | early_entry.waiting
+                               | (early_entry.pending & ~early_entry.first)
+                               | (~early_word_seen & ~early_entry.first))
+                           & (~early_entry.listed | (early_entry.at_head & early_static.node == early_static.slot));
+  assign early_take        = take_command & command_word.opcode == CMD_COMPLETE & ~early_hazard & early_good;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_complete.valid <= 1'b0;
+    end else begin
+      early_complete.valid <= early_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    early_complete.index       <= early_handle;
+    early_complete.port        <= early_entry.port;
+    early_complete.release_tag <= early_entry.hold;
+    early_complete.queue       <= early_static.atomic_queue;
+  end
+
   // chosen operation, registered before the table is read
   typedef struct packed {
     logic                  valid;
@@ -222,6 +279,7 @@ module sch_list_engine
     logic [5:0]            words_seen;
     logic                  out_of_range;
     logic                  direct;
+    logic                  early;
   } chosen_t;
 
   chosen_t chosen;
@@ -236,6 +294,10 @@ module sch_list_engine
     chosen.kind   = command_word.opcode == CMD_SWITCH ? OP_SWITCH : OP_COMPLETE;
     chosen.words_seen = command_words_seen;
     chosen.out_of_range = ~command_in_range;
+    chosen.early  = early_take;
+    chosen.slot   = early_static.slot;
+    chosen.list   = early_static.list;
+    chosen.listed = early_entry.listed;
     if (take_follow) begin
       chosen.kind   = OP_FOLLOW;
       chosen.slot   = follow_node;
@@ -312,6 +374,16 @@ module sch_list_engine
         stage0.port      = chosen_q.port;
         stage0.new_queue = atomic_hash(chosen_q.tag);
         stage0.read_list = 1'b1;
+        // The entry may be freed and taken again while the operation waits
+        // here, so an early COMPLETE keeps what it read at the take.
+        if (chosen_q.early) begin
+          stage0.kind      = chosen_q.listed ? OP_FOLLOW : OP_FREE;
+          stage0.slot      = chosen_q.slot;
+          stage0.node      = chosen_q.slot;
+          stage0.list      = chosen_q.list;
+          stage0.listed    = chosen_q.listed;
+          stage0.read_list = chosen_q.listed;
+        end
       end
       OP_SWITCHIN: begin
         stage0.read_list = 1'b1;
@@ -387,66 +459,10 @@ module sch_list_engine
     if (!hold_issue) begin
       stage1[$bits(operation_record_t)-2:0] <= stage0[$bits(operation_record_t)-2:0];
     end
-    stage2[$bits(operation_record_t)-2:0] <= stage1_out[$bits(operation_record_t)-2:0];
+    stage2[$bits(operation_record_t)-2:0] <= stage1[$bits(operation_record_t)-2:0];
     stage3[$bits(operation_record_t)-2:0] <= stage2[$bits(operation_record_t)-2:0];
     stage4[$bits(operation_record_t)-2:0] <= stage3[$bits(operation_record_t)-2:0];
     stage5[$bits(operation_record_t)-2:0] <= stage4[$bits(operation_record_t)-2:0];
-  end
-
-  // ---------------------------------------------------------------------------
-  // Early COMPLETE, stage 1
-  // ---------------------------------------------------------------------------
-  // A COMPLETE of an entry in no list, or of a unicast entry at its list head,
-  // frees its in-flight entry from stage 1, four cycles before the decision
-  // stage. It does so only when no older operation on the same entry is still
-  // in the pipeline, so the state read here is the state that stage 5 would
-  // see. The operation goes on as a slot free or as the removal of its list
-  // node. Any other command, and any failing check, is left to stage 5.
-  function automatic logic names_entry(input operation_record_t record, input logic [INFLIGHT_W-1:0] handle);
-    return record.valid & record.handle == handle
-         & record.kind != OP_FOLLOW & record.kind != OP_NODE & record.kind != OP_FREE;
-  endfunction
-
-  logic              early_hazard;
-  logic [5:0]        early_words_since;
-  logic              early_word_seen;
-  logic              early_good;
-  logic              early_take;
-
-  assign early_index       = stage1.handle;
-  assign early_hazard      = names_entry(stage2, stage1.handle) | names_entry(stage3, stage1.handle)
-                           | names_entry(stage4, stage1.handle) | names_entry(stage5, stage1.handle)
-                           | (early_complete.valid & early_complete.index == stage1.handle);
-  assign early_words_since = stage1.words_seen - early_entry.word_number;
-  assign early_word_seen   = early_words_since != 6'd0 & ~early_words_since[5];
-  assign early_good        = early_entry.valid & early_entry.delivered & early_entry.port == stage1.port
-                           & (early_word_seen | ~early_entry.first) & ~stage1.out_of_range
-                           & ~(early_entry.switch_request | early_entry.waiting
-                               | (early_entry.pending & ~early_entry.first)
-                               | (~early_word_seen & ~early_entry.first));
-  assign early_take        = stage1.valid & ~hold_issue & stage1.kind == OP_COMPLETE & ~early_hazard & early_good
-                           & (~early_entry.listed | (early_entry.at_head & stage1.node == stage1.slot));
-
-  always_comb begin
-    stage1_out = stage1;
-    if (early_take) begin
-      stage1_out.kind = early_entry.listed ? OP_FOLLOW : OP_FREE;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      early_complete.valid <= 1'b0;
-    end else begin
-      early_complete.valid <= early_take;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    early_complete.index       <= stage1.handle;
-    early_complete.port        <= early_entry.port;
-    early_complete.release_tag <= early_entry.hold;
-    early_complete.queue       <= stage1.old_queue;
   end
 
   // resolved words, registered at the end of stage 4

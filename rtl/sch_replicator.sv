@@ -186,9 +186,9 @@ module sch_replicator
   assign busy           = state != IDLE;
   // Member ports are reserved one by one as they gain room, and dispatch waits
   // only in the cycles that reserve. In-flight entries are taken one replica at
-  // a time, with one entry kept back from dispatch until the last replica. This
-  // cannot deadlock, because the node joins its list only after its last
-  // replica, so no entry can wait on it while it still needs one.
+  // a time, and one entry is kept back from dispatch while the next replica is
+  // due. This cannot deadlock, because the node joins its list only after its
+  // last replica, so no entry can wait on it while it still needs one.
   assign reserve_ports  = state == RESERVE ? unreserved & port_room : '0;
   assign dispatch_hold  = (reserve_ports != '0) | replica_go;
   assign slot_take      = (state == PARENT & slot_valid) | replica_go;
@@ -204,6 +204,8 @@ module sch_replicator
       if (pace != 2'd0) begin
         pace <= pace - 2'd1;
       end
+      reserve_count <= (INFLIGHT_W + 1)'((state == RESERVE & room) | state == PARENT
+                                         | (state == REPLICA & ~replica_go & pace <= 2'd1));
       case (state)
         IDLE: begin
           if (multicast_valid) begin
@@ -234,8 +236,7 @@ module sch_replicator
         end
         RESERVE: begin
           if (room) begin
-            reserve_count <= (INFLIGHT_W + 1)'(1);
-            state         <= listed ? PARENT : REPLICA;
+            state <= listed ? PARENT : REPLICA;
           end
         end
         PARENT: begin
@@ -247,8 +248,7 @@ module sch_replicator
           if (replica_go) begin
             pace <= 2'd3;
             if (last_replica) begin
-              reserve_count <= '0;
-              state         <= listed ? NODE : IDLE;
+              state <= listed ? NODE : IDLE;
             end
           end
         end

@@ -551,6 +551,7 @@ module tartu_sch
   entry_state_t          state_entry;
   logic [INFLIGHT_W-1:0] early_index;
   entry_state_t          early_entry;
+  entry_static_t         early_static;
   early_complete_t       early_complete;
   entry_update_t         update;
   logic [SLOT_W-1:0]     node_key;
@@ -672,6 +673,7 @@ module tartu_sch
     .state_entry        (state_entry),
     .early_index        (early_index),
     .early_entry        (early_entry),
+    .early_static       (early_static),
     .early_complete     (early_complete),
     .update             (update),
     .node_key           (node_key),
@@ -780,6 +782,7 @@ module tartu_sch
     .state_entry          (state_entry),
     .early_index          (early_index),
     .early_entry          (early_entry),
+    .early_static         (early_static),
     .early_complete       (early_complete),
     .update               (update),
     .node_key             (node_key),
