@@ -217,7 +217,8 @@ module sch_inflight_table
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      free_candidate[i]    = ~valid[i] & ~(free_q_valid & free_index == INFLIGHT_W'(i));
+      free_candidate[i]    = (~valid[i] | (early_complete.valid & early_complete.index == INFLIGHT_W'(i)))
+                           & ~(free_q_valid & free_index == INFLIGHT_W'(i));
       deliver_candidate[i] = valid[i] & pending[i] & ~port_busy[port[i]]
                            & ~(deliver_q_valid & deliver_index == INFLIGHT_W'(i));
       test_candidate[i]    = valid[i] & waiting[i] & queue_head[i] & retest[i] & ~granting[i]
@@ -279,7 +280,8 @@ module sch_inflight_table
 
   // Each choice leaves out the one before it, taken or not, so that no take
   // reaches the priority encoders. A choice is a cycle old, and only its own
-  // take can change the entry that it names in that cycle.
+  // take can change the entry that it names in that cycle. An entry freed by
+  // an early COMPLETE can be chosen in the cycle of its release.
   assign free_valid    = free_q_valid;
   assign deliver_valid = deliver_q_valid;
   assign test_valid    = test_q_valid;

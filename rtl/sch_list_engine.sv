@@ -180,6 +180,8 @@ module sch_list_engine
   logic                  hold_issue;
   logic                  take_follow;
   logic                  take_command;
+  logic                  command_issue;
+  logic                  side_take;
   logic                  take_switch;
   logic                  take_grant;
   logic                  take_node;
@@ -190,16 +192,17 @@ module sch_list_engine
 
   assign may_issue = issue_allowed & ~hold_issue & follow_count <= 4'd2;
 
+  assign command_issue = command_valid & ~side_take;
   assign take_follow   = issue_allowed & ~hold_issue & follow_ready;
-  assign take_command  = may_issue & ~take_follow & command_valid;
-  assign take_switch   = may_issue & ~take_follow & ~command_valid & switch_valid;
-  assign take_grant    = may_issue & ~take_follow & ~command_valid & ~switch_valid & grant_valid;
-  assign take_node     = may_issue & ~take_follow & ~command_valid & ~switch_valid & ~grant_valid & node_valid;
-  assign take_dispatch = may_issue & ~take_follow & ~command_valid & ~switch_valid & ~grant_valid & ~node_valid
+  assign take_command  = may_issue & ~take_follow & command_issue;
+  assign take_switch   = may_issue & ~take_follow & ~command_issue & switch_valid;
+  assign take_grant    = may_issue & ~take_follow & ~command_issue & ~switch_valid & grant_valid;
+  assign take_node     = may_issue & ~take_follow & ~command_issue & ~switch_valid & ~grant_valid & node_valid;
+  assign take_dispatch = may_issue & ~take_follow & ~command_issue & ~switch_valid & ~grant_valid & ~node_valid
                        & dispatch_valid & free_valid & ~dispatch_blocked;
 
   assign follow_pop      = take_follow;
-  assign command_accept  = take_command;
+  assign command_accept  = take_command | side_take;
   assign switch_accept   = take_switch;
   assign grant_accept    = take_grant;
   assign node_accept     = take_node;
@@ -250,11 +253,49 @@ module sch_list_engine
                            & (~early_entry.listed | (early_entry.at_head & early_static.node == early_static.slot));
   assign early_take        = take_command & command_word.opcode == CMD_COMPLETE & ~early_hazard & early_good;
 
+  // An early COMPLETE of an entry in no list needs no list access. It is
+  // taken beside the operation that issues in the same cycle, and its slot
+  // waits in a small queue for a cycle in which stage 5 frees no second slot.
+  localparam int SIDE_DEPTH = 4;
+
+  logic [SIDE_DEPTH-1:0][SLOT_W-1:0] side_store;
+  logic [1:0]                        side_read;
+  logic [1:0]                        side_write;
+  logic [2:0]                        side_count;
+  logic                              side_pop;
+  logic                              decided_free_second_valid;
+  logic [SLOT_W-1:0]                 decided_free_second_slot;
+
+  assign side_take = command_valid & command_word.opcode == CMD_COMPLETE & ~early_hazard & early_good
+                   & ~early_entry.listed & side_count != 3'(SIDE_DEPTH);
+  assign side_pop  = side_count != 3'd0 & ~decided_free_second_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      side_read  <= '0;
+      side_write <= '0;
+      side_count <= '0;
+    end else begin
+      side_read  <= side_read + 2'(side_pop);
+      side_write <= side_write + 2'(side_take);
+      side_count <= side_count + 3'(side_take) - 3'(side_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (side_take) begin
+      side_store[side_write] <= early_static.slot;
+    end
+  end
+
+  assign free_second_valid = decided_free_second_valid | side_pop;
+  assign free_second_slot  = decided_free_second_valid ? decided_free_second_slot : side_store[side_read];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       early_complete.valid <= 1'b0;
     end else begin
-      early_complete.valid <= early_take;
+      early_complete.valid <= early_take | side_take;
     end
   end
 
@@ -477,7 +518,7 @@ module sch_list_engine
   end
 
   assign busy = chosen_q.valid | stage1.valid | stage2.valid | stage3.valid | stage4.valid | stage5.valid
-              | follow_ready;
+              | follow_ready | side_count != 3'd0;
 
   // ---------------------------------------------------------------------------
   // Reads, stage 1
@@ -623,8 +664,8 @@ module sch_list_engine
     release_queue     = stage5.old_queue;
     free_first_valid  = 1'b0;
     free_first_slot   = stage5.slot;
-    free_second_valid = 1'b0;
-    free_second_slot  = stage5.node;
+    decided_free_second_valid = 1'b0;
+    decided_free_second_slot  = stage5.node;
     switch_joined     = 1'b0;
 
     update       = '0;
@@ -692,7 +733,7 @@ module sch_list_engine
       update.valid         = 1'b1;
       update.release_entry = 1'b1;
       free_first_valid     = ~entry.listed | ~unicast_node | entry.at_head;
-      free_second_valid    = leave_list & ~unicast_node & ~member_found;
+      decided_free_second_valid = leave_list & ~unicast_node & ~member_found;
     end
 
     // switch waits for the list head
@@ -711,7 +752,7 @@ module sch_list_engine
       update.switch_clear  = 1'b1;
       update.hold_clear    = 1'b1;
       update.waiting_set   = 1'b1;
-      free_second_valid    = leave_list & ~unicast_node & ~member_found;
+      decided_free_second_valid = leave_list & ~unicast_node & ~member_found;
       decided_atomic_write         = 1'b1;
       switch_joined        = 1'b1;
       if (fast_grant) begin
