@@ -170,6 +170,26 @@ def test_complete_while_switch_waits_is_a_state_error_and_grant_still_comes():
     assert model.holders[0x5] == b
 
 
+def test_command_ahead_of_its_delivery_is_a_handle_error_and_the_entry_lives_on():
+    model = make(only(0))
+    model.ingress(m.ingress_word(m.descriptor(0x61, m.UNTAGGED, 0, 1)))
+    model.settle()
+    holder = handle_of(model, 1, 0)
+    model.command(0, m.command_word(m.SWITCH, holder, m.ATOMIC, 0x61))
+    model.settle()
+    model.ingress(m.ingress_word(m.descriptor(0x61, m.ATOMIC, 0, 2)))
+    model.settle()
+    arrival = handle_of(model, 2, 0)
+    assert not model.entries[arrival].delivered
+    assert model.command(0, m.command_word(m.COMPLETE, arrival)) == "handle"
+    assert model.command(0, m.command_word(m.SWITCH, arrival, m.ATOMIC, 0x7)) == "handle"
+    model.command(0, m.command_word(m.COMPLETE, holder))
+    model.settle()
+    assert model.entries[arrival].delivered and model.holders[0x61] == arrival
+    assert model.command(0, m.command_word(m.COMPLETE, arrival)) == "complete"
+    assert not model.entries and model.errors["handle"] == 2
+
+
 def test_switch_releases_old_tag_when_it_joins_the_new_queue():
     model = make()
     model.ingress(m.ingress_word(m.descriptor(0x10, m.ATOMIC, 0, 1)))

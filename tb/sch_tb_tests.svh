@@ -739,7 +739,7 @@
         OP_PORT: set_port(port, line[15:0], int'(line[19:16]));
         OP_SETTLE: begin
           wait_ingress_empty(5000);
-          while (outstanding_deliveries() > 0 && cycle < max_cycles) @(posedge clk);
+          while (pending_deliveries > 0 && cycle < max_cycles) @(posedge clk);
           wait_cycles(20);
         end
         OP_COMMAND: begin
@@ -1053,8 +1053,10 @@
     make_atomic_tags(16, 32'h5100_0000);
 
     // ---------------------------------------------------------------------------
-    // R7: uncontended switch at a list head, beside unicast traffic on other ports
+    // R7: uncontended switch at a list head, idle and beside unicast traffic
     // ---------------------------------------------------------------------------
+    // The grant bound holds only in an otherwise idle block. Beside traffic the
+    // probes check order and exclusion, and the RTL asserts the waiter-queue bound.
     for (int p = 0; p < 8; p++) begin
       set_port(p, 16'h0001, 8);
       manual[p] = 1'b1;
@@ -1071,9 +1073,11 @@
     for (int i = 0; i < 64; i++) hot_tags[i] = tag_in_lists(64, 1023);
     gen_hot_count = 64;
     gen_hot_pm = 1000;
+    probe_idle = 1'b1;
     for (int i = 0; i < 16; i++) begin
       probe_switch(0, 32'h7100_0000 + 32'(i * 32'h0101_0101 + 32'h11), i % 3 == 2);
     end
+    probe_idle = 1'b0;
     $display("bench: uncontended SWITCH grant latency at most %0d cycles over %0d switches in an idle block",
              max_grant_latency, probe_grants);
     max_grant_latency = 0;
