@@ -9,19 +9,22 @@ import sys
 
 def read_chains(path):
     chains = {}
+    header = None
     with open(path) as handle:
-        header = handle.readline().split()
-        if header[:5] != ["chain", "position", "clock", "instance", "inversions"]:
-            raise SystemExit(f"{path}: unknown header {' '.join(header)}")
-        for number, line in enumerate(handle, start=2):
+        for number, line in enumerate(handle, start=1):
             words = line.split()
-            if not words:
+            if not words or words[0].startswith("#"):
                 continue
-            if len(words) != 5 or not words[0].isdigit():
+            if header is None:
+                header = words
+                if header != ["chain", "position", "clock", "instance"]:
+                    raise SystemExit(f"{path}:{number}: unknown header '{line.strip()}'")
+                continue
+            if len(words) != 4 or not words[0].isdigit():
                 raise SystemExit(f"{path}:{number}: cannot read '{line.strip()}'")
-            chain, position, clock, instance, inversions = words
-            chains.setdefault(int(chain), []).append({
-                "position": position, "clock": clock, "instance": instance, "inversions": inversions})
+            chain, position, clock, instance = words
+            chains.setdefault(int(chain), []).append(
+                {"position": position, "clock": clock, "instance": instance})
     return chains
 
 
@@ -40,30 +43,29 @@ def main():
 
     if arguments.drop:
         chain, position = arguments.drop.split(":")
-        stages = chains[int(chain)]
-        stages[:] = [s for s in stages if s["position"] != position]
+        stages = [stage for stage in chains[int(chain)] if stage["position"] != position]
         flops = 0
         for stage in stages:
-            if stage["inversions"] != "lockup":
+            if stage["position"] != "lockup":
                 flops += 1
-                stage["position"] = stage["inversions"] = str(flops)
+                stage["position"] = str(flops)
+        chains[int(chain)] = stages
 
     # Every scan flip-flop inverts once (QN), lockup latches do not
     lines = []
     for chain in range(arguments.count):
-        flops = 0
+        flops = lockups = 0
         for stage in chains[chain]:
-            if stage["inversions"] == "lockup":
+            if stage["position"] == "lockup":
+                lockups += 1
                 continue
             flops += 1
-            if stage["position"] != str(flops) or stage["inversions"] != str(flops):
-                raise SystemExit(f"chain {chain}: {stage['instance']} is listed at {stage['position']}"
-                                 f" with {stage['inversions']} inversions, {flops} expected")
+            if stage["position"] != str(flops):
+                raise SystemExit(f"chain {chain}: {stage['instance']} is listed at {stage['position']},"
+                                 f" {flops} expected")
         inverted = flops % 2
         lines.append(f"{inverted:01x}_{flops:06x}")
-        print(f"chain {chain:2d}  {flops:5d} flops  "
-              f"{sum(s['inversions'] == 'lockup' for s in chains[chain])} lockup  "
-              f"{'inverted' if inverted else 'true'}")
+        print(f"chain {chain:2d}  {flops:5d} flops  {lockups} lockup  {'inverted' if inverted else 'true'}")
 
     with open(arguments.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
