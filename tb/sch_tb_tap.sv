@@ -81,6 +81,12 @@ module sch_tb_tap (
     run(cycles, 80'd0, 80'd0, unused);
   endtask
 
+  // TMS is held high while trst_n rises, so the controller stays in
+  // Test-Logic-Reset through the release
+  task automatic hold_tms_high();
+    tms = 1'b1;
+  endtask
+
   task automatic reset_by_tms();
     logic [79:0] unused;
     run(6, 80'b011111, 80'd0, unused);
@@ -107,6 +113,50 @@ module sch_tb_tap (
     run(length + 6, tms_bits, tdi_bits, tdo_bits);
     data_out = 64'(tdo_bits >> 4);
     if (length < 64) data_out &= (64'd1 << length) - 64'd1;
+  endtask
+
+  // Instruction scan that pauses after two bits, returns to Shift-IR through
+  // Exit2-IR, and pauses again before Update-IR
+  task automatic shift_ir_paused(input logic [3:0] instruction, output logic [3:0] captured);
+    logic [79:0] tdo_bits;
+    logic [79:0] tdi_bits;
+    tdi_bits = '0;
+    tdi_bits[5]  = instruction[0];
+    tdi_bits[6]  = instruction[1];
+    tdi_bits[11] = instruction[2];
+    tdi_bits[12] = instruction[3];
+    run(17, 80'b0_1101_0010_0100_0110, tdi_bits, tdo_bits);
+    captured = {tdo_bits[12], tdo_bits[11], tdo_bits[6], tdo_bits[5]};
+  endtask
+
+  // Data scan of length bits with a pause after the first split bits; it
+  // leaves Pause-DR for Shift-DR, and at the end for Update-DR
+  task automatic shift_dr_paused(input int length, input int split, input logic [63:0] data_in,
+                                 output logic [63:0] data_out);
+    logic [79:0] tms_bits;
+    logic [79:0] tdi_bits;
+    logic [79:0] tdo_bits;
+    int edge_index;
+    tms_bits = 80'b10;
+    tdi_bits = '0;
+    data_out = '0;
+    for (int i = 0; i < split; i++) tdi_bits[4 + i] = data_in[i];
+    tms_bits[3 + split] = 1'b1;
+    tms_bits[6 + split] = 1'b1;
+    for (int i = split; i < length; i++) tdi_bits[8 + i] = data_in[i];
+    edge_index = 7 + length;
+    tms_bits[edge_index] = 1'b1;
+    tms_bits[edge_index + 3] = 1'b1;
+    tms_bits[edge_index + 4] = 1'b1;
+    run(edge_index + 6, tms_bits, tdi_bits, tdo_bits);
+    for (int i = 0; i < split; i++) data_out[i] = tdo_bits[4 + i];
+    for (int i = split; i < length; i++) data_out[i] = tdo_bits[8 + i];
+  endtask
+
+  // Capture-DR straight to Exit1-DR and Update-DR, with no shift
+  task automatic capture_only();
+    logic [79:0] unused;
+    run(6, 80'b01_1010, 80'd0, unused);
   endtask
 
 endmodule

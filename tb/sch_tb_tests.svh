@@ -187,6 +187,17 @@
     wait_cycles(200);
     reg_read(REG_STATUS, data);
     if (data[1] !== 1'b1) fail($sformatf("STATUS reads %h during BIST, BIST_ACTIVE expected", data));
+
+    // the group table answers with an error while BIST owns it
+    begin
+      bit error;
+      bit aborted;
+      apb.access(1'b0, REG_GROUP_TABLE + 12'd8, 32'd0, data, error, aborted);
+      if (!error || data != 32'd0) fail($sformatf("group table read during BIST: pslverr %b prdata %h, expected 1 and 0", error, data));
+      apb.access(1'b1, REG_GROUP_TABLE + 12'd12, 32'h8000_0000, data, error, aborted);
+      if (!error) fail("group table write during BIST ended without pslverr");
+      reg_expect(REG_PORT_CONFIG + 12'd8, 32'h0005_1234, 32'hFFFF_FFFF, "PORT_CONFIG 2 during BIST");
+    end
     tap_reset(TAP_RESET_CYCLES);
     tap.idle(1);
     tap.shift_dr(32, 64'd0, data_out);
@@ -680,6 +691,17 @@
     tap.idle(1);
     tap.shift_dr(32, 64'd0, data_out);
     if (data_out[31:0] != IDCODE_VALUE) fail($sformatf("IDCODE after trst_n reads %h", data_out[31:0]));
+
+    // scans through the pause states
+    tap.shift_ir(IR_BIST, captured);
+    tap.shift_ir_paused(IR_BYPASS, captured);
+    if (captured != 4'b0001) fail($sformatf("IR capture %b in a paused scan, expected 0001", captured));
+    tap.shift_dr_paused(16, 5, 64'hA5C3, data_out);
+    if (data_out[15:0] != 16'h4B86) fail($sformatf("paused BYPASS scan shifts %h out of A5C3, expected 4B86", data_out[15:0]));
+    tap.shift_ir_paused(IR_IDCODE, captured);
+    tap.capture_only();
+    tap.shift_dr_paused(32, 13, 64'h0, data_out);
+    if (data_out[31:0] != IDCODE_VALUE) fail($sformatf("IDCODE reads %h in a paused scan", data_out[31:0]));
   endtask
 
   // ===========================================================================

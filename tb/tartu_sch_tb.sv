@@ -1363,6 +1363,7 @@ module tartu_sch_tb;
 
   task automatic tap_reset(int length);
     @(negedge tck);
+    tap.hold_tms_high();
     trst_n = 1'b0;
     repeat (length) @(negedge tck);
     trst_n = 1'b1;
