@@ -196,12 +196,12 @@ chip's test pads and scan routing. The chip keeps 4,000 ps (40% of the shift
 period) each way for its pads, its routing to the block's west edge and the
 tester's edge placement. The block keeps 10,000 - 4,000 - 300 = 5,700 ps for
 the path from ``scan_in`` to the first flip-flop of a chain and from the last
-one to ``scan_out``. These paths are a buffer or two long, because the chains
-are stitched by placement and begin and end at the west edge, so the margin
-is left to the chip.
+one to ``scan_out``. Those paths are a buffer or two long when the first and
+last flip-flop of each chain are placed near the west edge, so most of the
+margin is left to the chip.
 
 In the at-speed modes the scan pins carry no test data, but they stay timed.
-They take the ingress budget of the same edge, 380 ps, which keeps the head
+They take the ingress budget of the same edge, 380 ps, which holds the head
 and tail flip-flop of every chain close to its pins.
 
 .. list-table::
@@ -221,6 +221,8 @@ and tail flip-flop of every chain close to its pins.
      - 380 ps
      - 543.4 ps
 
+The sign-off configuration holds the scan pins to these budgets by port
+entries of its own, since the specification's limits name no budget for them.
 Both scan budgets count from ``clk``. A chain that ends on an ``apb_clk``
 flip-flop is timed in shift as a synchronous path, and in the other modes
 under the crossing bound of section 5.2.

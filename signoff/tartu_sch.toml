@@ -38,6 +38,23 @@ name = "mbist"
 sdc  = ["sdc/tartu_sch_mbist.sdc"]
 
 # -----------------------------------------------------------------------------
+# Scan pin budgets
+# -----------------------------------------------------------------------------
+# The specification gives none: the shift budget leaves the chip 40% of the
+# 10 ns shift period each way, and the at-speed modes take the ingress budget.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func", "capture", "mbist"]
+input_ns  = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+
+# -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
 [[macro]]
