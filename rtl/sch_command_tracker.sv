@@ -22,29 +22,18 @@ module sch_command_tracker
 );
 
   // ---------------------------------------------------------------------------
-  // Time at the pins
-  // ---------------------------------------------------------------------------
-  logic [7:0] now;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      now <= '0;
-    end else begin
-      now <= now + 8'd1;
-    end
-  end
-
-  // ---------------------------------------------------------------------------
   // Per port
   // ---------------------------------------------------------------------------
   // Each port holds at most two checked commands, so a two-deep record
   // follows it exactly. With each command goes the number of work words that
-  // its port had transferred when the command crossed the pins.
+  // its port had transferred when the command crossed the pins. Each record
+  // counts its own age, which stops at 255 and so keeps the order of commands
+  // that wait longer, and leaves no subtraction on the way to the intake.
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     command_word_t   command;
     logic            command_good;
     logic [5:0]      words_out;
-    logic [1:0][7:0] command_time;
+    logic [1:0][7:0] command_age;
     logic [1:0][5:0] command_seen;
     logic            read_slot;
     logic            write_slot;
@@ -70,12 +59,21 @@ module sch_command_tracker
 
     always_ff @(posedge clk) begin
       if (command_write) begin
-        command_time[write_slot] <= now;
         command_seen[write_slot] <= words_out;
       end
     end
 
-    assign head_age[p]        = now - command_time[read_slot];
+    for (genvar k = 0; k < 2; k++) begin : g_age
+      always_ff @(posedge clk) begin
+        if (command_write && write_slot == 1'(k)) begin
+          command_age[k] <= '0;
+        end else if (command_age[k] != 8'hFF) begin
+          command_age[k] <= command_age[k] + 8'd1;
+        end
+      end
+    end
+
+    assign head_age[p]        = command_age[read_slot];
     assign head_words_seen[p] = command_seen[read_slot];
   end
 

@@ -7,6 +7,8 @@ module sch_ingress
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               pin_rst_n,
+  input  logic               bist_next,
   input  logic               init_done,
 
   // pins
@@ -59,9 +61,20 @@ module sch_ingress
   logic               pop;
   logic               skid_valid_next;
 
-  // The synchronous reset also gates the pin, so that no word is taken at the
-  // edge where a reset or a BIST hold begins.
-  assign ing_ready = accept_q & rst_n;
+  // The pin is gated by the reset pin at once, and by a BIST run from the edge
+  // at which it starts, so that no word is taken at the edge where a reset or
+  // a BIST hold begins.
+  logic pin_enable_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pin_enable_q <= 1'b0;
+    end else begin
+      pin_enable_q <= ~bist_next;
+    end
+  end
+
+  assign ing_ready = accept_q & pin_enable_q & pin_rst_n;
   assign take      = ing_valid & ing_ready;
   assign main_bad  = main_parity_bad_q | main_format_bad_q;
   assign pop       = main_valid_q & (enqueue_ready | main_bad);

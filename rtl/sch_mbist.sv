@@ -16,6 +16,7 @@ module sch_mbist
 
   // status
   output logic                  active,
+  output logic                  active_next,
   output logic                  done,
   output logic [NUM_MACROS-1:0] fail_flags,
   output logic [15:0]           cycles
@@ -29,7 +30,8 @@ module sch_mbist
   bist_bus_t long_bus;
   logic      long_finished;
 
-  assign launch = start & ~active;
+  assign launch      = start & ~active;
+  assign active_next = launch | (active & ~(drain == 3'd1));
 
   sch_march_sequencer #(.ADDRESS_W(8)) u_short_sequencer (
     .clk      (clk),
@@ -66,7 +68,7 @@ module sch_mbist
       clear  <= 1'b1;
       drain  <= '0;
     end else begin
-      active <= launch | (active & ~(drain == 3'd1));
+      active <= active_next;
       clear  <= launch;
       if (long_finished) begin
         drain <= DRAIN_CYCLES;

@@ -7,6 +7,8 @@ module sch_port
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          pin_rst_n,
+  input  logic          bist_next,
   input  logic          init_done,
 
   // pins
@@ -34,6 +36,21 @@ module sch_port
   // ---------------------------------------------------------------------------
   // Work output skid buffer
   // ---------------------------------------------------------------------------
+  // Pin gating: the reset pin at once, and a BIST run from the edge at which
+  // it starts, through a register of the port's own
+  logic pin_enable_q;
+  logic pin_enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pin_enable_q <= 1'b0;
+    end else begin
+      pin_enable_q <= ~bist_next;
+    end
+  end
+
+  assign pin_enable = pin_enable_q & pin_rst_n;
+
   logic       work_accept_q;
   logic       work_take;
   logic       work_pop;
@@ -45,7 +62,7 @@ module sch_port
 
   assign deliver_ready = work_accept_q;
   assign work_take     = deliver_valid & work_accept_q;
-  assign work_valid    = work_main_valid_q & rst_n;
+  assign work_valid    = work_main_valid_q & pin_enable;
   assign work_data     = work_main_q;
   assign work_pop      = work_valid & work_ready;
 
@@ -103,7 +120,7 @@ module sch_port
   command_word_t command_skid_q;
   logic          command_skid_valid_next;
 
-  assign cmd_ready    = command_accept_q & rst_n;
+  assign cmd_ready    = command_accept_q & pin_enable;
   assign command_take = cmd_valid & cmd_ready;
   assign command_pop  = command_main_valid_q & (command_ready | command_main_bad_q);
 

@@ -6,11 +6,13 @@ module sch_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
-  output logic sync_rst_n
+  output logic sync_rst_n,
+  output logic pin_rst_n
 );
 
   logic first_stage;
   logic second_stage;
+  logic pin_stage;
 
   // assert at once, release two edges after the pin
   always_ff @(posedge clk or negedge rst_n) begin
@@ -23,6 +25,20 @@ module sch_reset_sync (
     end
   end
 
+  // The ready and valid pins are gated by a copy of the last stage, so that
+  // they stay off the tree of the core reset. The copy may leave reset a cycle
+  // apart from the core, while every gated register is still cleared. It has
+  // no scan bypass, because it gates output pins alone and the output budget
+  // leaves no room for the select.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_stage <= 1'b0;
+    end else begin
+      pin_stage <= first_stage;
+    end
+  end
+
   assign sync_rst_n = scan_mode ? rst_n : second_stage;
+  assign pin_rst_n  = pin_stage;
 
 endmodule

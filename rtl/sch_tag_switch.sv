@@ -91,26 +91,49 @@ module sch_tag_switch
     end
   end
 
-  assign load = chosen_valid & (~command_valid | command_accept);
+  // The intake holds two commands, and its room is a register, so the
+  // engine's take does not reach the ports' pops. A command taken here is
+  // older at the pins than every command that a port offers later, so the
+  // two leave in pin order.
+  logic [1:0]        intake_count;
+  logic [1:0]        intake_count_next;
+  logic              intake_room;
+  logic [PORT_W-1:0] second_port;
+  command_word_t     second_word;
+  logic [5:0]        second_words_seen;
 
-  always_comb begin
-    port_command_ready = '0;
-    port_command_ready[chosen] = load;
-  end
+  assign load               = chosen_valid & intake_room;
+  assign port_command_ready = load ? older_than_all : '0;
+  assign command_valid      = intake_count != 2'd0;
+  assign intake_count_next  = intake_count + 2'(load) - 2'(command_valid & command_accept);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      command_valid <= 1'b0;
+      intake_count <= '0;
+      intake_room  <= 1'b0;
     end else begin
-      command_valid <= load | (command_valid & ~command_accept);
+      intake_count <= intake_count_next;
+      intake_room  <= intake_count_next <= 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (command_valid && command_accept && intake_count == 2'd2) begin
+      command_port       <= second_port;
+      command_word       <= second_word;
+      command_words_seen <= second_words_seen;
+    end else if (load && (intake_count == 2'd0 || (intake_count == 2'd1 && command_accept))) begin
+      command_port       <= chosen;
+      command_word       <= port_command_word[chosen];
+      command_words_seen <= port_command_words_seen[chosen];
     end
   end
 
   always_ff @(posedge clk) begin
     if (load) begin
-      command_port        <= chosen;
-      command_word        <= port_command_word[chosen];
-      command_words_seen  <= port_command_words_seen[chosen];
+      second_port       <= chosen;
+      second_word       <= port_command_word[chosen];
+      second_words_seen <= port_command_words_seen[chosen];
     end
   end
 

@@ -157,20 +157,23 @@ module tartu_sch
   // Resets
   // ===========================================================================
   logic sync_rst_n;
+  logic pin_rst_n;
   logic core_rst_n;
   logic bist_active;
+  logic bist_active_next;
 
   sch_reset_sync u_reset_sync (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_mode  (scan_mode),
-    .sync_rst_n (sync_rst_n)
+    .sync_rst_n (sync_rst_n),
+    .pin_rst_n  (pin_rst_n)
   );
 
   // The BIST run holds the scheduling logic in reset. The ports and ingress
-  // take it at once, since they gate their pins with it. The rest of the core
-  // takes it a cycle later from a register, which keeps the wide reset net off
-  // the pin paths.
+  // take it at once, and gate their pins from the same edge through registers
+  // of their own. The rest of the core takes it a cycle later from a register,
+  // which keeps the wide reset net off the pin paths.
   logic port_rst_n;
   logic bist_active_q;
 
@@ -316,16 +319,17 @@ module tartu_sch
   );
 
   sch_mbist u_mbist (
-    .clk        (clk),
-    .rst_n      (sync_rst_n),
-    .start      (bist_start),
-    .bist_short (bist_short),
-    .bist_long  (bist_long),
-    .macro_fail (macro_fail),
-    .active     (bist_active),
-    .done       (bist_done),
-    .fail_flags (bist_flags),
-    .cycles     (bist_cycles)
+    .clk         (clk),
+    .rst_n       (sync_rst_n),
+    .start       (bist_start),
+    .bist_short  (bist_short),
+    .bist_long   (bist_long),
+    .macro_fail  (macro_fail),
+    .active      (bist_active),
+    .active_next (bist_active_next),
+    .done        (bist_done),
+    .fail_flags  (bist_flags),
+    .cycles      (bist_cycles)
   );
 
   // ===========================================================================
@@ -389,6 +393,8 @@ module tartu_sch
   sch_ingress u_ingress (
     .clk                 (clk),
     .rst_n               (port_rst_n),
+    .pin_rst_n           (pin_rst_n),
+    .bist_next           (bist_active_next),
     .init_done           (init_done & ingress_open),
     .ing_valid           (ing_valid),
     .ing_ready           (ing_ready),
@@ -416,6 +422,8 @@ module tartu_sch
     sch_port u_port (
       .clk           (clk),
       .rst_n         (port_rst_n),
+      .pin_rst_n     (pin_rst_n),
+      .bist_next     (bist_active_next),
       .init_done     (init_done),
       .work_valid    (pin_work_valid[p]),
       .work_ready    (pin_work_ready[p]),
