@@ -155,3 +155,12 @@ reset_sim_cases: $(CHECK_DIR)/reset.f
 	@! $(SIM_CHECK) -f $< --top tartu_sch_reset_tb $$(cat tests/cases/reset_core_skipped.args) \
 	  > $(CHECK_DIR)/reset_sim_bad.log 2>&1
 	@grep "RESET FAIL" $(CHECK_DIR)/reset_sim_bad.log
+
+# -----------------------------------------------------------------------------
+# Unit benches and core tests in the simulator
+# -----------------------------------------------------------------------------
+# The clock gate wrapper holds the kit's ICG cell, whose model is the only one
+# the unit benches need.
+UNIT_CELL_MODELS := $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+UNIT_SIM_COMMAND  = $(SIM_RUN) --timescale 1ps/1ps -f {filelist} {extra} --top {top} -nospecify {plusargs}
+CORE_SIM_COMMAND  = $(SIM_RUN) -f $(TEST_DIR)/core.f --top core_tb -nospecify
