@@ -140,3 +140,108 @@ clean_flow:
 	rm -rf $(FLOW_DIR) $(SYNTH_DIR)
 
 FORCE:
+
+# =============================================================================
+# Tests, models and sign-off
+# =============================================================================
+include tools/checks.mk
+
+SIGNOFF        := signoff
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+TEST_DIR       := build/test
+CORE_TESTS     := basic multicast hot latency collision atomicswitch fullport reserve \
+                  emptygroup backpressure reset burst sorted workload
+TEST_STEPS     := test_model test_units test_core test_bench
+
+.PHONY: test $(TEST_STEPS) model early ci signoff
+
+# Each step counts once in the summary line, and a failed step fails the target
+test:
+	@mkdir -p $(TEST_DIR)
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "step $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed = 0
+
+# Reference model and its generated cases
+test_model:
+	python3 -m pytest -q -p no:cacheprovider model
+	@mkdir -p $(TEST_DIR)/cases
+	python3 model/gen_cases.py --out $(TEST_DIR)/cases
+	cmp tests/cases/errors.hex $(TEST_DIR)/cases/errors.hex
+	cmp tests/cases/errors_bad.hex $(TEST_DIR)/cases/errors_bad.hex
+
+# Unit benches of the peripheral units, with one run that must fail
+test_units:
+	python3 tests/periph/run_tests.py --extra "$(UNIT_CELL_MODELS)" \
+	  --log-dir $(TEST_DIR)/units --command '$(UNIT_SIM_COMMAND)'
+
+# Core tests, one seed each, four at a time
+test_core: $(TEST_DIR)/core.f
+	@printf '%s\n' $(CORE_TESTS) | xargs -P 4 -I{} sh -c \
+	  '$(CORE_SIM_COMMAND) +test={} +seed=1 > $(TEST_DIR)/core_{}.log 2>&1; \
+	   grep -q "BENCH PASS" $(TEST_DIR)/core_{}.log && ! grep -q "BENCH FAIL" $(TEST_DIR)/core_{}.log \
+	   && echo "core {}: pass" || { echo "core {}: FAIL"; exit 255; }'
+
+$(TEST_DIR)/core.f: design.json
+	@mkdir -p $(@D)
+	@printf '%s\n' $(RTL_FILES) $(SRAM_MODELS) tests/core/core_tb.sv > $@
+
+# The top-level testbench, as the sign-off command runs it
+test_bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
+
+# Protocol models (outside CI): each as written passes, each fault setting fails
+model:
+	model/murphi/run.sh fault
+
+# Targets that the sign-off command does not measure, on the placed layout
+CHECK_DEF    := $(FLOW_DIR)/6_detail_place.def
+TARGET_CASES := tests/cases/targets
+.PHONY: check_targets check_slvt check_hold_buffers check_chain_balance check_ir check_targets_cases
+check_targets: check_slvt check_hold_buffers check_chain_balance check_ir
+check_slvt: $(FLOW_DIR)/6_detail_place.odb
+	python3 scripts/check_slvt.py --def $(CHECK_DEF)
+check_hold_buffers: $(FLOW_DIR)/6_detail_place.odb
+	python3 scripts/check_hold_buffers.py --def $(CHECK_DEF) --lef $(TECH_LEF) $(CELL_LEFS)
+check_chain_balance: $(FLOW_DIR)/6_detail_place.odb
+	python3 scripts/check_chain_balance.py --def $(CHECK_DEF) --settings flow/settings.tcl \
+	  --lef $(TECH_LEF) $(CELL_LEFS)
+check_ir:
+	python3 scripts/check_ir.py
+
+# Each target script passes its good case and fails its bad ones
+check_targets_cases:
+	python3 scripts/check_slvt.py --def $(TARGET_CASES)/placed_good.def
+	! python3 scripts/check_slvt.py --def $(TARGET_CASES)/placed_bad.def
+	python3 scripts/check_hold_buffers.py --def $(TARGET_CASES)/placed_good.def --lef $(TARGET_CASES)/cells.lef
+	! python3 scripts/check_hold_buffers.py --def $(TARGET_CASES)/placed_bad.def --lef $(TARGET_CASES)/cells.lef
+	python3 scripts/check_chain_balance.py --def $(TARGET_CASES)/placed_good.def \
+	  --settings $(TARGET_CASES)/settings.tcl --lef $(TARGET_CASES)/cells.lef
+	! python3 scripts/check_chain_balance.py --def $(TARGET_CASES)/placed_bad.def \
+	  --settings $(TARGET_CASES)/settings.tcl --lef $(TARGET_CASES)/cells.lef
+	python3 scripts/check_ir.py --reports '$(TARGET_CASES)/ir_good/*.json'
+	! python3 scripts/check_ir.py --reports '$(TARGET_CASES)/ir_bad/*.json'
+	! python3 scripts/check_ir.py --reports '$(TARGET_CASES)/ir_none/*.json'
+
+# Constraints and taps of the placed layout
+early: $(FLOW_DIR)/6_detail_place.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_detail_place.def --out build/signoff-early
+
+# Landing checks: tests, the flow at full size as far as it goes, the floorplan
+# check, the early sign-off and the equivalence of the last netlist
+ci: test
+	$(MAKE) --no-print-directory flow
+	$(MAKE) --no-print-directory check_floorplan check_floorplan_cases
+	$(MAKE) --no-print-directory check_slvt check_chain_balance check_targets_cases
+	$(MAKE) --no-print-directory scan_shift scan_shift_cases reset_sim reset_sim_cases
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory equiv
+
+# Full sign-off of the block, then the project's own checks
+signoff: flow
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff-full
+	$(MAKE) --no-print-directory check_floorplan check_targets scan_shift reset_sim equiv

@@ -4,6 +4,7 @@
     "rtl/sch_pkg.sv",
     "rtl/sch_apb_bridge.sv",
     "rtl/sch_clock_gate.sv",
+    "rtl/sch_command_tracker.sv",
     "rtl/sch_descriptor_store.sv",
     "rtl/sch_dispatcher.sv",
     "rtl/sch_free_slots.sv",
@@ -42,6 +43,7 @@
     "top": "tartu_sch_tb",
     "files": ["tb/sch_tb_pkg.sv", "tb/sch_tb_apb.sv", "tb/sch_tb_tap.sv", "tb/tartu_sch_tb.sv"],
     "inc": ["tb"],
+    "timescale": "1ns/1ps",
     "data": ["tests/cases/errors.hex"],
     "plusargs": [
       "+test=workload",
