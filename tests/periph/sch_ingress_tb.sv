@@ -17,6 +17,8 @@ module sch_ingress_tb;
   logic rst_pin_n = 1'b0;
   logic hold      = 1'b0;
   logic core_rst_n;
+  logic pin_rst_n;
+  logic hold_q = 1'b0;
   logic logic_rst_n;
 
   always #(CLK_HALF * 1ps) clk = ~clk;
@@ -25,10 +27,17 @@ module sch_ingress_tb;
     .clk        (clk),
     .rst_n      (rst_pin_n),
     .scan_mode  (1'b0),
-    .sync_rst_n (core_rst_n)
+    .sync_rst_n (core_rst_n),
+    .pin_rst_n  (pin_rst_n)
   );
 
-  assign logic_rst_n = core_rst_n & ~hold;
+  // The BIST hold reaches the logic a cycle after its next-state signal, as
+  // in the top level.
+  always_ff @(posedge clk) begin
+    hold_q <= hold;
+  end
+
+  assign logic_rst_n = core_rst_n & ~hold_q;
 
   // ---------------------------------------------------------------------------
   // Unit under test
@@ -48,6 +57,8 @@ module sch_ingress_tb;
   sch_ingress u_ingress (
     .clk                 (clk),
     .rst_n               (logic_rst_n),
+    .pin_rst_n           (pin_rst_n),
+    .bist_next           (hold),
     .init_done           (init_done),
     .ing_valid           (ing_valid),
     .ing_ready           (ing_ready),
@@ -93,6 +104,10 @@ module sch_ingress_tb;
     word.descriptor  = {$urandom, $urandom};
     word.mcast_group = ($urandom_range(99) < mcast_percent) ? 8'($urandom_range(255, 1)) : 8'd0;
     if (word.descriptor.tag_type == TAG_GRANT) begin
+      word.descriptor.tag_type = TAG_ORDERED;
+    end
+    // ATOMIC multicast words are format errors, made below with the others
+    if (word.mcast_group != 0 && word.descriptor.tag_type == TAG_ATOMIC) begin
       word.descriptor.tag_type = TAG_ORDERED;
     end
     word.parity = descriptor_parity(word.descriptor);
@@ -310,6 +325,7 @@ module sch_ingress_tb;
       traffic = 1'b1;
       repeat ($urandom_range(5, 40)) @(negedge clk);
       hold = 1'b1;
+      @(posedge clk);
       #1ps;
       check(!ing_ready, "ing_ready high in BIST hold");
       repeat (30) @(negedge clk);

@@ -17,6 +17,8 @@ module sch_port_tb;
   logic rst_pin_n = 1'b0;
   logic hold      = 1'b0;
   logic core_rst_n;
+  logic pin_rst_n;
+  logic hold_q = 1'b0;
   logic logic_rst_n;
 
   always #(CLK_HALF * 1ps) clk = ~clk;
@@ -25,10 +27,17 @@ module sch_port_tb;
     .clk        (clk),
     .rst_n      (rst_pin_n),
     .scan_mode  (1'b0),
-    .sync_rst_n (core_rst_n)
+    .sync_rst_n (core_rst_n),
+    .pin_rst_n  (pin_rst_n)
   );
 
-  assign logic_rst_n = core_rst_n & ~hold;
+  // The BIST hold reaches the logic a cycle after its next-state signal, as
+  // in the top level.
+  always_ff @(posedge clk) begin
+    hold_q <= hold;
+  end
+
+  assign logic_rst_n = core_rst_n & ~hold_q;
 
   // ---------------------------------------------------------------------------
   // Unit under test
@@ -51,6 +60,8 @@ module sch_port_tb;
   sch_port u_port (
     .clk           (clk),
     .rst_n         (logic_rst_n),
+    .pin_rst_n     (pin_rst_n),
+    .bist_next     (hold),
     .init_done     (init_done),
     .work_valid    (work_valid),
     .work_ready    (work_ready),
@@ -265,6 +276,7 @@ module sch_port_tb;
         rst_pin_n = 1'b0;
       end else begin
         hold = 1'b1;
+        @(posedge clk);
       end
       #1ps;
       check(!work_valid && !cmd_ready, "work_valid or cmd_ready high in reset");
