@@ -214,13 +214,20 @@ module sch_list_engine
   // ---------------------------------------------------------------------------
   // Early COMPLETE
   // ---------------------------------------------------------------------------
-  // A COMPLETE of an entry in no list, or of a unicast entry at its list head,
-  // frees its in-flight entry as it is taken, five cycles before the decision
-  // stage. It does so only when no older operation on the same entry is still
-  // in the pipeline, so the state read here is the state that the decision
-  // stage would see. The operation goes on as a slot free or as the removal of
-  // its list node. Any other command, and any failing check, is decided in
-  // stage 5 as before.
+  // A COMPLETE frees its in-flight entry as it is taken, five cycles before
+  // the decision stage, when no older operation on the same entry is still in
+  // the pipeline, so the state read here is the state that the decision stage
+  // would see. This covers an entry in no list, a unicast entry at its list
+  // head, and an entry behind its list head while no operation on its list is
+  // in the pipeline. The last condition keeps a head change from marking the
+  // entry's node while the entry is being freed, which would leave the node
+  // found and never removed. A unicast head goes on as the removal of its list
+  // node. Any other command, and any failing check, is decided in stage 5 as
+  // before.
+  function automatic logic on_list(input operation_record_t record, input logic [LIST_W-1:0] list);
+    return record.valid & record.read_list & record.list == list;
+  endfunction
+
   function automatic logic names_entry(input logic valid, input operation_t kind,
                                        input logic [INFLIGHT_W-1:0] record_handle,
                                        input logic [INFLIGHT_W-1:0] handle);
@@ -233,6 +240,9 @@ module sch_list_engine
   logic                  early_word_seen;
   logic                  early_good;
   logic                  early_take;
+  logic                  early_list_hazard;
+  logic                  early_behind;
+  logic                  early_unicast;
 
   assign early_handle      = command_word.handle[INFLIGHT_W-1:0];
   assign early_index       = early_handle;
@@ -250,12 +260,20 @@ module sch_list_engine
                            & ~(early_entry.switch_request | early_entry.waiting
                                | (early_entry.pending & ~early_entry.first)
                                | (~early_word_seen & ~early_entry.first))
-                           & (~early_entry.listed | (early_entry.at_head & early_static.node == early_static.slot));
-  assign early_take        = take_command & command_word.opcode == CMD_COMPLETE & ~early_hazard & early_good;
+                           & command_word.opcode == CMD_COMPLETE & ~early_hazard;
+  assign early_list_hazard = on_list(stage0, early_static.list) | on_list(stage1, early_static.list)
+                           | on_list(stage2, early_static.list) | on_list(stage3, early_static.list)
+                           | on_list(stage4, early_static.list) | on_list(stage5, early_static.list);
+  assign early_unicast     = early_static.node == early_static.slot;
+  assign early_behind      = early_entry.listed & ~early_entry.at_head & ~early_list_hazard;
+  assign early_take        = take_command & early_good
+                           & (~early_entry.listed | (early_entry.at_head & early_unicast));
 
-  // An early COMPLETE of an entry in no list needs no list access. It is
-  // taken beside the operation that issues in the same cycle, and its slot
-  // waits in a small queue for a cycle in which stage 5 frees no second slot.
+  // An early COMPLETE of an entry in no list, or behind its list head, needs
+  // no list access. It is taken beside the operation that issues in the same
+  // cycle, and the slot that it frees (none for a unicast entry behind its
+  // head, whose node leaves at a later head change) waits in a small queue
+  // for a cycle in which stage 5 frees no second slot.
   localparam int SIDE_DEPTH = 4;
 
   logic [SIDE_DEPTH-1:0][SLOT_W-1:0] side_store;
@@ -263,11 +281,13 @@ module sch_list_engine
   logic [1:0]                        side_write;
   logic [2:0]                        side_count;
   logic                              side_pop;
+  logic                              side_push;
   logic                              decided_free_second_valid;
   logic [SLOT_W-1:0]                 decided_free_second_slot;
 
-  assign side_take = command_valid & command_word.opcode == CMD_COMPLETE & ~early_hazard & early_good
-                   & ~early_entry.listed & side_count != 3'(SIDE_DEPTH);
+  assign side_take = command_valid & early_good & (~early_entry.listed | early_behind)
+                   & side_count != 3'(SIDE_DEPTH);
+  assign side_push = side_take & (~early_entry.listed | ~early_unicast);
   assign side_pop  = side_count != 3'd0 & ~decided_free_second_valid;
 
   always_ff @(posedge clk) begin
@@ -277,13 +297,13 @@ module sch_list_engine
       side_count <= '0;
     end else begin
       side_read  <= side_read + 2'(side_pop);
-      side_write <= side_write + 2'(side_take);
-      side_count <= side_count + 3'(side_take) - 3'(side_pop);
+      side_write <= side_write + 2'(side_push);
+      side_count <= side_count + 3'(side_push) - 3'(side_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (side_take) begin
+    if (side_push) begin
       side_store[side_write] <= early_static.slot;
     end
   end
