@@ -201,7 +201,7 @@ model:
 # Targets that the sign-off command does not measure, on the placed layout
 CHECK_DEF    := $(FLOW_DIR)/6_detail_place.def
 TARGET_CASES := tests/cases/targets
-.PHONY: check_targets check_slvt check_hold_buffers check_chain_balance check_ir check_targets_cases
+.PHONY: check_slack check_slack_cases check_targets check_slvt check_hold_buffers check_chain_balance check_ir check_targets_cases
 check_targets: check_slvt check_hold_buffers check_chain_balance check_ir
 check_slvt: $(FLOW_DIR)/6_detail_place.odb
 	python3 scripts/check_slvt.py --def $(CHECK_DEF)
@@ -227,6 +227,14 @@ check_targets_cases:
 	! python3 scripts/check_ir.py --reports '$(TARGET_CASES)/ir_bad/*.json'
 	! python3 scripts/check_ir.py --reports '$(TARGET_CASES)/ir_none/*.json'
 
+# Negative placed slack must stand in the pending list
+check_slack: $(REPORT_DIR)/place_timing_func.rpt
+	python3 scripts/check_slack.py --report $<
+
+check_slack_cases:
+	! python3 scripts/check_slack.py --report tests/cases/slack/negative_setup.rpt \
+	  --pending tests/cases/slack/pending_empty
+
 # Constraints and taps of the placed layout
 early: $(FLOW_DIR)/6_detail_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_detail_place.def --out build/signoff-early
@@ -235,6 +243,7 @@ early: $(FLOW_DIR)/6_detail_place.odb
 # check, the early sign-off and the equivalence of the last netlist
 ci: test
 	$(MAKE) --no-print-directory flow
+	$(MAKE) --no-print-directory check_slack check_slack_cases
 	$(MAKE) --no-print-directory check_floorplan check_floorplan_cases
 	$(MAKE) --no-print-directory check_slvt check_chain_balance check_targets_cases
 	$(MAKE) --no-print-directory scan_shift scan_shift_cases reset_sim reset_sim_cases
