@@ -1061,6 +1061,7 @@
   endtask
 
   task automatic test_switching();
+    logic [31:0] data;
     logic [31:0] tag_a;
     logic [31:0] tag_b;
     logic [31:0] tag_c;
@@ -1245,6 +1246,37 @@
     drain(10000);
 
     // ---------------------------------------------------------------------------
+    // ATOMIC arrival of a held tag reaching its group queue as the entry ahead
+    // of it is taken, at several distances
+    // ---------------------------------------------------------------------------
+    set_all_ports(16'h0000, 8);
+    set_port(3, 16'h0008, 8);
+    settle_ports();
+    manual[3] = 1'b1;
+    for (int distance = 0; distance < 6; distance++) begin
+      tag_a = 32'hDD00_0030 + 32'(distance);
+      desc = new_descriptor(rand32(), TAG_UNTAGGED, 4'd3);
+      send(desc, 8'd0);
+      wait_delivery(desc[25:0], 3, 2000, holder_handle);
+      if (holder_handle < 0) break;
+      manual_switch(holder_handle, tag_a);
+      wait_grant(holder_handle, 200, granted);
+      send(new_descriptor(tag_a, TAG_ATOMIC, 4'd3), 8'd0);
+      wait_cycles(40);
+      send(new_descriptor(rand32(), TAG_ORDERED, 4'd3), 8'd0);
+      wait_cycles(distance);
+      send(new_descriptor(tag_a, TAG_ATOMIC, 4'd3), 8'd0);
+      wait_cycles(60);
+      reg_read(REG_STATUS, data);
+      if (data[15:8] != 8'd3) begin
+        fail($sformatf("%0d in-flight entries with two ATOMIC arrivals waiting on a held tag, expected 3 (holder, one arrival, one ordered entry)",
+                       data[15:8]));
+      end
+      drain(5000);
+    end
+    release_manual_ports();
+
+    // ---------------------------------------------------------------------------
     // R11: one hot flow
     // ---------------------------------------------------------------------------
     set_all_ports(16'hFFFF, 15);
@@ -1337,10 +1369,38 @@
   // ===========================================================================
   // Random stress
   // ===========================================================================
+  // Each group has one port, first in the low half of the ports and then in the
+  // high half. Single words in a group order that holds every ordered pair of
+  // groups make the port choice start from every offset to each port.
+  task automatic one_port_per_group();
+    int  order [257];
+    bit  used [16][16];
+    logic [63:0] desc;
+    foreach (used[a, b]) used[a][b] = 1'b0;
+    order[0] = 0;
+    for (int i = 1; i < 257; i++) begin
+      order[i] = 0;
+      for (int g = 0; g < 16; g++) if (!used[order[i - 1]][g]) order[i] = g;
+      used[order[i - 1]][order[i]] = 1'b1;
+    end
+    set_holds(4, 12);
+    for (int half = 0; half < 2; half++) begin
+      for (int p = 0; p < NP; p++) set_port(p, 16'(1) << ((p + 8 * half) % 16), 8);
+      settle_ports();
+      foreach (order[i]) begin
+        desc = new_descriptor(rand32(), i % 3 == 0 ? TAG_UNTAGGED : TAG_ORDERED, 4'(order[i]));
+        send(desc, 8'd0);
+        wait_cycles(6);
+      end
+      drain(5000);
+    end
+  endtask
+
   task automatic test_stress();
     logic [15:0] covered;
     max_cycles = 80000;
     start_block();
+    one_port_per_group();
     make_atomic_tags(12, 32'h6600_0000 + rand32() % 1000);
     make_hot_tags(16);
 

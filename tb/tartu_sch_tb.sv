@@ -1534,7 +1534,10 @@ module tartu_sch_tb;
       @(posedge clk);
       busy = ing_queue.size() > 0 || ing_valid;
       for (int port = 0; port < NP; port++) if (cq_count[port] > 0) busy = 1'b1;
-      if (!busy && pending_deliveries == 0 && held_entries() == 0 && outstanding_deliveries() == 0) break;
+      // nested, since the simulator evaluates every term of a condition
+      if (!busy && pending_deliveries == 0) begin
+        if (held_entries() == 0 && outstanding_deliveries() == 0) break;
+      end
       for (int handle = 0; handle < NH; handle++) begin
         if (e_valid[handle] && manual[e_port[handle]] && e_state[handle] == S_HELD) manual_complete(handle);
       end
