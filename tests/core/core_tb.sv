@@ -562,6 +562,17 @@ module core_tb;
         random_traffic(400, 50, 25, 30, 4);
         drain(200000);
       end
+      "headrace": begin
+        // COMPLETEs of heads, of entries behind them and of replicas land
+        // beside head changes of the same two lists
+        set_group(1, 64'h0000_0000_9000_A0B8);
+        tag_count = 2;
+        switch_tags = {32'h2000};
+        switch_percent = 30; reswitch_percent = 20;
+        hold_min = 1; hold_max = 6;
+        random_traffic(1500, 90, 5, 25, 2);
+        drain(200000);
+      end
       "hot": begin
         tag_count = 1;
         switch_tags = {32'h2000};
