@@ -343,6 +343,8 @@ module sch_dispatcher
   logic [INFLIGHT_W:0] dequeue_carry_count;
   logic                dequeue_carry;
   logic [1:0]          dequeue_events;
+  logic                direct_now;
+  logic                replica_now;
 
   assign dequeue_carry  = dequeue_carry_count != '0;
   assign dequeue_events = 2'(deliver_take & deliver_first) + 2'(direct_now | replica_now) + 2'(dequeue_carry);
@@ -381,16 +383,12 @@ module sch_dispatcher
 
   // A unicast entry goes from the choice register straight to a free port
   // output as it is dispatched, without waiting for the engine.
-  logic direct_now;
-
   assign dispatch_direct = dispatch_descriptor.tag_type != TAG_ATOMIC & ~port_busy[dispatch_port]
                          & ~(deliver_take & deliver_port == dispatch_port);
   assign direct_now      = dispatch_accept & dispatch_direct;
 
   // A replica takes a free port output in the same way. Dispatch is held in
   // the cycle of a replica, so the two never meet on one output.
-  logic replica_now;
-
   assign replica_direct = ~port_busy[replica_port] & ~(deliver_take & deliver_port == replica_port);
   assign replica_now    = replica_valid & replica_direct;
 

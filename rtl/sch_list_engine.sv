@@ -211,6 +211,26 @@ module sch_list_engine
   assign command_in_range = command_word.handle < HANDLE_W'(N_INFLIGHT);
   assign {follow_list, follow_node} = follow_store[follow_read];
 
+  // chosen operation, registered before the table is read
+  typedef struct packed {
+    logic                  valid;
+    operation_t            kind;
+    logic [INFLIGHT_W-1:0] handle;
+    logic [PORT_W-1:0]     port;
+    logic [TAG_W-1:0]      tag;
+    logic [SLOT_W-1:0]     slot;
+    logic [LIST_W-1:0]     list;
+    logic                  listed;
+    logic                  atomic;
+    logic [5:0]            words_seen;
+    logic                  out_of_range;
+    logic                  direct;
+    logic                  early;
+  } chosen_t;
+
+  chosen_t chosen;
+  chosen_t chosen_q;
+
   // ---------------------------------------------------------------------------
   // Early COMPLETE
   // ---------------------------------------------------------------------------
@@ -326,25 +346,6 @@ module sch_list_engine
     early_complete.queue       <= early_static.atomic_queue;
   end
 
-  // chosen operation, registered before the table is read
-  typedef struct packed {
-    logic                  valid;
-    operation_t            kind;
-    logic [INFLIGHT_W-1:0] handle;
-    logic [PORT_W-1:0]     port;
-    logic [TAG_W-1:0]      tag;
-    logic [SLOT_W-1:0]     slot;
-    logic [LIST_W-1:0]     list;
-    logic                  listed;
-    logic                  atomic;
-    logic [5:0]            words_seen;
-    logic                  out_of_range;
-    logic                  direct;
-    logic                  early;
-  } chosen_t;
-
-  chosen_t chosen;
-  chosen_t chosen_q;
 
   always_comb begin
     chosen        = '0;

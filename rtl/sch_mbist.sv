@@ -30,8 +30,7 @@ module sch_mbist
   bist_bus_t long_bus;
   logic      long_finished;
 
-  assign launch      = start & ~active;
-  assign active_next = launch | (active & ~(drain == 3'd1));
+  assign launch = start & ~active;
 
   sch_march_sequencer #(.ADDRESS_W(8)) u_short_sequencer (
     .clk      (clk),
@@ -60,7 +59,8 @@ module sch_mbist
   logic [2:0] drain;
   logic       draining;
 
-  assign draining = drain != 3'd0;
+  assign draining    = drain != 3'd0;
+  assign active_next = launch | (active & ~(drain == 3'd1));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
