@@ -118,7 +118,11 @@ the synchronizer's pin copy to the port pins (2.9 ps).
 =======
 
 The layout was not run here, so the placed slack of these changes is
-unchecked. The unit benches of the port and of ingress do not yet connect the
+unchecked. A stream whose tags all fall in one head and tail bank, which the
+testbench is about to measure, gives 4.3 to 4.7 cycles per entry (4.6 to 5.3
+before). Each entry reads and writes its bank once to join its list and once
+to leave it, so one single-port bank allows no better than four cycles, and
+only fewer bank accesses per entry can meet the goal there. The unit benches of the port and of ingress do not yet connect the
 two new pin-gating inputs and fail until they do. The specification's
 multicast section still describes the full reservation, and the protocol
 model still checks it, which is stronger than the RTL now.
