@@ -150,7 +150,7 @@ SIGNOFF        := signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 TEST_DIR       := build/test
 CORE_TESTS     := basic multicast hot latency collision atomicswitch fullport reserve \
-                  emptygroup backpressure reset burst sorted workload
+                  emptygroup backpressure reset burst sorted workload headrace
 TEST_STEPS     := test_model test_units test_core test_bench
 
 .PHONY: test $(TEST_STEPS) model early ci signoff

@@ -269,8 +269,9 @@ entry.
 5.3 COMPLETE
 ------------
 
-COMPLETE ends an entry. Its handle is free from the next cycle, and the entry
-no longer counts against the port's limit. If the entry held an atomic tag,
+COMPLETE ends an entry. Its handle is freed, and the entry stops counting
+against the port's limit, within 12 cycles of the transfer. The handle is then
+free for reuse by a later delivery. If the entry held an atomic tag,
 the tag is released.
 
 5.4 SWITCH

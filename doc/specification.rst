@@ -109,15 +109,16 @@ A multicast descriptor goes from the ingress register straight to the
 replicator, and ingress is held until its last replica has been issued. The
 replicator first reads the group table word. A group with no member port drops
 the descriptor and counts ``ERROR_EMPTY_GROUP``. Otherwise the replicator
-reserves, for each member, one in-flight entry, one slot and one unit of the
-member port's limit. Member ports are reserved one at a time as each gains
-room, and dispatch is held only in the cycles in which a port is reserved. The
-entries and slots are taken together once every member port is held.
+reserves one unit of each member port's limit, one port at a time as each
+gains room, and dispatch is held only in the cycles in which a port is
+reserved. The in-flight entries are then taken one replica at a time, as each
+replica is issued, and one free entry is held back from unicast dispatch
+while a replica is due.
 
 The parent then takes a slot of its own, which becomes its list node, except
-for an UNTAGGED descriptor. One replica is issued every four cycles. Each
-replica takes one of the reserved slots and in-flight entries, names the
-parent node and is queued for its port, so the replicas share the parent's tag
+for an UNTAGGED descriptor. One replica is issued every four cycles at most. Each
+replica takes a slot and an in-flight entry, names the parent node and is
+queued for its port, or goes straight to the port when its output is free, so the replicas share the parent's tag
 and list position. After the last replica the node is appended to its ordered
 list, and its member count goes into a node table of flip-flops. The replicas
 of one port are delivered in append order. A member that completes, or leaves
@@ -128,10 +129,12 @@ A multicast descriptor of type ATOMIC is dropped at ingress as a format
 error. Its replicas would share one list place and be reserved ahead, so they
 could not be held back one tag at a time as unicast ATOMIC arrivals are.
 
-Unicast dispatch takes only in-flight entries and port room above the
-reserve. Each node therefore owns the entries and the port room that its
-replicas wait for, and a replica can never wait for room held by entries
-queued behind its node.
+Unicast dispatch takes only port room above the reserve, and leaves the
+held-back entry alone. Nothing can wait behind a node before its append, and
+by then every replica holds its entry and its port room, so a replica can
+never wait for room held by entries queued behind its node. The protocol
+models check the earlier form of this rule, in which every member's entry was
+reserved before the first replica, and not the form built.
 
 2.4 Port limits
 ---------------
