@@ -896,6 +896,35 @@
     for (int p = 0; p < NP; p++) set_port(p, 16'h0003, 15);
     drain(40000);
     check_counters();
+
+    // ---------------------------------------------------------------------------
+    // Tags of one head and tail bank, each bank in turn
+    // ---------------------------------------------------------------------------
+    for (int p = 0; p < NP; p++) set_port(p, 16'hFFFF, 15);
+    settle_ports();
+    gen_group_set = 16'hFFFF;
+    gen_backlog_max = 200;
+    gen_hot_pm = 1000;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int i = 0; i < 64; i++) begin
+        logic [9:0] list;
+        do begin
+          hot_tags[i] = rand32();
+          list = list_hash(hot_tags[i]);
+        end while (list[1:0] != 2'(bank));
+      end
+      gen_hot_count = 64;
+      gen_enable = 1'b1;
+      wait_cycles(800);
+      start_window(2000);
+      wait_cycles(2000);
+      window_on = 1'b0;
+      deq = dequeue_cycles();
+      $display("bench: tags of head and tail bank %0d: %0.3f cycles per first delivery", bank, deq);
+      if (deq > 4.04) fail($sformatf("tags of head and tail bank %0d fall below one entry every four cycles (%0.3f)", bank, deq));
+    end
+    drain(20000);
+    check_counters();
   endtask
 
   // ===========================================================================
