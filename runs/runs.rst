@@ -7,7 +7,8 @@ beside this file. Setup figures are the functional mode at the SS corner with
 ideal clocks and placement parasitics (``make place_timing``). Overflow is the
 global placer's density overflow, since no run is routed yet. Area is the
 placed standard-cell area, taps included, and utilization counts the macros
-too.
+too. No run is routed yet, so the DRC column is empty. A global route of run 9
+before the clock tree overflows by 102 tracks on 93 gcell edges.
 
 1. Runs
 =======
@@ -27,6 +28,7 @@ No.   Record                     RTL       Stage reached        WNS (ps)  TNS (n
 6     placement_at_32_entries    ca39851   detailed placement   -138.8    -18.9     15.1       0.100     n/a  16,628      64.9%
 7     placement_at_32_entries    ca39851   detailed placement   3.0       0.0       30.4       0.100     n/a  16,612      64.8%
 8     placement_at_32_entries    02b79ee   detailed placement   -17.4     -0.4      24.9       0.100     n/a  18,467      65.0%
+9     placement_frozen_rtl       67195d7   detailed placement   -73.6     -8.5      28.5       0.100     n/a  18,690      64.9%
 ====  =========================  ========  ===================  ========  ========  =========  ========  ===  ==========  =====
 
 Run 2 gives the synthesis estimate of the miss, and its area is the
