@@ -14,7 +14,7 @@ DRAW        := openroad
 # SYNTH_RUN takes the output folder, the constraints and the RTL files.
 SYNTH_RUN   = $(SYNTH) tools/synth.tcl
 PNR_RUN     = $(PNR) -no_init -no_splash -exit
-DRAW_RUN    = QT_QPA_PLATFORM=offscreen $(DRAW) -no_init -exit -gui
+DRAW_RUN    = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp $(DRAW) -no_init -exit
 SIM_RUN     = $(SIM) sim
 EQUIV_RUN   = $(EQUIV) --config
 
