@@ -1054,6 +1054,14 @@
     gen_atomic_pm = 50;
     set_pauses(20, 6);
     plain_traffic(250, 400);
+
+    // table reads meet the replicator's reads while the mix runs
+    for (int i = 0; i < 24; i++) begin
+      int g;
+      g = 21 + rand_range(0, 16);
+      reg_expect(REG_GROUP_TABLE + 12'(8 * g), group_word[g][31:0], 32'hFFFF_FFFF, "GROUP_TABLE low during multicast traffic");
+      reg_expect(REG_GROUP_TABLE + 12'(8 * g + 4), group_word[g][63:32], 32'hFFFF_FFFF, "GROUP_TABLE high during multicast traffic");
+    end
     drain(40000);
     check_counters();
   endtask
