@@ -29,21 +29,45 @@ module sch_command_tracker
   // its port had transferred when the command crossed the pins. Each record
   // counts its own age, which stops at 255 and so keeps the order of commands
   // that wait longer, and leaves no subtraction on the way to the intake.
+  //
+  // The transfers and the check result are registered at the pins, as in the
+  // port, and a command is recorded one cycle later with an age of 1. In that
+  // cycle an empty record shows the arriving command itself at age 0, so the
+  // age seen by the intake is the same as if it had been recorded at the pins.
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     command_word_t   command;
-    logic            command_good;
+    logic            arrival_q;
+    logic            arrival_good_q;
+    logic            work_q;
     logic [5:0]      words_out;
     logic [1:0][7:0] command_age;
     logic [1:0][5:0] command_seen;
     logic            read_slot;
     logic            write_slot;
     logic            command_write;
+    logic            arrival_head;
 
-    assign command       = command_word_t'(pin_command_data[p]);
-    assign command_good  = command_check(pin_command_data[p][43:0]) == command.check
-                         & (command.opcode == CMD_COMPLETE
-                            | (command.opcode == CMD_SWITCH & command.tag_type == TAG_ATOMIC));
-    assign command_write = pin_command[p] & command_good;
+    // pin registers
+    assign command = command_word_t'(pin_command_data[p]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        arrival_q <= 1'b0;
+        work_q    <= 1'b0;
+      end else begin
+        arrival_q <= pin_command[p];
+        work_q    <= pin_work[p];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      arrival_good_q <= command_check(pin_command_data[p][43:0]) == command.check
+                      && (command.opcode == CMD_COMPLETE
+                          || (command.opcode == CMD_SWITCH && command.tag_type == TAG_ATOMIC));
+    end
+
+    // records
+    assign command_write = arrival_q & arrival_good_q;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -51,7 +75,7 @@ module sch_command_tracker
         read_slot  <= 1'b0;
         write_slot <= 1'b0;
       end else begin
-        words_out  <= words_out + 6'(pin_work[p]);
+        words_out  <= words_out + 6'(work_q);
         read_slot  <= read_slot ^ command_take[p];
         write_slot <= write_slot ^ command_write;
       end
@@ -66,15 +90,19 @@ module sch_command_tracker
     for (genvar k = 0; k < 2; k++) begin : g_age
       always_ff @(posedge clk) begin
         if (command_write && write_slot == 1'(k)) begin
-          command_age[k] <= '0;
+          command_age[k] <= 8'd1;
         end else if (command_age[k] != 8'hFF) begin
           command_age[k] <= command_age[k] + 8'd1;
         end
       end
     end
 
-    assign head_age[p]        = command_age[read_slot];
-    assign head_words_seen[p] = command_seen[read_slot];
+    // head
+    // A port that holds an arriving command holds at most one other, so equal
+    // slots then mean that the records are empty.
+    assign arrival_head       = command_write & (read_slot == write_slot);
+    assign head_age[p]        = arrival_head ? 8'd0 : command_age[read_slot];
+    assign head_words_seen[p] = arrival_head ? words_out : command_seen[read_slot];
   end
 
 endmodule

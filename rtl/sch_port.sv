@@ -95,69 +95,78 @@ module sch_port
   end
 
   // ---------------------------------------------------------------------------
-  // Command checks at the pins
+  // Command pin registers
   // ---------------------------------------------------------------------------
+  // The word and its check result load whenever the port is ready, so the
+  // pins reach no enable and no register past these.
   command_word_t pin_command;
-  logic          pin_check_bad;
-  logic          pin_opcode_bad;
-
-  assign pin_command    = command_word_t'(cmd_data);
-  assign pin_check_bad  = command_check(cmd_data[43:0]) != pin_command.check;
-  assign pin_opcode_bad = (pin_command.opcode != CMD_SWITCH && pin_command.opcode != CMD_COMPLETE)
-                        || (pin_command.opcode == CMD_SWITCH && pin_command.tag_type != TAG_ATOMIC);
-
-  // ---------------------------------------------------------------------------
-  // Command input skid buffer
-  // ---------------------------------------------------------------------------
+  logic          pin_bad;
   logic          command_accept_q;
   logic          command_take;
-  logic          command_pop;
-  logic          command_main_valid_q;
-  logic          command_main_bad_q;
-  command_word_t command_main_q;
-  logic          command_skid_valid_q;
-  logic          command_skid_bad_q;
-  command_word_t command_skid_q;
-  logic          command_skid_valid_next;
+  logic          arrival_valid_q;
+  logic          arrival_bad_q;
+  command_word_t arrival_q;
 
+  assign pin_command  = command_word_t'(cmd_data);
+  assign pin_bad      = command_check(cmd_data[43:0]) != pin_command.check
+                      || (pin_command.opcode != CMD_SWITCH && pin_command.opcode != CMD_COMPLETE)
+                      || (pin_command.opcode == CMD_SWITCH && pin_command.tag_type != TAG_ATOMIC);
   assign cmd_ready    = command_accept_q & pin_enable;
   assign command_take = cmd_valid & cmd_ready;
-  assign command_pop  = command_main_valid_q & (command_ready | command_main_bad_q);
 
-  assign command_skid_valid_next = command_skid_valid_q ? ~command_pop
-                                 : (command_take & command_main_valid_q & ~command_pop);
+  always_ff @(posedge clk) begin
+    if (command_accept_q) begin
+      arrival_bad_q <= pin_bad;
+      arrival_q     <= pin_command;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Command queue
+  // ---------------------------------------------------------------------------
+  // The held register is the head when it is full, and the arrival register
+  // waits behind it. A command that fails its checks leaves as soon as it is
+  // at the head.
+  logic          held_valid_q;
+  logic          held_bad_q;
+  command_word_t held_q;
+  logic          head_valid;
+  logic          head_bad;
+  logic          command_pop;
+  logic          arrival_move;
+  logic          arrival_stay;
+  logic          held_valid_next;
+  logic          arrival_valid_next;
+
+  assign head_valid         = held_valid_q | arrival_valid_q;
+  assign head_bad           = held_valid_q ? held_bad_q : arrival_bad_q;
+  assign command_pop        = head_valid & (command_ready | head_bad);
+  assign arrival_move       = arrival_valid_q & (held_valid_q ? command_pop : ~command_pop);
+  assign arrival_stay       = arrival_valid_q & held_valid_q & ~command_pop;
+  assign held_valid_next    = arrival_move | (held_valid_q & ~command_pop);
+  assign arrival_valid_next = command_take | arrival_stay;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      command_accept_q     <= 1'b0;
-      command_main_valid_q <= 1'b0;
-      command_skid_valid_q <= 1'b0;
+      command_accept_q <= 1'b0;
+      held_valid_q     <= 1'b0;
+      arrival_valid_q  <= 1'b0;
     end else begin
-      command_accept_q     <= init_done & ~command_skid_valid_next;
-      command_main_valid_q <= command_skid_valid_q | command_take | (command_main_valid_q & ~command_pop);
-      command_skid_valid_q <= command_skid_valid_next;
+      command_accept_q <= init_done & ~(held_valid_next & arrival_valid_next);
+      held_valid_q     <= held_valid_next;
+      arrival_valid_q  <= arrival_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (command_skid_valid_q && command_pop) begin
-      command_main_bad_q <= command_skid_bad_q;
-      command_main_q     <= command_skid_q;
-    end else if (command_take && (command_pop || !command_main_valid_q)) begin
-      command_main_bad_q <= pin_check_bad | pin_opcode_bad;
-      command_main_q     <= pin_command;
+    if (arrival_move) begin
+      held_bad_q <= arrival_bad_q;
+      held_q     <= arrival_q;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (command_take && command_main_valid_q && !command_pop) begin
-      command_skid_bad_q <= pin_check_bad | pin_opcode_bad;
-      command_skid_q     <= pin_command;
-    end
-  end
-
-  assign command_valid = command_main_valid_q & ~command_main_bad_q;
-  assign command_word  = command_main_q;
+  assign command_valid = head_valid & ~head_bad;
+  assign command_word  = held_valid_q ? held_q : arrival_q;
 
   // ---------------------------------------------------------------------------
   // Error pulse
@@ -166,7 +175,7 @@ module sch_port
     if (!rst_n) begin
       command_error <= 1'b0;
     end else begin
-      command_error <= command_main_valid_q & command_main_bad_q;
+      command_error <= head_valid & head_bad;
     end
   end
 

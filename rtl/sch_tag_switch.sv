@@ -61,35 +61,85 @@ module sch_tag_switch
   // Commands of different ports take effect in their order at the pins, so
   // the intake takes the one that has waited longest. Ties, which are
   // commands of one cycle, go to the lower port.
+  //
+  // The age comparison of every pair of heads is registered, and it still
+  // holds a cycle later because ages rise together. A head of age 0 arrived
+  // at the pins in the last cycle, so it is the youngest without a
+  // comparison. Any other head that is new in this cycle has no registered
+  // comparison yet, and the intake then waits one cycle for it.
+  localparam int PAIRS = NUM_PORTS * (NUM_PORTS - 1) / 2;
+
+  logic [PAIRS-1:0]                    age_greater_q;
+  logic [NUM_PORTS-1:0]                age_zero;
+  logic [NUM_PORTS-1:0]                head_valid_q;
+  logic [NUM_PORTS-1:0]                head_taken_q;
+  logic [NUM_PORTS-1:0]                head_unordered;
   logic [NUM_PORTS-1:0]                older_than_all;
   logic [PORT_W-1:0]                   chosen;
+  command_word_t                       chosen_word;
+  logic [5:0]                          chosen_words_seen;
   logic                                chosen_valid;
   logic                                load;
 
+  // pairwise comparison, lower port second
+  always_ff @(posedge clk) begin
+    for (int p = 1; p < NUM_PORTS; p++) begin
+      for (int q = 0; q < p; q++) begin
+        age_greater_q[p * (p - 1) / 2 + q] <= port_command_age[p] > port_command_age[q];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid_q <= '0;
+      head_taken_q <= '0;
+    end else begin
+      head_valid_q <= port_command_valid;
+      head_taken_q <= port_command_valid & port_command_ready;
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      age_zero[p] = port_command_age[p] == 8'd0;
+    end
+  end
+
+  assign head_unordered = port_command_valid & (head_taken_q | ~head_valid_q) & ~age_zero;
+
+  // oldest head
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       older_than_all[p] = port_command_valid[p];
       for (int q = 0; q < NUM_PORTS; q++) begin
-        if (q != p && port_command_valid[q]) begin
-          if (q < p) begin
-            older_than_all[p] &= port_command_age[p] > port_command_age[q];
-          end else begin
-            older_than_all[p] &= port_command_age[p] >= port_command_age[q];
-          end
+        if (q < p) begin
+          older_than_all[p] &= ~port_command_valid[q]
+                             | (~age_zero[p] & (age_zero[q] | age_greater_q[p * (p - 1) / 2 + q]));
+        end else if (q > p) begin
+          older_than_all[p] &= ~port_command_valid[q]
+                             | age_zero[q]
+                             | (~age_zero[p] & ~age_greater_q[q * (q - 1) / 2 + p]);
         end
       end
     end
   end
 
+  // At most one head is the oldest, so the choice is an OR of the offers.
   always_comb begin
-    chosen_valid = |older_than_all;
-    chosen       = '0;
-    for (int p = NUM_PORTS - 1; p >= 0; p--) begin
+    chosen            = '0;
+    chosen_word       = '0;
+    chosen_words_seen = '0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
       if (older_than_all[p]) begin
-        chosen = PORT_W'(p);
+        chosen            = chosen | PORT_W'(p);
+        chosen_word       = command_word_t'(chosen_word | port_command_word[p]);
+        chosen_words_seen = chosen_words_seen | port_command_words_seen[p];
       end
     end
   end
+
+  assign chosen_valid = (|older_than_all) & ~(|head_unordered);
 
   // The intake holds two commands, and its room is a register, so the
   // engine's take does not reach the ports' pops. A command taken here is
@@ -124,16 +174,16 @@ module sch_tag_switch
       command_words_seen <= second_words_seen;
     end else if (load && (intake_count == 2'd0 || (intake_count == 2'd1 && command_accept))) begin
       command_port       <= chosen;
-      command_word       <= port_command_word[chosen];
-      command_words_seen <= port_command_words_seen[chosen];
+      command_word       <= chosen_word;
+      command_words_seen <= chosen_words_seen;
     end
   end
 
   always_ff @(posedge clk) begin
     if (load) begin
       second_port       <= chosen;
-      second_word       <= port_command_word[chosen];
-      second_words_seen <= port_command_words_seen[chosen];
+      second_word       <= chosen_word;
+      second_words_seen <= chosen_words_seen;
     end
   end
 
