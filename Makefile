@@ -22,7 +22,7 @@ FLOW_COMMON  := flow/settings.tcl flow/settings.mk flow/load.tcl
 export SDC_FILE   := $(FLOW_SDC)
 
 .PHONY: all synth floorplan scan_insert pdn place scan_stitch detail_place place_timing \
-        flow picture check_floorplan check_floorplan_cases clean_flow FORCE
+        cts global_route flow picture check_floorplan check_floorplan_cases clean_flow FORCE
 all: flow
 
 # -----------------------------------------------------------------------------
@@ -95,6 +95,16 @@ $(FLOW_DIR)/detail_place.md5: $(FLOW_DIR)/5_scan_stitch.odb $(FLOW_COMMON) flow/
 $(FLOW_DIR)/6_detail_place.odb: $(FLOW_DIR)/detail_place.md5
 	$(call layout_stage,detail_place,$(FLOW_DIR)/5_scan_stitch.odb,6_detail_place)
 
+$(FLOW_DIR)/cts.md5: $(FLOW_DIR)/6_detail_place.odb $(SDC_FILES) $(FLOW_COMMON) flow/cts.tcl FORCE
+	$(stamp)
+$(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/cts.md5
+	$(call layout_stage,cts,$(FLOW_DIR)/6_detail_place.odb,7_cts)
+
+$(FLOW_DIR)/global_route.md5: $(FLOW_DIR)/7_cts.odb $(SDC_FILES) $(FLOW_COMMON) flow/global_route.tcl FORCE
+	$(stamp)
+$(FLOW_DIR)/8_global_route.odb: $(FLOW_DIR)/global_route.md5
+	$(call layout_stage,global_route,$(FLOW_DIR)/7_cts.odb,8_global_route)
+
 # Functional-mode timing of the placed design
 $(FLOW_DIR)/place_timing.md5: $(FLOW_DIR)/6_detail_place.odb $(FUNC_SDC) $(FLOW_COMMON) flow/report_timing.tcl FORCE
 	$(stamp)
@@ -113,6 +123,8 @@ pdn:          $(FLOW_DIR)/3_pdn.odb
 place:        $(FLOW_DIR)/4_place.odb
 scan_stitch:  $(FLOW_DIR)/5_scan_stitch.odb
 detail_place: $(FLOW_DIR)/6_detail_place.odb
+cts:          $(FLOW_DIR)/7_cts.odb
+global_route: $(FLOW_DIR)/8_global_route.odb
 place_timing: $(REPORT_DIR)/place_timing_func.rpt
 flow:         detail_place place_timing
 
