@@ -9,16 +9,16 @@ The architecture of TARTU-SCH was reviewed before design work by working
 concrete cases through it against the requirements. Findings R1 to R14 come
 from the review of the first architecture. Findings S1 to S6 come from a
 review of the changed architecture, and their fixes are part of the design
-described in the TARTU-SCH Specification. Every finding below was shown with
-a failing case.
+described in the TARTU-SCH Specification. S7 was found later by a testbench
+run. Every finding below was shown with a failing case.
 
 Tests are runs of the top-level testbench, named by their plusarg
 (``+test=NAME``), the protocol models run by ``make model``, and the
-floorplan check of the placed layout. The status given is that of the RTL at
-commit a443fc8, on which nine of the eleven testbench runs pass
-(``switching`` and ``hot_tags`` fail). Both protocol models pass, and each
-model fault setting ends in its expected counterexample. No run on a netlist
-is counted here.
+floorplan check of the placed layout. The status given is that of the testbench run of ``make test`` at
+commit 0c67596 (RTL of 932be6e), on which ten of the eleven testbench runs pass. The
+``link_macro`` run fails on a stream of one head and tail bank (S7). Both
+protocol models pass, and each model fault setting ends in its expected
+counterexample. No run on a netlist is counted here.
 
 2 First review
 ==============
@@ -49,9 +49,9 @@ The findings of the first review, with their fixes, are listed below.
      - Serious
      - The parent goes from the ingress register to the replicator, and its
        writes run beside the first replica.
-     - ``+test=multicast`` with member counts of 1 to 16 passes. The
-       workload's enqueue figure is 4.46 cycles, over the 4.0 target, so the
-       rate is not yet met.
+     - ``+test=multicast`` with member counts of 1 to 16 passes, and
+       ``+test=workload`` with its multicast mix gives 3.21 cycles per
+       enqueue against 4.0.
    * - R3
      - One member port holds ready low while same-tag unicast entries fill
        the in-flight table behind the node, so the last replica finds no
@@ -62,7 +62,9 @@ The findings of the first review, with their fixes, are listed below.
        reserve.
      - ``+test=multicast`` with a back-pressured member port and a same-tag
        flood passes. The message-level model finds the deadlock when the node
-       is appended before its reservation, and passes with it.
+       is appended before its reservation, and passes with it. The RTL now
+       takes each replica's entry as the replica is issued and appends the
+       node after the last one. The models check the earlier form.
    * - R4
      - A new head node with one DONE and one waiting replica frees only
        one, and a group word of 0 leaves a node that never finishes.
@@ -76,28 +78,28 @@ The findings of the first review, with their fixes, are listed below.
      - Completed entries behind a long-held head keep their in-flight
        entries, so a few hot tags cut the rate.
      - Serious
-     - The in-flight entry is freed at COMPLETE, and the DONE mark goes into
-       the dead descriptor word.
-     - ``+test=hot_tags`` fails. Eight hot tags give 4.27 cycles per
-       dequeue against 4.0.
+     - The in-flight entry is freed at COMPLETE. A node whose entries have
+       all left is found by a node search of the in-flight table at its head
+       change, so no DONE mark is written.
+     - ``+test=hot_tags`` passes, with eight hot tags at 3.93 cycles per
+       dequeue.
    * - R6
      - A hold window up to 3.95 ``N_INFLIGHT`` leaves less time per entry
        than the delivery and command registers take.
      - Serious
      - Window of 3.5 to 3.8 ``N_INFLIGHT`` measured pin to pin, and the
        block's own latency stated and bounded.
-     - ``+test=workload`` holds the ratio at 3.56 but gives 4.85 cycles per
-       dequeue, with a printed latency of 19.5 cycles against the bound of
-       14.4 at that hold time. Not met.
+     - ``+test=workload`` holds the ratio at 3.556 and gives 3.85 cycles per
+       dequeue and 3.21 per enqueue, both within 4.0.
    * - R7
      - A switch that arrives in the wrong phase of the frame waits three
        cycles and reaches its queue at cycle 9.
      - Serious
      - The switch path takes each macro's next free cycle, counted from the
        pins.
-     - ``+test=switching`` with the testbench assertion on the 8-cycle bound.
-       The assertion holds, but the run fails on the 14-cycle grant bound
-       (15 and 16 cycles in 4 of 16 idle switches).
+     - An assertion in the RTL on the 8-cycle bound, active in every run,
+       and ``+test=switching``, which checks the 14-cycle grant bound at the
+       pins in an idle block. Both pass.
    * - R8
      - BIST leaves every macro zeroed, so each enqueue takes slot 0 again,
        and a descriptor taken during BIST is lost.
@@ -127,8 +129,7 @@ The findings of the first review, with their fixes, are listed below.
      - Minor
      - Updates of one list or queue in flight at once are serialized or
        bypassed.
-     - ``+test=switching`` with one hot flow finds no fault, though the run
-       fails on R7. The pipeline model finds the lost append without
+     - ``+test=switching`` with one hot flow finds no fault. The pipeline model finds the lost append without
        serialization, and passes with it.
    * - R12
      - Bits 71:0 are nine bytes, but only eight parity bits exist.
@@ -150,7 +151,7 @@ The findings of the first review, with their fixes, are listed below.
      - Grants follow switch-in order. Since S3 every waiter on a tag is in
        one queue, so queue order is switch-in order.
      - ``+test=switching`` with tags that share a waiter queue finds no
-       fault, though the run fails on R7. The message-level model checks
+       fault. The message-level model checks
        switch-in order and passes.
 
 3 Second review
@@ -174,7 +175,7 @@ The findings of the second review, with their fixes, are listed below.
      - A limit of outstanding entries for each port, counted from dispatch,
        and a port must accept every transfer within it.
      - ``+test=switching`` with a full port whose entries all wait for
-       grants finds no fault, though the run fails on R7. The message-level
+       grants finds no fault. The message-level
        model, with port limits of 2 and 1, passes its deadlock check.
    * - S2
      - Unicast entries queued behind a multicast node fill the member port,
@@ -192,7 +193,7 @@ The findings of the second review, with their fixes, are listed below.
      - Waiter queues are indexed by an 8-bit hash of the tag alone, and a
        head is granted only when no entry holds its tag.
      - ``+test=switching`` with tags that share a waiter queue, switched
-       from two ports in turn, finds no fault, though the run fails on R7.
+       from two ports in turn, finds no fault.
        The message-level model grants out of order with queues per port, and
        passes as built.
    * - S4
@@ -202,7 +203,7 @@ The findings of the second review, with their fixes, are listed below.
      - An entry without a list node counts as at the head, and its old tag is
        released when it joins the new queue.
      - ``+test=switching`` with an ATOMIC arrival and an UNTAGGED entry
-       switching to a second tag finds no fault, though the run fails on R7.
+       switching to a second tag finds no fault.
        The message-level model passes its deadlock check with both rules.
    * - S5
      - A burst of ATOMIC arrivals of one tag fills the in-flight table with
@@ -211,7 +212,7 @@ The findings of the second review, with their fixes, are listed below.
      - An ATOMIC descriptor is not dispatched while an undelivered ATOMIC
        arrival of its tag exists. It waits at the head of its group queue.
      - ``+test=hot_tags`` gives group 1 3.47 cycles per delivery beside an
-       ATOMIC burst in group 0, which meets the rate. The run fails on R5.
+       ATOMIC burst in group 0, which meets the rate.
    * - S6
      - Traffic of one group can settle on the odd slots, so every access
        falls on one link macro and an entry takes six cycles.
@@ -219,4 +220,15 @@ The findings of the second review, with their fixes, are listed below.
      - A free list for each link macro, chosen by a pseudo-random bit at
        each allocation.
      - ``+test=link_macro`` fills the block from two alternating groups and
-       then runs one group alone at 3.68 cycles per dequeue, and passes.
+       then runs one group alone within one entry every four cycles. The same
+       run fails on S7.
+   * - S7
+     - Found by the testbench. Tags whose lists all fall in one head and
+       tail bank cost four accesses of that single-port bank per entry (read
+       and write at the append, again at the removal), so the stream cannot
+       reach one entry every four cycles.
+     - Serious
+     - None yet. A flip-flop copy of the head and tail words of recently
+       used lists in the list engine is planned.
+     - ``+test=link_macro`` fails at 4.747 cycles per delivery, and stands
+       in the pending list.

@@ -64,3 +64,26 @@ comparison, or a choice over a tree of pairs, would shorten it.
 Clocks are ideal, so the skew and insertion delay of the tree are not in
 these figures, and hold is not repaired. The setup repair rebuilt 413 cones
 of logic, which the equivalence proof of the final netlist has to cover.
+
+4. After the fix
+================
+
+The command word and its check result are now registered at the pins, and
+the intake's age comparison is registered (commit 932be6e). The CI flow in a
+clean clone at commit 0c67596 gave the figures below.
+
+==============================  ==============  ==============
+Figure                          67195d7         932be6e
+==============================  ==============  ==============
+Synthesized cells               106,469         107,716
+Setup WNS                       -73.6 ps        +5.4 ps
+Setup TNS                       -8.48 ns        0.0 ns
+Hold WNS                        +28.5 ps        +33.2 ps
+Global route overflow           102 tracks      73 tracks
+Placed utilization              64.9%           64.9%
+==============================  ==============  ==============
+
+The registered comparison makes the intake wait a cycle when another port's
+command has just reached the front of its queue. The one-bank list stream of
+the testbench went from 4.645 to 4.747 cycles per entry, and stays a listed
+miss.
