@@ -201,10 +201,9 @@ clock_tree_synthesis \
 # -----------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # -----------------------------------------------------------------------------
-# Each pin goes on the input net of the nearest leaf buffer, one stage ahead
-# of the registers beside it. The macro then samples its inputs a buffer
-# delay early, which eases the 50 ps of hold that the fakeram inputs need and
-# gives its read data that much more time.
+# Each pin gets a buffer of its own, driven from the input net of the nearest
+# leaf buffer, so that the macro is clocked with the registers beside it. On
+# the input net alone the long branch wire gave the macro pins 120 ps of slew.
 proc tree_root {net} {
   set driver [driver_of $net]
   while {$driver ne "" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
@@ -232,6 +231,7 @@ foreach net [$block getNets] {
   }
 }
 
+set sram_clock_buffer BUFx8_ASAP7_75t_L
 foreach {pin root} $sram_pins {
   lassign [location $pin] x y
   set best ""
@@ -248,8 +248,13 @@ foreach {pin root} $sram_pins {
     }
   }
   $pin connect $best
-  puts [format "%s on %s, %.1f um" [[$pin getInst] getName] [$best getName] [expr {$best_distance / $scale}]]
+  set name [[$pin getInst] getName]
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $name/clk] \
+    -location [list [expr {double($x) / $scale}] [expr {double($y) / $scale}]] \
+    -buffer_name sram_clock -net_name sram_clock
+  puts [format "%s on %s, %.1f um" $name [$best getName] [expr {$best_distance / $scale}]]
 }
+detailed_placement
 
 # -----------------------------------------------------------------------------
 # Port budgets after the tree
