@@ -30,6 +30,7 @@ No.   Record                     RTL       Stage reached        WNS (ps)  TNS (n
 8     placement_at_32_entries    02b79ee   detailed placement   -17.4     -0.4      24.9       0.100     n/a  18,467      65.0%
 9     placement_frozen_rtl       67195d7   detailed placement   -73.6     -8.5      28.5       0.100     n/a  18,690      64.9%
 10    placement_frozen_rtl       932be6e   detailed placement   5.4       0.0       33.2       0.100     n/a  18,860      64.9%
+11    clock_tree_and_global_r.   67195d7   global route         -62.2     -6.8      33.8       98 trk    n/a  n/a         n/a
 ====  =========================  ========  ===================  ========  ========  =========  ========  ===  ==========  =====
 
 Run 2 gives the synthesis estimate of the miss, and its area is the
@@ -38,4 +39,6 @@ runs 5 to 7 have 32. Run 5 is synthesized at medium effort, run 6 at high
 effort, and run 7 adds the setup repair at placement. Run 8 has the command
 tracker, which ``design.json`` did not list yet, so its file was added by hand.
 Run 10 is the CI flow in a clean clone at commit 0c67596, after the command
-word and its check result were registered at the pins.
+word and its check result were registered at the pins. Run 11 takes a copy of
+run 9's placement through the clock tree and global route, and its overflow
+counts tracks, not density.
