@@ -12,18 +12,18 @@ been run on the RTL of commit 932be6e.
 
 The figures after each stage are listed below (SS and FF, flow constraints).
 
-==========================  ===================  ========================
-Figure                      After tree repair    At global route, repaired
-==========================  ===================  ========================
-SS setup WNS / TNS          -91.0 ps / -15.98 ns -62.2 ps / -6.77 ns
-FF setup WNS                +94.7 ps             +120.1 ps
-SS hold WNS                 +17.5 ps             +33.8 ps
-FF hold WNS                 +3.3 ps              +12.4 ps
-Overflow                    n/a                  98 tracks on 87 gcell edges
-Hold buffers                n/a                  5,190 cells, 2.30% of cell area
-SLVT share                  n/a                  8.0%
-Worst clock-pin slew, SS    n/a                  49.1 ps
-==========================  ===================  ========================
+==========================  ======================  =================================
+Figure                      After tree repair       At global route, repaired
+==========================  ======================  =================================
+SS setup WNS / TNS          -91.0 ps / -15.98 ns    -62.2 ps / -6.77 ns
+FF setup WNS                +94.7 ps                +120.1 ps
+SS hold WNS                 +17.5 ps                +33.8 ps
+FF hold WNS                 +3.3 ps                 +12.4 ps
+Overflow                    n/a                     98 tracks on 87 gcell edges
+Hold buffers                n/a                     5,190 cells, 2.30% of cell area
+SLVT share                  n/a                     8.0%
+Worst clock-pin slew, SS    n/a                     49.1 ps
+==========================  ======================  =================================
 
 The ``clk`` tree has 310 to 320 ps of insertion delay at SS and 9.8 ps of
 skew before repair. The stage runs take about 70 s each at 8 threads.
