@@ -6,23 +6,23 @@
 CHECK_DIR      := build/checks
 EQUIV_DIR      := build/equiv
 CHECK_THREADS  := 4
-CHECK_DATABASE ?= $(FLOW_DIR)/6_detail_place.odb
+CHECK_DATABASE ?= $(FLOW_DIR)/$(DESIGN)_final.odb
 SCAN_CHAINS    ?= $(FLOW_DIR)/scan_chains.txt
-PLACED_NETLIST := $(CHECK_DIR)/$(DESIGN)_placed.v
-EQUIV_NETLIST  := $(EQUIV_DIR)/in/$(DESIGN)_placed.v
+LAYOUT_NETLIST := $(CHECK_DIR)/$(DESIGN)_layout.v
+EQUIV_NETLIST  := $(EQUIV_DIR)/in/$(DESIGN)_layout.v
 CELL_MODELS    := $(PLATFORM_DIR)/verilog/stdcell
 SRAM_MODELS    := tb/models/fakeram_256x64.sv tb/models/fakeram7_2048x39.sv tb/models/fakeram7_256x34.sv
-SIM_CHECK      = $(SIM_RUN) -nospecify --threads $(CHECK_THREADS) --seed 1
+SIM_CHECK      = $(SIM_RUN) -nospecify --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --seed 1
 
-.PHONY: equiv equiv_cases scan_shift scan_shift_cases reset_sim reset_sim_cases
+.PHONY: equiv equiv_cases scan_shift scan_shift_cases reset_sim reset_sim_cases bist_sim bist_sim_cases
 
 # -----------------------------------------------------------------------------
 # Netlists of the layout
 # -----------------------------------------------------------------------------
 # The second copy has no scan outputs and is read by the equivalence checker.
-$(PLACED_NETLIST) $(EQUIV_NETLIST) &: $(CHECK_DATABASE) scripts/write_netlist.tcl
+$(LAYOUT_NETLIST) $(EQUIV_NETLIST) &: $(CHECK_DATABASE) scripts/write_netlist.tcl
 	@mkdir -p $(CHECK_DIR)
-	@NETLIST_DATABASE=$(CHECK_DATABASE) NETLIST_OUTPUT=$(PLACED_NETLIST) NETLIST_FUNCTIONAL=$(EQUIV_NETLIST) \
+	@NETLIST_DATABASE=$(CHECK_DATABASE) NETLIST_OUTPUT=$(LAYOUT_NETLIST) NETLIST_FUNCTIONAL=$(EQUIV_NETLIST) \
 	  $(PNR_RUN) -threads $(CHECK_THREADS) scripts/write_netlist.tcl > $(CHECK_DIR)/write_netlist.log 2>&1 \
 	  || { tail -20 $(CHECK_DIR)/write_netlist.log; exit 1; }
 
@@ -34,7 +34,7 @@ $(PLACED_NETLIST) $(EQUIV_NETLIST) &: $(CHECK_DATABASE) scripts/write_netlist.tc
 define EQUIV_JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/$(DESIGN)_placed.v', 'in/ref.v.boxes']
+  - ['in/$(DESIGN)_layout.v', 'in/ref.v.boxes']
 verilog_design1_top: '$(DESIGN)'
 verilog_design2_top: '$(DESIGN)'
 liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(LIBS_SS),'$(lib)')))]
@@ -85,8 +85,8 @@ equiv_cases: equiv
 	@rm -rf $(EQUIV_DIR)/case
 	@mkdir -p $(EQUIV_DIR)/case/in
 	@cp -r $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/ref.v.boxes $(EQUIV_DIR)/in/stages $(EQUIV_DIR)/case/in/
-	@sed -f tests/cases/equiv_output_inverted.sed $(EQUIV_NETLIST) > $(EQUIV_DIR)/case/in/$(DESIGN)_placed.v
-	@! cmp -s $(EQUIV_NETLIST) $(EQUIV_DIR)/case/in/$(DESIGN)_placed.v
+	@sed -f tests/cases/equiv_output_inverted.sed $(EQUIV_NETLIST) > $(EQUIV_DIR)/case/in/$(DESIGN)_layout.v
+	@! cmp -s $(EQUIV_NETLIST) $(EQUIV_DIR)/case/in/$(DESIGN)_layout.v
 	@cp $(EQUIV_DIR)/job.yaml $(EQUIV_DIR)/case/
 	@cd $(EQUIV_DIR)/case && cd "$$(pwd -P)" \
 	  && { $(EQUIV_RUN) job.yaml > run.log 2>&1; status=$$?; } \
@@ -115,8 +115,8 @@ $(CHECK_DIR)/cells/models.f: $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v)
 # -----------------------------------------------------------------------------
 # Scan shift through every chain
 # -----------------------------------------------------------------------------
-$(CHECK_DIR)/scan.f: $(CHECK_DIR)/cells/models.f $(PLACED_NETLIST)
-	@printf '%s\n' -f $(CHECK_DIR)/cells/models.f $(SRAM_MODELS) $(PLACED_NETLIST) \
+$(CHECK_DIR)/scan.f: $(CHECK_DIR)/cells/models.f $(LAYOUT_NETLIST)
+	@printf '%s\n' -f $(CHECK_DIR)/cells/models.f $(SRAM_MODELS) $(LAYOUT_NETLIST) \
 	  tests/netlist/tartu_sch_scan_tb.sv > $@
 
 # NAME, data script arguments
@@ -141,8 +141,8 @@ scan_shift_cases: $(CHECK_DIR)/scan.f $(SCAN_CHAINS)
 # -----------------------------------------------------------------------------
 # Control outputs after reset, four states
 # -----------------------------------------------------------------------------
-$(CHECK_DIR)/reset.f: $(CHECK_DIR)/cells/models.f $(NETLIST)
-	@printf '%s\n' -f $(CHECK_DIR)/cells/models.f $(SRAM_MODELS) $(NETLIST) \
+$(CHECK_DIR)/reset.f: $(CHECK_DIR)/cells/models.f $(LAYOUT_NETLIST)
+	@printf '%s\n' -f $(CHECK_DIR)/cells/models.f $(SRAM_MODELS) $(LAYOUT_NETLIST) \
 	  tests/netlist/tartu_sch_reset_tb.sv > $@
 
 reset_sim: $(CHECK_DIR)/reset.f
@@ -155,6 +155,36 @@ reset_sim_cases: $(CHECK_DIR)/reset.f
 	@! $(SIM_CHECK) -f $< --top tartu_sch_reset_tb $$(cat tests/cases/reset_core_skipped.args) \
 	  > $(CHECK_DIR)/reset_sim_bad.log 2>&1
 	@grep "RESET FAIL" $(CHECK_DIR)/reset_sim_bad.log
+
+# -----------------------------------------------------------------------------
+# March C- BIST through the TAP
+# -----------------------------------------------------------------------------
+BIST_CASES := tests/cases/bist
+
+$(CHECK_DIR)/bist.f: $(CHECK_DIR)/cells/models.f $(LAYOUT_NETLIST)
+	@printf '%s\n' -f $(CHECK_DIR)/cells/models.f $(SRAM_MODELS) $(LAYOUT_NETLIST) \
+	  tb/sch_tb_tap.sv tb/sch_tb_apb.sv tests/netlist/tartu_sch_bist_tb.sv > $@
+
+# NAME, plusargs
+define bist_run
+	@start=$$(date +%s); \
+	  $(SIM_CHECK) -f $(CHECK_DIR)/bist.f --top tartu_sch_bist_tb $(2) > $(CHECK_DIR)/$(1).log 2>&1; \
+	  echo $$? > $(CHECK_DIR)/$(1).status; \
+	  echo "$(1): exit $$(cat $(CHECK_DIR)/$(1).status) after $$(( $$(date +%s) - start )) s"
+	@grep -E "sram fault|BIST register|BIST_CYCLES|  fail|BIST (PASS|FAIL)" $(CHECK_DIR)/$(1).log || true
+endef
+
+bist_sim: $(CHECK_DIR)/bist.f
+	$(call bist_run,bist_sim,)
+	@test "$$(cat $(CHECK_DIR)/bist_sim.status)" = 0 && grep -q "BIST PASS: DONE, 24 of 24" $(CHECK_DIR)/bist_sim.log
+
+# One macro model reads one bit wrong: its flag alone must be set, and the
+# same run must fail when the bench expects every macro to pass
+bist_sim_cases: $(CHECK_DIR)/bist.f
+	$(call bist_run,bist_fault,$$(cat $(BIST_CASES)/link_macro_fault.args))
+	@test "$$(cat $(CHECK_DIR)/bist_fault.status)" = 0 && grep -q "BIST PASS: DONE, 1 of 24" $(CHECK_DIR)/bist_fault.log
+	$(call bist_run,bist_fault_unexpected,$$(cat $(BIST_CASES)/link_macro_fault_unexpected.args))
+	@test "$$(cat $(CHECK_DIR)/bist_fault_unexpected.status)" != 0 && grep -q "BIST FAIL" $(CHECK_DIR)/bist_fault_unexpected.log
 
 # -----------------------------------------------------------------------------
 # Unit benches and core tests in the simulator
