@@ -7,7 +7,8 @@ import argparse
 import re
 import sys
 
-from check_floorplan import read_def, read_lef
+from check_floorplan import read_def
+from check_utilization import read_lef
 
 
 def main():
@@ -19,20 +20,21 @@ def main():
     parser.add_argument("--pattern", default=r"hold\d+", help="instance names of hold buffers")
     arguments = parser.parse_args()
 
-    masters = read_lef(arguments.lef)
+    _, masters = read_lef(arguments.lef)
     layout = read_def(arguments.def_file)
     hold_name = re.compile(arguments.pattern)
 
-    # Cell area counts taps, and leaves out fill, decap and macros
+    # Cell area as sign-off counts it: cells in rows with signal pins, so
+    # taps, fill, decap and macros stay out
     cell_area = hold_area = 0.0
     hold_count = 0
     missing = set()
     for name, component in layout["components"].items():
         master = masters.get(component["master"])
-        if master is None:
+        if master is None or master["size"] is None:
             missing.add(component["master"])
             continue
-        if master["class"].startswith("BLOCK") or component["master"].startswith(("FILLER", "DECAP")):
+        if not master["class"].startswith("CORE") or not master["signals"]:
             continue
         area = master["size"][0] * master["size"][1]
         cell_area += area
