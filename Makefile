@@ -6,6 +6,7 @@ include tools/tools.mk
 include flow/settings.mk
 
 SHELL        := /bin/bash
+PYTHON_EXE   ?= python3
 DESIGN       := tartu_sch
 SYNTH_DIR    := build/synth
 FLOW_DIR     := build/flow
@@ -22,7 +23,7 @@ FLOW_COMMON  := flow/settings.tcl flow/settings.mk flow/load.tcl
 export SDC_FILE   := $(FLOW_SDC)
 
 .PHONY: all synth floorplan scan_insert pdn place scan_stitch detail_place place_timing \
-        cts global_route flow picture check_floorplan check_floorplan_cases clean_flow FORCE
+        cts global_route detail_route eco final gds views flow picture layout_picture check_floorplan check_floorplan_cases clean_flow FORCE
 all: flow
 
 # -----------------------------------------------------------------------------
@@ -105,6 +106,62 @@ $(FLOW_DIR)/global_route.md5: $(FLOW_DIR)/7_cts.odb $(SDC_FILES) $(FLOW_COMMON) 
 $(FLOW_DIR)/8_global_route.odb: $(FLOW_DIR)/global_route.md5
 	$(call layout_stage,global_route,$(FLOW_DIR)/7_cts.odb,8_global_route)
 
+$(FLOW_DIR)/detail_route.md5: $(FLOW_DIR)/8_global_route.odb $(SDC_FILES) $(FLOW_COMMON) flow/detail_route.tcl FORCE
+	$(stamp)
+$(FLOW_DIR)/9_detail_route.odb: $(FLOW_DIR)/detail_route.md5
+	$(call layout_stage,detail_route,$(FLOW_DIR)/8_global_route.odb,9_detail_route)
+
+$(FLOW_DIR)/eco.md5: $(FLOW_DIR)/9_detail_route.odb $(SDC_FILES) $(FLOW_COMMON) flow/eco.tcl FORCE
+	$(stamp)
+$(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/eco.md5
+	$(call layout_stage,eco,$(FLOW_DIR)/9_detail_route.odb,10_eco)
+
+$(FLOW_DIR)/final.md5: $(FLOW_DIR)/10_eco.odb $(SDC_FILES) $(FLOW_COMMON) flow/final.tcl FORCE
+	$(stamp)
+$(FLOW_DIR)/$(DESIGN)_final.odb: $(FLOW_DIR)/final.md5
+	$(call layout_stage,final,$(FLOW_DIR)/10_eco.odb,$(DESIGN)_final)
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+# The SRAM models have no layout and stay black boxes, as the kit ships them.
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS     := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_DIR)/$(DESIGN)_final.gds: $(FLOW_DIR)/$(DESIGN)_final.odb scripts/write_gds.py
+	$(PYTHON_EXE) scripts/write_gds.py --def $(FLOW_DIR)/$(DESIGN)_final.def --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) --gds $(CELL_GDS) --allow-empty 'fakeram.*' --output $@ \
+	  > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+	@tail -1 $(LOG_DIR)/gds.log
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# Each corner's timing view is written in a session of its own: with both
+# corners loaded, the fast view takes the slow clock-to-output delays.
+VIEW_DIR   := $(FLOW_DIR)/views
+
+# CORNER, MODE
+define view_run
+	@mkdir -p $(VIEW_DIR) $(LOG_DIR)
+	@STAGE_INPUT=$(FLOW_DIR)/$(DESIGN)_final.odb STAGE_SPEF=$(FLOW_DIR)/$(DESIGN)_final.spef \
+	  VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$(1) VIEW_MODE=$(2) \
+	  $(PNR_RUN) flow/views.tcl > $(LOG_DIR)/views_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/views_$(1)_$(2).log; exit 1; }
+endef
+
+$(FLOW_DIR)/views.md5: $(FLOW_DIR)/$(DESIGN)_final.odb $(SDC_FILES) flow/settings.tcl flow/views.tcl FORCE
+	$(stamp)
+$(VIEW_DIR)/$(DESIGN).lef: $(FLOW_DIR)/views.md5
+	$(call view_run,ss,func)
+	$(call view_run,ff,func)
+	$(call view_run,ss,shift)
+	$(call view_run,ss,capture)
+	$(call view_run,ss,mbist)
+	@ls $(VIEW_DIR)
+
+views: $(VIEW_DIR)/$(DESIGN).lef
+
 # Functional-mode timing of the placed design
 $(FLOW_DIR)/place_timing.md5: $(FLOW_DIR)/6_detail_place.odb $(FUNC_SDC) $(FLOW_COMMON) flow/report_timing.tcl FORCE
 	$(stamp)
@@ -125,6 +182,10 @@ scan_stitch:  $(FLOW_DIR)/5_scan_stitch.odb
 detail_place: $(FLOW_DIR)/6_detail_place.odb
 cts:          $(FLOW_DIR)/7_cts.odb
 global_route: $(FLOW_DIR)/8_global_route.odb
+detail_route: $(FLOW_DIR)/9_detail_route.odb
+eco:          $(FLOW_DIR)/10_eco.odb
+final:        $(FLOW_DIR)/$(DESIGN)_final.odb
+gds:          $(FLOW_DIR)/$(DESIGN)_final.gds
 place_timing: $(REPORT_DIR)/place_timing_func.rpt
 flow:         detail_place place_timing
 
@@ -142,6 +203,11 @@ check_floorplan_cases:
 	  --settings $(FLOORPLAN_CASES)/settings.tcl --lef $(FLOORPLAN_CASES)/cells.lef
 	! python3 scripts/check_floorplan.py --def $(FLOORPLAN_CASES)/placed_bad.def \
 	  --settings $(FLOORPLAN_CASES)/settings.tcl --lef $(FLOORPLAN_CASES)/cells.lef
+
+layout_picture: $(FLOW_DIR)/$(DESIGN)_final.odb
+	@mkdir -p doc/images
+	DEF_FILE=$(FLOW_DIR)/$(DESIGN)_final.def IMAGE_FILE=doc/images/layout.png \
+	  $(DRAW_RUN) scripts/draw_layout.tcl > $(LOG_DIR)/layout_picture.log 2>&1
 
 picture: $(FLOW_DIR)/6_detail_place.odb
 	@mkdir -p doc/images

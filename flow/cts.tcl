@@ -117,11 +117,14 @@ foreach inst $network {
 }
 puts "scan enable network removed: [llength $network] cells"
 
-# Bins of the core: leaf bins hold about 40 pins, branch bins about 25 leaves
+# Bins of the core: leaf bins hold about 40 pins, branch bins about 25 leaves.
+# A root that drove every branch across the core gave 420 ps of slew at the
+# far ones, so trunks of four to six branches come between.
 set core        [$block getCoreArea]
 set scale       [$block getDefUnits]
 set leaf_bin    [expr {int(10.0 * $scale)}]
 set branch_bin  [expr {int(56.0 * $scale)}]
+set trunk_bin   [expr {int(112.0 * $scale)}]
 set leaf_cell   BUFx4_ASAP7_75t_R
 set branch_cell BUFx8_ASAP7_75t_R
 set root_cell   BUFx16f_ASAP7_75t_R
@@ -162,8 +165,9 @@ proc split_net {iterms size cell level} {
 
 set leaves [split_net $sinks $leaf_bin $leaf_cell leaf]
 set branches [split_net $leaves $branch_bin $branch_cell branch]
-split_net $branches [expr {[$core dx] + [$core dy]}] $root_cell root
-puts "scan enable tree: [llength $sinks] pins, [llength $leaves] leaves, [llength $branches] branches"
+set trunks [split_net $branches $trunk_bin $root_cell trunk]
+split_net $trunks [expr {[$core dx] + [$core dy]}] $root_cell root
+puts "scan enable tree: [llength $sinks] pins, [llength $leaves] leaves, [llength $branches] branches, [llength $trunks] trunks"
 detailed_placement
 
 # -----------------------------------------------------------------------------

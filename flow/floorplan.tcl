@@ -55,6 +55,8 @@ initialize_floorplan -site $site_name \
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+set macro_pin_pitch [expr {[[[ord::get_db_tech] findLayer $macro_pin_layer] getPitch] / double($dbu)}]
+
 set core_left   $core_margin
 set core_right  [expr {$core_margin + $core_width}]
 set core_bottom $core_margin
@@ -101,12 +103,18 @@ proc macro_size {name} {
 # A column of macros stands between the port bands, its pins facing west (R0).
 # The core height less both bands must hold the column with its gaps.
 proc place_column {names x {centre {}}} {
-  global core_bottom core_top band_width macro_gap row_height core_margin
-  set column_height [expr {-$macro_gap}]
+  global core_bottom core_top band_width macro_gap macro_gap_max core_margin macro_pin_pitch
+  set macro_height 0.0
   foreach name $names {
-    set column_height [expr {$column_height + [lindex [macro_size $name] 1] + $macro_gap}]
+    set macro_height [expr {$macro_height + [lindex [macro_size $name] 1]}]
   }
   set free_height [expr {$core_top - $core_bottom - 2 * $band_width}]
+  set gap $macro_gap
+  if {[llength $names] > 1} {
+    set spare [expr {($free_height - $macro_height) / ([llength $names] - 1) - 2 * $macro_pin_pitch}]
+    set gap [expr {max($macro_gap, min($macro_gap_max, $spare))}]
+  }
+  set column_height [expr {$macro_height + $gap * ([llength $names] - 1)}]
   if {$column_height > $free_height} {
     error [format "macro column of %.2f um does not fit the %.2f um between the port bands" \
              $column_height $free_height]
@@ -116,14 +124,13 @@ proc place_column {names x {centre {}}} {
   }
   set y [expr {$centre - $column_height / 2.0}]
   set y [expr {max($core_bottom + $band_width, min($core_top - $band_width - $column_height, $y))}]
-  set y [expr {$core_margin + [snap [expr {$y - $core_margin}] $row_height]}]
-  if {$y < $core_bottom + $band_width} {
-    set y [expr {$y + $row_height}]
-  }
+
+  # Each macro's origin lies on the pin layer's track grid, so that every
+  # pin sits on a track and the router can reach it.
   foreach name $names {
+    set y [expr {ceil($y / $macro_pin_pitch - 1e-6) * $macro_pin_pitch}]
     place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
-    set y [expr {$y + [lindex [macro_size $name] 1] + $macro_gap}]
-    set y [expr {$core_margin + ceil(($y - $core_margin) / $row_height - 1e-6) * $row_height}]
+    set y [expr {$y + [lindex [macro_size $name] 1] + $gap}]
   }
 }
 

@@ -18,6 +18,8 @@ set site_width             0.054
 set band_width             8.0
 set pin_channel            7.0
 set macro_gap              2.16
+set macro_gap_max          8.0
+set macro_pin_layer        M4
 set macro_halo             1.0
 
 set descriptor_master      fakeram_256x64
@@ -84,6 +86,11 @@ set place_density          0.70
 set place_seed             1
 set place_repair_timing    1
 set place_setup_margin     0
+
+# -----------------------------------------------------------------------------
+# Fill
+# -----------------------------------------------------------------------------
+set filler_masters         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # -----------------------------------------------------------------------------
 # Checks of the placed layout

@@ -1,0 +1,103 @@
+# =============================================================================
+# eco.tcl : timing repair on the routed database
+# =============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+
+# -----------------------------------------------------------------------------
+# Corners and design
+# -----------------------------------------------------------------------------
+define_corners ss ff
+foreach lib $::env(LIBS_SS) {
+  read_liberty -corner ss $lib
+}
+foreach lib $::env(LIBS_FF) {
+  read_liberty -corner ff $lib
+}
+read_db $::env(STAGE_INPUT)
+
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+lassign [split $signal_layers -] bottom_layer top_layer
+
+set stage_output $::env(STAGE_OUTPUT)
+set report_dir   $::env(REPORT_DIR)
+set rules_file   $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+proc report_corners {title file} {
+  set summary [open $file a]
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    set figures {}
+    foreach check {max min} {
+      lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $check]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $check]]
+    }
+    puts $summary [format "%-22s %-3s setup WNS %7.1f TNS %9.1f   hold WNS %7.1f TNS %9.1f" \
+      $title $corner {*}$figures]
+  }
+  close $summary
+}
+
+proc worst {check} {
+  set slack 1e9
+  foreach corner {ss ff} {
+    set slack [expr {min($slack, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $check]])}]
+  }
+  return $slack
+}
+
+set timing_report $report_dir/eco_timing.rpt
+file delete $timing_report
+
+# -----------------------------------------------------------------------------
+# Timing on extracted wires
+# -----------------------------------------------------------------------------
+# The database is written before each extraction, which drops the router's
+# patches.
+write_db  $stage_output.odb
+write_def $stage_output.def
+extract_parasitics -ext_model_file $rules_file
+report_corners "routed" $timing_report
+report_checks -path_delay max -corner ss -slack_max 0 -group_path_count 40 -format end >> $timing_report
+
+# -----------------------------------------------------------------------------
+# Repair rounds
+# -----------------------------------------------------------------------------
+# Each round repairs on extracted wires, legalizes the changed cells, routes
+# the touched nets again and extracts anew.
+set eco_rounds      2
+set eco_hold_margin 5
+set eco_setup_margin 0
+
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  if {[worst max] >= 0 && [worst min] >= 0} {
+    break
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer    $top_layer \
+    -output_drc           $report_dir/eco_drc.rpt \
+    -verbose 1
+  write_db  $stage_output.odb
+  write_def $stage_output.def
+  extract_parasitics -ext_model_file $rules_file
+  report_corners "after round $round" $timing_report
+}
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+report_checks -path_delay max -corner ss -slack_max 0 -group_path_count 40 -format end >> $timing_report
+report_checks -path_delay min -corner ff -slack_max 0 -group_path_count 20 -format end >> $timing_report
