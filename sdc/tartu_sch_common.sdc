@@ -19,7 +19,11 @@ set_clock_uncertainty -hold  10         [get_clocks {clk apb_clk tck}]
 # -----------------------------------------------------------------------------
 # Drivers and loads
 # -----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# A timing view leaves the driver out: the slow cell's delay would stand in
+# every arc of the view, at the fast corner too.
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4.0 [all_outputs]
 
 # -----------------------------------------------------------------------------
