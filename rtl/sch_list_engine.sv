@@ -527,13 +527,151 @@ module sch_list_engine
     stage5[$bits(operation_record_t)-2:0] <= stage4[$bits(operation_record_t)-2:0];
   end
 
+  // ---------------------------------------------------------------------------
+  // Copies of head and tail words
+  // ---------------------------------------------------------------------------
+  // Every list operation leaves its list's word in one of the copies, and the
+  // table is written only when a copy is given to another list. An operation
+  // whose list is held reads no table word. The copies are searched in stage
+  // 0. When stage 5 takes a copy for its list, a later operation on that list
+  // is moved onto the copy, because its table read can miss the newer word.
+  typedef struct packed {
+    logic              occupied;
+    logic [SLOT_W-1:0] tail;
+    logic [SLOT_W-1:0] head;
+  } copy_word_t;
+
+  logic [LIST_COPIES-1:0]             copy_valid;
+  logic [LIST_COPIES-1:0][LIST_W-1:0] copy_list;
+  copy_word_t [LIST_COPIES-1:0]       copy_word;
+  logic [LIST_COPIES-1:0]             copy_stale;
+  logic [LIST_COPIES-1:0]             copy_table_empty;
+  logic [LIST_COPIES-1:0]             copy_match;
+  logic [LIST_COPIES-1:0]             copy_lookup;
+  logic [LIST_COPIES-1:0]             copy_in_use;
+  logic [LIST_COPIES-1:0]             copy_spare;
+  logic [LIST_COPIES-1:0]             copy_victim;
+  logic [LIST_COPIES-1:0]             copy_taken;
+  logic                               copy_allocate;
+  logic                               allocate_match;
+  logic [LIST_COPIES-1:0]             stage1_copy;
+  logic [LIST_COPIES-1:0]             stage2_copy;
+  logic [LIST_COPIES-1:0]             stage3_copy;
+  logic [LIST_COPIES-1:0]             stage4_copy;
+  logic [LIST_COPIES-1:0]             stage5_copy;
+  logic                               stage1_cached;
+  copy_word_t                         copy_read;
+  logic                               copy_write;
+  logic [LIST_COPIES-1:0]             copy_write_entry;
+  copy_word_t                         copy_write_word;
+  logic                               copy_write_new;
+  logic                               copy_write_changed;
+  logic                               copy_write_table_empty;
+
+  function automatic logic [LIST_COPIES-1:0] lowest(input logic [LIST_COPIES-1:0] vector);
+    return vector & (~vector + LIST_COPIES'(1));
+  endfunction
+
+  function automatic logic moved(input operation_record_t record, input logic allocate,
+                                 input logic [LIST_W-1:0] list);
+    return allocate & record.valid & record.read_list & record.list == list;
+  endfunction
+
+  // a copy taken in stage 5 for a list that misses
+  assign copy_allocate = stage5.valid & stage5.read_list & ~|stage5_copy;
+  assign copy_taken    = copy_allocate ? copy_victim : '0;
+
+  // Copies held by operations in flight are kept. Of the rest, one with no
+  // list or an empty word goes first, then the one of lowest index.
+  assign copy_in_use = stage1_copy | stage2_copy | stage3_copy | stage4_copy
+                     | (copy_write ? copy_write_entry : '0);
+
+  always_comb begin
+    for (int i = 0; i < LIST_COPIES; i++) begin
+      copy_spare[i] = ~copy_in_use[i] & ~(copy_valid[i] & copy_word[i].occupied);
+    end
+    copy_victim = |copy_spare ? lowest(copy_spare) : lowest(~copy_in_use);
+  end
+
+  // search in stage 0, with the copy taken in this cycle
+  always_comb begin
+    for (int i = 0; i < LIST_COPIES; i++) begin
+      copy_match[i] = copy_valid[i] & copy_list[i] == stage0.list;
+    end
+  end
+
+  assign allocate_match = copy_allocate & stage5.list == stage0.list;
+  assign copy_lookup    = stage0.valid & stage0.read_list
+                        ? (copy_match & ~copy_taken) | (allocate_match ? copy_victim : '0) : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1_copy   <= '0;
+      stage1_cached <= 1'b0;
+      stage2_copy   <= '0;
+      stage3_copy   <= '0;
+      stage4_copy   <= '0;
+      stage5_copy   <= '0;
+    end else begin
+      if (!hold_issue) begin
+        stage1_copy   <= copy_lookup;
+        stage1_cached <= |copy_lookup;
+      end else if (moved(stage1, copy_allocate, stage5.list)) begin
+        stage1_copy   <= copy_victim;
+        stage1_cached <= 1'b1;
+      end
+      if (hold_issue) begin
+        stage2_copy <= '0;
+      end else if (moved(stage1, copy_allocate, stage5.list)) begin
+        stage2_copy <= copy_victim;
+      end else begin
+        stage2_copy <= stage1_copy;
+      end
+      stage3_copy <= moved(stage2, copy_allocate, stage5.list) ? copy_victim : stage2_copy;
+      stage4_copy <= moved(stage3, copy_allocate, stage5.list) ? copy_victim : stage3_copy;
+      stage5_copy <= stage4_copy;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !moved(stage4, copy_allocate, stage5.list))
+    else $error("list operation in stage 4 behind a copy taken for its list");
+
+  assert property (@(posedge clk) disable iff (!rst_n) copy_allocate |-> (copy_victim & ~copy_in_use) != '0)
+    else $error("no free copy of a head and tail word");
+
+  function automatic logic copies_distinct(input logic [LIST_COPIES-1:0] valid,
+                                           input logic [LIST_COPIES-1:0][LIST_W-1:0] list);
+    for (int i = 0; i < LIST_COPIES; i++) begin
+      for (int j = i + 1; j < LIST_COPIES; j++) begin
+        if (valid[i] && valid[j] && list[i] == list[j]) begin
+          return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  assert property (@(posedge clk) disable iff (!rst_n) copies_distinct(copy_valid, copy_list))
+    else $error("two copies of one head and tail word");
+
+  // read in stage 4, with the word written in this cycle
+  always_comb begin
+    copy_read = '0;
+    for (int i = 0; i < LIST_COPIES; i++) begin
+      copy_read |= copy_word[i] & {$bits(copy_word_t){stage4_copy[i]}};
+    end
+    if (copy_write && (copy_write_entry & stage4_copy) != '0) begin
+      copy_read = copy_write_word;
+    end
+  end
+
   // resolved words, registered at the end of stage 4
   queue_word_t list_word;
   link_word_t  link_word;
   queue_word_t atomic_word;
 
   always_ff @(posedge clk) begin
-    list_word   <= list_data;
+    list_word   <= |stage4_copy ? queue_word_t'({9'd0, copy_read}) : list_data;
     link_word   <= link_data;
     atomic_word <= atomic_data;
   end
@@ -545,7 +683,7 @@ module sch_list_engine
   // Reads, stage 1
   // ---------------------------------------------------------------------------
   always_comb begin
-    list_read         = stage1.valid & stage1.read_list;
+    list_read         = stage1.valid & stage1.read_list & ~stage1_cached;
     list_read_index   = stage1.list;
     atomic_read       = stage1.valid & (stage1.kind == OP_SWITCH || stage1.kind == OP_SWITCHIN
                                         || stage1.kind == OP_GRANT);
@@ -576,10 +714,14 @@ module sch_list_engine
   end
 
   // Memory writes leave from registers after the decision. The memory ports
-  // compare their read-backs with these registers as well.
+  // compare their read-backs with these registers as well. The list word
+  // decided here goes to its copy, and the table gets the word of a copy
+  // given up.
   logic                decided_list_write;
-  logic [LIST_W-1:0]   decided_list_write_index;
   queue_word_t         decided_list_write_data;
+  logic                flush;
+  logic [LIST_W-1:0]   flush_list;
+  copy_word_t          flush_word;
   logic                decided_link_write;
   logic [SLOT_W-1:0]   decided_link_write_slot;
   link_word_t          decided_link_write_data;
@@ -593,15 +735,15 @@ module sch_list_engine
       link_write   <= 1'b0;
       atomic_write <= 1'b0;
     end else begin
-      list_write   <= decided_list_write;
+      list_write   <= flush;
       link_write   <= decided_link_write;
       atomic_write <= decided_atomic_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    list_write_index   <= decided_list_write_index;
-    list_write_data    <= decided_list_write_data;
+    list_write_index   <= flush_list;
+    list_write_data    <= queue_word_t'({9'd0, flush_word});
     link_write_slot    <= decided_link_write_slot;
     link_write_data    <= decided_link_write_data;
     atomic_write_index <= decided_atomic_write_index;
@@ -667,8 +809,7 @@ module sch_list_engine
 
   always_comb begin
     decided_list_write        = 1'b0;
-    decided_list_write_index  = stage5.list;
-    decided_list_write_data   = '0;
+    decided_list_write_data   = list_word;
     decided_link_write        = 1'b0;
     decided_link_write_slot   = list_word.tail;
     decided_link_write_data   = '0;
@@ -819,6 +960,71 @@ module sch_list_engine
         decided_atomic_write_data.head     = link_word.atomic_link;
         decided_atomic_write_data.tail     = atomic_word.tail;
         next_waiter_valid          = 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Copy update
+  // ---------------------------------------------------------------------------
+  // A copy given up is written back only when its word differs from the
+  // table's. A word that is empty, in a copy loaded from an empty table word,
+  // needs no write.
+  always_comb begin
+    flush_list = '0;
+    flush_word = '0;
+    for (int i = 0; i < LIST_COPIES; i++) begin
+      flush_list |= copy_list[i] & {LIST_W{copy_victim[i]}};
+      flush_word |= copy_word[i] & {$bits(copy_word_t){copy_victim[i]}};
+    end
+  end
+
+  assign flush = copy_allocate & (copy_victim & copy_valid & copy_stale) != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_valid <= '0;
+    end else begin
+      copy_valid <= copy_valid | copy_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LIST_COPIES; i++) begin
+      if (copy_taken[i]) begin
+        copy_list[i] <= stage5.list;
+      end
+    end
+  end
+
+  // word written a cycle after the decision
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_write <= 1'b0;
+    end else begin
+      copy_write <= stage5.valid & stage5.read_list;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    copy_write_entry       <= stage5_copy | copy_taken;
+    copy_write_new         <= copy_allocate;
+    copy_write_changed     <= decided_list_write;
+    copy_write_table_empty <= ~list_word.occupied;
+    copy_write_word        <= {decided_list_write_data.occupied, decided_list_write_data.tail,
+                               decided_list_write_data.head};
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LIST_COPIES; i++) begin
+      if (copy_write && copy_write_entry[i]) begin
+        copy_word[i] <= copy_write_word;
+        if (copy_write_new) begin
+          copy_table_empty[i] <= copy_write_table_empty;
+          copy_stale[i]       <= copy_write_changed & ~(copy_write_table_empty & ~copy_write_word.occupied);
+        end else if (copy_write_changed) begin
+          copy_stale[i]       <= ~(copy_table_empty[i] & ~copy_write_word.occupied);
+        end
       end
     end
   end

@@ -94,10 +94,11 @@ package sch_pkg;
   // ---------------------------------------------------------------------------
   // Core sizes
   // ---------------------------------------------------------------------------
-  localparam int INFLIGHT_W = $clog2(N_INFLIGHT);
-  localparam int LINK_W     = 39;
-  localparam int TABLE_W    = 34;
-  localparam int FRONT_W    = SLOT_W + 64;
+  localparam int INFLIGHT_W  = $clog2(N_INFLIGHT);
+  localparam int LINK_W      = 39;
+  localparam int TABLE_W     = 34;
+  localparam int FRONT_W     = SLOT_W + 64;
+  localparam int LIST_COPIES = 8;
 
   // ---------------------------------------------------------------------------
   // Link word: auxiliary 38:24, atomic link 23:12, queue link 11:0
