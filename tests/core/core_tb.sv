@@ -516,6 +516,8 @@ module core_tb;
     return 1'b0;
   endfunction
 
+  real dequeue_rate = 0.0;
+
   task automatic measure_rate(input int from, input int to);
     longint enqueue_start, enqueue_end, dequeue_start, dequeue_end;
     fork
@@ -532,9 +534,9 @@ module core_tb;
         dequeue_end = cycle;
       end
     join
+    dequeue_rate = real'(dequeue_end - dequeue_start) / real'(to - from);
     $display("RATE enqueue %.3f dequeue %.3f cycles per entry",
-             real'(enqueue_end - enqueue_start) / real'(to - from),
-             real'(dequeue_end - dequeue_start) / real'(to - from));
+             real'(enqueue_end - enqueue_start) / real'(to - from), dequeue_rate);
   endtask
 
   // ===========================================================================
@@ -590,6 +592,30 @@ module core_tb;
           measure_rate(500, 2500);
         join
         drain(400000);
+      end
+      "onebank": begin
+        // Tags of head and tail bank 0 alone, first on 64 lists and then on
+        // all 256 lists of the bank, far more than the engine keeps copies of
+        logic [31:0] bank_tags [$];
+        logic [9:0]  list;
+        hold_min = 32; hold_max = 64; switch_percent = 50; reswitch_percent = 0;
+        for (int i = 0; bank_tags.size() < 1024; i++) begin
+          list = list_hash(32'h1000 + 32'(i));
+          if (list[1:0] == 2'd0) bank_tags.push_back(32'h1000 + 32'(i));
+        end
+        fork
+          for (int i = 0; i < 3000; i++) begin
+            while (send_queue.size() > 4) @(posedge clk);
+            send(bank_tags[$urandom_range(0, i < 1500 ? 63 : 1023)], TAG_ORDERED, 4'($urandom_range(0, 3)),
+                 8'd0, 1);
+          end
+          begin
+            measure_rate(300, 1300);
+            if (dequeue_rate > 4.0) fail("64 lists of one bank slower than one dequeue every four cycles");
+            measure_rate(1800, 2800);
+          end
+        join
+        drain(200000);
       end
       "fullport": begin
         for (int p = 0; p < 16; p++) set_port(p, p == 0 ? 16'hFFFF : 16'h0000, 4);
@@ -720,6 +746,7 @@ module core_tb;
       "reset": begin
         random_traffic(200, 60, 20, 0, 4);
         repeat (50) @(posedge clk);
+        if (dut.u_list.u_engine.copy_valid == '0) fail("no head and tail copy in use before the reset");
         rst_n = 1'b0;
         repeat (80) @(posedge clk);
         send_queue.delete();
@@ -732,6 +759,7 @@ module core_tb;
         rst_n = 1'b1;
         wait (dut.init_done);
         $display("init done again at cycle %0d", cycle);
+        if (dut.u_list.u_engine.copy_valid != '0) fail("head and tail copies kept through the reset");
         last_activity = cycle;
         random_traffic(300, 60, 20, 0, 4);
         drain(100000);
