@@ -62,7 +62,7 @@ file delete $timing_report
 # patches.
 write_db  $stage_output.odb
 write_def $stage_output.def
-extract_parasitics -ext_model_file $rules_file
+extract_parasitics -ext_model_file $rules_file -for_timing
 report_corners "routed" $timing_report
 report_checks -path_delay max -corner ss -slack_max 0 -group_path_count 40 -format end >> $timing_report
 
@@ -80,8 +80,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     break
   }
   global_route -start_incremental
-  repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
+  if {[worst max] < 0} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+  }
+  if {[worst min] < 0} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
   detailed_placement
   global_route -end_incremental
   detailed_route \
@@ -91,7 +95,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     -verbose 1
   write_db  $stage_output.odb
   write_def $stage_output.def
-  extract_parasitics -ext_model_file $rules_file
+  extract_parasitics -ext_model_file $rules_file -for_timing
   report_corners "after round $round" $timing_report
 }
 

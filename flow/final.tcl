@@ -46,6 +46,9 @@ write_verilog $stage_output.v
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $stage_output.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $stage_output.spef
+}
 
 # -----------------------------------------------------------------------------
 # Reports

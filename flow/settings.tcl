@@ -90,7 +90,7 @@ set place_setup_margin     0
 # -----------------------------------------------------------------------------
 # Fill
 # -----------------------------------------------------------------------------
-set filler_masters         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set filler_masters         {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # -----------------------------------------------------------------------------
 # Checks of the placed layout
