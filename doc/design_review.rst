@@ -228,7 +228,12 @@ The findings of the second review, with their fixes, are listed below.
        and write at the append, again at the removal), so the stream cannot
        reach one entry every four cycles.
      - Serious
-     - None yet. A flip-flop copy of the head and tail words of recently
-       used lists in the list engine is planned.
-     - ``+test=link_macro`` fails at 4.747 cycles per delivery, and stands
-       in the pending list.
+     - The list engine holds the head and tail words of the eight latest
+       lists in flip-flops. An operation on a held list reads no bank word,
+       and a word is written back only when its copy is given to another list
+       and differs from the bank. A core reset, and so the end of BIST, clears
+       the copies with the tables.
+     - ``+test=link_macro`` passes with every tag in bank 0 at 3.252, 3.253
+       and 3.271 cycles per delivery at seeds 1 to 3 (RTL d47adb9), against
+       4.747 before. The core test ``onebank`` gives 3.765 cycles per
+       delivery on all 256 lists of one bank.
