@@ -227,7 +227,7 @@ include tools/checks.mk
 SIGNOFF        := signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 TEST_DIR       := build/test
-CORE_TESTS     := basic multicast hot latency collision atomicswitch fullport reserve \
+CORE_TESTS     := basic multicast hot latency collision atomicswitch fullport reserve onebank \
                   emptygroup backpressure reset burst sorted workload headrace
 TEST_STEPS     := test_model test_units test_core test_bench
 
