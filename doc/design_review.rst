@@ -14,11 +14,11 @@ run. Every finding below was shown with a failing case.
 
 Tests are runs of the top-level testbench, named by their plusarg
 (``+test=NAME``), the protocol models run by ``make model``, and the
-floorplan check of the placed layout. The status given is that of the testbench run of ``make test`` at
-commit 0c67596 (RTL of 932be6e), on which ten of the eleven testbench runs pass. The
-``link_macro`` run fails on a stream of one head and tail bank (S7). Both
-protocol models pass, and each model fault setting ends in its expected
-counterexample. No run on a netlist is counted here.
+floorplan check of the placed layout. The status given is that of the
+testbench at commit 25a69bf (RTL of d47adb9), on which all eleven runs pass
+at seeds 1 to 3. Both protocol models pass, and each model fault setting ends
+in its expected counterexample. The models do not include the head and tail
+copies of the S7 fix. No run on a netlist is counted here.
 
 2 First review
 ==============
@@ -220,8 +220,7 @@ The findings of the second review, with their fixes, are listed below.
      - A free list for each link macro, chosen by a pseudo-random bit at
        each allocation.
      - ``+test=link_macro`` fills the block from two alternating groups and
-       then runs one group alone within one entry every four cycles. The same
-       run fails on S7.
+       then runs one group alone within one entry every four cycles.
    * - S7
      - Found by the testbench. Tags whose lists all fall in one head and
        tail bank cost four accesses of that single-port bank per entry (read
