@@ -379,7 +379,15 @@ at the queue front in flip-flops without a link write, and a switch that is
 granted at once skips its waiter queue.
 
 The other macros have more room. The four head and tail banks take 4
-accesses per entry over 16 bank cycles in a frame (25%). The atomic macro
+accesses per entry over 16 bank cycles in a frame (25%). A stream whose lists
+all fall in one bank would need 4 accesses of that bank per entry, which is
+the whole frame. The list engine therefore keeps the head and tail words of
+the eight most recently used lists in flip-flops. A join or leave of a held
+list reads no bank word, and the bank is written only when a copy is given to
+another list and its word has changed. The search runs one cycle ahead and is
+registered as a one-hot hit. Copies held by operations in flight are never
+given up, and an operation behind one that takes a copy of its list moves onto
+that copy. A core reset, and so also the end of a BIST run, clears the copies. The atomic macro
 takes 4 accesses for each switched entry, which is 50% when half of the
 entries switch. The descriptor banks take at most 4 accesses per entry over
 64 bank cycles.
@@ -597,8 +605,10 @@ the long edges. Every macro has its pins on its west edge (M4), and every
 macro is placed unmirrored (R0), so each macro column has a pin channel of
 7 um on its west side. The channel carries the pin routing and the hold
 buffers that every SRAM input needs at each corner, about five for each input.
-Macros stacked in one column are 2.16 um (eight rows) apart, and each column of
-the east array is centred between the port bands on the row grid.
+Macros stacked in one column are spread over the height between the port
+bands, at least 2.16 um and at most 8 um apart, so that horizontal wires can
+pass between them below M5. Each macro's origin lies on the 0.048 um track
+grid of M4, where every macro pin is, so that the router can reach each pin.
 
 - The sixteen descriptor banks form four columns of four, the first flush with
   the east edge.
@@ -637,8 +647,8 @@ the centre for the core logic. The check at both outlines is shown below.
      - 175.9
      - 187.7
      - 194.2
-   * - Descriptor or head and tail column, 4 x 42.0 um and three gaps on the
-       row grid, 3 x 44.28 + 42.0 = 174.8 um, spare
+   * - Descriptor or head and tail column, 4 x 42.0 um and three gaps of
+       2.16 um at the least, 174.5 um, spare
      - 1.0
      - 12.8
      - 19.3
