@@ -649,9 +649,9 @@ the centre for the core logic. The check at both outlines is shown below.
      - 194.2
    * - Descriptor or head and tail column, 4 x 42.0 um and three gaps of
        2.16 um at the least, 174.5 um, spare
-     - 1.0
-     - 12.8
-     - 19.3
+     - 1.4
+     - 13.2
+     - 19.7
    * - Link macro, 166.6 um, spare
      - 9.3
      - 21.1
@@ -666,7 +666,7 @@ the centre for the core logic. The check at both outlines is shown below.
      - 59.7
      - 68.1
 
-The smallest outline leaves 1.0 um of height, so the cell area must not fall
+The smallest outline leaves 1.4 um of height, so the cell area must not fall
 much below 11,000 um2 without a change to the arrangement. The netlist at 32
 entries fits with 19.3 um to spare, and the floorplan script reports 67.8 um
 between the group table and the east array. Port bands of
