@@ -3,12 +3,13 @@ Layout runs
 ==============
 
 Each row is one run of the flow that decided something, with its record
-beside this file. Setup figures are the functional mode at the SS corner with
-ideal clocks and placement parasitics (``make place_timing``). Overflow is the
-global placer's density overflow, since no run is routed yet. Area is the
-placed standard-cell area, taps included, and utilization counts the macros
-too. No run is routed yet, so the DRC column is empty. A global route of run 9
-before the clock tree overflows by 102 tracks on 93 gcell edges.
+beside this file. For runs that end at placement, setup figures are the
+functional mode at the SS corner with ideal clocks and placement parasitics
+(``make place_timing``), and overflow is the global placer's density
+overflow. For later stages, figures are those of the stage reached, in the
+flow constraints at SS (hold at the worse of SS and FF), and overflow counts
+global-route tracks. Area is the standard-cell area, taps included, and
+utilization counts the macros too. DRC counts the router's violations.
 
 1. Runs
 =======
@@ -31,6 +32,9 @@ No.   Record                     RTL       Stage reached        WNS (ps)  TNS (n
 9     placement_frozen_rtl       67195d7   detailed placement   -73.6     -8.5      28.5       0.100     n/a  18,690      64.9%
 10    placement_frozen_rtl       932be6e   detailed placement   5.4       0.0       33.2       0.100     n/a  18,860      64.9%
 11    clock_tree_and_global_r.   67195d7   global route         -62.2     -6.8      33.8       98 trk    n/a  n/a         n/a
+12    routing_first_pass         932be6e   global route         +1.7      0.0       11.6       94 trk    n/a  19,450      66%
+13    routing_first_pass         932be6e   GDS                  +20.5     0.0       7.1        111 trk   0    19,486      65.9%
+14    routing_first_pass         d47adb9   GDS                  +3.8      0.0       9.5        79 trk    0    19,727      65.8%
 ====  =========================  ========  ===================  ========  ========  =========  ========  ===  ==========  =====
 
 Run 2 gives the synthesis estimate of the miss, and its area is the
@@ -41,4 +45,6 @@ tracker, which ``design.json`` did not list yet, so its file was added by hand.
 Run 10 is the CI flow in a clean clone at commit 0c67596, after the command
 word and its check result were registered at the pins. Run 11 takes a copy of
 run 9's placement through the clock tree and global route, and its overflow
-counts tracks, not density.
+counts tracks, not density. Run 12 stopped in detailed routing, with no access
+to the macro pins. Runs 13 and 14 reach the GDS, and run 14 has the head and
+tail copies of the list engine.
