@@ -39,6 +39,12 @@ set grown_area  [expr {($cell_area + $scan_area) * (1.0 + $repair_growth)}]
 set core_area   [expr {($grown_area + $macro_area) / $core_utilization}]
 set core_height [snap [expr {sqrt($core_area / $core_aspect)}] $row_height]
 set core_width  [snap [expr {$core_height * $core_aspect}] $site_width]
+
+# The outline is fixed at RTL freeze, and the estimate is only reported
+if {[llength $frozen_core]} {
+  puts [format "estimated core %10.3f x %.3f um" $core_width $core_height]
+  lassign $frozen_core core_width core_height
+}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 

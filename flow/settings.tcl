@@ -12,6 +12,7 @@ set core_aspect            1.3
 set core_utilization       0.66
 set repair_growth          0.12
 set core_margin            1.08
+set frozen_core            {282.204 217.080}
 set site_name              asap7sc7p5t
 set row_height             0.270
 set site_width             0.054

@@ -23,9 +23,9 @@ source sdc/tartu_sch_common.sdc
 # APB requests and write data cross into the core under a request and
 # acknowledge handshake with two-stage synchronizers. The held data must settle
 # within one core period, before the synchronized request is used.
+# Hold is kept between the two clocks here, because scan shift runs them at one
+# period and in phase, and sign-off then times these paths as synchronous.
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks apb_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 
 # Acknowledge and read data, core to APB, bounded as above
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks apb_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
