@@ -316,7 +316,8 @@ what proves it.
      - func, capture, mbist
      - ``clk`` period
      - APB request and acknowledge handshake with held request and response
-       words (section 5.2)
+       words (section 5.2). The flow constraints keep the hold check, because
+       shift mode times these paths as synchronous
      - ``tests/periph/sch_registers_tb.sv``: an access across a core reset at
        every cycle offset. Sign-off crossings, schemes synchroniser and
        qualified
