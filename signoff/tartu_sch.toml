@@ -81,9 +81,28 @@ modes  = ["shift", "capture"]
 reason = "scan mode bypasses the reset synchronizers from the pins, and the tester changes a reset only between patterns"
 
 [[crossing]]
+scheme = "other"
+from   = ["rst_n", "apb_rst_n"]
+modes  = ["mbist"]
+reason = "the BIST mode holds the run flag active by case analysis, and the run flag holds the scheduling logic in reset, so rst_n changes no scheduling register in this mode. The synchronizers and their gating are those checked under scheme reset in functional mode"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_regs.u_bridge.write_q*", "u_regs.u_bridge.address_q*", "u_regs.u_bridge.wdata_q*"]
+modes  = ["mbist"]
+reason = "the run flag, held active in this mode, clears the group-table request, so the table's staging registers lose the qualifier that follows the request synchronizer. The handshake is the one checked under scheme qualified in functional and capture modes"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_regs.u_bridge.*"]
+to     = ["scan_out*"]
+modes  = ["func", "capture", "mbist"]
+reason = "a chain that ends on an APB flip-flop drives its scan_out pin, which the tester reads only while shifting, when both clocks run at one period and in phase"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "apb_rst_n"]
-modes  = ["func", "mbist"]
+modes  = ["func"]
 reason = "each reset pin feeds a two-stage synchronizer in its own domain, asserting at once and releasing two edges later"
 
 [[crossing]]
@@ -167,3 +186,15 @@ VSS = [
 fakeram_256x64   = 1.0
 fakeram7_256x34  = 1.0
 fakeram7_2048x39 = 2.0
+
+# -----------------------------------------------------------------------------
+# Coverage and mutants
+# -----------------------------------------------------------------------------
+# Every macro model is forced wrong at once, so that the compare and the fail
+# flag of each collar are seen to work. The bench's own fault run forces one.
+[[extra_bench]]
+top       = "tartu_sch_tb"
+files     = ["tb/sch_tb_pkg.sv", "tb/sch_tb_apb.sv", "tb/sch_tb_tap.sv", "tb/tartu_sch_tb.sv"]
+inc       = ["tb"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=bist_fault +fault_mask=ffffff +sram_fault=u_macro.u_macro +sram_fault_bit=38"]
