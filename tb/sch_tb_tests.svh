@@ -249,26 +249,33 @@
     check_counters();
   endtask
 
-  // BIST with one macro model forced wrong: exactly that macro fails
+  // BIST with macro models forced wrong: exactly those macros fail
   task automatic test_bist_fault();
     logic [25:0] status;
+    logic [23:0] expected;
     int macro;
     int cycles_seen;
     max_cycles = 60000;
-    // the macro models take +sram_fault=TEXT (part of the instance path); the
-    // bench takes the number of the macro that the text names
+    // The macro models take +sram_fault=TEXT (part of the instance path). The
+    // bench takes the number of the macro that the text names, or the mask of
+    // the macros when the text names several.
+    expected = '0;
     macro = -1;
-    if (!$value$plusargs("fault_macro=%d", macro) || macro < 0 || macro > 23) begin
-      fail("bist_fault needs +fault_macro=N with a macro number 0 to 23");
+    if ($value$plusargs("fault_mask=%h", expected)) begin
+      if (expected == '0) fail("bist_fault with +fault_mask=0 forces no macro");
+    end else if ($value$plusargs("fault_macro=%d", macro) && macro >= 0 && macro <= 23) begin
+      expected = 24'(1) << macro;
+    end else begin
+      fail("bist_fault needs +fault_macro=N with a macro number 0 to 23, or +fault_mask=HEX");
       return;
     end
     start_block();
     bist_run(status, cycles_seen);
     if (!status[0]) fail("BIST not done");
-    if (status[25:2] != 24'(1) << macro) begin
-      fail($sformatf("BIST fail flags %h, expected macro %0d alone (%h)", status[25:2], macro, 24'(1) << macro));
+    if (status[25:2] != expected) begin
+      fail($sformatf("BIST fail flags %h, expected %h", status[25:2], expected));
     end else begin
-      $display("bench: BIST flags macro %0d alone, as forced", macro);
+      $display("bench: BIST fail flags %h, as forced", expected);
     end
     wait_init();
   endtask
@@ -898,13 +905,34 @@
     check_counters();
 
     // ---------------------------------------------------------------------------
-    // Tags of one head and tail bank, each bank in turn
+    // Multicast words among hot unicast ones
     // ---------------------------------------------------------------------------
+    // Every slot now comes back through the free lists, so a unicast word can
+    // wait at ingress for a slot with a multicast word taken behind it.
     for (int p = 0; p < NP; p++) set_port(p, 16'hFFFF, 15);
     settle_ports();
     gen_group_set = 16'hFFFF;
     gen_backlog_max = 200;
     gen_hot_pm = 1000;
+    gen_hot_count = 64;
+    for (int i = 0; i < 64; i++) begin
+      do hot_tags[i] = rand32(); while (list_hash(hot_tags[i]) % 4 != 0);
+    end
+    write_group(40, 64'h0000_0090_00A0_0080);
+    gen_mcast_groups[0] = 8'd40;
+    gen_mcast_group_count = 1;
+    gen_mcast_pm = 60;
+    for (int round = 0; round < 4; round++) begin
+      gen_enable = 1'b1;
+      wait_cycles(600);
+      drain(20000);
+    end
+    gen_mcast_pm = 0;
+    check_counters();
+
+    // ---------------------------------------------------------------------------
+    // Tags of one head and tail bank, each bank in turn
+    // ---------------------------------------------------------------------------
     for (int bank = 0; bank < 4; bank++) begin
       for (int i = 0; i < 64; i++) begin
         logic [9:0] list;
