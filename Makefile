@@ -158,9 +158,13 @@ $(VIEW_DIR)/$(DESIGN).lef: $(FLOW_DIR)/views.md5
 	$(call view_run,ss,shift)
 	$(call view_run,ss,capture)
 	$(call view_run,ss,mbist)
-	@ls $(VIEW_DIR)
 
-views: $(VIEW_DIR)/$(DESIGN).lef
+# The hand-off set: views, GDS, netlist, parasitics and the scan chains
+views: $(VIEW_DIR)/$(DESIGN).lef $(FLOW_DIR)/$(DESIGN)_final.gds
+	@for file in $(DESIGN)_final.gds $(DESIGN)_final.v $(DESIGN)_final.spef scan_chains.txt; do \
+	  ln -f $(FLOW_DIR)/$$file $(VIEW_DIR)/$$file; \
+	done
+	@ls $(VIEW_DIR)
 
 # Functional-mode timing of the placed design
 $(FLOW_DIR)/place_timing.md5: $(FLOW_DIR)/6_detail_place.odb $(FUNC_SDC) $(FLOW_COMMON) flow/report_timing.tcl FORCE
@@ -276,20 +280,27 @@ test_bench:
 model:
 	model/murphi/run.sh fault
 
-# Targets that the sign-off command does not measure, on the placed layout
-CHECK_DEF    := $(FLOW_DIR)/6_detail_place.def
+# Targets that the sign-off command does not measure, on the final layout
+CHECK_DEF    := $(FLOW_DIR)/$(DESIGN)_final.def
 TARGET_CASES := tests/cases/targets
-.PHONY: check_slack check_slack_cases check_targets check_slvt check_hold_buffers check_chain_balance check_ir check_targets_cases
-check_targets: check_slvt check_hold_buffers check_chain_balance check_ir
-check_slvt: $(FLOW_DIR)/6_detail_place.odb
+FINAL_CHECKS := check_slvt check_hold_buffers check_chain_balance check_utilization
+.PHONY: check_slack check_slack_cases check_targets check_slvt check_hold_buffers check_chain_balance \
+        check_utilization check_ir check_targets_cases
+check_targets: $(FINAL_CHECKS) check_ir
+check_slvt: $(FLOW_DIR)/$(DESIGN)_final.odb
 	python3 scripts/check_slvt.py --def $(CHECK_DEF)
-check_hold_buffers: $(FLOW_DIR)/6_detail_place.odb
+check_hold_buffers: $(FLOW_DIR)/$(DESIGN)_final.odb
 	python3 scripts/check_hold_buffers.py --def $(CHECK_DEF) --lef $(TECH_LEF) $(CELL_LEFS)
-check_chain_balance: $(FLOW_DIR)/6_detail_place.odb
+check_chain_balance: $(FLOW_DIR)/$(DESIGN)_final.odb
 	python3 scripts/check_chain_balance.py --def $(CHECK_DEF) --settings flow/settings.tcl \
 	  --lef $(TECH_LEF) $(CELL_LEFS)
+check_utilization: $(FLOW_DIR)/$(DESIGN)_final.odb
+	python3 scripts/check_utilization.py --def $(CHECK_DEF) --lef $(TECH_LEF) $(CELL_LEFS)
+
+# IR drop of the greater of the workload and the BIST run, scaled to 1.25 times
 check_ir:
-	python3 scripts/check_ir.py
+	python3 scripts/check_ir.py --reports build/signoff-full/report.json build/signoff-bist/report.json \
+	  --def $(CHECK_DEF)
 
 # Each target script passes its good case and fails its bad ones
 check_targets_cases:
@@ -304,6 +315,16 @@ check_targets_cases:
 	python3 scripts/check_ir.py --reports '$(TARGET_CASES)/ir_good/*.json'
 	! python3 scripts/check_ir.py --reports '$(TARGET_CASES)/ir_bad/*.json'
 	! python3 scripts/check_ir.py --reports '$(TARGET_CASES)/ir_none/*.json'
+	python3 scripts/check_ir.py --reports 'tests/cases/ir/same_layout/*.json' \
+	  --def tests/cases/utilization/routed_good.def
+	! python3 scripts/check_ir.py --reports 'tests/cases/ir/other_layout/*.json' \
+	  --def tests/cases/utilization/routed_good.def
+	! python3 scripts/check_ir.py --reports 'tests/cases/ir/rail_missing/*.json' \
+	  --def tests/cases/utilization/routed_good.def
+	python3 scripts/check_utilization.py --def tests/cases/utilization/routed_good.def \
+	  --lef tests/cases/utilization/cells.lef
+	! python3 scripts/check_utilization.py --def tests/cases/utilization/routed_bad.def \
+	  --lef tests/cases/utilization/cells.lef
 
 # Negative placed slack must stand in the pending list
 check_slack: $(REPORT_DIR)/place_timing_func.rpt
@@ -315,20 +336,32 @@ check_slack_cases:
 
 # Constraints and taps of the placed layout
 early: $(FLOW_DIR)/6_detail_place.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_detail_place.def --out build/signoff-early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_detail_place.def -j 2 --out build/signoff-early
 
-# Landing checks: tests, the flow at full size as far as it goes, the floorplan
-# check, the early sign-off and the equivalence of the last netlist
+# Coverage and mutants of the testbench on the RTL
+.PHONY: coverage mutants
+coverage:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only coverage -j 2 --out build/signoff-coverage
+mutants:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only mutants -j 2 --out build/signoff-mutants
+
+# Landing checks: tests, the layout to GDS with the early sign-off and the
+# testbench's coverage and mutants beside it, then the checks of the final
+# layout and the equivalence of its netlist
 ci: test
 	$(MAKE) --no-print-directory flow
-	$(MAKE) --no-print-directory check_slack check_slack_cases
-	$(MAKE) --no-print-directory check_floorplan check_floorplan_cases
-	$(MAKE) --no-print-directory check_slvt check_chain_balance check_targets_cases
+	$(MAKE) --no-print-directory check_slack check_slack_cases check_floorplan check_floorplan_cases
+	$(MAKE) --no-print-directory -j 4 gds early coverage mutants
+	$(MAKE) --no-print-directory $(FINAL_CHECKS) check_targets_cases
 	$(MAKE) --no-print-directory scan_shift scan_shift_cases reset_sim reset_sim_cases
-	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory equiv
 
-# Full sign-off of the block, then the project's own checks
-signoff: flow
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff-full
-	$(MAKE) --no-print-directory check_floorplan check_targets scan_shift reset_sim equiv
+# Full sign-off of the block, the BIST case of the power and IR checks, then
+# the project's own checks. Every step runs, and any failure fails the target.
+SIGNOFF_CHECKS := check_floorplan check_targets scan_shift reset_sim bist_sim bist_sim_cases equiv
+signoff: gds views
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --out build/signoff-full || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D case=bist --only power,ir -j 4 --out build/signoff-bist || status=1; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
+	exit $$status
