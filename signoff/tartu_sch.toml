@@ -157,8 +157,8 @@ reason = "APB addresses are byte addresses of 32-bit registers, so the two low b
 [power]
 workload = "test=$case"
 
-# Bumps on a 50 um array for each rail, on the M9 mesh straps of their net.
-# They follow the outline and the mesh offsets of the floorplan.
+# Bumps on a 50 um array for each rail, on the M9 mesh straps of their net,
+# over the frozen die of 284.364 by 219.240 um.
 [power.sources]
 VDD = [
   ["M9",   9.68,   9.68], ["M9",  59.68,   9.68], ["M9", 109.68,   9.68],
@@ -174,12 +174,13 @@ VDD = [
 ]
 VSS = [
   ["M9",  31.08,  31.08], ["M9",  81.08,  31.08], ["M9", 131.08,  31.08],
-  ["M9", 181.08,  31.08], ["M9", 231.08,  31.08], ["M9",  31.08,  81.08],
-  ["M9",  81.08,  81.08], ["M9", 131.08,  81.08], ["M9", 181.08,  81.08],
-  ["M9", 231.08,  81.08], ["M9",  31.08, 131.08], ["M9",  81.08, 131.08],
-  ["M9", 131.08, 131.08], ["M9", 181.08, 131.08], ["M9", 231.08, 131.08],
+  ["M9", 181.08,  31.08], ["M9", 231.08,  31.08], ["M9", 281.08,  31.08],
+  ["M9",  31.08,  81.08], ["M9",  81.08,  81.08], ["M9", 131.08,  81.08],
+  ["M9", 181.08,  81.08], ["M9", 231.08,  81.08], ["M9", 281.08,  81.08],
+  ["M9",  31.08, 131.08], ["M9",  81.08, 131.08], ["M9", 131.08, 131.08],
+  ["M9", 181.08, 131.08], ["M9", 231.08, 131.08], ["M9", 281.08, 131.08],
   ["M9",  31.08, 181.08], ["M9",  81.08, 181.08], ["M9", 131.08, 181.08],
-  ["M9", 181.08, 181.08], ["M9", 231.08, 181.08],
+  ["M9", 181.08, 181.08], ["M9", 231.08, 181.08], ["M9", 281.08, 181.08],
 ]
 
 [power.macro_mw]
