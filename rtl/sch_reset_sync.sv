@@ -38,7 +38,13 @@ module sch_reset_sync (
     end
   end
 
-  assign sync_rst_n = scan_mode ? rst_n : second_stage;
+  // The scan bypass is kept as a gate of its own. Folded into the logic
+  // behind it, the select let rst_n reach the synchronized reset by a path
+  // that holding scan_mode low does not block.
+  (* keep *) logic bypass;
+
+  assign bypass     = scan_mode & rst_n;
+  assign sync_rst_n = bypass | (~scan_mode & second_stage);
   assign pin_rst_n  = pin_stage;
 
 endmodule

@@ -116,6 +116,12 @@ from   = ["u_regs.u_bridge.request_q*", "u_regs.u_bridge.acknowledge_q*"]
 reason = "APB request and its acknowledge, level coded, each through two stages"
 
 [[crossing]]
+scheme = "other"
+from   = ["u_regs.u_bridge.wdata_q*"]
+to     = ["u_repl.u_macro.data_q*"]
+reason = "the group table's pin register loads the held APB write word in every cycle, and only the table write uses it. That write's enable follows the request synchronizer, and the word stays still from the request to its acknowledge"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_regs.u_bridge.write_q*", "u_regs.u_bridge.address_q*", "u_regs.u_bridge.wdata_q*", "u_regs.u_bridge.error_core_q*", "u_regs.u_bridge.rdata_core_q*"]
 reason = "APB request and response words, held while the request or the acknowledge is up and taken only under its synchronized copy"
