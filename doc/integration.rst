@@ -237,11 +237,8 @@ length and the lockup latches. They are delivered with the other views.
 7 Hand-off views
 ================
 
-The views delivered to the chip team are listed below. The layout flow
-reaches detailed placement at present (``make flow``, with its results under
-``build/flow/``), so only the chain descriptions exist yet. The routed views
-and the make target that collects them are not written yet, and this table
-states what they will hold.
+The views delivered to the chip team are listed below. ``make views`` builds
+them from the routed layout and collects them in ``build/flow/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -249,28 +246,31 @@ states what they will hold.
 
    * - View
      - Content
-   * - Layout (GDS)
-     - The routed block with its macros merged
-   * - Abstract (LEF)
+   * - Layout (GDS), ``tartu_sch_final.gds``
+     - The routed block with the standard cells' layouts merged. The SRAM
+       macros of the kit have no layout and stay empty cells of their name
+   * - Abstract (LEF), ``tartu_sch.lef``
      - Outline, pins on M4 (west) and M5 (north and south), blockages, and
        the M9 grid pins
-   * - Timing model (Liberty)
-     - One for the SS corner and one for the FF corner
-   * - Netlist
-     - The routed netlist with scan and lockup latches
-   * - Parasitics (SPEF)
-     - One for each corner
-   * - Constraints (SDC)
-     - One for each mode (func, shift, capture, mbist), as described in the
+   * - Timing models (Liberty), ``tartu_sch_ss.lib`` and ``tartu_sch_ff.lib``
+     - One for the SS corner and one for the FF corner, each written in a
+       session with that corner alone
+   * - Netlist, ``tartu_sch_final.v``
+     - The routed netlist with scan flip-flops and lockup latches
+   * - Parasitics (SPEF), ``tartu_sch_final.spef``
+     - Extracted from the routed layout with the kit's single set of rules,
+       which serves both corners
+   * - Constraints (SDC), ``tartu_sch_MODE.sdc``
+     - One for each mode (func, shift, capture, mbist), written after the
+       clock tree with the port delays taken from it, as described in the
        TARTU-SCH Constraints
-   * - Scan chain descriptions
-     - Each chain's flip-flops in shift order with its lockup latches,
-       written by the scan stitching stage to ``build/flow/scan_chains.txt``
+   * - Scan chain descriptions, ``scan_chains.txt``
+     - Each chain's flip-flops in shift order with its lockup latches
 
-Each timing model is to be written with one corner loaded, from constraints
-without a driving cell on the clock port, so that the clock-to-output and
-hold arcs are those of the block alone. The macros have a typical timing view
-only, so figures that rest on them are estimates.
+Each timing model is written from constraints without a driving cell on the
+inputs, so that the clock-to-output and hold arcs are those of the block
+alone. The macros have a typical timing view only, so figures that rest on
+them are estimates.
 
 8 Power
 =======
