@@ -396,8 +396,9 @@ The supply is fed at ideal sources in place of the bumps. Each rail has its
 bumps on a 50 um array, placed where an M9 strap of its net crosses an M8
 strap of the same net, as listed below. The VSS array sits 21.4 um from the
 VDD array in x and in y (half the pitch less the 3.6 um between the straps of
-the two nets), so the two arrays interleave. The lists cover the current outline and are extended or cut when
-the outline changes.
+the two nets), so the two arrays interleave. The lists cover the frozen die
+of 284.364 by 219.240 um: six columns and five rows of VDD bumps, six columns
+and four rows of VSS bumps.
 
 .. list-table::
    :header-rows: 1
