@@ -60,7 +60,7 @@ set strap_m6_width         0.288
 set strap_m6_pitch         5.4
 set strap_m7_width         0.544
 set strap_m7_pitch         10.8
-set mesh_width             1.6
+set mesh_width             2.0
 
 # -----------------------------------------------------------------------------
 # Routing layers
