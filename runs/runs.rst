@@ -35,6 +35,9 @@ No.   Record                     RTL       Stage reached        WNS (ps)  TNS (n
 12    routing_first_pass         932be6e   global route         +1.7      0.0       11.6       94 trk    n/a  19,450      66%
 13    routing_first_pass         932be6e   GDS                  +20.5     0.0       7.1        111 trk   0    19,486      65.9%
 14    routing_first_pass         d47adb9   GDS                  +3.8      0.0       9.5        79 trk    0    19,727      65.8%
+15    signoff_first_runs         d47adb9   GDS                  +2.5      0.0       6.2        47 trk    0    n/a         n/a
+16    signoff_first_runs         efdc891   sign-off             +17.1     0.0       6.6        58 trk    0    19,744      65.8%
+17    signoff_first_runs         efdc891   GDS, IR (BIST)       +2.2      0.0       4.0        n/a       0    n/a         n/a
 ====  =========================  ========  ===================  ========  ========  =========  ========  ===  ==========  =====
 
 Run 2 gives the synthesis estimate of the miss, and its area is the
@@ -47,4 +50,6 @@ word and its check result were registered at the pins. Run 11 takes a copy of
 run 9's placement through the clock tree and global route, and its overflow
 counts tracks, not density. Run 12 stopped in detailed routing, with no access
 to the macro pins. Runs 13 and 14 reach the GDS, and run 14 has the head and
-tail copies of the list engine.
+tail copies of the list engine. Run 16 is the layout at RTL freeze, judged by
+the sign-off command (its slack in the table), and run 17 adds the wider M8
+and M9 straps of commit fa0a345.

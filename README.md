@@ -9,68 +9,94 @@ is one flat level, `tartu_sch`, in ASAP7 at 1.05 GHz (952 ps) at the SS
 corner, with 24 SRAM macros, full scan and a March C- memory BIST behind an
 IEEE 1149.1 TAP.
 
-![Placed layout](doc/images/placement.png)
+![Routed layout](doc/images/layout.png)
 
-The picture shows a placed layout of the flow (`make picture`), with cell
-density shaded: the descriptor banks at the east edge, the link, list and
-waiter-queue memories beside the centre, the group table by the ingress pins
-at the west, and the port bands along the north and south edges.
+The picture shows the routed layout of run 15 (`make layout_picture`, supply mesh on M8
+and M9 hidden): the descriptor banks in four columns at the east edge, the two
+link macros, the head and tail column and the waiter-queue macro beside the
+centre, the group table by the ingress pins at the west, and the port pins
+along the north and south edges. `doc/images/placement.png` shows the placed
+cell density (`make picture`).
 
 ## Status
 
-The block is **not signed off**. The flow in CI stops at detailed placement.
-Clock tree and global route stages exist (`make cts global_route`) but are
-not yet part of CI, and no detailed route, GDS or sign-off run of the whole
-configuration exists yet. The RTL is not frozen. The figures below come from
-the CI run (`.ci/run`, which passed) in a clean clone at commit 0c67596 (RTL
-of commit 932be6e), run 10 in `runs/runs.rst`, unless a row says otherwise.
+The block is **not signed off**. The full sign-off run on the run-16 layout
+(commit efdc891) passed lock, size, design, structure, placement, coverage,
+bench, equivalence, grid, LVS, RTL, power, gate simulation, macros,
+parasitics, electrical, slack in all four modes at SS, TT and FF, corners,
+DRC and mutants. Crossings failed on two items and IR on VDD (2.4187% against
+2.4%), each listed in `signoff/pending`. The run was still going at landing,
+so its last checks (routing, clocks, SDC and the goals) are not reported
+here. The grid was widened after it (commit fa0a345), which meets the BIST
+IR case on run 17, whose full run has not been made.
+
+The RTL is frozen at commit efdc891, whose layout is run 16 in
+`runs/runs.rst`. The outline is frozen with it: die 284.364 by 219.240 um,
+core 282.204 by 217.080 um (61,261 um2, 1.30:1), sized for 66% utilization
+and held in `flow/settings.tcl` (`frozen_core`). From now on an RTL change
+needs a reason from a report, a review or a failing test.
 
 The targets of the specification are compared with the measured results
-below.
+below. Figures come from run 16 (layout of commit efdc891) unless a row says
+otherwise.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Setup and hold in four modes, SS and FF | no negative slack | Placed, functional mode, SS, ideal clocks: setup +5.4 ps, hold +33.2 ps. No other mode or corner timed on a layout | run 10 | open |
-| SLVT share of cells | at most 35% | 7.3% of 121,670 placed cells | run 10, `make check_slvt` | met at placement |
-| Hold buffers | under 7% of cell area | not measured: hold repair runs only in the clock-tree stage, outside CI | none | open |
-| Longest scan chain over the shortest | within 5% | 770 against 769 flops (0.13%), 32 chains | run 10, `make check_chain_balance` | met at placement |
-| Static IR drop at 1.25 times peak | at most 3% per rail | not run (needs a routed layout and the sign-off power run) | none | open |
-| BIST | 24 of 24 pass, forced fault detected | 24 of 24 pass and a forced bit in descriptor bank 5 is flagged, on the RTL. Final netlist not simulated | `+test=bist`, `+test=bist_fault` | open (netlist) |
+| Setup, all modes, SS/TT/FF | no negative slack | worst +17.1 ps (func, capture, mbist at SS) | sign-off, run 16 | met |
+| Hold, all modes, SS/TT/FF | no negative slack | worst +6.6 ps (FF) | sign-off, run 16 | met |
+| DRC, LVS, electrical, gate simulation | pass | pass | sign-off, run 16 | met |
+| Crossings | pass | 15 of 17 items; reset pin copy, one chain through a synchronizer first stage | sign-off, run 16 | listed miss |
+| Static IR at 1.25 times peak | at most 3% per rail (2.4% before scaling) | run 16: VDD 2.4187% workload, 2.4063% BIST; run 17 (fa0a345): BIST VDD 1.98%, VSS 1.85% | sign-off IR check | listed miss (run 17 workload not run) |
+| SLVT share of cells | at most 35% | 7.2% | `check_slvt`, run 16 | met |
+| Hold buffers | under 7% of cell area | 2.84% | `check_hold_buffers`, run 16 | met |
+| Longest scan chain over the shortest | within 5% | 782 against 781 flops (0.13%), 32 chains | `check_chain_balance`, run 16 | met |
+| Utilization | 66% | 65.84% routed | `check_utilization`, run 16 | met |
+| BIST on the final netlist | 24 of 24 pass, forced fault flagged | pass, and the forced link-macro bit flags its macro alone (run 14 layout) | `bist_sim`, `bist_sim_cases` | met on run 14 |
 | BIST length | at most 21,000 cycles | 20,488 cycles | `+test=bist` | met |
-| Enqueue and dequeue rate | one each every 4 cycles | 3.166 and 3.852 cycles at a hold ratio of 3.563 | `+test=workload` | met |
-| Hold ratio of the workload | 3.5 to 3.8 | 3.563 | `+test=workload` | met |
-| One-bank list stream | one entry every 4 cycles | 4.747 cycles per entry | `+test=link_macro` | listed miss |
-| Cells | about 82,000 | 107,716 synthesized at `N_INFLIGHT` = 32, the accepted size nearest the plan | `runs/sizing.rst` | over the estimate |
-| Utilization | 66% | 64.9% placed (core 280.4 by 215.7 um) | run 10 | open (routed figure) |
-| Equivalence of the placed netlist with the RTL | proved | equivalent | `make equiv` | met |
+| Enqueue and dequeue rate | one each every 4 cycles | 3.214 and 3.861 cycles | `+test=workload` | met |
+| Hold ratio of the workload | 3.5 to 3.8 | 3.555 | `+test=workload` | met |
+| One-bank list stream | one entry every 4 cycles | 3.252 cycles | `+test=link_macro` | met |
+| Coverage | 90% of lines and branches | 99.71% and 99.04% | sign-off coverage | met |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | sign-off mutants | met, at the bar |
+| Cells | about 82,000 | 108,888 synthesized (25,112 registers) | synthesis, run 16 | over the estimate |
+| Equivalence of the final netlist | proved | equivalent | sign-off equiv, `make equiv` | met |
 
-Open items of the sign-off command stand in `signoff/pending`, each with
-its figure and reason. The testbench's coverage and mutant checks need every
-run to pass, so they are not yet in CI while the one-bank stream fails. Other
-open work is listed in `doc/design_review.rst` and `runs/`.
+Open items of the sign-off command stand in `signoff/pending`, each with its
+figure and reason. The design review and its remaining findings are in
+`doc/design_review.rst`, and each layout run that decided something has a
+record in `runs/`.
 
 ## Using the repository
 
 The flow needs the installed synthesis, place-and-route, simulation and
-equivalence tools, the ASAP7 kit of the OpenROAD flow scripts (`$FLOW_HOME`),
-and the sign-off command `signoff`. `tools/README.rst` names the tools, their
-versions and which one runs each step. Make `build/` a link to a folder with
-room (about 20 GB) before the first run.
+equivalence tools, KLayout for the GDS merge, the ASAP7 kit of the OpenROAD
+flow scripts (`$FLOW_HOME`), and the sign-off command `signoff`, which is the
+project's sign-off. `tools/README.rst` names the tools, their versions and
+which one runs each step. Make `build/` a link to a folder with room (about
+40 GB) before the first run.
 
 | Command | Does |
 |---|---|
 | `make test` | Reference model tests, unit benches, core tests and the top-level testbench under the sign-off command (the test command of CI) |
 | `make flow` | Synthesis and layout through detailed placement, with a timing report |
-| `make ci` | `make test`, the flow, the floorplan check, the early sign-off and the equivalence proof of the placed netlist |
+| `make gds` | The layout through clock tree, routing, ECO repair and fill to the merged GDS |
+| `make views` | Hand-off views: LEF, Liberty for SS and FF, SDC for each mode, netlist, SPEF, GDS and scan chains |
+| `make ci` | `make test`, the layout to GDS with the early sign-off, coverage and mutants beside it, then the checks of the final layout, the netlist simulations and the equivalence proof (66 minutes in a clean clone at 07802bf, beside two sign-off runs) |
+| `make signoff` | The layout, the whole sign-off configuration, the BIST case of the power and IR checks, then every own check of the final layout; fails if any step fails |
 | `make model` | Protocol models (Murphi, checked with Rumur), outside CI |
-| `make cts global_route` | Clock tree with timing repair at SS and FF, then global route (outside CI) |
-| `make signoff` | The whole sign-off configuration, then the project's own checks |
+
+The own checks that `make signoff` runs after the sign-off command are
+`check_floorplan`, `check_slvt`, `check_hold_buffers`, `check_chain_balance`,
+`check_utilization`, `check_ir` (the greater of the workload and BIST drops at
+1.25 times), `scan_shift`, `reset_sim`, `bist_sim` with its fault case, and
+`equiv`. Each is seen to fail on a bad input in `tests/cases/`. The SDC sets
+no slew limit on clock paths, so no clock-slew check of its own is run.
 
 ## Documents
 
 - `doc/specification.rst`: the design, its floorplan, clocking and budgets
 - `doc/interface.rst`: what is seen at the ports and registers
-- `doc/integration.rst`: notes for chip integration
+- `doc/integration.rst`: notes for chip integration and the hand-off views
 - `doc/constraints.rst`: constraints by mode and their exceptions
 - `doc/design_review.rst`: findings of the design reviews and their tests
 - `doc/protocol_model.rst`: the protocol models and their findings
