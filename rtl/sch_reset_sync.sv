@@ -12,7 +12,6 @@ module sch_reset_sync (
 
   logic first_stage;
   logic second_stage;
-  logic pin_stage;
 
   // assert at once, release two edges after the pin
   always_ff @(posedge clk or negedge rst_n) begin
@@ -25,18 +24,12 @@ module sch_reset_sync (
     end
   end
 
-  // The ready and valid pins are gated by a copy of the last stage, so that
-  // they stay off the tree of the core reset. The copy may leave reset a cycle
-  // apart from the core, while every gated register is still cleared. It has
-  // no scan bypass, because it gates output pins alone and the output budget
-  // leaves no room for the select.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pin_stage <= 1'b0;
-    end else begin
-      pin_stage <= first_stage;
-    end
-  end
+  // The ready and valid pins are gated by the last stage itself, ahead of
+  // the scan bypass, so that they stay off the tree of the core reset and
+  // leave reset at the same edge as the core. A copy of its own, fed from the
+  // first stage, would give that stage two loads, and the first stage of a
+  // synchronizer feeds its second stage alone. The pins take no scan bypass,
+  // because the output budget leaves no room for the select.
 
   // The scan bypass is kept as a gate of its own. Folded into the logic
   // behind it, the select let rst_n reach the synchronized reset by a path
@@ -45,6 +38,6 @@ module sch_reset_sync (
 
   assign bypass     = scan_mode & rst_n;
   assign sync_rst_n = bypass | (~scan_mode & second_stage);
-  assign pin_rst_n  = pin_stage;
+  assign pin_rst_n  = second_stage;
 
 endmodule
