@@ -84,21 +84,33 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set order [concat \
     [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]] \
     [lsort -integer -decreasing -index 1 [lrange $band $half end]]]
+  # Within a chain each clock's flops form one run. The last flop of a run
+  # feeds a lockup latch or scan_out, whose inputs no case analysis blocks,
+  # so no run may end on a synchronizer's first stage: the last flop that is
+  # not one moves to the end of its run.
   set grouped {}
   foreach clock_name $domain_order {
+    set run {}
     foreach flop $order {
       if {[lindex $flop 3] eq $clock_name} {
-        lappend grouped $flop
+        lappend run $flop
       }
     }
-  }
-  set last [expr {[llength $grouped] - 1}]
-  set tail $last
-  while {$tail > 0 && [first_stage [lindex $grouped $tail 0]]} {
-    incr tail -1
-  }
-  if {$tail != $last} {
-    set grouped [concat [lreplace $grouped $tail $tail] [list [lindex $grouped $tail]]]
+    if {[llength $run] == 0} {
+      continue
+    }
+    set last [expr {[llength $run] - 1}]
+    set tail $last
+    while {$tail >= 0 && [first_stage [lindex $run $tail 0]]} {
+      incr tail -1
+    }
+    if {$tail < 0} {
+      error "chain $chain: every $clock_name flop is a synchronizer first stage"
+    }
+    if {$tail != $last} {
+      set run [concat [lreplace $run $tail $tail] [list [lindex $run $tail]]]
+    }
+    set grouped [concat $grouped $run]
   }
   lappend chains $grouped
   set start $end
@@ -171,7 +183,7 @@ foreach flop $flops {
     lappend first_stages [lindex $flop 0]
   }
 }
-puts $report "first stages     [llength $first_stages] (kept off chain ends)"
+puts $report "first stages     [llength $first_stages] (kept off the ends of clock runs)"
 foreach name $first_stages {
   puts $report "  $name"
 }
