@@ -506,6 +506,33 @@
     end
 
     // ---------------------------------------------------------------------------
+    // Core reset in scan mode with shift off, taken from the pin
+    // ---------------------------------------------------------------------------
+    // Every port holds what it gets and more work queues behind the full
+    // in-flight table, so that a core that missed the reset is seen in the
+    // counters, in STATUS and in deliveries of work from before it.
+    for (int p = 0; p < NP; p++) manual[p] = 1'b1;
+    for (int i = 0; i < NH + 8; i++) send(new_descriptor(rand32(), TAG_ORDERED, 4'(i)), 8'd0);
+    ing_queue.push_back(make_ingress(new_descriptor(rand32(), TAG_ORDERED, 4'd0), 8'd0) ^ {1'b1, 79'd0});
+    wait_ingress_empty(4000);
+    wait_cycles(100);
+    reg_expect(REG_STATUS, {16'd0, 8'(NH), 8'h01}, 32'h0000_FF03, "STATUS with the in-flight table full");
+    scan_mode = 1'b1;
+    wait_cycles(4);
+    core_reset(CORE_RESET_CYCLES);
+    wait_cycles(4);
+    scan_mode = 1'b0;
+    for (int p = 0; p < NP; p++) manual[p] = 1'b0;
+    wait_init();
+    reg_expect(REG_STATUS, 32'h0000_0001, 32'hFFFF_FFFF, "STATUS after a core reset in scan mode");
+    reg_expect(REG_FREE_SLOTS, 32'd4096, 32'hFFFF_FFFF, "FREE_SLOTS after a core reset in scan mode");
+    reg_expect(REG_ENQUEUE_COUNT, 32'd0, 32'hFFFF_FFFF, "ENQUEUE_COUNT after a core reset in scan mode");
+    reg_expect(REG_DEQUEUE_COUNT, 32'd0, 32'hFFFF_FFFF, "DEQUEUE_COUNT after a core reset in scan mode");
+    reg_expect(REG_ERROR_BASE, 32'd0, 32'hFFFF_FFFF, "ERROR_PARITY after a core reset in scan mode");
+    wait_cycles(200);
+    check_counters();
+
+    // ---------------------------------------------------------------------------
     // Traffic after it all
     // ---------------------------------------------------------------------------
     set_all_ports(16'hFFFF, 8);
