@@ -73,8 +73,10 @@ if [ "${1:-}" = fault ]; then
   check sch_message FAULT 3 fail 'deadlock'
   check sch_message ARRIVAL_OWES true fail 'ahead in its list is owed'
   check sch_switch_pipeline FAULT 1 fail 'link read before it was written'
-  check sch_switch_pipeline FAULT 2 fail 'empty head/tail word'
+  check sch_switch_pipeline FAULT 2 fail 'head/tail word read disagrees with its list'
   check sch_switch_pipeline FAULT 3 fail 'grant re-test pending'
+  check sch_switch_pipeline FAULT 4 fail 'list word matches the list'
+  check sch_switch_pipeline FAULT 5 fail 'bank word read while its copy differs'
 fi
 
 [ $failures -eq 0 ]

@@ -8,12 +8,17 @@
 const
   SLOT_COUNT   : 3;
   TAG_COUNT    : 2;
+  LIST_COUNT   : 3;
+  COPY_COUNT   : 2;
   BUFFER_DEPTH : 2;
 
   -- FAULT selects one broken rule so that the checks can be seen to fail:
   -- 0 none, 1 link read without forwarding from the write buffer, 2 list
   -- append not serialized against a head removal of the same list, 3 grant
-  -- re-test request cleared when a test ends instead of when it starts.
+  -- re-test request cleared when a test ends instead of when it starts,
+  -- 4 head/tail copy given up while an operation in flight holds it,
+  -- 5 operation not moved onto the copy that an operation ahead of it on
+  -- its list takes.
   FAULT        : 0;
 
 type
@@ -21,15 +26,16 @@ type
   Position    : 0..SLOT_COUNT-1;
   SlotCount   : 0..SLOT_COUNT;
   Tag         : scalarset(TAG_COUNT);
+  List        : scalarset(LIST_COUNT);
+  Copy        : scalarset(COPY_COUNT);
   BufferIndex : 0..BUFFER_DEPTH-1;
   BufferCount : 0..BUFFER_DEPTH;
-  Stage       : 0..2;
+  Stage       : 0..3;
 
   EntryState  : enum { ENTRY_FREE, ENTRY_ACTIVE, ENTRY_DONE };
   Progress    : enum { SWITCH_NONE, SWITCH_HEAD, SWITCH_JOIN, SWITCH_QUEUED };
   Field       : enum { FIELD_QUEUE, FIELD_ATOMIC };
-  Input       : enum { INPUT_IDLE, INPUT_ORDERED, INPUT_UNTAGGED,
-                       INPUT_SWITCH, INPUT_COMPLETE };
+  Input       : enum { INPUT_IDLE, INPUT_ORDERED, INPUT_SWITCH, INPUT_COMPLETE };
 
   HeadTail : record
     valid : boolean;
@@ -41,8 +47,8 @@ type
   EntryRecord : record
     state    : EntryState;
     in_list  : boolean;
-    linked   : boolean;
     flagged  : boolean;
+    list     : List;
     progress : Progress;
     target   : Tag;
     holds    : boolean;
@@ -57,20 +63,35 @@ type
     value : Slot;
   end;
 
+  CopyRecord : record
+    valid   : boolean;
+    list    : List;
+    word    : HeadTail;
+    changed : boolean;
+  end;
+
+  -- A list unit registers its copy search one cycle before it reads the
+  -- head/tail word (cached, copy).
   UnitRecord : record
     busy       : boolean;
     stage      : Stage;
     entry      : Slot;
+    list       : List;
+    cached     : boolean;
+    copy       : Copy;
     word       : HeadTail;
     next_valid : boolean;
     next       : Slot;
   end;
 
+  ListWords : array [List] of HeadTail;
+  CopySet   : array [Copy] of CopyRecord;
+
 var
   -- macros
   queue_link   : array [Slot] of Slot;
   atomic_link  : array [Slot] of Slot;
-  list_word    : HeadTail;
+  list_word    : ListWords;
   queue_word   : HeadTail;
   buffer       : array [BufferIndex] of BufferWord;
   buffer_count : BufferCount;
@@ -81,14 +102,15 @@ var
   remove_unit  : UnitRecord;
   join_unit    : UnitRecord;
   grant_unit   : UnitRecord;
-  list_lock    : boolean;
+  copies       : CopySet;
+  list_lock    : array [List] of boolean;
   queue_lock   : boolean;
   retest       : boolean;
   other_last   : boolean;
 
-  -- ghost copies of the list and the waiter queue
-  list_order   : array [Position] of Slot;
-  list_length  : SlotCount;
+  -- ghost copies of the lists and the waiter queue
+  list_order   : array [List] of array [Position] of Slot;
+  list_length  : array [List] of SlotCount;
   queue_order  : array [Position] of Slot;
   queue_length : SlotCount;
 
@@ -164,9 +186,9 @@ procedure free_entry(s : Slot);
 begin
   undefine entries[s];
   entries[s].state := ENTRY_FREE;
-  for other : Slot do
-    if entries[other].state != ENTRY_FREE then
-      entries[other].ahead[s] := false;
+  for x : Slot do
+    if entries[x].state != ENTRY_FREE then
+      entries[x].ahead[s] := false;
     end;
   end;
   -- A freed slot holds no live link, so its words are dead.
@@ -177,17 +199,10 @@ end;
 procedure pin_command(s : Slot);
 begin
   entries[s].owes := false;
-  for other : Slot do
-    if entries[other].state != ENTRY_FREE then
-      entries[other].ahead[s] := false;
+  for x : Slot do
+    if entries[x].state != ENTRY_FREE then
+      entries[x].ahead[s] := false;
     end;
-  end;
-end;
-
-function tag_held(t : Tag) : boolean;
-begin
-  return exists s : Slot do
-    entries[s].state = ENTRY_ACTIVE & entries[s].holds & entries[s].held = t
   end;
 end;
 
@@ -214,48 +229,176 @@ begin
 end;
 
 -- -----------------------------------------------------------------------------
+-- Head/tail words and their copies
+-- -----------------------------------------------------------------------------
+function same_word(a : HeadTail; b : HeadTail) : boolean;
+begin
+  return a.valid = b.valid & (!a.valid | (a.head = b.head & a.tail = b.tail));
+end;
+
+-- word checked against the ghost list
+function matches_list(word : HeadTail; l : List) : boolean;
+begin
+  return word.valid = (list_length[l] > 0)
+         & (!word.valid
+            | (word.head = list_order[l][0]
+               & word.tail = list_order[l][list_length[l] - 1]));
+end;
+
+-- The word that the next operation on a list must find is in its copy, or
+-- in the bank when no copy holds the list.
+function list_in_step(l : List) : boolean;
+begin
+  for c : Copy do
+    if copies[c].valid & copies[c].list = l then
+      return matches_list(copies[c].word, l);
+    end;
+  end;
+  return matches_list(list_word[l], l);
+end;
+
+-- Copy search at the start of an operation, registered as its hit. It runs
+-- after the writes of the cycle, so a copy taken in this cycle is found and
+-- one given up in this cycle is not.
+procedure search_copies(var unit : UnitRecord);
+begin
+  unit.cached := false;
+  undefine unit.copy;
+  for c : Copy do
+    if copies[c].valid & copies[c].list = unit.list then
+      unit.cached := true;
+      unit.copy := c;
+    end;
+  end;
+end;
+
+-- Head/tail read a cycle after the search, from the copy on a hit and from
+-- the bank otherwise, with both as they stood at the clock edge
+procedure read_list_word(var unit : UnitRecord; copies_before : CopySet;
+                         bank_before : ListWords);
+begin
+  if unit.cached then
+    unit.word := copies_before[unit.copy].word;
+  else
+    for c : Copy do
+      if copies_before[c].valid & copies_before[c].list = unit.list
+         & copies_before[c].changed then
+        error "bank word read while its copy differs";
+      end;
+    end;
+    unit.word := bank_before[unit.list];
+  end;
+  assert matches_list(unit.word, unit.list)
+    "head/tail word read disagrees with its list";
+end;
+
+-- Once its copy has changed, a list's bank word is dead until the copy is
+-- given up and written back, so it is left undefined.
+procedure set_copy_word(c : Copy; word : HeadTail);
+begin
+  copies[c].word := word;
+  if !copies[c].changed then
+    copies[c].changed := !same_word(word, list_word[copies[c].list]);
+    if copies[c].changed then
+      undefine list_word[copies[c].list];
+    end;
+  end;
+end;
+
+-- Head/tail write into the unit's copy. On a miss a copy is taken, empty
+-- copies first and then any other, but never the copy that the other list
+-- unit holds. A copy given up is written back to the bank if it has
+-- changed. The other unit, if it searched the same list and missed, is
+-- moved onto the copy taken, since its bank read would miss this write.
+procedure write_list_word(var unit : UnitRecord; var other : UnitRecord;
+                          word : HeadTail);
+var found  : boolean;
+var victim : Copy;
+begin
+  if unit.cached then
+    set_copy_word(unit.copy, word);
+  else
+    found := false;
+    for c : Copy do
+      if !found & !(copies[c].valid & copies[c].word.valid)
+         & !(FAULT != 4 & other.busy & other.cached & other.copy = c) then
+        found := true;
+        victim := c;
+      end;
+    end;
+    for c : Copy do
+      if !found & !(FAULT != 4 & other.busy & other.cached & other.copy = c) then
+        found := true;
+        victim := c;
+      end;
+    end;
+    assert found "no head/tail copy free to take";
+
+    if copies[victim].valid & copies[victim].changed then
+      list_word[copies[victim].list] := copies[victim].word;
+    end;
+    copies[victim].valid := true;
+    copies[victim].list := unit.list;
+    copies[victim].changed := false;
+    set_copy_word(victim, word);
+
+    if FAULT != 5 & other.busy & other.stage = 1 & other.list = unit.list
+       & !other.cached then
+      other.cached := true;
+      other.copy := victim;
+    end;
+  end;
+end;
+
+-- -----------------------------------------------------------------------------
 -- One clock cycle
 -- -----------------------------------------------------------------------------
 -- Every unit reads the flip-flops and macro words as they stood at the
 -- clock edge, so the copies below are taken first. Writes to the head/tail
--- words land at the end of the cycle, and posted link writes drain one per
--- cycle in which no read uses the link macro. The other flag stands for a
--- link read of dispatch or the free list, which takes the macro for the
--- cycle.
-procedure clock(input : Input; var s : Slot; var t : Tag; other : boolean);
+-- words and copies land at the end of the cycle, and posted link writes
+-- drain one per cycle in which no read uses the link macro. The other flag
+-- stands for a link read of dispatch or the free list, which takes the
+-- macro for the cycle.
+procedure clock(input : Input; var s : Slot; var l : List; var t : Tag;
+                other : boolean);
 var before        : array [Slot] of EntryRecord;
-var list_before   : HeadTail;
+var bank_before   : ListWords;
+var copies_before : CopySet;
 var queue_before  : HeadTail;
-var list_free     : boolean;
+var list_free     : array [List] of boolean;
 var queue_free    : boolean;
 var link_busy     : boolean;
 var test_tag      : Tag;
 var head          : Slot;
-var list_settled  : boolean;
+var list          : List;
+var word          : HeadTail;
 begin
   before := entries;
-  list_before := list_word;
+  bank_before := list_word;
+  copies_before := copies;
   queue_before := queue_word;
-  list_free := !list_lock;
+  for x : List do
+    list_free[x] := !list_lock[x];
+  end;
   queue_free := !queue_lock;
   link_busy := other;
   other_last := other;
 
   -- Commands and dispatch at the pins
   switch input
-  case INPUT_ORDERED, INPUT_UNTAGGED:
+  case INPUT_ORDERED:
     undefine entries[s];
     entries[s].state := ENTRY_ACTIVE;
-    entries[s].in_list := input = INPUT_ORDERED;
-    entries[s].linked := false;
+    entries[s].in_list := true;
     entries[s].flagged := false;
+    entries[s].list := l;
     entries[s].progress := SWITCH_NONE;
     entries[s].holds := false;
-    entries[s].owes := input = INPUT_ORDERED;
-    for other : Slot do
-      entries[s].ahead[other] := input = INPUT_ORDERED
-                                 & before[other].state = ENTRY_ACTIVE
-                                 & before[other].in_list & before[other].owes;
+    entries[s].owes := true;
+    for x : Slot do
+      entries[s].ahead[x] := before[x].state = ENTRY_ACTIVE
+                             & before[x].in_list & before[x].list = l
+                             & before[x].owes;
     end;
   case INPUT_SWITCH:
     pin_command(s);
@@ -275,51 +418,62 @@ begin
     end;
   end;
 
-  -- Head removal: head/tail read, link read, head/tail write
+  -- Head removal: copy search, head/tail read, link read, head/tail write
   if remove_unit.busy & remove_unit.stage = 1 then
+    list := remove_unit.list;
+    if list_free[list] then
+      read_list_word(remove_unit, copies_before, bank_before);
+      list_lock[list] := true;
+      list_free[list] := false;
+      remove_unit.stage := 2;
+    end;
+  elsif remove_unit.busy & remove_unit.stage = 2 then
+    list := remove_unit.list;
     assert remove_unit.word.valid "removal read an empty head/tail word";
     head := remove_unit.word.head;
     assert head = remove_unit.entry "removal is not at the list head";
-    assert list_length > 0 & list_order[0] = head "head/tail word lost its head";
+    assert list_length[list] > 0 & list_order[list][0] = head
+      "head/tail word lost its head";
     if remove_unit.word.tail = head then
       remove_unit.next_valid := false;
-      remove_unit.stage := 2;
     else
       link_busy := true;
       remove_unit.next_valid := true;
       remove_unit.next := read_link(FIELD_QUEUE, head);
-      remove_unit.stage := 2;
     end;
-  elsif remove_unit.busy & remove_unit.stage = 2 then
+    remove_unit.stage := 3;
+  elsif remove_unit.busy & remove_unit.stage = 3 then
+    list := remove_unit.list;
     head := remove_unit.entry;
+    undefine word;
     if remove_unit.next_valid then
-      assert list_length > 1 & list_order[1] = remove_unit.next
+      assert list_length[list] > 1 & list_order[list][1] = remove_unit.next
         "removal read a stale next link";
-      list_word.valid := true;
-      list_word.head := remove_unit.next;
-      list_word.tail := remove_unit.word.tail;
+      word.valid := true;
+      word.head := remove_unit.next;
+      word.tail := remove_unit.word.tail;
       entries[remove_unit.next].flagged := true;
     else
-      assert list_length = 1 "removal emptied a list that has more nodes";
-      undefine list_word;
-      list_word.valid := false;
+      assert list_length[list] = 1 "removal emptied a list that has more nodes";
+      word.valid := false;
     end;
+    write_list_word(remove_unit, append_unit, word);
     for i : Position do
-      if i + 1 < list_length then
-        list_order[i] := list_order[i + 1];
+      if i + 1 < list_length[list] then
+        list_order[list][i] := list_order[list][i + 1];
       end;
     end;
-    list_length := list_length - 1;
-    undefine list_order[list_length];
+    list_length[list] := list_length[list] - 1;
+    undefine list_order[list][list_length[list]];
     if entries[head].state = ENTRY_DONE then
       free_entry(head);
     else
       entries[head].in_list := false;
-      entries[head].linked := false;
       entries[head].flagged := false;
+      undefine entries[head].list;
       entries[head].progress := SWITCH_JOIN;
     end;
-    list_lock := false;
+    list_lock[list] := false;
     idle_unit(remove_unit);
   end;
 
@@ -391,30 +545,40 @@ begin
     drain_buffer();
   end;
 
-  -- Append: head/tail read, then link and head/tail writes
+  -- Append: copy search, head/tail read, then link and head/tail writes
   if append_unit.busy & append_unit.stage = 1 then
+    list := append_unit.list;
+    if list_free[list] | FAULT = 2 then
+      read_list_word(append_unit, copies_before, bank_before);
+      if FAULT != 2 then
+        list_lock[list] := true;
+      end;
+      append_unit.stage := 2;
+    end;
+  elsif append_unit.busy & append_unit.stage = 2 then
     if append_unit.word.valid & buffer_count = BUFFER_DEPTH then
       -- write buffer full; the append waits
     else
+      list := append_unit.list;
       head := append_unit.entry;
+      undefine word;
+      word.valid := true;
+      word.tail := head;
       if append_unit.word.valid then
-        assert list_length > 0 & list_order[list_length - 1] = append_unit.word.tail
+        assert list_length[list] > 0
+               & list_order[list][list_length[list] - 1] = append_unit.word.tail
           "append read a stale tail";
         post_write(FIELD_QUEUE, append_unit.word.tail, head);
-        list_word.valid := true;
-        list_word.head := append_unit.word.head;
-        list_word.tail := head;
+        word.head := append_unit.word.head;
       else
-        assert list_length = 0 "append found an empty word for a busy list";
-        list_word.valid := true;
-        list_word.head := head;
-        list_word.tail := head;
+        assert list_length[list] = 0 "append found an empty word for a busy list";
+        word.head := head;
         entries[head].flagged := true;
       end;
-      entries[head].linked := true;
-      list_order[list_length] := head;
-      list_length := list_length + 1;
-      list_lock := false;
+      write_list_word(append_unit, remove_unit, word);
+      list_order[list][list_length[list]] := head;
+      list_length[list] := list_length[list] + 1;
+      list_lock[list] := false;
       idle_unit(append_unit);
     end;
   end;
@@ -448,26 +612,24 @@ begin
     end;
   end;
 
-  -- Starts: each unit takes its lock and reads its head/tail word
-  if (input = INPUT_ORDERED) then
+  -- Starts: list units search the copies, queue units take their lock and
+  -- read the queue word
+  if input = INPUT_ORDERED then
     append_unit.busy := true;
     append_unit.stage := 1;
     append_unit.entry := s;
-    append_unit.word := list_before;
-    if FAULT != 2 then
-      list_lock := true;
-    end;
-    list_free := false;
+    append_unit.list := l;
+    search_copies(append_unit);
   end;
 
-  if !remove_unit.busy & list_free & !list_lock then
+  if !remove_unit.busy then
     for x : Slot do
       if !remove_unit.busy & remove_ready(x) then
         remove_unit.busy := true;
         remove_unit.stage := 1;
         remove_unit.entry := x;
-        remove_unit.word := list_before;
-        list_lock := true;
+        remove_unit.list := entries[x].list;
+        search_copies(remove_unit);
       end;
     end;
   end;
@@ -498,30 +660,42 @@ end;
 -- -----------------------------------------------------------------------------
 -- Start
 -- -----------------------------------------------------------------------------
+-- The start state is also the state that a core reset leaves, with the
+-- tables cleared, every unit idle and no copy held.
 startstate "reset"
 begin
   undefine queue_link;
   undefine atomic_link;
   undefine list_word;
-  list_word.valid := false;
+  for x : List do
+    list_word[x].valid := false;
+  end;
   undefine queue_word;
   queue_word.valid := false;
   undefine buffer;
   buffer_count := 0;
   undefine entries;
-  for s : Slot do
-    entries[s].state := ENTRY_FREE;
+  for x : Slot do
+    entries[x].state := ENTRY_FREE;
   end;
   idle_unit(append_unit);
   idle_unit(remove_unit);
   idle_unit(join_unit);
   idle_unit(grant_unit);
-  list_lock := false;
+  undefine copies;
+  for c : Copy do
+    copies[c].valid := false;
+  end;
+  for x : List do
+    list_lock[x] := false;
+  end;
   queue_lock := false;
   retest := false;
   other_last := false;
   undefine list_order;
-  list_length := 0;
+  for x : List do
+    list_length[x] := 0;
+  end;
   undefine queue_order;
   queue_length := 0;
 end;
@@ -534,43 +708,39 @@ ruleset other : boolean do
     !other | other_allowed()
   ==>
   var unused_slot : Slot;
+  var unused_list : List;
   var unused : Tag;
   begin
-    clock(INPUT_IDLE, unused_slot, unused, other);
+    clock(INPUT_IDLE, unused_slot, unused_list, unused, other);
+  end;
+end;
+
+ruleset s : Slot; l : List; other : boolean do
+  rule "cycle with ORDERED dispatch"
+    entries[s].state = ENTRY_FREE & !append_unit.busy
+    & (!other | other_allowed())
+  ==>
+  var chosen_slot : Slot;
+  var chosen_list : List;
+  var unused : Tag;
+  begin
+    chosen_slot := s;
+    chosen_list := l;
+    clock(INPUT_ORDERED, chosen_slot, chosen_list, unused, other);
   end;
 end;
 
 ruleset s : Slot; other : boolean do
-  rule "cycle with ORDERED dispatch"
-    entries[s].state = ENTRY_FREE & !append_unit.busy & (FAULT = 2 | !list_lock)
-    & (!other | other_allowed())
-  ==>
-  var chosen_slot : Slot;
-  var unused : Tag;
-  begin
-    chosen_slot := s;
-    clock(INPUT_ORDERED, chosen_slot, unused, other);
-  end;
-
-  rule "cycle with UNTAGGED dispatch"
-    entries[s].state = ENTRY_FREE & (!other | other_allowed())
-  ==>
-  var chosen_slot : Slot;
-  var unused : Tag;
-  begin
-    chosen_slot := s;
-    clock(INPUT_UNTAGGED, chosen_slot, unused, other);
-  end;
-
   rule "cycle with COMPLETE"
     entries[s].state = ENTRY_ACTIVE & entries[s].progress = SWITCH_NONE
     & (!other | other_allowed())
   ==>
   var chosen_slot : Slot;
+  var unused_list : List;
   var unused : Tag;
   begin
     chosen_slot := s;
-    clock(INPUT_COMPLETE, chosen_slot, unused, other);
+    clock(INPUT_COMPLETE, chosen_slot, unused_list, unused, other);
   end;
 end;
 
@@ -580,11 +750,12 @@ ruleset s : Slot; t : Tag; other : boolean do
     & (!other | other_allowed())
   ==>
   var chosen_slot : Slot;
+  var unused_list : List;
   var chosen : Tag;
   begin
     chosen_slot := s;
     chosen := t;
-    clock(INPUT_SWITCH, chosen_slot, chosen, other);
+    clock(INPUT_SWITCH, chosen_slot, unused_list, chosen, other);
   end;
 end;
 
@@ -603,11 +774,23 @@ invariant "one holder per atomic tag"
   end;
 
 invariant "list word matches the list"
-  !list_lock
-  -> (list_word.valid = (list_length > 0)
-      & (list_length > 0
-         -> (list_word.head = list_order[0]
-             & list_word.tail = list_order[list_length - 1])));
+  forall l : List do
+    !list_lock[l] -> list_in_step(l)
+  end;
+
+invariant "one copy per list"
+  forall a : Copy do
+    forall b : Copy do
+      (a != b & copies[a].valid & copies[b].valid)
+      -> copies[a].list != copies[b].list
+    end
+  end;
+
+invariant "unchanged copy agrees with its bank word"
+  forall c : Copy do
+    (copies[c].valid & !copies[c].changed)
+    -> same_word(copies[c].word, list_word[copies[c].list])
+  end;
 
 invariant "queue word matches the waiter queue"
   !queue_lock
