@@ -165,15 +165,18 @@ ORDERED multicast descriptors.
 -------------
 
 The pipeline model advances every unit by one clock cycle per step. In each
-cycle at most one event arrives at the pins (an ORDERED or UNTAGGED
-dispatch, a SWITCH or a COMPLETE), and every unit reads flip-flops and
-macro words as they stood at the clock edge. The tables are the head/tail
-word of the list, the queue and atomic link words of each slot, the
-head/tail word of the waiter queue and the in-flight states.
+cycle at most one event arrives at the pins (an ORDERED dispatch, a SWITCH
+or a COMPLETE), and every unit reads flip-flops and macro words as they
+stood at the clock edge. The tables are the head/tail word of each list in
+its bank, the copies of head/tail words held by the list engine, the queue
+and atomic link words of each slot, the head/tail word of the waiter queue
+and the in-flight states.
 
 Four units share the tables. Each takes the lock of its list or queue when
 it reads the head/tail word, so that updates of one list or queue are
-serialized, and releases it with its last write. The stages are shown below.
+serialized, and releases it with its last write. The two list units search
+the copies one cycle before they read, as described in section 3.2. The
+stages are shown below.
 
 .. list-table::
    :header-rows: 1
@@ -182,11 +185,14 @@ serialized, and releases it with its last write. The stages are shown below.
      - Cycle 1
      - Cycle 2
      - Cycle 3
+     - Cycle 4
    * - Append (dispatch)
+     - Search the copies
      - Read list word
      - Post link write of the old tail, write list word, flag a new head
      -
    * - Removal (COMPLETE or SWITCH at the head, or a DONE head)
+     - Search the copies
      - Read list word
      - Read link of the head
      - Write list word, flag the new head, pass a switch to switch-in
@@ -195,11 +201,13 @@ serialized, and releases it with its last write. The stages are shown below.
      - Post atomic link write of the old tail, write queue word, release the
        old tag, request a grant test
      -
+     -
    * - Grant
      - Read queue word
      - Test the holder in the in-flight table, mark the holder, read the
        atomic link of the head
      - Write queue word, put the grant out, request a grant test
+     -
 
 The link macro has one port. Reads are served first, and the removal read
 goes before the grant read. Link writes are posted into a write buffer of
@@ -207,22 +215,55 @@ two words, which drains one word in each cycle without a read, and a link
 read is forwarded from the newest buffered write of its slot and field. A
 read of dispatch or the free list can take the link macro for a cycle while
 a write is posted. A grant test request is set by every release, switch-in
-and queue pop, and is cleared when a test starts.
+and queue pop, and is cleared when a test starts. When both list units wait
+to read one list, the removal goes first.
 
 The holder is marked in the cycle of the test, so a grant test sees every
 grant of the cycle before (the specification's one-cycle rule). A release in
 the cycle of a test is not seen by that test, and the request set by the
 release starts a new one.
 
-3.2 Sizes
+3.2 Head and tail copies
+------------------------
+
+The list engine holds copies of the head/tail words of recently used lists,
+as the specification describes in section 4.3. The model takes them as
+follows.
+
+- A list unit searches the copies in its first cycle and registers the hit.
+  The search sees the copy taken in the same cycle, and misses a copy given
+  up in the same cycle.
+- On a hit the unit reads and writes the copy and never the bank. On a miss
+  it reads the bank and takes a copy with its write. Empty copies are given
+  up first, then the lowest, but never the copy that the other list unit
+  has registered, from its search to its write.
+- A copy given up is written back to the bank if its word changed after it
+  was taken. Once a copy has changed, the bank word of its list is dead and
+  the model leaves it undefined.
+- When a unit takes a copy for its list, the other unit, if it has searched
+  the same list and missed, is moved onto that copy before its read.
+- The start state is the state that a core reset leaves. Every table is
+  cleared there and no copy is held, so a reset in mid-traffic leads to a
+  state that the model already covers.
+
+Besides the four properties, the model checks that the bank word and the
+copy of one list never disagree where the bank is read. A bank read of a
+list whose copy has changed is an error, a copy that has not changed must
+equal its bank word, and every head/tail read, from a copy or the bank,
+must give the word of the list as the ghost copy of the list holds it.
+
+3.3 Sizes
 ---------
 
-The model runs with 3 entries, each with its own slot, 2 tags, one list,
-one waiter queue, one link macro and a write buffer of 2 words. At this size
-a switch-in, a grant and a completion of one tag or list can fall in
+The model runs with 3 entries, each with its own slot, 2 tags, 3 lists, 2
+head/tail copies, one waiter queue, one link macro and a write buffer of 2
+words. With one list unit holding a copy, the other unit finds exactly one
+copy that it may give up, so 2 copies for 3 lists is the smallest size at
+which a copy is given up while another list is in use. At this size a
+switch-in, a grant and a completion of one tag or list can fall in
 consecutive cycles.
 
-3.3 What the model leaves out
+3.4 What the model leaves out
 -----------------------------
 
 The following are not in the pipeline model.
@@ -231,6 +272,16 @@ The following are not in the pipeline model.
   checked only in the message-level model.
 - ATOMIC arrivals. An ORDERED dispatch followed by a SWITCH covers the same
   path through the engine.
+- UNTAGGED dispatch. With it and 3 lists the model reached 4.1 million
+  states and took 439 s, so it was cut. An entry that has switched once and
+  switches again joins its waiter queue from no list in the same way.
+- The copy order of the list engine. The copies are a symmetric set in the
+  model, so the lowest copy is the lowest in the order that the checker
+  chooses for each state, and any copy that the rules allow can be given
+  up.
+- The one-cycle delay of the write-back of a copy given up. In the model it
+  lands at the end of the cycle, which stands for the forwarding of the
+  bank's write buffer.
 - Separate in-flight entries and slots. A DONE node keeps its entry until
   it leaves the list.
 - The command and work registers at the pins, the second link macro, the
@@ -239,7 +290,7 @@ The following are not in the pipeline model.
 - More than one pin event per cycle. Commands of several ports in one cycle
   reach the engine one after the other.
 - Latency bounds. The uncontended path from the command at the engine to
-  the queue write takes 3 cycles in the model, and the 8-cycle bound from
+  the queue write takes 4 cycles in the model, and the 8-cycle bound from
   the pins is left to the testbench assertion.
 
 Deadlock through a lost grant test can be masked by later traffic, which
@@ -273,9 +324,9 @@ the verifier was compiled with ``-O2 -mcx16``.
    * - sch_switch_pipeline
      - as written
      - no error
-     - 713,218
-     - 2,538,648
-     - 51 s
+     - 2,394,080
+     - 8,519,993
+     - 227 s
 
 The counterexamples are listed below with the test that the testbench takes
 from each one.
@@ -309,12 +360,13 @@ from each one.
      - ``tests/cases/model_atomic_arrivals_one_list.txt``
    * - sch_switch_pipeline, FAULT 1
      - No forwarding from the link write buffer
-     - A second waiter joins T while a dispatch read holds its link write
-       back, and the grant reads the stale link of the first waiter
-     - ``tests/cases/model_stale_atomic_link.txt``
+     - A dispatch read holds the link write of a second append back, and
+       the removal of the head reads the head's link before it lands
+     - ``tests/cases/model_stale_queue_link.txt``,
+       ``tests/cases/model_stale_atomic_link.txt``
    * - sch_switch_pipeline, FAULT 2
      - List append not serialized with a head removal
-     - A removal reads the list word while the append of the list's only
+     - An append reads the list word while the removal of the list's only
        entry is writing it
      - ``tests/cases/model_append_during_removal.txt``
    * - sch_switch_pipeline, FAULT 3
@@ -322,6 +374,16 @@ from each one.
      - The holder completes in the cycle of the waiter's test, the test
        fails on the old holder and clears the release's request
      - ``tests/cases/model_lost_retest.txt``
+   * - sch_switch_pipeline, FAULT 4
+     - Copy given up while an operation in flight holds it
+     - An append to a third list takes the copy that the removal of another
+       list's head has found, and the removal writes its word into it
+     - ``tests/cases/model_copy_given_up_in_use.txt``
+   * - sch_switch_pipeline, FAULT 5
+     - Following operation not moved onto a copy
+     - A removal and an append of one list both miss, the removal takes a
+       copy, and the append reads the old bank word
+     - ``tests/cases/model_stale_bank_word.txt``
 
 5 Findings
 ==========
@@ -349,6 +411,11 @@ states it, with the following points for the specification and the RTL.
    multicast node arises with 4 slots and one ATOMIC arrival, before the
    in-flight entries run out. The reservation of the limit unit matters as
    much as that of the in-flight entry.
+6. The copy search must see a copy taken in the same cycle, and a copy
+   counts as in use from the search that registers it to the write of its
+   operation. Either rule alone is not enough, because an operation that
+   missed before the copy of its list was taken reads the bank a cycle
+   later.
 
 6 Running the models
 ====================
