@@ -21,3 +21,6 @@ EQUIV_RUN   = $(EQUIV) --config
 # The constraints source sign-off's helper, which synthesis reads in a confined
 # interpreter that sees only the folders it is given.
 export SYNTH_SDC_DIR := /opt/signoff
+
+# Router-specific steps that the layout scripts call by name
+export PNR_HOOKS := tools/pnr_hooks.tcl

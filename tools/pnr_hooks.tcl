@@ -1,0 +1,11 @@
+# =============================================================================
+# pnr_hooks.tcl : router-specific steps of the layout scripts
+# =============================================================================
+
+# Setup repair behind the clock tree. By default the router's repair sizes
+# every cell for slack and area, most of them on paths that met, and the
+# faster cells then need thousands of hold buffers. Only the cells of
+# failing paths are changed here.
+proc repair_setup_on_tree {args} {
+  repair_timing -setup -few_cells {*}$args
+}
