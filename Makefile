@@ -96,12 +96,12 @@ $(FLOW_DIR)/detail_place.md5: $(FLOW_DIR)/5_scan_stitch.odb $(FLOW_COMMON) flow/
 $(FLOW_DIR)/6_detail_place.odb: $(FLOW_DIR)/detail_place.md5
 	$(call layout_stage,detail_place,$(FLOW_DIR)/5_scan_stitch.odb,6_detail_place)
 
-$(FLOW_DIR)/cts.md5: $(FLOW_DIR)/6_detail_place.odb $(SDC_FILES) $(FLOW_COMMON) flow/cts.tcl FORCE
+$(FLOW_DIR)/cts.md5: $(FLOW_DIR)/6_detail_place.odb $(SDC_FILES) $(FLOW_COMMON) flow/cts.tcl $(PNR_HOOKS) FORCE
 	$(stamp)
 $(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/cts.md5
 	$(call layout_stage,cts,$(FLOW_DIR)/6_detail_place.odb,7_cts)
 
-$(FLOW_DIR)/global_route.md5: $(FLOW_DIR)/7_cts.odb $(SDC_FILES) $(FLOW_COMMON) flow/global_route.tcl FORCE
+$(FLOW_DIR)/global_route.md5: $(FLOW_DIR)/7_cts.odb $(SDC_FILES) $(FLOW_COMMON) flow/global_route.tcl $(PNR_HOOKS) FORCE
 	$(stamp)
 $(FLOW_DIR)/8_global_route.odb: $(FLOW_DIR)/global_route.md5
 	$(call layout_stage,global_route,$(FLOW_DIR)/7_cts.odb,8_global_route)
@@ -111,7 +111,7 @@ $(FLOW_DIR)/detail_route.md5: $(FLOW_DIR)/8_global_route.odb $(SDC_FILES) $(FLOW
 $(FLOW_DIR)/9_detail_route.odb: $(FLOW_DIR)/detail_route.md5
 	$(call layout_stage,detail_route,$(FLOW_DIR)/8_global_route.odb,9_detail_route)
 
-$(FLOW_DIR)/eco.md5: $(FLOW_DIR)/9_detail_route.odb $(SDC_FILES) $(FLOW_COMMON) flow/eco.tcl FORCE
+$(FLOW_DIR)/eco.md5: $(FLOW_DIR)/9_detail_route.odb $(SDC_FILES) $(FLOW_COMMON) flow/eco.tcl $(PNR_HOOKS) FORCE
 	$(stamp)
 $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/eco.md5
 	$(call layout_stage,eco,$(FLOW_DIR)/9_detail_route.odb,10_eco)

@@ -21,6 +21,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set sdc_file $::env(SDC_FILE)
 read_sdc $sdc_file
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PNR_HOOKS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Clock wires are estimated on M5, where the tree is routed, in place of the
@@ -282,7 +283,10 @@ report_clock_latency -digits 1 >> $tree_report
 # -----------------------------------------------------------------------------
 set hold_margin 15
 
-repair_timing -setup
+# Slew first, since the setup repair changes only the cells of failing paths
+# and would leave the scan-enable leaves over the limit.
+repair_design
+repair_setup_on_tree
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -22,6 +22,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PNR_HOOKS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $signal_layers -] bottom_layer top_layer
 
@@ -81,7 +82,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   global_route -start_incremental
   if {[worst max] < 0} {
-    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_setup_on_tree -setup_margin $eco_setup_margin
   }
   if {[worst min] < 0} {
     repair_timing -hold -hold_margin $eco_hold_margin

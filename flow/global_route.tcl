@@ -22,6 +22,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PNR_HOOKS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set stage_output $::env(STAGE_OUTPUT)
@@ -77,7 +78,8 @@ report_corners "routed, before repair" $timing_report
 # -----------------------------------------------------------------------------
 set hold_margin 10
 
-repair_timing -setup
+repair_design
+repair_setup_on_tree
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
