@@ -5,6 +5,10 @@ include = "signoff/tartu_sch.limits.toml"
 name    = "tartu_sch-$case"
 design  = "design.json"
 
+# The constraint audit of 108,000 cells outran the 60-minute time-out in the
+# run-18 sign-off, beside other runs on the machine.
+patience = 3
+
 # case = "bist" times the IR check at the power of a parallel BIST run
 [vars]
 case = "workload"
