@@ -38,6 +38,9 @@ No.   Record                     RTL       Stage reached        WNS (ps)  TNS (n
 15    signoff_first_runs         d47adb9   GDS                  +2.5      0.0       6.2        47 trk    0    n/a         n/a
 16    signoff_first_runs         efdc891   sign-off             +17.1     0.0       6.6        58 trk    0    19,744      65.8%
 17    signoff_first_runs         efdc891   GDS, IR (BIST)       +2.2      0.0       4.0        n/a       0    n/a         n/a
+18    signoff_first_runs         748eb55   sign-off             +3.4      0.0       12.3       50 trk    0    19,881      66.06%
+19    signoff_first_runs         748eb55   GDS                  +2.6      0.0       6.0        74 trk    0    19,772      65.88%
+20    signoff_first_runs         4162935   GDS, slack           +2.4      0.0       4.9        73 trk    0    19,801      65.93%
 ====  =========================  ========  ===================  ========  ========  =========  ========  ===  ==========  =====
 
 Run 2 gives the synthesis estimate of the miss, and its area is the
@@ -52,4 +55,8 @@ counts tracks, not density. Run 12 stopped in detailed routing, with no access
 to the macro pins. Runs 13 and 14 reach the GDS, and run 14 has the head and
 tail copies of the list engine. Run 16 is the layout at RTL freeze, judged by
 the sign-off command (its slack in the table), and run 17 adds the wider M8
-and M9 straps of commit fa0a345.
+and M9 straps of commit fa0a345. Run 18 has the two crossing fixes of
+commits 02edd1f and 748eb55 and is the layout of the second full sign-off
+run, whose row gives the flow's final figures. Run 19 limits setup repair
+behind the clock tree to failing paths, which broke the scan-enable slew,
+and run 20 repairs slew ahead of it.

@@ -5,10 +5,11 @@ Run: first sign-off runs
 1. Result
 =========
 
-The sign-off command ran on the layouts of runs 14, 15 and 16. The runs on
-14 and 15 were stopped once their failures were known and a new layout was
+The sign-off command ran on the layouts of runs 14, 15, 16 and 18. The runs
+on 14 and 15 were stopped once their failures were known and a new layout was
 under way, so parts of them did not run. Run 16 is the layout at RTL freeze,
-and its full run is in section 3.
+and its full run is in section 3. Run 18 has the fixes of the crossing
+failures found on run 16, and its full run is in section 4.
 
 The failures found on runs 14 and 15, and what followed, are listed below.
 
@@ -81,3 +82,63 @@ to their 2.0 um maximum (2.4 um is refused, PDN-0107). On that layout (run
 17) the BIST case drops 1.98% on VDD and 1.85% on VSS. The workload case and a
 full run on run 17 were not made, and its flow slack is thinner (+2.2 ps SS
 setup, +4.0 ps FF hold).
+
+4. Run 18, the crossing fixes
+=============================
+
+Two changes answered the crossing failures of run 16. The ready and valid
+pins are gated by the reset synchronizer's second stage (commit 02edd1f), so
+the first stage feeds the second alone, and the pins leave reset at the same
+edge as the core. The scan stitch keeps a synchronizer's first stage off the
+end of every clock's run within a chain (commit 748eb55), where a lockup latch
+or ``scan_out`` follows. Run 16 had ended the clk run of chain 17 on
+``u_regs.u_bridge.u_request_sync.first_stage``, ahead of ``scan_lockup_17_2``.
+Run 18 has three lockup latches.
+
+The full run on run 18 (``make signoff``, commit 748eb55, the layout with
+M8 and M9 straps of 2.0 um) gave the results below.
+
+==================  ==============================================================
+Check               Result
+==================  ==============================================================
+slack               84 of 84, worst setup +11.1 ps (SS), worst hold +11.0 ps (FF)
+drc, lvs, routing   pass (drc on 128 of 638 windows)
+gatesim, bench      22 of 22, 16 of 16
+coverage, mutants   99.71% lines, 99.19% branches; 26 of 30 and 19 of 20 mutants
+crossings           every item passes, and the two pending rows of run 16 are
+                    reported as stale
+ir (workload)       VDD 1.93%, VSS 1.86%, against 2.4%
+clocks, sdc,        not judged: the constraint audit of the functional mode at
+constrained,        SS had not finished after 60 minutes
+exceptions
+record              no row in ``runs/signoff.csv``
+==================  ==============================================================
+
+The audit ran beside the BIST power run, a layout run and two test runs, and
+timed out in the functional, capture and BIST modes. The configuration now
+sets ``patience = 3``, and the machine should run nothing else beside a full
+run. The own checks of ``make signoff`` ran on the same layout: scan shift
+through 32 chains of 781 to 782 flops, no control output unknown for 2,500
+cycles after reset, BIST 24 of 24 in 20,488 cycles with the forced link-macro
+bit flagged, and the equivalence proof of the final netlist.
+
+The routed layout filled 66.06% of the core, against 66%. The setup repair
+behind the clock tree, with the router's default, resized 42,674 cells for 10
+failing endpoints and 37,647 at global route for 31, most of them on paths
+that met, and the faster cells took more hold buffers (7,396 cells,
+640.5 um2). Run 19 limited that repair to the cells of failing paths, and the
+layout filled 65.88%. But that repair had also sized the scan-enable tree, and
+15,703 scan-enable pins were left at up to 539 ps against the 320 ps limit.
+Run 20 runs the slew repair ahead of the limited setup repair
+(commit 4162935).
+
+=========  ===========  ===========  =========  ========  ====================
+Run        Utilization  Hold cells   SS setup   FF hold   Slew violations
+=========  ===========  ===========  =========  ========  ====================
+18         66.06%       7,396        +3.4 ps    +12.3 ps  0
+19         65.88%       7,610        +2.6 ps    +6.0 ps   15,703
+20         65.93%       7,628        +2.4 ps    +4.9 ps   0
+=========  ===========  ===========  =========  ========  ====================
+
+Slack in this table is the flow's final report in the flow constraints. The
+full sign-off has not run on run 20.
