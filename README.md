@@ -11,7 +11,7 @@ IEEE 1149.1 TAP.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture shows the routed layout of run 15 (`make layout_picture`, supply mesh on M8
+The picture shows the routed layout of run 18 (`make layout_picture`, supply mesh on M8
 and M9 hidden): the descriptor banks in four columns at the east edge, the two
 link macros, the head and tail column and the waiter-queue macro beside the
 centre, the group table by the ingress pins at the west, and the port pins
@@ -20,46 +20,53 @@ cell density (`make picture`).
 
 ## Status
 
-The block is **not signed off**. The full sign-off run on the run-16 layout
-(commit efdc891) passed lock, size, design, structure, placement, coverage,
-bench, equivalence, grid, LVS, RTL, power, gate simulation, macros,
+The block is **not signed off**. The full sign-off run on the run-18 layout
+(commit 748eb55) passed 22 checks: lock, size, design, structure, placement,
+coverage, bench, equivalence, grid, LVS, RTL, power, gate simulation, macros,
 parasitics, electrical, slack in all four modes at SS, TT and FF, corners,
-DRC and mutants. Crossings failed on two items and IR on VDD (2.4187% against
-2.4%), each listed in `signoff/pending`. The run was still going at landing,
-so its last checks (routing, clocks, SDC and the goals) are not reported
-here. The grid was widened after it (commit fa0a345), which meets the BIST
-IR case on run 17, whose full run has not been made.
+DRC, routing, goals and mutants. Crossings and the workload IR check pass in
+every item, and failed only on the stale pending rows of run 16, which are now
+removed. Clocks, SDC, constrained and exceptions were not judged, because the
+constraint audit timed out after 60 minutes beside other runs, and the record
+check found no `runs/signoff.csv`. The routed layout fills 66.06% of the core
+against 66%. Commit 4162935 changes the repair behind the clock tree, and its
+layout (run 20) fills 65.93% with the sign-off's slack and electrical checks
+only. Each open item stands in `signoff/pending`.
 
 The RTL is frozen at commit efdc891, whose layout is run 16 in
-`runs/runs.rst`. The outline is frozen with it: die 284.364 by 219.240 um,
+`runs/runs.rst`. One change followed with a reason from the run-16 crossing
+report (commit 02edd1f, the pins gated by the synchronizer's second stage). The outline is frozen with it: die 284.364 by 219.240 um,
 core 282.204 by 217.080 um (61,261 um2, 1.30:1), sized for 66% utilization
 and held in `flow/settings.tcl` (`frozen_core`). From now on an RTL change
 needs a reason from a report, a review or a failing test.
 
 The targets of the specification are compared with the measured results
-below. Figures come from run 16 (layout of commit efdc891) unless a row says
+below. Figures come from run 18 (layout of commit 748eb55) unless a row says
 otherwise.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Setup, all modes, SS/TT/FF | no negative slack | worst +17.1 ps (func, capture, mbist at SS) | sign-off, run 16 | met |
-| Hold, all modes, SS/TT/FF | no negative slack | worst +6.6 ps (FF) | sign-off, run 16 | met |
-| DRC, LVS, electrical, gate simulation | pass | pass | sign-off, run 16 | met |
-| Crossings | pass | 15 of 17 items; reset pin copy, one chain through a synchronizer first stage | sign-off, run 16 | listed miss |
-| Static IR at 1.25 times peak | at most 3% per rail (2.4% before scaling) | run 16: VDD 2.4187% workload, 2.4063% BIST; run 17 (fa0a345): BIST VDD 1.98%, VSS 1.85% | sign-off IR check | listed miss (run 17 workload not run) |
-| SLVT share of cells | at most 35% | 7.2% | `check_slvt`, run 16 | met |
-| Hold buffers | under 7% of cell area | 2.84% | `check_hold_buffers`, run 16 | met |
-| Longest scan chain over the shortest | within 5% | 782 against 781 flops (0.13%), 32 chains | `check_chain_balance`, run 16 | met |
-| Utilization | 66% | 65.84% routed | `check_utilization`, run 16 | met |
-| BIST on the final netlist | 24 of 24 pass, forced fault flagged | pass, and the forced link-macro bit flags its macro alone (run 14 layout) | `bist_sim`, `bist_sim_cases` | met on run 14 |
+| Setup, all modes, SS/TT/FF | no negative slack | worst +11.1 ps (func, capture, mbist at SS) | sign-off, run 18 | met |
+| Hold, all modes, SS/TT/FF | no negative slack | worst +11.0 ps (FF) | sign-off, run 18 | met |
+| DRC, LVS, routing, electrical, gate simulation | pass | pass | sign-off, run 18 | met |
+| Crossings | pass | every item passes | sign-off, run 18 | met |
+| Clocks, SDC, constraint coverage, exceptions | pass | not judged (audit time-out) | sign-off, run 18 | open |
+| Static IR at 1.25 times peak | at most 3% per rail (2.4% before scaling) | workload VDD 1.93%, VSS 1.86%; BIST VDD 1.93%, VSS 1.73%; scaled VDD 2.42%, VSS 2.33% | sign-off IR check and `check_ir`, run 18 | met |
+| SLVT share of cells | at most 35% | 8.2% | `check_slvt`, run 18 | met |
+| Hold buffers | under 7% of cell area | 3.28% | `check_hold_buffers`, run 18 | met |
+| Longest scan chain over the shortest | within 5% | 782 against 781 flops (0.13%), 32 chains | `check_chain_balance`, run 18 | met |
+| Utilization | 66% | 66.06% routed (run 18); 65.93% (run 20, commit 4162935) | `check_utilization` | listed miss on run 18 |
+| Scan shift through every chain | pass | 32 chains, 4,151 bits | `scan_shift`, run 18 | met |
+| No control output unknown after reset | pass | known for 2,500 cycles | `reset_sim`, run 18 | met |
+| BIST on the final netlist | 24 of 24 pass, forced fault flagged | pass, and the forced link-macro bit flags its macro alone | `bist_sim`, `bist_sim_cases`, run 18 | met |
 | BIST length | at most 21,000 cycles | 20,488 cycles | `+test=bist` | met |
 | Enqueue and dequeue rate | one each every 4 cycles | 3.214 and 3.861 cycles | `+test=workload` | met |
 | Hold ratio of the workload | 3.5 to 3.8 | 3.555 | `+test=workload` | met |
 | One-bank list stream | one entry every 4 cycles | 3.252 cycles | `+test=link_macro` | met |
-| Coverage | 90% of lines and branches | 99.71% and 99.04% | sign-off coverage | met |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | sign-off mutants | met, at the bar |
-| Cells | about 82,000 | 108,888 synthesized (25,112 registers) | synthesis, run 16 | over the estimate |
-| Equivalence of the final netlist | proved | equivalent | sign-off equiv, `make equiv` | met |
+| Coverage | 90% of lines and branches | 99.71% and 99.19% | sign-off coverage, run 18 | met |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 (bench of commit d6ed050); 26 of 30 in the run-18 sign-off | sign-off mutants | met |
+| Cells | about 82,000 | 108,678 synthesized (25,111 registers) | sign-off size, run 18 | over the estimate |
+| Equivalence of the final netlist | proved | equivalent | sign-off equiv, `make equiv`, run 18 | met |
 
 Open items of the sign-off command stand in `signoff/pending`, each with its
 figure and reason. The design review and its remaining findings are in
@@ -101,3 +108,4 @@ no slew limit on clock paths, so no clock-slew check of its own is run.
 - `doc/design_review.rst`: findings of the design reviews and their tests
 - `doc/protocol_model.rst`: the protocol models and their findings
 - `runs/`: the table of layout runs and a record of each run that decided something
+- `runs/signoff.csv`: main figures written by the sign-off command (`signoff run --record`, run 20), which its record check compares with each run
