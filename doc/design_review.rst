@@ -17,8 +17,9 @@ Tests are runs of the top-level testbench, named by their plusarg
 floorplan check of the placed layout. The status given is that of the
 testbench at commit 25a69bf (RTL of d47adb9), on which all eleven runs pass
 at seeds 1 to 3. Both protocol models pass, and each model fault setting ends
-in its expected counterexample. The models do not include the head and tail
-copies of the S7 fix. No run on a netlist is counted here.
+in its expected counterexample. The pipeline model includes the head and
+tail copies of the S7 fix, with two fault settings of its own. No run on a
+netlist is counted here.
 
 2 First review
 ==============
