@@ -40,7 +40,7 @@ No.   Record                     RTL       Stage reached        WNS (ps)  TNS (n
 17    signoff_first_runs         efdc891   GDS, IR (BIST)       +2.2      0.0       4.0        n/a       0    n/a         n/a
 18    signoff_first_runs         748eb55   sign-off             +3.4      0.0       12.3       50 trk    0    19,881      66.06%
 19    signoff_first_runs         748eb55   GDS                  +2.6      0.0       6.0        74 trk    0    19,772      65.88%
-20    signoff_first_runs         4162935   GDS, slack           +2.4      0.0       4.9        73 trk    0    19,801      65.93%
+20    signoff_first_runs         4162935   GDS                  +2.4      0.0       4.9        73 trk    0    19,801      65.93%
 ====  =========================  ========  ===================  ========  ========  =========  ========  ===  ==========  =====
 
 Run 2 gives the synthesis estimate of the miss, and its area is the

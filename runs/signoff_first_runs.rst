@@ -140,5 +140,7 @@ Run        Utilization  Hold cells   SS setup   FF hold   Slew violations
 20         65.93%       7,628        +2.4 ps    +4.9 ps   0
 =========  ===========  ===========  =========  ========  ====================
 
-Slack in this table is the flow's final report in the flow constraints. The
-full sign-off has not run on run 20.
+Slack in this table is the flow's final report in the flow constraints. On
+run 20 the scan shift, the reset simulation and the equivalence proof pass.
+The sign-off's slack and electrical run on it had not finished after 90
+minutes, and the full sign-off has not run on it.

@@ -30,8 +30,9 @@ removed. Clocks, SDC, constrained and exceptions were not judged, because the
 constraint audit timed out after 60 minutes beside other runs, and the record
 check found no `runs/signoff.csv`. The routed layout fills 66.06% of the core
 against 66%. Commit 4162935 changes the repair behind the clock tree, and its
-layout (run 20) fills 65.93% with the sign-off's slack and electrical checks
-only. Each open item stands in `signoff/pending`.
+layout (run 20) fills 65.93%, with the flow's timing reports and the own
+netlist checks. The sign-off's slack and electrical run on it had not
+finished at landing. Each open item stands in `signoff/pending`.
 
 The RTL is frozen at commit efdc891, whose layout is run 16 in
 `runs/runs.rst`. One change followed with a reason from the run-16 crossing
