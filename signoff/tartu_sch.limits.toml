@@ -83,3 +83,8 @@ max = 3.8
 [[goal]]
 figure = "bench_bist_cycles"
 max = 21000
+
+# Outline frozen with the RTL: 284.364 by 219.240 um of die, sized for 66% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 62344
