@@ -36,5 +36,12 @@ export SYNTH_TOP      := tartu_sch
 export SYNTH_EFFORT   := high
 export SYNTH_THREADS  := 8
 export SYNTH_LIBS     := $(LIBS_SS)
-export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+#
+# The kit's RVT fast-corner Liberty gives XOR2 and XNOR2 (x1, x2) a third,
+# non-unate arc from each input that its slow-corner Liberty lacks. With both
+# corners loaded, the timer drops that arc at the fast corner with a warning, so
+# hold through those four cells would not be timed in the layout stages. They
+# stay out of synthesis and every repair; the LVT and SLVT ones match.
+UNMATCHED_FF_ARCS     := XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2x1_ASAP7_75t_R XNOR2x2_ASAP7_75t_R
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* $(UNMATCHED_FF_ARCS)
 export SYNTH_DONT_USE := $(DONT_USE_CELLS)
