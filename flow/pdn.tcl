@@ -15,8 +15,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # -----------------------------------------------------------------------------
 # Core grid
 # -----------------------------------------------------------------------------
-# The M8 and M9 mesh repeats every half bump pitch, so every bump of the 50 um
-# array lands on a strap of its own net.
+# M8 and M9 carry nothing but the grid. Their straps, 2 um wide (the M8
+# maximum), alternate VDD and VSS every 3.2 um, so that each net covers 31% of
+# both layers, and a strap of each net passes within 3.2 um of every bump site
+# of the 50 um checkerboard in both directions.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -26,11 +28,10 @@ add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -spacing 0.096 \
   -pitch $strap_m6_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -spacing 0.128 \
   -pitch $strap_m7_pitch -offset 1.0
-set mesh_pitch [expr {$bump_pitch / 2.0}]
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing 2.0 \
-  -pitch $mesh_pitch -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing 2.0 \
-  -pitch $mesh_pitch -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
+  -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
+  -pitch $mesh_pitch -offset $mesh_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -61,6 +61,9 @@ set strap_m6_pitch         5.4
 set strap_m7_width         0.544
 set strap_m7_pitch         10.8
 set mesh_width             2.0
+set mesh_pitch             6.4
+set mesh_spacing           1.2
+set mesh_offset            2.0
 
 # -----------------------------------------------------------------------------
 # Routing layers
