@@ -358,10 +358,12 @@ ci: test
 
 # Full sign-off of the block, the BIST case of the power and IR checks, then
 # the project's own checks. Every step runs, and any failure fails the target.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_CHECKS := check_floorplan check_targets scan_shift reset_sim bist_sim bist_sim_cases equiv
+SIGNOFF_FLAGS  :=
 signoff: gds views
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --out build/signoff-full || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j 4 --out build/signoff-full || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D case=bist --only power,ir -j 4 --out build/signoff-bist || status=1; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
 	exit $$status
