@@ -356,14 +356,24 @@ ci: test
 	$(MAKE) --no-print-directory scan_shift scan_shift_cases reset_sim reset_sim_cases
 	$(MAKE) --no-print-directory equiv
 
-# Full sign-off of the block, the BIST case of the power and IR checks, then
-# the project's own checks. Every step runs, and any failure fails the target.
+# Full sign-off of the block, with the BIST case of the power and IR checks
+# and the project's own checks beside it, then the scaled IR check on both
+# cases. Every step runs, and any failure fails the target.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-SIGNOFF_CHECKS := check_floorplan check_targets scan_shift reset_sim bist_sim bist_sim_cases equiv
+SIGNOFF_CHECKS := check_floorplan check_slvt check_hold_buffers check_chain_balance check_utilization \
+                  scan_shift reset_sim bist_sim bist_sim_cases equiv
 SIGNOFF_FLAGS  :=
 signoff: gds views
-	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j 4 --out build/signoff-full || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D case=bist --only power,ir -j 4 --out build/signoff-bist || status=1; \
-	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
-	exit $$status
+	@mkdir -p build
+	@$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j 4 --out build/signoff-full \
+	  > build/signoff-full.log 2>&1; echo $$? > build/signoff-full.status & \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D case=bist --only power,ir -j 2 --out build/signoff-bist \
+	  > build/signoff-bist.log 2>&1; echo $$? > build/signoff-bist.status & \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) > build/signoff-checks.log 2>&1; \
+	echo $$? > build/signoff-checks.status; \
+	wait; \
+	$(MAKE) --no-print-directory check_ir > build/signoff-ir.log 2>&1; echo $$? > build/signoff-ir.status; \
+	for step in full bist checks ir; do \
+	  echo "$$step: exit $$(cat build/signoff-$$step.status)"; tail -3 build/signoff-$$step.log; \
+	done; \
+	for step in full bist checks ir; do test "$$(cat build/signoff-$$step.status)" = 0 || exit 1; done
