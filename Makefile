@@ -365,10 +365,10 @@ SIGNOFF_CHECKS := check_floorplan check_slvt check_hold_buffers check_chain_bala
 SIGNOFF_FLAGS  :=
 signoff: gds views
 	@mkdir -p build
-	@$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j 4 --out build/signoff-full \
-	  > build/signoff-full.log 2>&1; echo $$? > build/signoff-full.status & \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D case=bist --only power,ir -j 2 --out build/signoff-bist \
-	  > build/signoff-bist.log 2>&1; echo $$? > build/signoff-bist.status & \
+	@{ $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j 4 --out build/signoff-full \
+	  > build/signoff-full.log 2>&1; echo $$? > build/signoff-full.status; } & \
+	{ $(SIGNOFF) run $(SIGNOFF_CONFIG) -D case=bist --only power,ir -j 2 --out build/signoff-bist \
+	  > build/signoff-bist.log 2>&1; echo $$? > build/signoff-bist.status; } & \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) > build/signoff-checks.log 2>&1; \
 	echo $$? > build/signoff-checks.status; \
 	wait; \
