@@ -392,24 +392,60 @@ and 2.0 mW for each 2048x39 macro in both cases. That is the BIST load of
 26 mW, and it bounds the workload's macro power of at most 6.6 mW from above,
 so the workload's IR figure is pessimistic.
 
-The supply is fed at ideal sources in place of the bumps. Each rail has its
-bumps on a 50 um array, placed where an M9 strap of its net crosses an M8
-strap of the same net, as listed below. The VSS array sits 21.4 um from the
-VDD array in x and in y (half the pitch less the 3.6 um between the straps of
-the two nets), so the two arrays interleave. The lists cover the frozen die
-of 284.364 by 219.240 um: six columns and five rows of VDD bumps, six columns
-and four rows of VSS bumps.
+The supply is fed at ideal sources in place of the bumps. Bump sites lie on
+one 50 um array over the frozen die of 284.364 by 219.240 um, six columns by
+five rows, and VDD and VSS alternate as on a checkerboard. A checkerboard puts
+four bumps of the other net around each bump, so that no point of the block
+is more than 50 um from a bump of either net. Alternating by rows would leave
+100 um between the rows of one net. Each net has 15 bumps, at the sites
+listed below, where i counts columns and j counts rows from 0.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
 
    * - Net
-     - x (um)
-     - y (um)
+     - Site x (um)
+     - Site y (um)
    * - VDD
-     - 9.68 + 50i
-     - 9.68 + 50j
+     - 17.18 + 50i, with i + j even
+     - 9.62 + 50j
    * - VSS
-     - 31.08 + 50i
-     - 31.08 + 50j
+     - 17.18 + 50i, with i + j odd
+     - 9.62 + 50j
+
+Each bump is fed at one point, the crossing of its own net's M8 and M9 straps
+nearest the site, which lies within 3.2 um of it in x and in y. The script
+``scripts/write_bump_sources.py`` writes these points from the final DEF into
+the sign-off configuration. A single point for each bump is pessimistic, since
+a bump's pad joins every strap of its net beneath it.
+
+The straps of M8 and M9 are 2 um wide, the M8 maximum, and those of VDD and
+VSS alternate every 3.2 um, so that each net covers 31% of both layers. An
+estimate on the run-20 placement, with the workload's instance powers and the
+sign-off's layer resistances, gave the drops below for the checkerboard.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - M8 and M9 straps of each net
+     - VDD drop
+     - VSS drop
+   * - 2 um every 25 um (runs 16 to 20)
+     - 4.16%
+     - not run
+   * - 2 um every 10 um
+     - 2.70%
+     - not run
+   * - 2 um every 8 um
+     - 2.33%
+     - not run
+   * - 2 um every 6.4 um (run 21 on)
+     - 1.95%
+     - 1.81%
+
+The same estimate gave 2.15% for the old arrays of one bump every 50 um for
+each net, against the sign-off's 1.93% on run 18, so it reads about 10% high.
+The worst drop lies at the descriptor banks on the east edge, whose supply
+pins are reached through the M5 straps.
