@@ -208,10 +208,12 @@ check_floorplan_cases:
 	! python3 scripts/check_floorplan.py --def $(FLOORPLAN_CASES)/placed_bad.def \
 	  --settings $(FLOORPLAN_CASES)/settings.tcl --lef $(FLOORPLAN_CASES)/cells.lef
 
-layout_picture: $(FLOW_DIR)/$(DESIGN)_final.odb
-	@mkdir -p doc/images
-	DEF_FILE=$(FLOW_DIR)/$(DESIGN)_final.def IMAGE_FILE=doc/images/layout.png \
-	  $(DRAW_RUN) scripts/draw_layout.tcl > $(LOG_DIR)/layout_picture.log 2>&1
+layout_picture: $(FLOW_DIR)/$(DESIGN)_final.odb scripts/draw_layout.py
+	@mkdir -p doc/images $(LOG_DIR)
+	$(PYTHON_EXE) scripts/draw_layout.py --def $(FLOW_DIR)/$(DESIGN)_final.def \
+	  --lef $(TECH_LEF) $(CELL_LEFS) --output doc/images/layout.png \
+	  > $(LOG_DIR)/layout_picture.log 2>&1 || { tail -20 $(LOG_DIR)/layout_picture.log; exit 1; }
+	@tail -1 $(LOG_DIR)/layout_picture.log
 
 picture: $(FLOW_DIR)/6_detail_place.odb
 	@mkdir -p doc/images
