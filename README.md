@@ -9,13 +9,17 @@ is one flat level, `tartu_sch`, in ASAP7 at 1.05 GHz (952 ps) at the SS
 corner, with 24 SRAM macros, full scan and a March C- memory BIST behind an
 IEEE 1149.1 TAP.
 
-![Routed layout](doc/images/layout.png)
+![Routed layout with cells coloured by unit](doc/images/layout.png)
 
-The picture shows the routed layout of run 18 (`make layout_picture`, supply mesh on M8
-and M9 hidden): the descriptor banks in four columns at the east edge, the two
-link macros, the head and tail column and the waiter-queue macro beside the
-centre, the group table by the ingress pins at the west, and the port pins
-along the north and south edges. `doc/images/placement.png` shows the placed
+The picture shows the routed layout of run 20 (commit 4162935,
+`make layout_picture`) without its wiring and supply grid. Work enters at the
+ingress pins on the west edge, beside the group table, and leaves through the
+port pins along the north and south edges. The descriptor banks stand in four
+columns at the east edge, with the link macros, the head and tail column and
+the atomic-queue macro west of them. Standard cells are coloured by unit.
+Synthesis keeps the instance path of registers alone, so every other cell takes
+the unit that most of its neighbours on its nets belong to, and the colours of
+those cells are an estimate. `doc/images/placement.png` shows the placed
 cell density (`make picture`).
 
 ## Status
