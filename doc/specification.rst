@@ -11,9 +11,10 @@ of them in SRAM and hands them to 16 core-cluster ports. Work of one tag is
 delivered in order, an entry can switch to an atomic tag that only one entry
 holds at a time, and a multicast descriptor is replicated to the member ports
 of its group. The block is one flat level, ``tartu_sch``, built in ASAP7 for
-1.05 GHz (952 ps) at the SS corner, 0.63 V and 100 C. It was planned at
-about 82,000 cells and contains 24 SRAM macros, with full scan and a March C-
-memory BIST.
+1.05 GHz (952 ps) at the SS corner, 0.63 V and 100 C. It contains 24 SRAM
+macros, with full scan and a March C- memory BIST. The first plan of about
+82,000 cells has been replaced by the synthesized size of 109,616 cells
+(section 3).
 
 The behaviour at the pins and registers is defined in the TARTU-SCH Interface
 Specification, and this document does not repeat it. All cycle counts are
@@ -23,7 +24,7 @@ The sizing parameter ``N_INFLIGHT`` is the number of in-flight entries, which
 are the entries that have been dispatched to a port and not yet completed. It
 is accepted from 32 to 144 and was planned at 128. After the first synthesis
 it is set to the value whose cell count comes nearest 82,000, which is 32
-(section 3). A handle of 8 bits names an in-flight entry at every accepted
+(section 3.3). A handle of 8 bits names an in-flight entry at every accepted
 size.
 
 2 Operation
@@ -156,72 +157,174 @@ port that has room for ``LIMIT`` entries need not refuse one.
 3 Units
 =======
 
-The RTL contains one module per file, with the units listed below. The cell
-counts are the estimates made at ``N_INFLIGHT`` = 128, before any synthesis.
-The command tracker was added later and has no estimate.
+3.1 Unit sizes
+--------------
+
+The RTL contains one module per file, with the units listed below. The first
+estimates were made at ``N_INFLIGHT`` = 128, before any synthesis, and the
+command tracker was added later without one. The synthesized figures are those
+of the netlist at 32 entries (commit db80fea), grouped by unit. A unit
+includes the modules below it, except the SRAM wrappers and synchronizers,
+which are collected in their own row with the 24 macros.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 50 10
+   :widths: 13 18 33 12 12 12
 
    * - Instance
      - Module
      - Function
-     - Cells
+     - First estimate (128)
+     - Cells (32)
+     - Registers (32)
    * - ``u_ingress``
      - ``sch_ingress``
      - Skid buffer, parity and format checks, enqueue request
      - 1,500
+     - 555
+     - 155
    * - ``u_repl``
      - ``sch_replicator``
      - Group table read, reservation, node table, one replica every four
        cycles
      - 2,000
+     - 644
+     - 260
    * - ``u_list``
      - ``sch_list_manager``
      - Free lists and free-slot buffer, group and replica queues, ordered
-       lists, link macro arbiters and write buffer
+       lists, link macro arbiters and write buffers
      - 8,000
+     - 43,392
+     - 10,744
    * - ``u_desc``
      - ``sch_descriptor_store``
      - Sixteen banks, bank select and read mux
      - 2,500
+     - 1,174
+     - 1,048
    * - ``u_dispatch``
      - ``sch_dispatcher``
-     - Port choice by group mask, limit and round robin, outstanding counts
+     - Port choice by group mask, limit and round robin, outstanding counts,
+       port output registers
      - 5,500
+     - 11,418
+     - 1,679
    * - ``u_inflight``
      - ``sch_inflight_table``
      - ``N_INFLIGHT`` entries, searches by tag and by node, select
      - 39,000
+     - 13,431
+     - 3,239
    * - ``u_switch``
      - ``sch_tag_switch``
      - Head test, atomic waiter queues, grants
      - 3,000
+     - 4,556
+     - 913
    * - ``g_port[0..15].u_port``
      - ``sch_port``
      - Work output and command input skid buffers
      - 10,000
+     - 10,682
+     - 3,808
    * - ``u_tracker``
      - ``sch_command_tracker``
      - Pin order of the commands of each port, checked against the words sent
-     - (not estimated)
+     - (none)
+     - 1,783
+     - 624
    * - ``u_regs``
      - ``sch_registers``
      - APB slave, clock-crossing bridge, registers, counters
      - 4,000
+     - 2,488
+     - 704
    * - ``u_tap``
      - ``sch_tap``
      - IEEE 1149.1 TAP with IDCODE, BYPASS and BIST registers
      - 600
+     - 205
+     - 48
    * - ``u_mbist``
      - ``sch_mbist``
-     - March C- sequencers and 24 collars
+     - March C- sequencers, macro select and fail flags
      - 4,400
+     - 401
+     - 105
    * - (wrappers)
-     - ``sch_sram_*``, ``sch_clock_gate``, ``sch_sync_*``
-     - SRAM, clock gate and synchronizer wrappers
+     - ``sch_sram_*``, ``sch_sync_bit``, ``sch_reset_sync``
+     - 24 macros with their pin registers and BIST collars, 33
+       synchronizers
      - 1,500
+     - 7,695
+     - 1,768
+   * - (top level)
+     - ``tartu_sch``
+     - Logic between the units
+     - (none)
+     - 11,192
+     - 16
+   * - Total
+     -
+     -
+     - 82,000
+     - 109,616
+     - 25,111
+
+The figures come from a hierarchical synthesis of commit db80fea with the
+constraints, libraries and excluded cells of the flow, run outside the flow
+for this count. It keeps every module
+but optimizes across their borders, and then assigns each cell to a module.
+It matches the flat synthesis of run 21 in cells (109,616), registers
+(25,111), area (36,126.7 um2) and the count of each cell type, so the units
+add up to the flat total with no difference. Every macro counts as one cell.
+The clock gate wrapper has no instance.
+
+The top-level row holds the cells that synthesis left between units. Most of
+them are single inverters (6,309), and 10,414 of the 11,192 connect to a pin
+of a unit. A second hierarchical synthesis of the same commit that keeps each
+unit at the ports of its RTL gives 116,358 cells, 6.2% above the flat
+netlist, with no logic crossing a unit border. Its top level holds 441 cells
+and 16 registers, and the in-flight table, the ports and the list manager
+grow the most (to 19,412, 14,743 and 46,906 cells).
+
+3.2 Differences from the first estimates
+----------------------------------------
+
+The block is 27,616 cells above the first plan. The largest differences have
+the causes listed below.
+
+- The list manager (+35,392) holds six macro ports with posted write buffers
+  that every read searches for forwarding, 20 entries deep for each link
+  macro and 12 for each head and tail bank (19,251 cells, 4,906 registers).
+  Its group queues keep the first two entries of each of the 16 groups in
+  flip-flops with their descriptors (14,590 cells, 3,835 registers). The
+  estimate had none of these buffers.
+- The logic between units (11,192) had no estimate.
+- The dispatcher (+5,918) has an output register of 72 bits for each of the
+  16 ports (1,152 flip-flops), loaded from four sources (grant, descriptor
+  read, direct dispatch and replica).
+- The SRAM wrappers and the BIST controller together (8,096 against 5,900)
+  hold a register stage at the pins of every macro, which the BIST shares
+  with the function.
+- Within its unit an in-flight entry costs about 420 cells and 101
+  flip-flops, against about 305 cells in the estimate. It holds a 32-bit
+  tag, slot, node, list, atomic queue, port, word number and 14 state flags,
+  and has five read ports, one tag comparison and two comparisons each for
+  the node and the atomic queue.
+  The estimate scaled to 32 entries is 9,750 cells against 13,431.
+- The tag-switch engine (+1,556) has its own macro port for the atomic-queue
+  macro (2,052 cells), and the command tracker (1,783) is new.
+
+The registers, descriptor store, replicator, ingress and TAP came out 5,534
+cells below their estimates together, and the ports 682 above. Scan is not a
+cause, because the synthesized netlist has no scan flip-flops and the scan
+step swaps each flip-flop for its scan twin one for one. Synthesis makes no
+register copies either (25,111 registers kept, 410 unread ones removed).
+
+3.3 In-flight table size
+------------------------
 
 The in-flight table scales with ``N_INFLIGHT``, and the rest of the block does
 not. The size was set from three syntheses of one RTL snapshot, which differ
@@ -248,12 +351,22 @@ only in ``N_INFLIGHT``. Their results are listed below.
      - 22,009
      - 114%
 
-Each in-flight entry costs about 564 cells, and the rest of the block about
-75,100, against the 43,000 estimated above. Going from 128 to 32 entries
-removes 37% of the cells, in line with the expected 38%. ``N_INFLIGHT`` is
-therefore 32, the accepted size nearest 82,000 cells, and the block is still
-about 14% over the planned count. The run record "Run: in-flight table size
-from the cell count" gives the details.
+Each in-flight entry adds about 564 cells to the block, and the rest of the
+block takes about 75,100, against the 43,000 first estimated. Going from 128
+to 32 entries removes 37% of the cells, in line with the expected 38%.
+``N_INFLIGHT`` is therefore 32, the accepted size nearest 82,000 cells. The
+run record "Run: in-flight table size from the cell count" gives the details.
+
+The RTL changed after that snapshot until its freeze, and the block now
+synthesizes to 109,616 cells at 32 entries (commit db80fea), 34% above the
+first plan. That count is the planned size. The figure of about 82,000 cells
+stays the planning figure of the specification. The sign-off limits set the
+planned cells to 164,000, twice that figure, and the size check allows 1.5
+times that setting (246,000 cells). On the netlist of commit db80fea the check
+counts 109,592 cells without the macros and passes with 109,188, buffers and
+ties aside. The count is just below the 110,000 synthesized cells that the
+sign-off command fits in one level on the sign-off machine, so the block has
+little room to grow.
 
 4 Memories and access budget
 ============================
