@@ -493,7 +493,9 @@ index delivered with its replica. Word 0 is never used for replication.
 
 The table is an SRAM written only whole. A write of the low half is held in a
 staging register, and the write of the high half writes the whole word from
-both halves. A read of the low half reads the whole word and stages its high
+both halves. The core reset clears the staging register to 0, so a write of
+the high half with no write of a low half since the reset stores 0 in bits
+31:0. A read of the low half reads the whole word and stages its high
 half, which the next read of the high half of the same word returns. The
 table's content is kept through the core reset and lost by a BIST run, and it
 is undefined after power-up, so software writes every word that a multicast

@@ -648,6 +648,13 @@
     wait_init();
     reg_expect(REG_GROUP_TABLE + 12'd48, 32'h8765_4321, 32'hFFFF_FFFF, "GROUP_TABLE 6 low after core reset");
     reg_expect(REG_GROUP_TABLE + 12'd52, 32'h0FED_CBA9, 32'hFFFF_FFFF, "GROUP_TABLE 6 high after core reset");
+
+    // a high write with no low write since the core reset takes a low half of zeros
+    reg_write(REG_GROUP_TABLE + 12'd60, 32'hC3C3_3C3C);
+    group_word[7] = 64'hC3C3_3C3C_0000_0000;
+    group_known[7] = 1'b1;
+    reg_expect(REG_GROUP_TABLE + 12'd56, 32'h0000_0000, 32'hFFFF_FFFF, "GROUP_TABLE 7 low, staged half cleared by the core reset");
+    reg_expect(REG_GROUP_TABLE + 12'd60, 32'hC3C3_3C3C, 32'hFFFF_FFFF, "GROUP_TABLE 7 high after a high write alone");
     set_all_ports(16'hFFFF, 8);
     settle_ports();
 
@@ -979,6 +986,71 @@
       if (deq > 4.04) fail($sformatf("tags of head and tail bank %0d fall below one entry every four cycles (%0.3f)", bank, deq));
     end
     drain(20000);
+    check_counters();
+    bank_streams_alike();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // One stream on each head and tail bank in turn, each from a core reset
+  // ---------------------------------------------------------------------------
+  // Tags that differ in bits 1:0 alone have lists that differ in bits 1:0
+  // alone, which keeps every relation between the lists and moves each to
+  // another bank. The four banks are alike, so a stream repeated from a reset
+  // with the same random draws must cross the pins in the same cycles. The
+  // stream holds each bank's write buffer near its issue bound.
+  task automatic bank_streams_alike();
+    localparam int WORDS = 200;
+    logic [31:0]     tags [64];
+    logic [3:0]      groups [WORDS];
+    int              picks [WORDS];
+    longint unsigned saved_state [4];
+    int              first_record [$];
+    int              mismatch;
+
+    for (int i = 0; i < 64; i++) begin
+      logic [9:0] list;
+      do begin
+        tags[i] = rand32();
+        list = list_hash(tags[i]);
+      end while (list[1:0] != 2'd0);
+    end
+    for (int i = 0; i < WORDS; i++) begin
+      picks[i] = rand_range(0, 63);
+      groups[i] = 4'(rand32());
+    end
+    gen_enable = 1'b0;
+    set_switching(0, 0);
+
+    for (int bank = 0; bank < 4; bank++) begin
+      core_reset(CORE_RESET_CYCLES);
+      if (bank == 0) saved_state = random_state;
+      else random_state = saved_state;
+      set_holds(NH, 2 * NH);
+      for (int i = 0; i < WORDS; i++) begin
+        send(new_descriptor(tags[picks[i]] ^ 32'(bank), TAG_ORDERED, groups[i]), 8'd0);
+      end
+      transfer_record.delete();
+      record_on = 1'b1;
+      wait_init();
+      drain(20000);
+      record_on = 1'b0;
+      if (bank == 0) begin
+        first_record = transfer_record;
+        continue;
+      end
+      mismatch = -1;
+      for (int i = 0; i < first_record.size() && i < transfer_record.size(); i++) begin
+        if (mismatch < 0 && first_record[i] != transfer_record[i]) mismatch = i;
+      end
+      if (mismatch < 0 && first_record.size() != transfer_record.size()) mismatch = first_record.size();
+      if (mismatch >= 0) begin
+        fail($sformatf("stream on head and tail bank %0d parts from bank 0 at transfer %0d of %0d, %0d cycles after ready",
+                       bank, mismatch, first_record.size(),
+                       mismatch < transfer_record.size() ? transfer_record[mismatch] / 64 : -1));
+      end
+    end
+    $display("bench: one stream on each head and tail bank, %0d transfers in %0d cycles after ready",
+             first_record.size(), first_record.size() > 0 ? first_record[first_record.size() - 1] / 64 : 0);
     check_counters();
   endtask
 
@@ -1535,6 +1607,42 @@
       end
     end
     for (int p = 0; p < NP; p++) bad_cmd_pm[p] = 0;
+    drain(40000);
+    check_counters();
+  endtask
+
+  // ===========================================================================
+  // COMPLETE bursts beside a full ingress stream
+  // ===========================================================================
+  // Every port holds what it gets until the in-flight table is full, and then
+  // completes all of it at once while ingress takes a word in every cycle.
+  // The COMPLETEs of UNTAGGED entries free their slots beside the issue, one
+  // a cycle, while the slot allocation keeps refilling the free-slot buffers,
+  // which drives the returned-slot queue toward its depth.
+  function automatic int waiting_entries();
+    int count = 0;
+    for (int handle = 0; handle < NH; handle++) count += e_valid[handle] && e_state[handle] == S_HELD;
+    return count;
+  endfunction
+
+  task automatic test_complete_burst();
+    int start;
+    max_cycles = 60000;
+    start_block();
+    for (int p = 0; p < NP; p++) manual[p] = 1'b1;
+    for (int round = 0; round < 40; round++) begin
+      while (ing_queue.size() < 400) send(new_descriptor(rand32(), TAG_UNTAGGED, 4'(rand32())), 8'd0);
+      start = cycle;
+      while (waiting_entries() < NH && cycle - start < 2000) @(posedge clk);
+      if (waiting_entries() < NH) fail($sformatf("round %0d: %0d entries held, the in-flight table should fill", round, waiting_entries()));
+      wait_cycles(rand_range(0, 40));
+      for (int handle = 0; handle < NH; handle++) begin
+        if (e_valid[handle] && e_state[handle] == S_HELD) manual_complete(handle);
+      end
+    end
+    ing_queue.delete();
+    release_manual_ports();
+    set_holds(4, 12);
     drain(40000);
     check_counters();
   endtask

@@ -426,6 +426,10 @@ module tartu_sch_tb;
   int          last_progress = 0;
   longint      total_transfers = 0;
 
+  // transfer record of a repeated stream: cycle from ready, times 64, plus the pin
+  bit          record_on = 0;
+  int          transfer_record [$];
+
   // ===========================================================================
   // Helpers of the scoreboard
   // ===========================================================================
@@ -1137,6 +1141,14 @@ module tartu_sch_tb;
     work_fire = work_valid & work_ready;
     cmd_fire = cmd_valid & cmd_ready;
 
+    if (record_on) begin
+      for (int port = 0; port < NP; port++) begin
+        if (cmd_fire[port]) transfer_record.push_back((cycle - ready_cycle) * 64 + 16 + port);
+        if (work_fire[port]) transfer_record.push_back((cycle - ready_cycle) * 64 + port);
+      end
+      if (ing_fire) transfer_record.push_back((cycle - ready_cycle) * 64 + 63);
+    end
+
     // A command that crosses the pins at the edge of a work word was sent
     // before the port saw that word, so commands are judged first.
     for (int port = 0; port < NP; port++) begin
@@ -1796,6 +1808,7 @@ module tartu_sch_tb;
       "switching":     test_switching();
       "hot_tags":      test_hot_tags();
       "stress":        test_stress();
+      "complete_burst": test_complete_burst();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 

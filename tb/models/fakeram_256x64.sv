@@ -47,9 +47,13 @@ module fakeram_256x64 #(
   // ---------------------------------------------------------------------------
   // Access
   // ---------------------------------------------------------------------------
-  // Read data comes one edge after the request and is old data on a write.
-  // It holds while the macro is idle. An unknown address or write enable
-  // spoils the whole array, as the kit's model does.
+  // Read data comes one edge after a read and holds while the macro is idle.
+  // The macro's views leave the output of a write cycle open, and macros
+  // differ there (old data, new data, or the last read kept), so the model
+  // keeps the last read. The design takes read data only from read cycles,
+  // and a read that goes to the macro as a write then shows as stale data.
+  // An unknown address or write enable spoils the whole array, as the kit's
+  // model does.
   always @(posedge clk) begin
     if (ce_in === 1'b1) begin
       if ($isunknown(we_in) || ($isunknown(addr_in) && we_in !== 1'b0)) begin
@@ -60,8 +64,9 @@ module fakeram_256x64 #(
       end else begin
         if (we_in) begin
           mem[addr_in] <= wd_in;
+        end else begin
+          rd_out <= mem[addr_in] ^ fault_mask;
         end
-        rd_out <= mem[addr_in] ^ fault_mask;
       end
     end else if (ce_in !== 1'b0) begin
       rd_out <= 'x;
