@@ -137,34 +137,139 @@ $(FLOW_DIR)/$(DESIGN)_final.gds: $(FLOW_DIR)/$(DESIGN)_final.odb scripts/write_g
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
-# Each corner's timing view is written in a session of its own: with both
-# corners loaded, the fast view takes the slow clock-to-output delays.
-VIEW_DIR   := $(FLOW_DIR)/views
+# Each corner's timing model is written in a session of its own: with both
+# corners loaded, the fast model takes the slow clock-to-output delays.
+HANDOFF_DIR  := build/handoff
+VIEW_WORK    := $(FLOW_DIR)/views
+VIEW_THREADS ?= 8
+VIEW_MODES   := func shift capture mbist
+VIEW_SIMS    := scan_shift bist_sim bist_fault bist_fault_unexpected
 
-# CORNER, MODE
+.PHONY: views_simulations views_cases
+
+# STEP, CORNER, MODE
 define view_run
-	@mkdir -p $(VIEW_DIR) $(LOG_DIR)
-	@STAGE_INPUT=$(FLOW_DIR)/$(DESIGN)_final.odb STAGE_SPEF=$(FLOW_DIR)/$(DESIGN)_final.spef \
-	  VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$(1) VIEW_MODE=$(2) \
-	  $(PNR_RUN) flow/views.tcl > $(LOG_DIR)/views_$(1)_$(2).log 2>&1 \
-	  || { tail -20 $(LOG_DIR)/views_$(1)_$(2).log; exit 1; }
+	@mkdir -p $(HANDOFF_DIR) $(VIEW_WORK) $(LOG_DIR)
+	@STAGE_INPUT=$(FLOW_DIR)/$(DESIGN)_final.odb VIEW_DIR=$(HANDOFF_DIR) VIEW_WORK=$(VIEW_WORK) \
+	  VIEW_THREADS=$(VIEW_THREADS) VIEW_STEP=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) \
+	  $(PNR_RUN) flow/views.tcl > $(LOG_DIR)/views_$(1)_$(2)$(3:%=_%).log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/views_$(1)_$(2)$(3:%=_%).log; exit 1; }
 endef
 
-$(FLOW_DIR)/views.md5: $(FLOW_DIR)/$(DESIGN)_final.odb $(SDC_FILES) flow/settings.tcl flow/views.tcl FORCE
-	$(stamp)
-$(VIEW_DIR)/$(DESIGN).lef: $(FLOW_DIR)/views.md5
-	$(call view_run,ss,func)
-	$(call view_run,ff,func)
-	$(call view_run,ss,shift)
-	$(call view_run,ss,capture)
-	$(call view_run,ss,mbist)
+# STEP, CORNER, MODE, constraints
+define read_back
+	@READBACK_STEP=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) READBACK_SDC=$(4) VIEW_DIR=$(HANDOFF_DIR) \
+	  VIEW_WORK=$(VIEW_WORK) VIEW_THREADS=$(VIEW_THREADS) \
+	  $(PNR_RUN) scripts/read_back_views.tcl > $(VIEW_WORK)/read_$(1)_$(2)$(3:%=_%).log 2>&1 \
+	  || { tail -20 $(VIEW_WORK)/read_$(1)_$(2)$(3:%=_%).log; exit 1; }
+endef
 
-# The hand-off set: views, GDS, netlist, parasitics and the scan chains
-views: $(VIEW_DIR)/$(DESIGN).lef $(FLOW_DIR)/$(DESIGN)_final.gds
-	@for file in $(DESIGN)_final.gds $(DESIGN)_final.v $(DESIGN)_final.spef scan_chains.txt; do \
-	  ln -f $(FLOW_DIR)/$$file $(VIEW_DIR)/$$file; \
+$(VIEW_WORK)/views.md5: $(FLOW_DIR)/$(DESIGN)_final.odb $(SDC_FILES) flow/settings.tcl flow/views.tcl FORCE
+	$(stamp)
+
+# Models, abstract and parasitics first, since each mode is timed on the
+# parasitics of the slow corner
+$(HANDOFF_DIR)/$(DESIGN).lef: $(VIEW_WORK)/views.md5
+	$(call view_run,model,ss)
+	$(call view_run,model,ff)
+	$(call view_run,sdc,ss,func)
+	$(call view_run,sdc,ss,shift)
+	$(call view_run,sdc,ss,capture)
+	$(call view_run,sdc,ss,mbist)
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(FLOW_DIR)/$(DESIGN)_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The netlist of the layout without taps and fill, as the simulations read it
+$(HANDOFF_DIR)/$(DESIGN).v: $(FLOW_DIR)/$(DESIGN)_final.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	@$(MAKE) --no-print-directory $(LAYOUT_NETLIST)
+	cp $(LAYOUT_NETLIST) $@
+
+$(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt: $(FLOW_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(DESIGN).v \
+                                          scripts/write_scan_chains.py
+	python3 scripts/write_scan_chains.py --chains $(FLOW_DIR)/scan_chains.txt \
+	  --netlist $(HANDOFF_DIR)/$(DESIGN).v --liberty $(LIBS_SS) --output $@
+
+# Each constraint file on the hand-off netlist, and each timing model against
+# the flat block at its corner
+$(VIEW_WORK)/read_back.done: $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v scripts/read_back_views.tcl
+	@rm -f $@
+	$(call read_back,sdc,ss,func,$(HANDOFF_DIR)/$(DESIGN)_func.sdc)
+	$(call read_back,sdc,ss,shift,$(HANDOFF_DIR)/$(DESIGN)_shift.sdc)
+	$(call read_back,sdc,ss,capture,$(HANDOFF_DIR)/$(DESIGN)_capture.sdc)
+	$(call read_back,sdc,ss,mbist,$(HANDOFF_DIR)/$(DESIGN)_mbist.sdc)
+	$(call read_back,flat,ss)
+	$(call read_back,model,ss)
+	$(call read_back,flat,ff)
+	$(call read_back,model,ff)
+	@touch $@
+
+VIEW_CHECK_ARGS = --view-dir $(HANDOFF_DIR) --work-dir $(VIEW_WORK) --settings flow/settings.tcl --modes $(VIEW_MODES)
+
+# The netlist simulations run with every result kept, and their summary then
+# judges each chain and macro
+views_simulations: $(HANDOFF_DIR)/$(DESIGN).v
+	-@$(MAKE) --no-print-directory -k scan_shift bist_sim bist_sim_cases
+	@mkdir -p $(HANDOFF_DIR)/simulation
+	@for run in $(VIEW_SIMS); do \
+	  cp $(CHECK_DIR)/$$run.log $(HANDOFF_DIR)/simulation/ 2>/dev/null || true; \
+	  cp $(CHECK_DIR)/$$run.status $(HANDOFF_DIR)/simulation/ 2>/dev/null || true; \
 	done
-	@ls $(VIEW_DIR)
+
+# The hand-off set: every step runs, the manifest is written last, and any
+# failed check fails the target
+views: $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).v \
+       $(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt $(VIEW_WORK)/read_back.done views_simulations
+	@status=0; \
+	python3 scripts/check_views.py $(VIEW_CHECK_ARGS) --output $(HANDOFF_DIR)/$(DESIGN)_view_checks.txt \
+	  || status=1; \
+	python3 scripts/write_test_results.py --chains $(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt \
+	  --simulation $(HANDOFF_DIR)/simulation --output $(HANDOFF_DIR)/$(DESIGN)_test_results.txt || status=1; \
+	python3 scripts/write_manifest.py --folder $(HANDOFF_DIR) --database $(FLOW_DIR)/$(DESIGN)_final.odb \
+	  --stamps $(SYNTH_DIR)/synth.md5 $(FLOW_DIR)/*.md5 --layout-commit "$(LAYOUT_COMMIT)" \
+	  --output $(HANDOFF_DIR)/$(DESIGN)_manifest.txt || status=1; \
+	exit $$status
+
+# Each check of the views must fail on a bad copy of its input: constraints
+# that name a port the block lacks, a pin on the wrong layer, a model arc 5 ps
+# off, two flip-flops of a chain swapped, and a failing scan and BIST log.
+VIEW_CASES := $(VIEW_WORK)/cases
+views_cases: $(VIEW_WORK)/read_back.done $(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt
+	@rm -rf $(VIEW_CASES)
+	@mkdir -p $(VIEW_CASES)/views $(VIEW_CASES)/simulation
+	@ln -s $(abspath $(HANDOFF_DIR))/$(DESIGN).v $(abspath $(HANDOFF_DIR))/$(DESIGN)_ss.spef $(VIEW_CASES)/views/
+	@sed 's/get_ports {ing_valid}/get_ports {ing_valid_spare}/' $(HANDOFF_DIR)/$(DESIGN)_func.sdc \
+	  > $(VIEW_CASES)/views/$(DESIGN)_func.sdc
+	@cp $(VIEW_WORK)/sdc_func_written.txt $(VIEW_CASES)/
+	@-READBACK_STEP=sdc VIEW_CORNER=ss VIEW_MODE=func READBACK_SDC=$(VIEW_CASES)/views/$(DESIGN)_func.sdc \
+	  VIEW_DIR=$(VIEW_CASES)/views VIEW_WORK=$(VIEW_CASES) VIEW_THREADS=$(VIEW_THREADS) \
+	  $(PNR_RUN) scripts/read_back_views.tcl > $(VIEW_CASES)/read_sdc_ss_func.log 2>&1
+	python3 scripts/check_views.py $(VIEW_CHECK_ARGS:$(VIEW_WORK)=$(VIEW_CASES)) --checks sdc \
+	  --output $(VIEW_CASES)/sdc.txt > $(VIEW_CASES)/sdc.log; test $$? = 1 && grep "FAIL  sdc func" $(VIEW_CASES)/sdc.log
+	@awk '!done && /LAYER M4 ;/ {sub("M4", "M3"); done = 1} {print}' $(HANDOFF_DIR)/$(DESIGN).lef \
+	  > $(VIEW_CASES)/views/$(DESIGN).lef
+	python3 scripts/check_views.py $(VIEW_CHECK_ARGS:$(HANDOFF_DIR)=$(VIEW_CASES)/views) --checks lef \
+	  --output $(VIEW_CASES)/lef.txt > $(VIEW_CASES)/lef.log; test $$? = 1 && grep "FAIL  lef" $(VIEW_CASES)/lef.log
+	@cp $(VIEW_WORK)/ports_*.txt $(VIEW_WORK)/read_model_*.log $(VIEW_CASES)/
+	@awk 'NR == 1 {$$4 = $$4 + 5} {print}' $(VIEW_WORK)/ports_model_ss.txt > $(VIEW_CASES)/ports_model_ss.txt
+	python3 scripts/check_views.py $(VIEW_CHECK_ARGS:$(VIEW_WORK)=$(VIEW_CASES)) --checks liberty \
+	  --output $(VIEW_CASES)/liberty.txt > $(VIEW_CASES)/liberty.log; \
+	  test $$? = 1 && grep "FAIL  liberty ss" $(VIEW_CASES)/liberty.log
+	@awk '$$1 == 3 && $$2 == 5 {held = $$0; next} {print} $$1 == 3 && $$2 == 6 {print held}' \
+	  $(FLOW_DIR)/scan_chains.txt > $(VIEW_CASES)/scan_chains.txt
+	! python3 scripts/write_scan_chains.py --chains $(VIEW_CASES)/scan_chains.txt \
+	  --netlist $(HANDOFF_DIR)/$(DESIGN).v --liberty $(LIBS_SS) --output $(VIEW_CASES)/scan_chains_traced.txt
+	@$(MAKE) --no-print-directory scan_shift_cases > $(VIEW_CASES)/scan_shift_cases.log 2>&1
+	@cp $(HANDOFF_DIR)/simulation/* $(VIEW_CASES)/simulation/
+	@for suffix in log status; do \
+	  cp $(CHECK_DIR)/scan_shift_bad.$$suffix $(VIEW_CASES)/simulation/scan_shift.$$suffix; \
+	  cp $(CHECK_DIR)/bist_fault.$$suffix $(VIEW_CASES)/simulation/bist_sim.$$suffix; \
+	done
+	! python3 scripts/write_test_results.py --chains $(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt \
+	  --simulation $(VIEW_CASES)/simulation --output $(VIEW_CASES)/test_results.txt
+	@echo "views_cases: every check failed on its bad input"
 
 # Functional-mode timing of the placed design
 $(FLOW_DIR)/place_timing.md5: $(FLOW_DIR)/6_detail_place.odb $(FUNC_SDC) $(FLOW_COMMON) flow/report_timing.tcl FORCE

@@ -1,39 +1,59 @@
 # =============================================================================
-# views.tcl : hand-off views of the final layout, one corner a session
+# views.tcl : hand-off views of the final layout
 # =============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
-set_thread_count $thread_count
+set_thread_count $::env(VIEW_THREADS)
 
+set step     $::env(VIEW_STEP)
 set corner   $::env(VIEW_CORNER)
-set mode     $::env(VIEW_MODE)
 set view_dir $::env(VIEW_DIR)
-file mkdir $view_dir
+set work_dir $::env(VIEW_WORK)
+file mkdir $view_dir $work_dir
 
 foreach lib $::env(LIBS_[string toupper $corner]) {
   read_liberty $lib
 }
 read_db $::env(STAGE_INPUT)
-
-# -----------------------------------------------------------------------------
-# Constraints of the mode
-# -----------------------------------------------------------------------------
 set ::clock_tree_built 1
-set ::timing_view 1
-read_sdc sdc/${design_name}_$mode.sdc
-set_propagated_clock [all_clocks]
-read_spef $::env(STAGE_SPEF)
 
 # -----------------------------------------------------------------------------
-# Views
+# Parasitics, timing model and abstract of one corner
 # -----------------------------------------------------------------------------
-if {$corner eq "ss"} {
-  write_sdc -digits 1 $view_dir/${design_name}_$mode.sdc
-}
-if {$mode eq "func"} {
+# The timing model takes constraints without a driving cell, or the driver's
+# delay would stand in every arc at both corners.
+if {$step eq "model"} {
+  set ::timing_view 1
+  read_sdc sdc/${design_name}_func.sdc
+  set_propagated_clock [all_clocks]
+
+  # The kit has one set of extraction rules, so both corners get the same.
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $view_dir/${design_name}_$corner.spef
+  read_spef $view_dir/${design_name}_$corner.spef
+
   write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
     $view_dir/${design_name}_$corner.lib
+  if {$corner eq "ss"} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/$design_name.lef
+  }
 }
-if {$mode eq "func" && $corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/$design_name.lef
+
+# -----------------------------------------------------------------------------
+# Constraints of one mode, with its figures for the read-back
+# -----------------------------------------------------------------------------
+if {$step eq "sdc"} {
+  set mode $::env(VIEW_MODE)
+  read_sdc sdc/${design_name}_$mode.sdc
+  set_propagated_clock [all_clocks]
+  read_spef $view_dir/${design_name}_$corner.spef
+
+  write_sdc -digits 1 $view_dir/${design_name}_$mode.sdc
+
+  set figures [open $work_dir/sdc_${mode}_written.txt w]
+  foreach check {max min} {
+    puts $figures [format "%s %.1f %.1f" $check [sta::time_sta_ui [sta::worst_slack_cmd $check]] \
+      [sta::time_sta_ui [sta::total_negative_slack_cmd $check]]]
+  }
+  close $figures
 }
