@@ -909,13 +909,13 @@ Every flip-flop except those of the TAP and the reset synchronizers is a scan
 flip-flop (SDFH, which has only a QN output). There are 32 chains, stitched by
 placement after the first global placement, whose lengths differ by at most
 one flip-flop. That keeps the longest chain within 5% of the shortest. The
-placed netlist at 32 entries has 22,383 scan flip-flops in chains of 699 and
-700, with 7 lockup latches. The first stages of the data synchronizers are kept
-off the chain ends. A
-DLLx1 lockup latch is placed wherever a chain passes from one clock to
-another. Clock gates are ICGx1 cells behind a wrapper, with their test enable
-on ``scan_en``, and ``scan_en`` gets a buffer tree. Shift runs at 100 MHz with
-``clk`` and ``apb_clk`` in phase. A shift simulation through every chain
+routed netlist of run 21 has 25,001 scan flip-flops in chains of 781 and 782,
+with 3 lockup latches. The first stages of the data synchronizers are kept
+off the chain ends. A DLLx1 lockup latch is placed wherever a chain passes
+from one clock to another. The design has no clock gate: the clock gate
+wrapper is in the RTL but has no instance, and registers hold their value by
+enable. ``scan_en`` gets a buffer tree. Shift runs at 100 MHz with ``clk``
+and ``apb_clk`` in phase. A shift simulation through every chain
 checks the stitching on the final netlist.
 
 8.2 Memory BIST
