@@ -7,64 +7,185 @@ TARTU-SCH Integration Notes
 
 TARTU-SCH is delivered as one flat hard block, ``tartu_sch``, with 24 SRAM
 macros inside. It runs at 1.05 GHz in ASAP7 at the SS corner, 0.63 V and
-100 C. The behaviour at its pins is defined in the TARTU-SCH Interface
-Specification, and its design in the TARTU-SCH Specification. These notes
-give what the chip needs to place, connect, clock, test and power the block.
+100 C. The die is 284.364 by 219.240 um. The behaviour at its pins is defined
+in the TARTU-SCH Interface Specification, and its design in the TARTU-SCH
+Specification. These notes give what the chip needs to place, connect, clock,
+power and test the block, and describe the views that are handed over with
+it.
 
 2 Pins
 ======
 
-The pins are grouped by interface below, with the edge on which they are
-placed. Ports 0 to 7 are placed on the north edge and ports 8 to 15 on the
-south edge, each in port order from west to east, so the clusters should be
-arranged in the same order. Every valid and ready interface is registered on
-both sides of the pins inside the block. The input and output budgets of each
-interface, including the scan pins, are given in the TARTU-SCH Constraints,
-section 3.
+2.1 Placement
+-------------
+
+Every signal pin lies on the west, north or south edge. Ports 0 to 7 are on
+the north edge and ports 8 to 15 on the south edge, each in port order from
+west to east, so the clusters should be arranged in the same order. The west
+edge carries the other interfaces. The groups are listed below with the spans
+of the run-20 abstract (commit 4162935), measured from the south-west corner
+of the die. The abstract of the released block is the reference.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 12 18
+   :widths: 22 38 10 8 22
 
-   * - Interface
+   * - Group
      - Pins
      - Edge
-     - Clock
-   * - Core clock and reset
-     - ``clk``, ``rst_n``
+     - Layer
+     - Span (um)
+   * - Scan
+     - ``scan_mode``, ``scan_en``, ``scan_in[31:0]``, ``scan_out[31:0]``
      - West
-     - ``clk``
+     - M4
+     - y 29.2 to 44.8
    * - Ingress
      - ``ing_valid``, ``ing_ready``, ``ing_data[79:0]``
      - West
-     - ``clk``
-   * - Ports 0 to 7
-     - ``portN_work_valid``, ``portN_work_ready``, ``portN_work_data[71:0]``,
-       ``portN_cmd_valid``, ``portN_cmd_ready``, ``portN_cmd_data[47:0]``
-     - North
-     - ``clk``
-   * - Ports 8 to 15
-     - As ports 0 to 7
-     - South
-     - ``clk``
+     - M4
+     - y 89.8 to 109.2
+   * - Core clock and reset
+     - ``clk``, ``rst_n``
+     - West
+     - M4
+     - y 134.8 to 135.1
    * - APB
      - ``apb_clk``, ``apb_rst_n``, ``apb_paddr[11:0]``, ``apb_psel``,
        ``apb_penable``, ``apb_pwrite``, ``apb_pwdata[31:0]``,
        ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
      - West
-     - ``apb_clk``
+     - M4
+     - y 161.0 to 180.7
    * - TAP
      - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
      - West
-     - ``tck``
-   * - Scan
-     - ``scan_mode``, ``scan_en``, ``scan_in[31:0]``, ``scan_out[31:0]``
-     - West
-     - ``clk``, ``apb_clk``
+     - M4
+     - y 207.6 to 208.5
+   * - Port N, N = 0 to 7
+     - ``portN_work_valid``, ``portN_work_ready``, ``portN_work_data[71:0]``,
+       ``portN_cmd_valid``, ``portN_cmd_ready``, ``portN_cmd_data[47:0]``
+     - North
+     - M5
+     - Table below
+   * - Port N, N = 8 to 15
+     - As ports 0 to 7
+     - South
+     - M5
+     - Table below
 
-The ingress source is expected beside the west edge, since the ingress budget
-assumes the parser is adjacent. The clusters are far, and their budget allows
-for the wire.
+Each port has 124 pins in a slice of its edge, and the slices of the north
+and south edges are placed alike, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - North port
+     - South port
+     - Span (um)
+   * - 0
+     - 8
+     - x 3.95 to 33.47
+   * - 1
+     - 9
+     - x 39.23 to 68.75
+   * - 2
+     - 10
+     - x 74.51 to 104.03
+   * - 3
+     - 11
+     - x 109.79 to 139.31
+   * - 4
+     - 12
+     - x 145.07 to 174.59
+   * - 5
+     - 13
+     - x 180.30 to 209.82
+   * - 6
+     - 14
+     - x 215.58 to 245.10
+   * - 7
+     - 15
+     - x 250.86 to 280.38
+
+Every valid and ready
+interface is registered on both sides of the pins inside the block. The
+ingress source is expected beside the west edge, since the ingress budget
+assumes that the parser is adjacent. The clusters are far, and their budget
+allows for the wire.
+
+2.2 Budgets
+-----------
+
+Each input delay and output delay below is the share of the period that the
+chip takes outside the block. The minimum delay is 0 on every port. The
+derivation of what remains inside is given in the TARTU-SCH Constraints,
+section 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 18 18 18
+
+   * - Interface
+     - Clock
+     - Input delay
+     - Output delay
+     - Modes
+   * - Ingress
+     - ``clk``
+     - 380 ps
+     - 380 ps
+     - all
+   * - Core-cluster ports
+     - ``clk``
+     - 520 ps
+     - 520 ps
+     - all
+   * - APB
+     - ``apb_clk``
+     - 4,500 ps
+     - 4,500 ps
+     - all
+   * - TAP (``tms``, ``tdi``, ``tdo``)
+     - ``tck``
+     - 8,000 ps
+     - 8,000 ps
+     - all
+   * - Scan
+     - ``clk``
+     - 4,000 ps
+     - 4,000 ps
+     - shift
+   * - Scan
+     - ``clk``
+     - 380 ps
+     - 380 ps
+     - func, capture, mbist
+
+``tdo`` changes on the falling edge of ``tck``, and its output delay counts
+to the next rising edge. Every budget counts from the mean clock arrival at
+the block's registers of its clock, not from the clock pin. The hand-off
+constraints express this as a reference pin, the clock pin of the register
+nearest the mean arrival, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Clock
+     - Reference register (run 20)
+   * - ``clk``
+     - ``u_dispatch.dispatch_slot[0]$_DFFE_PP_``
+   * - ``apb_clk``
+     - ``u_regs.u_bridge.rdata_q[10]$_DFFE_PP_``
+   * - ``tck``
+     - ``u_tap.data_shift[2]$_DFFE_PP_``
+
+The budgets assume that every input is driven by a BUFx4_ASAP7_75t_R and that
+every output drives 4 fF. The reset pins have no input delay. Inside the
+block each reset is bounded to one period of its own clock, as described in
+the TARTU-SCH Constraints, section 5.1.
 
 3 Clocks and resets
 ===================
@@ -73,7 +194,8 @@ for the wire.
 ----------
 
 The three clocks are asynchronous to each other and need no phase relation in
-functional use. Their frequencies in each mode are listed below.
+functional use. Their frequencies and the levels of the test pins in each
+mode are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -106,36 +228,40 @@ functional use. Their frequencies in each mode are listed below.
      - 50 MHz
 
 In scan shift ``clk`` and ``apb_clk`` must come from one source, because
-the chains pass from one to the other through lockup latches.
+three chains pass from one to the other through lockup latches. A BIST run is
+started through the TAP, so no pin selects the memory BIST mode.
 
 3.2 Resets
 ----------
 
 Each reset pin is active low and asynchronous. ``rst_n`` and ``apb_rst_n``
 are synchronized inside the block, and ``trst_n`` resets the TAP controller
-directly, with TMS to be held high through its release. ``clk`` and
+directly, with ``tms`` to be held high through its release. ``clk`` and
 ``apb_clk`` must run while their resets are asserted, because all other
-flip-flops reset synchronously. The minimum
-lengths are listed below. The reasons are given in the TARTU-SCH
-Specification, section 5.2.
+flip-flops reset synchronously. The minimum lengths are listed below. The
+reasons are given in the TARTU-SCH Specification, section 5.2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 20 30 50
 
    * - Reset
      - Minimum length
      - Effect of this reset alone
    * - ``rst_n``
-     - 80 ``clk`` cycles
+     - 80 ``clk`` cycles (76.2 ns)
      - Clears all scheduling state, counters and port settings. The group
        table is kept.
    * - ``apb_rst_n``
-     - 8 ``apb_clk`` cycles
+     - 8 ``apb_clk`` cycles (80 ns)
      - Abandons an access in progress. The core is not affected.
    * - ``trst_n``
-     - 4 ``tck`` cycles
+     - 4 ``tck`` cycles (80 ns)
      - Resets the TAP controller. A BIST run continues.
+
+In shift and capture the reset synchronizers are bypassed, so ``rst_n`` and
+``apb_rst_n`` act directly from their pins. The tester must hold them
+inactive during a pattern and change them only between patterns.
 
 The resets can be released in any order. At power-up the sequence below is
 used.
@@ -147,7 +273,7 @@ used.
    of the core reset release. Registers can be accessed before it.
 4. Write ``PORT_CONFIG`` of each port and every group table word that
    multicast will use. The group table content is undefined after power-up.
-5. Run the memory BIST if it is wanted (section 5), then write the group
+5. Run the memory BIST if it is wanted (section 6.3), then write the group
    table again.
 6. Start traffic.
 
@@ -179,19 +305,118 @@ from the work transfer to the COMPLETE transfer to stay under
 4 ``N_INFLIGHT`` cycles less the block's own latency, as derived in the
 TARTU-SCH Specification, section 10.1.
 
-5 APB and TAP use
-=================
-
-5.1 Registers
--------------
-
-The registers are in the core domain, so an access takes several
+The registers are in the core domain, so an APB access takes several
 ``apb_clk`` cycles and ``apb_pready`` stays low until the core has answered.
 A group table word is written low half first and then high half, and the
 write of the high half writes the whole word. It is read low half first. The
 register map is in the TARTU-SCH Interface Specification, section 7.
 
-5.2 Memory BIST
+5 Power
+=======
+
+5.1 Grid
+--------
+
+The grid has rails on M1 and M2, straps on M5 to M7 over the rows and macros,
+and straps of 2 um on M8 and M9 in which VDD and VSS alternate every 3.2 um,
+so that each net has a strap every 6.4 um on both layers. The grid pins of
+the abstract are the M9 straps. Chip signals must not cross the block, since
+its signals use M1 to M7 and its grid takes M8 and M9.
+
+5.2 IR share
+------------
+
+The block's static IR drop is held to 3% per rail at 1.25 times its peak
+power, or 2.4% at the power of each of its two peak cases (parallel BIST and
+the sustained workload). At 0.63 V this is 15.1 mV per rail. The drop is
+analysed from ideal sources at the bump sites of section 5.3, so the drop of
+the chip up to those sites (package, bumps and any chip-level grid) adds to
+it. The chip's own share is therefore its total static budget less the
+block's 3%. The block's macro power for the analysis is 26 mW in BIST and at
+most 6.6 mW in the workload.
+
+5.3 Bump array
+--------------
+
+**Bump array assumed by the IR analysis.** The chip must place one 50 um
+checkerboard of VDD and VSS bumps over the die, landing on the M9 straps.
+The sites lie at x = 17.18 + 50i um (i = 0 to 5) and y = 9.62 + 50j um
+(j = 0 to 4) from the south-west corner of the die. A site is VDD where
+i + j is even and VSS where it is odd, which gives 15 bumps of each net. A
+strap of each net passes within 3.2 um of every site in both directions.
+
+**Drop figures of the bump array.** Not given yet. They will be taken from
+the sign-off IR analysis of the released layout, for each rail and both peak
+cases.
+
+6 Test access
+=============
+
+6.1 Scan
+--------
+
+The block has 32 scan chains from ``scan_in[i]`` to ``scan_out[i]``. The
+chip's test controller sets ``scan_mode`` = 1 for the whole test, and
+``scan_en`` selects shift (1) or capture (0). Clock gates are held open by
+``scan_en``. The TAP flip-flops and the reset synchronizers are not on the
+chains. In functional mode ``scan_mode`` and ``scan_en`` must be 0, and
+``scan_out`` must be ignored.
+
+Every scan flip-flop has only an inverting output, so ``scan_out[i]`` shows
+the bit shifted in inverted when its chain holds an odd number of
+flip-flops. The chains of run 20 (commit 4162935) are summarized below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Run 20
+   * - Chain length
+     - 781 or 782 flip-flops, 25,001 in all
+   * - Shift cycles per pattern
+     - 782, or 7.82 us at 100 MHz
+   * - Lockup latches
+     - One each on chains 22, 23 and 24, where the chain passes from
+       ``clk`` to ``apb_clk``. Each latch is clocked by ``clk`` and open
+       while it is low
+   * - Clocks on the chains
+     - ``clk`` on every chain, and ``apb_clk`` at the end of chains 22 to 24
+
+The chain descriptions of the hand-off set (section 7) give each chain's pins,
+length, polarity and flip-flops in shift order, with its lockup latches and
+the clocks on either side.
+
+6.2 TAP
+-------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
+captures 0b0001. Its instructions are listed below. Any other code selects
+BYPASS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Code
+     - Instruction
+     - Data register
+   * - 0b0001
+     - IDCODE
+     - 32 bits, 0x15C4D001, with manufacturer field 0. It is selected after
+       a TAP reset
+   * - 0b1000
+     - BIST
+     - 26 bits. Capture loads DONE (bit 0), BUSY (bit 1) and the fail flags
+       of the 24 macros (bits 25:2)
+   * - 0b1111
+     - BYPASS
+     - 1 bit
+
+The IDCODE is a constant of the block, so a chip that needs its own
+manufacturer code must have the block rebuilt with it.
+
+6.3 Memory BIST
 ---------------
 
 The BIST tests all 24 macros in parallel and is run through the TAP in the
@@ -214,79 +439,138 @@ During the run no traffic is accepted, every ``work_valid`` is low and the
 registers keep their values. ``BIST_CYCLES`` reports the length of the last
 run.
 
-The TAP's IDCODE is 0x15C4D001, with manufacturer field 0. The value is a
-constant of the block's TAP, so a chip that needs its own manufacturer code
-must have the block rebuilt with it.
-
-6 Scan
-======
-
-The block has 32 scan chains from ``scan_in[i]`` to ``scan_out[i]``, balanced
-to within one flip-flop (699 or 700 flip-flops on the placed netlist). A
-pattern therefore takes 700 shift cycles, or 7 us at 100 MHz. The chip's test
-controller sets ``scan_mode`` = 1 for the whole test, and ``scan_en`` selects
-shift (1) or capture (0). In scan mode the reset synchronizers are bypassed,
-so each reset acts directly from its pin and must be held inactive during
-shift. Clock gates are held open by ``scan_en``. The TAP flip-flops and the
-reset synchronizers are not on the chains. In functional mode ``scan_mode``
-and ``scan_en`` must be 0, and ``scan_out`` must be ignored.
-
-The chain descriptions list each chain's flip-flops in shift order, with its
-length and the lockup latches. They are delivered with the other views.
-
 7 Hand-off views
 ================
 
-The views delivered to the chip team are listed below. ``make views`` builds
-them from the routed layout and collects them in ``build/flow/views/``.
+7.1 Contents
+------------
+
+``make views`` builds the hand-off set from the final layout into
+``build/handoff/``. The files are listed below with the way each is made.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 64
+   :widths: 32 68
+
+   * - File
+     - Content and origin
+   * - ``tartu_sch.gds``
+     - The routed block, with the standard cells' layouts merged by the GDS
+       step of the flow. The kit has no layout for the SRAM macros, so they
+       stay empty cells of their names (black boxes)
+   * - ``tartu_sch.lef``
+     - Abstract with the outline, the signal pins on their edges and layers
+       (section 2.1), the VDD and VSS straps on M9 as grid pins, and
+       obstructions over the whole die on M1 to M9
+   * - ``tartu_sch_ss.lib``, ``tartu_sch_ff.lib``
+     - Timing models of the SS and FF corners, each written by the timer in
+       a session with that corner alone, from the functional constraints
+       without a driving cell and with the parasitics of the layout
+   * - ``tartu_sch.v``
+     - Netlist of the final layout, with scan flip-flops and lockup latches,
+       without taps and fill. The netlist simulations run on this file
+   * - ``tartu_sch_ss.spef``, ``tartu_sch_ff.spef``
+     - Parasitics of the final layout for the slow and fast corners, each
+       extracted in that corner's session. The kit has a single set of
+       extraction rules, so both hold the same values
+   * - ``tartu_sch_func.sdc``, ``_shift``, ``_capture``, ``_mbist``
+     - Constraints of each mode, written by the timer from the project's
+       constraints with the clock tree built. Each stands alone, with every
+       port budget as a number and the reference pins of section 2.2
+   * - ``tartu_sch_scan_chains.txt``
+     - Chain descriptions traced in the netlist from each ``scan_out`` pin
+       (section 6.1)
+   * - ``tartu_sch_test_results.txt``, ``simulation/``
+     - Scan shift through every chain, the BIST run, and the BIST run with
+       one read bit of a link macro forced wrong, all on ``tartu_sch.v``,
+       with a result for each chain and macro and the simulation logs
+   * - ``tartu_sch_view_checks.txt``
+     - Results of the checks of section 7.2
+   * - ``tartu_sch_manifest.txt``
+     - Size, SHA-256 checksum and building commit of every file. The GDS
+       carries the commit of the layout, and the others that of the views
+       step
+
+7.2 Checks
+----------
+
+``make views`` checks each view as listed below and fails if any check
+fails, after every file is written. ``make views_cases`` shows each check
+failing on a bad copy of its input. The last column gives the trial on the
+run-20 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
 
    * - View
-     - Content
-   * - Layout (GDS), ``tartu_sch_final.gds``
-     - The routed block with the standard cells' layouts merged. The SRAM
-       macros of the kit have no layout and stay empty cells of their name
-   * - Abstract (LEF), ``tartu_sch.lef``
-     - Outline, pins on M4 (west) and M5 (north and south), blockages, and
-       the M9 grid pins
-   * - Timing models (Liberty), ``tartu_sch_ss.lib`` and ``tartu_sch_ff.lib``
-     - One for the SS corner and one for the FF corner, each written in a
-       session with that corner alone
-   * - Netlist, ``tartu_sch_final.v``
-     - The routed netlist with scan flip-flops and lockup latches
-   * - Parasitics (SPEF), ``tartu_sch_final.spef``
-     - Extracted from the routed layout with the kit's single set of rules,
-       which serves both corners
-   * - Constraints (SDC), ``tartu_sch_MODE.sdc``
-     - One for each mode (func, shift, capture, mbist), written after the
-       clock tree with the port delays taken from it, as described in the
-       TARTU-SCH Constraints
-   * - Scan chain descriptions, ``scan_chains.txt``
-     - Each chain's flip-flops in shift order with its lockup latches
+     - Check
+     - Run 20 (trial)
+   * - Constraints
+     - No file reads another. Each is read back on ``tartu_sch.v`` with the
+       slow-corner parasitics without a warning, and gives the same worst
+       and total negative slack as the session that wrote it
+     - All four equal, no warning
+   * - Abstract
+     - Every netlist port is a pin on the edge and layer of the floorplan,
+       the supplies are on M9, and M1 to M9 are blocked over the die
+     - 2,222 signal pins
+   * - Timing models
+     - Each model is read back with the abstract in a wrapper and timed with
+       the functional constraints. Setup and hold slack of 20 named ports of
+       the ingress, a north port, a south port, APB and the TAP must be
+       within 2 ps of the flat block's at the same corner
+     - Within 0.8 ps at SS and 0.4 ps at FF
+   * - Parasitics
+     - Same design, same nets and the same total of each net at both corners
+     - 133,464 nets
+   * - Layout
+     - One top cell ``tartu_sch`` with the extent of the outline, and no
+       empty cell other than the macros
+     - Pass
+   * - Chains
+     - The chains traced in the netlist match the stitch's list stage by
+       stage, and the polarity follows the flip-flop count
+     - 32 chains match
+   * - Simulations
+     - Every chain shifts its pattern. BIST passes 24 of 24, flags the
+       forced macro alone, and a bench expecting no flag fails on it
+     - Pass
 
-Each timing model is written from constraints without a driving cell on the
-inputs, so that the clock-to-output and hold arcs are those of the block
-alone. The macros have a typical timing view only, so figures that rest on
-them are estimates.
+7.3 Use of the timing models
+----------------------------
 
-8 Power
-=======
+Each model holds the clock insertion delay of the block as clock-tree arcs on
+its clock pins, which a timer adds only to a propagated clock. The chip must
+time the block's clocks as propagated, or the block's registers are timed as
+if clocked at the pin. On run 20 the insertion of ``clk`` at a sharp edge is
+243 to 282 ps at SS and 149 to 177 ps at FF. The models leave out the driving
+cell, so the chip's own driver counts once. Their arcs cover the pins only,
+and the paths inside the block are timed by its own sign-off.
 
-The grid has rails on M1 and M2, straps on M5 to M7 over the rows and macros,
-and a mesh on M8 and M9 with a VDD and VSS pair every 25 um. The grid pins are
-on M9. The chip must place VDD and VSS bumps on a 50 um pitch over the block,
-landing on the M9 mesh, as assumed in the block's IR analysis. Chip signals
-should not cross the block, since its signals use M1 to M7 and its grid takes
-M8 and M9.
+The timer leaves exceptions with ``-to`` or ``-through`` out of a model. In
+the block's constraints these bound the paths between its clocks, which lie
+inside the block and have no arc in the model.
 
-The block's static IR drop is held to 3% per rail at 1.25 times its peak
-power, or 2.4% at the power of each of its two peak cases (parallel BIST and
-the sustained workload). At 0.63 V this is 15.1 mV per rail. The drop is
-analysed from ideal sources at the bumps over the block. The drop of the chip
-up to those bumps (package, bumps and chip-level grid) adds to it, so the
-chip's own share is its total static budget less the block's 3%. The block's
-peak power for both cases is reported by the project's IR script, and its
-macro power is 26 mW in BIST and at most 6.6 mW in the workload.
+The hand-off constraints name the block's registers as reference pins, so
+they serve flat timing on ``tartu_sch.v`` with its parasitics. With the
+timing model the chip uses its own constraints for the block's pins.
+
+8 Known limits
+==============
+
+The SRAM macros have a typical timing view only. Every figure that rests on
+their timing is an estimate, including the slack of paths through the macros
+and the arcs of the timing models that start or end at them. The sign-off
+derates their delays by 10% each way.
+
+The macros have no layout in the kit. The GDS holds them as empty cells, and
+DRC and LVS of the block see them only through their abstracts.
+
+The abstract blocks M1 to M9 over the whole die, so no chip wire can cross the
+block. The M9 grid pins lie within that blockage, and the bumps land on them
+from above.
+
+The views of run 20 are a trial of the views scripts on a layout that is not
+signed off. The release set is built from the signed-off layout, and its
+manifest names the commits of its layout and views.
