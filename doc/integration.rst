@@ -358,9 +358,9 @@ cases.
 The block has 32 scan chains from ``scan_in[i]`` to ``scan_out[i]``. The
 chip's test controller sets ``scan_mode`` = 1 for the whole test, and
 ``scan_en`` selects shift (1) or capture (0). The block has no clock gates,
-so every scan flip-flop is clocked in both. The TAP flip-flops and the reset synchronizers are not on the
-chains. In functional mode ``scan_mode`` and ``scan_en`` must be 0, and
-``scan_out`` must be ignored.
+so every scan flip-flop is clocked in both. The TAP flip-flops and the reset
+synchronizers are not on the chains. In functional mode ``scan_mode`` and
+``scan_en`` must be 0, and ``scan_out`` must be ignored.
 
 Every scan flip-flop has only an inverting output, so ``scan_out[i]`` shows
 the bit shifted in inverted when its chain holds an odd number of
