@@ -832,12 +832,14 @@ pairs at the pitch given.
      - 10.8
      - Straps
    * - M8, M9
-     - 1.6
-     - 25.0
+     - 2.0
+     - 6.4
      - Mesh, fed from the bumps on M9
 
-Supply enters from bumps on a 50 um pitch over the block, which land on every
-second pair of the M9 mesh. The vias between M6 and M7 and between M8 and M9
+Supply enters from bumps on a 50 um pitch over the block, with VDD and VSS
+alternating as on a checkerboard, 15 of each. A strap of each net passes
+within 3.2 um of every bump site in both directions. The sites are listed in
+the TARTU-SCH Constraints, section 6. The vias between M6 and M7 and between M8 and M9
 are given a cut pitch, because the default via arrays break the spacing rules
 of the kit.
 
