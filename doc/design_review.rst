@@ -237,3 +237,58 @@ The findings of the second review, with their fixes, are listed below.
        and 3.271 cycles per delivery at seeds 1 to 3 (RTL d47adb9), against
        4.747 before. The core test ``onebank`` gives 3.765 cycles per
        delivery on all 256 lists of one bank.
+
+4 Mutant survivors
+==================
+
+The sign-off's mutant check on the testbench of commit d6ed050 caught 27 of
+30 mutants over all modules and 19 of 20 in control logic. Each of the four
+survivors was then given a test, and each test was run on a copy of the RTL
+of commit 02edd1f with the mutant written in by hand. The survivors and the
+outcome of their tests are listed below. With these tests the mutant check on
+the testbench of commit dc2e99b catches 29 of 30 over all modules and 20 of
+20 in control logic, and survivor 15 alone is left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 35 30
+
+   * - No.
+     - Mutant
+     - Test
+     - Outcome
+   * - 0
+     - The write buffer of head and tail bank 2 counts entry 5 inverted, so
+       the bank holds issue at two entries where it should allow a third.
+     - ``+test=link_macro`` streams the same 200 words from a core reset on
+       each head and tail bank in turn, with tags that differ in bits 1:0
+       alone, and requires every transfer at the pins in the same cycle.
+     - Caught. Bank 2 parts from bank 0 at transfer 32 to 49 of 600 at
+       seeds 1 to 4.
+   * - 4
+     - The staged low half of the group table resets with bit 30 set.
+     - ``+test=registers_tap`` writes the high half of group word 7 alone
+       after a core reset and reads 0 in its low half, as the TARTU-SCH
+       Interface Specification, section 7.3, states.
+     - Caught. The low half reads 0x40000000.
+   * - 15
+     - Bit 4 of the returned-slot count is read as 0 in the issue bound, so
+       issue resumes at 16 returned slots.
+     - ``+test=complete_burst``. Every port holds its entries until the
+       in-flight table is full and then completes all of them at once, while
+       ingress takes a word in every cycle.
+     - Open. The run reaches 16 returned slots, and at seed 1 the RTL as
+       written overflows the 16-slot queue (assertion "returned-slot queue
+       overflow"; with assertions off, descriptors are delivered twice). An
+       early COMPLETE returns its slot past the issue hold, one a cycle, and
+       the queue drains about one slot in two cycles while ingress refills
+       the free-slot buffers. The run stays out of the bench's list until
+       the RTL is changed, so the mutant survives.
+   * - 103
+     - The write enable of the atomic-queue macro ignores the BIST bus, so
+       each BIST read of that macro is made as a write of the expected
+       value, which the old model answered with the right data.
+     - The macro models keep the last read data through a write cycle,
+       since the macro's views leave that output open. ``+test=bist`` then
+       reads stale data from the macro.
+     - Caught. Fail flag of macro 22.
