@@ -56,7 +56,8 @@
       "+test=multicast",
       "+test=switching",
       "+test=hot_tags",
-      "+test=stress"
+      "+test=stress",
+      "+test=complete_burst"
     ]
   },
   "spec": "doc/interface.rst",

@@ -8,6 +8,7 @@ module sch_list_engine
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        issue_allowed,
+  input  logic                        return_room,
 
   // commands from the ports
   input  logic                        command_valid,
@@ -308,7 +309,10 @@ module sch_list_engine
   assign side_take = command_valid & early_good & (~early_entry.listed | early_behind)
                    & side_count != 3'(SIDE_DEPTH);
   assign side_push = side_take & (~early_entry.listed | ~early_unicast);
-  assign side_pop  = side_count != 3'd0 & ~decided_free_second_valid;
+  // A side slot enters the returned-slot queue only while that queue holds at
+  // most four, the bound that issue also keeps. Otherwise early completions
+  // refill it faster than it drains and overflow its 16 places.
+  assign side_pop  = side_count != 3'd0 & ~decided_free_second_valid & return_room;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

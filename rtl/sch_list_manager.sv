@@ -160,13 +160,16 @@ module sch_list_manager
   logic [SLOT_W-1:0]     free_second_slot;
   logic [4:0]            return_count;
   logic                  issue_allowed;
+  logic                  return_room;
   logic                  engine_busy;
   logic [1:0][LINK_COUNT-1:0] link_occupancy;
   logic [1:0][LINK_COUNT-1:0] link_pending;
   logic [3:0][LIST_COUNT-1:0] list_occupancy;
 
+  assign return_room = return_count <= 5'd4;
+
   always_comb begin
-    issue_allowed = ~clearing & atomic_room & return_count <= 5'd4;
+    issue_allowed = ~clearing & atomic_room & return_room;
     for (int m = 0; m < 2; m++) begin
       issue_allowed &= link_occupancy[m] <= LINK_COUNT'(6);
     end
@@ -179,6 +182,7 @@ module sch_list_manager
     .clk                 (clk),
     .rst_n               (rst_n),
     .issue_allowed       (issue_allowed),
+    .return_room         (return_room),
     .command_valid       (command_valid),
     .command_port        (command_port),
     .command_word        (command_word),
