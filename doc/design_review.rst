@@ -9,8 +9,9 @@ The architecture of TARTU-SCH was reviewed before design work by working
 concrete cases through it against the requirements. Findings R1 to R14 come
 from the review of the first architecture. Findings S1 to S6 come from a
 review of the changed architecture, and their fixes are part of the design
-described in the TARTU-SCH Specification. S7 was found later by a testbench
-run. Every finding below was shown with a failing case.
+described in the TARTU-SCH Specification. S7 and S8 were found later by
+testbench runs, and L1 to L6 by a review of the routed layout. Every finding
+below was shown with a failing case.
 
 Tests are runs of the top-level testbench, named by their plusarg
 (``+test=NAME``), the protocol models run by ``make model``, and the
@@ -237,6 +238,19 @@ The findings of the second review, with their fixes, are listed below.
        and 3.271 cycles per delivery at seeds 1 to 3 (RTL d47adb9), against
        4.747 before. The core test ``onebank`` gives 3.765 cycles per
        delivery on all 256 lists of one bank.
+   * - S8
+     - Found by the testbench. Every port completes its whole share of the
+       in-flight table at once while ingress runs. Early completions return
+       their slots past the issue hold, one a cycle, and the returned-slot
+       queue drains about one slot in two cycles, so its 16 places overflow
+       and descriptors are delivered twice.
+     - Serious
+     - A side slot enters the returned-slot queue only while the queue holds
+       at most four, the bound that issue keeps. The queue is then filled
+       only from operations issued at four or fewer, at most two slots a
+       cycle for five cycles, and by that count it holds at most 16.
+     - ``+test=complete_burst`` passes at seeds 1 to 8 (RTL eba9df5), and
+       overflowed at seed 1 before.
 
 4 Mutant survivors
 ==================
@@ -277,13 +291,14 @@ the testbench of commit dc2e99b catches 29 of 30 over all modules and 20 of
      - ``+test=complete_burst``. Every port holds its entries until the
        in-flight table is full and then completes all of them at once, while
        ingress takes a word in every cycle.
-     - Open. The run reaches 16 returned slots, and at seed 1 the RTL as
-       written overflows the 16-slot queue (assertion "returned-slot queue
-       overflow"; with assertions off, descriptors are delivered twice). An
-       early COMPLETE returns its slot past the issue hold, one a cycle, and
-       the queue drains about one slot in two cycles while ingress refills
-       the free-slot buffers. The run stays out of the bench's list until
-       the RTL is changed, so the mutant survives.
+     - The run reaches 16 returned slots, and at seed 1 the RTL of commit
+       e8e9b45 overflowed the 16-slot queue (assertion "returned-slot queue
+       overflow"; with assertions off, descriptors were delivered twice). An
+       early COMPLETE returned its slot past the issue hold, one a cycle,
+       while the queue drained about one slot in two cycles. Since commit
+       eba9df5 such a slot enters the queue only while it holds at most
+       four, and ``+test=complete_burst`` joins the bench and passes at
+       seeds 1 to 8. Whether the mutant is now caught has not been run.
    * - 103
      - The write enable of the atomic-queue macro ignores the BIST bus, so
        each BIST read of that macro is made as a write of the expected
