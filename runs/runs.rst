@@ -41,6 +41,8 @@ No.   Record                     RTL       Stage reached        WNS (ps)  TNS (n
 18    signoff_first_runs         748eb55   sign-off             +3.4      0.0       12.3       50 trk    0    19,881      66.06%
 19    signoff_first_runs         748eb55   GDS                  +2.6      0.0       6.0        74 trk    0    19,772      65.88%
 20    signoff_first_runs         4162935   GDS                  +2.4      0.0       4.9        73 trk    0    19,801      65.93%
+21    layout_review_closure      db80fea   sign-off             +8.8      0.0       6.8        109 trk   0    19,412      65.87%
+22    layout_review_closure      eba9df5   GDS                  +5.8      0.0       8.6        113 trk   0    19,812      66.52%
 ====  =========================  ========  ===================  ========  ========  =========  ========  ===  ==========  =====
 
 Run 2 gives the synthesis estimate of the miss, and its area is the
@@ -59,4 +61,7 @@ and M9 straps of commit fa0a345. Run 18 has the two crossing fixes of
 commits 02edd1f and 748eb55 and is the layout of the second full sign-off
 run, whose row gives the flow's final figures. Run 19 limits setup repair
 behind the clock tree to failing paths, which broke the scan-enable slew,
-and run 20 repairs slew ahead of it.
+and run 20 repairs slew ahead of it. Run 21 has the fixes of the layout review
+(the RVT XOR2 and XNOR2 left out, and M8 and M9 straps every 6.4 um) and is
+the layout of the third full sign-off run. Run 22 has the RTL fix of finding
+S8.
