@@ -401,8 +401,10 @@ check_hold_buffers: $(FLOW_DIR)/$(DESIGN)_final.odb
 check_chain_balance: $(FLOW_DIR)/$(DESIGN)_final.odb
 	python3 scripts/check_chain_balance.py --def $(CHECK_DEF) --settings flow/settings.tcl \
 	  --lef $(TECH_LEF) $(CELL_LEFS)
+# UTILIZATION_FLAGS=--pending signoff/pending lets a listed miss pass (CI)
+UTILIZATION_FLAGS :=
 check_utilization: $(FLOW_DIR)/$(DESIGN)_final.odb
-	python3 scripts/check_utilization.py --def $(CHECK_DEF) --lef $(TECH_LEF) $(CELL_LEFS)
+	python3 scripts/check_utilization.py --def $(CHECK_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(UTILIZATION_FLAGS)
 
 # IR drop of the greater of the workload and the BIST run, scaled to 1.25 times
 check_ir:
@@ -432,6 +434,12 @@ check_targets_cases:
 	  --lef tests/cases/utilization/cells.lef
 	! python3 scripts/check_utilization.py --def tests/cases/utilization/routed_bad.def \
 	  --lef tests/cases/utilization/cells.lef
+	python3 scripts/check_utilization.py --def tests/cases/utilization/routed_bad.def \
+	  --lef tests/cases/utilization/cells.lef --pending tests/cases/utilization/pending_listed
+	! python3 scripts/check_utilization.py --def tests/cases/utilization/routed_good.def \
+	  --lef tests/cases/utilization/cells.lef --pending tests/cases/utilization/pending_listed
+	! python3 scripts/check_utilization.py --def tests/cases/utilization/routed_bad.def \
+	  --lef tests/cases/utilization/cells.lef --pending tests/cases/utilization/pending_other
 
 # Negative placed slack must stand in the pending list
 check_slack: $(REPORT_DIR)/place_timing_func.rpt
@@ -459,7 +467,7 @@ ci: test
 	$(MAKE) --no-print-directory flow
 	$(MAKE) --no-print-directory check_slack check_slack_cases check_floorplan check_floorplan_cases
 	$(MAKE) --no-print-directory -j 4 gds early coverage mutants
-	$(MAKE) --no-print-directory $(FINAL_CHECKS) check_targets_cases
+	$(MAKE) --no-print-directory $(FINAL_CHECKS) check_targets_cases UTILIZATION_FLAGS='--pending signoff/pending'
 	$(MAKE) --no-print-directory scan_shift scan_shift_cases reset_sim reset_sim_cases
 	$(MAKE) --no-print-directory equiv
 

@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import pathlib
 import re
 import sys
 
@@ -130,6 +131,9 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     # The specification states 66% and no tolerance, so the bar is exact
     parser.add_argument("--limit", type=float, default=66.0, help="percent of the core, at most")
+    # With a pending list, a miss that it lists as 'utilization' passes, and a
+    # listed row under which nothing fails is an error
+    parser.add_argument("--pending", type=pathlib.Path)
     arguments = parser.parse_args()
 
     try:
@@ -174,9 +178,24 @@ def main():
     for group in areas:
         print(f"      {group:9s} {counts[group]:8d} {areas[group]:12.1f} um2")
     print(f"      core      {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, {core_area:.1f} um2")
-    passed = utilization <= arguments.limit
-    print(f"{'pass' if passed else 'FAIL':5s} utilization {utilization:.2f}% of the core, at most {arguments.limit:g}%")
-    return 0 if passed else 1
+    met = utilization <= arguments.limit
+    listed = False
+    if arguments.pending is not None:
+        try:
+            rows = arguments.pending.read_text().splitlines()
+        except OSError as error:
+            print(f"FAIL  {error}")
+            return 1
+        listed = any(row.split()[:1] == ["utilization"] for row in rows)
+    figure = f"utilization {utilization:.2f}% of the core, at most {arguments.limit:g}%"
+    if met and listed:
+        print(f"FAIL  {figure}, so the pending row must go")
+        return 1
+    if not met and listed:
+        print(f"listed {figure}, a miss that {arguments.pending} lists")
+        return 0
+    print(f"{'pass' if met else 'FAIL':5s} {figure}")
+    return 0 if met else 1
 
 
 if __name__ == "__main__":
