@@ -345,9 +345,30 @@ The sites lie at x = 17.18 + 50i um (i = 0 to 5) and y = 9.62 + 50j um
 i + j is even and VSS where it is odd, which gives 15 bumps of each net. A
 strap of each net passes within 3.2 um of every site in both directions.
 
-**Drop figures of the bump array.** Not given yet. They will be taken from
-the sign-off IR analysis of the released layout, for each rail and both peak
-cases.
+The sign-off IR analysis of run 21 (layout of commit db80fea) fed each bump
+at one point, the crossing of its net's straps nearest the site, and gave the
+drops below. They rest on the macros' typical-only models and on the macro
+power stated in section 5.2, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Case
+     - VDD
+     - VSS
+     - Power
+   * - Sustained workload
+     - 1.77%
+     - 1.83%
+     - workload run of the testbench
+   * - Parallel BIST
+     - 1.76%
+     - 1.79%
+     - 145.8 mW
+
+At 1.25 times the worse case the block drops 2.29% on VSS, against its 3%.
+The layout of run 22 has the same grid, and its drop has not been analysed.
 
 6 Test access
 =============
