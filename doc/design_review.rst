@@ -298,7 +298,8 @@ the testbench of commit dc2e99b catches 29 of 30 over all modules and 20 of
        while the queue drained about one slot in two cycles. Since commit
        eba9df5 such a slot enters the queue only while it holds at most
        four, and ``+test=complete_burst`` joins the bench and passes at
-       seeds 1 to 8. Whether the mutant is now caught has not been run.
+       seeds 1 to 8. The mutant check at eba9df5 then catches
+       30 of 30 and 20 of 20, survivor 15 included.
    * - 103
      - The write enable of the atomic-queue macro ignores the BIST bus, so
        each BIST read of that macro is made as a write of the expected
@@ -307,3 +308,70 @@ the testbench of commit dc2e99b catches 29 of 30 over all modules and 20 of
        since the macro's views leave that output open. ``+test=bist`` then
        reads stale data from the macro.
      - Caught. Fail flag of macro 22.
+
+5 Layout review
+===============
+
+The routed layout of run 18 and the files behind it were reviewed by reading
+them, with no flow run. The findings below were fixed at their cause and,
+but for L3, covered by run 21, the layout of commit db80fea. Its sign-off run
+from commit 8168337 and its own checks are recorded in the runs document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The IR analysis put VDD and VSS each on a 50 um array of its own,
+       offset by 21.4 um, so 54 bumps fed the block, with neighbours 30.3 um
+       apart. Bumps on a 50 um pitch give 30 sites over the die, shared by
+       both nets. With the old mesh the checkerboard drops 4.16% on VDD.
+     - Serious
+     - One 50 um checkerboard of 15 VDD and 15 VSS sites. The M8 and M9
+       straps of each net come every 6.4 um instead of 25 um.
+     - Run 21 sign-off IR check at both powers: workload VDD 1.77%, VSS
+       1.83%; BIST VDD 1.76%, VSS 1.79%; limit 2.4%.
+   * - L2
+     - The RVT fast-corner Liberty has a third arc through XOR2 and XNOR2
+       (x1, x2) that the slow-corner Liberty lacks, so with both corners
+       loaded the layout stages dropped it at the fast corner, and hold
+       repair did not see it.
+     - Serious
+     - The four cells are kept out of synthesis and every repair.
+     - Run 21 layout and sign-off logs hold no such warning. Sign-off hold
+       at FF +13.3 ps.
+   * - L3
+     - The clocks, sdc, constrained and exceptions checks were never judged:
+       the constraint audit timed out on run 18 beside other runs.
+     - Serious
+     - The full sign-off runs with nothing else heavy on the machine and a
+       tripled time-out.
+     - Open. The run-21 sign-off had not finished the audit at landing: the
+       functional and shift modes at SS had run past 80 minutes, and capture
+       and BIST had not started.
+   * - L4
+     - The specification still planned about 82,000 cells from estimates at
+       128 entries, while the block synthesizes 109,616 at 32.
+     - Minor
+     - The unit table gives each unit's synthesized cells at 32 entries,
+       and the planned total is the measured one.
+     - TARTU-SCH Specification, unit sizes, from the synthesis of commit
+       db80fea.
+   * - L5
+     - Four mutants survived with reasons but no better test.
+     - Minor
+     - Each survivor got a test, listed in section 4. The test of survivor
+       15 found S8.
+     - Mutant check at dc2e99b: 29 of 30 and 20 of 20; at eba9df5, with the
+       S8 fix, 30 of 30 and 20 of 20.
+   * - L6
+     - The README picture showed the wiring over everything and took 1.4 MB.
+     - Minor
+     - The picture is drawn from the DEF with cells coloured by unit,
+       macros labelled, pins on their edges and no wiring.
+     - ``make layout_picture`` on the run-21 layout.
