@@ -147,5 +147,7 @@ took over 80 minutes, against about 20 minutes for a whole sign-off run at
 90,000 cells that the machine's notes give.
 
 Run 22 has had no sign-off run and no IR analysis. The hand-off views have
-been built only from run 20, as a trial of their scripts. CI was not measured
-in a clean clone this session.
+been built only from run 20, as a trial of their scripts. CI (``.ci/run``) ran
+in a clean clone with an empty HOME at commit 3c4e3c6 and passed in 3,434 s,
+beside the last part of the run-21 sign-off on two cores. It built run 22,
+whose utilization passed as the listed miss.
