@@ -34,6 +34,7 @@ export CELL_LEFS    := $(foreach vt,$(VT_FLAVOURS),$(LEF_DIR)/asap7sc7p5t_28_$(v
 # to the RTL's wrappers.
 export SYNTH_TOP      := tartu_sch
 export SYNTH_EFFORT   := high
+export SYNTH_TRIES    := 4
 export SYNTH_THREADS  := 8
 export SYNTH_LIBS     := $(LIBS_SS)
 #
