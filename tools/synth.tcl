@@ -35,7 +35,11 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $sdc_file
 # -----------------------------------------------------------------------------
 # Build
 # -----------------------------------------------------------------------------
-synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
+# The netlist hangs on the order in which gates are met: the one-gate fix of
+# finding S8 drew 112,907 cells (36,422 um2) against 109,616 (36,127 um2)
+# before it. Several draws, of which the best by the estimate of period and
+# area stands, take that chance out: 4 gave 108,945 cells (36,111 um2).
+synthesize -effort $::env(SYNTH_EFFORT) -tries $::env(SYNTH_TRIES) -stages $out_dir/stages
 
 write_netlist -flat $out_dir/tartu_sch.v
 write_register_record -flat $out_dir/registers.tsv
