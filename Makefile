@@ -478,9 +478,11 @@ ci: test
 SIGNOFF_CHECKS := check_floorplan check_slvt check_hold_buffers check_chain_balance check_utilization \
                   scan_shift reset_sim bist_sim bist_sim_cases equiv
 SIGNOFF_FLAGS  :=
+# Six cores let the four constraint audits, the long pole, start early
+SIGNOFF_JOBS   := 6
 signoff: gds views
 	@mkdir -p build
-	@{ $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j 4 --out build/signoff-full \
+	@{ $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff-full \
 	  > build/signoff-full.log 2>&1; echo $$? > build/signoff-full.status; } & \
 	{ $(SIGNOFF) run $(SIGNOFF_CONFIG) -D case=bist --only power,ir -j 2 --out build/signoff-bist \
 	  > build/signoff-bist.log 2>&1; echo $$? > build/signoff-bist.status; } & \

@@ -5,9 +5,12 @@ include = "signoff/tartu_sch.limits.toml"
 name    = "tartu_sch-$case"
 design  = "design.json"
 
-# The constraint audit of 108,000 cells outran the 60-minute time-out in the
-# run-18 sign-off, beside other runs on the machine.
-patience = 3
+# The constraint audit times every input port on its own, and each such
+# search covers the whole routed layout: 5 to 6 s a port with one thread at
+# 110,000 cells, before and again after the path exceptions (a timer run on
+# the run-21 layout). With about 960 inputs that is some three hours a mode on
+# an idle core, above the 180 minutes of patience 3 (run 21's audits ran out).
+patience = 6
 
 # case = "bist" times the IR check at the power of a parallel BIST run
 [vars]
