@@ -68,21 +68,67 @@ report_corners "routed" $timing_report
 report_checks -path_delay max -corner ss -slack_max 0 -group_path_count 40 -format end >> $timing_report
 
 # -----------------------------------------------------------------------------
+# BIST mode
+# -----------------------------------------------------------------------------
+# The flow's constraints leave the BIST run flag free. Held active, as the BIST
+# mode's constraints (sdc/tartu_sch_mbist.sdc) hold it, it puts constants on
+# inputs of the full adders that count error events, and the timer then takes
+# their conditional arcs, up to 10 ps slower each than the default arc that it
+# takes for unknown inputs. Run 23 missed setup at SS by 13.5 ps in that mode
+# alone, from g_port[5].u_port.command_error to u_regs.error_events[18]. Each
+# round therefore also times and repairs setup with these constants.
+set bist_run_pin [get_pins -of_objects [get_cells {u_mbist.active$*}] -filter "direction == output"]
+set bist_running [expr {[get_property $bist_run_pin lib_pin_name] eq "QN" ? 0 : 1}]
+
+proc bist_mode {on} {
+  if {$on} {
+    set_case_analysis 0 [get_ports scan_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis $::bist_running $::bist_run_pin
+  } else {
+    unset_case_analysis [get_ports scan_mode]
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis $::bist_run_pin
+  }
+}
+
+proc worst_bist_setup {} {
+  bist_mode 1
+  set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+  bist_mode 0
+  return $slack
+}
+
+proc report_bist {title file} {
+  set summary [open $file a]
+  puts $summary [format "%-22s %-3s setup WNS %7.1f (BIST mode)" $title ss [worst_bist_setup]]
+  close $summary
+}
+
+report_bist "routed" $timing_report
+
+# -----------------------------------------------------------------------------
 # Repair rounds
 # -----------------------------------------------------------------------------
 # Each round repairs on extracted wires, legalizes the changed cells, routes
 # the touched nets again and extracts anew.
-set eco_rounds      2
+set eco_rounds      3
 set eco_hold_margin 5
 set eco_setup_margin 0
 
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  if {[worst max] >= 0 && [worst min] >= 0} {
+  set bist_setup [worst_bist_setup]
+  if {[worst max] >= 0 && [worst min] >= 0 && $bist_setup >= 0} {
     break
   }
   global_route -start_incremental
   if {[worst max] < 0} {
     repair_setup_on_tree -setup_margin $eco_setup_margin
+  }
+  if {$bist_setup < 0} {
+    bist_mode 1
+    repair_setup_on_tree -setup_margin $eco_setup_margin
+    bist_mode 0
   }
   if {[worst min] < 0} {
     repair_timing -hold -hold_margin $eco_hold_margin
@@ -98,6 +144,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   write_def $stage_output.def
   extract_parasitics -ext_model_file $rules_file -for_timing
   report_corners "after round $round" $timing_report
+  report_bist "after round $round" $timing_report
 }
 
 # -----------------------------------------------------------------------------
