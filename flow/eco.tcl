@@ -71,12 +71,12 @@ report_checks -path_delay max -corner ss -slack_max 0 -group_path_count 40 -form
 # BIST mode
 # -----------------------------------------------------------------------------
 # The flow's constraints leave the BIST run flag free. Held active, as the BIST
-# mode's constraints (sdc/tartu_sch_mbist.sdc) hold it, it puts constants on
-# inputs of the full adders that count error events, and the timer then takes
-# their conditional arcs, up to 10 ps slower each than the default arc that it
-# takes for unknown inputs. Run 23 missed setup at SS by 13.5 ps in that mode
-# alone, from g_port[5].u_port.command_error to u_regs.error_events[18]. Each
-# round therefore also times and repairs setup with these constants.
+# mode's constraints (sdc/tartu_sch_mbist.sdc) hold it, it changes the arrival
+# windows in the error-event counters, and the layout's timer then finds inputs
+# of their full adders switching together and adds 9 to 10 ps to each such arc
+# (report_dcalc shows the term), which it does not add with the flag free. Run 23 missed setup at SS by 13.5 ps in that mode alone, from
+# g_port[5].u_port.command_error to u_regs.error_events[18]. Each round
+# therefore also times and repairs setup with the BIST mode's constants.
 set bist_run_pin [get_pins -of_objects [get_cells {u_mbist.active$*}] -filter "direction == output"]
 set bist_running [expr {[get_property $bist_run_pin lib_pin_name] eq "QN" ? 0 : 1}]
 
