@@ -6,28 +6,25 @@ Run: hand-off set
 =========
 
 ``make views`` builds the hand-off set into ``build/handoff/`` and checks
-each view, as the TARTU-SCH Integration Notes, section 7, describe. The
-release set is built later from the signed-off layout and recorded here in
-the same tables.
+each view, as the TARTU-SCH Integration Notes, section 7, describe.
 
-**The figures below are a trial of the views scripts, not a release.** They
-come from the run-20 layout (commit 4162935), which is not signed off, with
-the views scripts of commit a1a62b7. The layout was copied into a separate
-work tree at commit a1a62b7. Its flow settings (the power grid among them)
-had changed since run 20, so make was told not to remake the final database
-or the GDS, and only the views step ran::
+**The set below is that of run 24, which is not signed off and not
+released.** It was built in a clean checkout of commit 581bbc1. The synthesis
+and layout stages through detailed routing were copied from the clean build
+of commit 66b6c95 (run 23), whose stage inputs have the same content, so make
+redid only the ECO stage, the final stage, the GDS and the views::
 
-   make -o build/flow/tartu_sch_final.odb -o build/flow/tartu_sch_final.gds \
-        MAKE="make -o build/flow/tartu_sch_final.odb -o build/flow/tartu_sch_final.gds" \
-        VIEW_THREADS=2 CHECK_THREADS=2 LAYOUT_COMMIT=4162935 views
+   make gds views
 
-The step took 7.5 minutes on two threads, most of it in the six timer
-sessions that write the views and the eight that read them back. The netlist
-simulations took under a minute. ``make views`` ended with exit 0, and
-``make views_cases`` with exit 0 in 37 s.
+The manifest states that every stage input has the content of commit
+581bbc1. The final stage, the GDS and the views took about six minutes on eight
+threads. ``make views``
+ended with exit 0, and ``make views_cases`` with exit 0 in 49 s. A release
+set is built again from the release layout once it passes sign-off, and
+replaces these figures.
 
-2. Trial on run 20
-==================
+2. Run 24 set
+=============
 
 2.1 Checks
 ----------
@@ -43,10 +40,10 @@ sdc capture  pass    stands alone and reads back equal
 sdc mbist    pass    stands alone and reads back equal
 lef          pass    2,222 pins on their edges and layers, supplies on M9, M1 to M9
                      blocked
-liberty ss   pass    2,222 pins, arcs within 0.8 ps of the flat block
-liberty ff   pass    2,222 pins, arcs within 0.4 ps of the flat block
-spef         pass    133,464 nets, the same totals at both corners
-gds          pass    top cell tartu_sch, 282 cells, the three macro cells empty
+liberty ss   pass    2,222 pins, arcs within 0.7 ps of the flat block
+liberty ff   pass    2,222 pins, arcs within 0.5 ps of the flat block
+spef         pass    132,354 nets, the same totals at both corners
+gds          pass    top cell tartu_sch, 284 cells, the three macro cells empty
 chains       pass    32 chains of 781 to 782 flip-flops, 25,001 in all, stitch
                      description matched
 scan shift   pass    32 chains, 4,151 bits checked
@@ -59,55 +56,51 @@ BIST fault   pass    only macro 17 (``u_list.g_link[1]``) flagged, and the bench
 ---------------
 
 Each mode's constraints gave the same slack (ps) when written and when read
-back on the hand-off netlist, with no warning, as listed below.
+back on the hand-off netlist, with no warning, as listed below. The timer is
+the layout tool's, on its own extraction at SS.
 
 =======  =========  =========  ========  ========
 Mode     Setup WNS  Setup TNS  Hold WNS  Hold TNS
 =======  =========  =========  ========  ========
-func     2.4        0.0        26.0      0.0
-shift    1,208.8    0.0        26.0      0.0
-capture  2.4        0.0        26.0      0.0
-mbist    -11.0      -18.7      26.0      0.0
+func     15.9       0.0        20.7      0.0
+shift    1,195.0    0.0        20.7      0.0
+capture  15.9       0.0        20.7      0.0
+mbist    0.6        0.0        20.7      0.0
 =======  =========  =========  ========  ========
 
-The mbist figure is the layout's, not a fault of the views. Two endpoints
-miss setup at SS in that mode, the worst from
-``g_port[3].u_port.command_error`` to ``u_regs.error_events[17]`` with the
-run flag held active, while the same endpoints meet in func. The views
-check does not judge slack. The sign-off's slack check judges it on the
-release layout.
+On run 23 the same step gave mbist -13.5 ps, which led to the BIST-mode
+round of the ECO stage (runs record of closure runs 23 and 24).
 
 2.3 Timing models
 -----------------
 
 Each model was read back in a wrapper and timed against the flat block on 20
-named ports. The first rows at SS read as follows (slack in ps, budgets
-counted from the clock pin)::
+named ports. Some rows at SS read as follows (slack in ps, budgets counted
+from the clock pin)::
 
    interface port                 dir  setup flat    model   diff  hold flat    model   diff
-   ingress   ing_valid            in        313.4    313.4   +0.0     -176.7   -176.7   +0.0
-   ingress   ing_ready            out       -87.5    -88.2   -0.7      420.7    420.7   +0.0
-   north     port2_work_valid     out      -134.0   -134.7   -0.7      380.6    380.4   -0.2
-   south     port13_work_data[0]  out      -199.2   -200.0   -0.8      511.6    511.6   +0.0
-   tap       tdo                  out      1048.0   1047.7   -0.3    10288.8  10288.8   +0.0
+   ingress   ing_valid            in        368.1    368.1   +0.0     -229.0   -229.0   +0.0
+   ingress   ing_ready            out       -93.2    -93.9   -0.7      461.0    461.0   +0.0
+   north     port2_work_valid     out      -187.3   -188.0   -0.7      436.1    435.9   -0.2
+   south     port13_work_data[0]  out       -80.8    -81.5   -0.7      402.1    402.1   +0.0
+   apb       apb_paddr[2]         in       5133.0   5133.0   +0.0       -3.8     -3.8   +0.0
+   tap       tdo                  out      1009.2   1009.0   -0.2    10322.5  10322.5   +0.0
 
-A first read-back with ideal clocks gave model slacks up to 281 ps away from
-the flat block, because the model holds the clock insertion as clock-tree
-arcs that the timer adds only to a propagated clock. With the clocks
-propagated, as the read-back now does, the largest difference is 0.8 ps at
-SS and 0.4 ps at FF. The Integration Notes, section 7.3, carry the rule.
+The largest difference is 0.7 ps at SS and 0.5 ps at FF. Each model was
+written in a timer session of its own corner, from constraints without the
+driving cell, so the fast model carries the fast corner's delays.
 
 2.4 Manifest
 ------------
 
-The manifest names the layout's commit for the GDS, given by hand here
-because three stage inputs had changed since the layout was built, and the
-views commit for every other file. Its head and two of its rows read::
+The manifest lists 22 files. Its head and some rows read::
 
-   # Views step: commit a1a62b763672
-   # Layout: build/flow/tartu_sch_final.odb, md5 0ca685ab70b533eb4f7ea43128ade856, commit 4162935 (named by hand; 3 stage inputs have changed since, such as flow/pdn.tcl, flow/settings.mk, flow/settings.tcl)
-   tartu_sch.gds                              228492154  7ab73b7595a3c87d55f426d53caabed03e0a92ae885cbdf12d3aa5f780ded15b  4162935
-   tartu_sch.lef                                 368924  f46866958a524a6d1a0f9ebdf1502f0a8d7e4545f2eafee60b66efc7daab67f8  a1a62b763672
+   # Views step: commit 581bbc1fbe6e
+   # Layout: build/flow/tartu_sch_final.odb, md5 b42b73ede4b0e16afa70ed90140d1ba3, commit 581bbc1fbe6e (every stage input has the content of this commit)
+   tartu_sch.gds       228473542  1f91c9f614e5be65c83042fa2aab117796672a458dda5d3e3014fae02ae2dc10  581bbc1fbe6e
+   tartu_sch.lef          371693  4d1e05b607788d6dedeb641c617e7ac3bab169c19cc074bf47793e97de66800f  581bbc1fbe6e
+   tartu_sch_ss.lib      6084084  bfaa1dd70c95d01a3d132d8d1809027a237acae98874bf7fafbd1160065e1052  581bbc1fbe6e
+   tartu_sch_ff.lib      6142967  4f97965f3b433f4510d89437b313645fc7df47e41fc2c137884871f818c9a771  581bbc1fbe6e
 
 3. Failing cases
 ================
@@ -134,7 +127,5 @@ The GDS was not compared with the abstract pin by pin, and its DRC and LVS
 are left to the sign-off command. The netlist was not proved equal to the
 RTL in this step, since ``make equiv`` proves the same write of the layout.
 The models were compared on 20 ports through their slack, not arc by arc. The
-two SPEF files hold the same values by construction. The abstract of run 20
-has the old M9 mesh of a strap of each net every 25 um, not the 6.4 um straps
-of the present grid. The drop figures of the bump array are not part of this
-set.
+two SPEF files hold the same values by construction. The drop figures of the
+bump array are not part of this set.

@@ -1,0 +1,99 @@
+=====================================
+Run: closure runs 23 and 24
+=====================================
+
+1. Changes
+==========
+
+Runs 23 and 24 carry the RTL fix of finding S8 (commit eba9df5) into a layout
+under 66% utilization, and run 24 adds a BIST-mode round to the ECO stage.
+
+==============================  ==============================================
+Change                          Commit and effect
+==============================  ==============================================
+Synthesis keeps the best of     db660d6, 8c3b012. 108,945 cells and 36,111 um2
+four draws                      against 112,907 and 36,422 for one draw
+                                (run 22); run 23 routes at 65.99%
+Sign-off patience 6, six cores  66b6c95. The constraint audit has room to end
+for the full run                (section 3); the pending list is emptied
+ECO round in BIST mode          6c5f667, 581bbc1. Setup in BIST mode at SS
+                                goes from -13.5 to +0.6 ps in the flow's
+                                timer; one cell changed
+==============================  ==============================================
+
+2. Synthesis and layout
+=======================
+
+The netlist hangs on the order in which synthesis meets the gates, and the
+one-gate S8 fix had drawn a netlist 0.8% larger than that of run 21. Two
+well-founded ways back were tried on the fixed RTL, each through the whole
+layout:
+
+==========================  ===========  ==========  =========  ========  ========
+Synthesis                   Synth cells  Cell area   SS setup   FF hold   Util.
+==========================  ===========  ==========  =========  ========  ========
+one draw (run 22)           112,907      19,812 um2  +5.8 ps    +8.6 ps   66.52%
+area goal, one draw         109,848      19,521 um2  +0.6 ps    +8.4 ps   66.05%
+best of four draws (23)     108,945      19,485 um2  +15.9 ps   +7.5 ps   65.99%
+==========================  ===========  ==========  =========  ========  ========
+
+Slack is the flow's final report, cell area the standard cells with taps
+(``check_hold_buffers``), and utilization that of ``check_utilization``. The
+four draws were kept; the area goal missed both utilization and setup
+margin. Synthesis of a clean checkout at commit 66b6c95 gave the same netlist
+and the same final DEF, byte for byte, as the trial.
+
+Run 23 (commit 66b6c95) has 129,790 cells with taps and buffers, 7.0% SLVT,
+hold buffers at 3.10% of cell area (6,943 cells), chains of 781 and 782 flops
+with 5 lockup latches, global-route overflow of 91 tracks before repair and
+136 after, and no router violation. Every check of the floorplan passes.
+
+The views step on run 23 read back the BIST mode's constraints with setup at
+-13.5 ps at SS, from ``g_port[5].u_port.command_error`` to
+``u_regs.error_events[18]``, while the same endpoint met with +81.8 ps under
+the functional constraints. ``report_dcalc`` on the first full adder of that
+path gives the same table values in both modes, but in the BIST mode the
+layout's timer adds 8.7 to 10.3 ps to each arc for inputs that switch
+together. With the run flag held, the arrival windows of the adders' inputs
+change; no adder input carries a constant. The flow's constraints leave the
+flag free, so neither repair stage saw the miss.
+
+Run 24 (commit 581bbc1) times setup in each ECO round with the BIST mode's
+constants as well, and repairs there. One round changed the threshold
+voltage of one cell and reached +0.6 ps in BIST mode, with SS setup +15.9 ps
+and FF hold +7.5 ps under the flow's constraints unchanged, no router
+violation and utilization still 65.99%. Its views read back every mode with
+no negative slack (mbist +0.6 ps).
+
+3. Time of the constraint audit
+===============================
+
+The audit behind the clocks, sdc, constrained and exceptions checks had not
+ended in the run-21 sign-off after 2.5 hours. A timer session on the run-21
+layout (one thread, its sign-off parasitics at SS, the functional
+constraints with propagated clocks) measured what the audit does for each
+port: a path search from each input and to each output, first without and
+then with the path exceptions.
+
+==========================================  ===================================
+Step                                        Time
+==========================================  ===================================
+Reading the layout, parasitics and          5.5 minutes
+constraints (port budgets from the mean
+clock arrival)
+Search from one input port                  5 to 9 s (rst_n and scan_in[4]:
+                                            30 to 50 s)
+Search to one output port                   under 30 ms
+The same after each of the 14 exceptions    5 to 10 s a port
+==========================================  ===================================
+
+With about 960 inputs, the search runs twice over all of them, so each mode
+takes some three hours of one core, and four modes run side by side. That is
+above the 180 minutes that patience 3 allows each tool, so the configuration
+now has patience 6. No constraint was changed for it.
+
+4. Sign-off of run 23
+=====================
+
+Results are entered here from ``make signoff SIGNOFF_FLAGS=--record``, run
+from a clean checkout of commit 66b6c95 with six cores for the full run.
