@@ -17,11 +17,10 @@ redid only the ECO stage, the final stage, the GDS and the views::
    make gds views
 
 The manifest states that every stage input has the content of commit
-581bbc1. The final stage, the GDS and the views took about six minutes on eight
-threads. ``make views``
-ended with exit 0, and ``make views_cases`` with exit 0 in 49 s. A release
-set is built again from the release layout once it passes sign-off, and
-replaces these figures.
+581bbc1. The final stage, the GDS and the views took about six minutes on
+eight threads. ``make views`` ended with exit 0, and ``make views_cases``
+with exit 0 in 49 s. A release set is built again from the release layout
+once it passes sign-off, and replaces these figures.
 
 2. Run 24 set
 =============
