@@ -478,8 +478,10 @@ ci: test
 SIGNOFF_CHECKS := check_floorplan check_slvt check_hold_buffers check_chain_balance check_utilization \
                   scan_shift reset_sim bist_sim bist_sim_cases equiv
 SIGNOFF_FLAGS  :=
-# Six cores let the four constraint audits, the long pole, start early
-SIGNOFF_JOBS   := 6
+# The four constraint audits are the long pole (about three hours of one core
+# each). With six slots the other checks held them back for over 80 minutes;
+# eight let them start early, with the BIST case and own checks on the rest
+SIGNOFF_JOBS   := 8
 signoff: gds views
 	@mkdir -p build
 	@{ $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff-full \
