@@ -92,8 +92,31 @@ takes some three hours of one core, and four modes run side by side. That is
 above the 180 minutes that patience 3 allows each tool, so the configuration
 now has patience 6. No constraint was changed for it.
 
-4. Sign-off of run 23
-=====================
+4. Sign-off runs
+================
 
-Results are entered here from ``make signoff SIGNOFF_FLAGS=--record``, run
-from a clean checkout of commit 66b6c95 with six cores for the full run.
+A full ``make signoff SIGNOFF_FLAGS=--record`` was started on run 23 from a
+clean checkout of commit 66b6c95, with six slots for the full run. The
+machine restarted 100 minutes into it and every run ended with no verdict.
+The checks that had ended by then all passed:
+
+========================  ==================================================
+Check                     Result on run 23
+========================  ==================================================
+lock, design, size        pass (design 14 of 14 items)
+structure, rtl            pass (rtl 7 of 7)
+bench                     17 of 17 tests
+coverage                  99.6% of lines and 99.2% of branches
+placement, grid, lvs      pass (grid 7 of 7, lvs 7 of 7)
+gatesim                   24 of 24
+equiv                     6 of 6
+slack, func at SS         setup +19.1 ps, hold +42 ps
+========================  ==================================================
+
+The constraint audits had not started after 80 minutes, because the six
+slots were taken by the other checks. Commit 8f233c9 gives the full run eight
+slots.
+
+The build folder did not survive the restart, so run 24 was rebuilt from
+a clean checkout: synthesis gave the same 108,945 cells, and the layout
+stages ran again from it. Results of its sign-off follow.

@@ -8,19 +8,17 @@ Run: hand-off set
 ``make views`` builds the hand-off set into ``build/handoff/`` and checks
 each view, as the TARTU-SCH Integration Notes, section 7, describe.
 
-**The set below is that of run 24, which is not signed off and not
-released.** It was built in a clean checkout of commit 581bbc1. The synthesis
-and layout stages through detailed routing were copied from the clean build
-of commit 66b6c95 (run 23), whose stage inputs have the same content, so make
-redid only the ECO stage, the final stage, the GDS and the views::
-
-   make gds views
-
-The manifest states that every stage input has the content of commit
-581bbc1. The final stage, the GDS and the views took about six minutes on
-eight threads. ``make views`` ended with exit 0, and ``make views_cases``
-with exit 0 in 49 s. A release set is built again from the release layout
-once it passes sign-off, and replaces these figures.
+**The set below is that of run 24, which is not released.** It was built in
+a clean checkout of commit 8f233c9, with an empty build folder, by
+``make signoff SIGNOFF_FLAGS=--record``, which makes the GDS and the views
+ahead of the sign-off run. Synthesis gave the same 108,945 cells as the
+runs of commits 66b6c95 and 581bbc1, and the final database has the same
+checksum as that of commit 581bbc1 (md5 b42b73ed). From synthesis to the
+manifest the build took under eight minutes, the views two and a half of
+them. ``make views_cases`` ended with exit 0 in 49 s on the set of commit
+581bbc1, whose views have the same checksums but for the GDS, which holds
+its date. A release set is built again from the release layout once it
+passes sign-off, and replaces these figures.
 
 2. Run 24 set
 =============
@@ -94,12 +92,14 @@ driving cell, so the fast model carries the fast corner's delays.
 
 The manifest lists 22 files. Its head and some rows read::
 
-   # Views step: commit 581bbc1fbe6e
-   # Layout: build/flow/tartu_sch_final.odb, md5 b42b73ede4b0e16afa70ed90140d1ba3, commit 581bbc1fbe6e (every stage input has the content of this commit)
-   tartu_sch.gds       228473542  1f91c9f614e5be65c83042fa2aab117796672a458dda5d3e3014fae02ae2dc10  581bbc1fbe6e
-   tartu_sch.lef          371693  4d1e05b607788d6dedeb641c617e7ac3bab169c19cc074bf47793e97de66800f  581bbc1fbe6e
-   tartu_sch_ss.lib      6084084  bfaa1dd70c95d01a3d132d8d1809027a237acae98874bf7fafbd1160065e1052  581bbc1fbe6e
-   tartu_sch_ff.lib      6142967  4f97965f3b433f4510d89437b313645fc7df47e41fc2c137884871f818c9a771  581bbc1fbe6e
+   # Views step: commit 8f233c920bea
+   # Layout: build/flow/tartu_sch_final.odb, md5 b42b73ede4b0e16afa70ed90140d1ba3, commit 8f233c920bea (every stage input has the content of this commit)
+   tartu_sch.gds                              228473542  a07aba0b4271fe0fc9f33036a14046939e6d5a7b923a636ae1307faabd50ae33  8f233c920bea
+   tartu_sch.lef                                 371693  4d1e05b607788d6dedeb641c617e7ac3bab169c19cc074bf47793e97de66800f  8f233c920bea
+   tartu_sch.v                                 17678188  5ba53d2b73fd4759f07e54cd3f6f2344404681f2d55e938d5f4cc63358e17e59  8f233c920bea
+   tartu_sch_ss.lib                             6084084  bfaa1dd70c95d01a3d132d8d1809027a237acae98874bf7fafbd1160065e1052  8f233c920bea
+   tartu_sch_ff.lib                             6142967  4f97965f3b433f4510d89437b313645fc7df47e41fc2c137884871f818c9a771  8f233c920bea
+   tartu_sch_ss.spef                          206784791  0b3355b4afff4ab1d6e47ee74cbc0c539735d5fe7f31fe90e48c4e735dbf9558  8f233c920bea
 
 3. Failing cases
 ================

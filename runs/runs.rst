@@ -43,6 +43,8 @@ No.   Record                     RTL       Stage reached        WNS (ps)  TNS (n
 20    signoff_first_runs         4162935   GDS                  +2.4      0.0       4.9        73 trk    0    19,801      65.93%
 21    layout_review_closure      db80fea   sign-off             +8.8      0.0       6.8        109 trk   0    19,412      65.87%
 22    layout_review_closure      eba9df5   GDS                  +5.8      0.0       8.6        113 trk   0    19,812      66.52%
+23    closure_runs_23_24         66b6c95   GDS                  +15.9     0.0       7.5        136 trk   0    19,485      65.99%
+24    closure_runs_23_24         581bbc1   GDS                  +15.9     0.0       7.5        136 trk   0    19,485      65.99%
 ====  =========================  ========  ===================  ========  ========  =========  ========  ===  ==========  =====
 
 Run 2 gives the synthesis estimate of the miss, and its area is the
@@ -64,4 +66,6 @@ behind the clock tree to failing paths, which broke the scan-enable slew,
 and run 20 repairs slew ahead of it. Run 21 has the fixes of the layout review
 (the RVT XOR2 and XNOR2 left out, and M8 and M9 straps every 6.4 um) and is
 the layout of the third full sign-off run. Run 22 has the RTL fix of finding
-S8.
+S8. Run 23 synthesizes that RTL as the best of four draws, and run 24 adds
+an ECO round that times and repairs setup in the BIST mode; its changed cell
+leaves the table's figures as they were.
