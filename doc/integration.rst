@@ -23,8 +23,8 @@ Every signal pin lies on the west, north or south edge. Ports 0 to 7 are on
 the north edge and ports 8 to 15 on the south edge, each in port order from
 west to east, so the clusters should be arranged in the same order. The west
 edge carries the other interfaces. The groups are listed below with the spans
-of the run-20 abstract (commit 4162935), measured from the south-west corner
-of the die. The abstract of the released block is the reference.
+of the run-24 abstract (commit 8f233c9), the same as those of run 20,
+measured from the south-west corner of the die. The abstract of the released block is the reference.
 
 .. list-table::
    :header-rows: 1
@@ -174,13 +174,13 @@ nearest the mean arrival, as listed below.
    :widths: 20 80
 
    * - Clock
-     - Reference register (run 20)
+     - Reference register (run 24)
    * - ``clk``
-     - ``u_dispatch.dispatch_slot[0]$_DFFE_PP_``
+     - ``u_list.u_groups.count_zero[5]$_DFFE_PP_``
    * - ``apb_clk``
-     - ``u_regs.u_bridge.rdata_q[10]$_DFFE_PP_``
+     - ``u_regs.u_bridge.rdata_q[7]$_DFFE_PP_``
    * - ``tck``
-     - ``u_tap.data_shift[2]$_DFFE_PP_``
+     - ``u_tap.data_shift[10]$_DFFE_PP_``
 
 The budgets assume that every input is driven by a BUFx4_ASAP7_75t_R and that
 every output drives 4 fF. The reset pins have no input delay. Inside the
@@ -228,7 +228,7 @@ mode are listed below.
      - 50 MHz
 
 In scan shift ``clk`` and ``apb_clk`` must come from one source, because
-three chains pass from one to the other through lockup latches. A BIST run is
+five chains pass from one to the other through lockup latches. A BIST run is
 started through the TAP, so no pin selects the memory BIST mode.
 
 3.2 Resets
@@ -385,24 +385,24 @@ synchronizers are not on the chains. In functional mode ``scan_mode`` and
 
 Every scan flip-flop has only an inverting output, so ``scan_out[i]`` shows
 the bit shifted in inverted when its chain holds an odd number of
-flip-flops. The chains of run 20 (commit 4162935) are summarized below.
+flip-flops. The chains of run 24 (commit 8f233c9) are summarized below.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - Run 20
+     - Run 24
    * - Chain length
      - 781 or 782 flip-flops, 25,001 in all
    * - Shift cycles per pattern
      - 782, or 7.82 us at 100 MHz
    * - Lockup latches
-     - One each on chains 22, 23 and 24, where the chain passes from
-       ``clk`` to ``apb_clk``. Each latch is clocked by ``clk`` and open
-       while it is low
+     - One each on chains 20 to 24, where the chain passes from ``clk``
+       to ``apb_clk``. Each latch is clocked by ``clk`` and open while it
+       is low
    * - Clocks on the chains
-     - ``clk`` on every chain, and ``apb_clk`` at the end of chains 22 to 24
+     - ``clk`` on every chain, and ``apb_clk`` at the end of chains 20 to 24
 
 The chain descriptions of the hand-off set (section 7) give each chain's pins,
 length, polarity and flip-flops in shift order, with its lockup latches and
@@ -517,8 +517,8 @@ run.
 
 ``make views`` checks each view as listed below and fails if any check
 fails, after every file is written. ``make views_cases`` shows each check
-failing on a bad copy of its input. The last column gives the trial on the
-run-20 layout.
+failing on a bad copy of its input. The last column gives the set of run 24
+(commit 8f233c9).
 
 .. list-table::
    :header-rows: 1
@@ -526,7 +526,7 @@ run-20 layout.
 
    * - View
      - Check
-     - Run 20 (trial)
+     - Run 24
    * - Constraints
      - No file reads another. Each is read back on ``tartu_sch.v`` with the
        slow-corner parasitics without a warning, and gives the same worst
@@ -541,10 +541,10 @@ run-20 layout.
        the functional constraints. Setup and hold slack of 20 named ports of
        the ingress, a north port, a south port, APB and the TAP must be
        within 2 ps of the flat block's at the same corner
-     - Within 0.8 ps at SS and 0.4 ps at FF
+     - Within 0.7 ps at SS and 0.5 ps at FF
    * - Parasitics
      - Same design, same nets and the same total of each net at both corners
-     - 133,464 nets
+     - 132,354 nets
    * - Layout
      - One top cell ``tartu_sch`` with the extent of the outline, and no
        empty cell other than the macros
@@ -564,8 +564,8 @@ run-20 layout.
 Each model holds the clock insertion delay of the block as clock-tree arcs on
 its clock pins, which a timer adds only to a propagated clock. The chip must
 time the block's clocks as propagated, or the block's registers are timed as
-if clocked at the pin. On run 20 the insertion of ``clk`` at a sharp edge is
-243 to 282 ps at SS and 149 to 177 ps at FF. The models leave out the driving
+if clocked at the pin. On run 24 the insertion of ``clk`` at a sharp edge is
+269 to 310 ps at SS and 166 to 194 ps at FF. The models leave out the driving
 cell, so the chip's own driver counts once. Their arcs cover the pins only,
 and the paths inside the block are timed by its own sign-off.
 

@@ -368,6 +368,12 @@ ties aside. The count is just below the 110,000 synthesized cells that the
 sign-off command fits in one level on the sign-off machine, so the block has
 little room to grow.
 
+The RTL fix of finding S8 (commit eba9df5) drew a netlist of 112,907 cells in
+one synthesis run. Since commit 8c3b012 synthesis keeps the best of four
+runs, and the layout of run 24 is built from 108,945 cells (25,111
+registers, 36,111 um2), 0.6% below the planned size. The unit table keeps
+the figures of commit db80fea.
+
 4 Memories and access budget
 ============================
 
@@ -911,8 +917,8 @@ Every flip-flop except those of the TAP and the reset synchronizers is a scan
 flip-flop (SDFH, which has only a QN output). There are 32 chains, stitched by
 placement after the first global placement, whose lengths differ by at most
 one flip-flop. That keeps the longest chain within 5% of the shortest. The
-routed netlist of run 21 has 25,001 scan flip-flops in chains of 781 and 782,
-with 3 lockup latches. The first stages of the data synchronizers are kept
+routed netlist of run 24 has 25,001 scan flip-flops in chains of 781 and 782,
+with 5 lockup latches (3 on run 21). The first stages of the data synchronizers are kept
 off the chain ends. A DLLx1 lockup latch is placed wherever a chain passes
 from one clock to another. The design has no clock gate: the clock gate
 wrapper is in the RTL but has no instance, and registers hold their value by
