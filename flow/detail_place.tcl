@@ -26,8 +26,11 @@ report_tns -digits 1 >> $before_report
 report_checks -path_delay max -slack_max 0 -group_path_count 30 -format end >> $before_report
 report_checks -path_delay max -slack_max 0 -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $before_report
 
+# The setup repair can take out a buffer that the placer put at a port, and
+# buffer_ports skipped that port, so inputs left bare get their buffer here.
 if {$place_repair_timing} {
   repair_timing -setup -setup_margin $place_setup_margin
+  buffer_ports -inputs
   detailed_placement
 }
 improve_placement
