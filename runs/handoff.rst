@@ -66,7 +66,7 @@ mbist    0.6        0.0        20.7      0.0
 =======  =========  =========  ========  ========
 
 On run 23 the same step gave mbist -13.5 ps, which led to the BIST-mode
-round of the ECO stage (runs record of closure runs 23 and 24).
+round of the ECO stage (runs record of closure runs 23 to 25).
 
 2.3 Timing models
 -----------------

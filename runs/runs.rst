@@ -18,34 +18,35 @@ The runs so far are listed below, oldest first. The RTL was still changing,
 so each row names its commit. Timing of these runs rests on RTL whose core
 was a few hours old, and is not comparable from row to row.
 
-====  =========================  ========  ===================  ========  ========  =========  ========  ===  ==========  =====
-No.   Record                     RTL       Stage reached        WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Area (um2)  Util.
-====  =========================  ========  ===================  ========  ========  =========  ========  ===  ==========  =====
-1     placement_utilization      7ca218d   detailed placement   -567.2    -544.2    12.6       0.099     n/a  22,911      67.8%
-2     first_synthesis            3cf02ba   synthesis            -979      n/a       n/a        n/a       n/a  19,018      n/a
-3     placement_utilization      3cf02ba   detailed placement   -597.5    -475.6    11.6       0.100     n/a  23,290      64.8%
-4     (group table moved)        3cf02ba   detailed placement   -590.2    -442.6    9.9        0.100     n/a  23,333      64.9%
-5     placement_at_32_entries    ca39851   detailed placement   -283.1    -104.5    13.0       0.098     n/a  16,819      64.9%
-6     placement_at_32_entries    ca39851   detailed placement   -138.8    -18.9     15.1       0.100     n/a  16,628      64.9%
-7     placement_at_32_entries    ca39851   detailed placement   3.0       0.0       30.4       0.100     n/a  16,612      64.8%
-8     placement_at_32_entries    02b79ee   detailed placement   -17.4     -0.4      24.9       0.100     n/a  18,467      65.0%
-9     placement_frozen_rtl       67195d7   detailed placement   -73.6     -8.5      28.5       0.100     n/a  18,690      64.9%
-10    placement_frozen_rtl       932be6e   detailed placement   5.4       0.0       33.2       0.100     n/a  18,860      64.9%
-11    clock_tree_and_global_r.   67195d7   global route         -62.2     -6.8      33.8       98 trk    n/a  n/a         n/a
-12    routing_first_pass         932be6e   global route         +1.7      0.0       11.6       94 trk    n/a  19,450      66%
-13    routing_first_pass         932be6e   GDS                  +20.5     0.0       7.1        111 trk   0    19,486      65.9%
-14    routing_first_pass         d47adb9   GDS                  +3.8      0.0       9.5        79 trk    0    19,727      65.8%
-15    signoff_first_runs         d47adb9   GDS                  +2.5      0.0       6.2        47 trk    0    n/a         n/a
-16    signoff_first_runs         efdc891   sign-off             +17.1     0.0       6.6        58 trk    0    19,744      65.8%
-17    signoff_first_runs         efdc891   GDS, IR (BIST)       +2.2      0.0       4.0        n/a       0    n/a         n/a
-18    signoff_first_runs         748eb55   sign-off             +3.4      0.0       12.3       50 trk    0    19,881      66.06%
-19    signoff_first_runs         748eb55   GDS                  +2.6      0.0       6.0        74 trk    0    19,772      65.88%
-20    signoff_first_runs         4162935   GDS                  +2.4      0.0       4.9        73 trk    0    19,801      65.93%
-21    layout_review_closure      db80fea   sign-off             +8.8      0.0       6.8        109 trk   0    19,412      65.87%
-22    layout_review_closure      eba9df5   GDS                  +5.8      0.0       8.6        113 trk   0    19,812      66.52%
-23    closure_runs_23_24         66b6c95   GDS                  +15.9     0.0       7.5        136 trk   0    19,485      65.99%
-24    closure_runs_23_24         581bbc1   GDS                  +15.9     0.0       7.5        136 trk   0    19,485      65.99%
-====  =========================  ========  ===================  ========  ========  =========  ========  ===  ==========  =====
+====  ==========================  ========  ===================  ========  ========  =========  ========  ===  ==========  =====
+No.   Record                      RTL       Stage reached        WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Area (um2)  Util.
+====  ==========================  ========  ===================  ========  ========  =========  ========  ===  ==========  =====
+1     placement_utilization       7ca218d   detailed placement   -567.2    -544.2    12.6       0.099     n/a  22,911      67.8%
+2     first_synthesis             3cf02ba   synthesis            -979      n/a       n/a        n/a       n/a  19,018      n/a
+3     placement_utilization       3cf02ba   detailed placement   -597.5    -475.6    11.6       0.100     n/a  23,290      64.8%
+4     (group table moved)         3cf02ba   detailed placement   -590.2    -442.6    9.9        0.100     n/a  23,333      64.9%
+5     placement_at_32_entries     ca39851   detailed placement   -283.1    -104.5    13.0       0.098     n/a  16,819      64.9%
+6     placement_at_32_entries     ca39851   detailed placement   -138.8    -18.9     15.1       0.100     n/a  16,628      64.9%
+7     placement_at_32_entries     ca39851   detailed placement   3.0       0.0       30.4       0.100     n/a  16,612      64.8%
+8     placement_at_32_entries     02b79ee   detailed placement   -17.4     -0.4      24.9       0.100     n/a  18,467      65.0%
+9     placement_frozen_rtl        67195d7   detailed placement   -73.6     -8.5      28.5       0.100     n/a  18,690      64.9%
+10    placement_frozen_rtl        932be6e   detailed placement   5.4       0.0       33.2       0.100     n/a  18,860      64.9%
+11    clock_tree_and_global_r.    67195d7   global route         -62.2     -6.8      33.8       98 trk    n/a  n/a         n/a
+12    routing_first_pass          932be6e   global route         +1.7      0.0       11.6       94 trk    n/a  19,450      66%
+13    routing_first_pass          932be6e   GDS                  +20.5     0.0       7.1        111 trk   0    19,486      65.9%
+14    routing_first_pass          d47adb9   GDS                  +3.8      0.0       9.5        79 trk    0    19,727      65.8%
+15    signoff_first_runs          d47adb9   GDS                  +2.5      0.0       6.2        47 trk    0    n/a         n/a
+16    signoff_first_runs          efdc891   sign-off             +17.1     0.0       6.6        58 trk    0    19,744      65.8%
+17    signoff_first_runs          efdc891   GDS, IR (BIST)       +2.2      0.0       4.0        n/a       0    n/a         n/a
+18    signoff_first_runs          748eb55   sign-off             +3.4      0.0       12.3       50 trk    0    19,881      66.06%
+19    signoff_first_runs          748eb55   GDS                  +2.6      0.0       6.0        74 trk    0    19,772      65.88%
+20    signoff_first_runs          4162935   GDS                  +2.4      0.0       4.9        73 trk    0    19,801      65.93%
+21    layout_review_closure       db80fea   sign-off             +8.8      0.0       6.8        109 trk   0    19,412      65.87%
+22    layout_review_closure       eba9df5   GDS                  +5.8      0.0       8.6        113 trk   0    19,812      66.52%
+23    closure_runs_23_to_25       66b6c95   GDS                  +15.9     0.0       7.5        136 trk   0    19,485      65.99%
+24    closure_runs_23_to_25       581bbc1   sign-off, partial    +15.9     0.0       7.5        136 trk   0    19,485      65.99%
+25    closure_runs_23_to_25       29312a6   GDS                  +9.2      0.0       10.4       86 trk    0    19,446      65.92%
+====  ==========================  ========  ===================  ========  ========  =========  ========  ===  ==========  =====
 
 Run 2 gives the synthesis estimate of the miss, and its area is the
 synthesized cell area before scan. Runs 1 to 4 have 128 in-flight entries and
@@ -68,4 +69,5 @@ and run 20 repairs slew ahead of it. Run 21 has the fixes of the layout review
 the layout of the third full sign-off run. Run 22 has the RTL fix of finding
 S8. Run 23 synthesizes that RTL as the best of four draws, and run 24 adds
 an ECO round that times and repairs setup in the BIST mode; its changed cell
-leaves the table's figures as they were.
+leaves the table's figures as they were. Run 25 gives the reset input the
+port buffer that the setup repair had taken out in run 24.

@@ -1,12 +1,13 @@
 =====================================
-Run: closure runs 23 and 24
+Run: closure runs 23 to 25
 =====================================
 
 1. Changes
 ==========
 
-Runs 23 and 24 carry the RTL fix of finding S8 (commit eba9df5) into a layout
-under 66% utilization, and run 24 adds a BIST-mode round to the ECO stage.
+Runs 23 to 25 carry the RTL fix of finding S8 (commit eba9df5) into a layout
+under 66% utilization. Run 24 adds a BIST-mode round to the ECO stage, and
+run 25 restores the buffer of the reset input.
 
 ==============================  ==============================================
 Change                          Commit and effect
@@ -19,6 +20,10 @@ for the full run                (section 3); the pending list is emptied
 ECO round in BIST mode          6c5f667, 581bbc1. Setup in BIST mode at SS
                                 goes from -13.5 to +0.6 ps in the flow's
                                 timer; one cell changed
+Eight slots for the full run    8f233c9. The slack sessions end within 46
+                                minutes and the audits start behind them
+Buffer on inputs left bare      29312a6. The electrical check's
+by the setup repair             port_buffers item (rst_n) of run 24
 ==============================  ==============================================
 
 2. Synthesis and layout
@@ -118,5 +123,70 @@ slots were taken by the other checks. Commit 8f233c9 gives the full run eight
 slots.
 
 The build folder did not survive the restart, so run 24 was rebuilt from
-a clean checkout: synthesis gave the same 108,945 cells, and the layout
-stages ran again from it. Results of its sign-off follow.
+a clean checkout of commit 8f233c9 with an empty build folder. Synthesis gave
+the same 108,945 cells, and the final database has the same checksum as
+before. From synthesis to the views the build took under eight minutes.
+
+The full run of run 24 started at 03:16 with eight slots, the BIST case and
+the own checks beside it. The checks below had ended after 46 minutes.
+
+========================  ==================================================
+Check                     Result on run 24
+========================  ==================================================
+lock, size, design        pass (design 14 of 14)
+structure, rtl            pass (5 listed latches, rtl 7 of 7)
+bench, gatesim            17 of 17, 24 of 24
+coverage, mutants         99.6% of lines, 99.2% of branches; 100% and 100%
+drc, lvs                  pass (drc on 128 of 638 windows)
+crossings, equiv          17 of 17, 6 of 6
+power, grid, macros       pass
+parasitics, corners       pass
+slack                     84 of 84, setup +19.1 ps (SS), hold +2.9 ps (FF)
+electrical                **fail**, 24 of 25 items
+ir (BIST case)            pass, 146.5 mW
+own checks                pass (exit 0)
+========================  ==================================================
+
+The electrical check failed one item::
+
+   FAIL  electrical   24 of 25 items passed, 2715 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+
+The audits of the functional, capture and shift modes started behind the
+slack sessions, 45 minutes into the run, and the BIST mode's audit had not
+started. The run was stopped 65 minutes in, once the cause of the electrical
+failure was fixed, so that the fixed layout could be judged in the time left.
+
+5. Run 25
+=========
+
+The port buffering of detailed placement skips an input that already drives
+one buffer, and the timing-driven placer had put a buffer on ``rst_n``
+(``rebuffer13100`` in the stitched placement). The setup repair then took
+that buffer out, as it may any buffer it finds on a failing path, and
+``rst_n`` met the reset synchronizer and the bypass gate bare. Three port
+inputs that keep a placer's buffer (the command valid inputs of ports 11, 12
+and 13) pass the check. Since commit 29312a6 detailed placement buffers the
+inputs again after the setup repair, which inserted one buffer, on ``rst_n``.
+A second ``buffer_ports`` for outputs was tried first and doubled the 1,252
+output buffers, so only inputs are buffered again.
+
+================================  ============  ============
+Flow figure                       Run 24        Run 25
+================================  ============  ============
+SS setup (flow constraints)       +15.9 ps      +9.2 ps
+FF hold                           +7.5 ps       +10.4 ps
+BIST-mode setup before the ECO    -13.5 ps      -23.4 ps
+BIST-mode setup after round 1     +0.6 ps       +6.7 ps
+Global-route overflow (after)     136 tracks    86 tracks
+Router violations                 0             0
+Utilization                       65.99%        65.92%
+Hold buffers                      3.10%         3.06%
+================================  ============  ============
+
+The worst hold path of run 24 at FF in sign-off was an input port,
+``port1_cmd_data[32]`` into ``g_port[1].u_port.arrival_q[32]``. The
+sign-off counts its budget from a register that it takes as nearest the
+mean clock arrival at FF (``u_inflight.search_key_q[7]``, 170.4 ps), while
+the flow's constraints name one reference register for every corner, so
+port paths read about 4.6 ps worse in sign-off than in the flow.
