@@ -11,7 +11,7 @@ IEEE 1149.1 TAP.
 
 ![Routed layout with cells coloured by unit](doc/images/layout.png)
 
-The picture shows the routed layout of run 21 (layout of commit db80fea,
+The picture shows the routed layout of run 25 (layout of commit 29312a6,
 `make layout_picture`) without its wiring and supply grid. Work enters at the
 ingress pins on the west edge, beside the group table, and leaves through the
 port pins along the north and south edges. The descriptor banks stand in four
