@@ -8,19 +8,17 @@ Run: hand-off set
 ``make views`` builds the hand-off set into ``build/handoff/`` and checks
 each view, as the TARTU-SCH Integration Notes, section 7, describe.
 
-**The set below is that of run 24, which is not released.** It was built in
-a clean checkout of commit 8f233c9, with an empty build folder, by
+**The set below is that of run 25, which is not released.** It was built in
+a clean checkout of commit 29312a6, with an empty build folder, by
 ``make signoff SIGNOFF_FLAGS=--record``, which makes the GDS and the views
-ahead of the sign-off run. Synthesis gave the same 108,945 cells as the
-runs of commits 66b6c95 and 581bbc1, and the final database has the same
-checksum as that of commit 581bbc1 (md5 b42b73ed). From synthesis to the
-manifest the build took under eight minutes, the views two and a half of
-them. ``make views_cases`` ended with exit 0 in 49 s on the set of commit
-581bbc1, whose views have the same checksums but for the GDS, which holds
-its date. A release set is built again from the release layout once it
+ahead of the sign-off run. Synthesis gave the same 108,945 cells as runs 23
+and 24. From synthesis to the manifest the build took six minutes, the
+views under two of them. ``make views_cases`` was last run on the set of
+run 24 (commit 581bbc1), where it ended with exit 0 in 49 s, and was not run
+on this set. A release set is built again from the release layout once it
 passes sign-off, and replaces these figures.
 
-2. Run 24 set
+2. Run 25 set
 =============
 
 2.1 Checks
@@ -37,10 +35,10 @@ sdc capture  pass    stands alone and reads back equal
 sdc mbist    pass    stands alone and reads back equal
 lef          pass    2,222 pins on their edges and layers, supplies on M9, M1 to M9
                      blocked
-liberty ss   pass    2,222 pins, arcs within 0.7 ps of the flat block
+liberty ss   pass    2,222 pins, arcs within 0.8 ps of the flat block
 liberty ff   pass    2,222 pins, arcs within 0.5 ps of the flat block
-spef         pass    132,354 nets, the same totals at both corners
-gds          pass    top cell tartu_sch, 284 cells, the three macro cells empty
+spef         pass    131,929 nets, the same totals at both corners
+gds          pass    top cell tartu_sch, 283 cells, the three macro cells empty
 chains       pass    32 chains of 781 to 782 flip-flops, 25,001 in all, stitch
                      description matched
 scan shift   pass    32 chains, 4,151 bits checked
@@ -59,10 +57,10 @@ the layout tool's, on its own extraction at SS.
 =======  =========  =========  ========  ========
 Mode     Setup WNS  Setup TNS  Hold WNS  Hold TNS
 =======  =========  =========  ========  ========
-func     15.9       0.0        20.7      0.0
-shift    1,195.0    0.0        20.7      0.0
-capture  15.9       0.0        20.7      0.0
-mbist    0.6        0.0        20.7      0.0
+func     9.2        0.0        30.3      0.0
+shift    1,192.4    0.0        30.3      0.0
+capture  9.2        0.0        30.3      0.0
+mbist    6.7        0.0        30.3      0.0
 =======  =========  =========  ========  ========
 
 On run 23 the same step gave mbist -13.5 ps, which led to the BIST-mode
@@ -76,14 +74,14 @@ named ports. Some rows at SS read as follows (slack in ps, budgets counted
 from the clock pin)::
 
    interface port                 dir  setup flat    model   diff  hold flat    model   diff
-   ingress   ing_valid            in        368.1    368.1   +0.0     -229.0   -229.0   +0.0
-   ingress   ing_ready            out       -93.2    -93.9   -0.7      461.0    461.0   +0.0
-   north     port2_work_valid     out      -187.3   -188.0   -0.7      436.1    435.9   -0.2
-   south     port13_work_data[0]  out       -80.8    -81.5   -0.7      402.1    402.1   +0.0
-   apb       apb_paddr[2]         in       5133.0   5133.0   +0.0       -3.8     -3.8   +0.0
-   tap       tdo                  out      1009.2   1009.0   -0.2    10322.5  10322.5   +0.0
+   ingress   ing_valid            in        348.5    348.5   +0.0     -196.4   -196.4   +0.0
+   ingress   ing_ready            out       -96.6    -97.4   -0.8      463.8    463.8   +0.0
+   north     port2_work_valid     out      -168.8   -169.4   -0.6      415.2    415.0   -0.2
+   south     port13_work_data[0]  out       -53.9    -54.6   -0.7      378.4    378.4   +0.0
+   apb       apb_paddr[2]         in       5140.6   5140.6   +0.0      -10.4    -10.4   +0.0
+   tap       tdo                  out       985.5    985.3   -0.2    10341.7  10341.7   +0.0
 
-The largest difference is 0.7 ps at SS and 0.5 ps at FF. Each model was
+The largest difference is 0.8 ps at SS and 0.5 ps at FF. Each model was
 written in a timer session of its own corner, from constraints without the
 driving cell, so the fast model carries the fast corner's delays.
 
@@ -92,14 +90,14 @@ driving cell, so the fast model carries the fast corner's delays.
 
 The manifest lists 22 files. Its head and some rows read::
 
-   # Views step: commit 8f233c920bea
-   # Layout: build/flow/tartu_sch_final.odb, md5 b42b73ede4b0e16afa70ed90140d1ba3, commit 8f233c920bea (every stage input has the content of this commit)
-   tartu_sch.gds                              228473542  a07aba0b4271fe0fc9f33036a14046939e6d5a7b923a636ae1307faabd50ae33  8f233c920bea
-   tartu_sch.lef                                 371693  4d1e05b607788d6dedeb641c617e7ac3bab169c19cc074bf47793e97de66800f  8f233c920bea
-   tartu_sch.v                                 17678188  5ba53d2b73fd4759f07e54cd3f6f2344404681f2d55e938d5f4cc63358e17e59  8f233c920bea
-   tartu_sch_ss.lib                             6084084  bfaa1dd70c95d01a3d132d8d1809027a237acae98874bf7fafbd1160065e1052  8f233c920bea
-   tartu_sch_ff.lib                             6142967  4f97965f3b433f4510d89437b313645fc7df47e41fc2c137884871f818c9a771  8f233c920bea
-   tartu_sch_ss.spef                          206784791  0b3355b4afff4ab1d6e47ee74cbc0c539735d5fe7f31fe90e48c4e735dbf9558  8f233c920bea
+   # Views step: commit 29312a6ad440
+   # Layout: build/flow/tartu_sch_final.odb, md5 1bd348d09d06ecbfa97a45711dc7ceb7, commit 29312a6ad440 (every stage input has the content of this commit)
+   tartu_sch.gds                              227631056  0628e3ec90233f15858834ec00ffd538256e09bf638ff777afb367e7bd2f07f7  29312a6ad440
+   tartu_sch.lef                                 371693  4d1e05b607788d6dedeb641c617e7ac3bab169c19cc074bf47793e97de66800f  29312a6ad440
+   tartu_sch.v                                 17635490  e63db024d5483cd267ae1aa585bfb8ccd0cde0a8710dc8bd6a36295523ca653a  29312a6ad440
+   tartu_sch_ss.lib                             6341186  3ae9adbe34c365b14508eadf3f36b81320b1a2c3d7195ec816c8988782c30ec2  29312a6ad440
+   tartu_sch_ff.lib                             5904928  acaf55044f6cb9b123a88108c52ef23be611b8856f1def87eae13788d65998b0  29312a6ad440
+   tartu_sch_ss.spef                          206971529  b7b015eaf4385cd49df06ac67f433d6348325eafd9c3a37966c5e6eccfea00be  29312a6ad440
 
 3. Failing cases
 ================
