@@ -23,7 +23,7 @@ Every signal pin lies on the west, north or south edge. Ports 0 to 7 are on
 the north edge and ports 8 to 15 on the south edge, each in port order from
 west to east, so the clusters should be arranged in the same order. The west
 edge carries the other interfaces. The groups are listed below with the spans
-of the run-24 abstract (commit 8f233c9), the same as those of run 20,
+of the run-25 abstract (commit 29312a6), the same as those of run 20,
 measured from the south-west corner of the die. The abstract of the released block is the reference.
 
 .. list-table::
@@ -174,13 +174,13 @@ nearest the mean arrival, as listed below.
    :widths: 20 80
 
    * - Clock
-     - Reference register (run 24)
+     - Reference register (run 25)
    * - ``clk``
-     - ``u_list.u_groups.count_zero[5]$_DFFE_PP_``
+     - ``u_inflight.port[100]$_SDFFE_PP0P_``
    * - ``apb_clk``
-     - ``u_regs.u_bridge.rdata_q[7]$_DFFE_PP_``
+     - ``u_regs.u_bridge.ready_q$_DFF_P_``
    * - ``tck``
-     - ``u_tap.data_shift[10]$_DFFE_PP_``
+     - ``u_tap.instruction[1]$_DFFE_PN0P_``
 
 The budgets assume that every input is driven by a BUFx4_ASAP7_75t_R and that
 every output drives 4 fF. The reset pins have no input delay. Inside the
@@ -345,7 +345,7 @@ The sites lie at x = 17.18 + 50i um (i = 0 to 5) and y = 9.62 + 50j um
 i + j is even and VSS where it is odd, which gives 15 bumps of each net. A
 strap of each net passes within 3.2 um of every site in both directions.
 
-The sign-off IR analysis of run 21 (layout of commit db80fea) fed each bump
+The sign-off IR analysis of run 25 (layout of commit 29312a6) fed each bump
 at one point, the crossing of its net's straps nearest the site, and gave the
 drops below. They rest on the macros' typical-only models and on the macro
 power stated in section 5.2, so they are estimates.
@@ -359,16 +359,16 @@ power stated in section 5.2, so they are estimates.
      - VSS
      - Power
    * - Sustained workload
-     - 1.77%
-     - 1.83%
+     - 1.86%
+     - 1.84%
      - workload run of the testbench
    * - Parallel BIST
-     - 1.76%
-     - 1.79%
-     - 145.8 mW
+     - 1.83%
+     - 1.83%
+     - 146.1 mW
 
-At 1.25 times the worse case the block drops 2.29% on VSS, against its 3%.
-The layout of run 22 has the same grid, and its drop has not been analysed.
+At 1.25 times the worse case the block drops 2.33% on VDD, against its 3%.
+Run 21, with the same grid, dropped 1.77% and 1.83% in the workload case.
 
 6 Test access
 =============
@@ -385,14 +385,14 @@ synchronizers are not on the chains. In functional mode ``scan_mode`` and
 
 Every scan flip-flop has only an inverting output, so ``scan_out[i]`` shows
 the bit shifted in inverted when its chain holds an odd number of
-flip-flops. The chains of run 24 (commit 8f233c9) are summarized below.
+flip-flops. The chains of run 25 (commit 29312a6) are summarized below.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - Run 24
+     - Run 25
    * - Chain length
      - 781 or 782 flip-flops, 25,001 in all
    * - Shift cycles per pattern
@@ -517,8 +517,8 @@ run.
 
 ``make views`` checks each view as listed below and fails if any check
 fails, after every file is written. ``make views_cases`` shows each check
-failing on a bad copy of its input. The last column gives the set of run 24
-(commit 8f233c9).
+failing on a bad copy of its input. The last column gives the set of run 25
+(commit 29312a6).
 
 .. list-table::
    :header-rows: 1
@@ -526,7 +526,7 @@ failing on a bad copy of its input. The last column gives the set of run 24
 
    * - View
      - Check
-     - Run 24
+     - Run 25
    * - Constraints
      - No file reads another. Each is read back on ``tartu_sch.v`` with the
        slow-corner parasitics without a warning, and gives the same worst
@@ -541,10 +541,10 @@ failing on a bad copy of its input. The last column gives the set of run 24
        the functional constraints. Setup and hold slack of 20 named ports of
        the ingress, a north port, a south port, APB and the TAP must be
        within 2 ps of the flat block's at the same corner
-     - Within 0.7 ps at SS and 0.5 ps at FF
+     - Within 0.8 ps at SS and 0.5 ps at FF
    * - Parasitics
      - Same design, same nets and the same total of each net at both corners
-     - 132,354 nets
+     - 131,929 nets
    * - Layout
      - One top cell ``tartu_sch`` with the extent of the outline, and no
        empty cell other than the macros
@@ -564,8 +564,8 @@ failing on a bad copy of its input. The last column gives the set of run 24
 Each model holds the clock insertion delay of the block as clock-tree arcs on
 its clock pins, which a timer adds only to a propagated clock. The chip must
 time the block's clocks as propagated, or the block's registers are timed as
-if clocked at the pin. On run 24 the insertion of ``clk`` at a sharp edge is
-269 to 310 ps at SS and 166 to 194 ps at FF. The models leave out the driving
+if clocked at the pin. On run 25 the insertion of ``clk`` at a sharp edge is
+251 to 281 ps at SS and 156 to 179 ps at FF. The models leave out the driving
 cell, so the chip's own driver counts once. Their arcs cover the pins only,
 and the paths inside the block are timed by its own sign-off.
 
@@ -592,6 +592,6 @@ The abstract blocks M1 to M9 over the whole die, so no chip wire can cross the
 block. The M9 grid pins lie within that blockage, and the bumps land on them
 from above.
 
-The views of run 20 are a trial of the views scripts on a layout that is not
-signed off. The release set is built from the signed-off layout, and its
+The views of run 25 come from the layout of the latest full sign-off run,
+and are not a release. The release set is built from the signed-off layout, and its
 manifest names the commits of its layout and views.
