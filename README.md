@@ -22,32 +22,65 @@ the unit that most of its neighbours on its nets belong to, and the colours of
 those cells are an estimate. `doc/images/placement.png` shows the placed
 cell density (`make picture`).
 
+## Targets
+
+The block is **not signed off**. The targets of the specification are
+compared below with run 25, the layout of commit 29312a6, and with its full
+`make signoff SIGNOFF_FLAGS=--record` run from a clean checkout of that
+commit. The constraint audit of that run (behind the clocks, SDC,
+constrained and exceptions checks) and the routing check had not ended when
+this table was written, so they are not judged here.
+
+| Target | Limit | Measured | Source | Status |
+|---|---|---|---|---|
+| Setup, all modes, SS/TT/FF | no negative slack | worst +11.4 ps (func, capture, mbist at SS), 84 of 84 items | sign-off slack, run 25 | met |
+| Hold, all modes, SS/TT/FF | no negative slack | worst +8.0 ps (FF, `port5_cmd_data[39]`) | sign-off slack, run 25 | met |
+| DRC, LVS, electrical, gate simulation | pass | pass, pass (25 of 25), 24 of 24 | sign-off, run 25 | met |
+| Routing | pass | not judged (not ended at writing) | sign-off, run 25 | open |
+| Crossings | pass | 17 of 17 items | sign-off, run 25 | met |
+| Clocks, SDC, constraint coverage, exceptions | pass | not judged (audit not ended at writing) | sign-off, run 25 | open |
+| Static IR at 1.25 times peak | at most 3% per rail (2.4% before scaling) | workload VDD 1.86%, VSS 1.84%; BIST VDD 1.83%, VSS 1.83% (146.1 mW); 2.33% at 1.25 times (`check_ir` reads the full run's report at its end) | sign-off IR check, run 25, 15 VDD and 15 VSS bumps on one 50 um checkerboard | met |
+| SLVT share of cells | at most 35% | 7.0% | `check_slvt`, run 25 | met |
+| Hold buffers | under 7% of cell area | 3.06% | `check_hold_buffers`, run 25 | met |
+| Longest scan chain over the shortest | within 5% | 782 against 781 flops (0.13%), 32 chains, 5 lockup latches | `check_chain_balance`, run 25 | met |
+| Utilization | at most 66% | 65.92% | `check_utilization`, run 25 | met |
+| Scan shift through every chain | pass | 32 chains, 4,151 bits | `scan_shift`, run 25 | met |
+| No control output unknown after reset | pass | known for 2,500 cycles | `reset_sim`, run 25 | met |
+| BIST on the final netlist | 24 of 24 pass, forced fault flagged | pass, and the forced link-macro bit flags its macro alone | `bist_sim`, `bist_sim_cases`, run 25 | met |
+| BIST length | at most 21,000 cycles | 20,488 cycles | `+test=bist` | met |
+| Enqueue and dequeue rate | one each every 4 cycles | 3.303 and 3.873 cycles | `+test=workload`, commit eba9df5 | met |
+| Hold ratio of the workload | 3.5 to 3.8 | 3.557 | `+test=workload`, commit eba9df5 | met |
+| One-bank list stream | one entry every 4 cycles | 3.252 cycles | `+test=link_macro` | met |
+| Coverage | 90% of lines and branches | 99.6% and 99.2% by the design's own bench | sign-off coverage, run 25 | met |
+| Mutants | 26 of 30, 14 of 20 control | 100% of both sets | sign-off mutants, run 25 | met |
+| Cells | planned 109,616 (first estimate about 82,000), size check at most 1.5 times the limits' 164,000 | 108,945 synthesized with the 24 macros (25,111 registers) | synthesis and sign-off size check, run 25 | met |
+| Equivalence of the final netlist | proved | equivalent (6 of 6) | sign-off equiv, `make equiv`, run 25 | met |
+
+## Release 1.0
+
+Release 1.0 has not been made. It needs one `make signoff` of a clean
+checkout that ends in SIGNOFF PASS with `--record`, the committed
+`runs/signoff.csv` of that run, and then `signoff run signoff/tartu_sch.toml
+--release` with its own `--out` on the same layout. The release is rebuilt
+with `make signoff` and `make views` from its commit.
+
 ## Status
 
-The block is **not signed off**. Run 21 (layout of commit db80fea, with the
-fixes of the layout review) went through one full `make signoff` run from a
-clean checkout of commit 8168337, whose layout stages were already up to date
-from the run-21 flow. Every check that ended passed: lock, size,
-design, structure, crossings, bench, coverage, mutants, gate simulation,
-equivalence, RTL, placement, grid, macros, power, IR, parasitics, DRC, LVS,
-slack in all four modes at SS, TT and FF, corners and electrical, and the BIST
-case of power and IR. The routing check and the constraint audit behind the
-clocks, SDC, constrained and exceptions checks had not ended at landing (the
-audit of the functional mode had run for over 80 minutes), so those four
-checks have still not been judged on any layout, and the run gave no verdict.
-Every own check of `make signoff` that ran passed on run 21. `check_ir` reads
-the full run's report, and waits for its end.
+Run 25 went through every check of the sign-off command that had ended when
+this was written: lock, size, design, structure, bench, coverage, mutants,
+gate simulation, crossings, equivalence, RTL, placement, DRC, LVS, grid,
+macros, power, IR, parasitics, electrical, slack and corners, and the BIST
+case of power and IR. Every own check of `make signoff` passed on it. Run 24,
+one layout earlier, failed the electrical check on one item: the setup repair
+had taken the buffer off the `rst_n` input (runs record "closure runs 23 to
+25"), and commit 29312a6 buffers such inputs again.
 
-After that run, the testbench's burst of completions (`+test=complete_burst`)
-found that the returned-slot queue of the list manager could overflow and
-deliver descriptors twice (finding S8 in `doc/design_review.rst`). Commit
-eba9df5 fixes it in the RTL, and the bench passes 17 of 17 with the burst
-run, and the mutant check catches 30 of 30 and 20 of 20. The fixed design
-(run 22) routes with 0 router violations, +5.8 ps of setup at SS and +8.6 ps
-of hold at FF in the flow's report, but synthesis mapped it to 112,907 cells
-against 109,616, and it fills 66.52% of the core against 66%. Run 22 has had
-no sign-off run. Its utilization stands in `signoff/pending`, and the next
-steps are to bring it under 66% and to run the full sign-off on it.
+The worst hold of run 25 at FF, +8.0 ps, is below the +11.0 ps of run 18,
+which the closure work was to keep. Sign-off counts each corner's port
+budgets from its own register nearest the mean clock arrival, while the
+flow counts them from one register for both corners, so input paths read 2
+to 5 ps worse in sign-off. One repair at a uniform 16 ps ECO margin reached
+only +11.1 ps in the flow and filled 66.43% of the core, so it was not kept.
 
 The RTL was frozen at commit efdc891 (run 16). Two changes followed, each with
 its reason: the reset synchronizer's pins gated by the second stage (commit
@@ -55,34 +88,6 @@ its reason: the reset synchronizer's pins gated by the second stage (commit
 eba9df5, from a failing test). The outline is frozen with it: die 284.364 by
 219.240 um, core 282.204 by 217.080 um (61,261 um2, 1.30:1), sized for 66%
 utilization and held in `flow/settings.tcl` (`frozen_core`).
-
-The targets of the specification are compared with the measured results
-below. Figures come from run 21 and its sign-off run unless a row says
-otherwise.
-
-| Target | Limit | Measured | Source | Status |
-|---|---|---|---|---|
-| Setup, all modes, SS/TT/FF | no negative slack | worst +21.2 ps (func, capture, mbist at SS), 84 of 84 items | sign-off slack, run 21 | met |
-| Hold, all modes, SS/TT/FF | no negative slack | worst +13.3 ps (FF) | sign-off slack, run 21 | met |
-| DRC, LVS, routing, electrical, gate simulation | pass | DRC, LVS, electrical and gate simulation pass; routing check not finished | sign-off, run 21 | open (routing) |
-| Crossings | pass | 17 of 17 items | sign-off, run 21 | met |
-| Clocks, SDC, constraint coverage, exceptions | pass | not judged (constraint audit not finished at landing) | sign-off, run 21 | open |
-| Static IR at 1.25 times peak | at most 3% per rail (2.4% before scaling) | workload VDD 1.77%, VSS 1.83%; BIST VDD 1.76%, VSS 1.79%; scaled VSS 2.29% (by hand; `check_ir` reads the full run's report, not yet written) | sign-off IR check and `check_ir`, run 21, 15 VDD and 15 VSS bumps on one 50 um checkerboard | met |
-| SLVT share of cells | at most 35% | 6.7% | `check_slvt`, run 21 | met |
-| Hold buffers | under 7% of cell area | 2.57% | `check_hold_buffers`, run 21 | met |
-| Longest scan chain over the shortest | within 5% | 782 against 781 flops (0.13%), 32 chains | `check_chain_balance`, run 21 | met |
-| Utilization | at most 66% | 65.87% (run 21); 66.52% (run 22, commit eba9df5) | `check_utilization` | met on run 21, listed miss on run 22 |
-| Scan shift through every chain | pass | 32 chains, 4,151 bits | `scan_shift`, run 21 | met |
-| No control output unknown after reset | pass | known for 2,500 cycles | `reset_sim`, run 21 | met |
-| BIST on the final netlist | 24 of 24 pass, forced fault flagged | pass, and the forced link-macro bit flags its macro alone | `bist_sim`, `bist_sim_cases`, run 21 | met |
-| BIST length | at most 21,000 cycles | 20,488 cycles | `+test=bist` | met |
-| Enqueue and dequeue rate | one each every 4 cycles | 3.214 and 3.861 cycles (run 21); 3.303 and 3.873 (eba9df5) | `+test=workload` | met |
-| Hold ratio of the workload | 3.5 to 3.8 | 3.555 (run 21); 3.557 (eba9df5) | `+test=workload` | met |
-| One-bank list stream | one entry every 4 cycles | 3.252 cycles | `+test=link_macro` | met |
-| Coverage | 90% of lines and branches | 99.5% and 98.9% by the design's own bench | sign-off coverage, run 21 | met |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30 and 19 of 20 (run-21 sign-off, bench of d6ed050); 30 of 30 and 20 of 20 at eba9df5 | sign-off mutants | met |
-| Cells | planned 109,616 (first estimate about 82,000), size check at most 1.5 times the limits' 164,000 | 109,616 synthesized with the 24 macros (25,111 registers), 109,592 without them (run 21); 112,907 at eba9df5 | synthesis and sign-off size check | met |
-| Equivalence of the final netlist | proved | equivalent | sign-off equiv, `make equiv`, run 21 | met |
 
 Open items of the sign-off command stand in `signoff/pending`, each with its
 figure and reason. The design review and its remaining findings are in
