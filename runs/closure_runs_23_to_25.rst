@@ -190,3 +190,32 @@ sign-off counts its budget from a register that it takes as nearest the
 mean clock arrival at FF (``u_inflight.search_key_q[7]``, 170.4 ps), while
 the flow's constraints name one reference register for every corner, so
 port paths read about 4.6 ps worse in sign-off than in the flow.
+
+6. Hold margin at FF
+====================
+
+The sign-off of run 25 met hold with +8.0 ps at FF, against +11.0 ps in the
+run-18 sign-off. Five endpoints lie below 11 ps in the functional mode at FF:
+
+=========================================================  =========
+Endpoint (start point)                                     Hold (ps)
+=========================================================  =========
+``u_tracker.g_port[5].arrival_good_q`` (``port5_cmd_data[39]``)  8.0
+``u_dispatch.group_port_q[1]``, SI (``scan_in[25]``)             9.0
+``u_desc.g_bank[3].u_macro`` ``addr_in[5]``                      9.6
+``u_list.g_link[1].u_macro`` ``wd_in[22]``                       9.8
+``u_desc.g_bank[1].u_macro`` ``wd_in[18]``                       10.4
+=========================================================  =========
+
+Two are input ports, whose budgets sign-off counts from the register nearest
+the mean arrival at FF alone, and three are macro pins, whose hold rests on
+the typical-only SRAM view. The flow read the same layout at +10.4 ps.
+
+One repair was tried on the run-25 routing: the ECO stage repaired hold to
+16 ps instead of 5 ps. It inserted 3,391 hold buffers for 293 endpoints in
+its first round, most of them on scan paths from one flip-flop to the next,
+reached only +11.1 ps at FF in the flow, because
+``u_tracker.g_port[5].arrival_good_q`` would not go higher (RSZ-0064), and
+filled 66.43% of the core with hold buffers at 4.59% of cell area. It was not
+kept. A repair aimed at the sign-off's own reference at FF, or at the few
+endpoints below the margin, is still to be tried.
