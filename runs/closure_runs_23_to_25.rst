@@ -197,15 +197,15 @@ port paths read about 4.6 ps worse in sign-off than in the flow.
 The sign-off of run 25 met hold with +8.0 ps at FF, against +11.0 ps in the
 run-18 sign-off. Five endpoints lie below 11 ps in the functional mode at FF:
 
-=========================================================  =========
-Endpoint (start point)                                     Hold (ps)
-=========================================================  =========
+===============================================================  =========
+Endpoint (start point)                                           Hold (ps)
+===============================================================  =========
 ``u_tracker.g_port[5].arrival_good_q`` (``port5_cmd_data[39]``)  8.0
 ``u_dispatch.group_port_q[1]``, SI (``scan_in[25]``)             9.0
 ``u_desc.g_bank[3].u_macro`` ``addr_in[5]``                      9.6
 ``u_list.g_link[1].u_macro`` ``wd_in[22]``                       9.8
 ``u_desc.g_bank[1].u_macro`` ``wd_in[18]``                       10.4
-=========================================================  =========
+===============================================================  =========
 
 Two are input ports, whose budgets sign-off counts from the register nearest
 the mean arrival at FF alone, and three are macro pins, whose hold rests on
