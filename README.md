@@ -28,15 +28,15 @@ The block is **not signed off**. The targets of the specification are
 compared below with run 25, the layout of commit 29312a6, and with its full
 `make signoff SIGNOFF_FLAGS=--record` run from a clean checkout of that
 commit. The constraint audit of that run (behind the clocks, SDC,
-constrained and exceptions checks) and the routing check had not ended when
-this table was written, so they are not judged here.
+constrained and exceptions checks) had not ended when
+this table was written, so those four checks are not judged here.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
 | Setup, all modes, SS/TT/FF | no negative slack | worst +11.4 ps (func, capture, mbist at SS), 84 of 84 items | sign-off slack, run 25 | met |
 | Hold, all modes, SS/TT/FF | no negative slack | worst +8.0 ps (FF, `port5_cmd_data[39]`) | sign-off slack, run 25 | met |
 | DRC, LVS, electrical, gate simulation | pass | pass, pass (25 of 25), 24 of 24 | sign-off, run 25 | met |
-| Routing | pass | not judged (not ended at writing) | sign-off, run 25 | open |
+| Routing | pass | 6 of 6 items (the first layout on which the check ended) | sign-off routing, run 25 | met |
 | Crossings | pass | 17 of 17 items | sign-off, run 25 | met |
 | Clocks, SDC, constraint coverage, exceptions | pass | not judged (audit not ended at writing) | sign-off, run 25 | open |
 | Static IR at 1.25 times peak | at most 3% per rail (2.4% before scaling) | workload VDD 1.86%, VSS 1.84%; BIST VDD 1.83%, VSS 1.83% (146.1 mW); 2.33% at 1.25 times (`check_ir` reads the full run's report at its end) | sign-off IR check, run 25, 15 VDD and 15 VSS bumps on one 50 um checkerboard | met |
@@ -69,7 +69,7 @@ with `make signoff` and `make views` from its commit.
 Run 25 went through every check of the sign-off command that had ended when
 this was written: lock, size, design, structure, bench, coverage, mutants,
 gate simulation, crossings, equivalence, RTL, placement, DRC, LVS, grid,
-macros, power, IR, parasitics, electrical, slack and corners, and the BIST
+macros, power, IR, parasitics, electrical, slack, corners and routing, and the BIST
 case of power and IR. Every own check of `make signoff` passed on it. Run 24,
 one layout earlier, failed the electrical check on one item: the setup repair
 had taken the buffer off the `rst_n` input (runs record "closure runs 23 to
