@@ -191,6 +191,36 @@ mean clock arrival at FF (``u_inflight.search_key_q[7]``, 170.4 ps), while
 the flow's constraints name one reference register for every corner, so
 port paths read about 4.6 ps worse in sign-off than in the flow.
 
+The full sign-off of run 25 (``make signoff SIGNOFF_FLAGS=--record`` in a
+clean checkout of commit 29312a6, eight slots) started at 04:28. The layout
+stages and the views took six minutes ahead of it. One ECO trial of three
+minutes on eight threads (section 6) ran beside its slack sessions, and
+nothing else. Its checks ended as listed below.
+
+========================  ==================================================
+Check                     Result on run 25
+========================  ==================================================
+lock, size, design        pass (design 14 of 14)
+structure, rtl            pass (5 listed latches, rtl 7 of 7)
+bench, gatesim            17 of 17, 24 of 24
+coverage, mutants         99.6% of lines, 99.2% of branches; 100% and 100%
+drc, lvs                  pass (drc on 128 of 638 windows)
+crossings, equiv          17 of 17, 6 of 6
+power, ir                 pass; VDD 1.86%, VSS 1.84% (workload)
+grid, macros, parasitics  pass
+electrical                25 of 25 (rst_n now buffered)
+slack                     84 of 84, setup +11.4 ps (SS), hold +8.0 ps (FF)
+corners                   17 of 17
+routing                   6 of 6, after 11,150 s
+ir (BIST case)            pass, VDD 1.83%, VSS 1.83%, 146.1 mW
+own checks                pass (exit 0)
+========================  ==================================================
+
+The timer ran the constraint audit three modes at a time. The functional,
+capture and shift modes started 45 minutes into the run and took about two
+hours each, and the BIST mode's audit started behind them, at 07:10. The
+routing check waited behind the audits and ran its tiles from 07:26.
+
 6. Hold margin at FF
 ====================
 
