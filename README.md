@@ -24,22 +24,21 @@ cell density (`make picture`).
 
 ## Targets
 
-The block is **not signed off**. The targets of the specification are
-compared below with run 25, the layout of commit 29312a6, and with its full
-`make signoff SIGNOFF_FLAGS=--record` run from a clean checkout of that
-commit. The constraint audit of that run (behind the clocks, SDC,
-constrained and exceptions checks) had not ended when
-this table was written, so those four checks are not judged here.
+Run 25, the layout of commit 29312a6, is **signed off**: one
+`make signoff SIGNOFF_FLAGS=--record` of a clean checkout of that commit
+ended in SIGNOFF PASS (28 checks passed, 6 not applicable), and every own
+check of the target passed. It is not yet released (see below). The targets
+of the specification are compared with that run.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
 | Setup, all modes, SS/TT/FF | no negative slack | worst +11.4 ps (func, capture, mbist at SS), 84 of 84 items | sign-off slack, run 25 | met |
 | Hold, all modes, SS/TT/FF | no negative slack | worst +8.0 ps (FF, `port5_cmd_data[39]`) | sign-off slack, run 25 | met |
 | DRC, LVS, electrical, gate simulation | pass | pass, pass (25 of 25), 24 of 24 | sign-off, run 25 | met |
-| Routing | pass | 6 of 6 items (the first layout on which the check ended) | sign-off routing, run 25 | met |
+| Routing | pass | 6 of 6 items | sign-off routing, run 25 | met |
 | Crossings | pass | 17 of 17 items | sign-off, run 25 | met |
-| Clocks, SDC, constraint coverage, exceptions | pass | not judged (audit not ended at writing) | sign-off, run 25 | open |
-| Static IR at 1.25 times peak | at most 3% per rail (2.4% before scaling) | workload VDD 1.86%, VSS 1.84%; BIST VDD 1.83%, VSS 1.83% (146.1 mW); 2.33% at 1.25 times (`check_ir` reads the full run's report at its end) | sign-off IR check, run 25, 15 VDD and 15 VSS bumps on one 50 um checkerboard | met |
+| Clocks, SDC, constraint coverage, exceptions | pass | 44 of 44, 40 of 40, 33 of 33, 3 of 3; clock-pin slew 36.7 ps at TT (limit 60), port registers within 11.0 ps of the mean | sign-off, run 25 | met |
+| Static IR at 1.25 times peak | at most 3% per rail (2.4% before scaling) | workload VDD 1.86%, VSS 1.84%; BIST VDD 1.83%, VSS 1.83% (146.1 mW); VDD 2.33%, VSS 2.30% at 1.25 times | sign-off IR check and `check_ir`, run 25, 15 VDD and 15 VSS bumps on one 50 um checkerboard | met |
 | SLVT share of cells | at most 35% | 7.0% | `check_slvt`, run 25 | met |
 | Hold buffers | under 7% of cell area | 3.06% | `check_hold_buffers`, run 25 | met |
 | Longest scan chain over the shortest | within 5% | 782 against 781 flops (0.13%), 32 chains, 5 lockup latches | `check_chain_balance`, run 25 | met |
@@ -48,32 +47,33 @@ this table was written, so those four checks are not judged here.
 | No control output unknown after reset | pass | known for 2,500 cycles | `reset_sim`, run 25 | met |
 | BIST on the final netlist | 24 of 24 pass, forced fault flagged | pass, and the forced link-macro bit flags its macro alone | `bist_sim`, `bist_sim_cases`, run 25 | met |
 | BIST length | at most 21,000 cycles | 20,488 cycles | `+test=bist` | met |
-| Enqueue and dequeue rate | one each every 4 cycles | 3.303 and 3.873 cycles | `+test=workload`, commit eba9df5 | met |
-| Hold ratio of the workload | 3.5 to 3.8 | 3.557 | `+test=workload`, commit eba9df5 | met |
+| Enqueue and dequeue rate | one each every 4 cycles | 3.303 and 3.873 cycles | sign-off bench, run 25 | met |
+| Hold ratio of the workload | 3.5 to 3.8 | 3.557 | sign-off bench, run 25 | met |
 | One-bank list stream | one entry every 4 cycles | 3.252 cycles | `+test=link_macro` | met |
 | Coverage | 90% of lines and branches | 99.6% and 99.2% by the design's own bench | sign-off coverage, run 25 | met |
 | Mutants | 26 of 30, 14 of 20 control | 100% of both sets | sign-off mutants, run 25 | met |
-| Cells | planned 109,616 (first estimate about 82,000), size check at most 1.5 times the limits' 164,000 | 108,945 synthesized with the 24 macros (25,111 registers) | synthesis and sign-off size check, run 25 | met |
+| Cells | planned 109,616 (first estimate about 82,000), size check at most 1.5 times the limits' 164,000 | 108,945 synthesized with the 24 macros (25,111 registers); 108,921 in the size check | synthesis and sign-off size check, run 25 | met |
 | Equivalence of the final netlist | proved | equivalent (6 of 6) | sign-off equiv, `make equiv`, run 25 | met |
 
 ## Release 1.0
 
-Release 1.0 has not been made. It needs one `make signoff` of a clean
-checkout that ends in SIGNOFF PASS with `--record`, the committed
-`runs/signoff.csv` of that run, and then `signoff run signoff/tartu_sch.toml
---release` with its own `--out` on the same layout. The release is rebuilt
-with `make signoff` and `make views` from its commit.
+Release 1.0 has not been made. Its layout is run 25 (commit 29312a6), whose
+sign-off run with `--record` passed and wrote `runs/signoff.csv` (commit
+f559373). The release run, `signoff run signoff/tartu_sch.toml --release`
+with its own `--out` on that layout from a clean checkout, has not been run,
+and `make views_cases` was last run on the set of run 24. Open besides: the
+hold margin at FF below run 18's, and the time of CI measured alone. The
+release is rebuilt with `make signoff` and `make views` from its commit.
 
 ## Status
 
-Run 25 went through every check of the sign-off command that had ended when
-this was written: lock, size, design, structure, bench, coverage, mutants,
-gate simulation, crossings, equivalence, RTL, placement, DRC, LVS, grid,
-macros, power, IR, parasitics, electrical, slack, corners and routing, and the BIST
-case of power and IR. Every own check of `make signoff` passed on it. Run 24,
-one layout earlier, failed the electrical check on one item: the setup repair
-had taken the buffer off the `rst_n` input (runs record "closure runs 23 to
-25"), and commit 29312a6 buffers such inputs again.
+The sign-off run of run 25 started at 04:28 and gave its verdict after
+4.6 hours, the constraint audit of the four modes being the long pole (three
+modes at a time, about two hours each). It is the first run in which the
+clocks, SDC, constrained, exceptions and routing checks were judged. Run 24,
+one layout earlier, failed the electrical check on one item: the setup
+repair had taken the buffer off the `rst_n` input (runs record "closure runs
+23 to 25"), and commit 29312a6 buffers such inputs again.
 
 The worst hold of run 25 at FF, +8.0 ps, is below the +11.0 ps of run 18,
 which the closure work was to keep. Sign-off counts each corner's port
@@ -129,4 +129,4 @@ no slew limit on clock paths, so no clock-slew check of its own is run.
 - `doc/design_review.rst`: findings of the design reviews and their tests
 - `doc/protocol_model.rst`: the protocol models and their findings
 - `runs/`: the table of layout runs and a record of each run that decided something
-- `runs/signoff.csv`: main figures written by the sign-off command (`make signoff SIGNOFF_FLAGS=--record`, run 21), which its record check compares with each run
+- `runs/signoff.csv`: main figures written by the sign-off command (`make signoff SIGNOFF_FLAGS=--record`, run 25), which its record check compares with each run
