@@ -194,8 +194,13 @@ port paths read about 4.6 ps worse in sign-off than in the flow.
 The full sign-off of run 25 (``make signoff SIGNOFF_FLAGS=--record`` in a
 clean checkout of commit 29312a6, eight slots) started at 04:28. The layout
 stages and the views took six minutes ahead of it. One ECO trial of three
-minutes on eight threads (section 6) ran beside its slack sessions, and
-nothing else. Its checks ended as listed below.
+minutes on eight threads (section 6) ran beside its audits, and nothing
+else. It ended at 09:05 with the verdict::
+
+   SIGNOFF PASS tartu_sch-workload: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and every step of the target ended with exit 0 (full run, BIST case, own
+checks, ``check_ir``). The checks gave the results below.
 
 ========================  ==================================================
 Check                     Result on run 25
@@ -212,14 +217,22 @@ electrical                25 of 25 (rst_n now buffered)
 slack                     84 of 84, setup +11.4 ps (SS), hold +8.0 ps (FF)
 corners                   17 of 17
 routing                   6 of 6, after 11,150 s
+exceptions, constrained   3 of 3, 33 of 33
+clocks, sdc               44 of 44, 40 of 40; clock-pin slew 36.7 ps at TT,
+                          port registers within 11.0 ps of the mean
+goals                     6 of 6
 ir (BIST case)            pass, VDD 1.83%, VSS 1.83%, 146.1 mW
-own checks                pass (exit 0)
+own checks                pass (exit 0); check_ir VDD 2.33%, VSS 2.30%
+                          at 1.25 times
 ========================  ==================================================
 
 The timer ran the constraint audit three modes at a time. The functional,
 capture and shift modes started 45 minutes into the run and took about two
 hours each, and the BIST mode's audit started behind them, at 07:10. The
-routing check waited behind the audits and ran its tiles from 07:26.
+routing check waited behind the audits and ran its tiles from 07:26. The
+constrained check notes that the three reset inputs are timed by
+``set_max_delay`` alone, with no port budget, as the constraints intend.
+``runs/signoff.csv`` holds the figures that this run recorded.
 
 6. Hold margin at FF
 ====================

@@ -45,7 +45,7 @@ No.   Record                      RTL       Stage reached        WNS (ps)  TNS (
 22    layout_review_closure       eba9df5   GDS                  +5.8      0.0       8.6        113 trk   0    19,812      66.52%
 23    closure_runs_23_to_25       66b6c95   GDS                  +15.9     0.0       7.5        136 trk   0    19,485      65.99%
 24    closure_runs_23_to_25       581bbc1   sign-off, partial    +15.9     0.0       7.5        136 trk   0    19,485      65.99%
-25    closure_runs_23_to_25       29312a6   GDS                  +9.2      0.0       10.4       86 trk    0    19,446      65.92%
+25    closure_runs_23_to_25       29312a6   sign-off, pass       +9.2      0.0       10.4       86 trk    0    19,446      65.92%
 ====  ==========================  ========  ===================  ========  ========  =========  ========  ===  ==========  =====
 
 Run 2 gives the synthesis estimate of the miss, and its area is the
@@ -70,4 +70,5 @@ the layout of the third full sign-off run. Run 22 has the RTL fix of finding
 S8. Run 23 synthesizes that RTL as the best of four draws, and run 24 adds
 an ECO round that times and repairs setup in the BIST mode; its changed cell
 leaves the table's figures as they were. Run 25 gives the reset input the
-port buffer that the setup repair had taken out in run 24.
+port buffer that the setup repair had taken out in run 24, and is the first
+layout to pass the whole sign-off.
