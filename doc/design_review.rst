@@ -314,8 +314,9 @@ the testbench of commit dc2e99b catches 29 of 30 over all modules and 20 of
 
 The routed layout of run 18 and the files behind it were reviewed by reading
 them, with no flow run. The findings below were fixed at their cause and,
-but for L3, covered by run 21, the layout of commit db80fea. Its sign-off run
-from commit 8168337 and its own checks are recorded in the runs document.
+but for L3, covered by run 21, the layout of commit db80fea. L3 is covered by
+the sign-off run of run 25, recorded in the runs record of closure runs 23
+to 25, whose flow and sign-off logs also hold no STA-1122 warning (L2).
 
 .. list-table::
    :header-rows: 1
@@ -351,9 +352,10 @@ from commit 8168337 and its own checks are recorded in the runs document.
      - Serious
      - The full sign-off runs with nothing else heavy on the machine and a
        tripled time-out.
-     - Open. The run-21 sign-off had not finished the audit at landing: the
-       functional and shift modes at SS had run past 80 minutes, and capture
-       and BIST had not started.
+     - Run 25 sign-off (commit 29312a6), alone on the machine with eight
+       slots and patience 6: clocks 44 of 44, sdc 40 of 40, constrained 33
+       of 33, exceptions 3 of 3. Clock-pin slew 36.7 ps at TT, port
+       registers within 11.0 ps of the mean. SIGNOFF PASS.
    * - L4
      - The specification still planned about 82,000 cells from estimates at
        128 entries, while the block synthesizes 109,616 at 32.
