@@ -352,8 +352,8 @@ to 25, whose flow and sign-off logs also hold no STA-1122 warning (L2).
      - Serious
      - The full sign-off runs with nothing else heavy on the machine and a
        tripled time-out.
-     - Run 25 sign-off (commit 29312a6), alone on the machine with eight
-       slots and patience 6: clocks 44 of 44, sdc 40 of 40, constrained 33
+     - Run 25 sign-off (commit 29312a6), with eight slots, patience 6 and
+       nothing beside it but one three-minute layout trial: clocks 44 of 44, sdc 40 of 40, constrained 33
        of 33, exceptions 3 of 3. Clock-pin slew 36.7 ps at TT, port
        registers within 11.0 ps of the mean. SIGNOFF PASS.
    * - L4
