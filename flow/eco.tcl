@@ -148,6 +148,102 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 
 # -----------------------------------------------------------------------------
+# Hold margin on the few weakest ends
+# -----------------------------------------------------------------------------
+# Sign-off reads a few ends at FF 2.6 to 4.4 ps below the flow's timer (run 25:
+# hold +8.0 ps in sign-off where the flow read +10.4 ps): input ports whose
+# capture registers sit on late leaves, and macro pins, whose clock
+# reconvergence credit differs. Repairing every end to a larger margin (the
+# run-25 trial at 16 ps) inserted 3,391 buffers and still left
+# u_tracker.g_port[5].arrival_good_q at +11.0 ps in the flow, because the
+# repair delays a whole net, and the last gate on that end also feeds a
+# setup-critical end. Here each end under the margin at FF gets one buffer
+# before the earliest gate input on its worst hold path that has the setup
+# slack to pay for it, so the delay goes on the short branch alone; an end
+# with several short branches gets one per pass. Ends whose path has no such
+# input (a scan input wired straight from the previous flip-flop) keep their
+# slack. The margin of 16 ps in the flow keeps sign-off above the 11 ps of the
+# run-18 sign-off with the largest difference seen (4.4 ps). The buffers are
+# named as hold buffers, so the hold-buffer share counts them.
+set pad_hold_margin  16.0
+set pad_setup_spare  45.0
+set pad_buffer_cell  BUFx2_ASAP7_75t_R
+set pad_passes       16
+
+proc pin_slack {pin check} {
+  # Worst slack through the pin over the corners, in ps
+  return [get_property $pin slack_$check]
+}
+
+proc pad_candidate {path_end spare} {
+  # Earliest gate input on the path, from its start, whose setup slack
+  # exceeds the spare. The clock network, the start and end pins are not
+  # candidates, nor an input on a net that a port drives, so port buffers stay
+  # first on their ports.
+  set pins [lreverse [[$path_end path] pins]]
+  foreach pin [lrange $pins 1 end-1] {
+    if {[get_property $pin direction] ne "input" || [sta::is_clock $pin]} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    if {[llength [get_ports -quiet -of_objects $net]]} {
+      continue
+    }
+    if {[pin_slack $pin max] >= $spare} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+proc pad_hold_ends {margin spare cell passes file} {
+  set report [open $file a]
+  set added 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set ends [find_timing_paths -path_delay min -corner ff -slack_max $margin \
+      -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    if {![llength $ends]} break
+    set done 0
+    foreach path_end $ends {
+      set end [get_full_name [[$path_end path] pin]]
+      set pin [pad_candidate $path_end $spare]
+      if {$pin eq ""} {
+        puts $report [format "pass %d %-60s hold %6.2f ps: no input with %.0f ps of setup slack" \
+          $pass $end [sta::time_sta_ui [$path_end slack]] $spare]
+        continue
+      }
+      puts $report [format "pass %d %-60s hold %6.2f ps: buffer before %s (setup %.1f ps)" \
+        $pass $end [sta::time_sta_ui [$path_end slack]] [get_full_name $pin] [pin_slack $pin max]]
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold
+      incr added
+      incr done
+    }
+    if {!$done} break
+  }
+  puts $report "hold padding: $added buffers"
+  close $report
+  return $added
+}
+
+file delete $report_dir/eco_hold_pad.rpt
+global_route -start_incremental
+set padded [pad_hold_ends $pad_hold_margin $pad_setup_spare $pad_buffer_cell $pad_passes $report_dir/eco_hold_pad.rpt]
+detailed_placement
+global_route -end_incremental
+if {$padded > 0} {
+  detailed_route \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer    $top_layer \
+    -output_drc           $report_dir/eco_drc.rpt \
+    -verbose 1
+  write_db  $stage_output.odb
+  write_def $stage_output.def
+  extract_parasitics -ext_model_file $rules_file -for_timing
+  report_corners "after hold padding" $timing_report
+  report_bist "after hold padding" $timing_report
+}
+
+# -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
