@@ -265,7 +265,7 @@ views_cases: $(VIEW_WORK)/read_back.done $(HANDOFF_DIR)/$(DESIGN)_scan_chains.tx
 	@cp $(HANDOFF_DIR)/simulation/* $(VIEW_CASES)/simulation/
 	@for suffix in log status; do \
 	  cp $(CHECK_DIR)/scan_shift_bad.$$suffix $(VIEW_CASES)/simulation/scan_shift.$$suffix; \
-	  cp $(CHECK_DIR)/bist_fault.$$suffix $(VIEW_CASES)/simulation/bist_sim.$$suffix; \
+	  cp $(HANDOFF_DIR)/simulation/bist_fault.$$suffix $(VIEW_CASES)/simulation/bist_sim.$$suffix; \
 	done
 	! python3 scripts/write_test_results.py --chains $(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt \
 	  --simulation $(VIEW_CASES)/simulation --output $(VIEW_CASES)/test_results.txt
