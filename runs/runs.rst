@@ -46,6 +46,7 @@ No.   Record                      RTL       Stage reached        WNS (ps)  TNS (
 23    closure_runs_23_to_25       66b6c95   GDS                  +15.9     0.0       7.5        136 trk   0    19,485      65.99%
 24    closure_runs_23_to_25       581bbc1   sign-off, partial    +15.9     0.0       7.5        136 trk   0    19,485      65.99%
 25    closure_runs_23_to_25       29312a6   sign-off, pass       +9.2      0.0       10.4       86 trk    0    19,446      65.92%
+26    hold_margin_and_release     a745c64   release, pass        +9.2      0.0       13.1       86 trk    0    19,451      65.93%
 ====  ==========================  ========  ===================  ========  ========  =========  ========  ===  ==========  =====
 
 Run 2 gives the synthesis estimate of the miss, and its area is the
@@ -71,4 +72,6 @@ S8. Run 23 synthesizes that RTL as the best of four draws, and run 24 adds
 an ECO round that times and repairs setup in the BIST mode; its changed cell
 leaves the table's figures as they were. Run 25 gives the reset input the
 port buffer that the setup repair had taken out in run 24, and is the first
-layout to pass the whole sign-off.
+layout to pass the whole sign-off. Run 26 adds the ECO stage's hold padding
+of the weakest ends (68 buffers) and is the layout of release 1.0, judged by
+the release run of the sign-off command.
