@@ -23,8 +23,9 @@ Every signal pin lies on the west, north or south edge. Ports 0 to 7 are on
 the north edge and ports 8 to 15 on the south edge, each in port order from
 west to east, so the clusters should be arranged in the same order. The west
 edge carries the other interfaces. The groups are listed below with the spans
-of the run-25 abstract (commit 29312a6), the same as those of run 20,
-measured from the south-west corner of the die. The abstract of the released block is the reference.
+of the abstract of release 1.0 (run 26, commit a745c64), the same as those
+of run 20, measured from the south-west corner of the die. The abstract of the
+released block is the reference.
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +175,7 @@ nearest the mean arrival, as listed below.
    :widths: 20 80
 
    * - Clock
-     - Reference register (run 25)
+     - Reference register (run 26)
    * - ``clk``
      - ``u_inflight.port[100]$_SDFFE_PP0P_``
    * - ``apb_clk``
@@ -385,14 +386,14 @@ synchronizers are not on the chains. In functional mode ``scan_mode`` and
 
 Every scan flip-flop has only an inverting output, so ``scan_out[i]`` shows
 the bit shifted in inverted when its chain holds an odd number of
-flip-flops. The chains of run 25 (commit 29312a6) are summarized below.
+flip-flops. The chains of run 26 (commit a745c64) are summarized below.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - Run 25
+     - Run 26
    * - Chain length
      - 781 or 782 flip-flops, 25,001 in all
    * - Shift cycles per pattern
@@ -517,8 +518,8 @@ run.
 
 ``make views`` checks each view as listed below and fails if any check
 fails, after every file is written. ``make views_cases`` shows each check
-failing on a bad copy of its input. The last column gives the set of run 25
-(commit 29312a6).
+failing on a bad copy of its input. The last column gives the set of run 26
+(commit a745c64).
 
 .. list-table::
    :header-rows: 1
@@ -526,7 +527,7 @@ failing on a bad copy of its input. The last column gives the set of run 25
 
    * - View
      - Check
-     - Run 25
+     - Run 26
    * - Constraints
      - No file reads another. Each is read back on ``tartu_sch.v`` with the
        slow-corner parasitics without a warning, and gives the same worst
@@ -544,7 +545,7 @@ failing on a bad copy of its input. The last column gives the set of run 25
      - Within 0.8 ps at SS and 0.5 ps at FF
    * - Parasitics
      - Same design, same nets and the same total of each net at both corners
-     - 131,929 nets
+     - 131,997 nets
    * - Layout
      - One top cell ``tartu_sch`` with the extent of the outline, and no
        empty cell other than the macros
@@ -564,7 +565,7 @@ failing on a bad copy of its input. The last column gives the set of run 25
 Each model holds the clock insertion delay of the block as clock-tree arcs on
 its clock pins, which a timer adds only to a propagated clock. The chip must
 time the block's clocks as propagated, or the block's registers are timed as
-if clocked at the pin. On run 25 the insertion of ``clk`` at a sharp edge is
+if clocked at the pin. On run 26 the insertion of ``clk`` at a sharp edge is
 251 to 281 ps at SS and 156 to 179 ps at FF. The models leave out the driving
 cell, so the chip's own driver counts once. Their arcs cover the pins only,
 and the paths inside the block are timed by its own sign-off.
@@ -592,6 +593,15 @@ The abstract blocks M1 to M9 over the whole die, so no chip wire can cross the
 block. The M9 grid pins lie within that blockage, and the bumps land on them
 from above.
 
-The views of run 25 come from the layout of the latest full sign-off run,
-and are not a release. The release set is built from the signed-off layout, and its
-manifest names the commits of its layout and views.
+The kit has no LVS deck. The sign-off traced the GDS's metal and vias to the
+cells' pins and extracted no device. Its DRC deck ran on 128 of the die's 638
+windows, drawn at random. Its check of the netlist against the RTL rests 14
+of 78,159 compare points, bits of the list ports' occupancy counters, on
+20,000 random cycles instead of a proof. The equivalence checks of the final
+netlist against the RTL (the sign-off's equiv and ``make equiv``) ended in a
+proof, with the scan controls held at 0.
+
+The views of release 1.0 come from run 26 (commit a745c64), whose release
+run passed sign-off. Their manifest names the commits of the layout and the
+views, and the hand-off record in ``runs/`` gives each file's size and
+checksum.

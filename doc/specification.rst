@@ -370,8 +370,9 @@ little room to grow.
 
 The RTL fix of finding S8 (commit eba9df5) drew a netlist of 112,907 cells in
 one synthesis run. Since commit 8c3b012 synthesis keeps the best of four
-runs, and the layout of run 24 is built from 108,945 cells (25,111
-registers, 36,111 um2), 0.6% below the planned size. The unit table keeps
+runs, and the layouts of runs 24 to 26 (run 26 being release 1.0) are
+built from 108,945 cells (25,111 registers, 36,111 um2), 0.6% below the
+planned size. The unit table keeps
 the figures of commit db80fea.
 
 4 Memories and access budget
