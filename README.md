@@ -11,76 +11,98 @@ IEEE 1149.1 TAP.
 
 ![Routed layout with cells coloured by unit](doc/images/layout.png)
 
-The picture shows the routed layout of run 25 (layout of commit 29312a6,
-`make layout_picture`) without its wiring and supply grid. Work enters at the
-ingress pins on the west edge, beside the group table, and leaves through the
-port pins along the north and south edges. The descriptor banks stand in four
-columns at the east edge, with the link macros, the head and tail column and
-the atomic-queue macro west of them. Standard cells are coloured by unit.
-Synthesis keeps the instance path of registers alone, so every other cell takes
-the unit that most of its neighbours on its nets belong to, and the colours of
-those cells are an estimate. `doc/images/placement.png` shows the placed
-cell density (`make picture`).
+The picture shows the routed layout of run 26, the layout of release 1.0
+(commit a745c64, `make layout_picture`), without its wiring and supply grid. Work
+enters at the ingress pins on the west edge, beside the group table, and
+leaves through the port pins along the north and south edges. The descriptor
+banks stand in four columns at the east edge, with the link macros, the head
+and tail column and the atomic-queue macro west of them. Standard cells are
+coloured by unit. Synthesis keeps the instance path of registers alone, so
+every other cell takes the unit that most of its neighbours on its nets
+belong to, and the colours of those cells are an estimate.
+`doc/images/placement.png` shows the placed cell density (`make picture`).
 
 ## Targets
 
-Run 25, the layout of commit 29312a6, is **signed off**: one
-`make signoff SIGNOFF_FLAGS=--record` of a clean checkout of that commit
-ended in SIGNOFF PASS (28 checks passed, 6 not applicable), and every own
-check of the target passed. It is not yet released (see below). The targets
-of the specification are compared with that run.
+Run 26, the layout of commit a745c64, is **released as 1.0 and signed
+off**: one `make signoff SIGNOFF_FLAGS=--release` of a clean checkout of that
+commit, with an empty build folder, ended in SIGNOFF PASS under the release
+bars (29 checks passed, 5 not applicable), and every own check of the target passed. The targets of
+the specification are compared with that run.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Setup, all modes, SS/TT/FF | no negative slack | worst +11.4 ps (func, capture, mbist at SS), 84 of 84 items | sign-off slack, run 25 | met |
-| Hold, all modes, SS/TT/FF | no negative slack | worst +8.0 ps (FF, `port5_cmd_data[39]`) | sign-off slack, run 25 | met |
-| DRC, LVS, electrical, gate simulation | pass | pass, pass (25 of 25), 24 of 24 | sign-off, run 25 | met |
-| Routing | pass | 6 of 6 items | sign-off routing, run 25 | met |
-| Crossings | pass | 17 of 17 items | sign-off, run 25 | met |
-| Clocks, SDC, constraint coverage, exceptions | pass | 44 of 44, 40 of 40, 33 of 33, 3 of 3; clock-pin slew 36.7 ps at TT (limit 60), port registers within 11.0 ps of the mean | sign-off, run 25 | met |
-| Static IR at 1.25 times peak | at most 3% per rail (2.4% before scaling) | workload VDD 1.86%, VSS 1.84%; BIST VDD 1.83%, VSS 1.83% (146.1 mW); VDD 2.33%, VSS 2.30% at 1.25 times | sign-off IR check and `check_ir`, run 25, 15 VDD and 15 VSS bumps on one 50 um checkerboard | met |
-| SLVT share of cells | at most 35% | 7.0% | `check_slvt`, run 25 | met |
-| Hold buffers | under 7% of cell area | 3.06% | `check_hold_buffers`, run 25 | met |
-| Longest scan chain over the shortest | within 5% | 782 against 781 flops (0.13%), 32 chains, 5 lockup latches | `check_chain_balance`, run 25 | met |
-| Utilization | at most 66% | 65.92% | `check_utilization`, run 25 | met |
-| Scan shift through every chain | pass | 32 chains, 4,151 bits | `scan_shift`, run 25 | met |
-| No control output unknown after reset | pass | known for 2,500 cycles | `reset_sim`, run 25 | met |
-| BIST on the final netlist | 24 of 24 pass, forced fault flagged | pass, and the forced link-macro bit flags its macro alone | `bist_sim`, `bist_sim_cases`, run 25 | met |
+| Setup, all modes, SS/TT/FF | no negative slack | worst +11.4 ps (func, capture, mbist at SS), 84 of 84 items | sign-off slack, run 26 | met |
+| Hold, all modes, SS/TT/FF | no negative slack | worst +12.8 ps (FF, `u_desc.g_bank[2]` macro pin `wd_in[40]`) | sign-off slack, run 26 | met |
+| DRC, LVS, electrical, gate simulation | pass | 3 of 3, 7 of 7, 25 of 25, 24 of 24 | sign-off, run 26 | met |
+| Routing | pass | 6 of 6 items | sign-off routing, run 26 | met |
+| Crossings | pass | 17 of 17 items | sign-off, run 26 | met |
+| Clocks, SDC, constraint coverage, exceptions | pass | 44 of 44, 40 of 40, 33 of 33, 3 of 3; clock-pin slew 36.7 ps at TT (limit 60), port registers within 11.0 ps of the mean | sign-off, run 26 | met |
+| Static IR at 1.25 times peak | at most 3% per rail (2.4% before scaling) | workload VDD 1.86%, VSS 1.84%; BIST VDD 1.83%, VSS 1.83% (146.1 mW); VDD 2.33%, VSS 2.30% at 1.25 times | sign-off IR check and `check_ir`, run 26, 15 VDD and 15 VSS bumps on one 50 um checkerboard | met |
+| SLVT share of cells | at most 35% | 7.0% | `check_slvt`, run 26 | met |
+| Hold buffers | under 7% of cell area | 3.08% (6,900 cells) | `check_hold_buffers`, run 26 | met |
+| Longest scan chain over the shortest | within 5% | 782 against 781 flops (0.13%), 32 chains, 5 lockup latches | `check_chain_balance`, run 26 | met |
+| Utilization | at most 66% | 65.93% | `check_utilization`, run 26 | met |
+| Scan shift through every chain | pass | 32 chains, 4,151 bits | `scan_shift`, run 26 | met |
+| No control output unknown after reset | pass | known for 2,500 cycles | `reset_sim`, run 26 | met |
+| BIST on the final netlist | 24 of 24 pass, forced fault flagged | pass, and the forced link-macro bit flags its macro alone | `bist_sim`, `bist_sim_cases`, run 26 | met |
 | BIST length | at most 21,000 cycles | 20,488 cycles | `+test=bist` | met |
-| Enqueue and dequeue rate | one each every 4 cycles | 3.303 and 3.873 cycles | sign-off bench, run 25 | met |
-| Hold ratio of the workload | 3.5 to 3.8 | 3.557 | sign-off bench, run 25 | met |
+| Enqueue and dequeue rate | one each every 4 cycles | 3.303 and 3.873 cycles | sign-off bench, run 26 | met |
+| Hold ratio of the workload | 3.5 to 3.8 | 3.557 | sign-off bench, run 26 | met |
 | One-bank list stream | one entry every 4 cycles | 3.252 cycles | `+test=link_macro` | met |
-| Coverage | 90% of lines and branches | 99.6% and 99.2% by the design's own bench | sign-off coverage, run 25 | met |
-| Mutants | 26 of 30, 14 of 20 control | 100% of both sets | sign-off mutants, run 25 | met |
-| Cells | planned 109,616 (first estimate about 82,000), size check at most 1.5 times the limits' 164,000 | 108,945 synthesized with the 24 macros (25,111 registers); 108,921 in the size check | synthesis and sign-off size check, run 25 | met |
-| Equivalence of the final netlist | proved | equivalent (6 of 6) | sign-off equiv, `make equiv`, run 25 | met |
+| Coverage | 90% of lines and branches | 99.6% and 99.2% by the design's own bench | sign-off coverage, run 26 | met |
+| Mutants | 26 of 30, 14 of 20 control | 100% of both sets | sign-off mutants, run 26 | met |
+| Cells | planned 109,616 (first estimate about 82,000), size check at most 1.5 times the limits' 164,000 | 108,945 synthesized with the 24 macros (25,111 registers); 108,921 in the size check | synthesis and sign-off size check, run 26 | met |
+| Equivalence of the final netlist | proved | equivalent (6 of 6) | sign-off equiv, `make equiv`, run 26 | met |
 
 ## Release 1.0
 
-Release 1.0 has not been made. Its layout is run 25 (commit 29312a6), whose
-sign-off run with `--record` passed and wrote `runs/signoff.csv` (commit
-f559373). The release run, `signoff run signoff/tartu_sch.toml --release`
-with its own `--out` on that layout from a clean checkout, has not been run,
-and `make views_cases` was last run on the set of run 24. Open besides: the
-hold margin at FF below run 18's. The
-release is rebuilt with `make signoff` and `make views` from its commit.
+Release 1.0 is the layout of run 26, commit a745c64 (tag `v1.0`).
+
+- **Release run.** `make signoff SIGNOFF_FLAGS=--release` in a clean checkout
+  of a745c64 built the layout and the hand-off set, then ran
+  `signoff run signoff/tartu_sch.toml --release -j 8 --out build/signoff-full`
+  with the BIST case of the power and IR checks and the own checks beside it,
+  and the scaled IR check after them. The sign-off command ended in
+  `SIGNOFF PASS` (29 checks passed, 5 not applicable) after five hours, and every step ended
+  with exit 0. Its record check found the main figures within 2% of
+  `runs/signoff.csv`, which the run-25 sign-off wrote. The runs record
+  "hold margin and release run 26" gives the check list.
+- **Hand-off set.** `make views` of that run built the set that
+  `runs/handoff.rst` lists with its checksums, and `make views_cases` showed
+  each view check failing on a bad input.
+- **Closed.** Every target of the table above, every check of the sign-off
+  command, the findings of the design and layout reviews
+  (`doc/design_review.rst`), and the closure work's margins: setup +11.4 ps
+  and hold +12.8 ps in sign-off, against +11.1 ps and +11.0 ps of run 18.
+- **Open.** Nothing is pending in `signoff/pending`. The known limits stand
+  in the TARTU-SCH Integration Notes, section 8: the SRAM macros have a
+  typical timing view only, so paths through them and the IR figures are
+  estimates; the kit has no LVS deck, so the sign-off traced metal and vias to
+  the cells' pins; the DRC deck ran on 128 of the die's 638 windows; and the
+  RTL-to-netlist check rests 14 of 78,159 compare points on 20,000 random
+  cycles. CI takes 33 minutes against its 30-minute aim.
+- **Rebuild.** From a checkout of the tag, with `build/` a link to a folder
+  with about 40 GB: `make views` rebuilds the layout and the hand-off set in
+  about seven minutes, and `make signoff SIGNOFF_FLAGS=--release` repeats the
+  release run (about five hours). Every stage input has the content of
+  the tagged commit, and the final database has md5
+  c2ab2f7066bb78695aebebb1561ac1e1.
 
 ## Status
 
-The sign-off run of run 25 started at 04:28 and gave its verdict after
-4.6 hours, the constraint audit of the four modes being the long pole (three
-modes at a time, about two hours each). It is the first run in which the
-clocks, SDC, constrained, exceptions and routing checks were judged. Run 24,
-one layout earlier, failed the electrical check on one item: the setup
-repair had taken the buffer off the `rst_n` input (runs record "closure runs
-23 to 25"), and commit 29312a6 buffers such inputs again.
-
-The worst hold of run 25 at FF, +8.0 ps, is below the +11.0 ps of run 18,
-which the closure work was to keep. Sign-off counts each corner's port
-budgets from its own register nearest the mean clock arrival, while the
-flow counts them from one register for both corners, so input paths read 2
-to 5 ps worse in sign-off. One repair at a uniform 16 ps ECO margin reached
-only +11.1 ps in the flow and filled 66.43% of the core, so it was not kept.
+The release run started at 10:52 and gave its verdict at 15:54, the
+constraint audit of the four modes again being the long pole (three modes at
+a time, about two hours each, then the BIST mode). Run 26 differs from the
+signed-off run 25 by one step of the ECO stage (commit a745c64): each end
+under a 16 ps hold margin at FF gets one buffer on the short branch of its
+worst hold path. Run 25 had met hold with +8.0 ps in sign-off, below the
++11.0 ps of run 18, because sign-off read five ends 2.6 to 4.4 ps worse than
+the flow's timer: its clock arrives later at late leaves, and it credits less
+clock reconvergence at the macro pins. A uniform hold repair to 16 ps had
+inserted 3,391 buffers and a repair of the missed ends alone had cost setup
+elsewhere; the targeted step inserted 68 buffers and left setup as it was.
+The runs record "hold margin and release run 26" gives the three attempts.
 
 The RTL was frozen at commit efdc891 (run 16). Two changes followed, each with
 its reason: the reset synchronizer's pins gated by the second stage (commit
@@ -90,8 +112,8 @@ eba9df5, from a failing test). The outline is frozen with it: die 284.364 by
 utilization and held in `flow/settings.tcl` (`frozen_core`).
 
 Open items of the sign-off command stand in `signoff/pending`, each with its
-figure and reason. The design review and its remaining findings are in
-`doc/design_review.rst`, and each layout run that decided something has a
+figure and reason; the list is empty. The design review and its findings are
+in `doc/design_review.rst`, and each layout run that decided something has a
 record in `runs/`.
 
 ## Using the repository
@@ -128,5 +150,5 @@ no slew limit on clock paths, so no clock-slew check of its own is run.
 - `doc/constraints.rst`: constraints by mode and their exceptions
 - `doc/design_review.rst`: findings of the design reviews and their tests
 - `doc/protocol_model.rst`: the protocol models and their findings
-- `runs/`: the table of layout runs and a record of each run that decided something
-- `runs/signoff.csv`: main figures written by the sign-off command (`make signoff SIGNOFF_FLAGS=--record`, run 25), which its record check compares with each run
+- `runs/`: the table of layout runs and a record of each run that decided something; `runs/handoff.rst` records the hand-off set of release 1.0
+- `runs/signoff.csv`: main figures written by the sign-off command (`make signoff SIGNOFF_FLAGS=--record`, run 25), which its record check compares with each run; the release run of run 26 lay within 2% of them
