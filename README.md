@@ -131,7 +131,7 @@ which one runs each step. Make `build/` a link to a folder with room (about
 | `make flow` | Synthesis and layout through detailed placement, with a timing report |
 | `make gds` | The layout through clock tree, routing, ECO repair and fill to the merged GDS |
 | `make views` | The hand-off set in `build/handoff/`: GDS, LEF, Liberty for SS and FF, a stand-alone SDC for each mode, netlist, SPEF at both corners, chain descriptions, scan and BIST results, read-back checks and a manifest (`runs/handoff.rst`) |
-| `make ci` | `make test`, the layout to GDS with the early sign-off, coverage and mutants beside it, then the checks of the final layout, the netlist simulations and the equivalence proof (33 minutes, 1,999 s, exit 0, in a clean clone of commit 2bda178 with an empty HOME, alone on the machine, not measured again since; the ECO stage of commit a745c64 takes 12 s longer (30 s against 18 s in the layout of run 26); the early sign-off's four constraint audits, run one after another at about four and a half minutes each, and the mutants take most of it, against the 30-minute aim) |
+| `make ci` | `make test`, the layout to GDS with the early sign-off, coverage and mutants beside it, then the checks of the final layout, the netlist simulations and the equivalence proof (32 minutes, 1,940 s, exit 0, in a clean clone of commit ef56187 with an empty HOME, alone on the machine; the early sign-off's four constraint audits, run one after another at about four and a half minutes each, and the mutants take most of it, against the 30-minute aim) |
 | `make signoff` | The layout and views, then the whole sign-off configuration with the BIST case of the power and IR checks and the own checks beside it, then the scaled IR check; fails if any step fails (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make model` | Protocol models (Murphi, checked with Rumur), outside CI |
 
