@@ -81,7 +81,7 @@ Release 1.0 is the layout of run 26, commit a745c64 (tag `v1.0`).
   estimates; the kit has no LVS deck, so the sign-off traced metal and vias to
   the cells' pins; the DRC deck ran on 128 of the die's 638 windows; and the
   RTL-to-netlist check rests 14 of 78,159 compare points on 20,000 random
-  cycles. CI takes 33 minutes against its 30-minute aim.
+  cycles. CI takes 32 minutes against its 30-minute aim.
 - **Rebuild.** From a checkout of the tag, with `build/` a link to a folder
   with about 40 GB: `make views` rebuilds the layout and the hand-off set in
   about seven minutes, and `make signoff SIGNOFF_FLAGS=--release` repeats the
