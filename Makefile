@@ -449,24 +449,32 @@ check_slack_cases:
 	! python3 scripts/check_slack.py --report tests/cases/slack/negative_setup.rpt \
 	  --pending tests/cases/slack/pending_empty
 
-# Constraints and taps of the placed layout
+# Constraints and taps of the placed layout. Each of the four constraint
+# audits takes one slot, so that they run side by side.
 early: $(FLOW_DIR)/6_detail_place.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_detail_place.def -j 2 --out build/signoff-early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_detail_place.def -j 4 --out build/signoff-early
 
 # Coverage and mutants of the testbench on the RTL
-.PHONY: coverage mutants
+.PHONY: coverage mutants ci_rtl ci_layout
 coverage:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only coverage -j 2 --out build/signoff-coverage
 mutants:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only mutants -j 2 --out build/signoff-mutants
 
-# Landing checks: tests, the layout to GDS with the early sign-off and the
-# testbench's coverage and mutants beside it, then the checks of the final
-# layout and the equivalence of its netlist
-ci: test
+# Landing checks in two lines side by side: the tests, coverage and mutants
+# on the RTL, and the layout to GDS with the early sign-off beside it, then
+# the checks of the final layout and the equivalence of its netlist
+ci:
+	$(MAKE) --no-print-directory -j 2 ci_rtl ci_layout
+
+ci_rtl:
+	$(MAKE) --no-print-directory test
+	$(MAKE) --no-print-directory -j 2 coverage mutants
+
+ci_layout:
 	$(MAKE) --no-print-directory flow
 	$(MAKE) --no-print-directory check_slack check_slack_cases check_floorplan check_floorplan_cases
-	$(MAKE) --no-print-directory -j 4 gds early coverage mutants
+	$(MAKE) --no-print-directory -j 2 gds early
 	$(MAKE) --no-print-directory $(FINAL_CHECKS) check_targets_cases UTILIZATION_FLAGS='--pending signoff/pending'
 	$(MAKE) --no-print-directory scan_shift scan_shift_cases reset_sim reset_sim_cases
 	$(MAKE) --no-print-directory equiv
