@@ -38,6 +38,21 @@ module sch_sram_2048x39
   end
 
   // ---------------------------------------------------------------------------
+  // Macro clock gate
+  // ---------------------------------------------------------------------------
+  // The macro is clocked only in cycles that access it, and in every cycle of
+  // a BIST run. The test enable is tied here and joined to scan_en when the
+  // scan chains are inserted.
+  logic macro_clock;
+
+  sch_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable_q | bist.active),
+    .test_enable (1'b0),
+    .gated_clk   (macro_clock)
+  );
+
+  // ---------------------------------------------------------------------------
   // Macro
   // ---------------------------------------------------------------------------
   fakeram7_2048x39 u_macro (
@@ -45,7 +60,7 @@ module sch_sram_2048x39
     .addr_in (address_q),
     .we_in   (write_q),
     .wd_in   (data_q),
-    .clk     (clk),
+    .clk     (macro_clock),
     .ce_in   (enable_q)
   );
 
