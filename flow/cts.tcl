@@ -31,6 +31,7 @@ set_wire_rc -clock -layer M5
 set stage_output $::env(STAGE_OUTPUT)
 set report_dir   $::env(REPORT_DIR)
 set block        [ord::get_db_block]
+set db           [ord::get_db]
 
 proc location {iterm} {
   lassign [$iterm getAvgXY] found x y
@@ -172,18 +173,24 @@ puts "scan enable tree: [llength $sinks] pins, [llength $leaves] leaves, [llengt
 detailed_placement
 
 # -----------------------------------------------------------------------------
-# SRAM clock pins off the tree
+# Macro clock gates off the tree
 # -----------------------------------------------------------------------------
 # The tree builder puts the macros on a tree of their own, clocked well ahead
-# of the registers, and hold repair then pays for the gap. The pins are taken
-# off here and put back on the register tree below.
-set sram_pins {}
+# of the registers, and hold repair then pays for the gap. Each macro is
+# clocked through its own gate, whose clock pin is taken off here and put
+# back on the register tree below.
+set sram_gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    lappend sram_pins $pin [[$pin getNet] getName]
-    $pin disconnect
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  set gate [[driver_of [[$inst findITerm clk] getNet]] getInst]
+  if {![regexp {^ICG} [[$gate getMaster] getName]]} {
+    error "[$inst getName]: clock pin is not driven by a clock gate"
+  }
+  set pin [$gate findITerm CLK]
+  lappend sram_gates $inst $pin [[$pin getNet] getName]
+  $pin disconnect
 }
 
 # -----------------------------------------------------------------------------
@@ -236,9 +243,11 @@ foreach net [$block getNets] {
   }
 }
 
-set sram_clock_buffer BUFx8_ASAP7_75t_L
-foreach {pin root} $sram_pins {
-  lassign [location $pin] x y
+# The gate takes the place of a buffer at the macro's clock pin, at the size
+# of the buffer that the pin needed before the macros were gated.
+set sram_gate_cell [$db findMaster ICGx4_ASAP7_75t_L]
+foreach {macro pin root} $sram_gates {
+  lassign [location [$macro findITerm clk]] x y
   set best ""
   set best_distance 1e12
   foreach leaf $leaves {
@@ -252,12 +261,11 @@ foreach {pin root} $sram_pins {
       set best_distance $distance
     }
   }
+  set gate [$pin getInst]
+  $gate swapMaster $sram_gate_cell
+  $gate setLocation $x $y
   $pin connect $best
-  set name [[$pin getInst] getName]
-  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $name/clk] \
-    -location [list [expr {double($x) / $scale}] [expr {double($y) / $scale}]] \
-    -buffer_name sram_clock -net_name sram_clock
-  puts [format "%s on %s, %.1f um" $name [$best getName] [expr {$best_distance / $scale}]]
+  puts [format "%s on %s, %.1f um" [$gate getName] [$best getName] [expr {$best_distance / $scale}]]
 }
 detailed_placement
 

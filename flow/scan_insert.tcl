@@ -48,6 +48,42 @@ foreach inst [$block getInsts] {
 }
 
 # -----------------------------------------------------------------------------
+# Clock gate test enables
+# -----------------------------------------------------------------------------
+# Synthesis and the macro wrappers tie each gate's test enable low. It is
+# joined to scan_en here, so that shift clocks every flip-flop, and a tie
+# cell left with no load is removed.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_pin [$inst findITerm SE]
+  set tied_net [$test_pin getNet]
+  $test_pin disconnect
+  $test_pin connect $scan_en_net
+  incr gates
+  if {$tied_net eq "NULL" || $tied_net eq ""} {
+    continue
+  }
+  set loads 0
+  set driver ""
+  foreach iterm [$tied_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    } else {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$loads == 0 && [llength [$tied_net getBTerms]] == 0} {
+    if {$driver ne "" && [regexp {^TIE} [[$driver getMaster] getName]]} {
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $tied_net
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Report
 # -----------------------------------------------------------------------------
 set plain {}
@@ -61,11 +97,12 @@ foreach inst [$block getInsts] {
 set report [open $report_dir/scan_insert.rpt w]
 puts $report "scan flip-flops    $swapped"
 puts $report "excluded by name   $kept"
+puts $report "clock gates        $gates"
 puts $report "other sequential   [llength $plain]"
 foreach line [lsort $plain] {
   puts $report "  $line"
 }
 close $report
-puts "scan flip-flops $swapped, excluded $kept, other sequential cells [llength $plain]"
+puts "scan flip-flops $swapped, excluded $kept, clock gates $gates, other sequential cells [llength $plain]"
 
 save_stage

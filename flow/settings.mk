@@ -44,5 +44,6 @@ export SYNTH_LIBS     := $(LIBS_SS)
 # hold through those four cells would not be timed in the layout stages. They
 # stay out of synthesis and every repair; the LVT and SLVT ones match.
 UNMATCHED_FF_ARCS     := XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2x1_ASAP7_75t_R XNOR2x2_ASAP7_75t_R
-export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* $(UNMATCHED_FF_ARCS)
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*DC* DFFHQx4* DFFLQx4* $(UNMATCHED_FF_ARCS)
 export SYNTH_DONT_USE := $(DONT_USE_CELLS)
+export SYNTH_GATE_MIN_BITS ?= 8
