@@ -32,6 +32,8 @@ read_rtl -top $::env(SYNTH_TOP) {*}$rtl
 link_design $::env(SYNTH_TOP)
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $sdc_file
 
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $::env(SYNTH_GATE_MIN_BITS)
+
 # -----------------------------------------------------------------------------
 # Build
 # -----------------------------------------------------------------------------
@@ -42,6 +44,7 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $sdc_file
 synthesize -effort $::env(SYNTH_EFFORT) -tries $::env(SYNTH_TRIES) -stages $out_dir/stages
 
 write_netlist -flat $out_dir/tartu_sch.v
+write_hints $out_dir/hints
 write_register_record -flat $out_dir/registers.tsv
 
 # -----------------------------------------------------------------------------
