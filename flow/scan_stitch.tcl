@@ -36,8 +36,16 @@ foreach inst [$block getInsts] {
 # A synchronizer's first stage samples another clock, and no chain may end on
 # it, since the crossing check then sees a scan path into it. The driver is
 # traced back through buffers and inverters, which synthesis puts behind QN.
+# A flop behind a clock gate loads only under its enable, as the held words
+# of a qualified crossing do, so it is never a first stage.
 proc first_stage {name} {
-  set net [[[[ord::get_db_block] findInst $name] findITerm D] getNet]
+  set inst [[ord::get_db_block] findInst $name]
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  set net [[$inst findITerm D] getNet]
   for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
     set driver {}
     foreach iterm [$net getITerms] {
