@@ -214,7 +214,8 @@ clock_tree_synthesis \
 # SRAM clock pins on the register tree
 # -----------------------------------------------------------------------------
 # Each pin gets a buffer of its own, driven from the input net of the nearest
-# leaf buffer, so that the macro is clocked with the registers beside it. On
+# leaf buffer that clocks flip-flops, so that the macro is clocked with the
+# registers beside it. On
 # the input net alone the long branch wire gave the macro pins 120 ps of slew.
 proc tree_root {net} {
   set driver [driver_of $net]
@@ -235,7 +236,7 @@ foreach net [$block getNets] {
     continue
   }
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK"} {
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
       set parent [[[$driver getInst] findITerm A] getNet]
       lappend leaves [list $parent [tree_root $parent] {*}[location $driver]]
       break
