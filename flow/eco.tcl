@@ -112,20 +112,22 @@ report_bist "routed" $timing_report
 # -----------------------------------------------------------------------------
 # Each round repairs on extracted wires, legalizes the changed cells, routes
 # the touched nets again and extracts anew.
+# Setup is repaired up to a margin of 10 ps, since sign-off has read setup
+# within 2.2 ps of the flow's timer and the release asks for +10 ps.
 set eco_rounds      3
 set eco_hold_margin 5
-set eco_setup_margin 0
+set eco_setup_margin 10
 
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set bist_setup [worst_bist_setup]
-  if {[worst max] >= 0 && [worst min] >= 0 && $bist_setup >= 0} {
+  if {[worst max] >= $eco_setup_margin && [worst min] >= 0 && $bist_setup >= $eco_setup_margin} {
     break
   }
   global_route -start_incremental
-  if {[worst max] < 0} {
+  if {[worst max] < $eco_setup_margin} {
     repair_setup_on_tree -setup_margin $eco_setup_margin
   }
-  if {$bist_setup < 0} {
+  if {$bist_setup < $eco_setup_margin} {
     bist_mode 1
     repair_setup_on_tree -setup_margin $eco_setup_margin
     bist_mode 0
@@ -177,11 +179,11 @@ proc pin_slack {pin check} {
 
 proc pad_candidate {path_end spare} {
   # Earliest gate input on the path, from its start, whose setup slack
-  # exceeds the spare. The clock network, the start and end pins are not
-  # candidates, nor an input on a net that a port drives, so port buffers stay
-  # first on their ports.
+  # exceeds the spare, and the end pin last. The clock network and the start
+  # pin are not candidates, nor an input on a net that a port drives, so port
+  # buffers stay first on their ports.
   set pins [lreverse [[$path_end path] pins]]
-  foreach pin [lrange $pins 1 end-1] {
+  foreach pin [lrange $pins 1 end] {
     if {[get_property $pin direction] ne "input" || [sta::is_clock $pin]} {
       continue
     }

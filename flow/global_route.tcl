@@ -79,7 +79,7 @@ report_corners "routed, before repair" $timing_report
 set hold_margin 10
 
 repair_design
-repair_setup_on_tree
+repair_setup_on_tree -setup_margin 10
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
