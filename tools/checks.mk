@@ -44,7 +44,8 @@ coarse_cells: true
 clock: ['clk', 'apb_clk', 'tck']
 control_rule: off
 constants: {scan_en: 0, scan_mode: 0}
-hints: ['in/stages']
+clock_gates: as_enables
+hints: ['in/hints']
 threads: $(CHECK_THREADS)
 budget_wall_s: 3600
 report_json: 'report.json'
@@ -72,8 +73,8 @@ equiv: $(EQUIV_DIR)/job.yaml $(EQUIV_DIR)/in/ref.v $(EQUIV_NETLIST) $(NETLIST)
 	@md5sum $(RTL_FILES) | cut -d' ' -f1 > $(EQUIV_DIR)/rtl.md5
 	@grep '\.sv$$' $(SYNTH_DIR)/synth.md5 | cut -d' ' -f1 | cmp -s - $(EQUIV_DIR)/rtl.md5 \
 	  || { echo "equiv: the synthesized netlist was not built from these RTL files"; exit 1; }
-	@rm -rf $(EQUIV_DIR)/in/stages
-	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	@rm -rf $(EQUIV_DIR)/in/stages $(EQUIV_DIR)/in/hints
+	@cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
 	@cd $(EQUIV_DIR) && cd "$$(pwd -P)" && start=$$(date +%s) \
 	  && { $(EQUIV_RUN) job.yaml > run.log 2>&1; status=$$?; } \
 	  ; echo "equiv: exit $$status after $$(( $$(date +%s) - start )) s"; grep -m1 "Verdict" eqcheck.log \
