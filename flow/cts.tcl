@@ -31,6 +31,7 @@ set_wire_rc -clock -layer M5
 set stage_output $::env(STAGE_OUTPUT)
 set report_dir   $::env(REPORT_DIR)
 set block        [ord::get_db_block]
+set db           [ord::get_db]
 
 proc location {iterm} {
   lassign [$iterm getAvgXY] found x y
@@ -172,18 +173,24 @@ puts "scan enable tree: [llength $sinks] pins, [llength $leaves] leaves, [llengt
 detailed_placement
 
 # -----------------------------------------------------------------------------
-# SRAM clock pins off the tree
+# Macro clock gates off the tree
 # -----------------------------------------------------------------------------
 # The tree builder puts the macros on a tree of their own, clocked well ahead
-# of the registers, and hold repair then pays for the gap. The pins are taken
-# off here and put back on the register tree below.
-set sram_pins {}
+# of the registers, and hold repair then pays for the gap. Each macro is
+# clocked through its own gate, whose clock pin is taken off here and put
+# back on the register tree below.
+set sram_gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    lappend sram_pins $pin [[$pin getNet] getName]
-    $pin disconnect
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  set gate [[driver_of [[$inst findITerm clk] getNet]] getInst]
+  if {![regexp {^ICG} [[$gate getMaster] getName]]} {
+    error "[$inst getName]: clock pin is not driven by a clock gate"
+  }
+  set pin [$gate findITerm CLK]
+  lappend sram_gates $inst $pin [[$pin getNet] getName]
+  $pin disconnect
 }
 
 # -----------------------------------------------------------------------------
@@ -207,7 +214,8 @@ clock_tree_synthesis \
 # SRAM clock pins on the register tree
 # -----------------------------------------------------------------------------
 # Each pin gets a buffer of its own, driven from the input net of the nearest
-# leaf buffer, so that the macro is clocked with the registers beside it. On
+# leaf buffer that clocks flip-flops, so that the macro is clocked with the
+# registers beside it. On
 # the input net alone the long branch wire gave the macro pins 120 ps of slew.
 proc tree_root {net} {
   set driver [driver_of $net]
@@ -228,7 +236,7 @@ foreach net [$block getNets] {
     continue
   }
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK"} {
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
       set parent [[[$driver getInst] findITerm A] getNet]
       lappend leaves [list $parent [tree_root $parent] {*}[location $driver]]
       break
@@ -236,9 +244,11 @@ foreach net [$block getNets] {
   }
 }
 
-set sram_clock_buffer BUFx8_ASAP7_75t_L
-foreach {pin root} $sram_pins {
-  lassign [location $pin] x y
+# The gate takes the place of a buffer at the macro's clock pin, at the size
+# of the buffer that the pin needed before the macros were gated.
+set sram_gate_cell [$db findMaster ICGx4_ASAP7_75t_L]
+foreach {macro pin root} $sram_gates {
+  lassign [location [$macro findITerm clk]] x y
   set best ""
   set best_distance 1e12
   foreach leaf $leaves {
@@ -252,12 +262,11 @@ foreach {pin root} $sram_pins {
       set best_distance $distance
     }
   }
+  set gate [$pin getInst]
+  $gate swapMaster $sram_gate_cell
+  $gate setLocation $x $y
   $pin connect $best
-  set name [[$pin getInst] getName]
-  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $name/clk] \
-    -location [list [expr {double($x) / $scale}] [expr {double($y) / $scale}]] \
-    -buffer_name sram_clock -net_name sram_clock
-  puts [format "%s on %s, %.1f um" $name [$best getName] [expr {$best_distance / $scale}]]
+  puts [format "%s on %s, %.1f um" [$gate getName] [$best getName] [expr {$best_distance / $scale}]]
 }
 detailed_placement
 
