@@ -375,9 +375,9 @@ test_core: $(TEST_DIR)/core.f
 	   grep -q "BENCH PASS" $(TEST_DIR)/core_{}.log && ! grep -q "BENCH FAIL" $(TEST_DIR)/core_{}.log \
 	   && echo "core {}: pass" || { echo "core {}: FAIL"; exit 255; }'
 
-$(TEST_DIR)/core.f: design.json
+$(TEST_DIR)/core.f: design.json Makefile
 	@mkdir -p $(@D)
-	@printf '%s\n' $(RTL_FILES) $(SRAM_MODELS) tests/core/core_tb.sv > $@
+	@printf '%s\n' $(RTL_FILES) $(SRAM_MODELS) $(UNIT_CELL_MODELS) tests/core/core_tb.sv > $@
 
 # The top-level testbench, as the sign-off command runs it
 test_bench:

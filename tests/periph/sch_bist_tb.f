@@ -4,6 +4,7 @@ rtl/sch_reset_sync.sv
 rtl/sch_tap.sv
 rtl/sch_march_sequencer.sv
 rtl/sch_mbist.sv
+rtl/sch_clock_gate.sv
 rtl/sch_sram_256x64.sv
 rtl/sch_sram_2048x39.sv
 rtl/sch_sram_256x34.sv
