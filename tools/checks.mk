@@ -119,11 +119,11 @@ $(CHECK_DIR)/scan.f: $(CHECK_DIR)/cells/models.f $(LAYOUT_NETLIST)
 	@printf '%s\n' -f $(CHECK_DIR)/cells/models.f $(SRAM_MODELS) $(LAYOUT_NETLIST) \
 	  tests/netlist/tartu_sch_scan_tb.sv > $@
 
-# NAME, data script arguments
+# NAME, data script arguments, file list (scan.f when empty)
 define scan_run
 	@python3 scripts/write_scan_data.py --chains $(SCAN_CHAINS) --output $(CHECK_DIR)/$(1).mem $(2) \
 	  > $(CHECK_DIR)/$(1)_chains.log
-	@$(SIM_CHECK) -f $(CHECK_DIR)/scan.f --top tartu_sch_scan_tb +chains=$(CHECK_DIR)/$(1).mem \
+	@$(SIM_CHECK) -f $(or $(3),$(CHECK_DIR)/scan.f) --top tartu_sch_scan_tb +chains=$(CHECK_DIR)/$(1).mem \
 	  > $(CHECK_DIR)/$(1).log 2>&1; echo $$? > $(CHECK_DIR)/$(1).status
 endef
 
@@ -132,11 +132,20 @@ scan_shift: $(CHECK_DIR)/scan.f $(SCAN_CHAINS)
 	@grep "SCAN" $(CHECK_DIR)/scan_shift.log
 	@test "$$(cat $(CHECK_DIR)/scan_shift.status)" = 0 && grep -q "SCAN PASS" $(CHECK_DIR)/scan_shift.log
 
-# A description with one flop left out must fail
+# A description with one flop left out must fail, and so must the netlist
+# with one clock gate's test enable tied low, whose flops then miss shifts
+GATE_CUT_NETLIST := $(CHECK_DIR)/$(DESIGN)_layout_gate_cut.v
+
 scan_shift_cases: $(CHECK_DIR)/scan.f $(SCAN_CHAINS)
 	$(call scan_run,scan_shift_bad,$$(cat tests/cases/scan_flop_dropped.args))
 	@grep "SCAN" $(CHECK_DIR)/scan_shift_bad.log
 	@test "$$(cat $(CHECK_DIR)/scan_shift_bad.status)" != 0 && grep -q "SCAN FAIL" $(CHECK_DIR)/scan_shift_bad.log
+	@sed -f tests/cases/scan_gate_enable_cut.sed $(LAYOUT_NETLIST) > $(GATE_CUT_NETLIST)
+	@! cmp -s $(LAYOUT_NETLIST) $(GATE_CUT_NETLIST)
+	@sed 's#^$(LAYOUT_NETLIST)$$#$(GATE_CUT_NETLIST)#' $(CHECK_DIR)/scan.f > $(CHECK_DIR)/scan_gate_cut.f
+	$(call scan_run,scan_gate_cut,,$(CHECK_DIR)/scan_gate_cut.f)
+	@grep "SCAN" $(CHECK_DIR)/scan_gate_cut.log
+	@test "$$(cat $(CHECK_DIR)/scan_gate_cut.status)" != 0 && grep -q "SCAN FAIL" $(CHECK_DIR)/scan_gate_cut.log
 
 # -----------------------------------------------------------------------------
 # Control outputs after reset, four states
