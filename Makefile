@@ -441,6 +441,26 @@ check_targets_cases:
 	! python3 scripts/check_utilization.py --def tests/cases/utilization/routed_bad.def \
 	  --lef tests/cases/utilization/cells.lef --pending tests/cases/utilization/pending_other
 
+# Power of a sign-off run by part, from its per-instance table, report,
+# configuration and layout
+POWER_RUN   := build/signoff-full
+POWER_DEF   := $(CHECK_DEF)
+POWER_TABLE := $(POWER_RUN)/power_breakdown.rst
+POWER_CASES := tests/cases/power
+POWER_CASE_ARGS := --report $(POWER_CASES)/report.json --config $(POWER_CASES)/config.toml \
+                   --def $(POWER_CASES)/layout.def
+.PHONY: power_breakdown power_breakdown_cases
+power_breakdown:
+	python3 scripts/power_breakdown.py --instances $(POWER_RUN)/power/instances.tsv \
+	  --report $(POWER_RUN)/report.json --config $(SIGNOFF_CONFIG) --def $(POWER_DEF) --out $(POWER_TABLE)
+
+# The split passes its good case and fails on an unparsable line and on a sum
+# that disagrees with the report
+power_breakdown_cases:
+	python3 scripts/power_breakdown.py --instances $(POWER_CASES)/instances_good.tsv $(POWER_CASE_ARGS)
+	! python3 scripts/power_breakdown.py --instances $(POWER_CASES)/instances_unparsable.tsv $(POWER_CASE_ARGS)
+	! python3 scripts/power_breakdown.py --instances $(POWER_CASES)/instances_sum.tsv $(POWER_CASE_ARGS)
+
 # Negative placed slack must stand in the pending list
 check_slack: $(REPORT_DIR)/place_timing_func.rpt
 	python3 scripts/check_slack.py --report $<
