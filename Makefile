@@ -15,6 +15,7 @@ LOG_DIR      := $(FLOW_DIR)/logs
 
 RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC     := sdc/$(DESIGN)_flow.sdc
+SYNTH_SDC    := sdc/$(DESIGN)_synth.sdc
 FUNC_SDC     := sdc/$(DESIGN)_func.sdc
 SDC_FILES    := $(wildcard sdc/$(DESIGN)_*.sdc)
 NETLIST      := $(SYNTH_DIR)/$(DESIGN).v
@@ -55,7 +56,7 @@ $(SYNTH_DIR)/synth.md5: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl flow/settings.
 $(NETLIST): $(SYNTH_DIR)/synth.md5
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synthesis: $(words $(RTL_FILES)) files -> $@"
-	@$(SYNTH_RUN) $(abspath $(SYNTH_DIR)) $(FLOW_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	@$(SYNTH_RUN) $(abspath $(SYNTH_DIR)) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@mkdir -p $(FLOW_DIR)
 	@cp $@ $(FLOW_DIR)/$(DESIGN)_synth.v
