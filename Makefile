@@ -507,10 +507,11 @@ ci_layout:
 SIGNOFF_CHECKS := check_floorplan check_slvt check_hold_buffers check_chain_balance check_utilization \
                   scan_shift reset_sim bist_sim bist_sim_cases equiv
 SIGNOFF_FLAGS  :=
-# The four constraint audits are the long pole (about three hours of one core
-# each). With six slots the other checks held them back for over 80 minutes;
-# eight let them start early, with the BIST case and own checks on the rest
-SIGNOFF_JOBS   := 8
+# The four constraint audits are the long pole (about two and a quarter hours
+# of one core each). With eight slots the IR check and the other checks held
+# the fourth audit back until the first had ended (run 26: five hours in
+# all); twelve let all four run at once.
+SIGNOFF_JOBS   := 12
 signoff: gds views
 	@mkdir -p build
 	@{ $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff-full \
