@@ -377,3 +377,78 @@ to 25, whose flow and sign-off logs also hold no STA-1122 warning (L2).
      - The picture is drawn from the DEF with cells coloured by unit,
        macros labelled, pins on their edges and no wiring.
      - ``make layout_picture`` on the run-21 layout.
+
+6 Clock gating review
+=====================
+
+Release 1.1 adds clock gates to register banks and SRAM macros, which changes
+the clocking plan. The change was worked through on its first layouts (runs
+27 and 28) and on the workload's power report, and every finding below was
+shown with a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Synthesis ties each gate's test enable low, so in shift the
+       flip-flops behind a closed gate miss every edge and their chains lose
+       their bits.
+     - Serious
+     - The scan step joins the test enable of every gate to ``scan_en``.
+     - ``make scan_shift`` on run 28 (SCAN PASS, 32 chains), and
+       ``make scan_shift_cases``, in which the netlist with one gate's test
+       enable cut fails with SCAN FAIL.
+   * - G2
+     - With the enable multiplexers gone, an ``apb_clk`` capture register
+       of held core data is driven straight from a ``clk`` register, and the
+       chain order took it for a synchronizer's first stage. Chain 16 held
+       only such flip-flops and the scan step stopped (run 27, first start).
+     - Serious
+     - A flip-flop behind a clock gate loads under an enable and is never
+       taken for a first stage.
+     - Run 27 and 28 scan steps; the sign-off crossings check of the
+       release run.
+   * - G3
+     - Each macro gate hung on the parent of the nearest leaf, and where that
+       leaf drove other gates it stood one level higher: the macro of
+       ``g_list_bank[2]`` was clocked 170 ps ahead of its registers.
+     - Minor
+     - The gate hangs on the parent of a leaf that clocks flip-flops.
+     - Run 28 tree report: the macro clocks lie within the registers'
+       latency range.
+   * - G4
+     - Without the multiplexers the input-port paths to the command check
+       registers lost their spare setup and hold: +1.8 ps setup at SS and
+       +1.0 ps hold at FF in the flow (run 27, first pass), where the
+       release asks for +10 ps in sign-off.
+     - Serious
+     - Setup is repaired to a 10 ps margin at global route and in the ECO
+       rounds, and the hold padding may buffer the end pin itself.
+     - Run 27 sign-off slack: setup +11.4 ps, hold +12.8 ps; release run.
+   * - G5
+     - Banks that are reset ahead of their enable (the in-flight table's
+       fields, 2,688 bits) got no gate, because the core reset reaches their
+       enable from ``rst_n`` through the scan bypass, which the constraints
+       leave untimed. The standard cells drew 36.87 mW, over the 35.0 mW
+       target (run 27).
+     - Serious
+     - The synthesis constraints time ``rst_n`` and ``scan_mode`` from
+       ``clk``, and those banks get gates that open for the enable or the
+       reset.
+     - Run 28 power: standard cells 33.07 mW, in-flight table flip-flops
+       3.82 to 1.15 mW.
+   * - G6
+     - The gate enable of each macro holds the gate open through a BIST
+       run, but the design's bench passes with ``bist.active`` stuck at 0
+       there (mutant 106), since each BIST access opens the gate by its own
+       enable.
+     - Minor
+     - None to the design. The unit bench of the SRAM wrappers requires a
+       macro clock edge in every cycle of a BIST run.
+     - ``sch_sram_gate_tb`` fails on that fault and passes on the design.

@@ -379,31 +379,39 @@ Run 21, with the same grid, dropped 1.77% and 1.83% in the workload case.
 
 The block has 32 scan chains from ``scan_in[i]`` to ``scan_out[i]``. The
 chip's test controller sets ``scan_mode`` = 1 for the whole test, and
-``scan_en`` selects shift (1) or capture (0). The block has no clock gates,
-so every scan flip-flop is clocked in both. The TAP flip-flops and the reset
-synchronizers are not on the chains. In functional mode ``scan_mode`` and
-``scan_en`` must be 0, and ``scan_out`` must be ignored.
+``scan_en`` selects shift (1) or capture (0). From release 1.1 the block has
+2,354 clock gates (ICGx1 and its larger sizes, each an integrated latch and
+AND), 2,330 on register banks and one on each SRAM macro. The test enable of
+every gate is on ``scan_en``, so shift clocks every scan flip-flop. In capture
+each gate passes the clock under its functional enable, so a flip-flop behind
+a gate captures only where its enable is high, and the pattern generator must
+model the gates. The TAP flip-flops and the reset synchronizers are not on
+the chains. In functional mode ``scan_mode`` and ``scan_en`` must be 0, and
+``scan_out`` must be ignored.
 
 Every scan flip-flop has only an inverting output, so ``scan_out[i]`` shows
 the bit shifted in inverted when its chain holds an odd number of
-flip-flops. The chains of run 26 (commit a745c64) are summarized below.
+flip-flops. The chains of release 1.1 (run 28) are summarized below.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - Run 26
+     - Run 28
    * - Chain length
      - 781 or 782 flip-flops, 25,001 in all
    * - Shift cycles per pattern
      - 782, or 7.82 us at 100 MHz
    * - Lockup latches
-     - One each on chains 20 to 24, where the chain passes from ``clk``
+     - One each on chains 18 to 21, where the chain passes from ``clk``
        to ``apb_clk``. Each latch is clocked by ``clk`` and open while it
        is low
    * - Clocks on the chains
-     - ``clk`` on every chain, and ``apb_clk`` at the end of chains 20 to 24
+     - ``clk`` on every chain, and ``apb_clk`` at the end of chains 18 to 21
+   * - Clock gates
+     - Test enable on ``scan_en`` at every gate, so the shift reaches every
+       flip-flop behind a gate
 
 The chain descriptions of the hand-off set (section 7) give each chain's pins,
 length, polarity and flip-flops in shift order, with its lockup latches and

@@ -279,7 +279,8 @@ but optimizes across their borders, and then assigns each cell to a module.
 It matches the flat synthesis of run 21 in cells (109,616), registers
 (25,111), area (36,126.7 um2) and the count of each cell type, so the units
 add up to the flat total with no difference. Every macro counts as one cell.
-The clock gate wrapper has no instance.
+At that commit the clock gate wrapper had no instance, and registers held
+their value by a multiplexer (section 5.3 gives the gating of release 1.1).
 
 The top-level row holds the cells that synthesis left between units. Most of
 them are single inverters (6,309), and 10,414 of the 11,192 connect to a pin
@@ -642,6 +643,68 @@ After the core reset is released the tables are built (section 4.2). During
 that time ``STATUS.READY`` is 0, and ``ing_ready`` and every ``cmd_ready``
 stay low. The registers can be accessed at once.
 
+5.3 Clock gating
+----------------
+
+Register banks that load under an enable are clocked through integrated
+clock gates (the kit's ICGx1). Synthesis infers each gate from the enable
+that the bank already loads under, so the gate's enable is exactly the
+condition under which the bank's multiplexer would have taken new data, and
+the multiplexer is removed. A bank gets gates only when at least eight of its
+bits share one enable. Synthesis splits a wider bank into groups of at most
+eight flip-flops, so that every gate is a leaf of the clock tree, and layout
+repair sizes each gate to its load. Registers without an enable (the SRAM
+wrappers' pin registers, counters and pipeline stages that load in every
+cycle) stay on the free-running clock. A bank that is reset ahead of its
+enable loads under the enable or the reset, and its gate opens for either.
+The core reset reaches such enables from ``rst_n`` through the scan bypass of
+the reset synchronizer, and synthesis gates only timed enables, so its
+constraints time ``rst_n`` and ``scan_mode`` from ``clk``. The layout and the
+sign-off keep the reset's bound of one clock period. The synthesis of
+release 1.1 gives 2,330 gates over 17,631 of the 25,111 registers. Another
+1,164 bits share an enable in sets under eight bits, and 425 keep their
+multiplexer because their enable is late or untimed.
+
+The minimum width follows from the energy of one clock cycle at the typical
+corner (0.7 V), taken from the kit's Liberty and given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Energy per cycle (fJ)
+   * - Clock gate, load of its clock pin on the tree (2.19 fF)
+     - 1.07
+   * - Clock gate, internal, open or closed
+     - 0.85 or 0.18
+   * - Flip-flop (SDFHx1), internal at the clock pin
+     - 0.9
+   * - Flip-flop, load of its clock pin on the tree (0.48 fF)
+     - 0.23
+
+A gate on N flip-flops whose enable is high in a share d of the cycles saves
+about N (1 - d) x 1.13 fJ and costs about 1.25 + 0.67 d fJ in each cycle. At
+N = 8 it pays for every enable that is high in less than 80% of the cycles,
+while at N = 4 it pays only below 63%. Eight bits therefore keep the gain
+for busy enables as well, and they hold the number of gates, each of which is
+a node of the tree and an enable path with its own setup and hold check, to
+about 2,300.
+
+Each SRAM macro is clocked through its own gate, instantiated in its wrapper
+(``sch_clock_gate``). The gate's enable is the registered access enable that
+drives the macro's ``ce_in`` pin, so the macro sees a clock edge exactly in
+the cycles in which it is accessed, and in every cycle of a BIST run, which
+holds the gate open. The macro keeps its read data while its clock is stopped,
+as it does when it is clocked with ``ce_in`` low.
+
+The test enable of every gate is joined to ``scan_en`` when the scan
+flip-flops are inserted. Shift therefore clocks every flip-flop, and capture
+runs through the gates under their functional enables. The tree is built
+through the gates, and each macro gate takes the place of the clock buffer
+that stood at the macro's clock pin, on the parent of a leaf that clocks the
+flip-flops beside it.
+
 6 Floorplan
 ===========
 
@@ -908,6 +971,70 @@ cases, which bounds the workload case from above. The logic power of each case c
 (the workload run and the BIST run). Which case sets the peak is decided by
 the power analysis and is not assumed here.
 
+7.3 Power by part
+-----------------
+
+The sign-off power check runs the workload on the final netlist at the
+typical corner. Its figure splits by cell as listed below, for release 1.0
+(run 26, no clock gate) and release 1.1 (run 28, the gated layout). The
+macro rows are estimates, because the macros' views are the kit's stand-ins.
+The Liberty power of a macro is all clock-pin energy, so gating a macro's
+clock removes it in every idle cycle. The load that the sign-off configuration
+adds for each macro (section 7.2) does not depend on activity and is the same
+in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Part
+     - Release 1.0 (mW)
+     - Release 1.1 (mW)
+     - Cells in 1.1
+   * - Macros, Liberty power
+     - 70.97
+     - 7.43
+     - 24
+   * - Macros, load added by the configuration
+     - 26.00
+     - 26.00
+     - 24
+   * - Flip-flops and latches
+     - 31.94
+     - 13.76
+     - 25,115
+   * - Clock gates
+     - 0
+     - 2.05
+     - 2,354
+   * - Clock tree buffers and inverters
+     - 12.33
+     - 8.94
+     - 760
+   * - Other buffers and inverters
+     - 6.40
+     - 6.09
+     - 45,253
+   * - Other logic
+     - 2.24
+     - 2.22
+     - 45,016
+   * - Standard cells
+     - 52.91
+     - 33.07
+     - 118,498
+   * - Total
+     - 149.87
+     - 66.50
+     -
+
+The standard cells must draw at most 35.0 mW on the workload, one third
+below release 1.0. The registers that stay on the free clock bound what
+gating can reach. The descriptor banks' pin registers (2,312 flip-flops, 2.98
+mW) load in every cycle with no enable, as do the list manager's pipeline
+registers, and banks of fewer than eight bits keep their multiplexer. The
+table comes from ``make power_breakdown`` on the sign-off's power report.
+
 8 Test
 ======
 
@@ -921,9 +1048,9 @@ one flip-flop. That keeps the longest chain within 5% of the shortest. The
 routed netlist of run 24 has 25,001 scan flip-flops in chains of 781 and 782,
 with 5 lockup latches (3 on run 21). The first stages of the data synchronizers are kept
 off the chain ends. A DLLx1 lockup latch is placed wherever a chain passes
-from one clock to another. The design has no clock gate: the clock gate
-wrapper is in the RTL but has no instance, and registers hold their value by
-enable. ``scan_en`` gets a buffer tree. Shift runs at 100 MHz with ``clk``
+from one clock to another. ``scan_en`` drives the test enable of every
+clock gate (section 5.3), so that shift clocks every flip-flop, and gets a
+buffer tree. Shift runs at 100 MHz with ``clk``
 and ``apb_clk`` in phase. A shift simulation through every chain
 checks the stitching on the final netlist.
 
