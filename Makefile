@@ -496,7 +496,7 @@ ci_layout:
 	$(MAKE) --no-print-directory flow
 	$(MAKE) --no-print-directory check_slack check_slack_cases check_floorplan check_floorplan_cases
 	$(MAKE) --no-print-directory -j 2 gds early
-	$(MAKE) --no-print-directory $(FINAL_CHECKS) check_targets_cases UTILIZATION_FLAGS='--pending signoff/pending'
+	$(MAKE) --no-print-directory $(FINAL_CHECKS) check_targets_cases power_breakdown_cases UTILIZATION_FLAGS='--pending signoff/pending'
 	$(MAKE) --no-print-directory scan_shift scan_shift_cases reset_sim reset_sim_cases
 	$(MAKE) --no-print-directory equiv
 
