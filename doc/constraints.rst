@@ -11,7 +11,8 @@ timed in four modes, which differ only in the clock periods and in the values
 held by case analysis. Each mode has its own constraint file in ``sdc/``, which
 sets the periods, the scan budget and the case analysis, and then reads the
 shared ``tartu_sch_common.sdc`` with the clocks, port budgets, derates and
-bounds. A fifth file serves synthesis and layout. All constraint files are in
+bounds. A fifth file serves layout, and a sixth, which reads it, serves
+synthesis. All constraint files are in
 ps and fF. The clocks, resets and modes are defined in the TARTU-SCH
 Specification, section 5.
 
@@ -32,7 +33,10 @@ The files are listed below.
    * - ``tartu_sch_mbist.sdc``
      - Memory BIST run
    * - ``tartu_sch_flow.sdc``
-     - Synthesis and layout, with ``scan_mode`` and ``scan_en`` free
+     - Layout, with ``scan_mode`` and ``scan_en`` free
+   * - ``tartu_sch_synth.sdc``
+     - Synthesis: the layout file with ``rst_n`` and ``scan_mode`` timed
+       from ``clk`` (section 5.1)
    * - ``tartu_sch_common.sdc``
      - Clocks, drivers and loads, derates, port budgets, reset and crossing
        bounds, read by every file above
@@ -255,6 +259,14 @@ output is the end of the path, its output delay is taken from the bound, so
 ``rst_n`` reaches ``ing_ready`` within 952 - 380 = 572 ps. In shift and
 capture ``scan_mode`` takes the core and APB resets past their synchronizers,
 and the same bound then holds on the whole reset network.
+
+Synthesis puts a clock gate only on an enable whose inputs are all timed
+and lie under no exception. The core reset enters the enable of every bank
+that is reset ahead of its enable, and reaches it from ``rst_n`` through the
+scan bypass. ``tartu_sch_synth.sdc`` therefore takes the bound off ``rst_n``
+and gives ``rst_n`` and ``scan_mode`` an input delay of 0 at ``clk``, for
+synthesis alone. The layout and sign-off time the gates' enables under the
+bound above, as they time the data pins of those banks.
 
 5.2 Clock crossings
 -------------------

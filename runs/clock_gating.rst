@@ -1,0 +1,140 @@
+==========================================
+Runs: clock gating for release 1.1, 27 to 29
+==========================================
+
+1. Changes
+==========
+
+Release 1.0 had no clock gate. Every one of its 25,111 registers was clocked
+in every cycle and held its value through an enable multiplexer, and every
+macro was clocked in every cycle. Its release run gave 149.87 mW on the
+workload, of which the standard cells drew 52.91 mW. Release 1.1 gates
+register banks and macros to bring the standard cells to at most 35.0 mW,
+with the outline, floorplan and every other target of release 1.0 kept.
+
+==================================  ============================================
+Change                              Commit and effect
+==================================  ============================================
+Macro clock gates                   7a76755. Each SRAM wrapper clocks its macro
+                                    through ``sch_clock_gate``, open in
+                                    accessing cycles and through BIST
+Register bank gates                 0ced7d4. Synthesis infers ICGx1 gates for
+                                    banks of at least eight bits that share an
+                                    enable
+Layout of the gates                 0241cdd. Test enables joined to
+                                    ``scan_en`` at scan insertion; each macro
+                                    gate takes the place of the macro's clock
+                                    buffer on the register tree
+Chain order                         5d44cf6. A flip-flop behind a gate is never
+                                    taken for a synchronizer's first stage
+Macro gate leaves                   e9ef238. Macro gates hang on leaves that
+                                    clock flip-flops
+Repair margins                      9693041. Setup repaired to 10 ps at global
+                                    route and in the ECO rounds; hold padding
+                                    may buffer the end pin
+Equivalence                         fde0f9f. The proof reads the synthesis
+                                    hints and takes gates as enables
+Reset-over-enable banks             4a4f2e2. Synthesis times ``rst_n`` and
+                                    ``scan_mode``, so that banks reset ahead of
+                                    their enable get gates too
+==================================  ============================================
+
+2. Attempts on the standard-cell power
+======================================
+
+Power figures are those of the sign-off power check (``--only power``) on
+each run's routed layout, split by ``make power_breakdown``.
+
+==================================  ==========  ==========  ==========
+Part (mW)                           Run 26      Run 27      Run 28
+                                    (1.0)       attempt 1   attempt 2
+==================================  ==========  ==========  ==========
+Macros, Liberty power               70.97       7.43        7.43
+Macros, added load                  26.00       26.00       26.00
+Flip-flops and latches              31.94       17.03       13.76
+Clock gates                         0           1.79        2.05
+Clock tree buffers and inverters    12.33       9.71        8.94
+Other buffers and inverters         6.40        6.23        6.09
+Other logic                         2.24        2.11        2.22
+Standard cells                      52.91       36.87       33.07
+Total (``power_mw``)                149.87      70.30       66.50
+==================================  ==========  ==========  ==========
+
+The release-1.0 split of the issue that started this work gave 11.9 mW to
+the clock tree and 6.8 mW to other buffers. The script puts the 24 buffers at
+the macro clock pins (0.41 mW) with the clock tree, since they drive clock
+nets, and its clock-tree row then equals the check's ``clock_power_mw``.
+
+Attempt 1 (run 27, commit fde0f9f) gated the banks with a plain enable:
+1,920 gates over 14,512 bits, and 24 macro gates. The macros' Liberty power
+fell from 70.97 to 7.43 mW, since a descriptor bank is accessed in about one
+cycle in sixteen. The flip-flops fell from 31.94 to 17.03 mW, but the
+in-flight table (3.85 to 3.82 mW), the descriptor store (2.97 mW) and the
+registers block (0.80 mW) did not move. The standard cells drew 36.87 mW,
+1.87 mW over the target. The synthesis report named no reason for the
+in-flight table's 2,688 field bits. A test block of 16 bits reset ahead of
+its enable got a gate with the reset from a port, lost it under the reset's
+delay bound, and kept it with a two-stage synchronizer between the port and
+the bank. With the scan bypass of ``sch_reset_sync`` between them it lost it
+again, and got it back only with both ``rst_n`` and ``scan_mode`` timed:
+synthesis gates an enable only where every input of it is timed, and the
+layout constraints leave ``scan_mode`` untimed and bound ``rst_n`` by a
+maximum delay.
+
+Attempt 2 (run 28, commit 4a4f2e2) times both inputs from ``clk`` in a
+synthesis file of its own (``sdc/tartu_sch_synth.sdc``), and the layout and
+sign-off keep their bound. Synthesis then put 2,330 gates over 17,631 bits,
+the in-flight table's flip-flops fell to 1.15 mW, and the standard cells drew
+33.07 mW, within the target. The bits that stay on the free clock bound what
+is left: the descriptor banks' pin registers (2,312 flip-flops, 2.98 mW)
+load in every cycle with no enable, as do the list manager's 1,617 pipeline
+and count registers, 1,164 bits share enables in sets under eight bits, and
+425 bits keep a late or untimed enable.
+
+3. Timing of the gated layout
+=============================
+
+The first pass of run 27 met timing in the flow by +1.8 ps at SS and +1.0 ps
+hold at FF, below the +10 ps that the release asks of the sign-off. Both
+limits lay on the input ports of the core-cluster command words. The check
+of a command word (``g_port[9].u_port.arrival_bad_q``) had lost its enable
+multiplexer, synthesis had built its parity tree deeper, and hold repair had
+put a buffer on its data pin:
+
+.. code-block:: text
+
+   Startpoint: port9_cmd_data[7] (input port clocked by clk)
+   Endpoint: g_port[9].u_port.arrival_bad_q$_DFFE_PP_
+    520.0  814.7 ^ input external delay
+    ...
+    17.4 1143.8 ^ hold35181/Y (BUFx2_ASAP7_75t_SL)
+    29.8 1205.8 ^ clockgate$_1494/GCLK (ICGx2_ASAP7_75t_L)
+          1.8   slack (MET)
+
+The registers of each command word (``arrival_q``) missed hold at FF, and
+the ECO's hold padding found no gate input with setup slack on their path,
+since the port buffer also feeds the parity tree. The ECO rounds and the
+global-route repair now repair setup up to a 10 ps margin, and the padding
+may put its buffer on the end pin itself. The macro gates had also hung on
+the parent of leaves that drove other gates, one level up the tree: the
+macro of ``g_list_bank[2]`` was clocked 170 ps ahead of its registers. They
+now hang on leaves that clock flip-flops.
+
+==============================  ============  ============  ============
+Flow figure                     Run 26        Run 27        Run 28
+==============================  ============  ============  ============
+Setup at SS                     +9.2 ps       +11.4 ps      +10.3 ps
+Hold at FF                      +13.1 ps      +15.9 ps      +15.9 ps
+Global-route overflow           86 tracks     226 tracks    45 tracks
+Router violations               0             0             0
+Utilization                     65.93%        64.79%        64.60%
+Hold buffers (share of area)    3.08%         5.84%         6.35%
+SLVT share of cells             7.0%          12.5%         12.3%
+Hold padding buffers            68            676           649
+Lockup latches                  5             4             4
+==============================  ============  ============  ============
+
+The sign-off's slack check on run 27 gave setup +11.4 ps and hold +12.8 ps,
+gating checks included. The hold buffers take almost twice the area of run
+26, since the multiplexers that padded the short paths into enabled banks
+are gone; they stay under the 7% limit.
