@@ -47,6 +47,8 @@ No.   Record                      RTL       Stage reached        WNS (ps)  TNS (
 24    closure_runs_23_to_25       581bbc1   sign-off, partial    +15.9     0.0       7.5        136 trk   0    19,485      65.99%
 25    closure_runs_23_to_25       29312a6   sign-off, pass       +9.2      0.0       10.4       86 trk    0    19,446      65.92%
 26    hold_margin_and_release     a745c64   release, pass        +9.2      0.0       13.1       86 trk    0    19,451      65.93%
+27    clock_gating                fde0f9f   sign-off, partial    +11.4     0.0       15.9       226 trk   0    19,103      64.79%
+28    clock_gating                4a4f2e2   GDS, power           +10.3     0.0       15.9       45 trk    0    18,989      64.60%
 ====  ==========================  ========  ===================  ========  ========  =========  ========  ===  ==========  =====
 
 Run 2 gives the synthesis estimate of the miss, and its area is the
@@ -74,4 +76,7 @@ leaves the table's figures as they were. Run 25 gives the reset input the
 port buffer that the setup repair had taken out in run 24, and is the first
 layout to pass the whole sign-off. Run 26 adds the ECO stage's hold padding
 of the weakest ends (68 buffers) and is the layout of release 1.0, judged by
-the release run of the sign-off command.
+the release run of the sign-off command. Run 27 is the first layout with
+clock gates on register banks and macros, with its power and slack judged
+by the sign-off command alone. Run 28 also gates the banks that are reset
+ahead of their enable, and is the layout of the release 1.1 candidate.
