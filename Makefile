@@ -451,16 +451,20 @@ POWER_CASES := tests/cases/power
 POWER_CASE_ARGS := --report $(POWER_CASES)/report.json --config $(POWER_CASES)/config.toml \
                    --def $(POWER_CASES)/layout.def
 .PHONY: power_breakdown power_breakdown_cases
+# The standard cells must draw at most 35.0 mW on the workload.
+POWER_LIMIT_MW := 35.0
 power_breakdown:
 	python3 scripts/power_breakdown.py --instances $(POWER_RUN)/power/instances.tsv \
-	  --report $(POWER_RUN)/report.json --config $(SIGNOFF_CONFIG) --def $(POWER_DEF) --out $(POWER_TABLE)
+	  --report $(POWER_RUN)/report.json --config $(SIGNOFF_CONFIG) --def $(POWER_DEF) --out $(POWER_TABLE) \
+	  --limit $(POWER_LIMIT_MW)
 
-# The split passes its good case and fails on an unparsable line and on a sum
-# that disagrees with the report
+# The split passes its good case and fails on an unparsable line, on a sum
+# that disagrees with the report, and on standard cells over a limit
 power_breakdown_cases:
 	python3 scripts/power_breakdown.py --instances $(POWER_CASES)/instances_good.tsv $(POWER_CASE_ARGS)
 	! python3 scripts/power_breakdown.py --instances $(POWER_CASES)/instances_unparsable.tsv $(POWER_CASE_ARGS)
 	! python3 scripts/power_breakdown.py --instances $(POWER_CASES)/instances_sum.tsv $(POWER_CASE_ARGS)
+	! python3 scripts/power_breakdown.py --instances $(POWER_CASES)/instances_good.tsv $(POWER_CASE_ARGS) --limit 0.01
 
 # Negative placed slack must stand in the pending list
 check_slack: $(REPORT_DIR)/place_timing_func.rpt
@@ -502,7 +506,8 @@ ci_layout:
 
 # Full sign-off of the block, with the BIST case of the power and IR checks
 # and the project's own checks beside it, then the scaled IR check on both
-# cases. Every step runs, and any failure fails the target.
+# cases and the standard cells' share of the workload power. Every step runs,
+# and any failure fails the target.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_CHECKS := check_floorplan check_slvt check_hold_buffers check_chain_balance check_utilization \
                   scan_shift reset_sim bist_sim bist_sim_cases equiv
@@ -522,7 +527,8 @@ signoff: gds views
 	echo $$? > build/signoff-checks.status; \
 	wait; \
 	$(MAKE) --no-print-directory check_ir > build/signoff-ir.log 2>&1; echo $$? > build/signoff-ir.status; \
-	for step in full bist checks ir; do \
+	$(MAKE) --no-print-directory power_breakdown > build/signoff-power.log 2>&1; echo $$? > build/signoff-power.status; \
+	for step in full bist checks ir power; do \
 	  echo "$$step: exit $$(cat build/signoff-$$step.status)"; tail -3 build/signoff-$$step.log; \
 	done; \
-	for step in full bist checks ir; do test "$$(cat build/signoff-$$step.status)" = 0 || exit 1; done
+	for step in full bist checks ir power; do test "$$(cat build/signoff-$$step.status)" = 0 || exit 1; done

@@ -235,6 +235,7 @@ def main():
     parser.add_argument("--config", required=True, help="sign-off configuration")
     parser.add_argument("--def", dest="def_file", required=True, help="final layout the run read")
     parser.add_argument("--out", help="file for the tables")
+    parser.add_argument("--limit", type=float, help="most power of the standard cells, mW")
     arguments = parser.parse_args()
 
     try:
@@ -284,6 +285,14 @@ def main():
     if arguments.out:
         with open(arguments.out, "w") as handle:
             handle.write(text)
+
+    # Standard-cell target
+    if arguments.limit is not None:
+        standard = sum(power[key] for key, _ in PARTS[2:])
+        verdict = "pass" if standard <= arguments.limit else "FAIL"
+        print(f"{verdict}  standard cells {standard:.2f} mW, at most {arguments.limit:g} mW")
+        if verdict != "pass":
+            return 1
     return 0
 
 
