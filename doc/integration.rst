@@ -346,10 +346,10 @@ The sites lie at x = 17.18 + 50i um (i = 0 to 5) and y = 9.62 + 50j um
 i + j is even and VSS where it is odd, which gives 15 bumps of each net. A
 strap of each net passes within 3.2 um of every site in both directions.
 
-The sign-off IR analysis of run 25 (layout of commit 29312a6) fed each bump
-at one point, the crossing of its net's straps nearest the site, and gave the
-drops below. They rest on the macros' typical-only models and on the macro
-power stated in section 5.2, so they are estimates.
+The sign-off IR analysis of run 29 (the layout of run 28, commit fed94dc)
+fed each bump at one point, the crossing of its net's straps nearest the
+site, and gave the drops below. They rest on the macros' typical-only models
+and on the macro power stated in section 5.2, so they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -360,16 +360,48 @@ power stated in section 5.2, so they are estimates.
      - VSS
      - Power
    * - Sustained workload
-     - 1.86%
-     - 1.84%
-     - workload run of the testbench
+     - 1.02%
+     - 1.05%
+     - 66.5 mW
    * - Parallel BIST
-     - 1.83%
-     - 1.83%
-     - 146.1 mW
+     - 1.37%
+     - 1.31%
+     - 103.1 mW
 
-At 1.25 times the worse case the block drops 2.33% on VDD, against its 3%.
-Run 21, with the same grid, dropped 1.77% and 1.83% in the workload case.
+From release 1.1 the BIST run sets the peak, since clock gating took the
+workload's power from 149.9 to 66.5 mW while every macro is still clocked in
+every BIST cycle. At 1.25 times the worse case the block drops 1.71% on VDD,
+against its 3%. Release 1.0 (run 26) dropped 1.86% and 1.84% in the workload
+case and 1.83% on both rails in BIST.
+
+5.4 Power
+---------
+
+The sign-off power check gives the block's power on the sustained workload
+at the typical corner, split by part in the TARTU-SCH Specification, section
+7.3. The figures of run 29 are listed below. The macro figures are estimates
+on the kit's stand-in views, and the added load is the configuration's
+allowance of section 5.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part
+     - Workload (mW)
+     - Parallel BIST (mW)
+   * - Standard cells
+     - 33.07
+     - 29.98
+   * - Macros, Liberty power
+     - 7.43
+     - 47.09
+   * - Macros, added load
+     - 26.00
+     - 26.00
+   * - Total
+     - 66.50
+     - 103.07
 
 6 Test access
 =============

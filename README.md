@@ -6,13 +6,14 @@ them in SRAM, and hands them to 16 core-cluster ports. Work of one tag stays
 in order, an entry can switch to an atomic tag that one entry holds at a time,
 and a multicast descriptor is replicated to the ports of its group. The block
 is one flat level, `tartu_sch`, in ASAP7 at 1.05 GHz (952 ps) at the SS
-corner, with 24 SRAM macros, full scan and a March C- memory BIST behind an
-IEEE 1149.1 TAP.
+corner, with 24 SRAM macros, clock gating, full scan and a March C- memory
+BIST behind an IEEE 1149.1 TAP.
 
 ![Routed layout with cells coloured by unit](doc/images/layout.png)
 
-The picture shows the routed layout of run 26, the layout of release 1.0
-(commit a745c64, `make layout_picture`), without its wiring and supply grid. Work
+The picture shows the routed layout of run 28, the clock-gated layout of the
+release 1.1 candidate (`make layout_picture`), without its wiring and supply
+grid. Work
 enters at the ingress pins on the west edge, beside the group table, and
 leaves through the port pins along the north and south edges. The descriptor
 banks stand in four columns at the east edge, with the link macros, the head
@@ -22,42 +23,54 @@ every other cell takes the unit that most of its neighbours on its nets
 belong to, and the colours of those cells are an estimate.
 `doc/images/placement.png` shows the placed cell density (`make picture`).
 
+## Releases
+
+Each release is the layout of one commit, judged by one run of
+`make signoff SIGNOFF_FLAGS=--release` in a clean checkout of that commit with
+an empty build folder. Rebuilding a release means checking out its commit.
+
+| Release | Commit | Run | Date | Verdict |
+|---|---|---|---|---|
+| 1.0 | a745c64 | 26 | 2026-12-25 | SIGNOFF PASS under the release bars, every own check passed |
+| 1.1 | not yet released | 29 (full sign-off, not the release run) | 2026-12-26 | RUN29_VERDICT |
+
 ## Targets
 
-Run 26, the layout of commit a745c64, is **released as 1.0 and signed
-off**: one `make signoff SIGNOFF_FLAGS=--release` of a clean checkout of that
-commit, with an empty build folder, ended in SIGNOFF PASS under the release
-bars (29 checks passed, 5 not applicable), and every own check of the target passed. The targets of
-the specification are compared with that run.
+Release 1.1 adds clock gates to the register banks and the SRAM macros, to
+cut the power of release 1.0. Its layout is run 28. Run 29 is the full
+sign-off of that layout from a clean checkout of commit fed94dc with an empty
+build folder (`make signoff SIGNOFF_FLAGS=--record`, which also wrote
+`runs/signoff.csv`). It is not the release run: that run, under the release
+bars and against the record of its own layout, has not been made yet. The
+targets of the specification and of release 1.1 are compared with run 29
+below.
 
-| Target | Limit | Measured | Source | Status |
-|---|---|---|---|---|
-| Setup, all modes, SS/TT/FF | no negative slack | worst +11.4 ps (func, capture, mbist at SS), 84 of 84 items | sign-off slack, run 26 | met |
-| Hold, all modes, SS/TT/FF | no negative slack | worst +12.8 ps (FF, `u_desc.g_bank[2]` macro pin `wd_in[40]`) | sign-off slack, run 26 | met |
-| DRC, LVS, electrical, gate simulation | pass | 3 of 3, 7 of 7, 25 of 25, 24 of 24 | sign-off, run 26 | met |
-| Routing | pass | 6 of 6 items | sign-off routing, run 26 | met |
-| Crossings | pass | 17 of 17 items | sign-off, run 26 | met |
-| Clocks, SDC, constraint coverage, exceptions | pass | 44 of 44, 40 of 40, 33 of 33, 3 of 3; clock-pin slew 36.7 ps at TT (limit 60), port registers within 11.0 ps of the mean | sign-off, run 26 | met |
-| Static IR at 1.25 times peak | at most 3% per rail (2.4% before scaling) | workload VDD 1.86%, VSS 1.84%; BIST VDD 1.83%, VSS 1.83% (146.1 mW); VDD 2.33%, VSS 2.30% at 1.25 times | sign-off IR check and `check_ir`, run 26, 15 VDD and 15 VSS bumps on one 50 um checkerboard | met |
-| SLVT share of cells | at most 35% | 7.0% | `check_slvt`, run 26 | met |
-| Hold buffers | under 7% of cell area | 3.08% (6,900 cells) | `check_hold_buffers`, run 26 | met |
-| Longest scan chain over the shortest | within 5% | 782 against 781 flops (0.13%), 32 chains, 5 lockup latches | `check_chain_balance`, run 26 | met |
-| Utilization | at most 66% | 65.93% | `check_utilization`, run 26 | met |
-| Scan shift through every chain | pass | 32 chains, 4,151 bits | `scan_shift`, run 26 | met |
-| No control output unknown after reset | pass | known for 2,500 cycles | `reset_sim`, run 26 | met |
-| BIST on the final netlist | 24 of 24 pass, forced fault flagged | pass, and the forced link-macro bit flags its macro alone | `bist_sim`, `bist_sim_cases`, run 26 | met |
-| BIST length | at most 21,000 cycles | 20,488 cycles | `+test=bist` | met |
-| Enqueue and dequeue rate | one each every 4 cycles | 3.303 and 3.873 cycles | sign-off bench, run 26 | met |
-| Hold ratio of the workload | 3.5 to 3.8 | 3.557 | sign-off bench, run 26 | met |
-| One-bank list stream | one entry every 4 cycles | 3.252 cycles | `+test=link_macro` | met |
-| Coverage | 90% of lines and branches | 99.6% and 99.2% by the design's own bench | sign-off coverage, run 26 | met |
-| Mutants | 26 of 30, 14 of 20 control | 100% of both sets | sign-off mutants, run 26 | met |
-| Cells | planned 109,616 (first estimate about 82,000), size check at most 1.5 times the limits' 164,000 | 108,945 synthesized with the 24 macros (25,111 registers); 108,921 in the size check | synthesis and sign-off size check, run 26 | met |
-| Equivalence of the final netlist | proved | equivalent (6 of 6) | sign-off equiv, `make equiv`, run 26 | met |
+TARGETS_TABLE
+
+## Release 1.1 candidate
+
+- **Change.** Synthesis infers clock gates (ICGx1) for every register bank
+  of at least eight bits that shares an enable, 2,330 gates over 17,631 of
+  the 25,111 registers, and each SRAM wrapper clocks its macro through its own
+  gate, open in accessing cycles and through BIST. The gates' test enables
+  are on `scan_en`. The outline, floorplan and macro placement are those of
+  release 1.0. The TARTU-SCH Specification, sections 5.3 and 7.3, gives the
+  gating, its minimum width and the power by part.
+- **Power.** The workload draws 66.50 mW in sign-off, against 149.87 mW in
+  release 1.0. The standard cells draw 33.07 mW (52.91 mW), within the
+  35.0 mW target, and the macros' Liberty power falls from 70.97 to 7.43 mW.
+  The macros' added load of 26.00 mW does not depend on activity. The
+  runs record "clock gating for release 1.1" gives both attempts and the
+  table by part.
+- **Open.** The release run of the candidate. The known limits of release
+  1.0 stand (TARTU-SCH Integration Notes, section 8). One control mutant
+  survives in the design's own bench (mutant 106, the BIST term of a macro
+  gate's enable), above the mutant bar, and the unit bench of the SRAM
+  wrappers fails on it (`doc/design_review.rst`, G6).
 
 ## Release 1.0
 
-Release 1.0 is the layout of run 26, commit a745c64 (tag `v1.0`).
+Release 1.0 is the layout of run 26, commit a745c64.
 
 - **Release run.** `make signoff SIGNOFF_FLAGS=--release` in a clean checkout
   of a745c64 built the layout and the hand-off set, then ran
@@ -81,40 +94,17 @@ Release 1.0 is the layout of run 26, commit a745c64 (tag `v1.0`).
   estimates; the kit has no LVS deck, so the sign-off traced metal and vias to
   the cells' pins; the DRC deck ran on 128 of the die's 638 windows; and the
   RTL-to-netlist check rests 14 of 78,159 compare points on 20,000 random
-  cycles. CI takes 32 minutes against its 30-minute aim.
-- **Rebuild.** From a checkout of the tag, with `build/` a link to a folder
+  cycles. CI took 32 minutes against its 30-minute aim.
+- **Rebuild.** From a checkout of commit a745c64, with `build/` a link to a folder
   with about 40 GB: `make views` rebuilds the layout and the hand-off set in
   about seven minutes, and `make signoff SIGNOFF_FLAGS=--release` repeats the
   release run (about five hours). Every stage input has the content of
-  the tagged commit, and the final database has md5
+  that commit, and the final database has md5
   c2ab2f7066bb78695aebebb1561ac1e1.
 
 ## Status
 
-The release run started at 10:52 and gave its verdict at 15:54, the
-constraint audit of the four modes again being the long pole (three modes at
-a time, about two hours each, then the BIST mode). Run 26 differs from the
-signed-off run 25 by one step of the ECO stage (commit a745c64): each end
-under a 16 ps hold margin at FF gets one buffer on the short branch of its
-worst hold path. Run 25 had met hold with +8.0 ps in sign-off, below the
-+11.0 ps of run 18, because sign-off read five ends 2.6 to 4.4 ps worse than
-the flow's timer: its clock arrives later at late leaves, and it credits less
-clock reconvergence at the macro pins. A uniform hold repair to 16 ps had
-inserted 3,391 buffers and a repair of the missed ends alone had cost setup
-elsewhere; the targeted step inserted 68 buffers and left setup as it was.
-The runs record "hold margin and release run 26" gives the three attempts.
-
-The RTL was frozen at commit efdc891 (run 16). Two changes followed, each with
-its reason: the reset synchronizer's pins gated by the second stage (commit
-02edd1f, from the crossing report) and the returned-slot bound (commit
-eba9df5, from a failing test). The outline is frozen with it: die 284.364 by
-219.240 um, core 282.204 by 217.080 um (61,261 um2, 1.30:1), sized for 66%
-utilization and held in `flow/settings.tcl` (`frozen_core`).
-
-Open items of the sign-off command stand in `signoff/pending`, each with its
-figure and reason; the list is empty. The design review and its findings are
-in `doc/design_review.rst`, and each layout run that decided something has a
-record in `runs/`.
+STATUS_TEXT
 
 ## Using the repository
 
