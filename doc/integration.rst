@@ -175,13 +175,13 @@ nearest the mean arrival, as listed below.
    :widths: 20 80
 
    * - Clock
-     - Reference register (run 26)
+     - Reference register (run 29)
    * - ``clk``
-     - ``u_inflight.port[100]$_SDFFE_PP0P_``
+     - ``u_inflight.slot[192]$_SDFFE_PP0P_``
    * - ``apb_clk``
-     - ``u_regs.u_bridge.ready_q$_DFF_P_``
+     - ``u_regs.u_bridge.rdata_q[0]$_DFFE_PP_``
    * - ``tck``
-     - ``u_tap.instruction[1]$_DFFE_PN0P_``
+     - ``u_tap.g_fail_sync[0].u_fail_sync.first_stage$_DFF_P_``
 
 The budgets assume that every input is driven by a BUFx4_ASAP7_75t_R and that
 every output drives 4 fF. The reset pins have no input delay. Inside the
@@ -606,7 +606,9 @@ Each model holds the clock insertion delay of the block as clock-tree arcs on
 its clock pins, which a timer adds only to a propagated clock. The chip must
 time the block's clocks as propagated, or the block's registers are timed as
 if clocked at the pin. On run 26 the insertion of ``clk`` at a sharp edge is
-251 to 281 ps at SS and 156 to 179 ps at FF. The models leave out the driving
+251 to 281 ps at SS and 156 to 179 ps at FF. The clock gates of release 1.1
+deepen the tree: in run 29 the mean arrival of ``clk`` at the registers is
+288 ps at SS and 173 ps at FF (276 and 173 ps in run 26). The models leave out the driving
 cell, so the chip's own driver counts once. Their arcs cover the pins only,
 and the paths inside the block are timed by its own sign-off.
 
@@ -637,11 +639,19 @@ The kit has no LVS deck. The sign-off traced the GDS's metal and vias to the
 cells' pins and extracted no device. Its DRC deck ran on 128 of the die's 638
 windows, drawn at random. Its check of the netlist against the RTL rests 14
 of 78,159 compare points, bits of the list ports' occupancy counters, on
-20,000 random cycles instead of a proof. The equivalence checks of the final
+20,000 random cycles instead of a proof (14 of 78,183 in run 29). The
+equivalence checks of the final
 netlist against the RTL (the sign-off's equiv and ``make equiv``) ended in a
 proof, with the scan controls held at 0.
 
 The views of release 1.0 come from run 26 (commit a745c64), whose release
-run passed sign-off. Their manifest names the commits of the layout and the
+run passed sign-off. Run 29 (commit fed94dc) built the views of the release
+1.1 candidate, and its full sign-off passed; the release run of 1.1 has not
+been made, so the hand-off record still gives the set of release 1.0.
+
+The macro power after clock gating rests on the clock-pin energy of the
+kit's stand-in macro views, so the macro share of the power and IR figures
+is an estimate. Capture patterns must model the clock gates, whose enables
+decide which flip-flops capture. Their manifest names the commits of the layout and the
 views, and the hand-off record in ``runs/`` gives each file's size and
 checksum.

@@ -1,6 +1,6 @@
-==========================================
+=============================================
 Runs: clock gating for release 1.1, 27 to 29
-==========================================
+=============================================
 
 1. Changes
 ==========
@@ -138,3 +138,59 @@ The sign-off's slack check on run 27 gave setup +11.4 ps and hold +12.8 ps,
 gating checks included. The hold buffers take almost twice the area of run
 26, since the multiplexers that padded the short paths into enabled banks
 are gone; they stay under the 7% limit.
+
+4. Full sign-off (run 29)
+=========================
+
+Run 29 is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit
+fed94dc with an empty build folder, from 23:47 to 02:46. The layout came out
+byte for byte as run 28 (final database md5 fca2aa2d7cd12f394e258ae3995d31bb).
+The sign-off command ran with twelve slots; it still ran three constraint
+audits at a time, each about 72 minutes, and the capture mode's after them.
+One CI run (819 s) shared the machine with the last audit. Every step of
+the target ended with exit 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS tartu_sch-workload: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   pass  VDD    1.712% at 1.25 times the bist case (1.370%), at most 3%
+   pass  VSS    1.633% at 1.25 times the bist case (1.306%), at most 3%
+   SCAN PASS: 32 chains of 781 to 782 flops, 4151 bits checked
+   BIST PASS: DONE, 24 of 24 macros pass
+   equiv: exit 0 after 31 s
+
+Its figures beside those of release 1.0 are listed below.
+
+==================================  ==================  ==================
+Figure                              Run 26 (1.0)        Run 29
+==================================  ==================  ==================
+Setup, worst of all modes (SS)      +11.4 ps            +12.5 ps
+Hold, worst of all modes (FF)       +12.8 ps            +10.7 ps
+Clock-pin slew at TT                36.7 ps             35.3 ps
+Port registers from the mean        11.0 ps             16.4 ps
+Mean ``clk`` arrival at SS          276 ps              288 ps
+Power on the workload               149.87 mW           66.50 mW
+Standard cells on the workload      52.91 mW            33.07 mW
+Power in BIST                       146.1 mW            103.07 mW
+IR drop at 1.25 times the peak      2.33% (workload)    1.71% (BIST)
+Synthesized cells (size check)      108,921             90,919
+Timed endpoints                     211,345             220,539
+Excepted endpoints                  26,402              28,030
+Wire length                         1.188 m             1.112 m
+Mutants, all and control            100%, 100%          100%, 95%
+==================================  ==================  ==================
+
+The worst setup end of run 29 is ``u_tracker.g_port[7].arrival_good_q``
+from ``port7_cmd_data[9]``, and the worst hold end
+``g_port[8].u_port.arrival_q[25]`` from ``port8_cmd_data[25]``. The timed
+endpoints grow by the gates' enable pins, and the excepted ones by
+the enables that the core reset reaches under its delay bound. The control
+mutant that survives is mutant 106 of the design review's finding G6. Hold
+at FF came out 5.2 ps under the flow's +15.9 ps on an input port whose
+capture register is gated, which is near the largest difference seen before
+(4.4 ps, runs record of run 26); the release asks for +10 ps.
+
+Not run: the release run of 1.1 (``--release`` from a clean checkout of the
+commit that holds this record). With three audits at a time it takes about
+three hours, which did not fit after run 29.

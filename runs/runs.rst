@@ -49,6 +49,7 @@ No.   Record                      RTL       Stage reached        WNS (ps)  TNS (
 26    hold_margin_and_release     a745c64   release, pass        +9.2      0.0       13.1       86 trk    0    19,451      65.93%
 27    clock_gating                fde0f9f   sign-off, partial    +11.4     0.0       15.9       226 trk   0    19,103      64.79%
 28    clock_gating                4a4f2e2   GDS, power           +10.3     0.0       15.9       45 trk    0    18,989      64.60%
+29    clock_gating                fed94dc   sign-off, pass       +10.3     0.0       15.9       45 trk    0    18,989      64.60%
 ====  ==========================  ========  ===================  ========  ========  =========  ========  ===  ==========  =====
 
 Run 2 gives the synthesis estimate of the miss, and its area is the
@@ -79,4 +80,7 @@ of the weakest ends (68 buffers) and is the layout of release 1.0, judged by
 the release run of the sign-off command. Run 27 is the first layout with
 clock gates on register banks and macros, with its power and slack judged
 by the sign-off command alone. Run 28 also gates the banks that are reset
-ahead of their enable, and is the layout of the release 1.1 candidate.
+ahead of their enable, and is the layout of the release 1.1 candidate. Run 29
+rebuilds that layout byte for byte from a clean checkout and passes the full
+sign-off, which recorded its figures; the release run of 1.1 is still to
+come.
