@@ -1046,7 +1046,7 @@ flip-flop (SDFH, which has only a QN output). There are 32 chains, stitched by
 placement after the first global placement, whose lengths differ by at most
 one flip-flop. That keeps the longest chain within 5% of the shortest. The
 routed netlist of run 24 has 25,001 scan flip-flops in chains of 781 and 782,
-with 5 lockup latches (3 on run 21). The first stages of the data synchronizers are kept
+with 5 lockup latches (3 on run 21). The clock-gated layout of run 28 has 4. The first stages of the data synchronizers are kept
 off the chain ends. A DLLx1 lockup latch is placed wherever a chain passes
 from one clock to another. ``scan_en`` drives the test enable of every
 clock gate (section 5.3), so that shift clocks every flip-flop, and gets a

@@ -13,8 +13,7 @@ BIST behind an IEEE 1149.1 TAP.
 
 The picture shows the routed layout of run 28, the clock-gated layout of the
 release 1.1 candidate (`make layout_picture`), without its wiring and supply
-grid. Work
-enters at the ingress pins on the west edge, beside the group table, and
+grid. Work enters at the ingress pins on the west edge, beside the group table, and
 leaves through the port pins along the north and south edges. The descriptor
 banks stand in four columns at the east edge, with the link macros, the head
 and tail column and the atomic-queue macro west of them. Standard cells are
@@ -32,7 +31,7 @@ an empty build folder. Rebuilding a release means checking out its commit.
 | Release | Commit | Run | Date | Verdict |
 |---|---|---|---|---|
 | 1.0 | a745c64 | 26 | 2026-12-25 | SIGNOFF PASS under the release bars, every own check passed |
-| 1.1 | not yet released | 29 (full sign-off, not the release run) | 2026-12-26 | RUN29_VERDICT |
+| 1.1 | not yet released | 29 (full sign-off, not the release run) | 2026-12-26 | SIGNOFF PASS in the full sign-off, every own check passed; the release run has not been made |
 
 ## Targets
 
@@ -45,7 +44,32 @@ bars and against the record of its own layout, has not been made yet. The
 targets of the specification and of release 1.1 are compared with run 29
 below.
 
-TARGETS_TABLE
+| Target | Limit | Measured | Source | Status |
+|---|---|---|---|---|
+| Setup, all modes, SS/TT/FF | no negative slack; at least +10 ps for release 1.1, gating checks included | worst +12.5 ps (func, capture, mbist at SS, `u_tracker.g_port[7].arrival_good_q`), 84 of 84 items | sign-off slack, run 29 | met |
+| Hold, all modes, SS/TT/FF | no negative slack; at least +10 ps for release 1.1 | worst +10.7 ps (FF, `g_port[8].u_port.arrival_q[25]`) | sign-off slack, run 29 | met |
+| Standard-cell power on the workload | at most 35.0 mW (release 1.1) | 33.07 mW (52.91 mW in release 1.0) | sign-off power check split by `make power_breakdown`, run 29 | met |
+| Total power on the workload | reported with the macros apart | 66.50 mW: macros 7.43 mW of Liberty power and 26.00 mW of added load, standard cells 33.07 mW (149.87 mW in release 1.0) | sign-off power check, run 29 | reported |
+| DRC, LVS, electrical, gate simulation | pass | 3 of 3, 7 of 7, 25 of 25, 24 of 24 | sign-off, run 29 | met |
+| Routing | pass | 6 of 6 items, no router violation | sign-off routing, run 29 | met |
+| Crossings | pass | 17 of 17 items | sign-off, run 29 | met |
+| Clocks, SDC, constraint coverage, exceptions | pass | 44 of 44, 40 of 40, 33 of 33, 3 of 3; clock-pin slew 35.3 ps at TT (limit 60), port registers within 16.4 ps of the mean | sign-off, run 29 | met |
+| Static IR at 1.25 times peak | at most 3% per rail (2.4% before scaling) | workload VDD 1.02%, VSS 1.05% (66.5 mW); BIST VDD 1.37%, VSS 1.31% (103.1 mW); VDD 1.71%, VSS 1.63% at 1.25 times the BIST case | sign-off IR check and `check_ir`, run 29, 15 VDD and 15 VSS bumps on one 50 um checkerboard | met |
+| SLVT share of cells | at most 35% | 12.3% | `check_slvt`, run 29 | met |
+| Hold buffers | under 7% of cell area | 6.35% (14,458 cells) | `check_hold_buffers`, run 29 | met |
+| Longest scan chain over the shortest | within 5% | 782 against 781 flops (0.13%), 32 chains, 4 lockup latches | `check_chain_balance`, run 29 | met |
+| Utilization | at most 66% | 64.60% | `check_utilization`, run 29 | met |
+| Scan shift through every chain | pass | 32 chains, 4,151 bits; the netlist with one gate's test enable cut fails | `scan_shift`, `scan_shift_cases`, run 29 | met |
+| No control output unknown after reset | pass | known for 2,500 cycles | `reset_sim`, run 29 | met |
+| BIST on the final netlist | 24 of 24 pass, forced fault flagged | pass, and the forced link-macro bit flags its macro alone | `bist_sim`, `bist_sim_cases`, run 29 | met |
+| BIST length | at most 21,000 cycles | 20,488 cycles | `+test=bist`, run 29 | met |
+| Enqueue and dequeue rate | one each every 4 cycles | 3.303 and 3.873 cycles, as in release 1.0 | sign-off bench, run 29 | met |
+| Hold ratio of the workload | 3.5 to 3.8 | 3.557, as in release 1.0 | sign-off bench, run 29 | met |
+| One-bank list stream | one entry every 4 cycles | 3.493 cycles per enqueue on one link macro; 3.106 to 3.235 cycles per first delivery on each head and tail bank | `+test=link_macro`, run 29 | met |
+| Coverage | 90% of lines and branches | 99.6% and 99.2% by the design's own bench | sign-off coverage, run 29 | met |
+| Mutants | 26 of 30, 14 of 20 control | 100% of all, 95% of control (survivor 106, see the design review's G6) | sign-off mutants, run 29 | met |
+| Cells | planned 109,616 (first estimate about 82,000), size check at most 1.5 times the limits' 164,000 | 90,943 synthesized with the 24 macros (25,111 registers, 2,330 clock gates); 90,919 in the size check | synthesis and sign-off size check, run 29 | met |
+| Equivalence of the final netlist | proved | equivalent (6 of 6), gates as enables | sign-off equiv, `make equiv`, run 29 | met |
 
 ## Release 1.1 candidate
 
@@ -84,7 +108,8 @@ Release 1.0 is the layout of run 26, commit a745c64.
 - **Hand-off set.** `make views` of that run built the set that
   `runs/handoff.rst` lists with its checksums, and `make views_cases` showed
   each view check failing on a bad input.
-- **Closed.** Every target of the table above, every check of the sign-off
+- **Closed.** Every target of the specification in its release run (the
+  table of targets in this file at commit 7f27657), every check of the sign-off
   command, the findings of the design and layout reviews
   (`doc/design_review.rst`), and the closure work's margins: setup +11.4 ps
   and hold +12.8 ps in sign-off, against +11.1 ps and +11.0 ps of run 18.
@@ -104,7 +129,29 @@ Release 1.0 is the layout of run 26, commit a745c64.
 
 ## Status
 
-STATUS_TEXT
+Run 29 started at 23:47 and gave its verdict at 02:46. The sign-off command
+ran three constraint audits at a time, about 72 minutes each, and the capture
+mode's after them, although twelve slots were open. Its layout is run 28,
+rebuilt byte for byte from the clean checkout. Release 1.1 is not released:
+its release run (`make signoff SIGNOFF_FLAGS=--release` in a clean checkout
+of the commit that holds run 29's record, about three hours) is the next
+step, and the README's release table names its commit once it has passed.
+
+The RTL changed after the freeze of release 1.0 in the three SRAM wrappers
+alone, whose macros now take a gated clock. The register gates are inferred
+by synthesis from the enables in the RTL, with synthesis constraints of
+their own (`sdc/tartu_sch_synth.sdc`). The power report of release 1.0 is
+the reason for the change: 44 mW of its 52.9 mW of standard-cell power went
+to registers and their clock tree, in a workload where an entry arrives and
+leaves only every 3 to 4 cycles. The outline stays frozen with the RTL: die
+284.364 by 219.240 um, core 282.204 by 217.080 um (61,261 um2, 1.30:1), and
+release 1.1 fills 64.60% of it.
+
+Open items of the sign-off command stand in `signoff/pending`, each with its
+figure and reason; the list is empty. The design reviews and their findings,
+the clock gating review (G1 to G6) among them, are in
+`doc/design_review.rst`, and each layout run that decided something has a
+record in `runs/`.
 
 ## Using the repository
 
@@ -121,15 +168,16 @@ which one runs each step. Make `build/` a link to a folder with room (about
 | `make flow` | Synthesis and layout through detailed placement, with a timing report |
 | `make gds` | The layout through clock tree, routing, ECO repair and fill to the merged GDS |
 | `make views` | The hand-off set in `build/handoff/`: GDS, LEF, Liberty for SS and FF, a stand-alone SDC for each mode, netlist, SPEF at both corners, chain descriptions, scan and BIST results, read-back checks and a manifest (`runs/handoff.rst`) |
-| `make ci` | `make test`, the layout to GDS with the early sign-off, coverage and mutants beside it, then the checks of the final layout, the netlist simulations and the equivalence proof (32 minutes, 1,940 s, exit 0, in a clean clone of commit ef56187 with an empty HOME, alone on the machine; the early sign-off's four constraint audits, run one after another at about four and a half minutes each, and the mutants take most of it, against the 30-minute aim) |
-| `make signoff` | The layout and views, then the whole sign-off configuration with the BIST case of the power and IR checks and the own checks beside it, then the scaled IR check; fails if any step fails (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make ci` | `make test`, coverage and mutants, and beside them the layout to GDS with the early sign-off, then the checks of the final layout, the netlist simulations and the equivalence proof (14 minutes, 819 s, exit 0, in a clean clone of commit 38ace3e with an empty HOME, beside one single-threaded constraint audit of run 29; 32 minutes before the two lines ran side by side) |
+| `make signoff` | The layout and views, then the whole sign-off configuration with the BIST case of the power and IR checks and the own checks beside it, then the scaled IR check and the power split with its standard-cell limit; fails if any step fails (`SIGNOFF_FLAGS=--record` records the figures, `--release` applies the release bars) |
 | `make model` | Protocol models (Murphi, checked with Rumur), outside CI |
 
 The own checks that `make signoff` runs after the sign-off command are
 `check_floorplan`, `check_slvt`, `check_hold_buffers`, `check_chain_balance`,
 `check_utilization`, `check_ir` (the greater of the workload and BIST drops at
 1.25 times), `scan_shift`, `reset_sim`, `bist_sim` with its fault case, and
-`equiv`. Each is seen to fail on a bad input in `tests/cases/`. The SDC sets
+`equiv`, then `power_breakdown` (the standard cells at most 35.0 mW). Each
+is seen to fail on a bad input in `tests/cases/`. The SDC sets
 no slew limit on clock paths, so no clock-slew check of its own is run.
 
 ## Documents
@@ -140,5 +188,5 @@ no slew limit on clock paths, so no clock-slew check of its own is run.
 - `doc/constraints.rst`: constraints by mode and their exceptions
 - `doc/design_review.rst`: findings of the design reviews and their tests
 - `doc/protocol_model.rst`: the protocol models and their findings
-- `runs/`: the table of layout runs and a record of each run that decided something; `runs/handoff.rst` records the hand-off set of release 1.0
-- `runs/signoff.csv`: main figures written by the sign-off command (`make signoff SIGNOFF_FLAGS=--record`, run 25), which its record check compares with each run; the release run of run 26 lay within 2% of them
+- `runs/`: the table of layout runs and a record of each run that decided something; `runs/handoff.rst` records the hand-off set of release 1.0, and `runs/clock_gating.rst` the work of release 1.1
+- `runs/signoff.csv`: main figures written by the sign-off command (`make signoff SIGNOFF_FLAGS=--record`, run 29, the clock-gated layout), which its record check compares with each run
