@@ -60,10 +60,11 @@ Standard cells                      52.91       36.87       33.07
 Total (``power_mw``)                149.87      70.30       66.50
 ==================================  ==========  ==========  ==========
 
-The release-1.0 split of the issue that started this work gave 11.9 mW to
-the clock tree and 6.8 mW to other buffers. The script puts the 24 buffers at
-the macro clock pins (0.41 mW) with the clock tree, since they drive clock
-nets, and its clock-tree row then equals the check's ``clock_power_mw``.
+A first split of the release-1.0 figure, made by cell name alone, gave
+11.9 mW to the clock tree and 6.8 mW to other buffers. The script puts the 24
+buffers at the macro clock pins (0.41 mW) with the clock tree, since they
+drive clock nets, and its clock-tree row then equals the check's
+``clock_power_mw``.
 
 Attempt 1 (run 27, commit fde0f9f) gated the banks with a plain enable:
 1,920 gates over 14,512 bits, and 24 macro gates. The macros' Liberty power
