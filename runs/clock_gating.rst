@@ -60,10 +60,10 @@ Standard cells                      52.91       36.87       33.07
 Total (``power_mw``)                149.87      70.30       66.50
 ==================================  ==========  ==========  ==========
 
-A first split of the release-1.0 figure, made by cell name alone, gave
-11.9 mW to the clock tree and 6.8 mW to other buffers. The script puts the 24
-buffers at the macro clock pins (0.41 mW) with the clock tree, since they
-drive clock nets, and its clock-tree row then equals the check's
+An earlier split of the release-1.0 figure gave 11.9 mW to the clock tree
+and 6.8 mW to other buffers, with the 24 buffers at the macro clock pins
+(0.41 mW) among the other buffers. The script puts them with the clock tree,
+since they drive clock nets, and its clock-tree row then equals the check's
 ``clock_power_mw``.
 
 Attempt 1 (run 27, commit fde0f9f) gated the banks with a plain enable:
