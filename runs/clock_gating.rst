@@ -135,6 +135,12 @@ Hold padding buffers            68            676           649
 Lockup latches                  5             4             4
 ==============================  ============  ============  ============
 
+The placer puts each register gate by its flip-flops. A query of run 29's
+database found the 2,330 register gates a median of 0.8 um from the centre
+of their flip-flops, 95% within 2.8 um and the farthest at 35.7 um (a gate
+whose seven flip-flops span 95 um). Repair sized the gates to their loads:
+1,628 are ICGx2 in LVT, and 140 stayed ICGx1.
+
 The sign-off's slack check on run 27 gave setup +11.4 ps and hold +12.8 ps,
 gating checks included. The hold buffers take almost twice the area of run
 26, since the multiplexers that padded the short paths into enabled banks
