@@ -139,7 +139,7 @@ The placer puts each register gate by its flip-flops. A query of run 29's
 database found the 2,330 register gates a median of 0.8 um from the centre
 of their flip-flops, 95% within 2.8 um and the farthest at 35.7 um (a gate
 whose seven flip-flops span 95 um). Repair sized the gates to their loads:
-1,628 are ICGx2 in LVT, and 140 stayed ICGx1.
+1,775 are ICGx2 (1,628 of them in LVT), 143 stayed ICGx1, and 54 grew to ICGx5.
 
 The sign-off's slack check on run 27 gave setup +11.4 ps and hold +12.8 ps,
 gating checks included. The hold buffers take almost twice the area of run
