@@ -90,7 +90,13 @@ below.
   1.0 stand (TARTU-SCH Integration Notes, section 8). One control mutant
   survives in the design's own bench (mutant 106, the BIST term of a macro
   gate's enable), above the mutant bar, and the unit bench of the SRAM
-  wrappers fails on it (`doc/design_review.rst`, G6).
+  wrappers fails on it (`doc/design_review.rst`, G6). Sign-off hold is
+  +10.7 ps, 0.7 ps over the +10 ps asked, on input-port capture registers
+  behind gates.
+- **Rebuild.** `make views` in a clean checkout rebuilds the layout of run 28
+  byte for byte (final database md5 fca2aa2d7cd12f394e258ae3995d31bb), and
+  `make signoff SIGNOFF_FLAGS=--release` runs the release run against the
+  record of run 29.
 
 ## Release 1.0
 
