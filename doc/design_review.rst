@@ -99,9 +99,10 @@ The findings of the first review, with their fixes, are listed below.
      - Serious
      - The switch path takes each macro's next free cycle, counted from the
        pins.
-     - An assertion in the RTL on the 8-cycle bound, active in every run,
-       and ``+test=switching``, which checks the 14-cycle grant bound at the
-       pins in an idle block. Both pass.
+     - An assertion in the RTL on the 8-cycle bound, and
+       ``+test=switching``, which checks the 14-cycle grant bound at the pins
+       in an idle block. Both cover uncontended switches only, which are the
+       ones the bound is given for, and both pass.
    * - R8
      - BIST leaves every macro zeroed, so each enqueue takes slot 0 again,
        and a descriptor taken during BIST is lost.

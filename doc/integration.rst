@@ -229,7 +229,7 @@ mode are listed below.
      - 50 MHz
 
 In scan shift ``clk`` and ``apb_clk`` must come from one source, because
-five chains pass from one to the other through lockup latches. A BIST run is
+four chains pass from one to the other through lockup latches (section 6.1). A BIST run is
 started through the TAP, so no pin selects the memory BIST mode.
 
 3.2 Resets

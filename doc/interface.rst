@@ -133,7 +133,8 @@ accepted and dropped, and ``ERROR_PARITY`` counts it. A word whose tag type is
 3, or a multicast word (``mcast_group`` not 0) whose tag type is ATOMIC, is
 accepted and dropped, and ``ERROR_FORMAT`` counts it. Replicas share one
 place in their list, so they cannot each hold back as ATOMIC arrivals do. A parity failure
-is counted as parity only. Every other accepted word is an enqueue.
+is counted as parity only. Every other accepted unicast word is an enqueue.
+A multicast word counts only its replicas.
 
 A unicast descriptor joins the dispatch queue of its group. Each group queue
 is first in, first out.
@@ -147,9 +148,9 @@ no further word until the last replica of the descriptor has been issued.
 
 Before its replicas are issued, a multicast descriptor waits until every
 member port has room under its ``PORT_CONFIG.LIMIT`` (section 4.3) and enough
-in-flight entries and slots are free for all members. Ingress is held while it
-waits, so a member port whose limit is 0 holds ingress until the limit is
-raised or the group table word is changed.
+slots are free for all members. Each replica takes an in-flight entry as it is
+issued. Ingress is held while it waits, so a member port whose limit is 0
+holds ingress until the limit is raised or the group table word is changed.
 
 4 Work output
 =============
@@ -248,7 +249,8 @@ Every command is accepted (``cmd_ready`` high) unless the core is in reset or
 initializing, or earlier commands of the port are still queued. A command is
 then checked in the order of the table below, and the first failed check
 drops it and counts it in the register named. A dropped command changes no
-entry.
+entry. A command transferred in the same cycle as a word of its entry counts
+as sent before that word.
 
 .. list-table::
    :header-rows: 1
@@ -326,9 +328,10 @@ different tags in one list are therefore granted in a free order.
 At most one entry holds an atomic tag at any time. An entry holds tag T from
 the grant that names T (or the delivery of an ATOMIC arrival with tag T) until
 its next SWITCH or COMPLETE. A second entry is granted T only after the holder
-has transferred that command. Grants of one tag follow the order in which the
-waiters joined the tag's queue, so two entries of one list that switch to one
-tag are granted in list order. Waiters on tag T join waiter queue
+has transferred that command. An entry is granted when its grant word is first
+presented. Grants of one tag follow the order in which the waiters joined the
+tag's queue, so two entries of one list that switch to one tag are granted in
+list order. Waiters on tag T join waiter queue
 ``Q(T) = T[7:0] ^ T[15:8] ^ T[23:16] ^ T[31:24]``, and each queue is granted
 from its head only.
 
@@ -392,7 +395,8 @@ error. Addresses are byte addresses, and bits 1:0 are ignored.
 7.2 Register map
 ----------------
 
-The registers are listed below. Counters are cleared by the core reset.
+The registers are listed below. Counters are cleared by the core reset. Bits
+not listed read as 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +431,9 @@ The registers are listed below. Counters are cleared by the core reset.
      - ``DEQUEUE_COUNT``
      - RO
      - 0
-     - First deliveries, 32 bits, wrapping
+     - First deliveries, 32 bits, wrapping. A delivery is counted when the
+       block commits the word to its port, which can be before the word is
+       presented
    * - 0x020
      - ``ERROR_PARITY``
      - RW
@@ -497,9 +503,10 @@ both halves. The core reset clears the staging register to 0, so a write of
 the high half with no write of a low half since the reset stores 0 in bits
 31:0. A read of the low half reads the whole word and stages its high
 half, which the next read of the high half of the same word returns. The
-table's content is kept through the core reset and lost by a BIST run, and it
-is undefined after power-up, so software writes every word that a multicast
-group uses before traffic starts. A table access during a BIST run ends with
+write stage and the read stage are separate registers. The table's content is
+kept through the core reset and lost by a BIST run, and it is undefined after
+power-up, so software writes every word that a multicast group uses before
+traffic starts. A table access during a BIST run ends with
 ``apb_pslverr`` = 1.
 
 8 Resets
@@ -513,7 +520,8 @@ once at the outputs named below. The release of ``rst_n`` and ``apb_rst_n``
 takes effect two cycles of their clock after the pin rises, through a
 synchronizer in their own domain. ``trst_n`` resets the TAP controller
 directly, as IEEE 1149.1 allows, and ``tms`` must be held high while it
-rises.
+rises. An APB access may start in any cycle after ``apb_rst_n`` rises, and it
+completes once the release has taken effect.
 
 .. list-table::
    :header-rows: 1
@@ -534,9 +542,14 @@ rises.
      - 8 ``apb_clk`` cycles
    * - ``trst_n``
      - The TAP controller (Test-Logic-Reset, IR = IDCODE). A BIST run
-       continues.
+       continues, but a TAP reset in the three ``clk`` cycles after the
+       ``tck`` edge that leaves Update-DR may cancel the run that it starts.
      - ``tdo`` 0
      - 4 ``tck`` cycles
+
+The minimum lengths hold at the rated frequencies of section 2. Each clock may
+run below its rated frequency. Each reset must then last its minimum length
+plus three cycles of each other clock.
 
 8.2 After a core reset
 ----------------------
@@ -585,9 +598,10 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
 
 Capture-DR loads bit 0 DONE, bit 1 BUSY and bits 25:2 the fail flags of the
 24 macros. Update-DR with bit 0 set starts a run, unless one is busy. Bits
-shift out from bit 0. The macros are numbered as follows: 0 to 15 descriptor
-banks, 16 and 17 link memories, 18 to 21 ordered-list head and tail banks,
-22 atomic queues, 23 group table.
+shift out from bit 0. A run clears DONE and the fail flags as it starts. The
+macros are numbered as follows: 0 to 15 descriptor banks, 16 and 17 link
+memories, 18 to 21 ordered-list head and tail banks, 22 atomic queues, 23
+group table.
 
 9.3 BIST run
 ------------
@@ -596,9 +610,11 @@ A run tests all 24 macros in parallel with March C- on a solid background
 and ends within 21,000 cycles. During the run the scheduling logic is held
 in reset: ``ing_ready`` and every ``cmd_ready`` and ``work_valid`` are low,
 and ``STATUS.BIST_ACTIVE`` is 1. The registers of section 7.2 keep their
-values. At the end the scheduling logic initializes as after a core reset
-(section 8.2), and DONE is set with the fail flags. The group table holds
-zeros after a run and must be written again before multicast is used.
+values, and ``STATUS.READY`` is 0 from the start of a run until the
+initialization after it has ended. At the end the scheduling logic
+initializes as after a core reset (section 8.2), and DONE is set with the
+fail flags. The group table holds zeros after a run and must be written again
+before multicast is used.
 ``BIST_CYCLES`` gives the run's length.
 
 10 Scan
@@ -619,7 +635,9 @@ at once, and the mean port hold time (work transfer to COMPLETE transfer)
 stays under 4 ``N_INFLIGHT`` less the block's own latency per entry, which
 the TARTU-SCH Specification states.
 A SWITCH of an entry that heads its list, and whose waiter queue is empty,
-joins the waiter queue within 8 cycles of the command transfer, with or
-without other traffic, since the switch path has first claim on each memory
-it uses. When the block is otherwise idle and no entry holds the new tag, the
-grant is on the work output within 14 cycles of the command transfer.
+joins the waiter queue within 8 cycles of the command transfer when no other
+command or list operation is in the list engine. Under contention no bound is
+given, since the engine takes removals of finished list nodes ahead of
+commands, and a command waits behind older commands of other ports. When the
+block is otherwise idle and no entry holds the new tag, the grant is on the
+work output within 14 cycles of the command transfer.

@@ -429,8 +429,10 @@ state. The link memory needs no read-modify-write.
 4.2 Free lists
 --------------
 
-Each link macro has a free list of its 2,048 slots, threaded through its
-words. At each allocation a pseudo-random bit chooses the list, and the other
+Each link macro holds 2,048 slots. Its free list is threaded through its
+words and starts empty after a reset. The macro hands out its never-used slots
+from a counter before it takes returned slots from its list. At each
+allocation a pseudo-random bit chooses the list, and the other
 list is used when the chosen one is empty. Freed slots
 go to a small free-slot buffer of flip-flops and from there to the free list
 of their macro. The random choice keeps any traffic pattern from sorting its
@@ -438,10 +440,10 @@ slots by macro. Without it, two groups that alternate at ingress would hold
 the even and the odd slots, and the traffic of one of them alone would then
 load one link macro with every access.
 
-After a core reset or a BIST run the head and tail table and the atomic table
-are cleared and both free lists are built. The two link macros are written in
-parallel, one word per cycle, in 2,048 cycles. Initialization therefore ends
-within the 2,200 cycles given in the Interface Specification, section 8.2.
+After a core reset or a BIST run the head and tail banks and the atomic-queue
+macro are cleared, 256 words each, in parallel. Initialization ends about 260
+cycles after the release, well within the 2,200 cycles given in the Interface
+Specification, section 8.2.
 
 4.3 Access budget
 -----------------
@@ -1066,7 +1068,8 @@ keeps a fail flag.
 
 A run is started and read through the TAP's BIST register. It holds the
 scheduling logic in reset with every ready and valid output low, and its
-end releases that reset so that the tables and free lists are built again.
+end releases that reset, which clears the tables and empties the free lists
+again.
 The group table holds zeros after a run and must be written again. The
 testbench proves detection with a plusarg that forces one bit of one macro
 model wrong. The final netlist simulation must show 24 passes and then that
