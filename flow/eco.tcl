@@ -56,6 +56,11 @@ proc worst {check} {
 set timing_report $report_dir/eco_timing.rpt
 file delete $timing_report
 
+# The router's report stands only where this run routed again.
+set drc_report   $report_dir/eco_drc.rpt
+set route_count  0
+file delete $drc_report
+
 # -----------------------------------------------------------------------------
 # Timing on extracted wires
 # -----------------------------------------------------------------------------
@@ -140,8 +145,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   detailed_route \
     -bottom_routing_layer $bottom_layer \
     -top_routing_layer    $top_layer \
-    -output_drc           $report_dir/eco_drc.rpt \
+    -output_drc           $drc_report \
     -verbose 1
+  incr route_count
   write_db  $stage_output.odb
   write_def $stage_output.def
   extract_parasitics -ext_model_file $rules_file -for_timing
@@ -236,8 +242,9 @@ if {$padded > 0} {
   detailed_route \
     -bottom_routing_layer $bottom_layer \
     -top_routing_layer    $top_layer \
-    -output_drc           $report_dir/eco_drc.rpt \
+    -output_drc           $drc_report \
     -verbose 1
+  incr route_count
   write_db  $stage_output.odb
   write_def $stage_output.def
   extract_parasitics -ext_model_file $rules_file -for_timing
@@ -251,3 +258,7 @@ if {$padded > 0} {
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
 report_checks -path_delay max -corner ss -slack_max 0 -group_path_count 40 -format end >> $timing_report
 report_checks -path_delay min -corner ff -slack_max 0 -group_path_count 20 -format end >> $timing_report
+
+set summary [open $report_dir/eco_summary.rpt w]
+puts $summary "detailed routes $route_count"
+close $summary
