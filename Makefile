@@ -470,9 +470,31 @@ power_breakdown_cases:
 check_slack: $(REPORT_DIR)/place_timing_func.rpt
 	python3 scripts/check_slack.py --report $<
 
+# Each check must exit 1 on a bad report of its own and name the failure. The
+# cases hold negative slack that the pending list lacks, a pending row whose
+# slack is met, and reports cut short or missing.
+
+# COMMAND, failure
+define fails_with
+	@echo "$(1)"
+	@out=$$($(1) 2>&1); status=$$?; echo "$$out"; test $$status = 1 && echo "$$out" | grep -qF -- '$(2)'
+endef
+
+SLACK_CASES   := tests/cases/slack
+CHECK_SLACK   := python3 scripts/check_slack.py
 check_slack_cases:
-	! python3 scripts/check_slack.py --report tests/cases/slack/negative_setup.rpt \
-	  --pending tests/cases/slack/pending_empty
+	$(call fails_with,$(CHECK_SLACK) --report $(SLACK_CASES)/negative_setup.rpt \
+	  --pending $(SLACK_CASES)/pending_empty,FAIL  placed_setup_func  -12.5 ps)
+	$(CHECK_SLACK) --report $(SLACK_CASES)/final_timing_ss_func.rpt \
+	  $(SLACK_CASES)/final_timing_ff_shift_negative_hold.rpt --pending $(SLACK_CASES)/pending_listed
+	$(call fails_with,$(CHECK_SLACK) --report $(SLACK_CASES)/final_timing_ff_shift_negative_hold.rpt \
+	  --pending $(SLACK_CASES)/pending_empty,FAIL  final_hold_shift_ff  -3.2 ps)
+	$(call fails_with,$(CHECK_SLACK) --report $(SLACK_CASES)/final_timing_ss_func.rpt \
+	  --pending $(SLACK_CASES)/pending_listed_met,FAIL  final_setup_func_ss  12.5 ps is met)
+	$(call fails_with,$(CHECK_SLACK) --report $(SLACK_CASES)/final_timing_ss_func_cut.rpt \
+	  --pending $(SLACK_CASES)/pending_empty,func_cut.rpt: unexpected line)
+	$(call fails_with,$(CHECK_SLACK) --report $(SLACK_CASES)/final_timing_ss_func.rpt \
+	  $(SLACK_CASES)/final_timing_ff_absent.rpt --pending $(SLACK_CASES)/pending_empty,absent.rpt is missing)
 
 # Constraints and taps of the placed layout. Each of the four constraint
 # audits takes one slot, so that they run side by side.
