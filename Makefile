@@ -470,9 +470,80 @@ power_breakdown_cases:
 check_slack: $(REPORT_DIR)/place_timing_func.rpt
 	python3 scripts/check_slack.py --report $<
 
+# -----------------------------------------------------------------------------
+# Checks of the routed layout
+# -----------------------------------------------------------------------------
+# The routed database and the final one, after the ECO, each get their wires
+# counted and their rules checked, and each mode is timed at each corner in a
+# session of its own on the layout's extracted parasitics.
+ROUTED_STAGES          := routed final
+ROUTED_MODES           := func shift capture mbist
+ROUTED_CORNERS         := ss ff
+ROUTED_THREADS         := 2
+ROUTED_JOBS            := 4
+ROUTED_DATABASE_routed := $(FLOW_DIR)/9_detail_route.odb
+ROUTED_DATABASE_final  := $(FLOW_DIR)/$(DESIGN)_final.odb
+ROUTED_SPEF_routed     := $(FLOW_DIR)/9_detail_route.spef
+ROUTED_SPEF_final      := $(FLOW_DIR)/$(DESIGN)_final.spef
+ROUTED_DRC_routed      := $(REPORT_DIR)/detail_route_drc.rpt $(REPORT_DIR)/routed_drc.rpt
+ROUTED_DRC_final       := $(REPORT_DIR)/final_drc.rpt
+ROUTED_TIMING          := $(foreach stage,$(ROUTED_STAGES),$(foreach corner,$(ROUTED_CORNERS), \
+                            $(foreach mode,$(ROUTED_MODES),$(REPORT_DIR)/$(stage)_timing_$(corner)_$(mode).rpt)))
+
+# STEP, STAGE, CORNER, output, and MODE for timing. The rule check's report
+# goes beside the output.
+define routed_run
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	@ROUTED_STEP=$(1) ROUTED_STAGE=$(2) ROUTED_CORNER=$(3) ROUTED_OUTPUT=$(4) ROUTED_MODE=$(5) \
+	  ROUTED_DATABASE=$(ROUTED_DATABASE_$(2)) ROUTED_SPEF=$(ROUTED_SPEF_$(2)) \
+	  ROUTED_DRC=$(dir $(4))$(2)_drc.rpt ROUTED_THREADS=$(ROUTED_THREADS) \
+	  $(PNR_RUN) scripts/report_routed.tcl > $(LOG_DIR)/report_$(1)_$(2)$(5:%=_$(3)_%).log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/report_$(1)_$(2)$(5:%=_$(3)_%).log; exit 1; }
+endef
+
+# Written by the stages themselves. The ECO's router report stands where its
+# summary counts a route.
+$(ROUTED_SPEF_final): $(ROUTED_DATABASE_final)
+$(REPORT_DIR)/detail_route_drc.rpt: $(ROUTED_DATABASE_routed)
+$(REPORT_DIR)/eco_summary.rpt: $(FLOW_DIR)/10_eco.odb
+
+$(ROUTED_SPEF_routed): $(ROUTED_DATABASE_routed) scripts/report_routed.tcl
+	$(call routed_run,extract,routed,ss,$@)
+
+# Wires and rules of each database
+$(REPORT_DIR)/routed_wiring.rpt $(REPORT_DIR)/routed_drc.rpt &: $(ROUTED_DATABASE_routed) \
+                                                                scripts/report_routed.tcl $(PNR_HOOKS)
+	$(call routed_run,wiring,routed,ss,$(REPORT_DIR)/routed_wiring.rpt)
+$(REPORT_DIR)/final_wiring.rpt $(REPORT_DIR)/final_drc.rpt &: $(ROUTED_DATABASE_final) \
+                                                              scripts/report_routed.tcl $(PNR_HOOKS)
+	$(call routed_run,wiring,final,ss,$(REPORT_DIR)/final_wiring.rpt)
+
+# Timing of each database, by CORNER_MODE
+$(REPORT_DIR)/routed_timing_%.rpt: $(ROUTED_DATABASE_routed) $(ROUTED_SPEF_routed) $(SDC_FILES) \
+                                   scripts/report_routed.tcl
+	$(call routed_run,timing,routed,$(word 1,$(subst _, ,$*)),$@,$(word 2,$(subst _, ,$*)))
+$(REPORT_DIR)/final_timing_%.rpt: $(ROUTED_DATABASE_final) $(ROUTED_SPEF_final) $(SDC_FILES) \
+                                  scripts/report_routed.tcl
+	$(call routed_run,timing,final,$(word 1,$(subst _, ,$*)),$@,$(word 2,$(subst _, ,$*)))
+
+.PHONY: check_routing check_routed_slack check_routing_cases check_routing_layout_cases
+check_routing: $(foreach stage,$(ROUTED_STAGES),$(ROUTED_DRC_$(stage)) $(REPORT_DIR)/$(stage)_wiring.rpt) \
+               $(REPORT_DIR)/eco_summary.rpt
+	@status=0; \
+	python3 scripts/check_routing.py --stage routed --drc $(ROUTED_DRC_routed) \
+	  --wiring $(REPORT_DIR)/routed_wiring.rpt || status=1; \
+	python3 scripts/check_routing.py --stage final --drc $(ROUTED_DRC_final) \
+	  --eco-summary $(REPORT_DIR)/eco_summary.rpt --eco-drc $(REPORT_DIR)/eco_drc.rpt \
+	  --wiring $(REPORT_DIR)/final_wiring.rpt || status=1; \
+	exit $$status
+
+check_routed_slack: $(ROUTED_TIMING)
+	python3 scripts/check_slack.py --report $(ROUTED_TIMING)
+
 # Each check must exit 1 on a bad report of its own and name the failure. The
 # cases hold negative slack that the pending list lacks, a pending row whose
-# slack is met, and reports cut short or missing.
+# slack is met, reports cut short or missing, router violations, an unrouted
+# net and open ones.
 
 # COMMAND, failure
 define fails_with
@@ -481,7 +552,9 @@ define fails_with
 endef
 
 SLACK_CASES   := tests/cases/slack
+ROUTING_CASES := tests/cases/routing
 CHECK_SLACK   := python3 scripts/check_slack.py
+CHECK_ROUTING := python3 scripts/check_routing.py
 check_slack_cases:
 	$(call fails_with,$(CHECK_SLACK) --report $(SLACK_CASES)/negative_setup.rpt \
 	  --pending $(SLACK_CASES)/pending_empty,FAIL  placed_setup_func  -12.5 ps)
@@ -495,6 +568,51 @@ check_slack_cases:
 	  --pending $(SLACK_CASES)/pending_empty,func_cut.rpt: unexpected line)
 	$(call fails_with,$(CHECK_SLACK) --report $(SLACK_CASES)/final_timing_ss_func.rpt \
 	  $(SLACK_CASES)/final_timing_ff_absent.rpt --pending $(SLACK_CASES)/pending_empty,absent.rpt is missing)
+
+# The report step must find an unrouted net, opens and rule faults in a copy
+# of the final layout broken on purpose
+ROUTED_DATABASE_faulty := $(FLOW_DIR)/faulty/$(DESIGN)_faulty.odb
+FAULTY_WIRING          := $(FLOW_DIR)/faulty/faulty_wiring.rpt
+check_routing_layout_cases: $(ROUTED_DATABASE_final) scripts/break_routing.tcl scripts/report_routed.tcl
+	@mkdir -p $(dir $(ROUTED_DATABASE_faulty))
+	@BREAK_INPUT=$(ROUTED_DATABASE_final) BREAK_OUTPUT=$(ROUTED_DATABASE_faulty) \
+	  $(PNR_RUN) scripts/break_routing.tcl > $(LOG_DIR)/break_routing.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/break_routing.log; exit 1; }
+	$(call routed_run,wiring,faulty,ss,$(FAULTY_WIRING))
+	@rm -f $(ROUTED_DATABASE_faulty)
+	$(call fails_with,$(CHECK_ROUTING) --stage faulty --drc $(dir $(FAULTY_WIRING))faulty_drc.rpt \
+	  --pending $(ROUTING_CASES)/pending_empty,FAIL  faulty_drc)
+	$(call fails_with,$(CHECK_ROUTING) --stage faulty --wiring $(FAULTY_WIRING) \
+	  --pending $(ROUTING_CASES)/pending_empty,FAIL  faulty_unrouted_nets  1 of)
+	$(call fails_with,$(CHECK_ROUTING) --stage faulty --wiring $(FAULTY_WIRING) \
+	  --pending $(ROUTING_CASES)/pending_empty,FAIL  faulty_open_nets)
+
+check_routing_cases:
+	$(CHECK_ROUTING) --stage routed --drc $(ROUTING_CASES)/drc_clean.rpt \
+	  --wiring $(ROUTING_CASES)/wiring_clean.rpt --pending $(ROUTING_CASES)/pending_empty
+	$(call fails_with,$(CHECK_ROUTING) --stage routed --drc $(ROUTING_CASES)/drc_violations.rpt \
+	  --pending $(ROUTING_CASES)/pending_empty,FAIL  routed_drc  4 violations in 1 reports (2 Metal Spacing, 2 Min Area))
+	$(CHECK_ROUTING) --stage routed --drc $(ROUTING_CASES)/drc_violations.rpt --pending $(ROUTING_CASES)/pending_drc
+	$(call fails_with,$(CHECK_ROUTING) --stage routed --drc $(ROUTING_CASES)/drc_clean.rpt \
+	  --pending $(ROUTING_CASES)/pending_drc,FAIL  routed_drc  0 violations in 1 reports is met)
+	$(CHECK_ROUTING) --stage final --drc $(ROUTING_CASES)/drc_clean.rpt --pending $(ROUTING_CASES)/pending_empty \
+	  --eco-summary $(ROUTING_CASES)/eco_summary_none.rpt --eco-drc $(ROUTING_CASES)/drc_absent.rpt
+	$(call fails_with,$(CHECK_ROUTING) --stage final --drc $(ROUTING_CASES)/drc_clean.rpt \
+	  --pending $(ROUTING_CASES)/pending_empty --eco-summary $(ROUTING_CASES)/eco_summary_routed.rpt \
+	  --eco-drc $(ROUTING_CASES)/drc_violations.rpt,FAIL  final_drc  4 violations in 2 reports (2 Metal Spacing, 2 Min Area))
+	$(call fails_with,$(CHECK_ROUTING) --stage final --drc $(ROUTING_CASES)/drc_clean.rpt \
+	  --pending $(ROUTING_CASES)/pending_empty --eco-summary $(ROUTING_CASES)/eco_summary_routed.rpt \
+	  --eco-drc $(ROUTING_CASES)/drc_absent.rpt,drc_absent.rpt is missing)
+	$(call fails_with,$(CHECK_ROUTING) --stage routed --drc $(ROUTING_CASES)/drc_cut.rpt \
+	  --pending $(ROUTING_CASES)/pending_drc,drc_cut.rpt:6: unexpected line)
+	$(call fails_with,$(CHECK_ROUTING) --stage routed --drc $(ROUTING_CASES)/drc_absent.rpt \
+	  --pending $(ROUTING_CASES)/pending_empty,drc_absent.rpt is missing)
+	$(call fails_with,$(CHECK_ROUTING) --stage final --wiring $(ROUTING_CASES)/wiring_faulty.rpt \
+	  --pending $(ROUTING_CASES)/pending_empty,FAIL  final_unrouted_nets  1 of)
+	$(call fails_with,$(CHECK_ROUTING) --stage final --wiring $(ROUTING_CASES)/wiring_faulty.rpt \
+	  --pending $(ROUTING_CASES)/pending_empty,FAIL  final_open_nets  3 of)
+	$(call fails_with,$(CHECK_ROUTING) --stage final --wiring $(ROUTING_CASES)/wiring_cut.rpt \
+	  --pending $(ROUTING_CASES)/pending_empty,wiring_cut.rpt has no)
 
 # Constraints and taps of the placed layout. Each of the four constraint
 # audits takes one slot, so that they run side by side.
@@ -510,7 +628,8 @@ mutants:
 
 # Landing checks in two lines side by side: the tests, coverage and mutants
 # on the RTL, and the layout to GDS with the early sign-off beside it, then
-# the checks of the final layout and the equivalence of its netlist
+# the checks of the routed and final layouts and the equivalence of the final
+# netlist
 ci:
 	$(MAKE) --no-print-directory -j 2 ci_rtl ci_layout
 
@@ -522,6 +641,8 @@ ci_layout:
 	$(MAKE) --no-print-directory flow
 	$(MAKE) --no-print-directory check_slack check_slack_cases check_floorplan check_floorplan_cases
 	$(MAKE) --no-print-directory -j 2 gds early
+	$(MAKE) --no-print-directory -k -j $(ROUTED_JOBS) check_routing check_routed_slack check_routing_cases \
+	  check_routing_layout_cases
 	$(MAKE) --no-print-directory $(FINAL_CHECKS) check_targets_cases power_breakdown_cases UTILIZATION_FLAGS='--pending signoff/pending'
 	$(MAKE) --no-print-directory scan_shift scan_shift_cases reset_sim reset_sim_cases
 	$(MAKE) --no-print-directory equiv
