@@ -474,8 +474,10 @@ check_slack: $(REPORT_DIR)/place_timing_func.rpt
 # Checks of the routed layout
 # -----------------------------------------------------------------------------
 # The routed database and the final one, after the ECO, each get their wires
-# counted and their rules checked, and each mode is timed at each corner in a
-# session of its own on the layout's extracted parasitics.
+# counted and their rules checked. The final layout is timed in each mode at
+# each corner, in a session of its own, on its extracted parasitics. Slack of
+# the routed database ahead of the ECO is not judged, because the ECO stage is
+# where the flow repairs the last violations; make routed_timing reports it.
 ROUTED_STAGES          := routed final
 ROUTED_MODES           := func shift capture mbist
 ROUTED_CORNERS         := ss ff
@@ -487,8 +489,8 @@ ROUTED_SPEF_routed     := $(FLOW_DIR)/9_detail_route.spef
 ROUTED_SPEF_final      := $(FLOW_DIR)/$(DESIGN)_final.spef
 ROUTED_DRC_routed      := $(REPORT_DIR)/detail_route_drc.rpt $(REPORT_DIR)/routed_drc.rpt
 ROUTED_DRC_final       := $(REPORT_DIR)/final_drc.rpt
-ROUTED_TIMING          := $(foreach stage,$(ROUTED_STAGES),$(foreach corner,$(ROUTED_CORNERS), \
-                            $(foreach mode,$(ROUTED_MODES),$(REPORT_DIR)/$(stage)_timing_$(corner)_$(mode).rpt)))
+ROUTED_TIMING          := $(foreach corner,$(ROUTED_CORNERS), \
+                            $(foreach mode,$(ROUTED_MODES),$(REPORT_DIR)/final_timing_$(corner)_$(mode).rpt))
 
 # STEP, STAGE, CORNER, output, and MODE for timing. The rule check's report
 # goes beside the output.
@@ -539,6 +541,10 @@ check_routing: $(foreach stage,$(ROUTED_STAGES),$(ROUTED_DRC_$(stage)) $(REPORT_
 
 check_routed_slack: $(ROUTED_TIMING)
 	python3 scripts/check_slack.py --report $(ROUTED_TIMING)
+
+.PHONY: routed_timing
+routed_timing: $(foreach corner,$(ROUTED_CORNERS),$(foreach mode,$(ROUTED_MODES),$(REPORT_DIR)/routed_timing_$(corner)_$(mode).rpt))
+	@grep -h "slack" $^ | head -40
 
 # Each check must exit 1 on a bad report of its own and name the failure. The
 # cases hold negative slack that the pending list lacks, a pending row whose
