@@ -144,13 +144,15 @@ module sch_free_slots
     assign pop_slot[m] = list_head;
     assign fill_push   = fill_fresh | fill_single | pop_return[m];
 
+    // The low bits of the never-used count select the descriptor bank, so
+    // that the slots taken after a reset go to each bank in turn.
     always_comb begin
       if (pop_return[m]) begin
         fill_slot = list_head;
       end else if (fill_single) begin
         fill_slot = list_head;
       end else begin
-        fill_slot = {fresh[10:0], 1'(m)};
+        fill_slot = {fresh[3:0], fresh[10:4], 1'(m)};
       end
     end
 
