@@ -11,7 +11,7 @@ module sch_descriptor_store
   input  bist_bus_t         bist_short,
   output logic [15:0]       bank_fail,
 
-  // writes, never refused; reads also give way to a write that may come
+  // writes, never refused, and a read gives way to a write of its bank
   input  logic              write_possible,
   input  logic              write_valid,
   input  logic [SLOT_W-1:0] write_slot,
@@ -41,8 +41,8 @@ module sch_descriptor_store
   assign deliver_bank = deliver_slot[11:8];
   assign refill_bank  = refill_slot[11:8];
 
-  assign deliver_grant = deliver_read & ~(write_possible & write_bank == deliver_bank);
-  assign refill_grant  = refill_read & ~(write_possible & write_bank == refill_bank)
+  assign deliver_grant = deliver_read & ~(write_valid & write_bank == deliver_bank);
+  assign refill_grant  = refill_read & ~(write_valid & write_bank == refill_bank)
                        & ~(deliver_read & deliver_bank == refill_bank);
 
   // ---------------------------------------------------------------------------
