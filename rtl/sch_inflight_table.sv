@@ -196,6 +196,74 @@ module sch_inflight_table
   assign search_undelivered  = search_undelivered_q;
 
   // ---------------------------------------------------------------------------
+  // Word order per port
+  // ---------------------------------------------------------------------------
+  // The pending words of a port form a chain in the order they became
+  // pending. Each names the word ahead of it, and only a word with none ahead
+  // can be chosen, so a port's words leave in that order.
+  logic [N-1:0]                         behind;
+  logic [N-1:0][INFLIGHT_W-1:0]         ahead;
+  logic [N-1:0]                         passed;
+  logic [NUM_PORTS-1:0]                 port_pending;
+  logic [NUM_PORTS-1:0][INFLIGHT_W-1:0] port_last;
+  logic [NUM_PORTS-1:0]                 port_pending_kept;
+  logic                                 update_joins;
+  logic                                 alloc_joins;
+  logic [PORT_W-1:0]                    update_port;
+  logic                                 update_behind;
+  logic [INFLIGHT_W-1:0]                update_ahead;
+  logic                                 alloc_behind;
+  logic [INFLIGHT_W-1:0]                alloc_ahead;
+
+  assign update_joins = update.valid & update.pending_set;
+  assign alloc_joins  = alloc & alloc_entry.pending;
+  assign update_port  = port[update.index];
+
+  // chains that stay
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      port_pending_kept[p] = port_pending[p] & ~(deliver_take & deliver_index == port_last[p]);
+    end
+  end
+
+  // An update and an allocation can join one port in one cycle, and the
+  // allocation goes behind. The late take is applied after the lookups.
+  assign update_ahead  = port_last[update_port];
+  assign update_behind = port_pending[update_port] & ~(deliver_take & deliver_index == update_ahead);
+
+  always_comb begin
+    if (update_joins && update_port == alloc_entry.port) begin
+      alloc_behind = 1'b1;
+      alloc_ahead  = update.index;
+    end else begin
+      alloc_ahead  = port_last[alloc_entry.port];
+      alloc_behind = port_pending[alloc_entry.port] & ~(deliver_take & deliver_index == alloc_ahead);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_pending <= '0;
+    end else begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        port_pending[p] <= port_pending_kept[p]
+                      | (update_joins & update_port == PORT_W'(p))
+                      | (alloc_joins & alloc_entry.port == PORT_W'(p));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (alloc_joins && alloc_entry.port == PORT_W'(p)) begin
+        port_last[p] <= free_index;
+      end else if (update_joins && update_port == PORT_W'(p)) begin
+        port_last[p] <= update.index;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Choices, registered and reloaded every cycle
   // ---------------------------------------------------------------------------
   logic [N-1:0]          free_candidate;
@@ -219,7 +287,7 @@ module sch_inflight_table
     for (int i = 0; i < N; i++) begin
       free_candidate[i]    = (~valid[i] | (early_complete.valid & early_complete.index == INFLIGHT_W'(i)))
                            & ~(free_q_valid & free_index == INFLIGHT_W'(i));
-      deliver_candidate[i] = valid[i] & pending[i] & ~port_busy[port[i]]
+      deliver_candidate[i] = pending[i] & ~behind[i] & ~passed[i] & ~port_busy[port[i]]
                            & ~(deliver_q_valid & deliver_index == INFLIGHT_W'(i));
       test_candidate[i]    = valid[i] & waiting[i] & queue_head[i] & retest[i] & ~granting[i]
                            & ~(test_q_valid & test_index == INFLIGHT_W'(i));
@@ -281,7 +349,10 @@ module sch_inflight_table
   // Each choice leaves out the one before it, taken or not, so that no take
   // reaches the priority encoders. A choice is a cycle old, and only its own
   // take can change the entry that it names in that cycle. An entry freed by
-  // an early COMPLETE can be chosen in the cycle of its release.
+  // an early COMPLETE can be chosen in the cycle of its release. A delivery
+  // that was chosen and not taken is passed over until no other word is left
+  // to choose, so that a word that the stage or its port refuses holds back
+  // no other.
   assign free_valid    = free_q_valid;
   assign deliver_valid = deliver_q_valid;
   assign test_valid    = test_q_valid;
@@ -426,6 +497,36 @@ module sch_inflight_table
         granting[i]       <= (granting[i] & ~(updated & update.queue_head_clear)
                                           & ~(test_blocked & test_blocked_index == INFLIGHT_W'(i)))
                            | tested_now;
+      end
+    end
+
+    // place in the port's chain
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        behind[i] <= 1'b0;
+      end else if (allocated && alloc_joins) begin
+        behind[i] <= alloc_behind;
+      end else if (updated && update.pending_set) begin
+        behind[i] <= update_behind;
+      end else if (deliver_take && deliver_index == ahead[i]) begin
+        behind[i] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (allocated && alloc_joins) begin
+        ahead[i] <= alloc_ahead;
+      end else if (updated && update.pending_set) begin
+        ahead[i] <= update_ahead;
+      end
+    end
+
+    // chosen and not taken
+    always_ff @(posedge clk) begin
+      if (!rst_n || !deliver_found) begin
+        passed[i] <= 1'b0;
+      end else if (deliver_q_valid && deliver_index == INFLIGHT_W'(i) && !deliver_take) begin
+        passed[i] <= 1'b1;
       end
     end
 
