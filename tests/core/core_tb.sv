@@ -183,6 +183,8 @@ module core_tb;
   int          left_list [logic [35:0]][int];
   int          switch_serial = 0;
   longint      last_activity = 0;
+  int          unlisted_switches [logic [11:0]][$];
+  int          last_replica [16];
   longint      first_delivery_cycle = -1;
   longint      last_delivery_cycle = 0;
 
@@ -347,6 +349,7 @@ module core_tb;
       grants++;
       last_grant_cycle = cycle;
       check_grant(handle, word[63:32], held[handle].switch_number == 1 && held[handle].listed);
+      if (!held[handle].from_list) check_grant_order(port, handle, word[63:32]);
       held[handle].waiting = 1'b0;
       held[handle].hold    = 1'b1;
       held[handle].tag     = word[63:32];
@@ -381,6 +384,13 @@ module core_tb;
     end
     pin_work_cycle[id] = cycle;
     last_delivery_cycle = cycle;
+    if (sent[id].multicast) begin
+      if (id < last_replica[port]) begin
+        fail($sformatf("replica of buffer %0d on port %0d after the replica of later buffer %0d",
+                       id, port, last_replica[port]));
+      end
+      last_replica[port] = id;
+    end
     e.id = id; e.port = port; e.tag = word[63:32]; e.hold = 1'b0; e.waiting = 1'b0;
     e.listed = kind != TAG_UNTAGGED; e.order = sent[id].order; e.first_tag = sent[id].tag;
     e.group = sent[id].group; e.done = 1'b0; e.switch_tag = '0; e.switch_number = 0; e.from_list = 1'b0;
@@ -392,6 +402,24 @@ module core_tb;
       schedule(port, handle, 1'b1, reswitch_percent);
     end else begin
       schedule(port, handle, 1'b1, switch_percent);
+    end
+  endfunction
+
+  // Switches of one port that need no list head join their waiter queue in
+  // transfer order, and their grants keep that order on the port.
+  function automatic void check_grant_order(input int port, input int handle, input logic [31:0] tag);
+    logic [11:0] key;
+    key = {4'(port), atomic_hash(tag)};
+    if (unlisted_switches[key].size() == 0) return;
+    if (unlisted_switches[key][0] != handle) begin
+      fail($sformatf("grant of handle %0d on port %0d ahead of handle %0d, switched earlier into queue %0d",
+                     handle, port, unlisted_switches[key][0], key[7:0]));
+    end
+    foreach (unlisted_switches[key][i]) begin
+      if (unlisted_switches[key][i] == handle) begin
+        unlisted_switches[key].delete(i);
+        break;
+      end
     end
   endfunction
 
@@ -424,6 +452,9 @@ module core_tb;
       completes++;
     end else begin
       held[handle].from_list = held[handle].listed;
+      if (!held[handle].listed) begin
+        unlisted_switches[{4'(port), atomic_hash(word[43:12])}].push_back(handle);
+      end
       if (held[handle].listed) begin
         leave_list(handle);
         held[handle].listed = 1'b1;
@@ -450,6 +481,65 @@ module core_tb;
       work_ready[p] = !port_stop[p] && $urandom_range(0, 99) < ready_percent;
       cmd_valid[p]  = command_queue[p].size() != 0 && command_queue[p][0].due <= cycle;
       cmd_data[p]   = command_queue[p].size() != 0 ? command_queue[p][0].word : '0;
+    end
+  end
+
+  // ===========================================================================
+  // Wait of a grant at the head of its port
+  // ===========================================================================
+  // A grant with no older word of its port pending goes out once the port's
+  // output is free, so it may see that output free for a few cycles only.
+  int     grant_wait_limit = 8;
+  longint pending_since [N_INFLIGHT];
+  int     grant_wait [N_INFLIGHT];
+
+  function automatic bit oldest_of_port(input int index);
+    for (int j = 0; j < N_INFLIGHT; j++) begin
+      if (j != index && dut.u_inflight.pending[j] && dut.u_inflight.port[j] == dut.u_inflight.port[index]
+          && pending_since[j] < pending_since[index]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  always @(posedge clk) begin
+    for (int i = 0; i < N_INFLIGHT; i++) begin
+      if (!rst_n || !dut.u_inflight.pending[i]) begin
+        pending_since[i] = -1;
+        grant_wait[i]    = 0;
+      end else if (pending_since[i] < 0) begin
+        pending_since[i] = cycle;
+      end
+    end
+    for (int i = 0; i < N_INFLIGHT; i++) begin
+      if (rst_n && dut.u_inflight.pending[i] && !dut.u_inflight.first[i]
+          && !dut.port_busy[dut.u_inflight.port[i]] && oldest_of_port(i)) begin
+        grant_wait[i]++;
+        if (grant_wait[i] == grant_wait_limit + 1) begin
+          fail($sformatf("grant of handle %0d waited over %0d cycles with port %0d free", i,
+                         grant_wait_limit, dut.u_inflight.port[i]));
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Refused descriptor reads of deliveries
+  // ===========================================================================
+  // A delivery's read gives way only to a write of the same bank in the same
+  // cycle, and writes spread over the banks, so refusals come in short runs.
+  int read_refusal_limit = 4;
+  int read_refusals = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n || !dut.deliver_read || dut.deliver_grant) begin
+      read_refusals = 0;
+    end else begin
+      read_refusals++;
+      if (read_refusals == read_refusal_limit + 1) begin
+        fail($sformatf("descriptor read of a delivery refused %0d cycles in a row", read_refusals));
+      end
     end
   end
 
@@ -755,6 +845,8 @@ module core_tb;
         holder.delete();
         order_count.delete();
         left_list.delete();
+        unlisted_switches.delete();
+        last_replica = '{default: 0};
         for (int p = 0; p < 16; p++) command_queue[p].delete();
         rst_n = 1'b1;
         wait (dut.init_done);
@@ -763,6 +855,71 @@ module core_tb;
         last_activity = cycle;
         random_traffic(300, 60, 20, 0, 4);
         drain(100000);
+      end
+      "grantwait": begin
+        // Full-rate ingress after each reset over six hot tags of one list
+        // and one waiter queue, while switches go to free tags
+        logic [31:0] hot_tags [6] = '{32'h0000_1000, 32'h0001_4455, 32'h0002_b8aa,
+                                      32'h0003_ecff, 32'h0004_1501, 32'h0005_4154};
+        hold_min = 20; hold_max = 80; switch_percent = 40; reswitch_percent = 20; wide_switch_tags = 1;
+        for (int round = 0; round < 6; round++) begin
+          if (round != 0) begin
+            rst_n = 1'b0;
+            repeat (80) @(posedge clk);
+            rst_n = 1'b1;
+            wait (dut.init_done);
+            last_activity = cycle;
+          end
+          for (int i = 0; i < 800; i++) begin
+            while (send_queue.size() > 4) @(posedge clk);
+            send(hot_tags[$urandom_range(0, 5)], random_kind(85, 10), 4'($urandom_range(0, 15)), 8'd0, 1);
+          end
+          drain(100000);
+        end
+      end
+      "grantorder": begin
+        // Grants of UNTAGGED entries into one waiter queue pile up while
+        // port 0, the only port, stalls
+        for (int p = 0; p < 16; p++) set_port(p, p == 0 ? 16'hFFFF : 16'h0000, 8);
+        hold_min = 5; hold_max = 30; switch_percent = 100; reswitch_percent = 50;
+        switch_tags.delete();
+        for (int k = 0; k < 64; k++) switch_tags.push_back({8'h00, 8'h01, 8'(k), 8'(k)});
+        for (int round = 0; round < 30; round++) begin
+          port_stop[0] = 1'b1;
+          fork
+            begin
+              repeat (150) @(posedge clk);
+              port_stop[0] = 1'b0;
+            end
+            for (int i = 0; i < 12; i++) begin
+              while (send_queue.size() > 4) @(posedge clk);
+              send(32'h1000 + $urandom_range(0, 7), TAG_UNTAGGED, 4'($urandom_range(0, 3)), 8'd0, 1);
+            end
+          join
+          repeat ($urandom_range(20, 100)) @(posedge clk);
+        end
+        drain(200000);
+      end
+      "replicaorder": begin
+        // UNTAGGED multicasts queue replicas for port 0 while it stalls
+        set_group(1, 64'h0000_0000_9000_A0B8);
+        hold_min = 5; hold_max = 40; switch_percent = 30; reswitch_percent = 20;
+        for (int round = 0; round < 40; round++) begin
+          port_stop[0] = 1'b1;
+          fork
+            begin
+              repeat (150) @(posedge clk);
+              port_stop[0] = 1'b0;
+            end
+            for (int i = 0; i < 24; i++) begin
+              while (send_queue.size() > 4) @(posedge clk);
+              if (i % 6 == 0) send(32'h1000 + $urandom_range(0, 7), TAG_UNTAGGED, 4'd0, 8'd1, 4);
+              else send(32'h1000 + $urandom_range(0, 7), random_kind(60, 20), 4'($urandom_range(0, 3)), 8'd0, 1);
+            end
+          join
+          repeat ($urandom_range(20, 100)) @(posedge clk);
+        end
+        drain(200000);
       end
       default: fail({"unknown test ", test_name});
     endcase
