@@ -260,9 +260,13 @@ module sch_dispatcher
   // Each group's port is chosen beside the group choice, not after it.
   logic [NUM_GROUPS-1:0][PORT_W-1:0] group_port;
   logic [NUM_GROUPS-1:0][PORT_W-1:0] group_port_q;
+  logic [NUM_GROUPS-1:0]             group_port_found_q;
 
   always_ff @(posedge clk) begin
     group_port_q <= group_port;
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      group_port_found_q[g] <= |group_ports[g];
+    end
   end
 
   always_comb begin
@@ -281,6 +285,12 @@ module sch_dispatcher
 
   assign entry_room     = used_count + reserve_count < (INFLIGHT_W + 1)'(N_INFLIGHT);
   assign dispatch_valid = held & entry_room & port_room[dispatch_port];
+
+  // A held entry whose port has no room takes its group's current port
+  // choice, since the port may stay closed by a limit of 0 for good.
+  logic repick;
+
+  assign repick = held & ~port_room[dispatch_port] & group_port_found_q[dispatch_descriptor.group];
 
   // The chosen front entry leaves its queue as it is taken here, which frees
   // its place for the next read-back.
@@ -305,7 +315,14 @@ module sch_dispatcher
 
   always_ff @(posedge clk) begin
     if (load) begin
-      dispatch_port       <= port_pick;
+      dispatch_port <= port_pick;
+    end else if (repick) begin
+      dispatch_port <= group_port_q[dispatch_descriptor.group];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
       dispatch_slot       <= front_slot[group_pick];
       dispatch_descriptor <= front_descriptor[group_pick];
     end

@@ -454,6 +454,24 @@ module core_tb;
   end
 
   // ===========================================================================
+  // Ports closed by a limit of 0
+  // ===========================================================================
+  bit [15:0] port_closed = '0;
+  bit        stall_check = 1'b0;
+  bit        stall_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (dut.u_dispatch.dispatch_accept && port_closed[dut.u_dispatch.dispatch_port]) begin
+      fail($sformatf("dispatch to port %0d after its LIMIT 0 write", dut.u_dispatch.dispatch_port));
+    end
+    if (stall_check && !stall_seen && send_queue.size() != 0 && cycle - last_delivery_cycle > 1000) begin
+      stall_seen = 1'b1;
+      fail($sformatf("no delivery for 1000 cycles with ports %04x closed, %0d in flight, %0d slots free",
+                     port_closed, dut.used_count, dut.free_count));
+    end
+  end
+
+  // ===========================================================================
   // Traffic
   // ===========================================================================
   function automatic logic [1:0] random_kind(input int ordered, input int atomic);
@@ -698,6 +716,32 @@ module core_tb;
         if (rate > 4.0) fail("group 0 slower than one dequeue every four cycles");
         for (int p = 0; p < 16; p++) set_port(p, 16'h0003, 8);
         drain(400000);
+      end
+      "limitzero": begin
+        // one port at a time closed by a limit of 0 under full traffic
+        int port;
+        bit writes_done;
+        hold_min = 10; hold_max = 120; switch_percent = 0; reswitch_percent = 0; tag_count = 64;
+        last_delivery_cycle = cycle;
+        stall_check = 1'b1;
+        writes_done = 1'b0;
+        fork
+          while (!writes_done) random_traffic(1, 60, 0, 0, 16);
+          begin
+            for (int write = 0; write < 60; write++) begin
+              repeat ($urandom_range(300, 600)) @(posedge clk);
+              port = $urandom_range(0, 15);
+              set_port(port, 16'hFFFF, 0);
+              port_closed[port] = 1'b1;
+              repeat (1200) @(posedge clk);
+              port_closed[port] = 1'b0;
+              set_port(port, 16'hFFFF, 8);
+            end
+            writes_done = 1'b1;
+          end
+        join
+        stall_check = 1'b0;
+        drain(200000);
       end
       "latency": begin
         int id;
