@@ -361,21 +361,25 @@ module tartu_sch
   // From then on it stays closed while the replicator works. It also closes
   // when the free slots would not cover every word it has taken, counting a
   // word taken at the pins in this cycle, so that it takes exactly as many
-  // words as there are slots. Dropped words leave the count a cycle late.
+  // words as there are slots. Dropped words leave the count a cycle late, so
+  // a drop and the next word's enqueue can leave in one cycle.
   logic              ingress_open;
   logic [SLOT_W:0]   ingress_words;
   logic              ingress_take;
-  logic              ingress_leave;
+  logic              ingress_enqueue;
+  logic              ingress_drop;
   logic              replicator_idle_q;
 
-  assign ingress_take  = ing_valid & ing_ready;
-  assign ingress_leave = unicast_go | replicator_take | parity_error | format_error;
+  assign ingress_take    = ing_valid & ing_ready;
+  assign ingress_enqueue = unicast_go | replicator_take;
+  assign ingress_drop    = parity_error | format_error;
 
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       ingress_words <= '0;
     end else begin
-      ingress_words <= ingress_words + (SLOT_W + 1)'(ingress_take) - (SLOT_W + 1)'(ingress_leave);
+      ingress_words <= ingress_words + (SLOT_W + 1)'(ingress_take)
+                     - (SLOT_W + 1)'(ingress_enqueue) - (SLOT_W + 1)'(ingress_drop);
     end
   end
 

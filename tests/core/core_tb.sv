@@ -218,6 +218,18 @@ module core_tb;
     next_id++;
   endtask
 
+  // A word that ingress drops: one parity bit wrong, or tag type 3
+  task automatic send_dropped(input bit parity_fault);
+    logic [79:0] word;
+    if (parity_fault) begin
+      word = make_word(32'h1000, TAG_ORDERED, 4'd0, 0, 8'd0);
+      word[72 + $urandom_range(0, 7)] ^= 1'b1;
+    end else begin
+      word = make_word(32'h1000, TAG_GRANT, 4'd0, 0, 8'd0);
+    end
+    send_queue.push_back(word);
+  endtask
+
   always @(posedge clk) begin
     if (ing_valid && ing_ready) begin
       ingress_cycle[int'(ing_data[25:0])] = cycle;
@@ -742,6 +754,42 @@ module core_tb;
         join
         stall_check = 1'b0;
         drain(200000);
+      end
+      "dropfill": begin
+        // dropped words beside good ones, then a fill of every slot
+        logic [31:0] count;
+        int          good;
+        for (int p = 0; p < 16; p++) set_port(p, 16'hFFFF, 0);
+        good = 0;
+        for (int i = 0; i < 20; i++) begin
+          send_dropped(i % 2 == 0);
+          send(32'h1000 + $urandom_range(0, 63), TAG_ORDERED, 4'($urandom_range(0, 3)), 8'd0, 1);
+          good++;
+          while (send_queue.size() != 0) @(posedge clk);
+          repeat ($urandom_range(1, 2)) @(posedge clk);
+        end
+        for (; good < 4096; good++) begin
+          send(32'h1000 + $urandom_range(0, 63), TAG_ORDERED, 4'($urandom_range(0, 3)), 8'd0, 1);
+        end
+        last_activity = cycle;
+        while (send_queue.size() != 0 && cycle - last_activity < 2000) begin
+          @(posedge clk);
+          if (ing_valid && ing_ready) last_activity = cycle;
+        end
+        repeat (50) @(posedge clk);
+        apb_read(12'h008, count);
+        if (send_queue.size() != 0) begin
+          fail($sformatf("ingress closed with %0d words unsent and FREE_SLOTS %0d", send_queue.size(), count));
+        end else if (count != 32'd0) begin
+          fail($sformatf("FREE_SLOTS reads %0d after the fill, 0 expected", count));
+        end
+        apb_read(12'h020, count);
+        if (count != 32'd10) fail($sformatf("ERROR_PARITY reads %0d, 10 expected", count));
+        apb_read(12'h024, count);
+        if (count != 32'd10) fail($sformatf("ERROR_FORMAT reads %0d, 10 expected", count));
+        for (int p = 0; p < 16; p++) set_port(p, 16'hFFFF, 8);
+        last_activity = cycle;
+        drain(400000);
       end
       "latency": begin
         int id;
