@@ -11,6 +11,7 @@ module sch_tap
   input  logic                  tms,
   input  logic                  tdi,
   output logic                  tdo,
+  output logic                  tdo_en,
 
   // core clock and synchronized core reset
   input  logic                  clk,
@@ -177,6 +178,7 @@ module sch_tap
   // Test data out, on the falling edge
   // ---------------------------------------------------------------------------
   logic tdo_q;
+  logic tdo_enable_q;
 
   always_ff @(negedge tck) begin
     case (state)
@@ -186,7 +188,13 @@ module sch_tap
     endcase
   end
 
-  assign tdo = tdo_q & trst_n;
+  // pad enable, driving only while shifting
+  always_ff @(negedge tck) begin
+    tdo_enable_q <= state == SHIFT_IR || state == SHIFT_DR;
+  end
+
+  assign tdo    = tdo_q & trst_n;
+  assign tdo_en = tdo_enable_q & trst_n;
 
   // ---------------------------------------------------------------------------
   // Start handshake

@@ -145,6 +145,7 @@ module tartu_sch
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
+  output logic        tdo_en,
 
   // scan
   input  logic        scan_mode,
@@ -310,6 +311,7 @@ module tartu_sch
     .tms        (tms),
     .tdi        (tdi),
     .tdo        (tdo),
+    .tdo_en     (tdo_en),
     .clk        (clk),
     .rst_n      (sync_rst_n),
     .bist_start (bist_start),

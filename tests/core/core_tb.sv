@@ -38,7 +38,10 @@ module core_tb;
   logic [31:0] apb_prdata;
   logic        apb_pready;
   logic        apb_pslverr;
+  logic        tms = 1'b1;
+  logic        tdi = 1'b0;
   logic        tdo;
+  logic        tdo_en;
   logic [31:0] scan_out;
 
   tartu_sch dut (
@@ -79,7 +82,7 @@ module core_tb;
     .apb_clk (apb_clk), .apb_rst_n (apb_rst_n), .apb_paddr (apb_paddr), .apb_psel (apb_psel),
     .apb_penable (apb_penable), .apb_pwrite (apb_pwrite), .apb_pwdata (apb_pwdata),
     .apb_prdata (apb_prdata), .apb_pready (apb_pready), .apb_pslverr (apb_pslverr),
-    .tck (tck), .trst_n (trst_n), .tms (1'b1), .tdi (1'b0), .tdo (tdo),
+    .tck (tck), .trst_n (trst_n), .tms (tms), .tdi (tdi), .tdo (tdo), .tdo_en (tdo_en),
     .scan_mode (1'b0), .scan_en (1'b0), .scan_in ('0), .scan_out (scan_out)
   );
 
@@ -540,6 +543,29 @@ module core_tb;
   endtask
 
   // ===========================================================================
+  // TAP
+  // ===========================================================================
+  // TMS changes on the falling tck edge. tdo_en keeps its value through the
+  // rising edge that moves the controller and takes the new state's on the
+  // falling one.
+  task automatic tap_walk(input string modes, input string enables);
+    logic expected;
+    expected = tdo_en;
+    foreach (modes[i]) begin
+      tms = modes[i] == "1";
+      tdi = 1'($urandom);
+      @(posedge tck);
+      #5;
+      if (tdo_en !== expected) fail($sformatf("tdo_en %b after rising tck edge %0d of %s", tdo_en, i, modes));
+      expected = enables[i] == "1";
+      @(negedge tck);
+      #5;
+      if (tdo_en !== expected) fail($sformatf("tdo_en %b after falling tck edge %0d of %s", tdo_en, i, modes));
+      if (!tdo_en && tdo !== 1'b0) fail($sformatf("tdo %b with tdo_en low, tck edge %0d of %s", tdo, i, modes));
+    end
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
   initial begin
@@ -763,6 +789,36 @@ module core_tb;
         last_activity = cycle;
         random_traffic(300, 60, 20, 0, 4);
         drain(100000);
+      end
+      "tap": begin
+        // every controller state from Test-Logic-Reset, Shift-DR and
+        // Shift-IR entered from Capture and from Exit2
+        @(negedge tck);
+        tap_walk("0100010010111", "0001100001000");
+        tap_walk("1000101011",    "0011000100");
+        tap_walk("0101100111",    "0000000000");
+
+        // TAP reset in Shift-DR, between tck edges and held over several
+        tap_walk("0100",          "0001");
+        @(posedge tck);
+        #2.5;
+        trst_n = 1'b0;
+        #0.1;
+        if (tdo_en !== 1'b0) fail("tdo_en high at once under trst_n");
+        tms = 1'b0;
+        repeat (8) begin
+          #5;
+          if (tdo_en !== 1'b0 || tdo !== 1'b0) fail($sformatf("tdo_en %b tdo %b under trst_n", tdo_en, tdo));
+        end
+        tms = 1'b1;
+        @(posedge tck);
+        #2.5;
+        trst_n = 1'b1;
+        @(negedge tck);
+
+        // Shift-IR after the reset
+        tap_walk("01100",         "00001");
+        tap_walk("11111",         "00000");
       end
       default: fail({"unknown test ", test_name});
     endcase

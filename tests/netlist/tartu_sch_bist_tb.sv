@@ -123,6 +123,7 @@ module tartu_sch_bist_tb;
     .tms          (tms),
     .tdi          (tdi),
     .tdo          (tdo),
+    .tdo_en       (),
     .scan_mode    (1'b0),
     .scan_en      (1'b0),
     .scan_in      (32'd0),

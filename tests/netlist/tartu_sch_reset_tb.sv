@@ -42,6 +42,7 @@ module tartu_sch_reset_tb;
   logic        apb_pready;
   logic        apb_pslverr;
   logic        tdo;
+  logic        tdo_en;
   logic [31:0] scan_out;
 
   logic [71:0] work_data [16];
@@ -92,6 +93,7 @@ module tartu_sch_reset_tb;
     .tms          (1'b1),
     .tdi          (1'b0),
     .tdo          (tdo),
+    .tdo_en       (tdo_en),
     .scan_mode    (1'b0),
     .scan_en      (1'b0),
     .scan_in      (32'd0),
@@ -154,6 +156,7 @@ module tartu_sch_reset_tb;
       expect_known("apb_pready", 16'(apb_pready));
       expect_known("apb_pslverr", 16'(apb_pslverr));
       expect_known("tdo", 16'(tdo));
+      expect_known("tdo_en", 16'(tdo_en));
     end
     if (unknown != 0) begin
       $error("RESET FAIL: %0d unknown control outputs after reset", unknown);

@@ -93,6 +93,7 @@ module tartu_sch_scan_tb;
     .tms          (1'b1),
     .tdi          (1'b0),
     .tdo          (),
+    .tdo_en       (),
     .scan_mode    (1'b1),
     .scan_en      (1'b1),
     .scan_in      (scan_in),
