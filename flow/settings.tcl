@@ -44,7 +44,7 @@ set west_groups            {
   {ing_valid ing_ready ing_data*}
   {clk rst_n}
   {apb_clk apb_rst_n apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* apb_prdata* apb_pready apb_pslverr}
-  {tck trst_n tms tdi tdo}
+  {tck trst_n tms tdi tdo tdo_en}
 }
 
 # -----------------------------------------------------------------------------

@@ -41,6 +41,7 @@ set port_list {
   tap      tms                 input
   tap      tdi                 input
   tap      tdo                 output
+  tap      tdo_en              output
 }
 
 proc worst_slack {port direction check} {

@@ -73,11 +73,11 @@ set_output_delay {*}$apb_edge -max 4500 $apb_out
 set_output_delay {*}$apb_edge -min 0    $apb_out
 
 # TAP
-# tms and tdi are sampled on the rising tck edge. tdo leaves on the falling
-# edge and is sampled by the next device on the rising one, so its budget
-# counts to the rising edge and leaves the block half a tck period.
+# tms and tdi are sampled on the rising tck edge. tdo and tdo_en leave on the
+# falling edge and are sampled by the next device on the rising one, so their
+# budget counts to the rising edge and leaves the block half a tck period.
 set tap_in  [get_ports {tms tdi}]
-set tap_out [get_ports tdo]
+set tap_out [get_ports {tdo tdo_en}]
 set_input_delay  {*}$tap_edge -max 8000 $tap_in
 set_input_delay  {*}$tap_edge -min 0    $tap_in
 set_output_delay {*}$tap_edge -max 8000 $tap_out
