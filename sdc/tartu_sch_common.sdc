@@ -73,15 +73,16 @@ set_output_delay {*}$apb_edge -max 4500 $apb_out
 set_output_delay {*}$apb_edge -min 0    $apb_out
 
 # TAP
-# tms and tdi are sampled on the rising tck edge. tdo and tdo_en leave on the
-# falling edge and are sampled by the next device on the rising one, so their
-# budget counts to the rising edge and leaves the block half a tck period.
+# tms and tdi change on the falling tck edge and are sampled on the rising
+# one, so their budget counts from the falling edge and leaves the block half
+# a tck period. tdo and tdo_en leave on the falling edge and are sampled on
+# the rising one, so their budget counts to the rising edge.
 set tap_in  [get_ports {tms tdi}]
 set tap_out [get_ports {tdo tdo_en}]
-set_input_delay  {*}$tap_edge -max 8000 $tap_in
-set_input_delay  {*}$tap_edge -min 0    $tap_in
-set_output_delay {*}$tap_edge -max 8000 $tap_out
-set_output_delay {*}$tap_edge -min 0    $tap_out
+set_input_delay  {*}$tap_edge -clock_fall -max 8000 $tap_in
+set_input_delay  {*}$tap_edge -clock_fall -min 0    $tap_in
+set_output_delay {*}$tap_edge             -max 8000 $tap_out
+set_output_delay {*}$tap_edge             -min 0    $tap_out
 
 # Scan
 set scan_in_ports  [get_ports {scan_in[*]}]
