@@ -341,7 +341,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 TEST_DIR       := build/test
 CORE_TESTS     := basic multicast hot latency collision atomicswitch fullport reserve onebank \
                   emptygroup backpressure reset burst sorted workload headrace grantwait grantorder replicaorder \
-                  limitzero dropfill
+                  limitzero dropfill tap
 TEST_STEPS     := test_model test_units test_core test_bench
 
 .PHONY: test $(TEST_STEPS) model early ci signoff
@@ -470,6 +470,16 @@ power_breakdown_cases:
 # Negative placed slack must stand in the pending list
 check_slack: $(REPORT_DIR)/place_timing_func.rpt
 	python3 scripts/check_slack.py --report $<
+
+# TAP budgets of every mode on the synthesized netlist: tms and tdi count from
+# the falling tck edge, and tdo_en has the budget of tdo
+.PHONY: check_tap_budgets
+check_tap_budgets: $(NETLIST) tests/timing/tap_budgets.tcl $(SDC_FILES)
+	@for mode in func shift capture mbist; do \
+	  TIMING_MODE=$$mode TIMING_NETLIST=$(NETLIST) $(PNR_RUN) -threads 2 tests/timing/tap_budgets.tcl \
+	    > $(SYNTH_DIR)/tap_budgets_$$mode.log 2>&1 || { tail -20 $(SYNTH_DIR)/tap_budgets_$$mode.log; exit 1; }; \
+	  grep -c "^pass" $(SYNTH_DIR)/tap_budgets_$$mode.log | sed "s/^/$$mode: passed /"; \
+	done
 
 # -----------------------------------------------------------------------------
 # Checks of the routed layout
@@ -646,7 +656,7 @@ ci_rtl:
 
 ci_layout:
 	$(MAKE) --no-print-directory flow
-	$(MAKE) --no-print-directory check_slack check_slack_cases check_floorplan check_floorplan_cases
+	$(MAKE) --no-print-directory check_slack check_slack_cases check_floorplan check_floorplan_cases check_tap_budgets
 	$(MAKE) --no-print-directory -j 2 gds early
 	$(MAKE) --no-print-directory -k -j $(ROUTED_JOBS) check_routing check_routed_slack check_routing_cases \
 	  check_routing_layout_cases

@@ -45,6 +45,16 @@ name = "mbist"
 sdc  = ["sdc/tartu_sch_mbist.sdc"]
 
 # -----------------------------------------------------------------------------
+# TDO pad enable
+# -----------------------------------------------------------------------------
+# The enable of the chip's TDO pad leaves the block with tdo, so it takes the
+# specification's TAP budget.
+[[timing.port]]
+name      = ["tdo_en"]
+modes     = ["func", "shift", "capture", "mbist"]
+output_ns = [0.0, 8.0]
+
+# -----------------------------------------------------------------------------
 # Scan pin budgets
 # -----------------------------------------------------------------------------
 # The specification gives none: the shift budget leaves the chip 40% of the
