@@ -173,22 +173,24 @@ hold check stands at each register on a port path.
      - 5,200 ps
      - 
    * - TAP inputs (``tms``, ``tdi``)
-     - ``tck``, rising edge
+     - ``tck``, falling to rising edge
      - 8,000 ps
-     - 11,400 ps
-     - Sampled on the rising edge
-   * - TAP output (``tdo``)
+     - 1,400 ps
+     - Launched on the falling edge, sampled on the rising edge
+   * - TAP outputs (``tdo``, ``tdo_en``)
      - ``tck``, falling to rising edge
      - 8,000 ps
      - 1,400 ps
      - Launched on the falling edge
 
 Inside is the period less the budget and the setup uncertainty, for example
-952 - 380 - 28.6 = 543.4 ps for ingress. ``tdo`` follows IEEE 1149.1: it
-changes on the falling edge of ``tck`` and the next device samples it on the
-rising edge, so its output delay counts to the rising edge and the block has
-half a period, 10,000 - 8,000 - 600 = 1,400 ps, for the clock tree, the
-flip-flop and the ``trst_n`` gate. The TAP is placed at the west edge beside
+952 - 380 - 28.6 = 543.4 ps for ingress. The TAP follows IEEE 1149.1.
+``tms`` and ``tdi`` change on the falling edge of ``tck`` and are sampled on
+the rising edge, so their input delay counts from the falling edge. ``tdo``
+and ``tdo_en`` change on the falling edge and the next device samples them on
+the rising edge, so their output delay counts to the rising edge. Either way
+the block has half a period, 10,000 - 8,000 - 600 = 1,400 ps, for the clock
+tree, the flip-flop and the ``trst_n`` gate. The TAP is placed at the west edge beside
 its pins, where that path is a few gates long.
 
 3.3 Scan pins
@@ -323,7 +325,9 @@ what proves it.
      - 20,000 ps
      - Asynchronous TAP reset
      - Testbench runs ``resets`` and ``registers_tap``: ``tdo`` is 0 while
-       ``trst_n`` is asserted, and IDCODE is selected after it
+       ``trst_n`` is asserted, and IDCODE is selected after it. Unit bench
+       ``sch_tap_tb`` and core test ``tap``: ``tdo_en`` falls at once with
+       ``trst_n``
    * - Maximum delay ``apb_clk`` to ``clk`` and back, no hold
      - func, capture, mbist
      - ``clk`` period

@@ -59,7 +59,7 @@ released block is the reference.
      - M4
      - y 161.0 to 180.7
    * - TAP
-     - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
+     - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``
      - West
      - M4
      - y 207.6 to 208.5
@@ -148,10 +148,10 @@ section 3.
      - 4,500 ps
      - 4,500 ps
      - all
-   * - TAP (``tms``, ``tdi``, ``tdo``)
+   * - TAP (``tms``, ``tdi``, ``tdo``, ``tdo_en``)
      - ``tck``
-     - 8,000 ps
-     - 8,000 ps
+     - 8,000 ps from the falling edge
+     - 8,000 ps to the rising edge
      - all
    * - Scan
      - ``clk``
@@ -164,8 +164,10 @@ section 3.
      - 380 ps
      - func, capture, mbist
 
-``tdo`` changes on the falling edge of ``tck``, and its output delay counts
-to the next rising edge. Every budget counts from the mean clock arrival at
+``tms`` and ``tdi`` change on the falling edge of ``tck`` and are sampled on
+the rising edge, so their input delay counts from the falling edge. ``tdo``
+and ``tdo_en`` change on the falling edge, and their output delay counts to
+the next rising edge. Every budget counts from the mean clock arrival at
 the block's registers of its clock, not from the clock pin. The hand-off
 constraints express this as a reference pin, the clock pin of the register
 nearest the mean arrival, as listed below.
@@ -454,7 +456,10 @@ the clocks on either side.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
 captures 0b0001. Its instructions are listed below. Any other code selects
-BYPASS.
+BYPASS. ``tdo_en`` beside ``tdo`` is the enable of the chip's TDO pad. It is
+high in Shift-IR and Shift-DR, changes with ``tdo`` on the falling edge of
+``tck``, and is low while ``trst_n`` is low, so a tri-state pad driven by the
+two pins meets IEEE 1149.1.
 
 .. list-table::
    :header-rows: 1

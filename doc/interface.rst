@@ -70,11 +70,12 @@ transfer.
      - 32, 1, 1
      - ``apb_clk``
      - APB response
-   * - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
-     - in, in, in, in, out
+   * - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``
+     - in, in, in, in, out, out
      - 1 each
      - ``tck``
-     - IEEE 1149.1 TAP, 50 MHz (section 9)
+     - IEEE 1149.1 TAP, 50 MHz (section 9). ``tdo_en`` enables the chip's
+       TDO pad
    * - ``scan_mode``, ``scan_en``
      - in
      - 1, 1
@@ -544,7 +545,7 @@ completes once the release has taken effect.
      - The TAP controller (Test-Logic-Reset, IR = IDCODE). A BIST run
        continues, but a TAP reset in the three ``clk`` cycles after the
        ``tck`` edge that leaves Update-DR may cancel the run that it starts.
-     - ``tdo`` 0
+     - ``tdo`` 0, ``tdo_en`` low
      - 4 ``tck`` cycles
 
 The minimum lengths hold at the rated frequencies of section 2. Each clock may
@@ -575,6 +576,10 @@ register then captures 0, and a START written into it is ignored.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
 0b0001. The instructions are listed below. Any other code selects BYPASS.
+``tdo`` and ``tdo_en`` change on the falling edge of ``tck``. ``tdo_en`` is
+high in Shift-IR and Shift-DR and low in every other state and while
+``trst_n`` is low, so the TDO pad drives only while data is shifted. ``tdo``
+is 0 whenever ``tdo_en`` is low.
 
 .. list-table::
    :header-rows: 1

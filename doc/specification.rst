@@ -606,7 +606,7 @@ in the Interface Specification, section 8.1.
    * - ``trst_n``
      - The TAP controller (Test-Logic-Reset, IDCODE selected) and the TAP's
        half of the BIST start handshake
-     - ``tdo`` 0
+     - ``tdo`` 0, ``tdo_en`` low
      - 4 ``tck`` cycles (80 ns)
 
 The core logic itself is cleared at the first ``clk`` edge after the pin
