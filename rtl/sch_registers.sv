@@ -216,6 +216,7 @@ module sch_registers
   logic [31:0] read_stage;
   logic [7:0]  read_stage_index;
   logic        read_stage_valid;
+  logic        low_read_done;
 
   assign group_request   = request_valid & rst_n & group_access;
   assign group_stage_hit = read_stage_valid & read_stage_index == group_index;
@@ -247,16 +248,20 @@ module sch_registers
     end
   end
 
+  // Only a low read stages, so table writes and high reads of other words
+  // leave the staged half in place.
+  assign low_read_done = gt_req & gt_ack & ~gt_write & ~group_high;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_stage_valid <= 1'b0;
-    end else if (gt_req && gt_ack) begin
-      read_stage_valid <= ~gt_write;
+    end else if (low_read_done) begin
+      read_stage_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (gt_req && gt_ack && !gt_write) begin
+    if (low_read_done) begin
       read_stage       <= gt_rdata[63:32];
       read_stage_index <= gt_addr;
     end

@@ -397,6 +397,19 @@ module sch_registers_tb;
     expect_read(12'h808, 32'h0000_1111, "slow group table");
     gt_delay = 3;
 
+    // staged high half kept through table writes and other high reads
+    apb_write(12'h818, 32'h3333_0000, error);
+    apb_write(12'h81C, 32'h4444_0000, error);
+    expect_read(12'h818, 32'h3333_0000, "group table low half before a rewrite");
+    apb_write(12'h818, 32'h5555_0000, error);
+    apb_write(12'h81C, 32'h6666_0000, error);
+    check(!error && group_table[3] == 64'h6666_0000_5555_0000, "word rewritten after its low read");
+    expect_read(12'h81C, 32'h4444_0000, "staged high half after a rewrite of the word");
+    expect_read(12'h80C, 32'h2222_0000, "high half of an unstaged word");
+    expect_read(12'h81C, 32'h4444_0000, "staged high half after a high read of another word");
+    expect_read(12'h808, 32'h0000_1111, "low half of another word");
+    expect_read(12'h81C, 32'h6666_0000, "high half once another word is staged");
+
     // group table while BIST runs, and BIST starting during an access
     bist_active = 1'b1;
     expect_error(1'b0, 12'h808, "group table during BIST");
