@@ -38,6 +38,9 @@ module sch_replicator
   output logic [NUM_PORTS-1:0]   reserve_ports,
   output logic [INFLIGHT_W:0]    reserve_count,
   output logic                   dispatch_hold,
+  input  logic                   early_complete_valid,
+  output logic                   unreserve_valid,
+  output logic [PORT_W-1:0]      unreserve_port,
 
   // replicas
   input  logic                   free_valid,
@@ -70,7 +73,8 @@ module sch_replicator
     RESERVE = 4'd6,
     PARENT  = 4'd7,
     REPLICA = 4'd8,
-    NODE    = 4'd9
+    NODE    = 4'd9,
+    RELEASE = 4'd10
   } state_t;
 
   typedef enum logic [1:0] {
@@ -89,11 +93,13 @@ module sch_replicator
   logic [MCAST_W-1:0] multicast_group_q;
   logic        access_start;
   logic        own_read;
+  logic        rewrite;
   logic [63:0] macro_rdata;
   logic [63:0] table_word;
 
   assign access_start = access == ACCESS_IDLE & gt_req;
   assign own_read     = state == READ & ~access_start;
+  assign rewrite      = access_start & gt_write & gt_addr == multicast_group_q;
 
   sch_sram_256x64 u_macro (
     .clk       (clk),
@@ -137,6 +143,10 @@ module sch_replicator
   logic [NUM_PORTS-1:0]   members;
   logic [NUM_PORTS-1:0]   remaining;
   logic [NUM_PORTS-1:0]   unreserved;
+  logic [NUM_PORTS-1:0]   held;
+  logic [NUM_PORTS-1:0]   returning;
+  logic                   stale;
+  logic                   reread;
   logic [63:0]            word_q;
   logic [4:0]             member_count;
   logic [SLOT_W-1:0]      parent;
@@ -181,7 +191,7 @@ module sch_replicator
   // busy from the cycle after a multicast word is taken until the last
   // replica or the drop
   assign next_busy      = multicast_take
-                        | (busy & ~(state == CHECK & members == '0)
+                        | (busy & ~(state == CHECK & members == '0 & ~reread)
                                 & ~(replica_go & last_replica));
   assign busy           = state != IDLE;
   // Member ports are reserved one by one as they gain room, and dispatch waits
@@ -193,14 +203,26 @@ module sch_replicator
   assign dispatch_hold  = (reserve_ports != '0) | replica_go;
   assign slot_take      = (state == PARENT & slot_valid) | replica_go;
 
+  // A table write to the group after its word was read sends the descriptor
+  // back to read the word again, keeping the reservations of ports that stay
+  // members. The reservations of ports that left are returned one per cycle
+  // through the early-complete count whenever it is free.
+  assign unreserve_valid = returning[0];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state             <= IDLE;
       reserve_count     <= '0;
       pace              <= '0;
       empty_group_error <= 1'b0;
+      stale             <= 1'b0;
+      reread            <= 1'b0;
+      held              <= '0;
+      returning         <= '0;
+      unreserve_port    <= '0;
     end else begin
       empty_group_error <= 1'b0;
+      stale             <= state != READ & (stale | rewrite);
       if (pace != 2'd0) begin
         pace <= pace - 2'd1;
       end
@@ -224,10 +246,16 @@ module sch_replicator
           state <= CAPTURE;
         end
         CAPTURE: begin
-          state <= CHECK;
+          state <= stale | rewrite ? READ : CHECK;
         end
         CHECK: begin
-          if (members == '0) begin
+          if (reread) begin
+            reread         <= 1'b0;
+            held           <= held & members;
+            returning      <= held & ~members;
+            unreserve_port <= '0;
+            state          <= RELEASE;
+          end else if (members == '0) begin
             empty_group_error <= 1'b1;
             state             <= IDLE;
           end else begin
@@ -235,8 +263,22 @@ module sch_replicator
           end
         end
         RESERVE: begin
-          if (room) begin
+          held <= held | reserve_ports;
+          if (stale) begin
+            reread <= 1'b1;
+            state  <= READ;
+          end else if (room) begin
+            held  <= '0;
             state <= listed ? PARENT : REPLICA;
+          end
+        end
+        RELEASE: begin
+          if (returning == '0) begin
+            reread <= stale;
+            state  <= stale ? READ : CHECK;
+          end else if (!returning[0] || !early_complete_valid) begin
+            returning      <= returning >> 1;
+            unreserve_port <= unreserve_port + PORT_W'(1);
           end
         end
         PARENT: begin
@@ -270,7 +312,7 @@ module sch_replicator
       word_q <= table_word;
     end
     if (state == CHECK) begin
-      unreserved   <= members;
+      unreserved   <= members & ~held;
     end else if (state == RESERVE) begin
       unreserved   <= unreserved & ~port_room;
     end

@@ -511,6 +511,8 @@ module tartu_sch
   logic              replicator_busy;
   logic              replicator_next_busy;
   logic              replicator_take;
+  logic              unreserve_valid;
+  logic [PORT_W-1:0] unreserve_port;
   logic              replica_enqueue;
   logic              replica_slot_take;
   logic              replica_write;
@@ -897,8 +899,8 @@ module tartu_sch
     .reserve_ports        (reserve_ports),
     .complete_valid       (complete_valid),
     .complete_port        (complete_port),
-    .early_complete_valid (early_complete.valid),
-    .early_complete_port  (early_complete.port),
+    .early_complete_valid (early_complete.valid | unreserve_valid),
+    .early_complete_port  (early_complete.valid ? early_complete.port : unreserve_port),
     .search_valid         (atomic_search_valid),
     .search_tag           (atomic_search_tag),
     .search_grant         (atomic_search_grant),
@@ -950,6 +952,9 @@ module tartu_sch
     .reserve_ports        (reserve_ports),
     .reserve_count        (reserve_count),
     .dispatch_hold        (dispatch_hold),
+    .early_complete_valid (early_complete.valid),
+    .unreserve_valid      (unreserve_valid),
+    .unreserve_port       (unreserve_port),
     .free_valid           (free_valid),
     .alloc                (replica_alloc),
     .alloc_entry          (replica_alloc_entry),
