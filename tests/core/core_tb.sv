@@ -254,6 +254,9 @@ module core_tb;
   longint group_first [16];
   longint group_last [16];
   logic [31:0] switch_tags [$];
+  int          watch_id = -1;
+  bit [15:0]   watch_ports;
+  logic [2:0]  watch_copy [16];
 
   typedef struct {
     longint      due;
@@ -378,6 +381,10 @@ module core_tb;
       if (group_deliveries[sent[id].group] == 0) group_first[sent[id].group] = cycle;
       group_deliveries[sent[id].group]++;
       group_last[sent[id].group] = cycle;
+    end
+    if (id == watch_id) begin
+      watch_ports[port] = 1'b1;
+      watch_copy[port]  = word[28:26];
     end
     pin_work_cycle[id] = cycle;
     last_delivery_cycle = cycle;
@@ -633,6 +640,55 @@ module core_tb;
           for (int i = 0; i < 20; i++) send(32'h1000, TAG_ORDERED, 4'd0, 8'd0, 1);
         end
         drain(100000);
+      end
+      "rewrite": begin
+        // A multicast waits on port 4 at LIMIT 0 until its group word is
+        // written again without port 4. Port 5 is reserved under the first
+        // word and dropped from it in the first round, and kept in the second.
+        logic [63:0] first_words [2];
+        logic [63:0] second_words [2];
+        bit [15:0]   second_ports [2];
+        int          id;
+        int          taken;
+        first_words[0]  = 64'h0000_0000_0BA9_0000;
+        second_words[0] = 64'h0000_0000_0D00_0000;
+        second_ports[0] = 16'h0040;
+        first_words[1]  = 64'h0000_0000_00A9_0000;
+        second_words[1] = 64'h0000_0000_0EC0_0000;
+        second_ports[1] = 16'h0060;
+        switch_percent = 0; reswitch_percent = 0; hold_min = 5; hold_max = 20;
+        for (int round = 0; round < 2; round++) begin
+          set_port(4, 16'h0000, 0);
+          set_group(3, first_words[round]);
+          id = next_id;
+          watch_id = id; watch_ports = '0;
+          for (int p = 0; p < 16; p++) watch_copy[p] = '0;
+          taken = enqueued;
+          send(32'h1000, TAG_ORDERED, 4'd0, 8'd3, $countones(second_ports[round]));
+          for (int i = 0; i < 10; i++) send(32'h1000 + i, TAG_ORDERED, 4'd1, 8'd0, 1);
+          repeat (600) @(posedge clk);
+          if (enqueued != taken + 1) fail($sformatf("%0d words taken while the multicast waits", enqueued - taken));
+          if (dut.u_dispatch.outstanding[5] != 1) fail("port 5 not reserved while the multicast waits");
+          set_group(3, second_words[round]);
+          for (int wait_cycles = 0; wait_cycles < 2000 && sent[id].delivered < sent[id].members; wait_cycles++) begin
+            @(posedge clk);
+          end
+          if (sent[id].delivered < sent[id].members) fail("no replica within 2000 cycles of the group word rewrite");
+          set_port(4, 16'h0000, 8);
+          drain(100000);
+          if (watch_ports != second_ports[round]) begin
+            fail($sformatf("replicas on ports %04x, %04x expected", watch_ports, second_ports[round]));
+          end
+          for (int p = 0; p < 16; p++) begin
+            if (second_ports[round][p] && watch_copy[p] != second_words[round][4 * p +: 3]) begin
+              fail($sformatf("replica on port %0d carries copy index %0d, %0d expected", p, watch_copy[p],
+                             second_words[round][4 * p +: 3]));
+            end
+            if (dut.u_dispatch.outstanding[p] != 0) begin
+              fail($sformatf("port %0d counts %0d entries after the drain", p, dut.u_dispatch.outstanding[p]));
+            end
+          end
+        end
       end
       "collision": begin
         switch_tags = {32'h0000_0003, 32'h0000_0102};
