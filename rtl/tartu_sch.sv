@@ -517,6 +517,8 @@ module tartu_sch
   logic              replicator_busy;
   logic              replicator_next_busy;
   logic              replicator_take;
+  logic              unreserve_valid;
+  logic [PORT_W-1:0] unreserve_port;
   logic              replica_enqueue;
   logic              replica_slot_take;
   logic              replica_write;
@@ -903,8 +905,8 @@ module tartu_sch
     .reserve_ports        (reserve_ports),
     .complete_valid       (complete_valid),
     .complete_port        (complete_port),
-    .early_complete_valid (early_complete.valid),
-    .early_complete_port  (early_complete.port),
+    .early_complete_valid (early_complete.valid | unreserve_valid),
+    .early_complete_port  (early_complete.valid ? early_complete.port : unreserve_port),
     .search_valid         (atomic_search_valid),
     .search_tag           (atomic_search_tag),
     .search_grant         (atomic_search_grant),
@@ -956,6 +958,9 @@ module tartu_sch
     .reserve_ports        (reserve_ports),
     .reserve_count        (reserve_count),
     .dispatch_hold        (dispatch_hold),
+    .early_complete_valid (early_complete.valid),
+    .unreserve_valid      (unreserve_valid),
+    .unreserve_port       (unreserve_port),
     .free_valid           (free_valid),
     .alloc                (replica_alloc),
     .alloc_entry          (replica_alloc_entry),
