@@ -376,7 +376,8 @@ entry or resource.
        every dispatch after the response uses the new one.
    * - APB write of a group table word and a multicast of that group
      - The descriptor is replicated by the whole old word or the whole new
-       word, never by a mix.
+       word, never by a mix. A descriptor still waiting for port room when
+       the write takes effect is replicated by the new word.
    * - APB read of a counter that is counting
      - The value of one cycle during the access.
 
@@ -504,7 +505,9 @@ both halves. The core reset clears the staging register to 0, so a write of
 the high half with no write of a low half since the reset stores 0 in bits
 31:0. A read of the low half reads the whole word and stages its high
 half, which the next read of the high half of the same word returns. The
-write stage and the read stage are separate registers. The table's content is
+write stage and the read stage are separate registers, so table writes and
+high-half reads of other words leave the staged half in place until the next
+read of a low half. The table's content is
 kept through the core reset and lost by a BIST run, and it is undefined after
 power-up, so software writes every word that a multicast group uses before
 traffic starts. A table access during a BIST run ends with

@@ -112,7 +112,11 @@ replicator first reads the group table word. A group with no member port drops
 the descriptor and counts ``ERROR_EMPTY_GROUP``. Otherwise the replicator
 reserves one unit of each member port's limit, one port at a time as each
 gains room, and dispatch is held only in the cycles in which a port is
-reserved. The in-flight entries are then taken one replica at a time, as each
+reserved. A write of the group's word after the replicator has read it, and
+before the last member is reserved, makes it read the word again. It keeps
+the reservations of ports that remain members and returns those of ports that
+left, one a cycle, through the early-complete decrement of the port counts in
+cycles that no early COMPLETE uses. The in-flight entries are then taken one replica at a time, as each
 replica is issued, and one free entry is held back from unicast dispatch
 while a replica is due.
 
