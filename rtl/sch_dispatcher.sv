@@ -61,6 +61,7 @@ module sch_dispatcher
 
   // delivery choice
   output logic [NUM_PORTS-1:0]                 port_busy,
+  input  logic [NUM_PORTS-1:0]                 port_pending,
   input  logic                                 deliver_valid,
   input  logic [INFLIGHT_W-1:0]                deliver_index,
   input  logic [SLOT_W-1:0]                    deliver_slot,
@@ -399,14 +400,17 @@ module sch_dispatcher
   end
 
   // A unicast entry goes from the choice register straight to a free port
-  // output as it is dispatched, without waiting for the engine.
+  // output as it is dispatched, without waiting for the engine. It waits
+  // instead while its port has a word pending in the table, since the pick
+  // of that word is a cycle behind.
   assign dispatch_direct = dispatch_descriptor.tag_type != TAG_ATOMIC & ~port_busy[dispatch_port]
-                         & ~(deliver_take & deliver_port == dispatch_port);
+                         & ~port_pending[dispatch_port] & ~(deliver_take & deliver_port == dispatch_port);
   assign direct_now      = dispatch_accept & dispatch_direct;
 
   // A replica takes a free port output in the same way. Dispatch is held in
   // the cycle of a replica, so the two never meet on one output.
-  assign replica_direct = ~port_busy[replica_port] & ~(deliver_take & deliver_port == replica_port);
+  assign replica_direct = ~port_busy[replica_port] & ~port_pending[replica_port]
+                        & ~(deliver_take & deliver_port == replica_port);
   assign replica_now    = replica_valid & replica_direct;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_output

@@ -55,6 +55,7 @@ module sch_inflight_table
 
   // delivery choice
   input  logic [NUM_PORTS-1:0]        port_busy,
+  output logic [NUM_PORTS-1:0]        port_pending,
   output logic                        deliver_valid,
   output logic [INFLIGHT_W-1:0]       deliver_index,
   output logic [SLOT_W-1:0]           deliver_slot,
@@ -204,7 +205,6 @@ module sch_inflight_table
   logic [N-1:0]                         behind;
   logic [N-1:0][INFLIGHT_W-1:0]         ahead;
   logic [N-1:0]                         passed;
-  logic [NUM_PORTS-1:0]                 port_pending;
   logic [NUM_PORTS-1:0][INFLIGHT_W-1:0] port_last;
   logic [NUM_PORTS-1:0]                 port_pending_kept;
   logic                                 update_joins;

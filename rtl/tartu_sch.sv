@@ -592,6 +592,7 @@ module tartu_sch
   logic                  search_hold;
   logic                  search_undelivered;
   logic [NUM_PORTS-1:0]  port_busy;
+  logic [NUM_PORTS-1:0]  port_pending;
   logic                  deliver_pick_valid;
   logic [INFLIGHT_W-1:0] deliver_pick_index;
   logic [SLOT_W-1:0]     deliver_pick_slot;
@@ -712,6 +713,7 @@ module tartu_sch
     .search_hold        (search_hold),
     .search_undelivered (search_undelivered),
     .port_busy          (port_busy),
+    .port_pending       (port_pending),
     .deliver_valid      (deliver_pick_valid),
     .deliver_index      (deliver_pick_index),
     .deliver_slot       (deliver_pick_slot),
@@ -911,6 +913,7 @@ module tartu_sch
     .search_owner_engine  (search_owner_engine),
     .search_undelivered   (search_undelivered),
     .port_busy            (port_busy),
+    .port_pending         (port_pending),
     .deliver_valid        (deliver_pick_valid),
     .deliver_index        (deliver_pick_index),
     .deliver_slot         (deliver_pick_slot),

@@ -537,6 +537,34 @@ module core_tb;
   end
 
   // ===========================================================================
+  // Words straight to a port
+  // ===========================================================================
+  // A direct unicast or replica never passes a word of its port that is
+  // pending in the table.
+  function automatic int pending_of_port(input int port);
+    for (int j = 0; j < N_INFLIGHT; j++) begin
+      if (dut.u_inflight.pending[j] && dut.u_inflight.port[j] == port) return j;
+    end
+    return -1;
+  endfunction
+
+  always @(posedge clk) begin
+    int waiting;
+    if (rst_n && dut.u_dispatch.direct_now) begin
+      waiting = pending_of_port(dut.dispatch_port);
+      if (waiting >= 0) begin
+        fail($sformatf("direct unicast on port %0d ahead of pending handle %0d", dut.dispatch_port, waiting));
+      end
+    end
+    if (rst_n && dut.u_dispatch.replica_now) begin
+      waiting = pending_of_port(dut.replica_port);
+      if (waiting >= 0) begin
+        fail($sformatf("direct replica on port %0d ahead of pending handle %0d", dut.replica_port, waiting));
+      end
+    end
+  end
+
+  // ===========================================================================
   // Refused descriptor reads of deliveries
   // ===========================================================================
   // A delivery's read gives way only to a write of the same bank in the same
