@@ -89,23 +89,28 @@ module sch_dispatcher
   // Outstanding count per port
   // ---------------------------------------------------------------------------
   logic [NUM_PORTS-1:0][LIMIT_W:0] outstanding;
+  logic [NUM_PORTS-1:0][LIMIT_W:0] outstanding_next;
+  logic [NUM_PORTS-1:0]            outstanding_rose;
   logic [NUM_PORTS-1:0]            dispatch_here;
 
+  // A dispatch and a reservation never share a cycle, so a count rises by
+  // one at most.
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_count
-    logic [LIMIT_W:0] next;
-
-    assign dispatch_here[p] = dispatch_accept & dispatch_port == PORT_W'(p);
-    assign next = outstanding[p] + (LIMIT_W + 1)'(dispatch_here[p]) + (LIMIT_W + 1)'(reserve_ports[p])
-                - (LIMIT_W + 1)'(complete_valid & complete_port == PORT_W'(p))
-                - (LIMIT_W + 1)'(early_complete_valid & early_complete_port == PORT_W'(p));
+    assign dispatch_here[p]    = dispatch_accept & dispatch_port == PORT_W'(p);
+    assign outstanding_next[p] = outstanding[p] + (LIMIT_W + 1)'(dispatch_here[p])
+                               + (LIMIT_W + 1)'(reserve_ports[p])
+                               - (LIMIT_W + 1)'(complete_valid & complete_port == PORT_W'(p))
+                               - (LIMIT_W + 1)'(early_complete_valid & early_complete_port == PORT_W'(p));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        outstanding[p] <= '0;
-        port_room[p]   <= 1'b0;
+        outstanding[p]      <= '0;
+        outstanding_rose[p] <= 1'b0;
+        port_room[p]        <= 1'b0;
       end else begin
-        outstanding[p] <= next;
-        port_room[p]   <= next < {1'b0, port_limit[p]};
+        outstanding[p]      <= outstanding_next[p];
+        outstanding_rose[p] <= dispatch_here[p] | reserve_ports[p];
+        port_room[p]        <= outstanding_next[p] < {1'b0, port_limit[p]};
       end
     end
   end
@@ -284,14 +289,41 @@ module sch_dispatcher
   assign port_found = group_found;
   assign port_pick  = group_port_q[group_pick];
 
-  assign entry_room     = used_count + reserve_count < (INFLIGHT_W + 1)'(N_INFLIGHT);
-  assign dispatch_valid = held & entry_room & port_room[dispatch_port];
-
   // A held entry whose port has no room takes its group's current port
   // choice, since the port may stay closed by a limit of 0 for good.
-  logic repick;
+  logic              repick;
+  logic              old_room;
+  logic [PORT_W-1:0] chosen_port;
 
-  assign repick = held & ~port_room[dispatch_port] & group_port_found_q[dispatch_descriptor.group];
+  assign entry_room     = used_count + reserve_count < (INFLIGHT_W + 1)'(N_INFLIGHT);
+  assign dispatch_valid = held & entry_room & (port_room[dispatch_port] | old_room);
+  assign repick         = held & ~port_room[dispatch_port] & group_port_found_q[dispatch_descriptor.group];
+  assign chosen_port    = load ? port_pick : group_port_q[dispatch_descriptor.group];
+
+  // Room by the old limit. A port is chosen by its room of the cycle before,
+  // when its count was at most the count now less a rise in that cycle. A
+  // held entry whose group has no port with room goes to its port once the
+  // count is back there, since the limit it was chosen by allowed that. A
+  // limit written lower meanwhile then cannot hold it, and every group
+  // behind it, for good.
+  logic [LIMIT_W:0] chosen_count;
+  logic             chosen_rose;
+
+  always_ff @(posedge clk) begin
+    if (load || repick) begin
+      chosen_count <= outstanding[chosen_port];
+      chosen_rose  <= outstanding_rose[chosen_port];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      old_room <= 1'b0;
+    end else begin
+      old_room <= held & ~load & ~repick & ~|group_ports[dispatch_descriptor.group]
+                & ({1'b0, outstanding_next[dispatch_port]} + (LIMIT_W + 2)'(chosen_rose) <= {1'b0, chosen_count});
+    end
+  end
 
   // The chosen front entry leaves its queue as it is taken here, which frees
   // its place for the next read-back.
@@ -315,10 +347,8 @@ module sch_dispatcher
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      dispatch_port <= port_pick;
-    end else if (repick) begin
-      dispatch_port <= group_port_q[dispatch_descriptor.group];
+    if (load || repick) begin
+      dispatch_port <= chosen_port;
     end
   end
 

@@ -590,9 +590,24 @@ module core_tb;
   bit        stall_check = 1'b0;
   bit        stall_seen = 1'b0;
 
+  // A held entry chosen before the limit changed may still go by the old
+  // value. Its choice read the room of the cycle before, which used the limit
+  // of the cycle before that.
+  longint limit_changed [16];
+  logic [15:0][3:0] limit_seen = '0;
+  longint chosen_cycle = 0;
+
   always @(posedge clk) begin
-    if (dut.u_dispatch.dispatch_accept && port_closed[dut.u_dispatch.dispatch_port]) begin
-      fail($sformatf("dispatch to port %0d after its LIMIT 0 write", dut.u_dispatch.dispatch_port));
+    int port;
+    port = dut.u_dispatch.dispatch_port;
+    if (dut.u_dispatch.dispatch_accept && port_closed[port] && chosen_cycle > limit_changed[port] + 1) begin
+      fail($sformatf("dispatch to port %0d after its LIMIT 0 write, chosen %0d cycles after the change",
+                     port, chosen_cycle - limit_changed[port]));
+    end
+    if (dut.u_dispatch.load || dut.u_dispatch.repick) chosen_cycle = cycle;
+    for (int p = 0; p < 16; p++) begin
+      if (dut.port_limit[p] != limit_seen[p]) limit_changed[p] = cycle;
+      limit_seen[p] = dut.port_limit[p];
     end
     if (stall_check && !stall_seen && send_queue.size() != 0 && cycle - last_delivery_cycle > 1000) begin
       stall_seen = 1'b1;
@@ -866,6 +881,67 @@ module core_tb;
               repeat (1200) @(posedge clk);
               port_closed[port] = 1'b0;
               set_port(port, 16'hFFFF, 8);
+            end
+            writes_done = 1'b1;
+          end
+        join
+        stall_check = 1'b0;
+        drain(200000);
+      end
+      "closedgroup": begin
+        // Group 0 is served by port 0 alone, which a limit of 0 closes, while
+        // the other groups go on through the other ports. First an entry of
+        // group 0 is held for a full port 0 as the write comes.
+        bit     writes_done;
+        longint start;
+        int     first;
+        set_port(0, 16'h0001, 1);
+        for (int p = 1; p < 16; p++) set_port(p, 16'hFFFE, 8);
+        hold_min = 300; hold_max = 300; switch_percent = 0; reswitch_percent = 0;
+        for (int round = 0; round < 4; round++) begin
+          send(32'h1000, TAG_ORDERED, 4'd0, 8'd0, 1);
+          send(32'h1000, TAG_ORDERED, 4'd0, 8'd0, 1);
+          start = cycle;
+          while (!(dut.u_dispatch.held && dut.u_dispatch.dispatch_descriptor.group == 4'd0
+                   && !dut.u_dispatch.port_room[0]) && cycle - start < 2000) begin
+            @(posedge clk);
+          end
+          if (cycle - start >= 2000) fail("no entry of group 0 held for a full port 0");
+          set_port(0, 16'h0001, 0);
+          port_closed[0] = 1'b1;
+          first = next_id;
+          for (int i = 0; i < 40; i++) begin
+            while (send_queue.size() > 4) @(posedge clk);
+            send(32'h1000 + $urandom_range(0, 63), TAG_ORDERED, 4'($urandom_range(0, 3)), 8'd0, 1);
+          end
+          repeat (1500) @(posedge clk);
+          for (int id = first; id < next_id; id++) begin
+            if (sent[id].group != 4'd0 && sent[id].delivered == 0) begin
+              fail($sformatf("buffer %0d of group %0d not delivered while port 0 was closed", id, sent[id].group));
+              break;
+            end
+          end
+          port_closed[0] = 1'b0;
+          set_port(0, 16'h0001, 1);
+          drain(100000);
+        end
+
+        // then over random traffic
+        set_port(0, 16'h0001, 3);
+        hold_min = 10; hold_max = 120; tag_count = 64;
+        last_delivery_cycle = cycle;
+        stall_check = 1'b1;
+        writes_done = 1'b0;
+        fork
+          while (!writes_done) random_traffic(1, 60, 0, 0, 16);
+          begin
+            for (int write = 0; write < 60; write++) begin
+              repeat ($urandom_range(100, 400)) @(posedge clk);
+              set_port(0, 16'h0001, 0);
+              port_closed[0] = 1'b1;
+              repeat (1200) @(posedge clk);
+              port_closed[0] = 1'b0;
+              set_port(0, 16'h0001, 3);
             end
             writes_done = 1'b1;
           end
