@@ -130,13 +130,16 @@ module sch_dispatcher
   logic [GROUP_W-1:0]    check_pick;
   logic                  check_result;
   logic                  atomic_delivered;
+  logic [NUM_GROUPS-1:0] group_room;
+  logic [NUM_GROUPS-1:0] group_port_found_q;
 
+  // Only fronts whose groups had a port with room are checked.
   always_comb begin
     check_found = 1'b0;
     check_pick  = '0;
     for (int g = NUM_GROUPS - 1; g >= 0; g--) begin
       atomic_front[g] = front_valid[g] & front_descriptor[g].tag_type == TAG_ATOMIC;
-      if (atomic_front[g] && !atomic_blocked[g] && !atomic_clear[g]) begin
+      if (atomic_front[g] && !atomic_blocked[g] && !atomic_clear[g] && group_port_found_q[g]) begin
         check_found = 1'b1;
         check_pick  = GROUP_W'(g);
       end
@@ -177,6 +180,10 @@ module sch_dispatcher
     end
   end
 
+  // A cleared front whose group has no port with room gives its clearance
+  // up to another front that waits for a check, and is checked again once
+  // it has room. It is judged by the room that its group's readiness sees,
+  // so that it cannot be taken after it gave up.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       checking       <= 1'b0;
@@ -186,6 +193,8 @@ module sch_dispatcher
       checking <= (search_valid & search_grant) | (checking & ~check_result);
       for (int g = 0; g < NUM_GROUPS; g++) begin
         if (front_pop && group_pick == GROUP_W'(g)) begin
+          atomic_clear[g] <= 1'b0;
+        end else if (atomic_clear[g] && !group_room[g] && check_found) begin
           atomic_clear[g] <= 1'b0;
         end else if (check_result && check_group == GROUP_W'(g) && !search_undelivered) begin
           atomic_clear[g] <= 1'b1;
@@ -222,7 +231,8 @@ module sch_dispatcher
       for (int p = 0; p < NUM_PORTS; p++) begin
         group_ports[g][p] = port_group_mask[p][g] & port_room[p];
       end
-      group_ready[g] = front_valid[g] & (~atomic_front[g] | atomic_clear[g]) & |group_ports[g];
+      group_room[g]  = |group_ports[g];
+      group_ready[g] = front_valid[g] & (~atomic_front[g] | atomic_clear[g]) & group_room[g];
     end
   end
 
@@ -266,13 +276,10 @@ module sch_dispatcher
   // Each group's port is chosen beside the group choice, not after it.
   logic [NUM_GROUPS-1:0][PORT_W-1:0] group_port;
   logic [NUM_GROUPS-1:0][PORT_W-1:0] group_port_q;
-  logic [NUM_GROUPS-1:0]             group_port_found_q;
 
   always_ff @(posedge clk) begin
     group_port_q <= group_port;
-    for (int g = 0; g < NUM_GROUPS; g++) begin
-      group_port_found_q[g] <= |group_ports[g];
-    end
+    group_port_found_q <= group_room;
   end
 
   always_comb begin
@@ -320,7 +327,7 @@ module sch_dispatcher
     if (!rst_n) begin
       old_room <= 1'b0;
     end else begin
-      old_room <= held & ~load & ~repick & ~|group_ports[dispatch_descriptor.group]
+      old_room <= held & ~load & ~repick & ~group_room[dispatch_descriptor.group]
                 & ({1'b0, outstanding_next[dispatch_port]} + (LIMIT_W + 2)'(chosen_rose) <= {1'b0, chosen_count});
     end
   end

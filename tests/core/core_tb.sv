@@ -949,6 +949,63 @@ module core_tb;
         stall_check = 1'b0;
         drain(200000);
       end
+      "closedatomic": begin
+        // ATOMIC fronts of group 0, served by port 0 alone, wait while a
+        // limit of 0 closes port 0, and the ATOMIC fronts of the other groups
+        // go on. First a front of group 0 waits for a full port 0 as the
+        // write comes.
+        bit     writes_done;
+        int     first;
+        set_port(0, 16'h0001, 1);
+        for (int p = 1; p < 16; p++) set_port(p, 16'hFFFE, 8);
+        hold_min = 300; hold_max = 300; switch_percent = 0; reswitch_percent = 0;
+        for (int round = 0; round < 4; round++) begin
+          send(32'h3000 + 32'(2 * round), TAG_ATOMIC, 4'd0, 8'd0, 1);
+          send(32'h3001 + 32'(2 * round), TAG_ATOMIC, 4'd0, 8'd0, 1);
+          repeat (100) @(posedge clk);
+          set_port(0, 16'h0001, 0);
+          port_closed[0] = 1'b1;
+          first = next_id;
+          for (int i = 0; i < 40; i++) begin
+            while (send_queue.size() > 4) @(posedge clk);
+            send(32'h4000 + 32'(i), TAG_ATOMIC, 4'($urandom_range(1, 3)), 8'd0, 1);
+          end
+          repeat (1500) @(posedge clk);
+          for (int id = first; id < next_id; id++) begin
+            if (sent[id].delivered == 0) begin
+              fail($sformatf("ATOMIC buffer %0d of group %0d not delivered while port 0 was closed", id,
+                             sent[id].group));
+              break;
+            end
+          end
+          port_closed[0] = 1'b0;
+          set_port(0, 16'h0001, 1);
+          drain(100000);
+        end
+
+        // then over random ATOMIC traffic
+        set_port(0, 16'h0001, 3);
+        hold_min = 10; hold_max = 120; tag_count = 64;
+        last_delivery_cycle = cycle;
+        stall_check = 1'b1;
+        writes_done = 1'b0;
+        fork
+          while (!writes_done) random_traffic(1, 0, 100, 0, 16);
+          begin
+            for (int write = 0; write < 60; write++) begin
+              repeat ($urandom_range(100, 400)) @(posedge clk);
+              set_port(0, 16'h0001, 0);
+              port_closed[0] = 1'b1;
+              repeat (1200) @(posedge clk);
+              port_closed[0] = 1'b0;
+              set_port(0, 16'h0001, 3);
+            end
+            writes_done = 1'b1;
+          end
+        join
+        stall_check = 1'b0;
+        drain(200000);
+      end
       "dropfill": begin
         // dropped words beside good ones, then a fill of every slot
         logic [31:0] count;
