@@ -12,7 +12,6 @@ module sch_descriptor_store
   output logic [15:0]       bank_fail,
 
   // writes, never refused, and a read gives way to a write of its bank
-  input  logic              write_possible,
   input  logic              write_valid,
   input  logic [SLOT_W-1:0] write_slot,
   input  descriptor_t       write_data,

@@ -979,7 +979,6 @@ module tartu_sch
     .clk           (clk),
     .bist_short    (bist_short),
     .bank_fail     (macro_fail[15:0]),
-    .write_possible (slot_valid & ((enqueue_valid & unicast & ~replicator_busy) | replica_write)),
     .write_valid   (unicast_go | replica_write),
     .write_slot    (unicast_go ? slot : replica_write_slot),
     .write_data    (unicast_go ? enqueue_descriptor : replica_write_data),
