@@ -89,18 +89,18 @@ module sch_dispatcher
   // Outstanding count per port
   // ---------------------------------------------------------------------------
   logic [NUM_PORTS-1:0][LIMIT_W:0] outstanding;
-  logic [NUM_PORTS-1:0][LIMIT_W:0] outstanding_next;
   logic [NUM_PORTS-1:0]            outstanding_rose;
   logic [NUM_PORTS-1:0]            dispatch_here;
 
   // A dispatch and a reservation never share a cycle, so a count rises by
   // one at most.
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_count
-    assign dispatch_here[p]    = dispatch_accept & dispatch_port == PORT_W'(p);
-    assign outstanding_next[p] = outstanding[p] + (LIMIT_W + 1)'(dispatch_here[p])
-                               + (LIMIT_W + 1)'(reserve_ports[p])
-                               - (LIMIT_W + 1)'(complete_valid & complete_port == PORT_W'(p))
-                               - (LIMIT_W + 1)'(early_complete_valid & early_complete_port == PORT_W'(p));
+    logic [LIMIT_W:0] next;
+
+    assign dispatch_here[p] = dispatch_accept & dispatch_port == PORT_W'(p);
+    assign next = outstanding[p] + (LIMIT_W + 1)'(dispatch_here[p]) + (LIMIT_W + 1)'(reserve_ports[p])
+                - (LIMIT_W + 1)'(complete_valid & complete_port == PORT_W'(p))
+                - (LIMIT_W + 1)'(early_complete_valid & early_complete_port == PORT_W'(p));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -108,9 +108,9 @@ module sch_dispatcher
         outstanding_rose[p] <= 1'b0;
         port_room[p]        <= 1'b0;
       end else begin
-        outstanding[p]      <= outstanding_next[p];
+        outstanding[p]      <= next;
         outstanding_rose[p] <= dispatch_here[p] | reserve_ports[p];
-        port_room[p]        <= outstanding_next[p] < {1'b0, port_limit[p]};
+        port_room[p]        <= next < {1'b0, port_limit[p]};
       end
     end
   end
@@ -312,14 +312,24 @@ module sch_dispatcher
   // held entry whose group has no port with room goes to its port once the
   // count is back there, since the limit it was chosen by allowed that. A
   // limit written lower meanwhile then cannot hold it, and every group
-  // behind it, for good.
+  // behind it, for good. The count is judged a cycle late, which is safe
+  // while the port has no room, as it can then only fall.
   logic [LIMIT_W:0] chosen_count;
   logic             chosen_rose;
+  logic [LIMIT_W:0] pick_count;
+  logic             pick_rose;
+  logic [LIMIT_W:0] repick_count;
+  logic             repick_rose;
+
+  assign pick_count   = outstanding[port_pick];
+  assign pick_rose    = outstanding_rose[port_pick];
+  assign repick_count = outstanding[group_port_q[dispatch_descriptor.group]];
+  assign repick_rose  = outstanding_rose[group_port_q[dispatch_descriptor.group]];
 
   always_ff @(posedge clk) begin
     if (load || repick) begin
-      chosen_count <= outstanding[chosen_port];
-      chosen_rose  <= outstanding_rose[chosen_port];
+      chosen_count <= load ? pick_count : repick_count;
+      chosen_rose  <= load ? pick_rose : repick_rose;
     end
   end
 
@@ -327,8 +337,8 @@ module sch_dispatcher
     if (!rst_n) begin
       old_room <= 1'b0;
     end else begin
-      old_room <= held & ~load & ~repick & ~group_room[dispatch_descriptor.group]
-                & ({1'b0, outstanding_next[dispatch_port]} + (LIMIT_W + 2)'(chosen_rose) <= {1'b0, chosen_count});
+      old_room <= held & ~load & ~repick & ~port_room[dispatch_port] & ~group_room[dispatch_descriptor.group]
+                & ({1'b0, outstanding[dispatch_port]} + (LIMIT_W + 2)'(chosen_rose) <= {1'b0, chosen_count});
     end
   end
 
