@@ -61,6 +61,7 @@ module sch_dispatcher
 
   // delivery choice
   output logic [NUM_PORTS-1:0]                 port_busy,
+  input  logic [NUM_PORTS-1:0]                 port_pending,
   input  logic                                 deliver_valid,
   input  logic [INFLIGHT_W-1:0]                deliver_index,
   input  logic [SLOT_W-1:0]                    deliver_slot,
@@ -88,8 +89,11 @@ module sch_dispatcher
   // Outstanding count per port
   // ---------------------------------------------------------------------------
   logic [NUM_PORTS-1:0][LIMIT_W:0] outstanding;
+  logic [NUM_PORTS-1:0]            outstanding_rose;
   logic [NUM_PORTS-1:0]            dispatch_here;
 
+  // A dispatch and a reservation never share a cycle, so a count rises by
+  // one at most.
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_count
     logic [LIMIT_W:0] next;
 
@@ -100,11 +104,13 @@ module sch_dispatcher
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        outstanding[p] <= '0;
-        port_room[p]   <= 1'b0;
+        outstanding[p]      <= '0;
+        outstanding_rose[p] <= 1'b0;
+        port_room[p]        <= 1'b0;
       end else begin
-        outstanding[p] <= next;
-        port_room[p]   <= next < {1'b0, port_limit[p]};
+        outstanding[p]      <= next;
+        outstanding_rose[p] <= dispatch_here[p] | reserve_ports[p];
+        port_room[p]        <= next < {1'b0, port_limit[p]};
       end
     end
   end
@@ -124,13 +130,16 @@ module sch_dispatcher
   logic [GROUP_W-1:0]    check_pick;
   logic                  check_result;
   logic                  atomic_delivered;
+  logic [NUM_GROUPS-1:0] group_room;
+  logic [NUM_GROUPS-1:0] group_port_found_q;
 
+  // Only fronts whose groups had a port with room are checked.
   always_comb begin
     check_found = 1'b0;
     check_pick  = '0;
     for (int g = NUM_GROUPS - 1; g >= 0; g--) begin
       atomic_front[g] = front_valid[g] & front_descriptor[g].tag_type == TAG_ATOMIC;
-      if (atomic_front[g] && !atomic_blocked[g] && !atomic_clear[g]) begin
+      if (atomic_front[g] && !atomic_blocked[g] && !atomic_clear[g] && group_port_found_q[g]) begin
         check_found = 1'b1;
         check_pick  = GROUP_W'(g);
       end
@@ -171,6 +180,10 @@ module sch_dispatcher
     end
   end
 
+  // A cleared front whose group has no port with room gives its clearance
+  // up to another front that waits for a check, and is checked again once
+  // it has room. It is judged by the room that its group's readiness sees,
+  // so that it cannot be taken after it gave up.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       checking       <= 1'b0;
@@ -180,6 +193,8 @@ module sch_dispatcher
       checking <= (search_valid & search_grant) | (checking & ~check_result);
       for (int g = 0; g < NUM_GROUPS; g++) begin
         if (front_pop && group_pick == GROUP_W'(g)) begin
+          atomic_clear[g] <= 1'b0;
+        end else if (atomic_clear[g] && !group_room[g] && check_found) begin
           atomic_clear[g] <= 1'b0;
         end else if (check_result && check_group == GROUP_W'(g) && !search_undelivered) begin
           atomic_clear[g] <= 1'b1;
@@ -216,7 +231,8 @@ module sch_dispatcher
       for (int p = 0; p < NUM_PORTS; p++) begin
         group_ports[g][p] = port_group_mask[p][g] & port_room[p];
       end
-      group_ready[g] = front_valid[g] & (~atomic_front[g] | atomic_clear[g]) & |group_ports[g];
+      group_room[g]  = |group_ports[g];
+      group_ready[g] = front_valid[g] & (~atomic_front[g] | atomic_clear[g]) & group_room[g];
     end
   end
 
@@ -260,13 +276,10 @@ module sch_dispatcher
   // Each group's port is chosen beside the group choice, not after it.
   logic [NUM_GROUPS-1:0][PORT_W-1:0] group_port;
   logic [NUM_GROUPS-1:0][PORT_W-1:0] group_port_q;
-  logic [NUM_GROUPS-1:0]             group_port_found_q;
 
   always_ff @(posedge clk) begin
     group_port_q <= group_port;
-    for (int g = 0; g < NUM_GROUPS; g++) begin
-      group_port_found_q[g] <= |group_ports[g];
-    end
+    group_port_found_q <= group_room;
   end
 
   always_comb begin
@@ -283,14 +296,51 @@ module sch_dispatcher
   assign port_found = group_found;
   assign port_pick  = group_port_q[group_pick];
 
-  assign entry_room     = used_count + reserve_count < (INFLIGHT_W + 1)'(N_INFLIGHT);
-  assign dispatch_valid = held & entry_room & port_room[dispatch_port];
-
   // A held entry whose port has no room takes its group's current port
   // choice, since the port may stay closed by a limit of 0 for good.
-  logic repick;
+  logic              repick;
+  logic              old_room;
+  logic [PORT_W-1:0] chosen_port;
 
-  assign repick = held & ~port_room[dispatch_port] & group_port_found_q[dispatch_descriptor.group];
+  assign entry_room     = used_count + reserve_count < (INFLIGHT_W + 1)'(N_INFLIGHT);
+  assign dispatch_valid = held & entry_room & (port_room[dispatch_port] | old_room);
+  assign repick         = held & ~port_room[dispatch_port] & group_port_found_q[dispatch_descriptor.group];
+  assign chosen_port    = load ? port_pick : group_port_q[dispatch_descriptor.group];
+
+  // Room by the old limit. A port is chosen by its room of the cycle before,
+  // when its count was at most the count now less a rise in that cycle. A
+  // held entry whose group has no port with room goes to its port once the
+  // count is back there, since the limit it was chosen by allowed that. A
+  // limit written lower meanwhile then cannot hold it, and every group
+  // behind it, for good. The count is judged a cycle late, which is safe
+  // while the port has no room, as it can then only fall.
+  logic [LIMIT_W:0] chosen_count;
+  logic             chosen_rose;
+  logic [LIMIT_W:0] pick_count;
+  logic             pick_rose;
+  logic [LIMIT_W:0] repick_count;
+  logic             repick_rose;
+
+  assign pick_count   = outstanding[port_pick];
+  assign pick_rose    = outstanding_rose[port_pick];
+  assign repick_count = outstanding[group_port_q[dispatch_descriptor.group]];
+  assign repick_rose  = outstanding_rose[group_port_q[dispatch_descriptor.group]];
+
+  always_ff @(posedge clk) begin
+    if (load || repick) begin
+      chosen_count <= load ? pick_count : repick_count;
+      chosen_rose  <= load ? pick_rose : repick_rose;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      old_room <= 1'b0;
+    end else begin
+      old_room <= held & ~load & ~repick & ~port_room[dispatch_port] & ~group_room[dispatch_descriptor.group]
+                & ({1'b0, outstanding[dispatch_port]} + (LIMIT_W + 2)'(chosen_rose) <= {1'b0, chosen_count});
+    end
+  end
 
   // The chosen front entry leaves its queue as it is taken here, which frees
   // its place for the next read-back.
@@ -314,10 +364,8 @@ module sch_dispatcher
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      dispatch_port <= port_pick;
-    end else if (repick) begin
-      dispatch_port <= group_port_q[dispatch_descriptor.group];
+    if (load || repick) begin
+      dispatch_port <= chosen_port;
     end
   end
 
@@ -399,14 +447,17 @@ module sch_dispatcher
   end
 
   // A unicast entry goes from the choice register straight to a free port
-  // output as it is dispatched, without waiting for the engine.
+  // output as it is dispatched, without waiting for the engine. It waits
+  // instead while its port has a word pending in the table, since the pick
+  // of that word is a cycle behind.
   assign dispatch_direct = dispatch_descriptor.tag_type != TAG_ATOMIC & ~port_busy[dispatch_port]
-                         & ~(deliver_take & deliver_port == dispatch_port);
+                         & ~port_pending[dispatch_port] & ~(deliver_take & deliver_port == dispatch_port);
   assign direct_now      = dispatch_accept & dispatch_direct;
 
   // A replica takes a free port output in the same way. Dispatch is held in
   // the cycle of a replica, so the two never meet on one output.
-  assign replica_direct = ~port_busy[replica_port] & ~(deliver_take & deliver_port == replica_port);
+  assign replica_direct = ~port_busy[replica_port] & ~port_pending[replica_port]
+                        & ~(deliver_take & deliver_port == replica_port);
   assign replica_now    = replica_valid & replica_direct;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_output

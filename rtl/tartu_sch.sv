@@ -596,6 +596,7 @@ module tartu_sch
   logic                  search_hold;
   logic                  search_undelivered;
   logic [NUM_PORTS-1:0]  port_busy;
+  logic [NUM_PORTS-1:0]  port_pending;
   logic                  deliver_pick_valid;
   logic [INFLIGHT_W-1:0] deliver_pick_index;
   logic [SLOT_W-1:0]     deliver_pick_slot;
@@ -716,6 +717,7 @@ module tartu_sch
     .search_hold        (search_hold),
     .search_undelivered (search_undelivered),
     .port_busy          (port_busy),
+    .port_pending       (port_pending),
     .deliver_valid      (deliver_pick_valid),
     .deliver_index      (deliver_pick_index),
     .deliver_slot       (deliver_pick_slot),
@@ -915,6 +917,7 @@ module tartu_sch
     .search_owner_engine  (search_owner_engine),
     .search_undelivered   (search_undelivered),
     .port_busy            (port_busy),
+    .port_pending         (port_pending),
     .deliver_valid        (deliver_pick_valid),
     .deliver_index        (deliver_pick_index),
     .deliver_slot         (deliver_pick_slot),
@@ -983,7 +986,6 @@ module tartu_sch
     .clk           (clk),
     .bist_short    (bist_short),
     .bank_fail     (macro_fail[15:0]),
-    .write_possible (slot_valid & ((enqueue_valid & unicast & ~replicator_busy) | replica_write)),
     .write_valid   (unicast_go | replica_write),
     .write_slot    (unicast_go ? slot : replica_write_slot),
     .write_data    (unicast_go ? enqueue_descriptor : replica_write_data),
