@@ -292,7 +292,8 @@ The first rule is the outstanding limit. ``PORT_CONFIG.LIMIT`` (0 to 15,
 reset value 8) bounds the entries that the block hands to the port and that
 the port has not completed. An entry counts from its dispatch, which can come
 before its delivery, until its COMPLETE has been transferred. A limit of 0
-stops dispatch to the port. The chip must set each limit no higher than the
+stops dispatch to the port, apart from an entry chosen for the port before the
+write (Interface Specification, section 6.4). The chip must set each limit no higher than the
 number of work words the cluster can store, because each counted entry can
 have at most one word on its way to the cluster.
 

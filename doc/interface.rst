@@ -206,7 +206,8 @@ Each port has a limit, ``PORT_CONFIG.LIMIT``, on the entries that it holds.
 An entry counts against the limit from its dispatch to that port, which can
 be before its delivery (an ATOMIC arrival, or a replica whose room is
 reserved), until its COMPLETE. No entry is dispatched to a port whose count
-is at its limit. A limit of 0 stops dispatch to the port.
+is at its limit. A limit of 0 stops dispatch to the port, apart from an entry
+chosen for the port before the write (section 6.4).
 
 The port must accept every work transfer within a bounded time, whatever
 state its entries are in. In particular it must not hold ``work_ready`` low
@@ -372,8 +373,11 @@ entry or resource.
      - Grants stay in queue order, so a waiter can wait behind one for
        another tag.
    * - APB write of ``PORT_CONFIG`` and dispatch
-     - A dispatch decided before the write's response uses the old value;
-       every dispatch after the response uses the new one.
+     - A dispatch decided before the write's response uses the old value,
+       even if the entry leaves later. This happens when the entry waits for
+       room on its chosen port and its group has no port with room under the
+       new value. Every dispatch decided after the response uses the new
+       value.
    * - APB write of a group table word and a multicast of that group
      - The descriptor is replicated by the whole old word or the whole new
        word, never by a mix. A descriptor still waiting for port room when

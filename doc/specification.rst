@@ -123,8 +123,9 @@ while a replica is due.
 The parent then takes a slot of its own, which becomes its list node, except
 for an UNTAGGED descriptor. One replica is issued every four cycles at most. Each
 replica takes a slot and an in-flight entry, names the parent node and is
-queued for its port, or goes straight to the port when its output is free, so the replicas share the parent's tag
-and list position. After the last replica the node is appended to its ordered
+queued for its port, or goes straight to the port when its output is free and
+no earlier word of that port waits in the in-flight table, so the replicas
+share the parent's tag and list position. After the last replica the node is appended to its ordered
 list, and its member count goes into a node table of flip-flops. The replicas
 of one port are delivered in append order. A member that completes, or leaves
 the node by a switch at the head, decrements the node's count, and the node
@@ -147,7 +148,8 @@ reserved before the first replica, and not the form built.
 Each port has an outstanding count. An entry counts from its dispatch to the
 port until its COMPLETE. The count therefore includes an ATOMIC arrival that
 waits for its grant and a replica whose room is reserved. No entry is
-dispatched to a port whose count has reached ``PORT_CONFIG.LIMIT``. The reset
+dispatched to a port whose count has reached the ``PORT_CONFIG.LIMIT`` by
+which the port was chosen. The reset
 value of the limit is 8, so the 16 ports together could take 128 entries. At
 32 in-flight entries the table is then the tighter bound, and the limits serve
 to share it and to match each cluster's buffer.
