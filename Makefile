@@ -340,7 +340,7 @@ SIGNOFF        := signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 TEST_DIR       := build/test
 CORE_TESTS     := basic multicast hot latency collision atomicswitch fullport reserve onebank \
-                  emptygroup backpressure reset burst sorted workload headrace
+                  emptygroup backpressure reset burst sorted workload headrace onelist
 TEST_STEPS     := test_model test_units test_core test_bench
 
 .PHONY: test $(TEST_STEPS) model early ci signoff

@@ -617,6 +617,60 @@ module core_tb;
         join
         drain(200000);
       end
+      "onelist": begin
+        // One tag of one group, so that every entry goes through one list.
+        // The window opens once the group queue has filled the slots, when
+        // enqueues can only follow the slots that the list gives back.
+        longint      window_start;
+        longint      window_end;
+        longint      last_complete;
+        int          enqueued_start;
+        int          delivered_start;
+        logic [31:0] dequeue_start;
+        logic [31:0] dequeue_end;
+        real         enqueue_rate;
+        real         delivery_rate;
+        real         count_rate;
+        bit          stream_done;
+        for (int p = 0; p < 16; p++) set_port(p, 16'hFFFF, 15);
+        hold_min = 40; hold_max = 80; switch_percent = 0; reswitch_percent = 0;
+        stream_done = 1'b0;
+        fork
+          while (!stream_done) begin
+            while (send_queue.size() > 4) @(posedge clk);
+            send(32'h1000, TAG_ORDERED, 4'd0, 8'd0, 1);
+          end
+          begin
+            wait (delivered >= 600);
+            while (dut.u_list.free_count > 13'd512 && cycle < 40000) @(posedge clk);
+            repeat (2000) @(posedge clk);
+            apb_read(12'h014, dequeue_start);
+            window_start    = cycle;
+            enqueued_start  = enqueued;
+            delivered_start = delivered;
+            repeat (6000) @(posedge clk);
+            apb_read(12'h014, dequeue_end);
+            window_end  = cycle;
+            stream_done = 1'b1;
+            enqueue_rate  = real'(window_end - window_start) / real'(enqueued - enqueued_start);
+            delivery_rate = real'(window_end - window_start) / real'(delivered - delivered_start);
+            count_rate    = real'(window_end - window_start) / real'(dequeue_end - dequeue_start);
+            $display("ONELIST from cycle %0d: enqueue %.3f first delivery %.3f DEQUEUE_COUNT %.3f cycles each, %0d in flight, %0d slots free",
+                     window_start, enqueue_rate, delivery_rate, count_rate, held.size(), dut.u_list.free_count);
+            if (enqueue_rate > 4.0) fail("one list slower than one enqueue every four cycles");
+            if (delivery_rate > 4.0) fail("one list slower than one first delivery every four cycles");
+            if (count_rate > 4.0) fail("DEQUEUE_COUNT slower than one every four cycles on one list");
+          end
+        join
+
+        // finished nodes leave the list soon after the last COMPLETE
+        while (held.size() != 0 || send_queue.size() != 0 || enqueued_pending()) @(posedge clk);
+        last_complete = cycle;
+        while (dut.u_list.free_count != 13'd4096 && cycle - last_complete < 500) @(posedge clk);
+        $display("ONELIST all slots free %0d cycles after the last COMPLETE", cycle - last_complete);
+        if (dut.u_list.free_count != 13'd4096) fail("slots of finished nodes still in the list");
+        drain(100000);
+      end
       "fullport": begin
         for (int p = 0; p < 16; p++) set_port(p, p == 0 ? 16'hFFFF : 16'h0000, 4);
         switch_percent = 100; reswitch_percent = 0; tag_count = 2;
