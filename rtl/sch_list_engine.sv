@@ -137,6 +137,13 @@ module sch_list_engine
   operation_record_t stage4;
   operation_record_t stage5;
 
+  // words resolved for stage 5
+  queue_word_t list_word;
+  link_word_t  link_word;
+  queue_word_t atomic_word;
+  queue_word_t decided_list_write_data;
+  logic        append;
+
   // ---------------------------------------------------------------------------
   // Follow-up removals of finished nodes
   // ---------------------------------------------------------------------------
@@ -239,14 +246,16 @@ module sch_list_engine
   // the decision stage, when no older operation on the same entry is still in
   // the pipeline, so the state read here is the state that the decision stage
   // would see. This covers an entry in no list, a unicast entry at its list
-  // head, and an entry behind its list head while no operation on its list is
-  // in the pipeline. The last condition keeps a head change from marking the
-  // entry's node while the entry is being freed, which would leave the node
-  // found and never removed. A unicast head goes on as the removal of its list
+  // head, and an entry behind its list head while no operation that can move
+  // its list's head is in stage 4 or 5. The last condition keeps a head
+  // change from marking the entry's node while the entry is being freed,
+  // which would leave the node found and never removed. The release shows in
+  // the table two cycles after the take, so head changes from stage 3 on find
+  // the node finished. A unicast head goes on as the removal of its list
   // node. Any other command, and any failing check, is decided in stage 5 as
   // before.
   function automatic logic on_list(input operation_record_t record, input logic [LIST_W-1:0] list);
-    return record.valid & record.read_list & record.list == list;
+    return record.valid & record.read_list & record.list == list & record.kind != OP_DISPATCH;
   endfunction
 
   function automatic logic names_entry(input logic valid, input operation_t kind,
@@ -282,9 +291,7 @@ module sch_list_engine
                                | (early_entry.pending & ~early_entry.first)
                                | (~early_word_seen & ~early_entry.first))
                            & command_word.opcode == CMD_COMPLETE & ~early_hazard;
-  assign early_list_hazard = on_list(stage0, early_static.list) | on_list(stage1, early_static.list)
-                           | on_list(stage2, early_static.list) | on_list(stage3, early_static.list)
-                           | on_list(stage4, early_static.list) | on_list(stage5, early_static.list);
+  assign early_list_hazard = on_list(stage4, early_static.list) | on_list(stage5, early_static.list);
   assign early_unicast     = early_static.node == early_static.slot;
   assign early_behind      = early_entry.listed & ~early_entry.at_head & ~early_list_hazard;
   assign early_take        = take_command & early_good
@@ -492,16 +499,16 @@ module sch_list_engine
   // ---------------------------------------------------------------------------
   // Pipeline registers
   // ---------------------------------------------------------------------------
-  // Two operations in a row on one list or one waiter queue are pulled a
-  // cycle apart, because the second resolves its reads in stage 4 while the
-  // first is still deciding in stage 5.
+  // Two operations in a row on one waiter queue are pulled a cycle apart,
+  // because the second resolves its reads in stage 4 while the first is
+  // still deciding in stage 5. Operations on one list follow each other
+  // back to back, the second taking its list and link words from the first.
   function automatic logic queue_operation(input operation_record_t record);
     return record.kind == OP_SWITCH || record.kind == OP_SWITCHIN || record.kind == OP_GRANT;
   endfunction
 
-  assign hold_issue = stage1.valid & stage2.valid
-                    & ((stage1.read_list & stage2.read_list & stage1.list == stage2.list)
-                       | (queue_operation(stage1) & queue_operation(stage2) & stage1.new_queue == stage2.new_queue));
+  assign hold_issue = stage1.valid & stage2.valid & queue_operation(stage1) & queue_operation(stage2)
+                    & stage1.new_queue == stage2.new_queue;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -633,12 +640,9 @@ module sch_list_engine
       end
       stage3_copy <= moved(stage2, copy_allocate, stage5.list) ? copy_victim : stage2_copy;
       stage4_copy <= moved(stage3, copy_allocate, stage5.list) ? copy_victim : stage3_copy;
-      stage5_copy <= stage4_copy;
+      stage5_copy <= moved(stage4, copy_allocate, stage5.list) ? copy_victim : stage4_copy;
     end
   end
-
-  assert property (@(posedge clk) disable iff (!rst_n) !moved(stage4, copy_allocate, stage5.list))
-    else $error("list operation in stage 4 behind a copy taken for its list");
 
   assert property (@(posedge clk) disable iff (!rst_n) copy_allocate |-> (copy_victim & ~copy_in_use) != '0)
     else $error("no free copy of a head and tail word");
@@ -670,13 +674,28 @@ module sch_list_engine
   end
 
   // resolved words, registered at the end of stage 4
-  queue_word_t list_word;
-  link_word_t  link_word;
-  queue_word_t atomic_word;
+  logic        list_forward;
+  logic        link_forward;
+  link_word_t  appended_link;
+
+  // An operation right behind one on its list takes the word that stage 5
+  // decides now, and the link that an append there writes to its node.
+  assign list_forward  = stage4.valid & stage4.read_list & stage5.valid & stage5.read_list
+                       & stage4.list == stage5.list;
+  assign link_forward  = list_forward & append & list_word.occupied & list_word.tail == stage4.node;
+
+  always_comb begin
+    appended_link            = '0;
+    appended_link.queue_link = stage5.slot;
+  end
 
   always_ff @(posedge clk) begin
-    list_word   <= |stage4_copy ? queue_word_t'({9'd0, copy_read}) : list_data;
-    link_word   <= link_data;
+    if (list_forward) begin
+      list_word <= decided_list_write_data;
+    end else begin
+      list_word <= |stage4_copy ? queue_word_t'({9'd0, copy_read}) : list_data;
+    end
+    link_word   <= link_forward ? appended_link : link_data;
     atomic_word <= atomic_data;
   end
 
@@ -722,7 +741,6 @@ module sch_list_engine
   // decided here goes to its copy, and the table gets the word of a copy
   // given up.
   logic                decided_list_write;
-  queue_word_t         decided_list_write_data;
   logic                flush;
   logic [LIST_W-1:0]   flush_list;
   copy_word_t          flush_word;
@@ -769,7 +787,6 @@ module sch_list_engine
   logic         unicast_node;
   logic         remove;
   logic         remove_last;
-  logic         append;
   logic         grant;
   logic         release_tag;
 
