@@ -128,6 +128,9 @@ module sch_list_engine
     logic [5:0]            words_seen;
     logic                  out_of_range;
     logic                  direct;
+    logic                  walked;
+    logic                  guessed;
+    logic                  chained;
   } operation_record_t;
 
   operation_record_t stage0;
@@ -143,6 +146,8 @@ module sch_list_engine
   queue_word_t atomic_word;
   queue_word_t decided_list_write_data;
   logic        append;
+  logic        remove;
+  logic        remove_last;
 
   // ---------------------------------------------------------------------------
   // Follow-up removals of finished nodes
@@ -154,6 +159,7 @@ module sch_list_engine
   logic [2:0]                                 follow_write;
   logic [3:0]                                 follow_count;
   logic                                       follow_push;
+  logic                                       follow_queued;
   logic [SLOT_W-1:0]                          follow_slot;
   logic                                       follow_pop;
   logic                                       follow_ready;
@@ -167,8 +173,8 @@ module sch_list_engine
       follow_count <= '0;
     end else begin
       follow_read  <= follow_read + 3'(follow_pop);
-      follow_write <= follow_write + 3'(follow_push);
-      follow_count <= follow_count + 4'(follow_push) - 4'(follow_pop);
+      follow_write <= follow_write + 3'(follow_queued);
+      follow_count <= follow_count + 4'(follow_queued) - 4'(follow_pop);
     end
   end
 
@@ -176,7 +182,7 @@ module sch_list_engine
     else $error("follow-up queue overflow");
 
   always_ff @(posedge clk) begin
-    if (follow_push) begin
+    if (follow_queued) begin
       follow_store[follow_write] <= {stage5.list, follow_slot};
     end
   end
@@ -186,6 +192,11 @@ module sch_list_engine
   // ---------------------------------------------------------------------------
   logic                  may_issue;
   logic                  hold_issue;
+  logic                  walk_inject;
+  logic                  walk_behind;
+  logic                  walking;
+  logic [1:0]            walk_run;
+  logic                  stall_issue;
   logic                  take_follow;
   logic                  take_command;
   logic                  command_issue;
@@ -198,16 +209,16 @@ module sch_list_engine
   logic [LIST_W-1:0]     follow_list;
   logic [SLOT_W-1:0]     follow_node;
 
-  assign may_issue = issue_allowed & ~hold_issue & follow_count <= 4'd2;
+  assign may_issue = issue_allowed & ~stall_issue & follow_count <= 4'd2;
 
   assign command_issue = command_valid & ~side_take;
-  assign take_follow   = issue_allowed & ~hold_issue & follow_ready;
+  assign take_follow   = issue_allowed & ~stall_issue & follow_ready;
   assign take_command  = may_issue & ~take_follow & command_issue;
   assign take_switch   = may_issue & ~take_follow & ~command_issue & switch_valid;
   assign take_grant    = may_issue & ~take_follow & ~command_issue & ~switch_valid & grant_valid;
   assign take_node     = may_issue & ~take_follow & ~command_issue & ~switch_valid & ~grant_valid & node_valid;
   assign take_dispatch = may_issue & ~take_follow & ~command_issue & ~switch_valid & ~grant_valid & ~node_valid
-                       & dispatch_valid & free_valid & ~dispatch_blocked;
+                       & dispatch_valid & free_valid & ~dispatch_blocked & ~walk_behind;
 
   assign follow_pop      = take_follow;
   assign command_accept  = take_command | side_take;
@@ -403,13 +414,13 @@ module sch_list_engine
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       chosen_q.valid <= 1'b0;
-    end else if (!hold_issue) begin
+    end else if (!stall_issue) begin
       chosen_q.valid <= chosen.valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!hold_issue) begin
+    if (!stall_issue) begin
       chosen_q[$bits(chosen_t)-2:0] <= chosen[$bits(chosen_t)-2:0];
     end
   end
@@ -437,6 +448,7 @@ module sch_list_engine
     stage0.out_of_range = chosen_q.out_of_range;
     case (chosen_q.kind)
       OP_FOLLOW, OP_NODE: begin
+        stage0.walked    = chosen_q.kind == OP_FOLLOW;
         stage0.slot      = chosen_q.slot;
         stage0.node      = chosen_q.slot;
         stage0.list      = chosen_q.list;
@@ -497,7 +509,7 @@ module sch_list_engine
   end
 
   // ---------------------------------------------------------------------------
-  // Pipeline registers
+  // Issue hold
   // ---------------------------------------------------------------------------
   // Two operations in a row on one waiter queue are pulled a cycle apart,
   // because the second resolves its reads in stage 4 while the first is
@@ -510,6 +522,133 @@ module sch_list_engine
   assign hold_issue = stage1.valid & stage2.valid & queue_operation(stage1) & queue_operation(stage2)
                     & stage1.new_queue == stage2.new_queue;
 
+  // ---------------------------------------------------------------------------
+  // Walk over finished nodes
+  // ---------------------------------------------------------------------------
+  // A removal that follows another one in stage 1 takes the next place for the
+  // node behind its own, guessed from the links of the last appends. The
+  // guess goes on past stage 4 only if the removal ahead of it finds that
+  // node finished and makes it the head. A removal in stage 4 with no guess
+  // behind it takes stage 1 for the next node itself, whose link is read
+  // there while the removal decides. A walk thus removes two nodes every four
+  // cycles, where the follow-up queue takes seven for one.
+  localparam int GUESS_DEPTH = 32;
+
+  logic [GUESS_DEPTH-1:0]             guess_valid;
+  logic [GUESS_DEPTH-1:0][SLOT_W-1:0] guess_node;
+  logic [GUESS_DEPTH-1:0][SLOT_W-1:0] guess_next;
+  logic [$clog2(GUESS_DEPTH)-1:0]     guess_write;
+  logic [SLOT_W-1:0]                  guess_key;
+  logic                               guess_hit;
+  logic                               guess_found;
+  logic                               walk_void;
+  logic [SLOT_W-1:0]                  guess_slot;
+  logic                               guess_inject;
+  logic                               guess_kept;
+  operation_record_t                  guess_record;
+  operation_record_t                  walk_record;
+  logic                               stage1_walk;
+  logic                               walk_push;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      guess_valid <= '0;
+      guess_write <= '0;
+    end else if (append && list_word.occupied) begin
+      guess_valid[guess_write] <= 1'b1;
+      guess_write              <= guess_write + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (append && list_word.occupied) begin
+      guess_node[guess_write] <= list_word.tail;
+      guess_next[guess_write] <= stage5.slot;
+    end
+  end
+
+  // A removal that was dropped, or that took its list's last node, whose
+  // link word was never written, gives no next node to look up or read.
+  assign walk_void = stage1_walk & (~stage5.valid | remove_last);
+  assign guess_key = stage1_walk ? link_word.queue_link : stage1.node;
+
+  always_comb begin
+    guess_hit  = 1'b0;
+    guess_slot = '0;
+    for (int i = 0; i < GUESS_DEPTH; i++) begin
+      if (guess_valid[i] && guess_node[i] == guess_key) begin
+        guess_hit  = 1'b1;
+        guess_slot |= guess_next[i];
+      end
+    end
+  end
+
+  assign guess_found  = guess_hit & ~walk_void;
+  assign guess_inject = stage1.valid & stage1.kind == OP_FOLLOW & stage1.walked & ~stage1.guessed & issue_allowed
+                      & ~walk_inject;
+  assign guess_kept   = stage4.valid & stage4.guessed & follow_push & link_word.queue_link == stage4.node;
+
+  always_comb begin
+    guess_record           = '0;
+    guess_record.valid     = guess_found;
+    guess_record.kind      = OP_FOLLOW;
+    guess_record.slot      = guess_slot;
+    guess_record.node      = guess_slot;
+    guess_record.list      = stage1.list;
+    guess_record.listed    = 1'b1;
+    guess_record.read_list = 1'b1;
+    guess_record.walked    = 1'b1;
+    guess_record.guessed   = 1'b1;
+  end
+
+  // A long walk whose next node is older than the appends kept here moves a
+  // node every four cycles, slower than dispatches can add them, and would
+  // fall ever further behind. Dispatches wait until the walk finds its nodes
+  // here again or ends.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_behind <= 1'b0;
+    end else if (guess_inject) begin
+      walk_behind <= ~guess_hit & ~walk_void & walk_run == 2'd3;
+    end else if (!walking) begin
+      walk_behind <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_run <= '0;
+    end else if (remove) begin
+      walk_run <= follow_push ? walk_run + 2'(walk_run != 2'd3) : 2'd0;
+    end
+  end
+
+  function automatic logic follow_operation(input operation_record_t record);
+    return record.valid & record.kind == OP_FOLLOW;
+  endfunction
+
+  assign walking = follow_operation(stage2) | follow_operation(stage3) | follow_operation(stage4)
+                 | follow_operation(stage5) | follow_ready;
+
+  assign follow_queued = follow_push & ~stage1_walk & ~guess_kept;
+  assign walk_push     = follow_push;
+  assign walk_inject   = stage4.valid & stage4.kind == OP_FOLLOW & stage4.walked & ~stage4.chained
+                       & (~stage4.guessed | follow_operation(stage5)) & issue_allowed & ~hold_issue;
+  assign stall_issue   = hold_issue | walk_inject | guess_inject;
+
+  always_comb begin
+    walk_record           = '0;
+    walk_record.valid     = 1'b1;
+    walk_record.kind      = OP_FOLLOW;
+    walk_record.list      = stage4.list;
+    walk_record.listed    = 1'b1;
+    walk_record.read_list = 1'b1;
+    walk_record.walked    = 1'b1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pipeline registers
+  // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage1.valid <= 1'b0;
@@ -517,22 +656,35 @@ module sch_list_engine
       stage3.valid <= 1'b0;
       stage4.valid <= 1'b0;
       stage5.valid <= 1'b0;
+      stage1_walk  <= 1'b0;
     end else begin
       if (!hold_issue) begin
-        stage1.valid <= stage0.valid;
+        stage1.valid <= walk_inject | (guess_inject ? guess_found : stage0.valid);
+        stage1_walk  <= walk_inject;
       end
-      stage2.valid <= stage1.valid & ~hold_issue;
+      stage2.valid <= stage1.valid & ~hold_issue & (~stage1_walk | walk_push);
       stage3.valid <= stage2.valid;
       stage4.valid <= stage3.valid;
-      stage5.valid <= stage4.valid;
+      stage5.valid <= stage4.valid & (~stage4.guessed | guess_kept);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!hold_issue) begin
-      stage1[$bits(operation_record_t)-2:0] <= stage0[$bits(operation_record_t)-2:0];
+      if (walk_inject) begin
+        stage1[$bits(operation_record_t)-2:0] <= walk_record[$bits(operation_record_t)-2:0];
+      end else if (guess_inject) begin
+        stage1[$bits(operation_record_t)-2:0] <= guess_record[$bits(operation_record_t)-2:0];
+      end else begin
+        stage1[$bits(operation_record_t)-2:0] <= stage0[$bits(operation_record_t)-2:0];
+      end
     end
     stage2[$bits(operation_record_t)-2:0] <= stage1[$bits(operation_record_t)-2:0];
+    stage2.chained <= guess_inject & guess_found;
+    if (stage1_walk) begin
+      stage2.slot <= link_word.queue_link;
+      stage2.node <= link_word.queue_link;
+    end
     stage3[$bits(operation_record_t)-2:0] <= stage2[$bits(operation_record_t)-2:0];
     stage4[$bits(operation_record_t)-2:0] <= stage3[$bits(operation_record_t)-2:0];
     stage5[$bits(operation_record_t)-2:0] <= stage4[$bits(operation_record_t)-2:0];
@@ -571,6 +723,8 @@ module sch_list_engine
   logic [LIST_COPIES-1:0]             stage4_copy;
   logic [LIST_COPIES-1:0]             stage5_copy;
   logic                               stage1_cached;
+  logic [LIST_COPIES-1:0]             walk_copy;
+  logic [LIST_COPIES-1:0]             guess_copy;
   copy_word_t                         copy_read;
   logic                               copy_write;
   logic [LIST_COPIES-1:0]             copy_write_entry;
@@ -612,6 +766,8 @@ module sch_list_engine
   end
 
   assign allocate_match = copy_allocate & stage5.list == stage0.list;
+  assign walk_copy      = moved(stage4, copy_allocate, stage5.list) ? copy_victim : stage4_copy;
+  assign guess_copy     = moved(stage1, copy_allocate, stage5.list) ? copy_victim : stage1_copy;
   assign copy_lookup    = stage0.valid & stage0.read_list
                         ? (copy_match & ~copy_taken) | (allocate_match ? copy_victim : '0) : '0;
 
@@ -624,7 +780,13 @@ module sch_list_engine
       stage4_copy   <= '0;
       stage5_copy   <= '0;
     end else begin
-      if (!hold_issue) begin
+      if (!hold_issue && walk_inject) begin
+        stage1_copy   <= walk_copy;
+        stage1_cached <= |walk_copy;
+      end else if (!hold_issue && guess_inject) begin
+        stage1_copy   <= guess_copy;
+        stage1_cached <= |guess_copy;
+      end else if (!hold_issue) begin
         stage1_copy   <= copy_lookup;
         stage1_cached <= |copy_lookup;
       end else if (moved(stage1, copy_allocate, stage5.list)) begin
@@ -640,7 +802,7 @@ module sch_list_engine
       end
       stage3_copy <= moved(stage2, copy_allocate, stage5.list) ? copy_victim : stage2_copy;
       stage4_copy <= moved(stage3, copy_allocate, stage5.list) ? copy_victim : stage3_copy;
-      stage5_copy <= moved(stage4, copy_allocate, stage5.list) ? copy_victim : stage4_copy;
+      stage5_copy <= walk_copy;
     end
   end
 
@@ -706,14 +868,17 @@ module sch_list_engine
   // Reads, stage 1
   // ---------------------------------------------------------------------------
   always_comb begin
-    list_read         = stage1.valid & stage1.read_list & ~stage1_cached;
+    list_read         = stage1.valid & stage1.read_list & ~stage1_cached & ~stage1_walk;
     list_read_index   = stage1.list;
     atomic_read       = stage1.valid & (stage1.kind == OP_SWITCH || stage1.kind == OP_SWITCHIN
                                         || stage1.kind == OP_GRANT);
     atomic_read_index = stage1.new_queue;
-    link_read         = stage1.valid & ((stage1.kind == OP_GRANT) | (stage1.read_list & stage1.kind != OP_DISPATCH
-                                                                     & stage1.kind != OP_NODE));
+    link_read         = stage1.valid & ~walk_void
+                      & ((stage1.kind == OP_GRANT) | (stage1.read_list & stage1.kind != OP_DISPATCH & stage1.kind != OP_NODE));
     link_read_slot    = stage1.kind == OP_GRANT ? stage1.slot : stage1.node;
+    if (stage1_walk) begin
+      link_read_slot  = link_word.queue_link;
+    end
   end
 
   // other members of the node, compared in stage 4
@@ -785,8 +950,6 @@ module sch_list_engine
   logic         switch_now;
   logic         leave_list;
   logic         unicast_node;
-  logic         remove;
-  logic         remove_last;
   logic         grant;
   logic         release_tag;
 
@@ -1053,11 +1216,11 @@ module sch_list_engine
   // A switch command that is not held back decides six cycles after it is taken, and one that finds
   // its entry at the head of its list, or in none, joins its waiter queue then.
   assign switch_decided = is_command & stage5.kind == OP_SWITCH;
-  assign issue_held     = hold_issue;
+  assign issue_held     = stall_issue;
 
   assert property (@(posedge clk) disable iff (!rst_n)
     $past(take_command && command_in_range && command_word.opcode == CMD_SWITCH, 6)
-    && !$past(hold_issue, 5) && !$past(hold_issue, 4) |-> switch_decided)
+    && !$past(stall_issue, 5) && !$past(stall_issue, 4) |-> switch_decided)
     else $error("switch command not decided five cycles after it was taken");
 
   assert property (@(posedge clk) disable iff (!rst_n)
