@@ -542,6 +542,7 @@ module sch_list_engine
   logic                               guess_hit;
   logic                               guess_found;
   logic                               walk_void;
+  logic                               walk_last;
   logic [SLOT_W-1:0]                  guess_slot;
   logic                               guess_inject;
   logic                               guess_kept;
@@ -567,9 +568,9 @@ module sch_list_engine
     end
   end
 
-  // A removal that was dropped, or that took its list's last node, whose
+  // A removal that was dropped, or that takes its list's last node, whose
   // link word was never written, gives no next node to look up or read.
-  assign walk_void = stage1_walk & (~stage5.valid | remove_last);
+  assign walk_void = stage1_walk & (~stage5.valid | walk_last);
   assign guess_key = stage1_walk ? link_word.queue_link : stage1.node;
 
   always_comb begin
@@ -630,8 +631,8 @@ module sch_list_engine
   assign walking = follow_operation(stage2) | follow_operation(stage3) | follow_operation(stage4)
                  | follow_operation(stage5) | follow_ready;
 
-  assign follow_queued = follow_push & ~stage1_walk & ~guess_kept;
-  assign walk_push     = follow_push;
+  assign follow_queued = follow_push & ~(stage1_walk & ~walk_void) & ~guess_kept;
+  assign walk_push     = follow_push & ~walk_void;
   assign walk_inject   = stage4.valid & stage4.kind == OP_FOLLOW & stage4.walked & ~stage4.chained
                        & (~stage4.guessed | follow_operation(stage5)) & issue_allowed & ~hold_issue;
   assign stall_issue   = hold_issue | walk_inject | guess_inject;
@@ -849,6 +850,17 @@ module sch_list_engine
   always_comb begin
     appended_link            = '0;
     appended_link.queue_link = stage5.slot;
+  end
+
+  // Whether stage 4 holds its list's last node, registered so that the link
+  // read of the next node depends on no compare. An operation off the copies
+  // and not forwarded counts as the last.
+  logic [SLOT_W-1:0] stage4_tail;
+
+  assign stage4_tail = list_forward ? (append ? stage5.slot : list_word.tail) : copy_read.tail;
+
+  always_ff @(posedge clk) begin
+    walk_last <= ~(list_forward | |stage4_copy) | stage4_tail == stage4.node;
   end
 
   always_ff @(posedge clk) begin
