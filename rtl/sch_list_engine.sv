@@ -193,6 +193,8 @@ module sch_list_engine
   logic                  may_issue;
   logic                  hold_issue;
   logic                  walk_inject;
+  logic                  walk_want;
+  logic                  guess_want;
   logic                  walk_behind;
   logic                  walking;
   logic [1:0]            walk_run;
@@ -585,8 +587,8 @@ module sch_list_engine
   end
 
   assign guess_found  = guess_hit & ~walk_void;
-  assign guess_inject = stage1.valid & stage1.kind == OP_FOLLOW & stage1.walked & ~stage1.guessed & issue_allowed
-                      & ~walk_inject;
+  assign guess_want   = stage1.valid & stage1.kind == OP_FOLLOW & stage1.walked & ~stage1.guessed & ~walk_want;
+  assign guess_inject = guess_want & issue_allowed;
   assign guess_kept   = stage4.valid & stage4.guessed & follow_push & link_word.queue_link == stage4.node;
 
   always_comb begin
@@ -633,9 +635,13 @@ module sch_list_engine
 
   assign follow_queued = follow_push & ~(stage1_walk & ~walk_void) & ~guess_kept;
   assign walk_push     = follow_push & ~walk_void;
-  assign walk_inject   = stage4.valid & stage4.kind == OP_FOLLOW & stage4.walked & ~stage4.chained
-                       & (~stage4.guessed | follow_operation(stage5)) & issue_allowed & ~hold_issue;
-  assign stall_issue   = hold_issue | walk_inject | guess_inject;
+  assign walk_want     = stage4.valid & stage4.kind == OP_FOLLOW & stage4.walked & ~stage4.chained
+                       & (~stage4.guessed | follow_operation(stage5)) & ~hold_issue;
+  assign walk_inject   = walk_want & issue_allowed;
+
+  // Issue stops for a place that a walk wants, from registers alone, and the
+  // place stays empty when the walk may not take it.
+  assign stall_issue   = hold_issue | walk_want | guess_want;
 
   always_comb begin
     walk_record           = '0;
@@ -660,7 +666,7 @@ module sch_list_engine
       stage1_walk  <= 1'b0;
     end else begin
       if (!hold_issue) begin
-        stage1.valid <= walk_inject | (guess_inject ? guess_found : stage0.valid);
+        stage1.valid <= walk_inject | (guess_inject & guess_found) | (~walk_want & ~guess_want & stage0.valid);
         stage1_walk  <= walk_inject;
       end
       stage2.valid <= stage1.valid & ~hold_issue & (~stage1_walk | walk_push);
