@@ -128,6 +128,9 @@ module sch_list_engine
     logic [5:0]            words_seen;
     logic                  out_of_range;
     logic                  direct;
+    logic                  walked;
+    logic                  guessed;
+    logic                  chained;
   } operation_record_t;
 
   operation_record_t stage0;
@@ -136,6 +139,15 @@ module sch_list_engine
   operation_record_t stage3;
   operation_record_t stage4;
   operation_record_t stage5;
+
+  // words resolved for stage 5
+  queue_word_t list_word;
+  link_word_t  link_word;
+  queue_word_t atomic_word;
+  queue_word_t decided_list_write_data;
+  logic        append;
+  logic        remove;
+  logic        remove_last;
 
   // ---------------------------------------------------------------------------
   // Follow-up removals of finished nodes
@@ -147,6 +159,7 @@ module sch_list_engine
   logic [2:0]                                 follow_write;
   logic [3:0]                                 follow_count;
   logic                                       follow_push;
+  logic                                       follow_queued;
   logic [SLOT_W-1:0]                          follow_slot;
   logic                                       follow_pop;
   logic                                       follow_ready;
@@ -160,8 +173,8 @@ module sch_list_engine
       follow_count <= '0;
     end else begin
       follow_read  <= follow_read + 3'(follow_pop);
-      follow_write <= follow_write + 3'(follow_push);
-      follow_count <= follow_count + 4'(follow_push) - 4'(follow_pop);
+      follow_write <= follow_write + 3'(follow_queued);
+      follow_count <= follow_count + 4'(follow_queued) - 4'(follow_pop);
     end
   end
 
@@ -169,7 +182,7 @@ module sch_list_engine
     else $error("follow-up queue overflow");
 
   always_ff @(posedge clk) begin
-    if (follow_push) begin
+    if (follow_queued) begin
       follow_store[follow_write] <= {stage5.list, follow_slot};
     end
   end
@@ -179,6 +192,13 @@ module sch_list_engine
   // ---------------------------------------------------------------------------
   logic                  may_issue;
   logic                  hold_issue;
+  logic                  walk_inject;
+  logic                  walk_want;
+  logic                  guess_want;
+  logic                  walk_behind;
+  logic                  walking;
+  logic [1:0]            walk_run;
+  logic                  stall_issue;
   logic                  take_follow;
   logic                  take_command;
   logic                  command_issue;
@@ -191,16 +211,16 @@ module sch_list_engine
   logic [LIST_W-1:0]     follow_list;
   logic [SLOT_W-1:0]     follow_node;
 
-  assign may_issue = issue_allowed & ~hold_issue & follow_count <= 4'd2;
+  assign may_issue = issue_allowed & ~stall_issue & follow_count <= 4'd2;
 
   assign command_issue = command_valid & ~side_take;
-  assign take_follow   = issue_allowed & ~hold_issue & follow_ready;
+  assign take_follow   = issue_allowed & ~stall_issue & follow_ready;
   assign take_command  = may_issue & ~take_follow & command_issue;
   assign take_switch   = may_issue & ~take_follow & ~command_issue & switch_valid;
   assign take_grant    = may_issue & ~take_follow & ~command_issue & ~switch_valid & grant_valid;
   assign take_node     = may_issue & ~take_follow & ~command_issue & ~switch_valid & ~grant_valid & node_valid;
   assign take_dispatch = may_issue & ~take_follow & ~command_issue & ~switch_valid & ~grant_valid & ~node_valid
-                       & dispatch_valid & free_valid & ~dispatch_blocked;
+                       & dispatch_valid & free_valid & ~dispatch_blocked & ~walk_behind;
 
   assign follow_pop      = take_follow;
   assign command_accept  = take_command | side_take;
@@ -239,14 +259,16 @@ module sch_list_engine
   // the decision stage, when no older operation on the same entry is still in
   // the pipeline, so the state read here is the state that the decision stage
   // would see. This covers an entry in no list, a unicast entry at its list
-  // head, and an entry behind its list head while no operation on its list is
-  // in the pipeline. The last condition keeps a head change from marking the
-  // entry's node while the entry is being freed, which would leave the node
-  // found and never removed. A unicast head goes on as the removal of its list
+  // head, and an entry behind its list head while no operation that can move
+  // its list's head is in stage 4 or 5. The last condition keeps a head
+  // change from marking the entry's node while the entry is being freed,
+  // which would leave the node found and never removed. The release shows in
+  // the table two cycles after the take, so head changes from stage 3 on find
+  // the node finished. A unicast head goes on as the removal of its list
   // node. Any other command, and any failing check, is decided in stage 5 as
   // before.
   function automatic logic on_list(input operation_record_t record, input logic [LIST_W-1:0] list);
-    return record.valid & record.read_list & record.list == list;
+    return record.valid & record.read_list & record.list == list & record.kind != OP_DISPATCH;
   endfunction
 
   function automatic logic names_entry(input logic valid, input operation_t kind,
@@ -282,9 +304,7 @@ module sch_list_engine
                                | (early_entry.pending & ~early_entry.first)
                                | (~early_word_seen & ~early_entry.first))
                            & command_word.opcode == CMD_COMPLETE & ~early_hazard;
-  assign early_list_hazard = on_list(stage0, early_static.list) | on_list(stage1, early_static.list)
-                           | on_list(stage2, early_static.list) | on_list(stage3, early_static.list)
-                           | on_list(stage4, early_static.list) | on_list(stage5, early_static.list);
+  assign early_list_hazard = on_list(stage4, early_static.list) | on_list(stage5, early_static.list);
   assign early_unicast     = early_static.node == early_static.slot;
   assign early_behind      = early_entry.listed & ~early_entry.at_head & ~early_list_hazard;
   assign early_take        = take_command & early_good
@@ -396,13 +416,13 @@ module sch_list_engine
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       chosen_q.valid <= 1'b0;
-    end else if (!hold_issue) begin
+    end else if (!stall_issue) begin
       chosen_q.valid <= chosen.valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!hold_issue) begin
+    if (!stall_issue) begin
       chosen_q[$bits(chosen_t)-2:0] <= chosen[$bits(chosen_t)-2:0];
     end
   end
@@ -430,6 +450,7 @@ module sch_list_engine
     stage0.out_of_range = chosen_q.out_of_range;
     case (chosen_q.kind)
       OP_FOLLOW, OP_NODE: begin
+        stage0.walked    = chosen_q.kind == OP_FOLLOW;
         stage0.slot      = chosen_q.slot;
         stage0.node      = chosen_q.slot;
         stage0.list      = chosen_q.list;
@@ -490,19 +511,151 @@ module sch_list_engine
   end
 
   // ---------------------------------------------------------------------------
-  // Pipeline registers
+  // Issue hold
   // ---------------------------------------------------------------------------
-  // Two operations in a row on one list or one waiter queue are pulled a
-  // cycle apart, because the second resolves its reads in stage 4 while the
-  // first is still deciding in stage 5.
+  // Two operations in a row on one waiter queue are pulled a cycle apart,
+  // because the second resolves its reads in stage 4 while the first is
+  // still deciding in stage 5. Operations on one list follow each other
+  // back to back, the second taking its list and link words from the first.
   function automatic logic queue_operation(input operation_record_t record);
     return record.kind == OP_SWITCH || record.kind == OP_SWITCHIN || record.kind == OP_GRANT;
   endfunction
 
-  assign hold_issue = stage1.valid & stage2.valid
-                    & ((stage1.read_list & stage2.read_list & stage1.list == stage2.list)
-                       | (queue_operation(stage1) & queue_operation(stage2) & stage1.new_queue == stage2.new_queue));
+  assign hold_issue = stage1.valid & stage2.valid & queue_operation(stage1) & queue_operation(stage2)
+                    & stage1.new_queue == stage2.new_queue;
 
+  // ---------------------------------------------------------------------------
+  // Walk over finished nodes
+  // ---------------------------------------------------------------------------
+  // A removal that follows another one in stage 1 takes the next place for the
+  // node behind its own, guessed from the links of the last appends. The
+  // guess goes on past stage 4 only if the removal ahead of it finds that
+  // node finished and makes it the head. A removal in stage 4 with no guess
+  // behind it takes stage 1 for the next node itself, whose link is read
+  // there while the removal decides. A walk thus removes two nodes every four
+  // cycles, where the follow-up queue takes seven for one.
+  localparam int GUESS_DEPTH = 32;
+
+  logic [GUESS_DEPTH-1:0]             guess_valid;
+  logic [GUESS_DEPTH-1:0][SLOT_W-1:0] guess_node;
+  logic [GUESS_DEPTH-1:0][SLOT_W-1:0] guess_next;
+  logic [$clog2(GUESS_DEPTH)-1:0]     guess_write;
+  logic [SLOT_W-1:0]                  guess_key;
+  logic                               guess_hit;
+  logic                               guess_found;
+  logic                               walk_void;
+  logic                               walk_last;
+  logic [SLOT_W-1:0]                  guess_slot;
+  logic                               guess_inject;
+  logic                               guess_kept;
+  operation_record_t                  guess_record;
+  operation_record_t                  walk_record;
+  logic                               stage1_walk;
+  logic                               walk_push;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      guess_valid <= '0;
+      guess_write <= '0;
+    end else if (append && list_word.occupied) begin
+      guess_valid[guess_write] <= 1'b1;
+      guess_write              <= guess_write + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (append && list_word.occupied) begin
+      guess_node[guess_write] <= list_word.tail;
+      guess_next[guess_write] <= stage5.slot;
+    end
+  end
+
+  // A removal that was dropped, or that takes its list's last node, whose
+  // link word was never written, gives no next node to look up or read.
+  assign walk_void = stage1_walk & (~stage5.valid | walk_last);
+  assign guess_key = stage1_walk ? link_word.queue_link : stage1.node;
+
+  always_comb begin
+    guess_hit  = 1'b0;
+    guess_slot = '0;
+    for (int i = 0; i < GUESS_DEPTH; i++) begin
+      if (guess_valid[i] && guess_node[i] == guess_key) begin
+        guess_hit  = 1'b1;
+        guess_slot |= guess_next[i];
+      end
+    end
+  end
+
+  assign guess_found  = guess_hit & ~walk_void;
+  assign guess_want   = stage1.valid & stage1.kind == OP_FOLLOW & stage1.walked & ~stage1.guessed & ~walk_want;
+  assign guess_inject = guess_want & issue_allowed;
+  assign guess_kept   = stage4.valid & stage4.guessed & follow_push & link_word.queue_link == stage4.node;
+
+  always_comb begin
+    guess_record           = '0;
+    guess_record.valid     = guess_found;
+    guess_record.kind      = OP_FOLLOW;
+    guess_record.slot      = guess_slot;
+    guess_record.node      = guess_slot;
+    guess_record.list      = stage1.list;
+    guess_record.listed    = 1'b1;
+    guess_record.read_list = 1'b1;
+    guess_record.walked    = 1'b1;
+    guess_record.guessed   = 1'b1;
+  end
+
+  // A long walk whose next node is older than the appends kept here moves a
+  // node every four cycles, slower than dispatches can add them, and would
+  // fall ever further behind. Dispatches wait until the walk finds its nodes
+  // here again or ends.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_behind <= 1'b0;
+    end else if (guess_inject) begin
+      walk_behind <= ~guess_hit & ~walk_void & walk_run == 2'd3;
+    end else if (!walking) begin
+      walk_behind <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_run <= '0;
+    end else if (remove) begin
+      walk_run <= follow_push ? walk_run + 2'(walk_run != 2'd3) : 2'd0;
+    end
+  end
+
+  function automatic logic follow_operation(input operation_record_t record);
+    return record.valid & record.kind == OP_FOLLOW;
+  endfunction
+
+  assign walking = follow_operation(stage2) | follow_operation(stage3) | follow_operation(stage4)
+                 | follow_operation(stage5) | follow_ready;
+
+  assign follow_queued = follow_push & ~(stage1_walk & ~walk_void) & ~guess_kept;
+  assign walk_push     = follow_push & ~walk_void;
+  assign walk_want     = stage4.valid & stage4.kind == OP_FOLLOW & stage4.walked & ~stage4.chained
+                       & (~stage4.guessed | follow_operation(stage5)) & ~hold_issue;
+  assign walk_inject   = walk_want & issue_allowed;
+
+  // Issue stops for a place that a walk wants, from registers alone, and the
+  // place stays empty when the walk may not take it.
+  assign stall_issue   = hold_issue | walk_want | guess_want;
+
+  always_comb begin
+    walk_record           = '0;
+    walk_record.valid     = 1'b1;
+    walk_record.kind      = OP_FOLLOW;
+    walk_record.list      = stage4.list;
+    walk_record.listed    = 1'b1;
+    walk_record.read_list = 1'b1;
+    walk_record.walked    = 1'b1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pipeline registers
+  // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage1.valid <= 1'b0;
@@ -510,22 +663,35 @@ module sch_list_engine
       stage3.valid <= 1'b0;
       stage4.valid <= 1'b0;
       stage5.valid <= 1'b0;
+      stage1_walk  <= 1'b0;
     end else begin
       if (!hold_issue) begin
-        stage1.valid <= stage0.valid;
+        stage1.valid <= walk_inject | (guess_inject & guess_found) | (~walk_want & ~guess_want & stage0.valid);
+        stage1_walk  <= walk_inject;
       end
-      stage2.valid <= stage1.valid & ~hold_issue;
+      stage2.valid <= stage1.valid & ~hold_issue & (~stage1_walk | walk_push);
       stage3.valid <= stage2.valid;
       stage4.valid <= stage3.valid;
-      stage5.valid <= stage4.valid;
+      stage5.valid <= stage4.valid & (~stage4.guessed | guess_kept);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!hold_issue) begin
-      stage1[$bits(operation_record_t)-2:0] <= stage0[$bits(operation_record_t)-2:0];
+      if (walk_inject) begin
+        stage1[$bits(operation_record_t)-2:0] <= walk_record[$bits(operation_record_t)-2:0];
+      end else if (guess_inject) begin
+        stage1[$bits(operation_record_t)-2:0] <= guess_record[$bits(operation_record_t)-2:0];
+      end else begin
+        stage1[$bits(operation_record_t)-2:0] <= stage0[$bits(operation_record_t)-2:0];
+      end
     end
     stage2[$bits(operation_record_t)-2:0] <= stage1[$bits(operation_record_t)-2:0];
+    stage2.chained <= guess_inject & guess_found;
+    if (stage1_walk) begin
+      stage2.slot <= link_word.queue_link;
+      stage2.node <= link_word.queue_link;
+    end
     stage3[$bits(operation_record_t)-2:0] <= stage2[$bits(operation_record_t)-2:0];
     stage4[$bits(operation_record_t)-2:0] <= stage3[$bits(operation_record_t)-2:0];
     stage5[$bits(operation_record_t)-2:0] <= stage4[$bits(operation_record_t)-2:0];
@@ -564,6 +730,8 @@ module sch_list_engine
   logic [LIST_COPIES-1:0]             stage4_copy;
   logic [LIST_COPIES-1:0]             stage5_copy;
   logic                               stage1_cached;
+  logic [LIST_COPIES-1:0]             walk_copy;
+  logic [LIST_COPIES-1:0]             guess_copy;
   copy_word_t                         copy_read;
   logic                               copy_write;
   logic [LIST_COPIES-1:0]             copy_write_entry;
@@ -605,6 +773,8 @@ module sch_list_engine
   end
 
   assign allocate_match = copy_allocate & stage5.list == stage0.list;
+  assign walk_copy      = moved(stage4, copy_allocate, stage5.list) ? copy_victim : stage4_copy;
+  assign guess_copy     = moved(stage1, copy_allocate, stage5.list) ? copy_victim : stage1_copy;
   assign copy_lookup    = stage0.valid & stage0.read_list
                         ? (copy_match & ~copy_taken) | (allocate_match ? copy_victim : '0) : '0;
 
@@ -617,7 +787,13 @@ module sch_list_engine
       stage4_copy   <= '0;
       stage5_copy   <= '0;
     end else begin
-      if (!hold_issue) begin
+      if (!hold_issue && walk_inject) begin
+        stage1_copy   <= walk_copy;
+        stage1_cached <= |walk_copy;
+      end else if (!hold_issue && guess_inject) begin
+        stage1_copy   <= guess_copy;
+        stage1_cached <= |guess_copy;
+      end else if (!hold_issue) begin
         stage1_copy   <= copy_lookup;
         stage1_cached <= |copy_lookup;
       end else if (moved(stage1, copy_allocate, stage5.list)) begin
@@ -633,12 +809,9 @@ module sch_list_engine
       end
       stage3_copy <= moved(stage2, copy_allocate, stage5.list) ? copy_victim : stage2_copy;
       stage4_copy <= moved(stage3, copy_allocate, stage5.list) ? copy_victim : stage3_copy;
-      stage5_copy <= stage4_copy;
+      stage5_copy <= walk_copy;
     end
   end
-
-  assert property (@(posedge clk) disable iff (!rst_n) !moved(stage4, copy_allocate, stage5.list))
-    else $error("list operation in stage 4 behind a copy taken for its list");
 
   assert property (@(posedge clk) disable iff (!rst_n) copy_allocate |-> (copy_victim & ~copy_in_use) != '0)
     else $error("no free copy of a head and tail word");
@@ -670,13 +843,39 @@ module sch_list_engine
   end
 
   // resolved words, registered at the end of stage 4
-  queue_word_t list_word;
-  link_word_t  link_word;
-  queue_word_t atomic_word;
+  logic        list_forward;
+  logic        link_forward;
+  link_word_t  appended_link;
+
+  // An operation right behind one on its list takes the word that stage 5
+  // decides now, and the link that an append there writes to its node.
+  assign list_forward  = stage4.valid & stage4.read_list & stage5.valid & stage5.read_list
+                       & stage4.list == stage5.list;
+  assign link_forward  = list_forward & append & list_word.occupied & list_word.tail == stage4.node;
+
+  always_comb begin
+    appended_link            = '0;
+    appended_link.queue_link = stage5.slot;
+  end
+
+  // Whether stage 4 holds its list's last node, registered so that the link
+  // read of the next node depends on no compare. An operation off the copies
+  // and not forwarded counts as the last.
+  logic [SLOT_W-1:0] stage4_tail;
+
+  assign stage4_tail = list_forward ? (append ? stage5.slot : list_word.tail) : copy_read.tail;
 
   always_ff @(posedge clk) begin
-    list_word   <= |stage4_copy ? queue_word_t'({9'd0, copy_read}) : list_data;
-    link_word   <= link_data;
+    walk_last <= ~(list_forward | |stage4_copy) | stage4_tail == stage4.node;
+  end
+
+  always_ff @(posedge clk) begin
+    if (list_forward) begin
+      list_word <= decided_list_write_data;
+    end else begin
+      list_word <= |stage4_copy ? queue_word_t'({9'd0, copy_read}) : list_data;
+    end
+    link_word   <= link_forward ? appended_link : link_data;
     atomic_word <= atomic_data;
   end
 
@@ -687,14 +886,17 @@ module sch_list_engine
   // Reads, stage 1
   // ---------------------------------------------------------------------------
   always_comb begin
-    list_read         = stage1.valid & stage1.read_list & ~stage1_cached;
+    list_read         = stage1.valid & stage1.read_list & ~stage1_cached & ~stage1_walk;
     list_read_index   = stage1.list;
     atomic_read       = stage1.valid & (stage1.kind == OP_SWITCH || stage1.kind == OP_SWITCHIN
                                         || stage1.kind == OP_GRANT);
     atomic_read_index = stage1.new_queue;
-    link_read         = stage1.valid & ((stage1.kind == OP_GRANT) | (stage1.read_list & stage1.kind != OP_DISPATCH
-                                                                     & stage1.kind != OP_NODE));
+    link_read         = stage1.valid & ~walk_void
+                      & ((stage1.kind == OP_GRANT) | (stage1.read_list & stage1.kind != OP_DISPATCH & stage1.kind != OP_NODE));
     link_read_slot    = stage1.kind == OP_GRANT ? stage1.slot : stage1.node;
+    if (stage1_walk) begin
+      link_read_slot  = link_word.queue_link;
+    end
   end
 
   // other members of the node, compared in stage 4
@@ -722,7 +924,6 @@ module sch_list_engine
   // decided here goes to its copy, and the table gets the word of a copy
   // given up.
   logic                decided_list_write;
-  queue_word_t         decided_list_write_data;
   logic                flush;
   logic [LIST_W-1:0]   flush_list;
   copy_word_t          flush_word;
@@ -767,9 +968,6 @@ module sch_list_engine
   logic         switch_now;
   logic         leave_list;
   logic         unicast_node;
-  logic         remove;
-  logic         remove_last;
-  logic         append;
   logic         grant;
   logic         release_tag;
 
@@ -1036,11 +1234,11 @@ module sch_list_engine
   // A switch command that is not held back decides six cycles after it is taken, and one that finds
   // its entry at the head of its list, or in none, joins its waiter queue then.
   assign switch_decided = is_command & stage5.kind == OP_SWITCH;
-  assign issue_held     = hold_issue;
+  assign issue_held     = stall_issue;
 
   assert property (@(posedge clk) disable iff (!rst_n)
     $past(take_command && command_in_range && command_word.opcode == CMD_SWITCH, 6)
-    && !$past(hold_issue, 5) && !$past(hold_issue, 4) |-> switch_decided)
+    && !$past(stall_issue, 5) && !$past(stall_issue, 4) |-> switch_decided)
     else $error("switch command not decided five cycles after it was taken");
 
   assert property (@(posedge clk) disable iff (!rst_n)
