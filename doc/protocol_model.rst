@@ -176,7 +176,11 @@ Four units share the tables. Each takes the lock of its list or queue when
 it reads the head/tail word, so that updates of one list or queue are
 serialized, and releases it with its last write. The two list units search
 the copies one cycle before they read, as described in section 3.2. The
-stages are shown below.
+stages are shown below. The RTL serializes updates of one waiter queue in the
+same way, but issues updates of one list back to back, and the later one takes
+the head and tail word and the link that the earlier one decides. The model
+keeps the lock for lists, so that bypass is checked by the core tests
+(``onelist`` and the random tests), not by the model.
 
 .. list-table::
    :header-rows: 1
