@@ -162,8 +162,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # hold +8.0 ps in sign-off where the flow read +10.4 ps): input ports whose
 # capture registers sit on late leaves, and macro pins, whose clock
 # reconvergence credit differs. Repairing every end to a larger margin (the
-# run-25 trial at 16 ps) inserted 3,391 buffers and still left
-# u_tracker.g_port[5].arrival_good_q at +11.0 ps in the flow, because the
+# run-25 trial at 16 ps) inserted 3,391 buffers and still left a command
+# check register at +11.0 ps in the flow, because the
 # repair delays a whole net, and the last gate on that end also feeds a
 # setup-critical end. Here each end under the margin at FF gets one buffer
 # before the earliest gate input on its worst hold path that has the setup

@@ -10,7 +10,7 @@ module sch_command_tracker
 
   // command and work transfers at the pins
   input  logic [NUM_PORTS-1:0]                 pin_command,
-  input  logic [NUM_PORTS-1:0][47:0]           pin_command_data,
+  input  logic [NUM_PORTS-1:0]                 pin_command_bad,
   input  logic [NUM_PORTS-1:0]                 pin_work,
 
   // commands leaving the ports for the core
@@ -30,14 +30,13 @@ module sch_command_tracker
   // counts its own age, which stops at 255 and so keeps the order of commands
   // that wait longer, and leaves no subtraction on the way to the intake.
   //
-  // The transfers and the check result are registered at the pins, as in the
-  // port, and a command is recorded one cycle later with an age of 1. In that
+  // The transfers are registered at the pins, the check result is the port's
+  // own pin register, and a command is recorded one cycle later with an age
+  // of 1. In that
   // cycle an empty record shows the arriving command itself at age 0, so the
   // age seen by the intake is the same as if it had been recorded at the pins.
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
-    command_word_t   command;
     logic            arrival_q;
-    logic            arrival_good_q;
     logic            work_q;
     logic [5:0]      words_out;
     logic [1:0][7:0] command_age;
@@ -48,8 +47,6 @@ module sch_command_tracker
     logic            arrival_head;
 
     // pin registers
-    assign command = command_word_t'(pin_command_data[p]);
-
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         arrival_q <= 1'b0;
@@ -60,14 +57,8 @@ module sch_command_tracker
       end
     end
 
-    always_ff @(posedge clk) begin
-      arrival_good_q <= command_check(pin_command_data[p][43:0]) == command.check
-                      && (command.opcode == CMD_COMPLETE
-                          || (command.opcode == CMD_SWITCH && command.tag_type == TAG_ATOMIC));
-    end
-
     // records
-    assign command_write = arrival_q & arrival_good_q;
+    assign command_write = arrival_q & ~pin_command_bad[p];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

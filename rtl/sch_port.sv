@@ -29,6 +29,9 @@ module sch_port
   input  logic          command_ready,
   output command_word_t command_word,
 
+  // check result of the word in the pin register
+  output logic          arrival_bad,
+
   // error pulse
   output logic          command_error
 );
@@ -120,6 +123,8 @@ module sch_port
       arrival_q     <= pin_command;
     end
   end
+
+  assign arrival_bad = arrival_bad_q;
 
   // ---------------------------------------------------------------------------
   // Command queue

@@ -423,6 +423,7 @@ module tartu_sch
   logic [NUM_PORTS-1:0]       port_command_ready;
   command_word_t [NUM_PORTS-1:0] port_command_word;
   logic [NUM_PORTS-1:0]       command_error;
+  logic [NUM_PORTS-1:0]       arrival_bad;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     sch_port u_port (
@@ -443,6 +444,7 @@ module tartu_sch
       .command_valid (port_command_valid[p]),
       .command_ready (port_command_ready[p]),
       .command_word  (port_command_word[p]),
+      .arrival_bad   (arrival_bad[p]),
       .command_error (command_error[p])
     );
   end
@@ -544,7 +546,7 @@ module tartu_sch
     .clk              (clk),
     .rst_n            (port_rst_n),
     .pin_command      (pin_cmd_valid & pin_cmd_ready),
-    .pin_command_data (pin_cmd_data),
+    .pin_command_bad  (arrival_bad),
     .pin_work         (pin_work_valid & pin_work_ready),
     .command_take     (port_command_valid & port_command_ready),
     .head_age         (port_command_age),
