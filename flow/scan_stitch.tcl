@@ -19,6 +19,18 @@ foreach clock [get_clocks *] {
   }
 }
 
+# Flops behind one clock gate share its output net, and each other flop
+# stands alone.
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+      return [$net getName]
+    }
+  }
+  return [$inst getName]
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -30,7 +42,7 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   lappend flops [list $name [expr {([$box xMin] + [$box xMax]) / 2}] \
-                   [expr {([$box yMin] + [$box yMax]) / 2}] $domain($name)]
+                   [expr {([$box yMin] + [$box yMax]) / 2}] $domain($name) [clock_group $inst]]
 }
 
 # A synchronizer's first stage samples another clock, and no chain may end on
@@ -77,6 +89,26 @@ proc first_stage {name} {
 # -----------------------------------------------------------------------------
 # Chain order
 # -----------------------------------------------------------------------------
+# Along a half band the flops behind one gate follow one another, placed at
+# the mean x of the group, so that most shift paths join two flops on one
+# gated net. A shift path from a free flop into a gated one meets the gate's
+# delay as skew, and hold repair paid for it with a buffer chain on nearly
+# every such hop. The sorts are stable, so each group keeps its order by x.
+proc group_order {flops direction} {
+  foreach flop $flops {
+    dict lappend members [lindex $flop 4] [lindex $flop 1]
+  }
+  set keyed {}
+  foreach flop $flops {
+    set xs [dict get $members [lindex $flop 4]]
+    lappend keyed [list {*}$flop [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]]
+  }
+  set keyed [lsort -integer $direction -index 1 $keyed]
+  set keyed [lsort -index 4 $keyed]
+  set keyed [lsort -real $direction -index 5 $keyed]
+  return [lmap flop $keyed {lrange $flop 0 4}]
+}
+
 # Flops are cut into equal bands by height, one band a chain. Each chain runs
 # east along the lower half of its band and back west along the upper half, so
 # that both ends lie near the scan pins on the west edge. Clock domains follow
@@ -90,8 +122,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set band [lsort -integer -index 2 [lrange $flops $start [expr {$end - 1}]]]
   set half [expr {[llength $band] / 2}]
   set order [concat \
-    [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]] \
-    [lsort -integer -decreasing -index 1 [lrange $band $half end]]]
+    [group_order [lrange $band 0 [expr {$half - 1}]] -increasing] \
+    [group_order [lrange $band $half end] -decreasing]]
   # Within a chain each clock's flops form one run. The last flop of a run
   # feeds a lockup latch or scan_out, whose inputs no case analysis blocks,
   # so no run may end on a synchronizer's first stage: the last flop that is
