@@ -174,9 +174,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # run-18 sign-off with the largest difference seen (4.4 ps). The buffers are
 # named as hold buffers, so the hold-buffer share counts them.
 set pad_hold_margin  16.0
+set pad_port_offset  6.0
 set pad_setup_spare  45.0
 set pad_buffer_cell  BUFx2_ASAP7_75t_R
-set pad_passes       16
+set pad_passes       24
 
 proc pin_slack {pin check} {
   # Worst slack through the pin over the corners, in ps
@@ -204,15 +205,31 @@ proc pad_candidate {path_end spare} {
   return ""
 }
 
-proc pad_hold_ends {margin spare cell passes file} {
+# Ends reached from an input port are padded to a larger margin. Their input
+# delays count from a reference register that the constraints choose over the
+# corners loaded, and with both loaded here it is not the one that sign-off
+# chooses at FF alone: on the layout of commit af11208 the port ends read
+# 5.4 ps lower in a session of the FF corner alone than here.
+proc pad_hold_ends {margin port_offset spare cell passes file} {
   set report [open $file a]
   set added 0
   for {set pass 1} {$pass <= $passes} {incr pass} {
-    set ends [find_timing_paths -path_delay min -corner ff -slack_max $margin \
+    set ends [find_timing_paths -path_delay min -corner ff -slack_max [expr {$margin + $port_offset}] \
       -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-    if {![llength $ends]} break
     set done 0
     foreach path_end $ends {
+      set wanted $margin
+      foreach pin [lreverse [[$path_end path] pins]] {
+        if {![sta::is_clock $pin]} {
+          if {[$pin is_top_level_port]} {
+            set wanted [expr {$margin + $port_offset}]
+          }
+          break
+        }
+      }
+      if {[sta::time_sta_ui [$path_end slack]] >= $wanted} {
+        continue
+      }
       set end [get_full_name [[$path_end path] pin]]
       set pin [pad_candidate $path_end $spare]
       if {$pin eq ""} {
@@ -235,7 +252,8 @@ proc pad_hold_ends {margin spare cell passes file} {
 
 file delete $report_dir/eco_hold_pad.rpt
 global_route -start_incremental
-set padded [pad_hold_ends $pad_hold_margin $pad_setup_spare $pad_buffer_cell $pad_passes $report_dir/eco_hold_pad.rpt]
+set padded [pad_hold_ends $pad_hold_margin $pad_port_offset $pad_setup_spare $pad_buffer_cell $pad_passes \
+  $report_dir/eco_hold_pad.rpt]
 detailed_placement
 global_route -end_incremental
 if {$padded > 0} {
