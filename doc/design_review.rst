@@ -453,3 +453,101 @@ shown with a failing case.
      - None to the design. The unit bench of the SRAM wrappers requires a
        macro clock edge in every cycle of a BIST run.
      - ``sch_sram_gate_tb`` fails on that fault and passes on the design.
+
+7 Interface review of release 1.1
+=================================
+
+The interface and the RTL of the release 1.1 candidate were read against
+each other, and the findings below were each shown by a failing case at the
+pins. Each fix has a test that fails on the RTL before it. The runs record
+"repairs of six RTL defects and the TAP" gives the failure messages and the
+layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A multicast that waits for a port at limit 0 ignores a new word of
+       its group and keeps ingress held, and later replicates by the old
+       word.
+     - Serious
+     - A write of the word while the replicator waits makes it read the
+       word again, and the reservations of ports that left are returned.
+     - Core test ``rewrite``.
+   * - D2
+     - A dropped word that leaves in the cycle of another word's enqueue
+       hides one free slot until a core reset.
+     - Serious
+     - The ingress count takes each leave on its own.
+     - Core test ``dropfill``.
+   * - D3
+     - A stream of one tag delivers one entry every 5.1 cycles, and the list
+       head walks finished nodes one at a time.
+     - Serious
+     - Operations of one list issue back to back, and the walk removes two
+       nodes every four cycles with guessed next nodes.
+     - Core test ``onelist`` (3.44 cycles per enqueue and per first
+       delivery).
+   * - D4
+     - The delivery select takes the lowest handle first, so grants starve
+       behind untakeable deliveries and replicas of one port leave out of
+       append order. A delivery read gives way to every possible write of its
+       bank, and after a reset the slots fill one bank at a time.
+     - Serious
+     - Pending words of one port leave in age order, a word not taken is
+       passed over, reads give way only to a write of their bank, and new
+       slots step through the banks.
+     - Core tests ``grantwait``, ``grantorder`` and ``replicaorder``, and
+       the bench's bound on refused reads.
+   * - D5
+     - A held entry whose port is given limit 0 stops dispatch to every
+       port. The same holds for a group served by that port alone, and for a
+       cleared ATOMIC front of such a group. A direct word could pass an
+       older word of its port.
+     - Serious
+     - The held entry takes another port of its group, or else goes by the
+       limit of its choice. A cleared ATOMIC front without room gives up its
+       clearance. Direct words wait for the port's pending words.
+     - Core tests ``limitzero``, ``closedgroup`` and ``closedatomic``, and
+       the direct-word check in every core test.
+   * - D6
+     - A table write drops the staged high half of a group table read.
+     - Minor
+     - Only a low-half read loads the read stage.
+     - ``sch_registers_tb``.
+   * - D7
+     - The TAP has no output enable, so the chip cannot build an IEEE
+       1149.1 TDO pad from the block's pins.
+     - Serious
+     - Output ``tdo_en``, high in Shift-IR and Shift-DR and low under
+       ``trst_n``.
+     - ``sch_tap_tb`` and core test ``tap``.
+   * - D8
+     - The ``tms`` and ``tdi`` budgets count from the rising edge of
+       ``tck``, which gives the block 12 ns in place of 2 ns.
+     - Serious
+     - The budgets count from the falling edge in every mode.
+     - ``make check_tap_budgets`` and the sign-off constraint checks.
+   * - D9
+     - CI reads neither the router's violations nor unrouted nets, nor slack
+       after routing.
+     - Serious
+     - CI checks router violations, unrouted and open nets of the routed and
+       final layouts, and slack of the final layout in every mode at SS and
+       FF, each corner in a session of its own.
+     - ``check_routing_cases``, ``check_routing_layout_cases`` and
+       ``check_slack_cases``.
+
+Two layout findings came from the first layouts of these fixes (runs 31 and
+32). The command tracker repeated the port's command check, and the check's
+last gate drove registers in two units, which set the worst setup ends. Scan
+stitching joined free flip-flops to gated ones every few hops, and hold
+repair paid for each such shift path with buffers, 7,802 of 10,202 after the
+clock tree. The tracker now reads the port's register, and the stitch keeps
+each gate's flip-flops together.

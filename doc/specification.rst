@@ -437,8 +437,10 @@ state. The link memory needs no read-modify-write.
 
 Each link macro holds 2,048 slots. Its free list is threaded through its
 words and starts empty after a reset. The macro hands out its never-used slots
-from a counter before it takes returned slots from its list. At each
-allocation a pseudo-random bit chooses the list, and the other
+from a counter before it takes returned slots from its list. The counter's
+low bits give the slot's descriptor bank, so consecutive new slots fall in
+consecutive banks and the writes that follow a reset spread over all sixteen.
+At each allocation a pseudo-random bit chooses the list, and the other
 list is used when the chosen one is empty. Freed slots
 go to a small free-slot buffer of flip-flops and from there to the free list
 of their macro. The random choice keeps any traffic pattern from sorting its
@@ -1096,7 +1098,10 @@ reductions use the faster threshold voltages where they must. One key register
 serves both the grant test of the tag-switch engine and the dispatcher's check
 for an undelivered ATOMIC arrival, which take turns in alternate cycles when
 both ask. The entry selects (delivery, grant test and deferred switch) are
-priority encoders over the table with a registered result.
+priority encoders over the table with a registered result. The delivery
+select sees only the oldest pending word of each port, kept in a chain
+through the entries, and passes over a word that was chosen and not taken
+until no other word is left.
 
 The switch path runs through the head and tail banks and the link macros,
 which are 167 um tall. Every macro is read and written from registers placed

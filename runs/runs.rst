@@ -50,6 +50,11 @@ No.   Record                      RTL       Stage reached        WNS (ps)  TNS (
 27    clock_gating                fde0f9f   sign-off, partial    +11.4     0.0       15.9       226 trk   0    19,103      64.79%
 28    clock_gating                4a4f2e2   GDS, power           +10.3     0.0       15.9       45 trk    0    18,989      64.60%
 29    clock_gating                fed94dc   sign-off, pass       +10.3     0.0       15.9       45 trk    0    18,989      64.60%
+30    defect_repairs              4ab98b7   sign-off slack       +10.0     0.0       16.0       101 trk   0    19,032      64.67%
+31    defect_repairs              4eeb237   GDS                  +4.6      0.0       15.9       n/r       0    19,591      65.59%
+32    defect_repairs              759a65e   GDS                  +18.6     0.0       15.5       n/r       0    19,902      66.09%
+33    defect_repairs              af11208   GDS                  +15.0     0.0       15.8       n/r       0    19,558      65.53%
+34    defect_repairs              c4acbf7   GDS                  +15.0     0.0       16.0       255 trk   0    19,562      65.54%
 ====  ==========================  ========  ===================  ========  ========  =========  ========  ===  ==========  =====
 
 Run 2 gives the synthesis estimate of the miss, and its area is the
@@ -82,5 +87,11 @@ clock gates on register banks and macros, with its power and slack judged
 by the sign-off command alone. Run 28 also gates the banks that are reset
 ahead of their enable, and is the layout of the release 1.1 candidate. Run 29
 rebuilds that layout byte for byte from a clean checkout and passes the full
-sign-off, which recorded its figures; the release run of 1.1 is still to
-come.
+sign-off, which recorded its figures. Runs 30 to 34 lay out the repairs of
+six RTL defects and the TAP's output enable: run 30 before the list engine's
+and the dispatcher's second round, whose slack alone was judged by the
+sign-off command, run 31 with them, run 32 with the command tracker reading
+the port's check register, run 33 with scan chains that keep each gate's
+flops together, and run 34 with the ECO's port hold margin. The overflow of
+runs 31 to 33 was not recorded, since each run's reports replaced those of
+the one before.
