@@ -23,9 +23,8 @@ Every signal pin lies on the west, north or south edge. Ports 0 to 7 are on
 the north edge and ports 8 to 15 on the south edge, each in port order from
 west to east, so the clusters should be arranged in the same order. The west
 edge carries the other interfaces. The groups are listed below with the spans
-of the abstract of release 1.0 (run 26, commit a745c64), the same as those
-of run 20, measured from the south-west corner of the die. The abstract of the
-released block is the reference.
+of the abstract of run 35 (commit c4acbf7), measured from the south-west
+corner of the die. The abstract of the released block is the reference.
 
 .. list-table::
    :header-rows: 1
@@ -40,29 +39,29 @@ released block is the reference.
      - ``scan_mode``, ``scan_en``, ``scan_in[31:0]``, ``scan_out[31:0]``
      - West
      - M4
-     - y 29.2 to 44.8
+     - y 29.0 to 44.7
    * - Ingress
      - ``ing_valid``, ``ing_ready``, ``ing_data[79:0]``
      - West
      - M4
-     - y 89.8 to 109.2
+     - y 89.4 to 108.8
    * - Core clock and reset
      - ``clk``, ``rst_n``
      - West
      - M4
-     - y 134.8 to 135.1
+     - y 134.3 to 134.6
    * - APB
      - ``apb_clk``, ``apb_rst_n``, ``apb_paddr[11:0]``, ``apb_psel``,
        ``apb_penable``, ``apb_pwrite``, ``apb_pwdata[31:0]``,
        ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
      - West
      - M4
-     - y 161.0 to 180.7
+     - y 160.3 to 180.0
    * - TAP
      - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``
      - West
      - M4
-     - y 207.6 to 208.5
+     - y 207.0 to 208.2
    * - Port N, N = 0 to 7
      - ``portN_work_valid``, ``portN_work_ready``, ``portN_work_data[71:0]``,
        ``portN_cmd_valid``, ``portN_cmd_ready``, ``portN_cmd_data[47:0]``
@@ -231,7 +230,7 @@ mode are listed below.
      - 50 MHz
 
 In scan shift ``clk`` and ``apb_clk`` must come from one source, because
-four chains pass from one to the other through lockup latches (section 6.1). A BIST run is
+five chains pass from one to the other through lockup latches (section 6.1). A BIST run is
 started through the TAP, so no pin selects the memory BIST mode.
 
 3.2 Resets
@@ -426,24 +425,24 @@ the chains. In functional mode ``scan_mode`` and ``scan_en`` must be 0, and
 
 Every scan flip-flop has only an inverting output, so ``scan_out[i]`` shows
 the bit shifted in inverted when its chain holds an odd number of
-flip-flops. The chains of release 1.1 (run 28) are summarized below.
+flip-flops. The chains of run 35 are summarized below.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - Run 28
+     - Run 35
    * - Chain length
-     - 781 or 782 flip-flops, 25,001 in all
+     - 818 or 819 flip-flops, 26,203 in all
    * - Shift cycles per pattern
-     - 782, or 7.82 us at 100 MHz
+     - 819, or 8.19 us at 100 MHz
    * - Lockup latches
-     - One each on chains 18 to 21, where the chain passes from ``clk``
+     - One each on chains 19 to 23, where the chain passes from ``clk``
        to ``apb_clk``. Each latch is clocked by ``clk`` and open while it
        is low
    * - Clocks on the chains
-     - ``clk`` on every chain, and ``apb_clk`` at the end of chains 18 to 21
+     - ``clk`` on every chain, and ``apb_clk`` at the end of chains 19 to 23
    * - Clock gates
      - Test enable on ``scan_en`` at every gate, so the shift reaches every
        flip-flop behind a gate

@@ -1054,10 +1054,12 @@ table comes from ``make power_breakdown`` on the sign-off's power report.
 Every flip-flop except those of the TAP and the reset synchronizers is a scan
 flip-flop (SDFH, which has only a QN output). There are 32 chains, stitched by
 placement after the first global placement, whose lengths differ by at most
-one flip-flop. That keeps the longest chain within 5% of the shortest. The
-routed netlist of run 24 has 25,001 scan flip-flops in chains of 781 and 782,
-with 5 lockup latches (3 on run 21). The clock-gated layout of run 28 has 4. The first stages of the data synchronizers are kept
-off the chain ends. A DLLx1 lockup latch is placed wherever a chain passes
+one flip-flop. That keeps the longest chain within 5% of the shortest. Along
+each chain the flip-flops behind one clock gate follow one another, so that
+few shift paths cross from a free flip-flop into a gated one, where the
+gate's delay shows as skew. The layout of run 35 has 26,203 scan flip-flops
+in chains of 818 and 819, with 5 lockup latches. The first stages of the data
+synchronizers are kept off the chain ends. A DLLx1 lockup latch is placed wherever a chain passes
 from one clock to another. ``scan_en`` drives the test enable of every
 clock gate (section 5.3), so that shift clocks every flip-flop, and gets a
 buffer tree. Shift runs at 100 MHz with ``clk``
