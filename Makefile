@@ -341,7 +341,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 TEST_DIR       := build/test
 CORE_TESTS     := basic multicast hot latency collision atomicswitch fullport reserve onebank \
                   emptygroup backpressure reset burst sorted workload headrace grantwait grantorder replicaorder \
-                  limitzero dropfill tap rewrite closedgroup closedatomic onelist
+                  limitzero dropfill tap rewrite closedgroup closedatomic onelist roundrobin
 TEST_STEPS     := test_model test_units test_core test_bench
 
 .PHONY: test $(TEST_STEPS) model early ci signoff

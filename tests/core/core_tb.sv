@@ -190,6 +190,7 @@ module core_tb;
   int          last_replica [16];
   longint      first_delivery_cycle = -1;
   longint      last_delivery_cycle = 0;
+  int          delivery_port [int];
 
   // ===========================================================================
   // Ingress driver
@@ -406,6 +407,7 @@ module core_tb;
     end
     pin_work_cycle[id] = cycle;
     last_delivery_cycle = cycle;
+    delivery_port[id] = port;
     if (sent[id].multicast) begin
       if (id < last_replica[port]) begin
         fail($sformatf("replica of buffer %0d on port %0d after the replica of later buffer %0d",
@@ -623,6 +625,21 @@ module core_tb;
       stall_seen = 1'b1;
       fail($sformatf("no delivery for 1000 cycles with ports %04x closed, %0d in flight, %0d slots free",
                      port_closed, dut.used_count, dut.free_count));
+    end
+  end
+
+  // ===========================================================================
+  // Room on every port
+  // ===========================================================================
+  // A port without room may be passed over by right, so a check of port
+  // turns holds only while every port has room.
+  bit turn_check = 1'b0;
+  bit turn_room_lost = 1'b0;
+
+  always @(posedge clk) begin
+    if (turn_check && !turn_room_lost && dut.u_dispatch.port_room != 16'hFFFF) begin
+      turn_room_lost = 1'b1;
+      fail($sformatf("ports %04x without room while port turns are checked", ~dut.u_dispatch.port_room));
     end
   end
 
@@ -866,6 +883,33 @@ module core_tb;
         $display("ONELIST all slots free %0d cycles after the last COMPLETE", cycle - last_complete);
         if (dut.u_list.free_count != 13'd4096) fail("slots of finished nodes still in the list");
         drain(100000);
+      end
+      "roundrobin": begin
+        // One group open on every port, with holds long enough to fill the
+        // in-flight table, so that chosen entries wait before they leave.
+        // Every port keeps its room, so none may be passed over. Two choices
+        // in consecutive cycles can take one port, as each group's port is
+        // chosen a cycle ahead of the turn.
+        int previous;
+        int step;
+        hold_min = 200; hold_max = 300; switch_percent = 30; reswitch_percent = 0; tag_count = 16;
+        turn_check = 1'b1;
+        random_traffic(800, 50, 25, 0, 1);
+        drain(200000);
+        turn_check = 1'b0;
+        previous = -1;
+        foreach (sent[id]) begin
+          if (previous >= 0 && delivery_port.exists(id) && delivery_port.exists(previous)) begin
+            step = (delivery_port[id] - delivery_port[previous] + 16) % 16;
+            if (step > 1) begin
+              fail($sformatf("buffer %0d on port %0d after buffer %0d on port %0d, passing over port %0d with room",
+                             id, delivery_port[id], previous, delivery_port[previous],
+                             (delivery_port[previous] + 1) % 16));
+              break;
+            end
+          end
+          previous = id;
+        end
       end
       "fullport": begin
         for (int p = 0; p < 16; p++) set_port(p, p == 0 ? 16'hFFFF : 16'h0000, 4);
