@@ -310,6 +310,48 @@ the testbench of commit dc2e99b catches 29 of 30 over all modules and 20 of
        reads stale data from the macro.
      - Caught. Fail flag of macro 22.
 
+The mutant check of run 35 (commit c4acbf7) caught 93.3% of all mutants and
+85.0% of those in control logic with the design's bench alone, above the bars
+of 85% and 70%. Each survivor was written into a copy of the RTL by hand and
+run with the project's own benches, with the outcome listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 35 30
+
+   * - No.
+     - Mutant
+     - Test
+     - Outcome
+   * - 22
+     - ``tdo_en`` stuck at 1. The design's bench does not connect the pin.
+     - ``sch_tap_tb`` and core test ``tap``.
+     - Caught. ``tdo_en 1 tdo 0 in TAP reset``.
+   * - 27
+     - The take of the word ahead is always seen in the in-flight table's
+       per-port order, so a word loses its place behind another.
+     - Core tests ``sorted`` and ``grantorder``.
+     - Caught. ``grant of handle 3 on port 0 ahead of handle 4, switched
+       earlier into queue 1``.
+   * - 91
+     - A held entry takes its group's next port even while its own port has
+       room, so that port is passed over in the round robin.
+     - Core test ``roundrobin``, added for this mutant. One group on every
+       port, with holds of 200 to 300 cycles, and no port may be passed over
+       while it has room.
+     - Caught. ``buffer 8 on port 6 after buffer 7 on port 4, passing over
+       port 5 with room``.
+   * - 102
+     - Bit 0 of the walk throttle's count stuck at 0, so a long walk is never
+       throttled.
+     - Core test ``onelist``.
+     - Caught by its slot check (``slots of finished nodes still in the
+       list``). Its rate stays just within 4.0 cycles (3.999).
+   * - 108
+     - ``bist.active`` stuck at 0 in a macro gate's enable (finding G6).
+     - ``sch_sram_gate_tb``.
+     - Caught. ``0 macro clock edges, 1 expected``.
+
 5 Layout review
 ===============
 

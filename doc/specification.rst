@@ -42,7 +42,9 @@ through the steps below.
    queue of its group. Each of the 16 group queues is first in, first out.
 2. Dispatch. A port is chosen by round robin among the ports whose
    ``PORT_CONFIG.GROUP_MASK`` holds the group and whose outstanding count is
-   below ``PORT_CONFIG.LIMIT``. The entry takes an in-flight entry, whose
+   below ``PORT_CONFIG.LIMIT``. No such port is passed over, but two entries
+   chosen in consecutive cycles can go to the same port, since each group's
+   port is chosen a cycle ahead. The entry takes an in-flight entry, whose
    index is its handle, and is appended to the ordered list of its tag. There
    are 1,024 ordered lists, indexed by a 10-bit hash of the tag. An UNTAGGED
    entry joins no list. The descriptor is then read and delivered on the
