@@ -176,11 +176,11 @@ nearest the mean arrival, as listed below.
    :widths: 20 80
 
    * - Clock
-     - Reference register (run 29)
+     - Reference register (run 35)
    * - ``clk``
-     - ``u_inflight.slot[192]$_SDFFE_PP0P_``
+     - ``u_list.u_groups.memory_tail[216]$_DFFE_PP_``
    * - ``apb_clk``
-     - ``u_regs.u_bridge.rdata_q[0]$_DFFE_PP_``
+     - ``u_regs.u_bridge.address_q[10]$_DFFE_PP_``
    * - ``tck``
      - ``u_tap.g_fail_sync[0].u_fail_sync.first_stage$_DFF_P_``
 
@@ -414,8 +414,8 @@ allowance of section 5.2.
 The block has 32 scan chains from ``scan_in[i]`` to ``scan_out[i]``. The
 chip's test controller sets ``scan_mode`` = 1 for the whole test, and
 ``scan_en`` selects shift (1) or capture (0). From release 1.1 the block has
-2,354 clock gates (ICGx1 and its larger sizes, each an integrated latch and
-AND), 2,330 on register banks and one on each SRAM macro. The test enable of
+2,462 clock gates in run 35 (ICGx1 and its larger sizes, each an integrated
+latch and AND), 2,438 on register banks and one on each SRAM macro. The test enable of
 every gate is on ``scan_en``, so shift clocks every scan flip-flop. In capture
 each gate passes the clock under its functional enable, so a flip-flop behind
 a gate captures only where its enable is high, and the pattern generator must
@@ -642,12 +642,13 @@ from above.
 
 The kit has no LVS deck. The sign-off traced the GDS's metal and vias to the
 cells' pins and extracted no device. Its DRC deck ran on 128 of the die's 638
-windows, drawn at random. Its check of the netlist against the RTL rests 14
-of 78,159 compare points, bits of the list ports' occupancy counters, on
-20,000 random cycles instead of a proof (14 of 78,183 in run 29). The
-equivalence checks of the final
-netlist against the RTL (the sign-off's equiv and ``make equiv``) ended in a
-proof, with the scan controls held at 0.
+windows, drawn at random. Its check of the netlist against the RTL rests
+1,098 of 82,935 compare points on 20,000 random cycles instead of a proof in
+run 35 (14 of 78,183 in run 29). They are the write-buffer words and counts
+of the macros' ports, 48 bits of the dispatcher's work words and the work
+registers of the ports. The equivalence checks of the final netlist against
+the RTL (the sign-off's equiv and ``make equiv``) ended in a proof, with the
+scan controls held at 0, and that proof covers those points too.
 
 The views of release 1.0 come from run 26 (commit a745c64), whose release
 run passed sign-off. Run 29 (commit fed94dc) built the views of the release
