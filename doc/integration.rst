@@ -348,7 +348,7 @@ The sites lie at x = 17.18 + 50i um (i = 0 to 5) and y = 9.62 + 50j um
 i + j is even and VSS where it is odd, which gives 15 bumps of each net. A
 strap of each net passes within 3.2 um of every site in both directions.
 
-The sign-off IR analysis of run 29 (the layout of run 28, commit fed94dc)
+The sign-off IR analysis of run 35 (the layout of run 34, commit c4acbf7)
 fed each bump at one point, the crossing of its net's straps nearest the
 site, and gave the drops below. They rest on the macros' typical-only models
 and on the macro power stated in section 5.2, so they are estimates.
@@ -362,17 +362,17 @@ and on the macro power stated in section 5.2, so they are estimates.
      - VSS
      - Power
    * - Sustained workload
-     - 1.02%
-     - 1.05%
-     - 66.5 mW
+     - 0.99%
+     - 1.08%
+     - 67.4 mW
    * - Parallel BIST
-     - 1.37%
-     - 1.31%
-     - 103.1 mW
+     - 1.43%
+     - 1.36%
+     - 104.2 mW
 
 From release 1.1 the BIST run sets the peak, since clock gating took the
-workload's power from 149.9 to 66.5 mW while every macro is still clocked in
-every BIST cycle. At 1.25 times the worse case the block drops 1.71% on VDD,
+workload's power from 149.9 to 67.4 mW while every macro is still clocked in
+every BIST cycle. At 1.25 times the worse case the block drops 1.79% on VDD,
 against its 3%. Release 1.0 (run 26) dropped 1.86% and 1.84% in the workload
 case and 1.83% on both rails in BIST.
 
@@ -381,7 +381,7 @@ case and 1.83% on both rails in BIST.
 
 The sign-off power check gives the block's power on the sustained workload
 at the typical corner, split by part in the TARTU-SCH Specification, section
-7.3. The figures of run 29 are listed below. The macro figures are estimates
+7.3. The figures of run 35 are listed below. The macro figures are estimates
 on the kit's stand-in views, and the added load is the configuration's
 allowance of section 5.2.
 
@@ -393,17 +393,17 @@ allowance of section 5.2.
      - Workload (mW)
      - Parallel BIST (mW)
    * - Standard cells
-     - 33.07
-     - 29.98
+     - 34.06
+     - 30.99
    * - Macros, Liberty power
-     - 7.43
-     - 47.09
+     - 7.36
+     - 47.24
    * - Macros, added load
      - 26.00
      - 26.00
    * - Total
-     - 66.50
-     - 103.07
+     - 67.41
+     - 104.23
 
 6 Test access
 =============
@@ -612,8 +612,8 @@ its clock pins, which a timer adds only to a propagated clock. The chip must
 time the block's clocks as propagated, or the block's registers are timed as
 if clocked at the pin. On run 26 the insertion of ``clk`` at a sharp edge is
 251 to 281 ps at SS and 156 to 179 ps at FF. The clock gates of release 1.1
-deepen the tree: in run 29 the mean arrival of ``clk`` at the registers is
-288 ps at SS and 173 ps at FF (276 and 173 ps in run 26). The models leave out the driving
+deepen the tree: in run 35 the mean arrival of ``clk`` at the registers is
+285 ps at SS and 173 ps at FF (276 and 173 ps in run 26). The models leave out the driving
 cell, so the chip's own driver counts once. Their arcs cover the pins only,
 and the paths inside the block are timed by its own sign-off.
 
@@ -651,7 +651,7 @@ the RTL (the sign-off's equiv and ``make equiv``) ended in a proof, with the
 scan controls held at 0, and that proof covers those points too.
 
 The views of release 1.0 come from run 26 (commit a745c64), whose release
-run passed sign-off. Run 29 (commit fed94dc) built the views of the release
+run passed sign-off. Run 35 (commit c4acbf7) built the views of the release
 1.1 candidate, and its full sign-off passed; the release run of 1.1 has not
 been made, so the hand-off record still gives the set of release 1.0.
 

@@ -988,7 +988,8 @@ the power analysis and is not assumed here.
 
 The sign-off power check runs the workload on the final netlist at the
 typical corner. Its figure splits by cell as listed below, for release 1.0
-(run 26, no clock gate) and release 1.1 (run 28, the gated layout). The
+(run 26, no clock gate) and release 1.1 (run 35, the gated layout with the
+repairs). The
 macro rows are estimates, because the macros' views are the kit's stand-ins.
 The Liberty power of a macro is all clock-pin energy, so gating a macro's
 clock removes it in every idle cycle. The load that the sign-off configuration
@@ -1005,7 +1006,7 @@ in both.
      - Cells in 1.1
    * - Macros, Liberty power
      - 70.97
-     - 7.43
+     - 7.36
      - 24
    * - Macros, load added by the configuration
      - 26.00
@@ -1013,31 +1014,31 @@ in both.
      - 24
    * - Flip-flops and latches
      - 31.94
-     - 13.76
-     - 25,115
+     - 14.16
+     - 26,319
    * - Clock gates
      - 0
-     - 2.05
-     - 2,354
+     - 2.08
+     - 2,462
    * - Clock tree buffers and inverters
      - 12.33
-     - 8.94
-     - 760
+     - 9.33
+     - 711
    * - Other buffers and inverters
      - 6.40
-     - 6.09
-     - 45,253
+     - 6.21
+     - 43,629
    * - Other logic
      - 2.24
-     - 2.22
-     - 45,016
+     - 2.27
+     - 48,819
    * - Standard cells
      - 52.91
-     - 33.07
-     - 118,498
+     - 34.06
+     - 121,940
    * - Total
      - 149.87
-     - 66.50
+     - 67.41
      -
 
 The standard cells must draw at most 35.0 mW on the workload, one third

@@ -110,4 +110,59 @@ and 34 at SS alone read -1.0 ps and +16.4 ps.
 =========================
 
 Run 35 is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit
-c4acbf7 with an empty build folder.
+c4acbf7 with an empty build folder, from 12:27 to 16:04 (12,755 s). The
+layout came out byte for byte as run 34 (final database md5
+729f36ad980d560b7ffddd126f34f3eb). The sign-off command ran three
+constraint audits at a time and the shift mode's after them. Every step of
+the target ended with exit 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS tartu_sch-workload: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   pass  VDD    1.787% at 1.25 times the bist case (1.430%), at most 3%
+   pass  VSS    1.705% at 1.25 times the bist case (1.364%), at most 3%
+   pass  standard cells 34.06 mW, at most 35 mW
+   SCAN PASS: 32 chains of 818 to 819 flops, 4133 bits checked
+   BIST PASS: DONE, 24 of 24 macros pass
+   equiv: exit 0 after 42 s
+
+Its figures beside those of run 29, the clock-gated layout before the
+repairs, are listed below.
+
+==================================  ==================  ==================
+Figure                              Run 29              Run 35
+==================================  ==================  ==================
+Setup, worst of all modes (SS)      +12.5 ps            +9.8 ps
+Hold, worst of all modes (FF)       +10.7 ps            +12.2 ps
+Clock-pin slew at TT                35.3 ps             34.8 ps
+Port registers from the mean        16.4 ps             23.8 ps
+Mean ``clk`` arrival at SS          288 ps              285 ps
+Power on the workload               66.50 mW            67.41 mW
+Standard cells on the workload      33.07 mW            34.06 mW
+Power in BIST                       103.07 mW           104.23 mW
+IR drop at 1.25 times the peak      1.71% (BIST)        1.79% (BIST)
+Synthesized cells                   90,943              98,977
+Timed endpoints                     220,539             230,599
+Excepted endpoints                  28,030              28,786
+Utilization                         64.60%              65.54%
+Hold buffers, share of cell area    6.35%               4.92%
+Mutants, all and control            100%, 95%           93.3%, 85.0%
+RTL check points on random cycles   14 of 78,183        1,098 of 82,935
+==================================  ==================  ==================
+
+The worst setup end is still a command check register at the port pins,
+``g_port[3].u_port.arrival_bad_q`` from ``port3_cmd_data[5]``, at +9.8 ps,
+0.2 ps under the +10 ps that release 1.1 asks. The flow read setup +15.0 ps
+after the ECO with both corners loaded and +16.4 ps at SS alone, so sign-off
+read this port end 5 to 7 ps lower than the flow, where run 30 read its ends
+11 ps higher. The cause of that difference is not yet found. Hold at FF rose with the ECO's
+port margin to +12.2 ps, now on a descriptor macro's address pin, and the
+hold buffers fell by a fifth with the chain order. The mutant check's share fell with the
+new logic, and each survivor is caught by the project's own benches (design
+review, section 4). The RTL check's random compare points grew to 1,098,
+the write-buffer words of the macros' ports, 48 bits of the dispatcher's
+work words and the ports' work registers, and the equivalence proof covers
+them.
+
+Not run: the release run of 1.1.

@@ -11,9 +11,9 @@ BIST behind an IEEE 1149.1 TAP.
 
 ![Routed layout with cells coloured by unit](doc/images/layout.png)
 
-The picture shows the routed layout of run 28, the clock-gated layout of the
-release 1.1 candidate (`make layout_picture`), without its wiring and supply
-grid. Work enters at the ingress pins on the west edge, beside the group table, and
+The picture shows the routed layout of run 34, the layout of the release 1.1
+candidate with the repairs of six RTL defects and the TAP's output enable
+(`make layout_picture`), without its wiring and supply grid. Work enters at the ingress pins on the west edge, beside the group table, and
 leaves through the port pins along the north and south edges. The descriptor
 banks stand in four columns at the east edge, with the link macros, the head
 and tail column and the atomic-queue macro west of them. Standard cells are
@@ -31,72 +31,91 @@ an empty build folder. Rebuilding a release means checking out its commit.
 | Release | Commit | Run | Date | Verdict |
 |---|---|---|---|---|
 | 1.0 | a745c64 | 26 | 2026-12-25 | SIGNOFF PASS under the release bars, every own check passed |
-| 1.1 | not yet released | 29 (full sign-off, not the release run) | 2026-12-26 | SIGNOFF PASS in the full sign-off, every own check passed; the release run has not been made |
+| 1.1 | not yet released | 35 (full sign-off of commit c4acbf7, not the release run) | 2026-12-26 | SIGNOFF PASS in the full sign-off, every own check passed; setup +9.8 ps misses the release's +10 ps; the release run has not been made |
 
 ## Targets
 
 Release 1.1 adds clock gates to the register banks and the SRAM macros, to
-cut the power of release 1.0. Its layout is run 28. Run 29 is the full
-sign-off of that layout from a clean checkout of commit fed94dc with an empty
+cut the power of release 1.0, and repairs six RTL defects, the TAP's output
+enable and its input budgets. Its layout is run 34. Run 35 is the full
+sign-off of that layout from a clean checkout of commit c4acbf7 with an empty
 build folder (`make signoff SIGNOFF_FLAGS=--record`, which also wrote
 `runs/signoff.csv`). It is not the release run: that run, under the release
 bars and against the record of its own layout, has not been made yet. The
-targets of the specification and of release 1.1 are compared with run 29
+targets of the specification and of release 1.1 are compared with run 35
 below.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Setup, all modes, SS/TT/FF | no negative slack; at least +10 ps for release 1.1, gating checks included | worst +12.5 ps (func, capture, mbist at SS, `u_tracker.g_port[7].arrival_good_q`), 84 of 84 items | sign-off slack, run 29 | met |
-| Hold, all modes, SS/TT/FF | no negative slack; at least +10 ps for release 1.1 | worst +10.7 ps (FF, `g_port[8].u_port.arrival_q[25]`) | sign-off slack, run 29 | met |
-| Standard-cell power on the workload | at most 35.0 mW (release 1.1) | 33.07 mW (52.91 mW in release 1.0) | sign-off power check split by `make power_breakdown`, run 29 | met |
-| Total power on the workload | reported with the macros apart | 66.50 mW: macros 7.43 mW of Liberty power and 26.00 mW of added load, standard cells 33.07 mW (149.87 mW in release 1.0) | sign-off power check, run 29 | reported |
-| DRC, LVS, electrical, gate simulation | pass | 3 of 3, 7 of 7, 25 of 25, 24 of 24 | sign-off, run 29 | met |
-| Routing | pass | 6 of 6 items, no router violation | sign-off routing, run 29 | met |
-| Crossings | pass | 17 of 17 items | sign-off, run 29 | met |
-| Clocks, SDC, constraint coverage, exceptions | pass | 44 of 44, 40 of 40, 33 of 33, 3 of 3; clock-pin slew 35.3 ps at TT (limit 60), port registers within 16.4 ps of the mean | sign-off, run 29 | met |
-| Static IR at 1.25 times peak | at most 3% per rail (2.4% before scaling) | workload VDD 1.02%, VSS 1.05% (66.5 mW); BIST VDD 1.37%, VSS 1.31% (103.1 mW); VDD 1.71%, VSS 1.63% at 1.25 times the BIST case | sign-off IR check and `check_ir`, run 29, 15 VDD and 15 VSS bumps on one 50 um checkerboard | met |
-| SLVT share of cells | at most 35% | 12.3% | `check_slvt`, run 29 | met |
-| Hold buffers | under 7% of cell area | 6.35% (14,458 cells) | `check_hold_buffers`, run 29 | met |
-| Longest scan chain over the shortest | within 5% | 782 against 781 flops (0.13%), 32 chains, 4 lockup latches | `check_chain_balance`, run 29 | met |
-| Utilization | at most 66% | 64.60% | `check_utilization`, run 29 | met |
-| Scan shift through every chain | pass | 32 chains, 4,151 bits; the netlist with one gate's test enable cut fails | `scan_shift`, `scan_shift_cases`, run 29 | met |
-| No control output unknown after reset | pass | known for 2,500 cycles | `reset_sim`, run 29 | met |
-| BIST on the final netlist | 24 of 24 pass, forced fault flagged | pass, and the forced link-macro bit flags its macro alone | `bist_sim`, `bist_sim_cases`, run 29 | met |
-| BIST length | at most 21,000 cycles | 20,488 cycles | `+test=bist`, run 29 | met |
-| Enqueue and dequeue rate | one each every 4 cycles | 3.303 and 3.873 cycles, as in release 1.0 | sign-off bench, run 29 | met |
-| Hold ratio of the workload | 3.5 to 3.8 | 3.557, as in release 1.0 | sign-off bench, run 29 | met |
-| One-bank list stream | one entry every 4 cycles | 3.493 cycles per enqueue on one link macro; 3.106 to 3.235 cycles per first delivery on each head and tail bank | `+test=link_macro`, run 29 | met |
-| Coverage | 90% of lines and branches | 99.6% and 99.2% by the design's own bench | sign-off coverage, run 29 | met |
-| Mutants | 26 of 30, 14 of 20 control | 100% of all, 95% of control (survivor 106, see the design review's G6) | sign-off mutants, run 29 | met |
-| Cells | planned 109,616 (first estimate about 82,000), size check at most 1.5 times the limits' 164,000 | 90,943 synthesized with the 24 macros (25,111 registers, 2,330 clock gates); 90,919 in the size check | synthesis and sign-off size check, run 29 | met |
-| Equivalence of the final netlist | proved | equivalent (6 of 6), gates as enables | sign-off equiv, `make equiv`, run 29 | met |
+| Setup, all modes, SS/TT/FF | no negative slack; at least +10 ps for release 1.1, gating checks included | worst +9.8 ps (func, capture and mbist at SS, `port3_cmd_data[5]` to `g_port[3].u_port.arrival_bad_q`), 84 of 84 items | sign-off slack, run 35 | no negative slack met; the release's +10 ps missed by 0.2 ps |
+| Hold, all modes, SS/TT/FF | no negative slack; at least +10 ps for release 1.1 | worst +12.2 ps (FF, `u_desc.g_bank[1].u_macro.address_q[5]` to its macro's address pin) | sign-off slack, run 35 | met |
+| Standard-cell power on the workload | at most 35.0 mW (release 1.1) | 34.06 mW (52.91 mW in release 1.0) | sign-off power check split by `make power_breakdown`, run 35 | met |
+| Total power on the workload | reported with the macros apart | 67.41 mW: macros 7.36 mW of Liberty power and 26.00 mW of added load, standard cells 34.06 mW (149.87 mW in release 1.0) | sign-off power check, run 35 | reported |
+| DRC, LVS, electrical, gate simulation | pass | 3 of 3, 7 of 7, 25 of 25, 24 of 24 | sign-off, run 35 | met |
+| Routing | pass | 6 of 6 items; no router violation, and 0 unrouted and 0 open of 124,476 signal nets in the final layout | sign-off routing, run 35; `check_routing` | met |
+| Crossings | pass | 17 of 17 items | sign-off, run 35 | met |
+| Clocks, SDC, constraint coverage, exceptions | pass | 44 of 44, 40 of 40, 33 of 33, 3 of 3; clock-pin slew 34.8 ps at TT (limit 60), port registers within 23.8 ps of the mean (limit 47.6); 230,599 timed endpoints, 28,786 under 31 exceptions | sign-off, run 35 | met |
+| TAP budgets | `tms` and `tdi` 8 ns from the falling `tck` edge, `tdo` and `tdo_en` 8 ns to the rising edge | every mode as stated | `check_tap_budgets` and the sign-off SDC check, run 35 | met |
+| Static IR at 1.25 times peak | at most 3% per rail (2.4% before scaling) | workload VDD 0.99%, VSS 1.08% (67.41 mW); BIST VDD 1.43%, VSS 1.36% (104.2 mW); VDD 1.79%, VSS 1.71% at 1.25 times the BIST case | sign-off IR check and `check_ir`, run 35, 15 VDD and 15 VSS bumps on one 50 um checkerboard | met |
+| SLVT share of cells | at most 35% | 10.0% | `check_slvt`, run 35 | met |
+| Hold buffers | under 7% of cell area | 4.92% (11,228 cells) | `check_hold_buffers`, run 35 | met |
+| Longest scan chain over the shortest | within 5% | 819 against 818 flops (0.12%), 32 chains, 5 lockup latches | `check_chain_balance`, run 35 | met |
+| Utilization | at most 66% | 65.54% | `check_utilization`, run 35 | met |
+| Scan shift through every chain | pass | 32 chains, 4,133 bits; the netlist with one gate's test enable cut fails | `scan_shift`, `scan_shift_cases`, run 35 | met |
+| No control output unknown after reset | pass | known for 2,500 cycles | `reset_sim`, run 35 | met |
+| BIST on the final netlist | 24 of 24 pass, forced fault flagged | pass, and the forced link-macro bit flags its macro alone | `bist_sim`, `bist_sim_cases`, run 35 | met |
+| BIST length | at most 21,000 cycles | 20,488 cycles | `+test=bist`, run 35 | met |
+| Enqueue and dequeue rate | one each every 4 cycles | 3.213 and 3.865 cycles | sign-off bench, run 35 | met |
+| Hold ratio of the workload | 3.5 to 3.8 | 3.564 | sign-off bench, run 35 | met |
+| One-bank list stream | one entry every 4 cycles | 3.203 cycles per enqueue on one link macro; 3.138 to 3.216 cycles per first delivery on each head and tail bank | `+test=link_macro`, run 35 | met |
+| One-list stream (one tag, one group, holds of 40 to 80 cycles) | one entry every 4 cycles | 3.338 cycles per enqueue and per first delivery; every slot free 11 cycles after the last COMPLETE | core test `onelist`, commit c4acbf7 | met |
+| Coverage | 90% of lines and branches | 98.6% and 97.5% by the design's own bench | sign-off coverage, run 35 | met |
+| Mutants | 26 of 30, 14 of 20 control | 93.3% of all, 85.0% of control; each of the five survivors is caught by the project's own benches (design review, section 4) | sign-off mutants, run 35 | met |
+| Cells | planned 109,616 (first estimate about 82,000), size check at most 1.5 times the limits' 164,000 | 98,977 synthesized with the 24 macros (26,314 registers, 2,438 clock gates) | synthesis and sign-off size check, run 35 | met |
+| Equivalence of the final netlist | proved | equivalent (6 of 6), gates as enables | sign-off equiv, `make equiv`, run 35 | met |
 
 ## Release 1.1 candidate
 
 - **Change.** Synthesis infers clock gates (ICGx1) for every register bank
-  of at least eight bits that shares an enable, 2,330 gates over 17,631 of
-  the 25,111 registers, and each SRAM wrapper clocks its macro through its own
+  of at least eight bits that shares an enable, 2,438 gates over 18,466 of
+  the 26,314 registers, and each SRAM wrapper clocks its macro through its own
   gate, open in accessing cycles and through BIST. The gates' test enables
   are on `scan_en`. The outline, floorplan and macro placement are those of
   release 1.0. The TARTU-SCH Specification, sections 5.3 and 7.3, gives the
   gating, its minimum width and the power by part.
-- **Power.** The workload draws 66.50 mW in sign-off, against 149.87 mW in
-  release 1.0. The standard cells draw 33.07 mW (52.91 mW), within the
-  35.0 mW target, and the macros' Liberty power falls from 70.97 to 7.43 mW.
-  The macros' added load of 26.00 mW does not depend on activity. The
-  runs record "clock gating for release 1.1" gives both attempts and the
+- **Repairs.** Six defects of the scheduling core are mended, each with a
+  core or unit test that failed before (design review, section 7): a
+  multicast follows a rewritten group word, each ingress leave is counted,
+  one list streams at one entry every 3.3 cycles, the words of one port leave
+  in age order, a closed port no longer stops dispatch to the others, and a
+  table write keeps the staged high half. The TAP has an output enable,
+  `tdo_en`, and `tms` and `tdi` are budgeted from the falling edge of `tck`.
+  CI now fails on router violations, unrouted or open nets and negative
+  slack of the routed layout. The runs record "repairs of six RTL defects
+  and the TAP" gives the layouts and their fixes.
+- **Power.** The workload draws 67.41 mW in sign-off, against 149.87 mW
+  in release 1.0. The standard cells draw 34.06 mW (52.91 mW), within
+  the 35.0 mW target, and the macros' Liberty power is 7.36 mW (70.97 mW).
+  The macros' added load of 26.00 mW does not depend on activity. The runs
+  record "clock gating for release 1.1" gives both gating attempts and the
   table by part.
-- **Open.** The release run of the candidate. The known limits of release
-  1.0 stand (TARTU-SCH Integration Notes, section 8). One control mutant
-  survives in the design's own bench (mutant 106, the BIST term of a macro
-  gate's enable), above the mutant bar, and the unit bench of the SRAM
-  wrappers fails on it (`doc/design_review.rst`, G6). Sign-off hold is
-  +10.7 ps, 0.7 ps over the +10 ps asked, on input-port capture registers
-  behind gates.
-- **Rebuild.** `make views` in a clean checkout rebuilds the layout of run 28
-  byte for byte (final database md5 fca2aa2d7cd12f394e258ae3995d31bb), and
-  `make signoff SIGNOFF_FLAGS=--release` runs the release run against the
-  record of run 29.
+- **Open.** Sign-off setup is +9.8 ps on the command check path from
+  `port3_cmd_data[5]` to `g_port[3].u_port.arrival_bad_q`, 0.2 ps under the
+  +10 ps that release 1.1 asks. The flow read +16.4 ps at SS alone, so
+  sign-off reads this port end 6.6 ps lower than the flow, and the cause is
+  not yet found. The release run of the candidate is not made. The known limits of release
+  1.0 stand (TARTU-SCH Integration Notes, section 8). The sign-off's check of
+  the netlist against the RTL rests 1,098 of 82,935 compare points on random
+  cycles (14 in run 29), which the equivalence proof covers. The CI's routed
+  slack check times only the final layout: the routed database ahead of the
+  ECO is left to the ECO stage, which repairs its last violations
+  (`make routed_timing` reports it). No ECO script or patch of an earlier
+  layout is kept, since each layout was rebuilt from its commit.
+- **Rebuild.** `make views` in a clean checkout of c4acbf7 rebuilds the
+  layout of run 34 byte for byte (final database md5
+  729f36ad980d560b7ffddd126f34f3eb), and `make signoff
+  SIGNOFF_FLAGS=--release` runs the release run against the record of
+  run 35.
 
 ## Release 1.0
 
@@ -135,29 +154,29 @@ Release 1.0 is the layout of run 26, commit a745c64.
 
 ## Status
 
-Run 29 started at 23:47 and gave its verdict at 02:46. The sign-off command
-ran three constraint audits at a time, about 72 minutes each, and the capture
-mode's after them, although twelve slots were open. Its layout is run 28,
-rebuilt byte for byte from the clean checkout. Release 1.1 is not released:
-its release run (`make signoff SIGNOFF_FLAGS=--release` in a clean checkout
-of the commit that holds run 29's record, about three hours) is the next
-step, and the README's release table names its commit once it has passed.
+Run 35 started at 12:27 and gave its verdict at 16:04. The sign-off
+command ran three constraint audits at a time, about 85 minutes each,
+and the shift mode's after them, although twelve slots were open. Its layout
+is run 34, rebuilt byte for byte from the clean checkout. Release 1.1 is not
+released: its release run (`make signoff SIGNOFF_FLAGS=--release` in a clean
+checkout of the commit that holds run 35's record, about three and a half hours) is the
+next step, and the README's release table names its commit once it has
+passed.
 
-The RTL changed after the freeze of release 1.0 in the three SRAM wrappers
-alone, whose macros now take a gated clock. The register gates are inferred
-by synthesis from the enables in the RTL, with synthesis constraints of
-their own (`sdc/tartu_sch_synth.sdc`). The power report of release 1.0 is
-the reason for the change: 44 mW of its 52.9 mW of standard-cell power went
-to registers and their clock tree, in a workload where an entry arrives and
-leaves only every 3 to 4 cycles. The outline stays frozen with the RTL: die
-284.364 by 219.240 um, core 282.204 by 217.080 um (61,261 um2, 1.30:1), and
-release 1.1 fills 64.60% of it.
+Since release 1.0 the RTL changed in the three SRAM wrappers, whose macros
+take a gated clock, and in the repairs of release 1.1: the replicator, the
+in-flight table, the dispatcher, the list engine, the free-slot lists, the
+descriptor store, the command tracker, the register block, the TAP and the
+top level. The register gates are inferred by synthesis from the enables in
+the RTL, with synthesis constraints of their own (`sdc/tartu_sch_synth.sdc`).
+The outline stays frozen: die 284.364 by 219.240 um, core 282.204 by
+217.080 um (61,261 um2, 1.30:1), and run 34 fills 65.54% of it.
 
 Open items of the sign-off command stand in `signoff/pending`, each with its
 figure and reason; the list is empty. The design reviews and their findings,
-the clock gating review (G1 to G6) among them, are in
-`doc/design_review.rst`, and each layout run that decided something has a
-record in `runs/`.
+the clock gating review (G1 to G6) and the interface review (D1 to D9) among
+them, are in `doc/design_review.rst`, and each layout run that decided
+something has a record in `runs/`.
 
 ## Using the repository
 
@@ -174,7 +193,7 @@ which one runs each step. Make `build/` a link to a folder with room (about
 | `make flow` | Synthesis and layout through detailed placement, with a timing report |
 | `make gds` | The layout through clock tree, routing, ECO repair and fill to the merged GDS |
 | `make views` | The hand-off set in `build/handoff/`: GDS, LEF, Liberty for SS and FF, a stand-alone SDC for each mode, netlist, SPEF at both corners, chain descriptions, scan and BIST results, read-back checks and a manifest (`runs/handoff.rst`) |
-| `make ci` | `make test`, coverage and mutants, and beside them the layout to GDS with the early sign-off, then the checks of the final layout, the netlist simulations and the equivalence proof (14 minutes, 819 s, exit 0, in a clean clone of commit 38ace3e with an empty HOME, beside one single-threaded constraint audit of run 29; 32 minutes before the two lines ran side by side) |
+| `make ci` | `make test`, coverage and mutants, and beside them the layout to GDS with the early sign-off and the TAP budgets, then router violations and unrouted and open nets of the routed and final layouts, slack of the final layout in every mode at SS and FF, the checks of the final layout, the netlist simulations and the equivalence proof (23 minutes, 1,401 s, exit 0, in a clean clone of commit 0498d64 with an empty HOME, beside the layout and sign-off of run 35) |
 | `make signoff` | The layout and views, then the whole sign-off configuration with the BIST case of the power and IR checks and the own checks beside it, then the scaled IR check and the power split with its standard-cell limit; fails if any step fails (`SIGNOFF_FLAGS=--record` records the figures, `--release` applies the release bars) |
 | `make model` | Protocol models (Murphi, checked with Rumur), outside CI |
 
@@ -194,5 +213,5 @@ no slew limit on clock paths, so no clock-slew check of its own is run.
 - `doc/constraints.rst`: constraints by mode and their exceptions
 - `doc/design_review.rst`: findings of the design reviews and their tests
 - `doc/protocol_model.rst`: the protocol models and their findings
-- `runs/`: the table of layout runs and a record of each run that decided something; `runs/handoff.rst` records the hand-off set of release 1.0, and `runs/clock_gating.rst` the work of release 1.1
-- `runs/signoff.csv`: main figures written by the sign-off command (`make signoff SIGNOFF_FLAGS=--record`, run 29, the clock-gated layout), which its record check compares with each run
+- `runs/`: the table of layout runs and a record of each run that decided something; `runs/handoff.rst` records the hand-off set of release 1.0, `runs/clock_gating.rst` the clock gating of release 1.1, and `runs/defect_repairs.rst` its repairs of six RTL defects and the TAP
+- `runs/signoff.csv`: main figures written by the sign-off command (`make signoff SIGNOFF_FLAGS=--record`, run 35), which its record check compares with each run
