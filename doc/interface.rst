@@ -370,8 +370,10 @@ entry or resource.
    * - Multicast and unicast of one tag
      - Their order is free (section 6.1).
    * - Two waiters on tags that share a waiter queue
-     - Grants stay in queue order, so a waiter can wait behind one for
-       another tag.
+     - Grants are made in queue order, so a waiter can wait behind one for
+       another tag. Each grant word then waits behind the older words of its
+       port, so grants to different ports can be presented out of queue
+       order.
    * - APB write of ``PORT_CONFIG`` and dispatch
      - A dispatch decided before the write's response uses the old value,
        even if the entry leaves later. This happens when the entry waits for
