@@ -69,6 +69,12 @@ if {$step eq "wiring"} {
 if {$step eq "timing"} {
   set mode $::env(ROUTED_MODE)
   set ::clock_tree_built 1
+
+  # The port budgets take their reference register at the mean clock arrival
+  # when the SDC is read, so the parasitics are read first. Read after it, the
+  # reference came 6 ps early and port setup read 6 ps high. The second read
+  # annotates the SDC's output loads.
+  read_spef $::env(ROUTED_SPEF)
   read_sdc sdc/${design_name}_$mode.sdc
   set_propagated_clock [all_clocks]
   read_spef $::env(ROUTED_SPEF)
