@@ -42,8 +42,11 @@ if {$step eq "model"} {
 # -----------------------------------------------------------------------------
 # Constraints of one mode, with its figures for the read-back
 # -----------------------------------------------------------------------------
+# The reference register is taken at the mean clock arrival when the SDC is
+# read, so the parasitics come first. The second read annotates the loads.
 if {$step eq "sdc"} {
   set mode $::env(VIEW_MODE)
+  read_spef $view_dir/${design_name}_$corner.spef
   read_sdc sdc/${design_name}_$mode.sdc
   set_propagated_clock [all_clocks]
   read_spef $view_dir/${design_name}_$corner.spef
