@@ -32,9 +32,9 @@ module sch_command_tracker
   //
   // The transfers are registered at the pins, the check result is the port's
   // own pin register, and a command is recorded one cycle later with an age
-  // of 1. In that
-  // cycle an empty record shows the arriving command itself at age 0, so the
-  // age seen by the intake is the same as if it had been recorded at the pins.
+  // of 1. In that cycle an empty record shows the arriving command itself at
+  // age 0, so the age seen by the intake is the same as if it had been
+  // recorded at the pins.
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     logic            arrival_q;
     logic            work_q;
