@@ -69,6 +69,21 @@ file delete $drc_report
 write_db  $stage_output.odb
 write_def $stage_output.def
 extract_parasitics -ext_model_file $rules_file -for_timing
+
+# The port budgets take their reference register at the mean clock arrival
+# when the constraints are read, and only parasitics read from a SPEF count
+# there. Read with none, the reference came 6 ps early at SS and 10 ps at FF,
+# so port ends read setup high and hold low. The constraints are therefore
+# read again on this extraction, and the loads annotated after them.
+write_spef $stage_output.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $stage_output.spef
+}
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+foreach corner {ss ff} {
+  read_spef -corner $corner $stage_output.spef
+}
 report_corners "routed" $timing_report
 report_checks -path_delay max -corner ss -slack_max 0 -group_path_count 40 -format end >> $timing_report
 
@@ -117,11 +132,11 @@ report_bist "routed" $timing_report
 # -----------------------------------------------------------------------------
 # Each round repairs on extracted wires, legalizes the changed cells, routes
 # the touched nets again and extracts anew.
-# Setup is repaired up to a margin of 10 ps, since sign-off has read setup
-# within 2.2 ps of the flow's timer and the release asks for +10 ps.
+# Setup is repaired up to a margin of 13 ps. The release asks for +10 ps, and
+# sign-off has read setup up to 2.2 ps below the flow's timer.
 set eco_rounds      3
 set eco_hold_margin 5
-set eco_setup_margin 10
+set eco_setup_margin 13
 
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set bist_setup [worst_bist_setup]
@@ -207,9 +222,9 @@ proc pad_candidate {path_end spare} {
 
 # Ends reached from an input port are padded to a larger margin. Their input
 # delays count from a reference register that the constraints choose over the
-# corners loaded, and with both loaded here it is not the one that sign-off
-# chooses at FF alone: on the layout of commit af11208 the port ends read
-# 5.4 ps lower in a session of the FF corner alone than here.
+# corners loaded, which need not be the one that sign-off chooses at FF alone.
+# On the layout of commit af11208, with the constraints read ahead of the
+# parasitics, the port ends read 5.4 ps lower at FF alone than here.
 proc pad_hold_ends {margin port_offset spare cell passes file} {
   set report [open $file a]
   set added 0

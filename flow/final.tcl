@@ -44,8 +44,15 @@ write_db      $stage_output.odb
 write_def     $stage_output.def
 write_verilog $stage_output.v
 
+# The constraints are read again on the parasitics, so that the port budgets
+# take the reference register that the mean arrival with wires gives.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $stage_output.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $stage_output.spef
+}
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 foreach corner {ss ff} {
   read_spef -corner $corner $stage_output.spef
 }
