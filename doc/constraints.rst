@@ -136,7 +136,13 @@ The common file takes the clock and reference pin from ``at_mean_arrival`` of
 the sign-off installation, which gives the clock alone before the clock tree
 is built and adds the register nearest the mean arrival after it. The flow
 must read the constraints again once the tree is built, so that timing repair
-sees the budgets as sign-off does. Every input is driven by a BUFx4_ASAP7_75t_R and
+sees the budgets as sign-off does. The register is chosen when the
+constraints are read, and only parasitics read from a SPEF file count in that
+choice. Every session that times the routed layout (the ECO stage, the final
+report, the routed slack check and the hand-off views) therefore reads the
+parasitics first, then the constraints, then the parasitics again for the
+output loads. With no parasitics read, the register of run 35 came 6 ps
+early at SS and 10 ps early at FF. Every input is driven by a BUFx4_ASAP7_75t_R and
 every output drives 4 fF.
 
 3.2 Functional interfaces

@@ -471,8 +471,9 @@ shown with a failing case.
        +1.0 ps hold at FF in the flow (run 27, first pass), where the
        release asks for +10 ps in sign-off.
      - Serious
-     - Setup is repaired to a 10 ps margin at global route and in the ECO
-       rounds, and the hold padding may buffer the end pin itself.
+     - Setup is repaired to a 10 ps margin at global route and a 13 ps
+       margin in the ECO rounds, and the hold padding may buffer the end pin
+       itself.
      - Run 27 sign-off slack: setup +11.4 ps, hold +12.8 ps; release run.
    * - G5
      - Banks that are reset ahead of their enable (the in-flight table's
