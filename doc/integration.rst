@@ -23,7 +23,7 @@ Every signal pin lies on the west, north or south edge. Ports 0 to 7 are on
 the north edge and ports 8 to 15 on the south edge, each in port order from
 west to east, so the clusters should be arranged in the same order. The west
 edge carries the other interfaces. The groups are listed below with the spans
-of the abstract of run 35 (commit c4acbf7), measured from the south-west
+of the abstract of run 37 (commit 507deec), measured from the south-west
 corner of the die. The abstract of the released block is the reference.
 
 .. list-table::
@@ -169,20 +169,20 @@ and ``tdo_en`` change on the falling edge, and their output delay counts to
 the next rising edge. Every budget counts from the mean clock arrival at
 the block's registers of its clock, not from the clock pin. The hand-off
 constraints express this as a reference pin, the clock pin of the register
-nearest the mean arrival, as listed below.
+nearest the mean arrival at SS on the layout's parasitics, as listed below.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 80
 
    * - Clock
-     - Reference register (run 35)
+     - Reference register (run 37)
    * - ``clk``
-     - ``u_list.u_groups.memory_tail[216]$_DFFE_PP_``
+     - ``u_list.u_engine.follow_store[128]$_DFFE_PP_``
    * - ``apb_clk``
-     - ``u_regs.u_bridge.address_q[10]$_DFFE_PP_``
+     - ``u_regs.u_bridge.rdata_q[17]$_DFFE_PP_``
    * - ``tck``
-     - ``u_tap.g_fail_sync[0].u_fail_sync.first_stage$_DFF_P_``
+     - ``u_tap.g_fail_sync[16].u_fail_sync.second_stage$_DFF_P_``
 
 The budgets assume that every input is driven by a BUFx4_ASAP7_75t_R and that
 every output drives 4 fF. The reset pins have no input delay. Inside the
@@ -348,7 +348,7 @@ The sites lie at x = 17.18 + 50i um (i = 0 to 5) and y = 9.62 + 50j um
 i + j is even and VSS where it is odd, which gives 15 bumps of each net. A
 strap of each net passes within 3.2 um of every site in both directions.
 
-The sign-off IR analysis of run 35 (the layout of run 34, commit c4acbf7)
+The sign-off IR analysis of run 37 (the layout of run 36, commit 507deec)
 fed each bump at one point, the crossing of its net's straps nearest the
 site, and gave the drops below. They rest on the macros' typical-only models
 and on the macro power stated in section 5.2, so they are estimates.
@@ -381,7 +381,7 @@ case and 1.83% on both rails in BIST.
 
 The sign-off power check gives the block's power on the sustained workload
 at the typical corner, split by part in the TARTU-SCH Specification, section
-7.3. The figures of run 35 are listed below. The macro figures are estimates
+7.3. The figures of run 37 are listed below. The macro figures are estimates
 on the kit's stand-in views, and the added load is the configuration's
 allowance of section 5.2.
 
@@ -393,8 +393,8 @@ allowance of section 5.2.
      - Workload (mW)
      - Parallel BIST (mW)
    * - Standard cells
-     - 34.06
-     - 30.99
+     - 34.05
+     - 30.98
    * - Macros, Liberty power
      - 7.36
      - 47.24
@@ -402,8 +402,8 @@ allowance of section 5.2.
      - 26.00
      - 26.00
    * - Total
-     - 67.41
-     - 104.23
+     - 67.40
+     - 104.22
 
 6 Test access
 =============
@@ -414,7 +414,7 @@ allowance of section 5.2.
 The block has 32 scan chains from ``scan_in[i]`` to ``scan_out[i]``. The
 chip's test controller sets ``scan_mode`` = 1 for the whole test, and
 ``scan_en`` selects shift (1) or capture (0). From release 1.1 the block has
-2,462 clock gates in run 35 (ICGx1 and its larger sizes, each an integrated
+2,462 clock gates in run 37 (ICGx1 and its larger sizes, each an integrated
 latch and AND), 2,438 on register banks and one on each SRAM macro. The test enable of
 every gate is on ``scan_en``, so shift clocks every scan flip-flop. In capture
 each gate passes the clock under its functional enable, so a flip-flop behind
@@ -425,14 +425,14 @@ the chains. In functional mode ``scan_mode`` and ``scan_en`` must be 0, and
 
 Every scan flip-flop has only an inverting output, so ``scan_out[i]`` shows
 the bit shifted in inverted when its chain holds an odd number of
-flip-flops. The chains of run 35 are summarized below.
+flip-flops. The chains of run 37 are summarized below.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - Run 35
+     - Run 37
    * - Chain length
      - 818 or 819 flip-flops, 26,203 in all
    * - Shift cycles per pattern
@@ -612,7 +612,7 @@ its clock pins, which a timer adds only to a propagated clock. The chip must
 time the block's clocks as propagated, or the block's registers are timed as
 if clocked at the pin. On run 26 the insertion of ``clk`` at a sharp edge is
 251 to 281 ps at SS and 156 to 179 ps at FF. The clock gates of release 1.1
-deepen the tree: in run 35 the mean arrival of ``clk`` at the registers is
+deepen the tree: in run 37 the mean arrival of ``clk`` at the registers is
 285 ps at SS and 173 ps at FF (276 and 173 ps in run 26). The models leave out the driving
 cell, so the chip's own driver counts once. Their arcs cover the pins only,
 and the paths inside the block are timed by its own sign-off.
@@ -644,14 +644,14 @@ The kit has no LVS deck. The sign-off traced the GDS's metal and vias to the
 cells' pins and extracted no device. Its DRC deck ran on 128 of the die's 638
 windows, drawn at random. Its check of the netlist against the RTL rests
 1,098 of 82,935 compare points on 20,000 random cycles instead of a proof in
-run 35 (14 of 78,183 in run 29). They are the write-buffer words and counts
+run 37 (14 of 78,183 in run 29). They are the write-buffer words and counts
 of the macros' ports, 48 bits of the dispatcher's work words and the work
 registers of the ports. The equivalence checks of the final netlist against
 the RTL (the sign-off's equiv and ``make equiv``) ended in a proof, with the
 scan controls held at 0, and that proof covers those points too.
 
 The views of release 1.0 come from run 26 (commit a745c64), whose release
-run passed sign-off. Run 35 (commit c4acbf7) built the views of the release
+run passed sign-off. Run 37 (commit 507deec) built the views of the release
 1.1 candidate, and its full sign-off passed; the release run of 1.1 has not
 been made, so the hand-off record still gives the set of release 1.0.
 

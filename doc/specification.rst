@@ -988,7 +988,7 @@ the power analysis and is not assumed here.
 
 The sign-off power check runs the workload on the final netlist at the
 typical corner. Its figure splits by cell as listed below, for release 1.0
-(run 26, no clock gate) and release 1.1 (run 35, the gated layout with the
+(run 26, no clock gate) and release 1.1 (run 37, the gated layout with the
 repairs). The
 macro rows are estimates, because the macros' views are the kit's stand-ins.
 The Liberty power of a macro is all clock-pin energy, so gating a macro's
@@ -1026,19 +1026,19 @@ in both.
      - 711
    * - Other buffers and inverters
      - 6.40
-     - 6.21
-     - 43,629
+     - 6.20
+     - 43,596
    * - Other logic
      - 2.24
      - 2.27
      - 48,819
    * - Standard cells
      - 52.91
-     - 34.06
-     - 121,940
+     - 34.05
+     - 121,907
    * - Total
      - 149.87
-     - 67.41
+     - 67.40
      -
 
 The standard cells must draw at most 35.0 mW on the workload, one third
@@ -1060,7 +1060,7 @@ placement after the first global placement, whose lengths differ by at most
 one flip-flop. That keeps the longest chain within 5% of the shortest. Along
 each chain the flip-flops behind one clock gate follow one another, so that
 few shift paths cross from a free flip-flop into a gated one, where the
-gate's delay shows as skew. The layout of run 35 has 26,203 scan flip-flops
+gate's delay shows as skew. The layout of run 36 has 26,203 scan flip-flops
 in chains of 818 and 819, with 5 lockup latches. The first stages of the data
 synchronizers are kept off the chain ends. A DLLx1 lockup latch is placed wherever a chain passes
 from one clock to another. ``scan_en`` drives the test enable of every

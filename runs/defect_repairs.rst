@@ -156,7 +156,8 @@ The worst setup end is still a command check register at the port pins,
 0.2 ps under the +10 ps that release 1.1 asks. The flow read setup +15.0 ps
 after the ECO with both corners loaded and +16.4 ps at SS alone, so sign-off
 read this port end 5 to 7 ps lower than the flow, where run 30 read its ends
-11 ps higher. The cause of that difference is not yet found. Hold at FF rose with the ECO's
+11 ps higher. The runs record "port budget reference and setup margin"
+gives the cause of that difference. Hold at FF rose with the ECO's
 port margin to +12.2 ps, now on a descriptor macro's address pin, and the
 hold buffers fell by a fifth with the chain order. The mutant check's share fell with the
 new logic, and each survivor is caught by the project's own benches (design

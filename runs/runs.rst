@@ -56,6 +56,8 @@ No.   Record                      RTL       Stage reached        WNS (ps)  TNS (
 33    defect_repairs              af11208   GDS                  +15.0     0.0       15.8       n/r       0    19,558      65.53%
 34    defect_repairs              c4acbf7   GDS                  +15.0     0.0       16.0       255 trk   0    19,562      65.54%
 35    defect_repairs              c4acbf7   sign-off, pass       +15.0     0.0       16.0       255 trk   0    19,562      65.54%
+36    port_reference              507deec   GDS                  +15.1     0.0       16.0       255 trk   0    19,560      65.53%
+37    port_reference              507deec   sign-off, pass       +15.1     0.0       16.0       255 trk   0    19,560      65.53%
 ====  ==========================  ========  ===================  ========  ========  =========  ========  ===  ==========  =====
 
 Run 2 gives the synthesis estimate of the miss, and its area is the
@@ -95,6 +97,9 @@ sign-off command, run 31 with them, run 32 with the command tracker reading
 the port's check register, run 33 with scan chains that keep each gate's
 flops together, and run 34 with the ECO's port hold margin. Run 35 rebuilds run 34 byte for
 byte from a clean checkout and passes the full sign-off, which recorded its
-figures; its setup of +9.8 ps misses the release's +10 ps. The overflow of
+figures; its setup of +9.8 ps misses the release's +10 ps. Run 36 reads
+the constraints on the parasitics in the ECO stage, which then repairs setup
+to 13 ps, on the routed database of run 35, and run 37 rebuilds it byte for
+byte from a clean checkout and passes the full sign-off with setup +14.6 ps. The overflow of
 runs 31 to 33 was not recorded, since each run's reports replaced those of
 the one before.
